@@ -1,0 +1,389 @@
+Hornblende-DMC interface
+========================
+
+Hornblende-DMC connects four clients and an APB port in the SoC to mobile DDR
+devices over nine byte lanes. Every client sees a fixed worst-case latency,
+because the controller moves exactly one 64-byte burst in each slot of a fixed
+frame and the frame is set by a slot table. This document gives what you see at
+the ports and in the registers. The specification derives the timing figures
+quoted here.
+
+Ports
+-----
+
+Every output is driven from a register or through a kit cell from a register.
+Buses are little-endian (``[msb:0]``).
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk_core``
+     - in
+     - core clock, 140 MHz (7.142 ns), from the SoC tree
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``clk_mem``
+     - in
+     - memory clock, 100 MHz, duty 45 to 55%, asynchronous to ``clk_core``
+   * - ``mem_rst_n``
+     - in
+     - memory reset, active low, asynchronous assertion
+   * - ``pclk``
+     - in
+     - APB clock, 50 MHz, asynchronous to both
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - 1 in test: holds every internal reset inactive and clocks each read lane from ``clk_mem``
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16 scan chains; ``scan_out`` is 0 in the RTL and is connected when the chains are stitched
+
+.. list-table:: Client port C (C = 0 to 3, names ``client0_*`` to ``client3_*``), clock ``clk_core``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clientC_req_valid``
+     - in
+     - request valid
+   * - ``clientC_req_ready``
+     - out
+     - request accepted in a cycle with valid and ready both 1
+   * - ``clientC_req_write``
+     - in
+     - 1 for a write, 0 for a read
+   * - ``clientC_req_addr[21:0]``
+     - in
+     - burst address (64-byte units)
+   * - ``clientC_wr_valid``
+     - in
+     - write data beat valid
+   * - ``clientC_wr_ready``
+     - out
+     - write data beat accepted in a cycle with valid and ready both 1
+   * - ``clientC_wr_data[63:0]``
+     - in
+     - write data beat; byte j is ``wr_data[8j+7:8j]``
+   * - ``clientC_wr_strb[7:0]``
+     - in
+     - byte strobes of the beat; bit j = 1 writes byte j
+   * - ``clientC_rsp_valid``
+     - out
+     - read response beat valid; the client must take it, there is no ready
+   * - ``clientC_rsp_data[63:0]``
+     - out
+     - corrected read data beat
+   * - ``clientC_rsp_last``
+     - out
+     - 1 on the eighth beat of a response
+   * - ``clientC_rsp_error``
+     - out
+     - 1 on a beat whose data must not be used (see Errors)
+
+.. list-table:: APB, clock ``pclk``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - byte address; bits [1:0] are ignored
+   * - ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``
+     - in, out
+     - write and read data
+   * - ``apb_pready``
+     - out
+     - always 1; every transfer completes in its access phase
+   * - ``apb_pslverr``
+     - out
+     - 1 in the access phase of a refused transfer (see Registers)
+
+.. list-table:: DRAM, clock ``clk_mem``; lane i (0 to 8) is ``dram_dq_*[8i+7:8i]``, ``dram_dm_out[i]``, ``dram_dqs_*[i]``, ``dram_dq_oe[i]``, ``dram_dqs_oe[i]``; lane 8 carries the check byte
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``dram_ck``, ``dram_ck_n``
+     - out
+     - forwarded clock, ``clk_mem`` divided by two (50 MHz)
+   * - ``dram_cke``, ``dram_cs_n``, ``dram_ras_n``, ``dram_cas_n``, ``dram_we_n``
+     - out
+     - command, centred on the ck rising edge
+   * - ``dram_ba[1:0]``, ``dram_a[12:0]``
+     - out
+     - bank and address
+   * - ``dram_dq_out[71:0]``, ``dram_dm_out[8:0]``
+     - out
+     - write data and data mask (1 = byte not written), centred on each write strobe edge
+   * - ``dram_dqs_wr[8:0]``
+     - out
+     - write strobes, ck phase
+   * - ``dram_dq_oe[8:0]``, ``dram_dqs_oe[8:0]``
+     - out
+     - output enables of each lane's DQ/DM and DQS drivers in the SoC's I/O cells
+   * - ``dram_dq_in[71:0]``
+     - in
+     - read data
+   * - ``dram_dqs_rd[8:0]``
+     - in
+     - read strobes, delayed a quarter clock by the SoC; held low by the SoC outside ``dram_rd_en`` and in test
+   * - ``dram_rd_en``
+     - out
+     - opens the SoC's strobe receivers for one read burst
+
+Client ports
+------------
+
+A client sends a request on the request channel. A read is complete when it
+is accepted. A write request is followed by exactly eight beats on the write
+data channel, beat 0 first. ``clientC_wr_ready`` is 1 only while an accepted
+write still expects beats, starting in the cycle after the request is
+accepted, and ``clientC_req_ready`` stays 0 until the eighth beat is accepted.
+Beat b carries bytes 8b to 8b+7 of the burst.
+
+``clientC_req_ready`` is 0 while the client is disabled (``CLIENT_ENABLE``),
+while the request queue holds ``QUEUE_DEPTH`` requests, while a write's beats
+are outstanding, and while the controller is not ready: either clock domain in
+reset, the link between them not yet up, or the device initialization not
+finished (``STATUS.mem_ready`` = 0). ``QUEUE_DEPTH`` is a parameter of the top
+level (8 by default, 4 to 16 accepted).
+
+The write kind follows from the 64 strobes of the burst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - strobes
+     - how it is written
+   * - full write
+     - all 1
+     - one write slot
+   * - beat-masked write
+     - every beat all 1 or all 0
+     - one write slot, DM set on the beats with no strobes
+   * - byte-masked write
+     - any other pattern
+     - read-modify-write: a read slot of the old burst and a later write-back slot of the same client
+
+A read returns exactly eight beats on the response channel, beat 0 first,
+with ``clientC_rsp_last`` on beat 7. Beats come in pairs on consecutive cycles
+and a response can have idle cycles between pairs. Responses of one client
+come in the order of its read requests. A write has no response.
+
+Ordering
+--------
+
+The requests of one client are executed in the order they were accepted. A
+read returns the data of every earlier write of the same client to the same
+burst.
+
+Between clients the order is free, but every outcome equals some serial order
+of the executed requests. Each burst is written as a whole or not at all, and
+a reader sees either the old or the new content of every byte of a write,
+never a mixture within a beat. A byte-masked write is atomic: no access of any
+client to that burst is executed between its read of the old burst and its
+write-back. An access that finds such a write-back pending waits, and the
+accesses that wait on one burst proceed in the order in which they first had
+to wait. Each client owns at most one pending read-modify-write; a second
+byte-masked write of the same client waits until the first has been written
+back.
+
+The scrubber reads and writes back bursts on its own slots. Its write-back
+never overwrites data written by a client, because a write to the burst that
+is planned between the scrub read and the scrub write-back cancels the
+write-back and the burst is read again.
+
+The worst-case latency of each client follows from the slot table and is
+derived in the specification, section Hazards and ordering.
+
+Errors
+------
+
+Every beat is one (72,64) SEC-DED codeword across the nine lanes. A single
+bit error is corrected and the beat is delivered with ``rsp_error`` = 0.
+``rsp_error`` is 1 on a beat that:
+
+* holds an uncorrectable codeword (its data is the received data bits, not corrected)
+* belongs to a read whose strobe framing failed on any lane, in which case all eight beats carry it
+* belongs to a read whose slot was not executed (a skipped slot), or a read that was accepted before a memory reset
+
+A read-modify-write whose old beat was uncorrectable, or whose old read had a
+framing fault, writes its fully strobed beats from the new data and leaves
+every other beat of that burst unwritten (DM set), so the error stays
+visible at the next read. The scrubber writes back only corrected beats and
+never an uncorrectable one.
+
+Registers
+---------
+
+Addresses are byte offsets on ``apb_paddr``. Reserved bits read 0 and are
+ignored on write. A write to a read-only register, an unmapped address, or a
+transfer refused as noted below completes with ``apb_pslverr`` = 1 and
+changes nothing; an unmapped read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x444D4331
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x0021100A
+     - [5:0] ``frame_length`` (8 to 32), [13:8] ``rd_open``, [21:16] ``rd_close``; master copy, applied by a commit
+   * - 0x008
+     - ``CLIENT_ENABLE``
+     - RW
+     - 0xF
+     - [3:0] one bit per client; takes effect directly
+   * - 0x00C
+     - ``COMMIT``
+     - WO
+     - 
+     - write 1 to bit 0 to commit ``TABLE0`` to ``TABLE3`` and ``CONFIG``
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 
+     - see below
+   * - 0x014
+     - ``FAULT_CLEAR``
+     - WO
+     - 
+     - write 1 to bit 0 to clear the sticky fault and error bits of ``STATUS``
+   * - 0x018
+     - ``SKIP_ADDR``
+     - RO
+     - 0
+     - [21:0] burst address of the last skipped write slot, [31] 1 once one was recorded
+   * - 0x020 to 0x02C
+     - ``TABLE0`` to ``TABLE3``
+     - RW
+     - see below
+     - slot 8r+i of the master table in bits [4i+2:4i] of ``TABLEr``
+
+Slot owner codes: 0 to 3 client 0 to 3, 4 refresh, 5 scrub, 6 and 7 idle. The
+reset table has ten slots, 0 1 2 3 R 0 1 2 3 S, and slots 10 to 31 idle:
+``TABLE0`` = 0x21043210, ``TABLE1`` = 0x66666653, ``TABLE2`` and ``TABLE3`` =
+0x66666666. The reset ``CONFIG`` gives a frame length of 10, ``rd_open`` = 16
+and ``rd_close`` = 33.
+
+.. list-table:: ``STATUS``
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``commit_busy``
+     - a commit is in progress; ``TABLEr``, ``CONFIG`` and ``COMMIT`` writes are refused
+   * - 1
+     - ``commit_deferred``
+     - the commit waits for a client that the new table gives no slot to finish its work
+   * - 2
+     - ``commit_refused``
+     - the last commit was refused and the old table stays active
+   * - 3
+     - ``commit_done``
+     - the last commit was applied
+   * - 4
+     - ``mem_ready``
+     - device initialization finished and the memory side is out of reset
+   * - 5
+     - ``link_up``
+     - the core side and the memory side are both up
+   * - 8
+     - ``fault_skip``
+     - sticky: a client or scrub slot was not executed as planned
+   * - 9
+     - ``fault_framing``
+     - sticky: a read had a strobe framing fault
+   * - 10
+     - ``error_uncorrectable``
+     - sticky: an uncorrectable codeword was read
+   * - 11
+     - ``error_corrected``
+     - sticky: a single bit error was corrected
+
+Reads of ``TABLEr`` and ``CONFIG`` return the master copy, not the active
+table.
+
+Slot table and commits
+----------------------
+
+The active table runs in the memory clock domain. A frame has
+``frame_length`` slots of 160 ns. Slot i of a frame belongs to the owner in
+slot i of the table. A client slot moves one burst of that client, a refresh
+slot refreshes the devices, a scrub slot serves the scrubber, and an idle
+slot does nothing.
+
+To change the table, write ``TABLE0`` to ``TABLE3`` and ``CONFIG``, then write
+``COMMIT``. While ``commit_busy`` is 1 those writes are refused. The commit is
+checked, and refused (``commit_refused``) unless ``frame_length`` is 8 to 32,
+the first ``frame_length`` slots hold at least one refresh slot, and every
+client enabled in ``CLIENT_ENABLE`` owns at least one slot. A valid commit
+that gives no slot to a client that still has queued requests or a pending
+read-modify-write is deferred (``commit_deferred``) until that work is done.
+To remove a client, clear its ``CLIENT_ENABLE`` bit first, then commit the
+new table. An accepted commit takes effect at a frame start. Every slot is
+executed as it was announced, so no slot is planned from one table and
+executed from the other. The read window settings ``rd_open`` and
+``rd_close`` take effect with the same commit.
+
+``rd_open`` and ``rd_close`` set when ``dram_rd_en`` rises and falls in a
+read slot, in half ``clk_mem`` cycles (5 ns) from the start of the slot. The
+integration notes give the calibration procedure.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. Hold each reset low for at least the length below, with all three
+clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect of that reset alone
+   * - ``core_rst_n``
+     - 8 ``clk_core`` cycles
+     - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response.
+   * - ``mem_rst_n``
+     - 8 ``clk_mem`` cycles
+     - returns the devices to the initialization sequence, so the contents are lost. Every read accepted by the core side and not yet answered is answered with eight beats of ``rsp_error``. Queued writes are dropped.
+   * - ``presetn``
+     - 8 ``pclk`` cycles
+     - restores the registers to their reset values. The active table and read window settings are kept and traffic continues. A commit in progress is abandoned unless it was already applied.
+
+No port accepts a transfer while the logic behind it, on either clock, is in
+reset, before the link between the domains is up, or before device
+initialization ends. After ``mem_rst_n`` is released the device
+initialization takes about 201 us (200 us of stable clock, then precharge all,
+two refreshes and both mode registers).
