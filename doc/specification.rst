@@ -1,0 +1,917 @@
+Hornblende-DMC specification
+============================
+
+Hornblende-DMC (``hornblende_dmc``) is the ECC DRAM controller of a railway
+signaling safety SoC. It serves four clients and an APB port in the core
+clock domain and drives mobile DDR devices over nine byte lanes, 64 data bits
+and 8 check bits. The safety case needs a known worst-case latency for every
+client, so the controller runs a fixed frame of closed-page slots. Each slot
+moves exactly one 64-byte burst, and a slot table set over APB decides which
+client, refresh or scrub owns each slot. The latency of every client then
+follows from the table alone.
+
+The block is built in IHP SG13G2 as one flat block of about 31,000 placed
+cells and six 256x64 SRAMs. The interface document gives the ports, the
+registers and the ordering rules seen by a client. The microarchitecture
+document fixes the units and the signals between them. This specification
+derives the timing figures that both documents quote, and you should read it
+as the source of every number that verification needs.
+
+Overview
+--------
+
+A client request enters the client's queue (``QUEUE_DEPTH`` entries, 8 by
+default, 4 to 16 accepted) and its eight write beats go to that client's
+SRAM. The planner fills each slot that the memory side announces two slots
+ahead. For a write it has the words fetched, encoded into (72,64) SEC-DED
+codewords and pushed into the write-data FIFO before the slot starts. The
+command generator issues ACT and a read or write with auto-precharge in every
+slot and sends the data on the falling edges of ``clk_mem``. Read data comes
+back on the nine read strobes, is framed per read, crosses into the core
+clock, is corrected, and is returned to the client in request order.
+
+A byte-masked write becomes a read-modify-write (RMW): the old burst is read
+in the client's slot, merged with the new bytes as it leaves correction, and
+written back in a later slot of the same client. The scrubber walks the whole
+array on its own slots and writes back corrected beats.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk_core``
+     - port, SoC clock tree
+     - 7.142 ns (140 MHz)
+     - clients, planner, scrubber, RMW, ECC, SRAMs, read alignment
+   * - ``clk_mem``
+     - port, own oscillator through a pad
+     - 10 ns, duty 45 to 55%
+     - command generator, write lanes, memory halves of the FIFOs
+   * - ``ck``, ``ck_n``
+     - ``dram_ck``, ``dram_ck_n``, ``clk_mem`` divided by two
+     - 20 ns
+     - forwarded to the devices, clocks no register
+   * - ``dqs_wr0`` to ``dqs_wr8``
+     - ``dram_dqs_wr[i]``
+     - 20 ns
+     - write strobes, ck phase, launched on ``clk_mem`` rising edges
+   * - ``dqs_rd0`` to ``dqs_rd8``
+     - ``dram_dqs_rd[i]``
+     - 20 ns
+     - read strobes from the devices, delayed a quarter clock by the SoC, phase unknown
+   * - ``pclk``
+     - port
+     - 20 ns (50 MHz)
+     - APB registers
+
+``clk_core``, ``clk_mem``, ``pclk`` and every ``dqs_rd`` are asynchronous to
+one another. Every crossing goes through a Gray-pointer FIFO, a toggle or
+four-phase handshake with held data, or a two-flop synchronizer, all behind
+the wrappers named in the microarchitecture document. Setup uncertainty is
+3% of each period and hold uncertainty is 50 ps.
+
+The block has two modes. In the functional mode ``test_mode`` and
+``scan_en`` are 0. In the scan shift mode ``test_mode`` and ``scan_en`` are 1
+and ``clk_core``, ``clk_mem`` and ``pclk`` are driven at 40 ns (25 MHz).
+``test_mode`` holds every internal reset inactive. The SoC holds every
+``dram_dqs_rd`` low in test, so each read lane has a clock mux at its strobe
+root that selects ``clk_mem`` when ``test_mode`` is 1. The forwarded clocks
+run at 80 ns in shift mode.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``dmc_client`` (4)
+     - core
+     - request and write-data intake, request queue with a 64-bit strobe store per entry, head presentation, response register
+   * - ``dmc_sram_256x64`` (6)
+     - core
+     - four client SRAMs, the merge SRAM and the old-burst SRAM
+   * - ``dmc_planner``
+     - core
+     - fills each announced slot, tracks hazards and waits, pushes return tags
+   * - ``dmc_scrubber``
+     - core
+     - scrub address walk, reservation and pending write-back
+   * - ``dmc_rmw``
+     - core
+     - copies partial writes to the merge SRAM, merges old and new bytes, writes the old-burst SRAM
+   * - ``dmc_wdata_path``
+     - core
+     - reads write data, two encoders, pushes write-data FIFO entries
+   * - ``dmc_rdata_path``
+     - core
+     - two-stage correction of two codewords, routes each burst to a client, to the RMW or to the scrubber
+   * - ``dmc_async_fifo`` (2)
+     - core to mem
+     - command FIFO (4 x 30 bits) and write-data FIFO (8 x 152 bits)
+   * - ``dmc_rd_lane`` (9)
+     - ``dqs_rd`` of the lane
+     - captures DQ on both strobe edges into a 4-entry lane FIFO
+   * - ``dmc_rd_align``
+     - core
+     - synchronizes the lane pointers, checks the framing of each read, drives the read crossing's exit register
+   * - ``dmc_cmd_gen``
+     - mem
+     - device initialization, frame and slot counter, active table, announcements, refresh, commands, read window
+   * - ``dmc_wr_lane`` (9)
+     - mem
+     - DQ and DM registers on the falling edge, DQS and enables on the rising edge
+   * - ``dmc_apb_regs``
+     - pclk
+     - registers, master table, commit and fault-clear handshakes
+   * - ``dmc_link``
+     - core and mem
+     - peer-up handshake between the core and memory sides
+
+A write burst is read from the client SRAM as eight words, encoded two
+codewords at a time and pushed as four 152-bit entries, each with its slot
+sequence number. A read burst arrives as four 16-bit entries per lane, and
+``dmc_rd_align`` delivers it as four 144-bit entries of two codewords each.
+
+The write kind follows from the strobes. A full write and a beat-masked write
+(every beat all or no strobes) take one slot, with DM set on the empty beats.
+Any other pattern is a byte-masked write and becomes an RMW.
+
+Slot frame and command pipeline
+-------------------------------
+
+Slot pattern
+~~~~~~~~~~~~
+
+A slot is 8 ck (160 ns), or 16 ``clk_mem`` cycles numbered m = 0 to 15. ck
+n rises at m = 2n. Command, address and enable registers load on the rising
+``clk_mem`` edge at odd m, where ck falls, so every command is centred on the
+next ck rise at the devices. The devices are programmed for burst length 8,
+CAS latency 3 and write latency 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ck
+     - m
+     - command and data at the devices
+   * - 0
+     - 0
+     - ACT (bank, row), or REF in a refresh slot
+   * - 1
+     - 2
+     - RDA or WRA (column burst, auto-precharge)
+   * - 2 to 5.5
+     - 4 to 11
+     - write data, beat b at m = 4 + b
+   * - 4 to 7.5
+     - 8 to 15
+     - read data, before the strobe phase is added
+   * - 8
+     - 16
+     - ACT of the next slot, to any bank
+
+The pattern needs devices of the -6 grade or faster. The checks below use
+tRCD, tRP and tWR of at most 18 ns, and tRAS, tRC and tRFC of at most 120 ns.
+
+* tRCD: ACT at ck 0 and RDA or WRA at ck 1 are 20 ns apart, which is more than 18 ns.
+* Write recovery: the last write beat ends at ck 6. With tWR at most 18 ns the
+  auto-precharge starts by ck 7, and with tRP at most 18 ns the bank is idle
+  by ck 8, when the next slot may open any bank.
+* Read precharge: a read's auto-precharge starts at the end of the burst, ck 5
+  (100 ns after ACT), or when tRAS is met if that is later. The bank is idle by
+  120 + 18 = 138 ns at the latest, 22 ns before the next ACT.
+* tRAS: the row is open from ck 0 until the precharge, 100 ns for a read
+  (extended by the device up to tRAS) and 140 ns for a write.
+* tRC: a bank can be opened again at the earliest in the next slot, 160 ns
+  after its last ACT.
+* tRFC: REF is issued at ck 0 with every bank idle since the end of the slot
+  before, and the next ACT follows 160 ns later.
+* Bus turnaround: the devices stop driving at the end of the read postamble,
+  ck 8 plus their access time, and the SoC's drivers are enabled at m = 3 of
+  the next slot (ck 9.5), so the two never overlap.
+
+Refresh
+~~~~~~~
+
+The devices need 8,192 refreshes in 64 ms, an average interval of 7.8 us. A
+table is accepted only with at least one refresh slot among its 8 to 32
+slots, so the interval is at most 32 x 160 ns = 5.12 us in steady state,
+2.68 us inside the limit. Refresh slots are executed from the table alone and
+continue while the core side is in reset.
+
+A commit can place the new table's refresh slot later in the frame than the
+old one. The longest single interval is then 63 slots (10.08 us), from slot 0
+of the last old frame to slot 31 of the first new frame. The average still
+stays at or below 5.12 us, because every frame of either table holds a
+refresh. The device model must therefore check the count of refreshes in
+every 64 ms and the average interval, and must accept one interval of up to
+63 slots at a commit.
+
+Announcements and the decision point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At m = 0 of slot s the command generator announces slot s + 2 (index, owner,
+sequence number) to the planner through a toggle with held data. The planner
+writes exactly one descriptor into the command FIFO for every announced
+client or scrub slot, and for a write starts the fetch into the write-data
+FIFO.
+
+The decision for slot s + 1 is made in cycle m = 14 of slot s and loads ACT
+at the edge that starts m = 15, 10 ns before the slot starts. A client or
+scrub slot runs only if the descriptor with its sequence number is in the
+command FIFO and, for a write, the four entries with that sequence number are
+visible in the write-data FIFO. The read side sees the write pointer through
+a two-flop synchronizer, and one more cycle must be allowed for a first
+stage that goes metastable. An entry therefore counts at the decision only if
+it was pushed at least 40 ns before the slot starts (by m = 12 of the slot
+before). This is the deadline used below.
+
+A slot that does not run is idle, sets ``fault_skip`` and, for a write,
+records its address. Descriptors and entries with an older sequence number
+are dropped at the FIFO head, so late data can never be written to another
+burst. The testbench asserts that ``fault_skip`` stays 0 in every run that
+does not cause a skip on purpose.
+
+For a client write the fetch starts when the planner has the announcement,
+about 320 ns before the slot plus up to 21 ns for the toggle synchronizer. The
+fetch, encode and push take about 93 ns, so the entries are ready about
+165 ns before the 40 ns deadline.
+
+Read framing
+------------
+
+Reads are framed, not counted. For every executed read the command generator
+opens ``dram_rd_en`` at ``rd_open`` and closes it at ``rd_close``, counted in
+half ``clk_mem`` cycles (5 ns) from m = 0 of the read slot. It toggles
+``rdone_toggle`` when the window closes. ``dmc_rd_align`` synchronizes the
+nine lane write pointers and the toggle, waits two more cycles, and checks
+that every lane holds exactly four new entries. A lane that is short or long
+sets ``rd_fault`` on all four entries of that read, sets ``fault_framing``
+and makes every beat of the response carry ``rsp_error``. After a fault each
+lane's read pointer is set to its synchronized write pointer, so the next read
+starts clean. The two extra cycles cover an entry written by a glitch at the
+window close, which is then counted against the read that caused it.
+
+Read window
+~~~~~~~~~~~
+
+Let p (0 to 20 ns) be the strobe phase at the SoC's strobe gate, relative to
+the read data timing of the slot pattern. The first rising strobe edge then
+comes at 80 + p ns after m = 0, the preamble starts about 20 ns earlier, the
+last falling edge comes at 150 + p ns and the postamble ends about 10 ns
+later. The window must open in the preamble and close in the postamble:
+
+* ``rd_open`` x 5 ns must lie in (60 + p, 80 + p), so 3 or 4 settings pass, from 13 to 19 over the phase range.
+* ``rd_close`` x 5 ns must lie in (150 + p, 160 + p), so 1 or 2 settings pass, from 31 to 35 over the phase range.
+
+The reset values (``rd_open`` = 16, ``rd_close`` = 33) pass for p between 5
+and 15 ns. A 5 ns step always leaves one passing close setting. When two pass,
+one of them has at least 2.5 ns of margin at each end, but a pass or fail
+sweep cannot tell which, so the margin against later drift of the strobe
+phase can be small. Drift beyond it is caught by the framing check as
+``rsp_error``, never as silent data. The calibration procedure is in the
+integration notes.
+
+``dram_rd_en`` is the OR of a register on the rising and a register on the
+falling edge of ``clk_mem``, so each setting is exact to 5 ns. Neither
+register is in the hold exception of the command outputs. ck never samples
+``dram_rd_en``, so each launch edge is timed to the pin with its own written
+exception.
+
+Read latency inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Corrected data reaches the client port at most 4 core cycles after it leaves
+the read crossing. Counting core edges from the edge n that loads an entry
+into the exit register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - n
+     - exit register of ``dmc_rd_align`` (the read crossing's exit)
+   * - n + 1
+     - syndrome stage
+   * - n + 2
+     - correction stage and flags
+   * - n + 3
+     - client response register, beat 2e
+   * - n + 4
+     - client response register, beat 2e + 1
+
+The target is met with no cycle to spare. Entries leave the exit register one
+every second cycle, so the two beats of one entry never collide with the next
+entry at the response register. The testbench measures this latency at every
+response beat.
+
+From the slot start, the last pair of a read leaves correction after the
+window close (155 to 180 ns), up to 10 ns for the toggle, up to three core
+cycles of synchronizer, two cycles of wait, one cycle to load the first entry,
+six cycles for the other three and two cycles of correction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - earliest (ns)
+     - latest (ns)
+   * - window close, ``rd_close`` x 5
+     - 155
+     - 180
+   * - ``rdone_toggle`` in ``clk_mem``
+     - 155
+     - 190
+   * - synchronized in ``clk_core`` (2 to 3 cycles)
+     - 169
+     - 211
+   * - check after two more cycles, first entry loaded
+     - 191
+     - 233
+   * - last entry in the exit register (6 cycles)
+     - 234
+     - 276
+   * - last pair leaves correction (2 cycles)
+     - 248
+     - 290
+   * - last beat at the client port (2 cycles)
+     - 262
+     - 304
+
+The plan estimated 200 to 240 ns for the last pair, with entries popped as
+they arrived. The framed delivery of the microarchitecture adds about 50 ns.
+These figures rest on the stated cycle counts and are replaced by the
+testbench's measured figures when the RTL exists.
+
+Hazards and ordering
+--------------------
+
+Per client, requests execute in order. Between clients the order is free, but
+every outcome equals some serial order. The planner enforces this with three
+rules, which the interface document states as seen from the ports:
+
+* An access to a burst with a pending, unplanned write-back (an RMW of any client, or the scrubber) waits, and its slot is idle.
+* Every access that waits on one burst is stamped when it first waits, and only the oldest waiter on a burst may proceed.
+* A client has at most one RMW pending, so its next byte-masked write waits for the write-back.
+
+A client's pending write-back is planned in that client's first own slot at
+least three slots after its read, ahead of its queue head.
+
+Worst-case latency
+~~~~~~~~~~~~~~~~~~
+
+For a table of F slots and each client c, define from the table:
+
+* G_c, the longest distance in slots between consecutive own slots of c (F for a client with one slot)
+* B_c, the longest distance from an own slot k to the first own slot at or after k + 3 (the RMW span)
+* G_S, the longest distance between consecutive scrub slots
+
+A head access that finds no hazard is executed in the first own slot
+announced after it is ready. That slot can be taken by the client's own
+write-back, so the access starts at most 2 + 2 G_c slots after it is ready
+(2 for the announcement lead).
+
+A head that waits on burst X can have ahead of it the client's own pending
+write-back on X and one waiting RMW from each of the three other clients.
+Every other client b needs at most G_b slots to reach its read slot after the
+write-back before it is planned, and at most B_b more for its own write-back.
+A scrub write-back on X can also be pending when the wait starts and again
+after each of the up to four client write-backs, because each of those makes
+a scrub result on X stale and the scrubber reads X again. Each such
+write-back is planned in the first scrub slot announced after its result, at
+most G_S slots later. The head then runs in its first own slot after the last
+of these, at most G_c later. The bound for one head access, in slots, is
+
+   H_c = 2 + 2 G_c + B_c + sum over b other than c of (G_b + B_b) + 5 G_S
+
+and a request accepted with q requests ahead of it in its queue starts at
+most 2 + (q + 1)(H_c - 2) slots after its acceptance (for a write, after its
+eighth beat). A read returns its last beat at most 304 ns after its slot
+starts. A direct write is on the devices 120 ns after its slot starts, and a
+byte-masked write B_c slots after its read slot.
+
+For the table 0 1 I 0 R S 2 3 (F = 8) used by the ``collide`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - client
+     - own slots
+     - G_c
+     - B_c
+     - no hazard (slots, us)
+     - head bound H_c (slots, us)
+     - full queue, q = 7 (us to slot start)
+   * - 0
+     - 0, 3
+     - 5
+     - 5
+     - 12, 1.92
+     - 105, 16.8
+     - 132.2
+   * - 1
+     - 1
+     - 8
+     - 8
+     - 18, 2.88
+     - 108, 17.28
+     - 136.0
+   * - 2
+     - 6
+     - 8
+     - 8
+     - 18, 2.88
+     - 108, 17.28
+     - 136.0
+   * - 3
+     - 7
+     - 8
+     - 8
+     - 18, 2.88
+     - 108, 17.28
+     - 136.0
+
+With G_S = 8, the scrub term is 40 of these slots. The no-hazard column is
+the figure for traffic that never shares a burst between clients. The
+planner model checks the bounded wait, and the ``collide`` run checks client
+1's latency against H_1.
+
+Read-modify-write
+-----------------
+
+In the client's slot k the old burst is read, and the partial words and the
+strobes are copied to the client's region of the merge SRAM, which frees the
+queue entry. As each old pair leaves correction, the two partial words are
+read in step, merged byte by byte (new byte where its strobe is set) and
+written to the client's region of the old-burst SRAM. When the merge is done,
+the write-back is fetched from the old-burst SRAM like a client write (nine
+SRAM words with the strobe word), re-encoded and pushed.
+
+Write-back slot
+~~~~~~~~~~~~~~~
+
+Counting ``clk_mem`` cycles from the start of slot k, the write-back entries
+must be pushed by cycle 16 j - 4 to count at the decision for slot k + j:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time after slot k starts
+   * - last old pair leaves correction
+     - 248 to 290 ns (plan: 200 to 240 ns)
+   * - merge done, fetch, encode and push (about 93 ns)
+     - 341 to 383 ns, cycle 35 to 39
+   * - push deadline for slot k + 2 (decision at cycle 30, ACT at 31)
+     - 280 ns, cycle 28
+   * - push deadline for slot k + 3 (decision at cycle 46, ACT at 47)
+     - 440 ns, cycle 44
+
+Slot k + 2 misses by 61 to 103 ns (by 13 to 53 ns with the plan's figures),
+so the write-back takes the client's first own slot at or after k + 3. There
+the margin is 57 ns, about 5 ``clk_mem`` cycles (over 100 ns with the plan's
+figures). The ``rmw`` run uses a client that owns k, k + 2 and k + 3, so a
+write-back planned too early would show as a skipped slot.
+
+Uncorrectable old data
+~~~~~~~~~~~~~~~~~~~~~~
+
+An old beat counts as uncorrectable when its codeword was uncorrectable or
+when its read had a framing fault. The framing result is known before the
+first old pair leaves the exit register, so it is settled before the
+write-back is fetched. In the write-back, beat b gets DM set when its old
+beat was uncorrectable and its strobes are not all set. A fully strobed beat
+is written from the new data, whatever the old codeword held, and a partial
+beat over bad old data stays unwritten, so the error stays visible at the next
+read.
+
+Scrubbing
+---------
+
+The scrubber reads one burst in each scrub slot and reserves its address
+from the planning of that read. The corrected burst goes to the scrubber's
+region of the old-burst SRAM with its corrected and uncorrectable beat masks.
+
+* With nothing corrected, the walk moves on to the next burst in the same slot.
+* With corrected beats, the write-back is planned in the first scrub slot announced after the result is known, with DM on every beat that was not corrected. That is slot s + 4 at the earliest, because the announcement of s + 3 (at 160 ns) comes before the last pair leaves correction.
+* A client write or write-back to the reserved burst planned before the scrub write-back makes the result stale, and the burst is read again.
+* A scrub read skips a burst with a pending RMW write-back, because that write-back re-encodes the burst.
+* Uncorrectable beats, and every beat of a read with a framing fault, are never written back.
+
+A walk of all 2^22 bursts takes 2^22 x F x 160 ns divided by the number of
+scrub slots in the frame: 21.5 s with one scrub slot in 32 slots, and 5.4 s
+with one in 8. Note that the walk has no progress bound while a client writes
+the same burst between every read of it and its result, because each such
+write makes the result stale.
+
+Table commits
+-------------
+
+The active table, ``frame_length`` and the read window settings live in
+``dmc_cmd_gen`` in ``clk_mem`` registers. ``presetn`` does not reset them, and
+they change only through a commit. The APB side holds the master copy and
+sends it with a four-phase request. The command generator copies the payload
+and applies it only if the synchronized request is still up four cycles after
+the copy, so a payload torn by an APB reset is dropped.
+
+A commit is refused, and the old table stays, unless the frame has 8 to 32
+slots, at least one refresh slot, and at least one slot for every enabled
+client. A commit that leaves a client with queued work or a pending write-back
+without a slot is deferred, with ``commit_deferred``, until that work is done.
+You should clear the client's ``CLIENT_ENABLE`` bit first, so that its queue
+drains.
+
+An accepted commit takes effect at a frame start. The announcements switch to
+the new table with the announcement of the new frame's slot 0, at m = 0 of
+the second-last slot of the old frame, and execution switches at the frame
+start. Every slot is thus announced and executed from the same table. The
+new read window applies from the first read of the new frame, and a read in
+the last old slot closes with the old setting. From the request, a commit
+takes up to one frame plus two slots, 34 slots or 5.44 us.
+
+Resets
+------
+
+Each of ``core_rst_n``, ``mem_rst_n`` and ``presetn`` is asserted
+asynchronously and released two cycles after its input, synchronously to its
+own clock. Every crossing is reset on both sides by either domain's reset.
+The peer-up handshake in ``dmc_link`` gates every ``req_ready``, the planner
+and the read alignment until both sides are up. No port accepts a transfer
+while the logic behind it, on either clock, is in reset or before the
+device initialization ends.
+
+What each reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the queues, pending RMWs, scrub state and responses in
+flight. The memory side learns of it through a synchronizer, stops taking
+descriptors, finishes the slot on the devices with the data it already holds,
+makes the next slot idle, and at m = 6 of that slot resets the memory halves
+of every crossing and the lane FIFOs for 4 cycles. No write or read data
+moves at that point, because every passing ``rd_close`` (35 at most) closes
+the window by m = 2 of the idle slot. Any setting up to 43 would still close
+it before m = 6. Refresh continues, so the DRAM contents are kept. A
+started write finishes with its own data, because the core side never writes
+the FIFO storage while it is in reset.
+
+A memory reset returns the devices to the initialization sequence, so the
+contents are lost. The core halves of the crossings are reset with it. Every
+read that the core side accepted is answered with eight ``rsp_error`` beats,
+and queued writes are dropped. The active table and the read window settings
+are reset to their reset values, so software must commit the calibrated
+settings again after a memory reset.
+
+An APB reset restores the registers. The active table and read window are
+kept and traffic continues. A commit that was not yet applied is dropped.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must be held long enough to be seen by every clock that samples
+it. Inside its own domain every reset clears the registers asynchronously, so
+no clock edge is needed there. A level synchronizer on the far side catches a
+pulse that lasts one period of its clock plus the setup and hold of its first
+stage, and two periods of the slowest sampling clock are allowed here. The
+command generator must keep a core reset request from its first sample until
+it has reset the memory halves, and the peer-up handshake then runs from
+state that the reset has already set. The deferred reset and the handshake
+therefore set the time until the ports accept again, not the minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - seen on the far side by
+     - needed
+     - minimum (interface)
+   * - ``core_rst_n``
+     - the synchronizer of the deferred reset, in ``clk_mem``
+     - 2 ``clk_mem`` periods, 20 ns
+     - 8 ``clk_core`` cycles, 57.1 ns
+   * - ``mem_rst_n``
+     - no synchronizer (the core halves are cleared asynchronously through ``core_xrst_n``, and ``pclk`` sees only status levels)
+     - the cells' minimum reset pulse, below 1 ns
+     - 8 ``clk_mem`` cycles, 80 ns
+   * - ``presetn``
+     - no synchronizer directly. The commit and fault-clear requests fall with the registers and stay low for at least 4 ``pclk`` cycles after the release, longer than the 30 ns that the ``clk_mem`` and ``clk_core`` synchronizers need to see them
+     - the cells' minimum reset pulse, below 1 ns
+     - 8 ``pclk`` cycles, 160 ns
+
+All three clocks must run during every reset. The time until the ports
+accept again is set by the handshakes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - sequence
+     - ports accept again
+   * - ``core_rst_n``
+     - synchronizer (30 ns), the slot already decided (up to 170 ns), m = 6 of the idle slot (60 ns), memory halves reset (40 ns), ``mem_up`` set and seen by the core side (about 50 ns)
+     - about 0.35 us after assertion, or about 70 ns after release if that is later
+   * - ``mem_rst_n``
+     - release, device initialization (about 201 us), ``mem_up`` seen by the core side
+     - about 201 us after release
+   * - ``presetn``
+     - release of the APB registers (2 ``pclk`` cycles)
+     - 40 ns after release, the client ports are not affected
+
+Ports and budgets
+-----------------
+
+The interface document gives the full port list. The budgets are at the
+block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - budget
+   * - four client ports
+     - top, in order 0 to 3
+     - ``clk_core``
+     - 3.2 ns input and output delay from the mean clock arrival
+   * - APB
+     - left
+     - ``pclk``
+     - 8 ns input and output delay
+   * - write DQ and DM
+     - bottom
+     - ``dqs_wr`` of the lane, both edges
+     - valid 3.25 ns either side of each strobe edge
+   * - read DQ
+     - bottom
+     - ``dqs_rd`` of the lane, both edges
+     - input delay 1.75 to 8.25 ns
+   * - command, address, output enables, ``dram_rd_en``
+     - bottom, centre
+     - ``ck``
+     - 9 ns output delay
+   * - scan
+     - right
+     - shift clocks
+     - 12 ns input and output delay
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF.
+
+Lane budgets
+~~~~~~~~~~~~
+
+Each bit lasts 10 ns (100 Mb/s per pin). The SoC's I/O cells, the package,
+the board and the devices use 65% of it, 6.5 ns, which leaves 3.5 ns to the
+block, 1.75 ns on each side of the data eye.
+
+On the write side, DQ and DM are launched on the ``clk_mem`` falling edge a
+quarter ck (5 ns) ahead of each strobe edge, so each transition sits 5 ns from
+the strobe edges on both sides. The pins must hold the data 3.25 ns either
+side of each edge, so a transition may move by 5 - 3.25 = 1.75 ns. Of that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the 1.75 ns
+     - setup side (ns)
+     - hold side (ns)
+   * - duty movement of the ``clk_mem`` falling edge
+     - 0.5
+     - 0.5
+   * - DQ-to-DQS offset from the layout, each corner
+     - 0.5
+     - 0.5
+   * - clock uncertainty
+     - 0.6
+     - 0.05
+   * - left
+     - 0.15
+     - 0.7
+
+The 0.5 ns duty movement is half of the ±1.0 ns offset target for each lane's
+DQ and DM against its strobe, and the constraints model it as source latency
+on the falling edge.
+
+On the read side, DQ is valid 1.75 ns either side of each delayed strobe
+edge, so the input delay is 1.75 ns minimum and 10 - 1.75 = 8.25 ns maximum.
+With strobe insertion I (at most 1.0 ns) and DQ path delay d to the capture
+registers, the setup slack is 1.75 - 0.6 + I - d - t_setup and the hold slack
+is 1.75 - 0.05 - I + d - t_hold. The DQ paths must therefore track the strobe
+tree, and the skew within a lane must stay at or below 0.2 ns.
+
+Command outputs
+~~~~~~~~~~~~~~~
+
+Command, address and output enables load on the ``clk_mem`` edge at which ck
+falls, from registers beside the ck toggle register under one clock leaf, so
+they change 10 ns before the ck rise that samples them. The timer sees a 10 ns
+setup relation, and 9 ns of output delay with 0.6 ns of uncertainty leave
+0.4 ns for the command path's lag behind ck at the pins. The hold check is
+moved one ``clk_mem`` cycle by a multicycle exception, because these
+registers change only on that edge. An assertion in the RTL checks that.
+
+Floorplan
+---------
+
+The figures in this section are the plan's first estimates. Synthesis and
+placement report the real cell areas, and the flow writes them into the run
+records. At RTL freeze the outline is recomputed from them and joins the
+limits.
+
+Outline
+~~~~~~~
+
+Six SRAMs of 784.48 x 118.78 um take 0.559 mm2. With about 0.60 mm2 of
+cells, 53% utilization needs (0.60 + 0.559) / 0.53 = 2.187 mm2 of core. A
+1.6:1 rectangle of that area is 1,871 x 1,169 um. The floorplan uses
+1,880 x 1,175 um (52.5%) to fit the SRAM columns and the bands below.
+
+SRAM columns and spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are placed unrotated in two columns. Every SRAM has a 10 um
+placement halo on all sides. Across the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+   * - two SRAMs
+     - 1,568.96
+   * - central spine
+     - 270
+   * - left and right margins
+     - 2 x 20.52
+   * - total
+     - 1,880
+
+The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally, so every
+vertical signal between the top band, the channel and the bottom band runs in
+the spine. After the halos the spine is 250 um wide. With Metal2 and Metal4
+at a 0.48 um pitch and about 60% of their tracks free between cells, it
+carries about 2.5 signals per um, or about 625 signals. Four unmultiplexed
+64-bit client fetch buses and their strobes would need about 700 at the
+crossing to the bottom band, so the fetch data must be multiplexed before it
+enters the spine, or the spine widened. The netlist's count replaces this
+estimate.
+
+Bands
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, bottom to top
+     - height (um)
+     - contents and basis
+   * - lane regions
+     - 100
+     - nine lanes and the command group, see below
+   * - bottom band
+     - 240
+     - ``dmc_rd_align``, write-data and command FIFOs, ``dmc_cmd_gen``, correction, merge and encoders
+   * - SRAM row 3
+     - 118.78
+     - merge SRAM (left) and old-burst SRAM (right), pins facing down to the bottom band
+   * - gap
+     - 20
+     - the halos of the non-pin edges of rows 3 and 2, without cells
+   * - SRAM row 2
+     - 118.78
+     - client 2 and 3 SRAMs, flipped, pins facing up
+   * - channel
+     - 120
+     - the four client SRAM interfaces and the read-data registers beside the DOUT pins
+   * - SRAM row 1
+     - 118.78
+     - client 0 and 1 SRAMs, pins facing down
+   * - top band
+     - 338.66
+     - client ports 0 to 3, queues and strobe stores, APB and registers at the left
+   * - total
+     - 1,175
+     -
+
+The channel height follows from its horizontal routing. About 140 signals
+connect each client SRAM (64 in, 64 out, address and controls), and in each
+half of the channel two SRAMs, 280 signals, run toward the spine. Metal3 and
+Metal5 at a 0.42 um pitch with about 60% of their tracks free carry
+2 x 0.6 / 0.42 = 2.9 signals per um of height, so 280 signals need 98 um.
+With the two 10 um halos that gives 118 um, rounded to 120 um.
+
+The top band takes what remains of the outline. The SRAM data pins are read
+into registers beside the pins, because the data leaves the pins 5.2 ns after
+the clock at the slow corner. SRAM inputs need about 1 ns of hold at the slow
+corner, which the flow meets with delay cells on the input side only.
+
+Lane regions
+~~~~~~~~~~~~
+
+Each lane holds about 7,500 um2 of cells: capture registers, lane FIFO,
+strobe tree and test clock mux, DQ, DM and DQS output registers. At no more
+than 60% density a lane needs 12,500 um2, 125 um of width at 100 um of
+height. The bottom edge gives each of the nine lanes and the command group
+about 188 um, so a region 150 um wide fills to 50% and leaves 38 um between
+neighbours for the lane's routes to the bottom band. The command group, with
+the ck toggle register and the command registers under one clock leaf, sits
+between lane 8 and lane 4.
+
+The bottom edge carries 21 pins per lane (8 ``dram_dq_out``, 8
+``dram_dq_in``, ``dram_dm_out``, ``dram_dqs_wr``, ``dram_dqs_rd``,
+``dram_dq_oe`` and ``dram_dqs_oe``), 23 command pins and ``clk_mem`` and
+``mem_rst_n``, 214 in all. From left to right the order is lanes 0 to 3,
+lane 8, ck and command, lanes 4 to 7, and each lane's pins stay together.
+
+Power grid
+----------
+
+The grid uses Metal1 rails in every standard-cell row, horizontal Metal5
+straps and vertical TopMetal1 straps. Metal5 straps also cross every SRAM's
+Metal4 supply pins. TopMetal2 belongs to the SoC. Signals use Metal1 to
+Metal5.
+
+The block's grid is fed only where its TopMetal1 straps cross the SoC's
+TopMetal2 straps, one VDD and one VSS strap every 150 um across the block, as
+the integration notes state. Over the 1,175 um height each TopMetal1 strap
+therefore meets 7 or 8 straps of each rail. Between two feeds no point of a
+strap is more than 75 um from one, and at the ends of a strap up to 150 um,
+depending on where the SoC's straps fall. The static IR analysis places its supply
+points at exactly those crossings and must stay at or below 3% of the supply
+on each rail, within the LEF's DC current density limits. The 3% is the block's own
+share, and the drop in the SoC's grid up to its TopMetal2 straps comes on top
+of it.
+
+Verification plan
+-----------------
+
+The self-checking testbench drives the four clients and APB from a reference
+model and checks every response against it, with a DDR device model that
+checks the -6 timings, the refresh count and every command. Every run checks
+``fault_skip`` and the RTL assertions (command registers change only where ck
+falls, every executed write has its four entries at the decision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - sustained traffic on all four clients, prints ``FIGURE slot_use_pct N``, the share of client slots that moved a burst (limit 100), and gives the activity for power
+   * - ``test=ecc``
+     - single and double bit errors in client reads, RMW old data and scrub reads
+   * - ``test=collide``
+     - same-burst collisions between clients, RMW waits and their order with the table 0 1 I 0 R S 2 3, client 1's latency against H_1, scrub staleness
+   * - ``test=rmw``
+     - the write-back deadline with a client owning k, k + 2 and k + 3, fully strobed beats over uncorrectable old data
+   * - ``test=strobe``
+     - a dropped strobe edge on lane 8 and on lane 3, a glitch at the window close, an extra first entry, a strobe phase sweep of 0 to 20 ns
+   * - ``test=commit``
+     - commits in mid-traffic between tables that differ in slots 0 and 1 and from 32 to 8 slots, refused and deferred commits, RMW then disable
+   * - ``test=reset_core``
+     - a core reset alone in mid-traffic, and an access in the first cycle after it ends
+   * - ``test=reset_mem``
+     - a memory reset alone in the same way
+   * - ``test=reset_apb``
+     - an APB reset alone in the same way, with a calibrated window that the reset values would fail
+   * - ``test=reset_min``
+     - each reset at its minimum length, alone and together, from a random start state and at each cycle of a transfer between clocks
+   * - ``test=apb``
+     - every register, reset values, refused transfers
+   * - ``test=scrub``
+     - the scrub walk and its write-backs
+
+The protocol models run with ``make model`` outside CI. The message model
+holds announcements, descriptors, write data, returns, pending write-backs,
+stale scrubs, commits and resets, with each side's pointer and its
+synchronized copy as state. The planner model runs cycle by cycle with the
+two-slot lead and the read return latency. Their findings, and what each
+model leaves out, are in the protocol model document.
+
+The sign-off command checks the testbench on RTL and netlists, equivalence,
+crossings, timing in both modes at both corners, the layout and the power
+grid. The project's own scripts cover the rest:
+
+* the scan shift simulation through all 16 chains, with every ``dram_dqs_rd`` held at 0
+* a short four-state simulation in which no control output is unknown after reset
+* clock insertion and skew (``clk_core`` 2.7 and 0.6 ns, ``clk_mem`` 2.7 and 0.5 ns, each ``dqs_rd`` 1.0 ns and 0.2 ns within its lane)
+* the DQ and DM offsets against DQS, within ±1.0 ns at both corners, and the per-lane table for the hand-off
+* the 4-cycle read latency, current density against the LEF, utilization, and the floorplan CI check of the lane region density, keep-outs, pin sides, macro orientation, chains and routing layers
+
+The block is flat, so no timing across a hierarchy is needed.
+
+RTL freeze record
+-----------------
+
+RTL freeze is not declared yet. When it is, this section records the commit,
+the synthesized and placed areas, the outline fixed from 53% utilization,
+and the testbench, coverage and mutant figures at that commit.
