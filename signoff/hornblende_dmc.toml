@@ -1,0 +1,25 @@
+include = "signoff/hornblende_dmc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/syn/hornblende_dmc.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hornblende_dmc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hornblende_dmc_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after the first global placement"
