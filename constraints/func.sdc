@@ -1,0 +1,120 @@
+# Hornblende-DMC functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Primary clocks
+set core_period 7.142
+set mem_period 10.0
+set apb_period 20.0
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_mem -period $mem_period [get_ports clk_mem]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+
+# The clk_mem falling edge moves by 0.5 ns over the 45 to 55% duty range.
+# Model that as source latency on the falling edge alone, because it is half of the DQ-to-DQS offset budget.
+set_clock_latency -source -fall -early -0.5 [get_clocks clk_mem]
+set_clock_latency -source -fall -late 0.5 [get_clocks clk_mem]
+
+# Forwarded clocks
+create_generated_clock -name ck -source [get_ports clk_mem] -divide_by 2 [get_ports dram_ck]
+create_generated_clock -name ck_n -source [get_ports clk_mem] -divide_by 2 -invert [get_ports dram_ck_n]
+for {set lane 0} {$lane < 9} {incr lane} {
+    create_generated_clock -name dqs_wr$lane -source [get_ports clk_mem] -divide_by 2 [get_ports "dram_dqs_wr[$lane]"]
+}
+
+# Read strobes, of unknown phase
+for {set lane 0} {$lane < 9} {incr lane} {
+    create_clock -name dqs_rd$lane -period 20.0 [get_ports "dram_dqs_rd[$lane]"]
+}
+
+# Uncertainty
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_clock_uncertainty -setup 0.214 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_mem]
+set_clock_uncertainty -setup 0.60 [get_clocks {ck ck_n dqs_wr* dqs_rd* pclk}]
+
+# Test inputs are held low by the SoC outside test.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is held low by the SoC outside test.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/electrical.sdc
+
+# Client ports, top edge
+set client_inputs [get_ports -filter "direction == input" client*]
+set client_outputs [get_ports -filter "direction == output" client*]
+set_input_delay {*}[at_mean_arrival clk_core] -max 3.2 $client_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $client_inputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 3.2 $client_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $client_outputs
+
+# APB, left edge
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}[at_mean_arrival pclk] -max 8.0 $apb_inputs
+set_input_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_inputs
+set_output_delay {*}[at_mean_arrival pclk] -max 8.0 $apb_outputs
+set_output_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_outputs
+
+# Write lanes against their strobes, both edges
+for {set lane 0} {$lane < 9} {incr lane} {
+    set bits [lmap bit {0 1 2 3 4 5 6 7} {expr {8 * $lane + $bit}}]
+    set data [get_ports [concat [lmap bit $bits {format {dram_dq_out[%d]} $bit}] [format {dram_dm_out[%d]} $lane]]]
+    set_output_delay -clock dqs_wr$lane -max 3.25 $data
+    set_output_delay -clock dqs_wr$lane -max 3.25 -clock_fall -add_delay $data
+    set_output_delay -clock dqs_wr$lane -min -3.25 -add_delay $data
+    set_output_delay -clock dqs_wr$lane -min -3.25 -clock_fall -add_delay $data
+}
+
+# Read lanes against their delayed strobes, both edges
+for {set lane 0} {$lane < 9} {incr lane} {
+    set bits [lmap bit {0 1 2 3 4 5 6 7} {expr {8 * $lane + $bit}}]
+    set data [get_ports [lmap bit $bits {format {dram_dq_in[%d]} $bit}]]
+    set_input_delay -clock dqs_rd$lane -max 8.25 $data
+    set_input_delay -clock dqs_rd$lane -max 8.25 -clock_fall -add_delay $data
+    set_input_delay -clock dqs_rd$lane -min 1.75 -add_delay $data
+    set_input_delay -clock dqs_rd$lane -min 1.75 -clock_fall -add_delay $data
+}
+
+# Command, address, enables and read window against the forwarded clock
+set command_ports [get_ports {dram_cke dram_cs_n dram_ras_n dram_cas_n dram_we_n dram_ba[*] dram_a[*] dram_dq_oe[*] dram_dqs_oe[*] dram_rd_en}]
+set_output_delay -clock ck -max 9.0 $command_ports
+set_output_delay -clock ck -min 0.0 $command_ports
+
+# These registers load only on the clk_mem rising edge at which ck falls (RTL assertion
+# command_loads_on_ck_fall), so each value is held 10 ns past the ck rise that takes it.
+set_multicycle_path -hold -start 1 -rise_from [get_clocks clk_mem] -to $command_ports
+
+# The falling-edge half of the read window loads only on the clk_mem falling edge 5 ns after a
+# ck rise (RTL assertion rd_en_fall_loads_while_ck_high), so it has 15 ns to the next ck rise.
+set_multicycle_path -setup -start 2 -fall_from [get_clocks clk_mem] -to [get_ports dram_rd_en]
+# Restore the hold check of that register to the ck rise 5 ns before its launch edge.
+set_multicycle_path -hold -start 1 -fall_from [get_clocks clk_mem] -to [get_ports dram_rd_en]
+
+
+# Scan ports against the functional clock of their chain: chains 0 to 8 hold read lanes 0 to 8,
+# 9 the memory domain, 10 the APB domain and 11 to 15 the core domain
+set chain_clock {dqs_rd0 dqs_rd1 dqs_rd2 dqs_rd3 dqs_rd4 dqs_rd5 dqs_rd6 dqs_rd7 dqs_rd8 clk_mem pclk clk_core clk_core clk_core clk_core clk_core}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set clock [lindex $chain_clock $chain]
+    set_input_delay {*}[at_mean_arrival $clock] -max 2.0 [get_ports "scan_in[$chain]"]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in[$chain]"]
+    set_output_delay {*}[at_mean_arrival $clock] -max 2.0 [get_ports "scan_out[$chain]"]
+    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_out[$chain]"]
+}
+
+source constraints/crossings.sdc
+
+# Each read lane FIFO is written on its strobe and read by the core through Gray pointers.
+# Bound every path between them to one core period, which keeps the pointer bits within one
+# core clock of each other, and drop the hold check.
+for {set lane 0} {$lane < 9} {incr lane} {
+    # Lane entries and write pointer into the core, bounded as above
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks dqs_rd$lane] -to [get_clocks clk_core]
+    # Their hold check is dropped for the same reason.
+    set_false_path -hold -from [get_clocks dqs_rd$lane] -to [get_clocks clk_core]
+    # Core read pointer and lane reset into the lane, bounded as above
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks dqs_rd$lane]
+    # Their hold check is dropped for the same reason.
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks dqs_rd$lane]
+}
