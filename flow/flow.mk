@@ -1,0 +1,72 @@
+# Layout flow: one database per stage, redone when the content of its inputs changes
+
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= $(BUILD)/flow
+DESIGN_TOP := hornblende_dmc
+QUEUE_DEPTH ?=
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SYNTH_PARAMETERS = $(if $(QUEUE_DEPTH),QUEUE_DEPTH=$(QUEUE_DEPTH))
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc constraints/crossings.sdc
+
+export FLOW_DIR DESIGN_TOP THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Write the digest of a stage's inputs; the file is touched only when the digest changes
+define stage_sum
+	@mkdir -p $(FLOW_DIR)/logs
+	@{ sha256sum $(filter-out FORCE,$(2)); echo '$(3)'; } > $(FLOW_DIR)/$(1).sum.new
+	@if cmp -s $(FLOW_DIR)/$(1).sum.new $(FLOW_DIR)/$(1).sum; then rm $(FLOW_DIR)/$(1).sum.new; \
+	else mv $(FLOW_DIR)/$(1).sum.new $(FLOW_DIR)/$(1).sum; echo "$(1): inputs changed"; fi
+endef
+
+# Run one step, keep its log, and record its runtime
+define run_step
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/runtimes.txt; \
+	  grep -hE '^(synthesized|outline|top band|placed |fence|timing setup|[a-z_ ]+: setup WNS|cells|area|scan|power grid|chain|density|lane|check)' $(FLOW_DIR)/logs/$(1).log || true; \
+	else tail -40 $(FLOW_DIR)/logs/$(1).log; echo "$(1) failed, log in $(FLOW_DIR)/logs/$(1).log"; exit 1; fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/1_synth.sum: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) FORCE
+	$(call stage_sum,1_synth,$^,$(TOOL_VERSIONS) $(SYNTH_PARAMETERS))
+
+$(FLOW_DIR)/1_synth/netlist.v: $(FLOW_DIR)/1_synth.sum
+	$(call run_step,1_synth,env SYNTH_DIR=$(FLOW_DIR)/1_synth SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=constraints/func.sdc $(run_synthesis))
+
+# A layout stage: name, inputs, script
+define layout_stage
+$(FLOW_DIR)/$(1).sum: $(2) $(3) $(FLOW_COMMON) FORCE
+	$$(call stage_sum,$(1),$$^,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	$$(call run_step,$(1),$$(run_layout) $(3))
+endef
+
+$(eval $(call layout_stage,2_floorplan,$(FLOW_DIR)/1_synth/netlist.v $(CONSTRAINTS),flow/floorplan.tcl))
+$(eval $(call layout_stage,3_pdn,$(FLOW_DIR)/2_floorplan.odb,flow/pdn.tcl))
+$(eval $(call layout_stage,4_scan,$(FLOW_DIR)/3_pdn.odb,flow/scan_swap.tcl))
+$(eval $(call layout_stage,5_global_place,$(FLOW_DIR)/4_scan.odb flow/scan_stitch.tcl $(CONSTRAINTS),flow/global_place.tcl))
+$(eval $(call layout_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb $(CONSTRAINTS),flow/detail_place.tcl))
+$(eval $(call layout_stage,7_cts,$(FLOW_DIR)/6_detail_place.odb $(CONSTRAINTS),flow/cts.tcl))
+$(eval $(call layout_stage,8_global_route,$(FLOW_DIR)/7_cts.odb $(CONSTRAINTS),flow/global_route.tcl))
+$(eval $(call layout_stage,9_detail_route,$(FLOW_DIR)/8_global_route.odb,flow/detail_route.tcl))
+$(eval $(call layout_stage,10_antenna,$(FLOW_DIR)/9_detail_route.odb,flow/antenna.tcl))
+$(eval $(call layout_stage,11_fill,$(FLOW_DIR)/10_antenna.odb $(CONSTRAINTS),flow/fill.tcl))
+$(eval $(call layout_stage,12_eco,$(FLOW_DIR)/11_fill.odb $(wildcard eco/*.tcl) $(CONSTRAINTS),flow/eco.tcl))
+
+# GDS merge of the final layout with the kit's cells and SRAM
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_eco.odb flow/merge_gds.py
+	$(call run_step,gds,klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/12_eco.def -rd out=$@)
+
+.PHONY: synth floorplan place route layout gds FORCE
+synth: $(FLOW_DIR)/1_synth/netlist.v
+floorplan: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/6_detail_place.odb
+route: $(FLOW_DIR)/11_fill.odb
+layout: $(FLOW_DIR)/12_eco.odb
+gds: $(FLOW_DIR)/final.gds
+FORCE:

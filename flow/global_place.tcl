@@ -1,0 +1,22 @@
+# Global placement
+
+source flow/setup.tcl
+open_stage 4_scan slow
+read_constraints {constraints/func.sdc constraints/layout.sdc}
+set_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Take out the synthesis buffers, which were chosen before the cells had places
+remove_buffers
+
+# Place, then stitch the scan chains by the placement
+global_placement -density $placement_density -pad_left 1 -pad_right 1
+source flow/scan_stitch.tcl
+
+# Repair slew, capacitance and fanout on the placed wires
+estimate_parasitics -placement
+repair_design -case_ports
+check_constraints
+report_slack "global placement"
+
+save_stage 5_global_place

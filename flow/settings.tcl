@@ -1,0 +1,57 @@
+# Flow settings
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 1.6
+set die_margin 10.0
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_edge_margin 20.0
+set sram_halo 8.0
+set lane_band_height 100.0
+set bottom_band_height 240.0
+set sram_gap 20.0
+set sram_channel 120.0
+set command_region_width 160.0
+set lane_region_margin 10.0
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch 2.4
+
+# Power grid
+set rail_width 0.44
+set topmetal1_width 4.0
+set topmetal1_pitch 75.0
+set sram_metal5_width 2.0
+set sram_metal5_pitch 20.0
+
+# Routing
+set min_routing_layer Metal1
+set max_routing_layer Metal5
+
+# Scan
+set scan_chains 16
+set scan_flop_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Placement
+set placement_density 0.62
+set lane_region_density 0.60
+
+# Clock tree
+set cts_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Fill, without decap cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Scan exclusions: first stages of synchronizers, which must read nothing but the other clock
+set scan_exclude {*.stage1* *.u_sync*.sync_q[0]*}

@@ -1,0 +1,101 @@
+# Common session setup
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_dir $::env(FLOW_DIR)
+set top $::env(DESIGN_TOP)
+source flow/settings.tcl
+
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# Read the kit views, for the slow corner alone or for both
+proc read_views {corners} {
+    global tech_lef cell_lef sram_lef corner_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
+        }
+    } else {
+        foreach lib $corner_libs([lindex $corners 0]) { read_liberty $lib }
+    }
+}
+
+# Open a saved stage
+proc open_stage {name corners} {
+    global flow_dir
+    read_views $corners
+    read_db $flow_dir/$name.odb
+}
+
+# Read the constraints and stop on any object query that finds nothing
+proc read_constraints {files} {
+    set ::constraint_misses {}
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query ::strict_$query
+        proc ::$query args [string map [list QUERY $query] {
+            set found [uplevel 1 [list ::strict_QUERY {*}$args]]
+            if {![llength $found] && "-quiet" ni $args} { lappend ::constraint_misses "QUERY $args" }
+            return $found
+        }]
+    }
+    foreach file $files { read_sdc $file }
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {[llength $::constraint_misses]} {
+        error "constraints match nothing: [join $::constraint_misses {; }]"
+    }
+}
+
+# Set the layer parasitics of the kit's place-and-route setup
+proc set_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+}
+
+# Stop on unconstrained endpoints and other timing setup faults. Ports that carry a forwarded
+# clock are passed over, because they are clock sources with no data check of their own.
+proc check_constraints {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+    set faults {}
+    set heading ""
+    foreach line [split $report "\n"] {
+        if {[regexp {^Warning: (.*)} $line -> heading]} continue
+        set name [string trim $line]
+        if {$name eq "" || $name in $clock_ports} continue
+        lappend faults "$heading $name"
+    }
+    if {[llength $faults]} {
+        puts [join $faults "\n"]
+        error "timing setup is not clean: [llength $faults] faults"
+    }
+    puts "timing setup clean"
+}
+
+# Save a stage, with a DEF for tools that cannot read the database
+proc save_stage {name {def 0}} {
+    global flow_dir
+    write_db $flow_dir/$name.odb
+    if {$def} { write_def $flow_dir/$name.def }
+}
+
+# Print setup and hold figures of the loaded corner
+proc report_slack {label} {
+    set setup_wns [worst_slack -max]
+    set setup_tns [total_negative_slack -max]
+    set hold_wns [worst_slack -min]
+    puts [format "%s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $label $setup_wns $setup_tns $hold_wns]
+}
