@@ -1,7 +1,7 @@
 Hornblende-DMC integration notes
 ================================
 
-``hornblende_dmc`` is a flat hard block of about 1,880 x 1,175 um (the
+``hornblende_dmc`` is a flat hard block of about 1,900 x 1,190 um (the
 outline is fixed at RTL freeze) that connects four SoC clients and an APB
 port to mobile DDR devices of the -6 grade or faster, over nine byte lanes at
 100 Mb/s per pin. The block does not contain the DRAM I/O cells. Your DRAM
@@ -149,8 +149,8 @@ measured figures are in the hand-off.
 Power
 -----
 
-The block's grid consists of Metal1 rails, horizontal Metal5 straps and
-vertical TopMetal1 straps. TopMetal2 over the block is yours. The block is fed
+The block's grid consists of Metal1 rails, vertical TopMetal1 straps of each
+rail every 75 um, and Metal5 straps over the SRAMs. TopMetal2 over the block is yours. The block is fed
 only where its TopMetal1 straps cross your TopMetal2 straps. The block's
 static IR analysis assumes one VDD and one VSS TopMetal2 strap every 150 um
 across the whole block, with vias at every crossing of a strap of the same

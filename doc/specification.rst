@@ -722,48 +722,38 @@ registers change only on that edge. An assertion in the RTL checks that.
 Floorplan
 ---------
 
-The figures in this section are the plan's first estimates. Synthesis and
-placement report the real cell areas, and the flow writes them into the run
-records. At RTL freeze the outline is recomputed from them and joins the
-limits.
+The figures in this section are the plan's first estimates, from about
+0.60 mm2 of cells. The floorplan script sums the synthesized cell and SRAM
+areas, derives the outline and the bands from them in the same way, and
+prints the results, which the run records keep. At RTL freeze the outline is
+fixed from those figures and joins the limits.
 
 Outline
 ~~~~~~~
 
-Six SRAMs of 784.48 x 118.78 um take 0.559 mm2. With about 0.60 mm2 of
-cells, 53% utilization needs (0.60 + 0.559) / 0.53 = 2.187 mm2 of core. A
-1.6:1 rectangle of that area is 1,871 x 1,169 um. The floorplan uses
-1,880 x 1,175 um (52.5%) to fit the SRAM columns and the bands below.
+Six SRAMs of 784.48 x 118.78 um take 0.559 mm2. With 0.60 mm2 of cells, 53%
+utilization needs (0.60 + 0.559) / 0.53 = 2.187 mm2 of core. The 1.6:1 ratio
+applies to the die, which has a 10 um margin around the core. Solving
+(1.6 h - 20)(h - 20) = 2.187 mm2 gives a die of about 1,897 x 1,187 um and,
+rounded to sites and rows, a core of 1,876.8 x 1,164.2 um at 53.0%.
 
 SRAM columns and spine
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs are placed unrotated in two columns. Every SRAM has a 10 um
-placement halo on all sides. Across the block:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - width (um)
-   * - two SRAMs
-     - 1,568.96
-   * - central spine
-     - 270
-   * - left and right margins
-     - 2 x 20.52
-   * - total
-     - 1,880
+The SRAMs are placed unrotated in two columns, 20 um from the left and right
+core edges, with an 8 um placement halo on every side. The central spine is
+what remains: 1,876.8 - 2 x (784.48 + 20) = 267.8 um, or 251.8 um between the
+halos.
 
 The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally, so every
 vertical signal between the top band, the channel and the bottom band runs in
-the spine. After the halos the spine is 250 um wide. With Metal2 and Metal4
-at a 0.48 um pitch and about 60% of their tracks free between cells, it
-carries about 2.5 signals per um, or about 625 signals. Four unmultiplexed
-64-bit client fetch buses and their strobes would need about 700 at the
-crossing to the bottom band, so the fetch data must be multiplexed before it
-enters the spine, or the spine widened. The netlist's count replaces this
-estimate.
+the spine. With Metal2 and Metal4 at a 0.48 um pitch and about 60% of their
+tracks free between cells, the spine carries about 2.5 signals per um, or
+about 630 signals. Four separate 64-bit client fetch buses and four 64-bit
+strobe buses alone need 512 tracks, and with the response, head and tag
+signals about 700 at the crossing to the bottom band. The fetch data should
+therefore be multiplexed before it enters the spine. The netlist's count
+replaces this estimate.
 
 Bands
 ~~~~~
@@ -773,7 +763,7 @@ Bands
 
    * - band, bottom to top
      - height (um)
-     - contents and basis
+     - contents
    * - lane regions
      - 100
      - nine lanes and the command group, see below
@@ -785,7 +775,7 @@ Bands
      - merge SRAM (left) and old-burst SRAM (right), pins facing down to the bottom band
    * - gap
      - 20
-     - the halos of the non-pin edges of rows 3 and 2, without cells
+     - the halos of the non-pin edges of rows 3 and 2
    * - SRAM row 2
      - 118.78
      - client 2 and 3 SRAMs, flipped, pins facing up
@@ -796,10 +786,10 @@ Bands
      - 118.78
      - client 0 and 1 SRAMs, pins facing down
    * - top band
-     - 338.66
+     - 327.9
      - client ports 0 to 3, queues and strobe stores, APB and registers at the left
-   * - total
-     - 1,175
+   * - core
+     - 1,164.2
      -
 
 The channel height follows from its horizontal routing. About 140 signals
@@ -807,12 +797,14 @@ connect each client SRAM (64 in, 64 out, address and controls), and in each
 half of the channel two SRAMs, 280 signals, run toward the spine. Metal3 and
 Metal5 at a 0.42 um pitch with about 60% of their tracks free carry
 2 x 0.6 / 0.42 = 2.9 signals per um of height, so 280 signals need 98 um.
-With the two 10 um halos that gives 118 um, rounded to 120 um.
+With the two 8 um halos that gives 114 um, rounded up to 120 um. The 20 um
+gap holds the two halos and leaves a 4 um strip, one row of cells.
 
-The top band takes what remains of the outline. The SRAM data pins are read
-into registers beside the pins, because the data leaves the pins 5.2 ns after
-the clock at the slow corner. SRAM inputs need about 1 ns of hold at the slow
-corner, which the flow meets with delay cells on the input side only.
+The top band takes what remains of the core, and the floorplan script stops
+if it falls below 200 um or the spine below 150 um. The SRAM data pins are
+read into registers beside the pins, because the data leaves the pins 5.2 ns
+after the clock at the slow corner. SRAM inputs need about 1 ns of hold at the
+slow corner, which the flow meets with delay cells on the input side only.
 
 Lane regions
 ~~~~~~~~~~~~
@@ -820,11 +812,11 @@ Lane regions
 Each lane holds about 7,500 um2 of cells: capture registers, lane FIFO,
 strobe tree and test clock mux, DQ, DM and DQS output registers. At no more
 than 60% density a lane needs 12,500 um2, 125 um of width at 100 um of
-height. The bottom edge gives each of the nine lanes and the command group
-about 188 um, so a region 150 um wide fills to 50% and leaves 38 um between
-neighbours for the lane's routes to the bottom band. The command group, with
-the ck toggle register and the command registers under one clock leaf, sits
-between lane 8 and lane 4.
+height. The command group gets 160 um, and the nine lanes share the rest of
+the bottom edge, 190.6 um each. With 10 um between neighbouring fences for
+the lanes' routes to the bottom band, each lane fence is 180.6 um wide and
+fills to about 42%. The command group, with the ck toggle register and the
+command registers under one clock leaf, sits between lane 8 and lane 4.
 
 The bottom edge carries 21 pins per lane (8 ``dram_dq_out``, 8
 ``dram_dq_in``, ``dram_dm_out``, ``dram_dqs_wr``, ``dram_dqs_rd``,
@@ -835,19 +827,24 @@ lane 8, ck and command, lanes 4 to 7, and each lane's pins stay together.
 Power grid
 ----------
 
-The grid uses Metal1 rails in every standard-cell row, horizontal Metal5
-straps and vertical TopMetal1 straps. Metal5 straps also cross every SRAM's
-Metal4 supply pins. TopMetal2 belongs to the SoC. Signals use Metal1 to
-Metal5.
+The grid consists of Metal1 rails in every standard-cell row, vertical
+TopMetal1 straps of each rail every 75 um, and horizontal Metal5 straps every
+20 um over each SRAM, which land on its Metal4 supply pins. The Metal1 rails
+connect to TopMetal1 through via stacks. Over the rows the grid has no Metal5
+straps, because a Metal5 strap would run along a rail of the other net and
+block every via stack from that rail to TopMetal1. TopMetal2 belongs to the
+SoC. Signals use Metal1 to Metal5.
 
 The block's grid is fed only where its TopMetal1 straps cross the SoC's
 TopMetal2 straps, one VDD and one VSS strap every 150 um across the block, as
-the integration notes state. Over the 1,175 um height each TopMetal1 strap
-therefore meets 7 or 8 straps of each rail. Between two feeds no point of a
-strap is more than 75 um from one, and at the ends of a strap up to 150 um,
-depending on where the SoC's straps fall. The static IR analysis places its supply
-points at exactly those crossings and must stay at or below 3% of the supply
-on each rail, within the LEF's DC current density limits. The 3% is the block's own
+the integration notes state. Across the 1,877 um core each rail has 25
+TopMetal1 straps, and over the 1,164 um height each meets 7 or 8 straps of its
+rail, about 190 feeds per rail. No cell is more than 37.5 um along its rail
+from a TopMetal1 strap. Between two feeds no point of a strap is more than
+75 um from one, and at the ends of a strap up to 150 um, depending on where
+the SoC's straps fall. The static IR analysis places its supply points at
+exactly those crossings and must stay at or below 3% of the supply on each
+rail, within the LEF's DC current density limits. The 3% is the block's own
 share, and the drop in the SoC's grid up to its TopMetal2 straps comes on top
 of it.
 
