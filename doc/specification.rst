@@ -244,7 +244,8 @@ does not cause a skip on purpose.
 For a client write the fetch starts when the planner has the announcement,
 about 320 ns before the slot plus up to 21 ns for the toggle synchronizer. The
 fetch, encode and push take about 93 ns, so the entries are ready about
-165 ns before the 40 ns deadline.
+165 ns before the 40 ns deadline. The write-data FIFO holds two bursts and
+has room by then, because slot s sends its entries at m = 3 to 9 of slot s.
 
 Read framing
 ------------
@@ -383,8 +384,9 @@ write-back, so the access starts at most 2 + 2 G_c slots after it is ready
 
 A head that waits on burst X can have ahead of it the client's own pending
 write-back on X and one waiting RMW from each of the three other clients.
-Every other client b needs at most G_b slots to reach its read slot after the
-write-back before it is planned, and at most B_b more for its own write-back.
+Each other client b reaches its read slot at most G_b slots after the
+write-back ahead of it has been planned, and its own write-back at most B_b
+slots after that.
 A scrub write-back on X can also be pending when the wait starts and again
 after each of the up to four client write-backs, because each of those makes
 a scrub result on X stale and the scrubber reads X again. Each such
@@ -397,8 +399,8 @@ of these, at most G_c later. The bound for one head access, in slots, is
 and a request accepted with q requests ahead of it in its queue starts at
 most 2 + (q + 1)(H_c - 2) slots after its acceptance (for a write, after its
 eighth beat). A read returns its last beat at most 304 ns after its slot
-starts. A direct write is on the devices 120 ns after its slot starts, and a
-byte-masked write B_c slots after its read slot.
+starts. A direct write has its data on the devices 120 ns after its slot starts, and
+a byte-masked write B_c slots after its read slot.
 
 For the table 0 1 I 0 R S 2 3 (F = 8) used by the ``collide`` run:
 
@@ -536,8 +538,9 @@ the new table with the announcement of the new frame's slot 0, at m = 0 of
 the second-last slot of the old frame, and execution switches at the frame
 start. Every slot is thus announced and executed from the same table. The
 new read window applies from the first read of the new frame, and a read in
-the last old slot closes with the old setting. From the request, a commit
-takes up to one frame plus two slots, 34 slots or 5.44 us.
+the last old slot closes with the old setting. Unless it is deferred, a commit
+takes effect at most one frame plus two slots after the request reaches the
+memory side, 34 slots or 5.44 us with 32 slots.
 
 Resets
 ------
@@ -905,6 +908,13 @@ grid. The project's own scripts cover the rest:
 * the 4-cycle read latency, current density against the LEF, utilization, and the floorplan CI check of the lane region density, keep-outs, pin sides, macro orientation, chains and routing layers
 
 The block is flat, so no timing across a hierarchy is needed.
+
+CI runs on every landing. It runs the sign-off command on the lock, the design
+and the testbench, with mutants once the testbench passes and coverage from
+RTL freeze on. It runs the flow through global placement, which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply, proves that netlist equal to the RTL, and runs the
+signoff early run and the floorplan CI check on the placed database.
 
 RTL freeze record
 -----------------
