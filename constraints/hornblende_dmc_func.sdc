@@ -81,16 +81,17 @@ set command_ports [get_ports {dram_cke dram_cs_n dram_ras_n dram_cas_n dram_we_n
 set_output_delay -clock ck -max 9.0 $command_ports
 set_output_delay -clock ck -min 0.0 $command_ports
 
-# These registers load only on the clk_mem rising edge at which ck falls (RTL assertion
-# command_loads_on_ck_fall), so each value is held 10 ns past the ck rise that takes it.
-set_multicycle_path -hold -start 1 -rise_from [get_clocks clk_mem] -to $command_ports
+# Command, address and enable registers load only on the clk_mem rising edge at which ck falls
+# (u_cmd_gen.cmd_edge, checked by the RTL assertion on those registers in dmc_cmd_gen), so each
+# value is held 10 ns past the ck rise that takes it. The read window is left out.
+set held_ports [get_ports {dram_cke dram_cs_n dram_ras_n dram_cas_n dram_we_n dram_ba[*] dram_a[*] dram_dq_oe[*] dram_dqs_oe[*]}]
+set_multicycle_path -hold -start 1 -rise_from [get_clocks clk_mem] -to $held_ports
 
-# The falling-edge half of the read window loads only on the clk_mem falling edge 5 ns after a
-# ck rise (RTL assertion rd_en_fall_loads_while_ck_high), so it has 15 ns to the next ck rise.
+# The falling-edge half of the read window, u_cmd_gen.rd_en_fall_q, may load only on the clk_mem
+# falling edge 5 ns after a ck rise (while u_cmd_gen.ck_q is 1), so it has 15 ns to the next ck rise.
 set_multicycle_path -setup -start 2 -fall_from [get_clocks clk_mem] -to [get_ports dram_rd_en]
 # Restore the hold check of that register to the ck rise 5 ns before its launch edge.
 set_multicycle_path -hold -start 1 -fall_from [get_clocks clk_mem] -to [get_ports dram_rd_en]
-
 
 # Scan ports against the functional clock of their chain: chains 0 to 8 hold read lanes 0 to 8,
 # 9 the memory domain, 10 the APB domain and 11 to 15 the core domain
