@@ -30,4 +30,4 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::en
 synthesize -stages $out/stages
 report_results
 report_cell_usage
-write_netlist $out/netlist.v
+write_netlist $out/$::env(DESIGN_TOP).v
