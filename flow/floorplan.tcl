@@ -2,9 +2,9 @@
 
 source flow/setup.tcl
 read_views slow
-read_verilog $flow_dir/1_synth/netlist.v
+read_verilog $::env(SYNTH_DIR)/$top.v
 link_design $top
-read_constraints constraints/func.sdc
+read_constraints constraints/hornblende_dmc_func.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,15 +1,16 @@
 # Layout flow: one database per stage, redone when the content of its inputs changes
 
 DESIGN_JSON ?= design.json
-FLOW_DIR ?= $(BUILD)/flow
+FLOW_DIR ?= $(BUILD)/pnr
+SYNTH_DIR ?= $(BUILD)/syn
 DESIGN_TOP := hornblende_dmc
 QUEUE_DEPTH ?=
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SYNTH_PARAMETERS = $(if $(QUEUE_DEPTH),QUEUE_DEPTH=$(QUEUE_DEPTH))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc constraints/crossings.sdc
+CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-export FLOW_DIR DESIGN_TOP THREADS
+export FLOW_DIR SYNTH_DIR DESIGN_TOP THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Write the digest of a stage's inputs; the file is touched only when the digest changes
@@ -34,8 +35,8 @@ endef
 $(FLOW_DIR)/1_synth.sum: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) FORCE
 	$(call stage_sum,1_synth,$^,$(TOOL_VERSIONS) $(SYNTH_PARAMETERS))
 
-$(FLOW_DIR)/1_synth/netlist.v: $(FLOW_DIR)/1_synth.sum
-	$(call run_step,1_synth,env SYNTH_DIR=$(FLOW_DIR)/1_synth SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=constraints/func.sdc $(run_synthesis))
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/1_synth.sum
+	$(call run_step,1_synth,env SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=constraints/hornblende_dmc_func.sdc $(run_synthesis))
 
 # A layout stage: name, inputs, script
 define layout_stage
@@ -46,7 +47,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	$$(call run_step,$(1),$$(run_layout) $(3))
 endef
 
-$(eval $(call layout_stage,2_floorplan,$(FLOW_DIR)/1_synth/netlist.v $(CONSTRAINTS),flow/floorplan.tcl))
+$(eval $(call layout_stage,2_floorplan,$(SYNTH_DIR)/$(DESIGN_TOP).v $(CONSTRAINTS),flow/floorplan.tcl))
 $(eval $(call layout_stage,3_pdn,$(FLOW_DIR)/2_floorplan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,4_scan,$(FLOW_DIR)/3_pdn.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,5_global_place,$(FLOW_DIR)/4_scan.odb flow/scan_stitch.tcl $(CONSTRAINTS),flow/global_place.tcl))
@@ -60,10 +61,10 @@ $(eval $(call layout_stage,12_eco,$(FLOW_DIR)/11_fill.odb $(wildcard eco/*.tcl) 
 
 # GDS merge of the final layout with the kit's cells and SRAM
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_eco.odb flow/merge_gds.py
-	$(call run_step,gds,klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/12_eco.def -rd out=$@)
+	$(call run_step,gds,klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$@)
 
 .PHONY: synth floorplan place route layout gds FORCE
-synth: $(FLOW_DIR)/1_synth/netlist.v
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/6_detail_place.odb
 route: $(FLOW_DIR)/11_fill.odb

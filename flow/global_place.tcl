@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 open_stage 4_scan slow
-read_constraints {constraints/func.sdc constraints/layout.sdc}
+read_constraints {constraints/hornblende_dmc_func.sdc constraints/layout.sdc}
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

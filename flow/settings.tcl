@@ -54,4 +54,4 @@ set setup_margin 0.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan exclusions: first stages of synchronizers, which must read nothing but the other clock
-set scan_exclude {*.stage1* *.u_sync*.sync_q[0]*}
+set scan_exclude {*.stage1_q*}
