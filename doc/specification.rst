@@ -361,12 +361,20 @@ Per client, requests execute in order. Between clients the order is free, but
 every outcome equals some serial order. The planner enforces this with three
 rules, which the interface document states as seen from the ports:
 
-* An access to a burst with a pending, unplanned write-back (an RMW of any client, or the scrubber) waits, and its slot is idle.
+* An access to a burst with a pending, unplanned RMW write-back of any client waits, and its slot is idle.
 * Every access that waits on one burst is stamped when it first waits, and only the oldest waiter on a burst may proceed.
 * A client has at most one RMW pending, so its next byte-masked write waits for the write-back.
 
 A client's pending write-back is planned in that client's first own slot at
 least three slots after its read, ahead of its queue head.
+
+A client never waits for the scrubber. A client write to a burst whose scrub
+result is pending makes that result stale instead, and the scrubber reads the
+burst again. The planner model showed why: with a client waiting on a pending
+scrub write-back, a commit to a table without a scrub slot leaves the
+write-back unplanned and the client waiting forever. Scrub slots are table
+entries and never taken from a client, so the scrubber adds nothing to any
+client's latency.
 
 Worst-case latency
 ~~~~~~~~~~~~~~~~~~
@@ -375,7 +383,6 @@ For a table of F slots and each client c, define from the table:
 
 * G_c, the longest distance in slots between consecutive own slots of c (F for a client with one slot)
 * B_c, the longest distance from an own slot k to the first own slot at or after k + 3 (the RMW span)
-* G_S, the longest distance between consecutive scrub slots
 
 A head access that finds no hazard is executed in the first own slot
 announced after it is ready. That slot can be taken by the client's own
@@ -386,15 +393,10 @@ A head that waits on burst X can have ahead of it the client's own pending
 write-back on X and one waiting RMW from each of the three other clients.
 Each other client b reaches its read slot at most G_b slots after the
 write-back ahead of it has been planned, and its own write-back at most B_b
-slots after that.
-A scrub write-back on X can also be pending when the wait starts and again
-after each of the up to four client write-backs, because each of those makes
-a scrub result on X stale and the scrubber reads X again. Each such
-write-back is planned in the first scrub slot announced after its result, at
-most G_S slots later. The head then runs in its first own slot after the last
-of these, at most G_c later. The bound for one head access, in slots, is
+slots after that. The head then runs in its first own slot after the last of
+these, at most G_c later. The bound for one head access, in slots, is
 
-   H_c = 2 + 2 G_c + B_c + sum over b other than c of (G_b + B_b) + 5 G_S
+   H_c = 2 + 2 G_c + B_c + sum over b other than c of (G_b + B_b)
 
 and a request accepted with q requests ahead of it in its queue starts at
 most 2 + (q + 1)(H_c - 2) slots after its acceptance (for a write, after its
@@ -419,32 +421,32 @@ For the table 0 1 I 0 R S 2 3 (F = 8) used by the ``collide`` run:
      - 5
      - 5
      - 12, 1.92
-     - 105, 16.8
-     - 132.2
+     - 65, 10.4
+     - 81.0
    * - 1
      - 1
      - 8
      - 8
      - 18, 2.88
-     - 108, 17.28
-     - 136.0
+     - 68, 10.88
+     - 84.8
    * - 2
      - 6
      - 8
      - 8
      - 18, 2.88
-     - 108, 17.28
-     - 136.0
+     - 68, 10.88
+     - 84.8
    * - 3
      - 7
      - 8
      - 8
      - 18, 2.88
-     - 108, 17.28
-     - 136.0
+     - 68, 10.88
+     - 84.8
 
-With G_S = 8, the scrub term is 40 of these slots. The no-hazard column is
-the figure for traffic that never shares a burst between clients. The
+The no-hazard column is the figure for traffic that never shares a burst
+between clients. The
 planner model checks the bounded wait, and the ``collide`` run checks client
 1's latency against H_1.
 
