@@ -60,8 +60,8 @@ Write side
 ``dram_dqs_wr`` edge. At the block's pins they are valid 3.25 ns either side
 of each strobe edge. ``dram_dq_oe[i]`` and ``dram_dqs_oe[i]`` enable the DQ
 and DM drivers and the DQS driver of lane i. DM is 1 for a byte that must not
-be written. The command, the address and ``dram_rd_en`` have 9 ns of output
-delay to ``dram_ck`` at the pins. Your I/O cells, package and board must keep
+be written. The command, the address, the output enables and ``dram_rd_en`` have
+9 ns of output delay to ``dram_ck`` at the pins. Your I/O cells, package and board must keep
 within the 65% of each 10 ns bit that the budgets leave to them.
 
 Read strobes
@@ -91,9 +91,9 @@ commit.
 1. Write a few bursts with a client using full writes, with a different
    pattern in every beat and lane. Writes do not depend on the read window.
 2. For each ``rd_close`` from 30 to 36 and each ``rd_open`` from 12 to 20,
-   write ``CONFIG`` with the current ``frame_length`` and the two settings,
-   write ``COMMIT``, and poll ``STATUS`` until ``commit_busy`` is 0 and
-   ``commit_done`` is 1.
+   in steps of half a ``clk_mem`` cycle (5 ns), write ``CONFIG`` with the current ``frame_length`` and the two settings,
+   write ``COMMIT``, poll ``STATUS`` until ``commit_busy`` is 0, and check
+   that ``commit_done`` is 1.
 3. Write ``FAULT_CLEAR``, read the bursts back several times, and record a pass
    when every beat matches with ``rsp_error`` 0 and ``STATUS.fault_framing``
    stays 0.
