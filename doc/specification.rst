@@ -729,9 +729,11 @@ Floorplan
 
 The figures in this section are the plan's first estimates, from about
 0.60 mm2 of cells. The floorplan script sums the synthesized cell and SRAM
-areas, derives the outline and the bands from them in the same way, and
-prints the results, which the run records keep. At RTL freeze the outline is
-fixed from those figures and joins the limits.
+areas, derives the outline from them in the same way, gives the top band what
+remains, and prints the results, which the run records keep. The other band
+heights are flow settings, revised from the synthesized and placed areas of
+their units by the rules below. At RTL freeze the outline is fixed from those
+figures and joins the limits.
 
 Outline
 ~~~~~~~
@@ -805,8 +807,18 @@ Metal5 at a 0.42 um pitch with about 60% of their tracks free carry
 With the two 8 um halos that gives 114 um, rounded up to 120 um. The 20 um
 gap holds the two halos and leaves a 4 um strip, one row of cells.
 
+The lane band and the bottom band are sized from the cell area of their units
+at a target density, 60% in the lane fences and 50% in the bottom band, so
+that clock trees, hold buffers and repair have room. Across the 1,876.8 um
+core the bottom band's 240 um hold 0.225 mm2 of cells at 50%, the allowance
+made here for the read alignment, the FIFOs, the command generator,
+correction, merge and encoders. When synthesis reports their area A, the
+height becomes A / (0.5 x 1,876.8 um), rounded up to whole 3.78 um rows.
+
 The top band takes what remains of the core, and the floorplan script stops
-if it falls below 200 um or the spine below 150 um. The SRAM data pins are
+if it falls below 200 um or the spine below 150 um. At 327.9 um it holds the
+clients, queues, strobe stores and registers, about 0.27 mm2 of the estimate,
+at 45%. The SRAM data pins are
 read into registers beside the pins, because the data leaves the pins 5.2 ns
 after the clock at the slow corner. SRAM inputs need about 1 ns of hold at the
 slow corner, which the flow meets with delay cells on the input side only.
