@@ -818,7 +818,9 @@ height becomes A / (0.5 x 1,876.8 um), rounded up to whole 3.78 um rows.
 The top band takes what remains of the core, and the floorplan script stops
 if it falls below 200 um or the spine below 150 um. At 327.9 um it holds the
 clients, queues, strobe stores and registers, about 0.27 mm2 of the estimate,
-at 45%. The SRAM data pins are
+at 44%. The remaining 0.04 mm2 sit in the channel and the spine.
+
+The SRAM data pins are
 read into registers beside the pins, because the data leaves the pins 5.2 ns
 after the clock at the slow corner. SRAM inputs need about 1 ns of hold at the
 slow corner, which the flow meets with delay cells on the input side only.
