@@ -387,7 +387,7 @@ For a table of F slots and each client c, define from the table:
 A head access that finds no hazard is executed in the first own slot
 announced after it is ready. That slot can be taken by the client's own
 write-back, so the access starts at most 2 + 2 G_c slots after it is ready
-(2 for the announcement lead).
+(2 for the announcement advance).
 
 A head that waits on burst X can have ahead of it the client's own pending
 write-back on X and one waiting RMW from each of the three other clients.
@@ -910,7 +910,7 @@ The protocol models run with ``make model`` outside CI. The message model
 holds announcements, descriptors, write data, returns, pending write-backs,
 stale scrubs, commits and resets, with each side's pointer and its
 synchronized copy as state. The planner model runs cycle by cycle with the
-two-slot lead and the read return latency. Their findings, and what each
+two-slot announcement advance and the read return latency. Their findings, and what each
 model leaves out, are in the protocol model document.
 
 The sign-off command checks the testbench on RTL and netlists, equivalence,
