@@ -345,8 +345,9 @@ slot does nothing.
 To change the table, write ``TABLE0`` to ``TABLE3`` and ``CONFIG``, then write
 ``COMMIT``. While ``commit_busy`` is 1 those writes are refused. The commit is
 checked, and refused (``commit_refused``) unless ``frame_length`` is 8 to 32,
-the first ``frame_length`` slots hold at least one refresh slot, and every
-client enabled in ``CLIENT_ENABLE`` owns at least one slot. A valid commit
+the first ``frame_length`` slots hold at least one refresh slot, every
+client enabled in ``CLIENT_ENABLE`` owns at least one slot, and ``rd_open`` is
+less than ``rd_close``, which is at most 43. A valid commit
 that gives no slot to a client that still has queued requests or a pending
 read-modify-write is deferred (``commit_deferred``) until that work is done.
 To remove a client, clear its ``CLIENT_ENABLE`` bit first, then commit the
@@ -377,7 +378,7 @@ clocks running.
      - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response.
    * - ``mem_rst_n``
      - 8 ``clk_mem`` cycles
-     - returns the devices to the initialization sequence, so the contents are lost. Every read accepted by the core side and not yet answered is answered with eight beats of ``rsp_error``. Queued writes are dropped.
+     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side and not yet answered is answered with eight beats of ``rsp_error``. Queued writes are dropped.
    * - ``presetn``
      - 8 ``pclk`` cycles
      - restores the registers to their reset values. The active table and read window settings are kept and traffic continues. A commit in progress is abandoned unless it was already applied.

@@ -331,8 +331,8 @@ Client slot (owner c)
      old region c that starts when ``u_rmw`` reports the merge of region c
      done.
   2. Otherwise, if the head of c is blocked, write an idle descriptor. The
-     head is blocked when a pending, unplanned write-back (of any client or
-     the scrubber) is on its burst, when another client waits on the same
+     head is blocked when a pending, unplanned read-modify-write write-back
+     of any client is on its burst (a client never waits for the scrubber), when another client waits on the same
      burst and started waiting earlier, or when it is byte-masked and c
      already has a pending read-modify-write. A blocked head starts waiting
      (``wait_valid``, ``wait_addr``, ``wait_stamp``) the first time.
