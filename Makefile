@@ -12,5 +12,6 @@ help:
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/own.mk
 
 .PHONY: help
