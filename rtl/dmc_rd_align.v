@@ -1,0 +1,184 @@
+// Read lane alignment and the read crossing's exit register
+
+module dmc_rd_align (
+    input  wire           clk,
+    input  wire           rst_n,
+    input  wire           link_up,
+
+    input  wire [26:0]    lane_gray,
+    input  wire [575:0]   lane_entries,
+    input  wire           rdone_toggle,
+    input  wire [5:0]     rdone_seq,
+
+    output reg            rd_valid,
+    output reg  [143:0]   rd_data,
+    output reg  [1:0]     rd_index,
+    output reg  [5:0]     rd_seq,
+    output reg            rd_fault,
+    input  wire           rd_stall,
+
+    input  wire           fault_clear,
+    output reg            fault_framing
+);
+
+    localparam STATE_IDLE    = 2'd0;
+    localparam STATE_WAIT    = 2'd1;
+    localparam STATE_CHECK   = 2'd2;
+    localparam STATE_DELIVER = 2'd3;
+
+    // Synchronize the lane write pointers
+    wire [26:0] lane_gray_synced;
+    wire [26:0] lane_written;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 9; lane = lane + 1) begin : g_lane
+            wire [2:0] gray = lane_gray_synced[3*lane +: 3];
+
+            dmc_sync #(
+                .WIDTH (3)
+            ) u_sync_gray (
+                .clk   (clk),
+                .rst_n (rst_n),
+                .d     (lane_gray[3*lane +: 3]),
+                .q     (lane_gray_synced[3*lane +: 3])
+            );
+
+            assign lane_written[3*lane +: 3] = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+        end
+    endgenerate
+
+    // Synchronize the read-done toggle
+    wire rdone_synced;
+
+    dmc_sync u_sync_rdone (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (rdone_toggle),
+        .q     (rdone_synced)
+    );
+
+    // Alignment state
+    reg  [1:0]  state;
+    reg         rdone_seen;
+    reg  [1:0]  wait_count;
+    reg  [1:0]  entry_index;
+    reg         gap;
+    reg  [26:0] lane_read;
+
+    // Count what each lane wrote since the last read
+    reg  [8:0]  lane_exact;
+    reg  [2:0]  lane_level;
+    integer     check_lane;
+
+    always @* begin
+        for (check_lane = 0; check_lane < 9; check_lane = check_lane + 1) begin
+            lane_level = lane_written[3*check_lane +: 3] - lane_read[3*check_lane +: 3];
+            lane_exact[check_lane] = lane_level == 3'd4;
+        end
+    end
+
+    // Gather one entry from every lane
+    reg  [143:0] gathered;
+    reg  [1:0]   position;
+    integer      gather_lane;
+
+    always @* begin
+        for (gather_lane = 0; gather_lane < 9; gather_lane = gather_lane + 1) begin
+            position = lane_read[3*gather_lane +: 2] + entry_index;
+            gathered[8*gather_lane +: 8] = lane_entries[64*gather_lane + 16*position +: 8];
+            gathered[72 + 8*gather_lane +: 8] = lane_entries[64*gather_lane + 16*position + 8 +: 8];
+        end
+    end
+
+    // Advance every read pointer by four, or re-base it after a fault
+    reg  [26:0] lane_read_next;
+    integer     advance_lane;
+
+    always @* begin
+        for (advance_lane = 0; advance_lane < 9; advance_lane = advance_lane + 1) begin
+            if (rd_fault)
+                lane_read_next[3*advance_lane +: 3] = lane_written[3*advance_lane +: 3];
+            else
+                lane_read_next[3*advance_lane +: 3] = lane_read[3*advance_lane +: 3] + 3'd4;
+        end
+    end
+
+    wire accepted = rd_valid & ~rd_stall;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= STATE_IDLE;
+            rdone_seen <= 1'b0;
+            wait_count <= 2'd0;
+            entry_index <= 2'd0;
+            gap <= 1'b0;
+            lane_read <= 27'd0;
+            rd_valid <= 1'b0;
+            rd_data <= 144'd0;
+            rd_index <= 2'd0;
+            rd_seq <= 6'd0;
+            rd_fault <= 1'b0;
+            fault_framing <= 1'b0;
+        end else begin
+            gap <= 1'b0;
+            if (accepted)
+                rd_valid <= 1'b0;
+
+            // Follow the lanes while the link is down
+            if (!link_up) begin
+                state <= STATE_IDLE;
+                rdone_seen <= rdone_synced;
+                lane_read <= lane_written;
+                rd_valid <= 1'b0;
+            end else begin
+                case (state)
+                    STATE_IDLE: begin
+                        if (rdone_synced != rdone_seen) begin
+                            rdone_seen <= rdone_synced;
+                            wait_count <= 2'd1;
+                            state <= STATE_WAIT;
+                        end
+                    end
+
+                    // Wait two more cycles for the last lane pointer
+                    STATE_WAIT: begin
+                        wait_count <= wait_count - 2'd1;
+                        if (wait_count == 2'd0)
+                            state <= STATE_CHECK;
+                    end
+
+                    STATE_CHECK: begin
+                        rd_seq <= rdone_seq;
+                        rd_fault <= ~&lane_exact;
+                        entry_index <= 2'd0;
+                        state <= STATE_DELIVER;
+                    end
+
+                    default: begin
+                        if (!rd_valid && !gap) begin
+                            rd_valid <= 1'b1;
+                            rd_data <= gathered;
+                            rd_index <= entry_index;
+                        end
+                        if (accepted) begin
+                            gap <= 1'b1;
+                            entry_index <= entry_index + 2'd1;
+                            if (entry_index == 2'd3) begin
+                                lane_read <= lane_read_next;
+                                state <= STATE_IDLE;
+                            end
+                        end
+                    end
+                endcase
+            end
+
+            // Sticky framing fault
+            if (state == STATE_CHECK && !(&lane_exact))
+                fault_framing <= 1'b1;
+            else if (fault_clear)
+                fault_framing <= 1'b0;
+        end
+    end
+
+endmodule
