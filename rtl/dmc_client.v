@@ -1,0 +1,357 @@
+// Client request queue
+
+module dmc_client #(
+  parameter QUEUE_DEPTH = 8
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        link_up,
+  input  wire        enable,
+  input  wire        scan_en,
+
+  input  wire        req_valid,
+  output reg         req_ready,
+  input  wire        req_write,
+  input  wire [21:0] req_addr,
+  input  wire        wr_valid,
+  output reg         wr_ready,
+  input  wire [63:0] wr_data,
+  input  wire [7:0]  wr_strb,
+  output reg         rsp_valid,
+  output reg  [63:0] rsp_data,
+  output reg         rsp_last,
+  output reg         rsp_error,
+
+  output wire        head_valid,
+  output wire [1:0]  head_kind,
+  output wire [21:0] head_addr,
+  output wire [3:0]  head_entry,
+  output wire [7:0]  head_beat_mask,
+  input  wire        plan_pop,
+  output wire        busy,
+
+  input  wire        resp_valid,
+  input  wire [63:0] resp_data,
+  input  wire        resp_last,
+  input  wire        resp_error,
+
+  output reg         sram_enable,
+  output reg         sram_write,
+  output reg  [7:0]  sram_addr,
+  output reg  [63:0] sram_wdata,
+  input  wire [63:0] sram_rdata,
+
+  input  wire        fetch_req,
+  input  wire [6:0]  fetch_addr,
+  output wire        fetch_grant,
+  input  wire        release_fetch,
+
+  input  wire        copy_req,
+  input  wire [7:0]  copy_addr,
+  output wire        copy_grant,
+  input  wire        release_copy,
+
+  output reg  [63:0] read_data
+);
+
+  localparam ENTRY_W = (QUEUE_DEPTH > 8) ? 4 : ((QUEUE_DEPTH > 4) ? 3 : 2);
+  localparam integer LAST_INDEX = QUEUE_DEPTH - 1;
+  localparam [ENTRY_W-1:0] LAST_ENTRY = LAST_INDEX[ENTRY_W-1:0];
+  localparam [ENTRY_W-1:0] FIRST_ENTRY = 0;
+  localparam [ENTRY_W-1:0] ONE = 1;
+  localparam [4:0] DEPTH = QUEUE_DEPTH;
+
+  // Queue pointers and counts
+  reg  [ENTRY_W-1:0] alloc_ptr;
+  reg  [ENTRY_W-1:0] plan_ptr;
+  reg  [ENTRY_W-1:0] free_ptr;
+  reg  [4:0]         unplanned_count;
+  reg  [4:0]         planned_count;
+
+  wire [ENTRY_W-1:0] alloc_ptr_next = (alloc_ptr == LAST_ENTRY) ? FIRST_ENTRY : alloc_ptr + ONE;
+  wire [ENTRY_W-1:0] plan_ptr_next = (plan_ptr == LAST_ENTRY) ? FIRST_ENTRY : plan_ptr + ONE;
+  wire [ENTRY_W-1:0] free_ptr_next = (free_ptr == LAST_ENTRY) ? FIRST_ENTRY : free_ptr + ONE;
+  wire [ENTRY_W-1:0] fetch_entry = fetch_addr[3 +: ENTRY_W];
+  wire [ENTRY_W-1:0] copy_entry = copy_addr[3 +: ENTRY_W];
+
+  // Entry state with reset
+  reg  [QUEUE_DEPTH-1:0] entry_complete;
+  reg  [QUEUE_DEPTH-1:0] entry_held;
+
+  // Entry contents, one gated bank per entry
+  wire [QUEUE_DEPTH-1:0] entry_write;
+  wire [21:0]            entry_addr [0:QUEUE_DEPTH-1];
+  wire [1:0]             entry_kind [0:QUEUE_DEPTH-1];
+  wire [7:0]             entry_beat_mask [0:QUEUE_DEPTH-1];
+  wire [63:0]            entry_strobes [0:QUEUE_DEPTH-1];
+
+  // Write intake state
+  reg        beats_pending;
+  reg  [ENTRY_W-1:0] fill_entry;
+  reg  [2:0] fill_beat;
+  reg        fill_all_set;
+  reg        fill_mixed;
+  reg  [6:0] fill_beat_mask;
+
+  // Decode the accepted transfers
+  wire req_accept = req_valid & req_ready;
+  wire beat_accept = wr_valid & wr_ready;
+  wire beat_last = beat_accept & (fill_beat == 3'd7);
+  wire beat_all_set = &wr_strb;
+  wire beat_none = ~|wr_strb;
+  wire final_all_set = fill_all_set & beat_all_set;
+  wire final_mixed = fill_mixed | ~(beat_all_set | beat_none);
+  wire [1:0] final_kind = final_mixed ? 2'd3 : (final_all_set ? 2'd1 : 2'd2);
+  wire [7:0] final_beat_mask = {beat_none, fill_beat_mask[6:0]};
+
+  // Free the oldest planned entry once nothing holds it
+  wire free_entry = (planned_count != 5'd0) & ~entry_held[free_ptr];
+  wire pop = plan_pop & head_valid;
+
+  wire [4:0] unplanned_next = unplanned_count + {4'd0, req_accept} - {4'd0, pop};
+  wire [4:0] planned_next = planned_count + {4'd0, pop} - {4'd0, free_entry};
+  wire [4:0] count_next = unplanned_next + planned_next;
+  wire beats_pending_next = (beats_pending & ~beat_last) | (req_accept & req_write);
+
+  // Skid buffer between the write-data port and the SRAM
+  reg  [63:0] skid_data [0:1];
+  reg  [6:0]  skid_word [0:1];
+  reg  [1:0]  skid_last;
+  reg         skid_write_ptr;
+  reg         skid_read_ptr;
+  reg  [1:0]  skid_count;
+
+  // Arbitrate the SRAM port: fetch, then copy, then intake
+  wire copy_sram = copy_req & ~copy_addr[7];
+  assign fetch_grant = fetch_req;
+  assign copy_grant = copy_req & ~fetch_req;
+  wire sram_read = fetch_req | copy_sram;
+  wire intake_write = (skid_count != 2'd0) & ~sram_read;
+  wire [1:0] skid_count_next = skid_count + {1'b0, beat_accept} - {1'b0, intake_write};
+  wire [6:0] intake_word = skid_word[skid_read_ptr];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_ptr <= FIRST_ENTRY;
+      plan_ptr <= FIRST_ENTRY;
+      free_ptr <= FIRST_ENTRY;
+      unplanned_count <= 5'd0;
+      planned_count <= 5'd0;
+      req_ready <= 1'b0;
+      wr_ready <= 1'b0;
+      beats_pending <= 1'b0;
+      fill_entry <= FIRST_ENTRY;
+      fill_beat <= 3'd0;
+      fill_all_set <= 1'b1;
+      fill_mixed <= 1'b0;
+      fill_beat_mask <= 7'd0;
+      entry_complete <= {QUEUE_DEPTH{1'b0}};
+      entry_held <= {QUEUE_DEPTH{1'b0}};
+      skid_last <= 2'b00;
+      skid_write_ptr <= 1'b0;
+      skid_read_ptr <= 1'b0;
+      skid_count <= 2'd0;
+    end else begin
+      unplanned_count <= unplanned_next;
+      planned_count <= planned_next;
+      req_ready <= link_up & enable & (count_next < DEPTH) & ~beats_pending_next;
+      wr_ready <= beats_pending_next & (skid_count_next != 2'd2);
+      beats_pending <= beats_pending_next;
+      skid_count <= skid_count_next;
+
+      // Allocate an entry for each request
+      if (req_accept) begin
+        alloc_ptr <= alloc_ptr_next;
+        entry_complete[alloc_ptr] <= ~req_write;
+        entry_held[alloc_ptr] <= req_write;
+      end
+      if (req_accept & req_write) begin
+        fill_entry <= alloc_ptr;
+        fill_beat <= 3'd0;
+        fill_all_set <= 1'b1;
+        fill_mixed <= 1'b0;
+        fill_beat_mask <= 7'd0;
+      end
+
+      // Classify the burst beat by beat
+      if (beat_accept) begin
+        fill_beat <= fill_beat + 3'd1;
+        fill_all_set <= final_all_set;
+        fill_mixed <= final_mixed;
+        fill_beat_mask[fill_beat] <= beat_none;
+        skid_write_ptr <= ~skid_write_ptr;
+        skid_last[skid_write_ptr] <= beat_last;
+      end
+
+      // Mark the entry complete once its last word is written
+      if (intake_write) begin
+        skid_read_ptr <= ~skid_read_ptr;
+        if (skid_last[skid_read_ptr]) begin
+          entry_complete[intake_word[3 +: ENTRY_W]] <= 1'b1;
+        end
+      end
+
+      pop_only_valid_head: assert (!plan_pop || head_valid);
+      fetch_within_queue: assert (!fetch_req || fetch_addr[6:3] < QUEUE_DEPTH);
+      copy_within_queue: assert (!copy_req || copy_addr[6:3] < QUEUE_DEPTH);
+
+      // Plan, release and free
+      if (pop) begin
+        plan_ptr <= plan_ptr_next;
+        if (!link_up) begin
+          entry_held[plan_ptr] <= 1'b0;
+        end
+      end
+      if (release_fetch) begin
+        entry_held[fetch_entry] <= 1'b0;
+      end
+      if (release_copy) begin
+        entry_held[copy_entry] <= 1'b0;
+      end
+      if (free_entry) begin
+        free_ptr <= free_ptr_next;
+      end
+    end
+  end
+
+  // Hold the accepted beats until the SRAM port is free
+  always @(posedge clk) begin
+    if (beat_accept) begin
+      skid_data[skid_write_ptr] <= wr_data;
+      skid_word[skid_write_ptr] <= {{(4 - ENTRY_W){1'b0}}, fill_entry, fill_beat};
+    end
+  end
+
+  // Keep the entry banks, each behind its own clock gate
+  genvar entry;
+  generate
+    for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
+      wire alloc_here = req_accept & (alloc_ptr == entry);
+      wire beat_here = beat_accept & (fill_entry == entry);
+      wire entry_clk;
+      reg         write_q;
+      reg  [21:0] addr_q;
+      reg  [1:0]  kind_q;
+      reg  [7:0]  beat_mask_q;
+      reg  [63:0] strobes_q;
+
+      dmc_clock_gate u_clock_gate (
+        .clk     (clk),
+        .enable  (alloc_here | beat_here),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (alloc_here) begin
+          write_q <= req_write;
+          addr_q <= req_addr;
+        end
+        if (beat_here) begin
+          strobes_q[8 * fill_beat +: 8] <= wr_strb;
+        end
+        if (beat_here & (fill_beat == 3'd7)) begin
+          kind_q <= final_kind;
+          beat_mask_q <= final_beat_mask;
+        end
+      end
+
+      assign entry_write[entry] = write_q;
+      assign entry_addr[entry] = addr_q;
+      assign entry_kind[entry] = kind_q;
+      assign entry_beat_mask[entry] = beat_mask_q;
+      assign entry_strobes[entry] = strobes_q;
+    end
+  endgenerate
+
+  // Present the oldest unplanned entry
+  assign head_valid = (unplanned_count != 5'd0) & entry_complete[plan_ptr];
+  assign head_kind = entry_write[plan_ptr] ? entry_kind[plan_ptr] : 2'd0;
+  assign head_addr = entry_addr[plan_ptr];
+  assign head_entry = {{(4 - ENTRY_W){1'b0}}, plan_ptr};
+  assign head_beat_mask = entry_beat_mask[plan_ptr];
+  assign busy = (unplanned_count != 5'd0) | (planned_count != 5'd0) | beats_pending | (skid_count != 2'd0);
+
+  // Register the SRAM inputs
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+    end else begin
+      sram_enable <= sram_read | intake_write;
+      sram_write <= intake_write;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fetch_req) begin
+      sram_addr <= {1'b0, fetch_addr};
+    end else if (copy_sram) begin
+      sram_addr <= {1'b0, copy_addr[6:0]};
+    end else if (intake_write) begin
+      sram_addr <= {1'b0, intake_word};
+      sram_wdata <= skid_data[skid_read_ptr];
+    end
+  end
+
+  // Track each read to the cycle its word is registered
+  reg        read_stage1;
+  reg        read_stage2;
+  reg        strobe_stage1;
+  reg        strobe_stage2;
+  reg  [ENTRY_W-1:0] strobe_entry1;
+  reg  [ENTRY_W-1:0] strobe_entry2;
+  wire       strobe_read = copy_grant & copy_addr[7];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+      strobe_stage1 <= 1'b0;
+      strobe_stage2 <= 1'b0;
+    end else begin
+      read_stage1 <= sram_read;
+      read_stage2 <= read_stage1;
+      strobe_stage1 <= strobe_read;
+      strobe_stage2 <= strobe_stage1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (strobe_read) begin
+      strobe_entry1 <= copy_entry;
+    end
+    strobe_entry2 <= strobe_entry1;
+  end
+
+  // Capture the SRAM word right at its output, or the strobe word
+  always @(posedge clk) begin
+    if (read_stage2) begin
+      read_data <= sram_rdata;
+    end else if (strobe_stage2) begin
+      read_data <= entry_strobes[strobe_entry2];
+    end
+  end
+
+  // Response register
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_last <= 1'b0;
+      rsp_error <= 1'b0;
+    end else begin
+      rsp_valid <= resp_valid;
+      if (resp_valid) begin
+        rsp_last <= resp_last;
+        rsp_error <= resp_error;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (resp_valid) begin
+      rsp_data <= resp_data;
+    end
+  end
+
+endmodule

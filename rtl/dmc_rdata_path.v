@@ -1,0 +1,272 @@
+// Read return and correction
+
+module dmc_rdata_path (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         link_up,
+  input  wire         fault_clear,
+
+  input  wire         rd_valid,
+  input  wire [143:0] rd_data,
+  input  wire [1:0]   rd_index,
+  input  wire [5:0]   rd_seq,
+  input  wire         rd_fault,
+  output wire         rd_stall,
+
+  input  wire         tag_push,
+  input  wire [10:0]  tag_data,
+  input  wire [5:0]   latest_seq,
+  output wire         tag_full,
+
+  output wire [3:0]   resp_valid,
+  output wire [63:0]  resp_data,
+  output wire         resp_last,
+  output wire         resp_error,
+
+  output wire         old_valid,
+  output wire [1:0]   old_kind,
+  output wire [1:0]   old_client,
+  output wire [1:0]   old_index,
+  output wire [127:0] old_data,
+  output wire [1:0]   old_corrected,
+  output wire [1:0]   old_uncorrectable,
+
+  output wire         merge_prefetch,
+  output wire [1:0]   merge_prefetch_client,
+  output wire         merge_read,
+  output wire [1:0]   merge_read_client,
+  output wire [1:0]   merge_read_index,
+
+  output reg          error_corrected,
+  output reg          error_uncorrectable
+);
+
+  localparam [1:0] KIND_CLIENT = 2'd0;
+  localparam [1:0] KIND_RMW = 2'd1;
+
+  // Tag FIFO
+  reg  [10:0] tag_store [0:7];
+  reg  [2:0]  tag_write_ptr;
+  reg  [2:0]  tag_read_ptr;
+  reg  [3:0]  tag_count;
+
+  wire [10:0] head_tag = tag_store[tag_read_ptr];
+  wire        head_present = tag_count != 4'd0;
+  wire        head_fail = head_tag[10];
+  wire [1:0]  head_kind = head_tag[9:8];
+  wire [1:0]  head_client = head_tag[7:6];
+  wire [5:0]  head_seq = head_tag[5:0];
+  wire        tag_write = tag_push & ~tag_full;
+
+  assign tag_full = tag_count[3];
+
+  // Compare the head tag with the arriving entry and the announcements
+  wire [5:0] head_age_slots = latest_seq - head_seq;
+  wire [5:0] entry_ahead = rd_seq - head_seq;
+  wire       head_expired = head_age_slots >= 6'd6;
+  wire       entry_newer = (entry_ahead != 6'd0) & ~entry_ahead[5];
+  wire       entry_older = entry_ahead[5] & (entry_ahead != 6'd32);
+  wire       head_bad = head_fail | head_expired | ~link_up | (rd_valid & entry_newer);
+
+  // Issue at most one pair every second cycle. An RMW tag waits two cycles
+  // at the head so that its strobe word is read before its first pair.
+  reg        issued_last;
+  reg  [1:0] head_age;
+  reg  [1:0] next_index;
+
+  wire age_ok = (head_kind != KIND_RMW) | (head_age == 2'd2);
+  wire can_issue = head_present & ~issued_last & age_ok;
+  wire fill_issue = can_issue & head_bad;
+  wire accept = can_issue & ~head_bad & rd_valid & (entry_ahead == 6'd0);
+  wire drop = rd_valid & (~head_present | entry_older | ~link_up);
+  wire issue = accept | fill_issue;
+  wire pop = issue & (next_index == 2'd3);
+
+  assign rd_stall = rd_valid & ~accept & ~drop;
+  assign merge_prefetch = head_present & (head_kind == KIND_RMW) & (head_age == 2'd1);
+  assign merge_prefetch_client = head_client;
+  assign merge_read = issue & (head_kind == KIND_RMW);
+  assign merge_read_client = head_client;
+  assign merge_read_index = next_index;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write_ptr <= 3'd0;
+      tag_read_ptr <= 3'd0;
+      tag_count <= 4'd0;
+      issued_last <= 1'b0;
+      head_age <= 2'd0;
+      next_index <= 2'd0;
+    end else begin
+      push_only_with_room: assert (!(tag_push && tag_full));
+      entries_in_order: assert (!accept || rd_index == next_index);
+
+      tag_count <= tag_count + {3'd0, tag_write} - {3'd0, pop};
+      if (tag_write) begin
+        tag_write_ptr <= tag_write_ptr + 3'd1;
+      end
+      if (pop) begin
+        tag_read_ptr <= tag_read_ptr + 3'd1;
+      end
+      issued_last <= issue;
+      if (pop) begin
+        next_index <= 2'd0;
+      end else if (issue) begin
+        next_index <= next_index + 2'd1;
+      end
+      if (pop || !head_present) begin
+        head_age <= 2'd0;
+      end else if (head_age != 2'd2) begin
+        head_age <= head_age + 2'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (tag_write) begin
+      tag_store[tag_write_ptr] <= tag_data;
+    end
+  end
+
+  // Syndrome stage
+  wire [7:0] recomputed0;
+  wire [7:0] recomputed1;
+
+  dmc_ecc_encode u_syndrome0 (
+    .data  (rd_data[63:0]),
+    .check (recomputed0)
+  );
+
+  dmc_ecc_encode u_syndrome1 (
+    .data  (rd_data[135:72]),
+    .check (recomputed1)
+  );
+
+  reg         syndrome_valid;
+  reg         syndrome_fill;
+  reg         syndrome_fault;
+  reg  [1:0]  syndrome_kind;
+  reg  [1:0]  syndrome_client;
+  reg  [1:0]  syndrome_index;
+  reg  [63:0] syndrome_data0;
+  reg  [63:0] syndrome_data1;
+  reg  [7:0]  syndrome0;
+  reg  [7:0]  syndrome1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      syndrome_valid <= 1'b0;
+    end else begin
+      syndrome_valid <= issue;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (issue) begin
+      syndrome_fill <= fill_issue;
+      syndrome_fault <= rd_fault & ~fill_issue;
+      syndrome_kind <= head_kind;
+      syndrome_client <= head_client;
+      syndrome_index <= next_index;
+    end
+    if (accept) begin
+      syndrome_data0 <= rd_data[63:0];
+      syndrome_data1 <= rd_data[135:72];
+      syndrome0 <= recomputed0 ^ rd_data[71:64];
+      syndrome1 <= recomputed1 ^ rd_data[143:136];
+    end
+  end
+
+  // Correction stage
+  wire [63:0] corrected_data0;
+  wire [63:0] corrected_data1;
+  wire        corrected0;
+  wire        corrected1;
+  wire        uncorrectable0;
+  wire        uncorrectable1;
+
+  dmc_ecc_correct u_correct0 (
+    .data           (syndrome_data0),
+    .syndrome       (syndrome0),
+    .corrected_data (corrected_data0),
+    .corrected      (corrected0),
+    .uncorrectable  (uncorrectable0)
+  );
+
+  dmc_ecc_correct u_correct1 (
+    .data           (syndrome_data1),
+    .syndrome       (syndrome1),
+    .corrected_data (corrected_data1),
+    .corrected      (corrected1),
+    .uncorrectable  (uncorrectable1)
+  );
+
+  reg         correct_valid;
+  reg         correct_second;
+  reg         correct_bad;
+  reg  [1:0]  correct_kind;
+  reg  [1:0]  correct_client;
+  reg  [1:0]  correct_index;
+  reg  [63:0] correct_data0;
+  reg  [63:0] correct_data1;
+  reg  [1:0]  correct_flags;
+  reg  [1:0]  uncorrectable_flags;
+
+  wire client_first = correct_valid & (correct_kind == KIND_CLIENT);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correct_valid <= 1'b0;
+      correct_second <= 1'b0;
+    end else begin
+      correct_valid <= syndrome_valid;
+      correct_second <= client_first;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (syndrome_valid) begin
+      correct_bad <= syndrome_fill | syndrome_fault;
+      correct_kind <= syndrome_kind;
+      correct_client <= syndrome_client;
+      correct_index <= syndrome_index;
+      correct_data0 <= corrected_data0;
+      correct_data1 <= corrected_data1;
+      correct_flags <= {corrected1, corrected0};
+      uncorrectable_flags <= {uncorrectable1, uncorrectable0};
+    end
+  end
+
+  // Client beats: 2e in the first cycle, 2e + 1 in the second
+  wire client_beat = client_first | correct_second;
+  wire beat_uncorrectable = correct_second ? uncorrectable_flags[1] : uncorrectable_flags[0];
+
+  assign resp_valid = {4{client_beat}} & (4'd1 << correct_client);
+  assign resp_data = correct_second ? correct_data1 : correct_data0;
+  assign resp_last = correct_second & (correct_index == 2'd3);
+  assign resp_error = correct_bad | beat_uncorrectable;
+
+  // Old bursts for the RMW merge and the scrubber
+  assign old_valid = correct_valid & (correct_kind != KIND_CLIENT);
+  assign old_kind = correct_kind;
+  assign old_client = correct_client;
+  assign old_index = correct_index;
+  assign old_data = {correct_data1, correct_data0};
+  assign old_corrected = correct_bad ? 2'b00 : correct_flags;
+  assign old_uncorrectable = correct_bad ? 2'b11 : uncorrectable_flags;
+
+  // Sticky error flags; a new error wins over a clear in the same cycle
+  wire seen_corrected = correct_valid & ~correct_bad & (|correct_flags);
+  wire seen_uncorrectable = correct_valid & ~correct_bad & (|uncorrectable_flags);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_corrected <= 1'b0;
+      error_uncorrectable <= 1'b0;
+    end else begin
+      error_corrected <= seen_corrected | (error_corrected & ~fault_clear);
+      error_uncorrectable <= seen_uncorrectable | (error_uncorrectable & ~fault_clear);
+    end
+  end
+
+endmodule

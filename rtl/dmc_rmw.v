@@ -1,0 +1,347 @@
+// Read-modify-write merge
+
+module dmc_rmw (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         link_up,
+
+  input  wire         copy_push,
+  input  wire [1:0]   copy_client,
+  input  wire [3:0]   copy_entry,
+  input  wire         tag_push,
+  input  wire [1:0]   tag_kind,
+
+  output wire [3:0]   client_copy_req,
+  output wire [31:0]  client_copy_addr,
+  input  wire [3:0]   client_copy_grant,
+  input  wire [255:0] client_read_data,
+  output wire [3:0]   release_copy,
+
+  input  wire         old_valid,
+  input  wire [1:0]   old_kind,
+  input  wire [1:0]   old_client,
+  input  wire [1:0]   old_index,
+  input  wire [127:0] old_data,
+  input  wire [1:0]   old_corrected,
+  input  wire [1:0]   old_uncorrectable,
+  input  wire         merge_prefetch,
+  input  wire [1:0]   merge_prefetch_client,
+  input  wire         merge_read,
+  input  wire [1:0]   merge_read_client,
+  input  wire [1:0]   merge_read_index,
+
+  output reg  [4:0]   merge_done,
+  output reg  [7:0]   scrub_corrected,
+  output reg  [7:0]   scrub_uncorrectable,
+  output wire [39:0]  writeback_mask,
+
+  output reg          merge_enable,
+  output reg          merge_write,
+  output reg  [7:0]   merge_addr,
+  output reg  [63:0]  merge_wdata,
+  input  wire [63:0]  merge_rdata,
+
+  output reg          old_enable,
+  output reg          old_write,
+  output reg  [7:0]   old_addr,
+  output reg  [63:0]  old_wdata,
+  input  wire [63:0]  old_rdata,
+
+  input  wire         old_fetch_req,
+  input  wire [5:0]   old_fetch_addr,
+  output wire         old_fetch_grant,
+  output reg  [63:0]  old_read_data
+);
+
+  localparam [1:0] KIND_RMW = 2'd1;
+  localparam [1:0] KIND_SCRUB = 2'd2;
+
+  // Merge SRAM reads of the pairs leaving correction
+  reg        second_read;
+  reg  [1:0] second_client;
+  reg  [1:0] second_index;
+  reg  [3:0] merge_busy;
+
+  wire merge_port_busy = merge_read | second_read | merge_prefetch;
+
+  // Copy requests, at most one per client
+  reg  [3:0] copy_pending;
+  reg  [3:0] copy_pending_entry [0:3];
+
+  reg        copy_active;
+  reg  [1:0] copy_client_q;
+  reg  [3:0] copy_entry_q;
+  reg  [3:0] copy_word;
+  reg  [2:0] copy_stage;
+  reg  [3:0] arriving_word;
+  reg        hold_valid;
+  reg  [63:0] hold_data;
+  reg  [3:0] hold_word;
+
+  // Pick the lowest pending client whose merge region is free
+  wire [3:0] copy_ready = copy_pending & ~merge_busy;
+  wire [1:0] copy_pick = copy_ready[0] ? 2'd0 : (copy_ready[1] ? 2'd1 : (copy_ready[2] ? 2'd2 : 2'd3));
+  wire       copy_start = ~copy_active & (|copy_ready);
+
+  // Request one word at a time; a word may be requested in the cycle the
+  // previous one arrives if that one goes straight into the merge SRAM
+  wire [63:0] copy_arrival_data = client_read_data[64 * copy_client_q +: 64];
+  wire        copy_arriving = copy_stage[2];
+  wire        copy_write = ~merge_port_busy & (hold_valid | copy_arriving);
+  wire        copy_direct = copy_arriving & ~hold_valid & ~merge_port_busy;
+  wire        copy_clear = (copy_stage[1:0] == 2'b00) & (~copy_arriving | copy_direct);
+  wire        copy_request = copy_active & (copy_word != 4'd9) & ~hold_valid & copy_clear;
+  wire [7:0]  copy_address = {copy_word[3], copy_entry_q, copy_word[2:0]};
+  wire        copy_granted = copy_request & client_copy_grant[copy_client_q];
+  wire [3:0]  written_word = hold_valid ? hold_word : arriving_word;
+  wire        copy_finish = copy_write & (written_word == 4'd8);
+
+  assign client_copy_req = {4{copy_request}} & (4'd1 << copy_client_q);
+  assign client_copy_addr = {4{copy_address}};
+  assign release_copy = {4{copy_finish}} & (4'd1 << copy_client_q);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_pending <= 4'd0;
+      copy_active <= 1'b0;
+      copy_client_q <= 2'd0;
+      copy_word <= 4'd0;
+      copy_stage <= 3'd0;
+      hold_valid <= 1'b0;
+    end else begin
+      one_copy_per_client: assert (!(copy_push && copy_pending[copy_client]));
+
+      copy_stage <= {copy_stage[1:0], copy_granted};
+      if (copy_start) begin
+        copy_active <= 1'b1;
+        copy_client_q <= copy_pick;
+        copy_word <= 4'd0;
+      end
+      if (copy_granted) begin
+        copy_word <= copy_word + 4'd1;
+      end
+      if (copy_arriving && !copy_direct) begin
+        hold_valid <= 1'b1;
+      end else if (copy_write) begin
+        hold_valid <= 1'b0;
+      end
+      copy_pending <= (copy_pending & ~release_copy) | ({4{copy_push}} & (4'd1 << copy_client));
+      if (copy_finish) begin
+        copy_active <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (copy_push) begin
+      copy_pending_entry[copy_client] <= copy_entry;
+    end
+    if (copy_start) begin
+      copy_entry_q <= copy_pending_entry[copy_pick];
+    end
+    if (copy_granted) begin
+      arriving_word <= copy_word;
+    end
+    if (copy_arriving && !copy_direct) begin
+      hold_data <= copy_arrival_data;
+      hold_word <= arriving_word;
+    end
+  end
+
+  // Merge SRAM port: pair reads and the strobe prefetch first, copies after
+  wire [7:0] copy_target = {2'b00, copy_client_q, written_word};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_enable <= 1'b0;
+      merge_write <= 1'b0;
+      second_read <= 1'b0;
+    end else begin
+      one_merge_read_per_cycle: assert ({1'b0, merge_read} + {1'b0, second_read} + {1'b0, merge_prefetch} <= 2'd1);
+
+      merge_enable <= merge_port_busy | copy_write;
+      merge_write <= copy_write;
+      second_read <= merge_read;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (merge_read) begin
+      second_client <= merge_read_client;
+      second_index <= merge_read_index;
+    end
+    if (merge_read) begin
+      merge_addr <= {2'b00, merge_read_client, 1'b0, merge_read_index, 1'b0};
+    end else if (second_read) begin
+      merge_addr <= {2'b00, second_client, 1'b0, second_index, 1'b1};
+    end else if (merge_prefetch) begin
+      merge_addr <= {2'b00, merge_prefetch_client, 4'b1000};
+    end else if (copy_write) begin
+      merge_addr <= copy_target;
+      merge_wdata <= hold_valid ? hold_data : copy_arrival_data;
+    end
+  end
+
+  // Capture merge SRAM words right at the pins
+  reg        word_stage1;
+  reg        word_stage2;
+  reg        strobe_stage1;
+  reg        strobe_stage2;
+  reg [63:0] partial_word;
+  reg [63:0] strobes;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_stage1 <= 1'b0;
+      word_stage2 <= 1'b0;
+      strobe_stage1 <= 1'b0;
+      strobe_stage2 <= 1'b0;
+    end else begin
+      word_stage1 <= merge_read | second_read;
+      word_stage2 <= word_stage1;
+      strobe_stage1 <= merge_prefetch;
+      strobe_stage2 <= strobe_stage1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (word_stage2) begin
+      partial_word <= merge_rdata;
+    end
+    if (strobe_stage2) begin
+      strobes <= merge_rdata;
+    end
+  end
+
+  // Hold each old pair for its two write cycles
+  reg         write_first;
+  reg         write_second;
+  reg  [1:0]  pair_kind;
+  reg  [1:0]  pair_client;
+  reg  [1:0]  pair_index;
+  reg  [127:0] pair_data;
+  reg  [1:0]  pair_corrected;
+  reg  [1:0]  pair_uncorrectable;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_first <= 1'b0;
+      write_second <= 1'b0;
+    end else begin
+      write_first <= old_valid;
+      write_second <= write_first;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (old_valid) begin
+      pair_kind <= old_kind;
+      pair_client <= old_client;
+      pair_index <= old_index;
+      pair_data <= old_data;
+      pair_corrected <= old_corrected;
+      pair_uncorrectable <= old_uncorrectable;
+    end
+  end
+
+  // Merge one beat: the new byte where its strobe is set
+  wire        writing = write_first | write_second;
+  wire [2:0]  beat = {pair_index, write_second};
+  wire [63:0] old_word = write_second ? pair_data[127:64] : pair_data[63:0];
+  wire        beat_corrected = write_second ? pair_corrected[1] : pair_corrected[0];
+  wire        beat_uncorrectable = write_second ? pair_uncorrectable[1] : pair_uncorrectable[0];
+  wire [7:0]  beat_strobes = strobes[8 * beat +: 8];
+  wire        merging = pair_kind == KIND_RMW;
+  wire [2:0]  region = merging ? {1'b0, pair_client} : 3'd4;
+  reg  [63:0] merged_word;
+  integer     lane;
+
+  always @* begin
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      merged_word[8 * lane +: 8] = (merging & beat_strobes[lane]) ? partial_word[8 * lane +: 8] : old_word[8 * lane +: 8];
+    end
+  end
+
+  // Old-burst SRAM port: merge writes first, fetch reads after
+  assign old_fetch_grant = old_fetch_req & ~writing;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_enable <= 1'b0;
+      old_write <= 1'b0;
+    end else begin
+      old_enable <= writing | old_fetch_grant;
+      old_write <= writing;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (writing) begin
+      old_addr <= {2'b00, region, beat};
+      old_wdata <= merged_word;
+    end else if (old_fetch_req) begin
+      old_addr <= {2'b00, old_fetch_addr};
+    end
+  end
+
+  reg fetch_stage1;
+  reg fetch_stage2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_stage1 <= 1'b0;
+      fetch_stage2 <= 1'b0;
+    end else begin
+      fetch_stage1 <= old_fetch_grant;
+      fetch_stage2 <= fetch_stage1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fetch_stage2) begin
+      old_read_data <= old_rdata;
+    end
+  end
+
+  // Write-back masks. An RMW beat keeps DM only where the old beat was
+  // uncorrectable and the new strobes do not cover it; a scrub write-back
+  // writes the corrected beats alone.
+  reg  [7:0] region_mask [0:4];
+  wire       beat_full = &beat_strobes;
+
+  always @(posedge clk) begin
+    if (writing & merging) begin
+      region_mask[region][beat] <= beat_uncorrectable & ~beat_full;
+    end
+    if (writing & ~merging) begin
+      region_mask[4][beat] <= ~beat_corrected;
+      scrub_corrected[beat] <= beat_corrected;
+      scrub_uncorrectable[beat] <= beat_uncorrectable;
+    end
+  end
+
+  assign writeback_mask = {region_mask[4], region_mask[3], region_mask[2], region_mask[1], region_mask[0]};
+
+  // Region status. A region is done from its last merged beat until its
+  // write-back has been fetched; the scrub region is also cleared by each
+  // new scrub read. While the link is down nothing is kept, because every
+  // pending write-back is dropped.
+  wire       fetch_last = old_fetch_grant & (old_fetch_addr[2:0] == 3'd7);
+  wire       scrub_tag = tag_push & (tag_kind == KIND_SCRUB);
+  wire       merge_last = write_second & (pair_index == 2'd3);
+  wire [4:0] done_set = {5{merge_last}} & (5'd1 << region);
+  wire [4:0] done_clear = ({5{fetch_last}} & (5'd1 << old_fetch_addr[5:3])) | {scrub_tag, 4'd0};
+  wire [3:0] busy_set = {4{merge_read & (merge_read_index == 2'd0)}} & (4'd1 << merge_read_client);
+  wire [3:0] busy_clear = {4{merge_last & merging}} & (4'd1 << pair_client);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_done <= 5'd0;
+      merge_busy <= 4'd0;
+    end else begin
+      merge_done <= {5{link_up}} & (done_set | (merge_done & ~done_clear));
+      merge_busy <= busy_set | (merge_busy & ~busy_clear);
+    end
+  end
+
+endmodule
