@@ -17,6 +17,7 @@ module dmc_rdata_path (
   input  wire [10:0]  tag_data,
   input  wire [5:0]   latest_seq,
   output wire         tag_full,
+  input  wire [3:0]   copy_busy,
 
   output wire [3:0]   resp_valid,
   output wire [63:0]  resp_data,
@@ -68,14 +69,18 @@ module dmc_rdata_path (
   wire       entry_older = entry_ahead[5] & (entry_ahead != 6'd32);
   wire       head_bad = head_fail | head_expired | ~link_up | (rd_valid & entry_newer);
 
-  // Issue at most one pair every second cycle. An RMW tag waits two cycles
-  // at the head so that its strobe word is read before its first pair.
+  // Issue at most one pair every second cycle. Before the first pair of an
+  // RMW tag, wait until the copy of the partial write is complete and read
+  // its strobe word, one cycle ahead of the pair.
   reg        issued_last;
-  reg  [1:0] head_age;
+  reg        prefetched;
   reg  [1:0] next_index;
 
-  wire age_ok = (head_kind != KIND_RMW) | (head_age == 2'd2);
-  wire can_issue = head_present & ~issued_last & age_ok;
+  wire head_rmw = head_present & (head_kind == KIND_RMW);
+  wire head_ready = head_bad | (rd_valid & (entry_ahead == 6'd0));
+  wire need_prefetch = head_rmw & (next_index == 2'd0) & ~prefetched;
+  wire prefetch = need_prefetch & head_ready & ~issued_last & ~copy_busy[head_client];
+  wire can_issue = head_present & ~issued_last & ~need_prefetch;
   wire fill_issue = can_issue & head_bad;
   wire accept = can_issue & ~head_bad & rd_valid & (entry_ahead == 6'd0);
   wire drop = rd_valid & (~head_present | entry_older | ~link_up);
@@ -83,7 +88,7 @@ module dmc_rdata_path (
   wire pop = issue & (next_index == 2'd3);
 
   assign rd_stall = rd_valid & ~accept & ~drop;
-  assign merge_prefetch = head_present & (head_kind == KIND_RMW) & (head_age == 2'd1);
+  assign merge_prefetch = prefetch;
   assign merge_prefetch_client = head_client;
   assign merge_read = issue & (head_kind == KIND_RMW);
   assign merge_read_client = head_client;
@@ -95,7 +100,7 @@ module dmc_rdata_path (
       tag_read_ptr <= 3'd0;
       tag_count <= 4'd0;
       issued_last <= 1'b0;
-      head_age <= 2'd0;
+      prefetched <= 1'b0;
       next_index <= 2'd0;
     end else begin
       push_only_with_room: assert (!(tag_push && tag_full));
@@ -114,10 +119,10 @@ module dmc_rdata_path (
       end else if (issue) begin
         next_index <= next_index + 2'd1;
       end
-      if (pop || !head_present) begin
-        head_age <= 2'd0;
-      end else if (head_age != 2'd2) begin
-        head_age <= head_age + 2'd1;
+      if (pop) begin
+        prefetched <= 1'b0;
+      end else if (prefetch) begin
+        prefetched <= 1'b1;
       end
     end
   end

@@ -34,6 +34,7 @@ module dmc_rmw (
   output reg  [7:0]   scrub_corrected,
   output reg  [7:0]   scrub_uncorrectable,
   output wire [39:0]  writeback_mask,
+  output wire [3:0]   copy_busy,
 
   output reg          merge_enable,
   output reg          merge_write,
@@ -99,6 +100,7 @@ module dmc_rmw (
   assign client_copy_req = {4{copy_request}} & (4'd1 << copy_client_q);
   assign client_copy_addr = {4{copy_address}};
   assign release_copy = {4{copy_finish}} & (4'd1 << copy_client_q);
+  assign copy_busy = copy_pending;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
