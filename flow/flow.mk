@@ -6,6 +6,8 @@ SYNTH_DIR ?= $(BUILD)/syn
 DESIGN_TOP := hornblende_dmc
 QUEUE_DEPTH ?=
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+RTL_HEADERS = $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.vh))
 SYNTH_PARAMETERS = $(if $(QUEUE_DEPTH),QUEUE_DEPTH=$(QUEUE_DEPTH))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -32,11 +34,11 @@ define run_step
 endef
 
 # Synthesis
-$(FLOW_DIR)/1_synth.sum: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) FORCE
+$(FLOW_DIR)/1_synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(CONSTRAINTS) FORCE
 	$(call stage_sum,1_synth,$^,$(TOOL_VERSIONS) $(SYNTH_PARAMETERS))
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/1_synth.sum
-	$(call run_step,1_synth,env SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=constraints/hornblende_dmc_func.sdc $(run_synthesis))
+	$(call run_step,1_synth,env SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=constraints/hornblende_dmc_func.sdc $(run_synthesis))
 
 # A layout stage: name, inputs, script
 define layout_stage

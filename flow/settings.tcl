@@ -47,6 +47,7 @@ set lane_region_density 0.60
 set cts_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+set cts_max_skew 0.3
 set hold_margin 0.1
 set setup_margin 0.0
 
@@ -55,3 +56,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan exclusions: first stages of synchronizers, which must read nothing but the other clock
 set scan_exclude {*.stage1_q*}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

@@ -63,7 +63,8 @@ proc set_parasitics {} {
 }
 
 # Stop on unconstrained endpoints and other timing setup faults. Ports that carry a forwarded
-# clock are passed over, because they are clock sources with no data check of their own.
+# clock are passed over, because they are clock sources with no data check of their own, and so
+# are inputs that drive nothing, which the timer lists once their delay has a reference pin.
 proc check_constraints {} {
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -76,6 +77,11 @@ proc check_constraints {} {
         if {[regexp {^Warning: (.*)} $line -> heading]} continue
         set name [string trim $line]
         if {$name eq "" || $name in $clock_ports} continue
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+            puts "note: input $name drives nothing"
+            continue
+        }
         lappend faults "$heading $name"
     }
     if {[llength $faults]} {
@@ -98,4 +104,34 @@ proc report_slack {label} {
     set setup_tns [total_negative_slack -max]
     set hold_wns [worst_slack -min]
     puts [format "%s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $label $setup_wns $setup_tns $hold_wns]
+}
+
+# Put cells that the tree and repair added into the fence of the cells they drive, so that
+# legalization keeps lane buffers beside their lane
+proc adopt_into_fences {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set groups {}
+            set sinks 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[llength [[$iterm getNet] getBTerms]]} { set groups [list none]; break }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {$load eq $iterm || ![$load isInputSignal]} continue
+                    incr sinks
+                    set group [[$load getInst] getGroup]
+                    lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {$sinks && [llength $groups] == 1 && $groups ne "none"} {
+                [$block findGroup $groups] addInst $inst
+                incr adopted
+            }
+        }
+    }
+    puts "fences: $adopted added cells joined the fence of their loads"
 }

@@ -1,0 +1,29 @@
+# Global route
+
+source flow/setup.tcl
+open_stage 7_cts {slow fast}
+set ::clock_tree_built 1
+read_constraints {constraints/hornblende_dmc_func.sdc constraints/layout.sdc}
+set_propagated_clock [all_clocks]
+set_parasitics
+
+# Route on Metal1 to Metal5, with Metal2 kept freer for pin access
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal2-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $flow_dir/logs/congestion.rpt
+
+# Repair on the routed estimates
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+adopt_into_fences
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_slack "global route"
+save_stage 8_global_route

@@ -1,0 +1,44 @@
+# GDS merge of the routed layout with the kit's cell and SRAM layouts
+
+import os
+import pya
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+lefs = [
+    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+]
+cell_layouts = [
+    os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+    os.path.join(kit, "sg13g2_sram", "gds", "RM_IHPSG13_1P_256x64_c2_bm_bist.gds"),
+]
+
+# Read the DEF with the kit's layer map, LEF paths given in full
+technology = pya.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(def_file, options)
+print("read %s: %d cells" % (def_file, layout.cells()))
+
+# Replace each abstract by the kit's drawn cell
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in cell_layouts:
+    layout.read(path, merge)
+    print("merged %s" % path)
+
+# Keep only the design's tree and write it
+top = layout.top_cells()
+design = [cell for cell in top if cell.name == os.environ.get("DESIGN_TOP", "hornblende_dmc")]
+if not design:
+    raise SystemExit("no top cell %s in the merged layout" % os.environ.get("DESIGN_TOP"))
+for cell in top:
+    if cell.cell_index() != design[0].cell_index():
+        layout.delete_cell_rec(cell.cell_index())
+layout.write(out)
+print("wrote %s" % out)
