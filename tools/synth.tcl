@@ -22,6 +22,7 @@ set_keep_registers
 
 # Design
 foreach parameter $::env(SYNTH_PARAMETERS) { read_rtl -parameter $parameter }
+foreach folder $::env(SYNTH_INCLUDES) { read_rtl -include $folder }
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(SYNTH_FILES)
 link_design $::env(DESIGN_TOP)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
