@@ -1,0 +1,48 @@
+# Project checks of the placed design
+
+CHECK_DIR := $(BUILD)/checks
+PLACED_DB := $(FLOW_DIR)/6_detail_place.odb
+
+# The floorplan and scan targets on the placed design and the flow's settings
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan: $(PLACED_DB)
+	@echo "== floorplan check on $(PLACED_DB)"
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(PLACED_DB) $(run_layout) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|pass|placed|floorplan check)' $(CHECK_DIR)/floorplan.log; exit $$status
+
+# The same check on a copy with planted faults must fail on each of them
+FAULT_MESSAGES := "u_sram_client2 is R0, not MX" "port dram_ck is on the top edge" "within the halo of u_sram_old" \
+	"chain 3:" "fence lane5 is" "cells of fence lane4 lie outside it" "setting max_routing_layer is TopMetal1"
+check-floorplan-faults: $(PLACED_DB)
+	@echo "== floorplan check on a layout with planted faults"
+	@mkdir -p $(CHECK_DIR)
+	@CASE_INPUT=$(PLACED_DB) CASE_OUTPUT=$(CHECK_DIR)/faulty.odb CASE_SETTINGS=$(CHECK_DIR)/faulty_settings.tcl \
+	  $(run_layout) tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/faults_setup.log 2>&1 || { tail -20 $(CHECK_DIR)/faults_setup.log; exit 1; }
+	@if CHECK_DB=$(CHECK_DIR)/faulty.odb CHECK_SETTINGS=$(CHECK_DIR)/faulty_settings.tcl $(run_layout) scripts/check_floorplan.tcl \
+	  > $(CHECK_DIR)/faults.log 2>&1; then echo "the check passed a faulty layout"; exit 1; fi
+	@caught=0; missed=0; for message in $(FAULT_MESSAGES); do \
+	  if grep -q "^FAIL.*$$message" $(CHECK_DIR)/faults.log; then caught=$$((caught + 1)); echo "caught: $$message"; \
+	  else missed=$$((missed + 1)); echo "missed: $$message"; fi; done; \
+	echo "planted faults: $$caught caught, $$missed missed"; test $$missed -eq 0
+
+# Continuous integration: each step runs on, and the summary counts them
+SIGNOFF_CONFIG := signoff/hornblende_dmc.toml
+CI_STEPS := ci-signoff ci-place ci-equivalence ci-early check-floorplan check-floorplan-faults
+
+.PHONY: ci $(filter ci-%,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: passed"; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAILED"; fi; done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+ci-place: $(PLACED_DB)
+
+ci-equivalence: equivalence
+
+ci-early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def --out $(BUILD)/signoff/early
