@@ -793,6 +793,7 @@ module core_path_tb;
   reg [575:0] burst;
   reg [575:0] written;
   reg [63:0]  strobes;
+  reg [63:0]  second_strobes;
   reg [7:0]   mask;
   reg [1:0]   kind;
   reg [3:0]   entry;
@@ -968,6 +969,82 @@ module core_path_tb;
       end
     end
     exit_edges.delete();
+
+    // Two RMWs whose old data arrives before their copies are done
+    $display("back-to-back read-modify-writes of two clients");
+    data_a = random_data(7);
+    data_b = random_data(8);
+    strobes = {$urandom, $urandom};
+    second_strobes = {$urandom, $urandom};
+    dram[22'h000100] = encode_burst(random_data(9));
+    dram[22'h000200] = encode_burst(random_data(10));
+    client_write(0, 22'h000100, data_a, strobes);
+    client_write(1, 22'h000200, data_b, second_strobes);
+    take_head(0, kind, entry, head, beat_mask);
+    push_copy(2'd0, entry);
+    push_tag(1'b0, 2'd1, 2'd0, 6'd44);
+    take_head(1, kind, entry, head, beat_mask);
+    push_copy(2'd1, entry);
+    push_tag(1'b0, 2'd1, 2'd1, 6'd45);
+    latest_seq = 6'd45;
+    deliver(flip_single(dram[22'h000100], 8'h81, 11), 6'd44, 1'b0);
+    deliver(dram[22'h000200], 6'd45, 1'b0);
+    push_fetch(1'b1, 3'd0, 4'd0, 6'd47, 8'd0);
+    push_fetch(1'b1, 3'd1, 4'd0, 6'd48, 8'd0);
+    expected = merge_bytes(burst_data(dram[22'h000100]), data_a, strobes);
+    write_slot(22'h000100, 6'd47, mask, written);
+    if (mask !== 8'h00) begin
+      fail("first write-back carries DM");
+    end
+    expect_clean(written, mask, expected);
+    expected = merge_bytes(burst_data(dram[22'h000200]), data_b, second_strobes);
+    write_slot(22'h000200, 6'd48, mask, written);
+    if (mask !== 8'h00) begin
+      fail("second write-back carries DM");
+    end
+    expect_clean(written, mask, expected);
+    exit_edges.delete();
+
+    // An RMW whose old read never ran: its tag expires and every old beat
+    // counts as uncorrectable
+    $display("read-modify-write whose old read expired");
+    data_a = random_data(12);
+    strobes = ~64'd0;
+    strobes[8 * 4 +: 8] = 8'h80;
+    client_write(2, 22'h000300, data_a, strobes);
+    take_head(2, kind, entry, head, beat_mask);
+    push_copy(2'd2, entry);
+    push_tag(1'b0, 2'd1, 2'd2, 6'd50);
+    latest_seq = 6'd56;
+    push_fetch(1'b1, 3'd2, 4'd0, 6'd53, 8'd0);
+    write_slot(22'h000300, 6'd53, mask, written);
+    if (mask !== 8'h10) begin
+      $display("mask %h", mask);
+      fail("write-back DM after an expired old read");
+    end
+    expect_clean(written, mask, data_a);
+
+    // Link down: queued writes are dropped, reads answered with errors
+    $display("drain while the link is down");
+    client_write(0, 22'h000400, random_data(13), ~64'd0);
+    client_request(1, 1'b0, 22'h000400);
+    @(negedge clk);
+    link_up = 1'b0;
+    take_head(0, kind, entry, head, beat_mask);
+    push_fetch(1'b0, 3'd0, entry, 6'd57, 8'd0);
+    take_head(1, kind, entry, head, beat_mask);
+    push_tag(1'b1, 2'd0, 2'd1, 6'd57);
+    expect_response(1, 512'd0, 8'hFF, 1'b0);
+    repeat (10) @(negedge clk);
+    if (busy[0] || busy[1] || wdata_fifo.size() != 0 || merge_done != 5'd0) begin
+      fail("drain left state behind");
+    end
+    link_up = 1'b1;
+    repeat (4) @(negedge clk);
+    data_a = random_data(14);
+    full_write(0, 22'h000400, data_a, 6'd60);
+    client_read(0, 22'h000400, dram[22'h000400], 6'd61, 1'b0);
+    expect_response(0, data_a, 8'h00, 1'b1);
 
     // Fill the queue of client 3 and check that it refuses more
     $display("queue depth and order");
