@@ -1,0 +1,288 @@
+// APB registers
+
+module dmc_apb_regs (
+    input  wire        pclk,
+    input  wire        rst_n,
+
+    input  wire        psel,
+    input  wire        penable,
+    input  wire        pwrite,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0] paddr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [31:0] pwdata,
+    output reg  [31:0] prdata,
+    output wire        pready,
+    output reg         pslverr,
+
+    output reg  [3:0]  client_enable,
+
+    output reg         commit_req,
+    output reg  [95:0] commit_table,
+    output reg  [5:0]  commit_frame_length,
+    output reg  [5:0]  commit_rd_open,
+    output reg  [5:0]  commit_rd_close,
+    output wire [3:0]  commit_owned,
+    input  wire        commit_ack,
+    input  wire        commit_deferred,
+
+    output reg         clear_req,
+    input  wire        clear_ack_core,
+    input  wire        clear_ack_mem,
+
+    input  wire        mem_ready,
+    input  wire        link_up,
+    input  wire        fault_skip,
+    input  wire        skip_recorded,
+    input  wire [21:0] skip_addr,
+    input  wire        fault_framing,
+    input  wire        error_uncorrectable,
+    input  wire        error_corrected
+);
+
+    localparam [9:0] ADDR_ID            = 10'h000;
+    localparam [9:0] ADDR_CONFIG        = 10'h001;
+    localparam [9:0] ADDR_CLIENT_ENABLE = 10'h002;
+    localparam [9:0] ADDR_COMMIT        = 10'h003;
+    localparam [9:0] ADDR_STATUS        = 10'h004;
+    localparam [9:0] ADDR_FAULT_CLEAR   = 10'h005;
+    localparam [9:0] ADDR_SKIP_ADDR     = 10'h006;
+    localparam [9:0] ADDR_TABLE0        = 10'h008;
+    localparam [9:0] ADDR_TABLE1        = 10'h009;
+    localparam [9:0] ADDR_TABLE2        = 10'h00A;
+    localparam [9:0] ADDR_TABLE3        = 10'h00B;
+
+    localparam [31:0] BLOCK_ID = 32'h444D4331;
+
+    // Slots 0 1 2 3 R 0 1 2 3 S, then idle, three bits per slot
+    localparam [95:0] RESET_TABLE = 96'hDB6DB6DB_6DB6DB6D_AB444688;
+
+    // Synchronize status from the other domains
+    wire commit_ack_synced;
+    wire commit_deferred_synced;
+    wire clear_ack_core_synced;
+    wire clear_ack_mem_synced;
+    wire [6:0] status_synced;
+
+    dmc_sync u_sync_commit_ack (
+        .clk   (pclk),
+        .rst_n (rst_n),
+        .d     (commit_ack),
+        .q     (commit_ack_synced)
+    );
+
+    dmc_sync u_sync_commit_deferred (
+        .clk   (pclk),
+        .rst_n (rst_n),
+        .d     (commit_deferred),
+        .q     (commit_deferred_synced)
+    );
+
+    dmc_sync u_sync_clear_ack_core (
+        .clk   (pclk),
+        .rst_n (rst_n),
+        .d     (clear_ack_core),
+        .q     (clear_ack_core_synced)
+    );
+
+    dmc_sync u_sync_clear_ack_mem (
+        .clk   (pclk),
+        .rst_n (rst_n),
+        .d     (clear_ack_mem),
+        .q     (clear_ack_mem_synced)
+    );
+
+    dmc_sync #(
+        .WIDTH (7)
+    ) u_sync_status (
+        .clk   (pclk),
+        .rst_n (rst_n),
+        .d     ({skip_recorded, error_corrected, error_uncorrectable, fault_framing, fault_skip, link_up, mem_ready}),
+        .q     (status_synced)
+    );
+
+    // Check the master table for a commit
+    reg  [31:0] slot_in_frame;
+    reg         has_refresh;
+    reg  [3:0]  owned;
+    reg  [2:0]  slot_owner;
+    integer     slot;
+
+    always @* begin
+        has_refresh = 1'b0;
+        owned = 4'd0;
+        for (slot = 0; slot < 32; slot = slot + 1) begin
+            slot_in_frame[slot] = slot < commit_frame_length;
+            slot_owner = commit_table[3*slot +: 3];
+            if (slot_in_frame[slot] && slot_owner == 3'd4)
+                has_refresh = 1'b1;
+            if (slot_in_frame[slot] && slot_owner[2] == 1'b0)
+                owned[slot_owner[1:0]] = 1'b1;
+        end
+    end
+
+    wire length_ok = commit_frame_length >= 6'd8 && commit_frame_length <= 6'd32;
+    wire table_ok = length_ok && has_refresh && (client_enable & ~owned) == 4'd0;
+
+    assign commit_owned = owned;
+
+    // Decode in the setup phase, act and answer in the access phase
+    wire       setup = psel & ~penable;
+    wire       access = psel & penable;
+    wire [9:0] word = paddr[11:2];
+    reg        commit_busy;
+    reg        commit_deferred_q;
+    reg        commit_refused;
+    reg        commit_done;
+    reg        skip_seen;
+    reg  [21:0] skip_addr_q;
+    reg        skip_valid;
+    reg        write_ok_q;
+
+    wire busy_word = word == ADDR_CONFIG || word == ADDR_COMMIT || word == ADDR_TABLE0 ||
+                     word == ADDR_TABLE1 || word == ADDR_TABLE2 || word == ADDR_TABLE3;
+    wire writable = word == ADDR_CONFIG || word == ADDR_CLIENT_ENABLE || word == ADDR_COMMIT ||
+                    word == ADDR_FAULT_CLEAR || word == ADDR_TABLE0 || word == ADDR_TABLE1 ||
+                    word == ADDR_TABLE2 || word == ADDR_TABLE3;
+    wire write_ok = writable && !(busy_word && commit_busy);
+
+    reg [31:0] read_value;
+
+    always @* begin
+        case (word)
+            ADDR_ID:            read_value = BLOCK_ID;
+            ADDR_CONFIG:        read_value = {10'd0, commit_rd_close, 2'd0, commit_rd_open, 2'd0, commit_frame_length};
+            ADDR_CLIENT_ENABLE: read_value = {28'd0, client_enable};
+            ADDR_STATUS:        read_value = {20'd0, status_synced[5:2], 2'd0, status_synced[1:0],
+                                              commit_done, commit_refused, commit_deferred_q, commit_busy};
+            ADDR_SKIP_ADDR:     read_value = {skip_valid, 9'd0, skip_addr_q};
+            ADDR_TABLE0:        read_value = table_word(commit_table[23:0]);
+            ADDR_TABLE1:        read_value = table_word(commit_table[47:24]);
+            ADDR_TABLE2:        read_value = table_word(commit_table[71:48]);
+            ADDR_TABLE3:        read_value = table_word(commit_table[95:72]);
+            default:            read_value = 32'd0;
+        endcase
+    end
+
+    function [31:0] table_word;
+        input [23:0] owners;
+        integer nibble;
+        begin
+            for (nibble = 0; nibble < 8; nibble = nibble + 1)
+                table_word[4*nibble +: 4] = {1'b0, owners[3*nibble +: 3]};
+        end
+    endfunction
+
+    function [23:0] table_owners;
+        input [31:0] value;
+        integer nibble;
+        begin
+            for (nibble = 0; nibble < 8; nibble = nibble + 1)
+                table_owners[3*nibble +: 3] = value[4*nibble +: 3];
+        end
+    endfunction
+
+    assign pready = 1'b1;
+
+    wire write_now = access && pwrite && write_ok_q;
+    wire commit_now = write_now && word == ADDR_COMMIT && pwdata[0];
+    wire clear_now = write_now && word == ADDR_FAULT_CLEAR && pwdata[0];
+
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            prdata <= 32'd0;
+            pslverr <= 1'b0;
+            write_ok_q <= 1'b0;
+            client_enable <= 4'hF;
+            commit_table <= RESET_TABLE;
+            commit_frame_length <= 6'd10;
+            commit_rd_open <= 6'd16;
+            commit_rd_close <= 6'd33;
+        end else begin
+            if (setup) begin
+                prdata <= pwrite ? 32'd0 : read_value;
+                pslverr <= pwrite && !write_ok;
+                write_ok_q <= write_ok;
+            end
+
+            if (write_now) begin
+                case (word)
+                    ADDR_CONFIG: begin
+                        commit_frame_length <= pwdata[5:0];
+                        commit_rd_open <= pwdata[13:8];
+                        commit_rd_close <= pwdata[21:16];
+                    end
+                    ADDR_CLIENT_ENABLE: client_enable <= pwdata[3:0];
+                    ADDR_TABLE0: commit_table[23:0] <= table_owners(pwdata);
+                    ADDR_TABLE1: commit_table[47:24] <= table_owners(pwdata);
+                    ADDR_TABLE2: commit_table[71:48] <= table_owners(pwdata);
+                    ADDR_TABLE3: commit_table[95:72] <= table_owners(pwdata);
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // Commit handshake: request up until acknowledged, busy until the acknowledge falls
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_req <= 1'b0;
+            commit_busy <= 1'b0;
+            commit_deferred_q <= 1'b0;
+            commit_refused <= 1'b0;
+            commit_done <= 1'b0;
+        end else begin
+            commit_deferred_q <= commit_busy & commit_deferred_synced;
+            if (commit_now && table_ok) begin
+                commit_req <= 1'b1;
+                commit_busy <= 1'b1;
+                commit_refused <= 1'b0;
+                commit_done <= 1'b0;
+            end else if (commit_now) begin
+                commit_refused <= 1'b1;
+                commit_done <= 1'b0;
+            end else if (commit_req && commit_ack_synced) begin
+                commit_req <= 1'b0;
+                commit_done <= 1'b1;
+            end else if (!commit_req && !commit_ack_synced) begin
+                commit_busy <= 1'b0;
+            end
+        end
+    end
+
+    // Fault clear handshake towards both sides
+    reg clear_pending;
+
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_pending <= 1'b0;
+            clear_req <= 1'b0;
+        end else begin
+            if (clear_now)
+                clear_pending <= 1'b1;
+            else if (!clear_req && !clear_ack_core_synced && !clear_ack_mem_synced)
+                clear_pending <= 1'b0;
+
+            if (clear_req && clear_ack_core_synced && clear_ack_mem_synced)
+                clear_req <= 1'b0;
+            else if (clear_pending && !clear_ack_core_synced && !clear_ack_mem_synced)
+                clear_req <= 1'b1;
+        end
+    end
+
+    // Record the first skipped write address after each rise of its flag
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_seen <= 1'b0;
+            skip_addr_q <= 22'd0;
+            skip_valid <= 1'b0;
+        end else begin
+            skip_seen <= status_synced[6];
+            if (status_synced[6] && !skip_seen) begin
+                skip_addr_q <= skip_addr;
+                skip_valid <= 1'b1;
+            end
+        end
+    end
+
+endmodule
