@@ -56,3 +56,13 @@ equivalence: $$(FLOW_DIR)/$$(EQUIVALENCE_STAGE).odb
 	  echo "log_file: eqcheck.log"; } > $(BUILD)/equivalence/job.yaml
 	@cd $$(readlink -f $(BUILD)/equivalence) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	tail -5 run.log; if [ $$status -eq 0 ]; then echo "equivalence: passed"; else echo "equivalence: failed (exit $$status)"; fi; exit $$status
+
+# The job of the last equivalence run, on its netlist with one gate swapped, must find a difference (exit 1)
+.PHONY: equivalence-fault
+equivalence-fault:
+	@echo "== equivalence on a netlist with a planted gate swap"
+	@test -f $(BUILD)/equivalence/job.yaml || { echo "run make equivalence first"; exit 1; }
+	@cd $$(readlink -f $(BUILD)/equivalence) && cp in/placed.v placed_good.v && python3 $(CURDIR)/tests/cases/swap_gate.py in/placed.v && \
+	$(EQUIVALENCE_TOOL) --config job.yaml > run_fault.log 2>&1; status=$$?; cp placed_good.v in/placed.v; \
+	grep -h Verdict run_fault.log | sed 's/.*Verdict/Verdict/' | cut -c1-120; \
+	if [ $$status -eq 1 ]; then echo "equivalence fault: caught"; else echo "equivalence fault: not caught (exit $$status)"; exit 1; fi
