@@ -13,6 +13,7 @@ module dmc_async_fifo #(
     input  wire                  wr_en,
     input  wire [WIDTH-1:0]      wr_data,
     output wire                  wr_full,
+    output wire [ADDR_W:0]       wr_level,
 
     input  wire                  rd_clk,
     input  wire                  rd_rst_n,
@@ -39,7 +40,8 @@ module dmc_async_fifo #(
     reg  [ADDR_W:0] wr_gray;
     wire [ADDR_W:0] rd_gray_synced;
     wire [ADDR_W:0] rd_binary_synced = gray_to_binary(rd_gray_synced);
-    wire [ADDR_W:0] wr_level = wr_binary - rd_binary_synced;
+
+    assign wr_level = wr_binary - rd_binary_synced;
     wire            write = wr_en & ~wr_full;
     wire [ADDR_W:0] wr_binary_next = wr_binary + {{ADDR_W{1'b0}}, write};
 
