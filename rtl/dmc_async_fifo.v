@@ -35,9 +35,13 @@ module dmc_async_fifo #(
         end
     endfunction
 
-    // Write pointer
+    // Pointers
     reg  [ADDR_W:0] wr_binary;
     reg  [ADDR_W:0] wr_gray;
+    reg  [ADDR_W:0] rd_binary;
+    reg  [ADDR_W:0] rd_gray;
+
+    // Write side
     wire [ADDR_W:0] rd_gray_synced;
     wire [ADDR_W:0] rd_binary_synced = gray_to_binary(rd_gray_synced);
 
@@ -90,9 +94,7 @@ module dmc_async_fifo #(
         end
     endgenerate
 
-    // Read pointer
-    reg  [ADDR_W:0] rd_binary;
-    reg  [ADDR_W:0] rd_gray;
+    // Read side
     wire [ADDR_W:0] wr_gray_synced;
     wire [ADDR_W:0] wr_binary_synced = gray_to_binary(wr_gray_synced);
     wire [ADDR_W:0] rd_binary_next = rd_binary + {{ADDR_W{1'b0}}, rd_en};
