@@ -59,7 +59,7 @@ module dmc_client #(
   localparam [ENTRY_W-1:0] LAST_ENTRY = LAST_INDEX[ENTRY_W-1:0];
   localparam [ENTRY_W-1:0] FIRST_ENTRY = 0;
   localparam [ENTRY_W-1:0] ONE = 1;
-  localparam [4:0] DEPTH = QUEUE_DEPTH;
+  localparam [4:0] DEPTH = LAST_INDEX[4:0] + 5'd1;
 
   // Queue pointers and counts
   reg  [ENTRY_W-1:0] alloc_ptr;
@@ -192,8 +192,8 @@ module dmc_client #(
       end
 
       pop_only_valid_head: assert (!plan_pop || head_valid);
-      fetch_within_queue: assert (!fetch_req || fetch_addr[6:3] < QUEUE_DEPTH);
-      copy_within_queue: assert (!copy_req || copy_addr[6:3] < QUEUE_DEPTH);
+      fetch_within_queue: assert (!fetch_req || {1'b0, fetch_addr[6:3]} < DEPTH);
+      copy_within_queue: assert (!copy_req || {1'b0, copy_addr[6:3]} < DEPTH);
 
       // Plan, release and free
       if (pop) begin

@@ -5,6 +5,7 @@ module dmc_rdata_path (
   input  wire         rst_n,
   input  wire         link_up,
   input  wire         fault_clear,
+  input  wire         scan_en,
 
   input  wire         rd_valid,
   input  wire [143:0] rd_data,
@@ -166,6 +167,15 @@ module dmc_rdata_path (
     end
   end
 
+  wire syndrome_clk;
+
+  dmc_clock_gate u_syndrome_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (syndrome_clk)
+  );
+
   always @(posedge clk) begin
     if (issue) begin
       syndrome_fill <= fill_issue;
@@ -174,12 +184,13 @@ module dmc_rdata_path (
       syndrome_client <= head_client;
       syndrome_index <= next_index;
     end
-    if (accept) begin
-      syndrome_data0 <= rd_data[63:0];
-      syndrome_data1 <= rd_data[135:72];
-      syndrome0 <= recomputed0 ^ rd_data[71:64];
-      syndrome1 <= recomputed1 ^ rd_data[143:136];
-    end
+  end
+
+  always @(posedge syndrome_clk) begin
+    syndrome_data0 <= rd_data[63:0];
+    syndrome_data1 <= rd_data[135:72];
+    syndrome0 <= recomputed0 ^ rd_data[71:64];
+    syndrome1 <= recomputed1 ^ rd_data[143:136];
   end
 
   // Correction stage
@@ -229,17 +240,24 @@ module dmc_rdata_path (
     end
   end
 
-  always @(posedge clk) begin
-    if (syndrome_valid) begin
-      correct_bad <= syndrome_fill | syndrome_fault;
-      correct_kind <= syndrome_kind;
-      correct_client <= syndrome_client;
-      correct_index <= syndrome_index;
-      correct_data0 <= corrected_data0;
-      correct_data1 <= corrected_data1;
-      correct_flags <= {corrected1, corrected0};
-      uncorrectable_flags <= {uncorrectable1, uncorrectable0};
-    end
+  wire correct_clk;
+
+  dmc_clock_gate u_correct_gate (
+    .clk     (clk),
+    .enable  (syndrome_valid),
+    .scan_en (scan_en),
+    .gclk    (correct_clk)
+  );
+
+  always @(posedge correct_clk) begin
+    correct_bad <= syndrome_fill | syndrome_fault;
+    correct_kind <= syndrome_kind;
+    correct_client <= syndrome_client;
+    correct_index <= syndrome_index;
+    correct_data0 <= corrected_data0;
+    correct_data1 <= corrected_data1;
+    correct_flags <= {corrected1, corrected0};
+    uncorrectable_flags <= {uncorrectable1, uncorrectable0};
   end
 
   // Client beats: 2e in the first cycle, 2e + 1 in the second

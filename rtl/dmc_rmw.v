@@ -4,6 +4,7 @@ module dmc_rmw (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         link_up,
+  input  wire         scan_en,
 
   input  wire         copy_push,
   input  wire [1:0]   copy_client,
@@ -235,15 +236,22 @@ module dmc_rmw (
     end
   end
 
-  always @(posedge clk) begin
-    if (old_valid) begin
-      pair_kind <= old_kind;
-      pair_client <= old_client;
-      pair_index <= old_index;
-      pair_data <= old_data;
-      pair_corrected <= old_corrected;
-      pair_uncorrectable <= old_uncorrectable;
-    end
+  wire pair_clk;
+
+  dmc_clock_gate u_pair_gate (
+    .clk     (clk),
+    .enable  (old_valid),
+    .scan_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always @(posedge pair_clk) begin
+    pair_kind <= old_kind;
+    pair_client <= old_client;
+    pair_index <= old_index;
+    pair_data <= old_data;
+    pair_corrected <= old_corrected;
+    pair_uncorrectable <= old_uncorrectable;
   end
 
   // Merge one beat: the new byte where its strobe is set

@@ -4,6 +4,7 @@ module dmc_wdata_path (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         link_up,
+  input  wire         scan_en,
 
   input  wire         fetch_push,
   input  wire         fetch_old,
@@ -145,11 +146,19 @@ module dmc_wdata_path (
   // Select the arriving word from its source
   wire [63:0] arriving = source_old ? old_read_data : client_read_data[64 * source_region[1:0] +: 64];
 
-  always @(posedge clk) begin
-    if (request_stage[2] & ~receive_odd) begin
+  wire pair_clk;
+
+  dmc_clock_gate u_pair_gate (
+    .clk     (clk),
+    .enable  (request_stage[2]),
+    .scan_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always @(posedge pair_clk) begin
+    if (!receive_odd) begin
       pair_low <= arriving;
-    end
-    if (request_stage[2] & receive_odd) begin
+    end else begin
       pair_high <= arriving;
     end
   end

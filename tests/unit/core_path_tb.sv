@@ -6,7 +6,7 @@ module core_path_tb;
 
   `include "dmc_ecc_columns.vh"
 
-  localparam QUEUE_DEPTH = 8;
+  parameter QUEUE_DEPTH = 8;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -172,6 +172,7 @@ module core_path_tb;
   dmc_rdata_path u_rdata_path (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .link_up               (link_up),
     .fault_clear           (fault_clear),
     .rd_valid              (rd_valid),
@@ -227,6 +228,7 @@ module core_path_tb;
   dmc_rmw u_rmw (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .link_up               (link_up),
     .copy_push             (copy_push),
     .copy_client           (copy_client),
@@ -297,6 +299,7 @@ module core_path_tb;
   dmc_wdata_path u_wdata_path (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en               (1'b0),
     .link_up            (link_up),
     .fetch_push         (fetch_push),
     .fetch_old          (fetch_old),
