@@ -63,7 +63,9 @@ module dmc_wdata_path (
   reg  [63:0] pair_high;
 
   wire queue_ready = queue_count != 3'd0;
-  wire head_merged = ~head_old | merge_done[head_region];
+  wire [7:0]  region_done = {3'b000, merge_done};
+  wire [63:0] region_mask = {24'd0, writeback_mask};
+  wire head_merged = ~head_old | region_done[head_region];
   wire start = ~active & queue_ready & link_up & head_merged & (wdata_level <= 4'd4);
   wire drop = ~active & queue_ready & ~link_up;
   wire finish = pair_full & (push_index == 2'd3);
@@ -139,7 +141,7 @@ module dmc_wdata_path (
       source_region <= head_region;
       source_entry <= queue_head[17:14];
       burst_seq <= queue_head[13:8];
-      burst_mask <= head_old ? writeback_mask[8 * head_region +: 8] : queue_head[7:0];
+      burst_mask <= head_old ? region_mask[8 * head_region +: 8] : queue_head[7:0];
     end
   end
 
