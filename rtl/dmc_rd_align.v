@@ -78,16 +78,22 @@ module dmc_rd_align (
         end
     end
 
-    // Gather one entry from every lane
+    // Gather one entry from every lane. Take an entry only once the lane's
+    // synchronized pointer shows it, so that it has settled; a short lane
+    // gives zeros, and its read is marked as a fault anyway.
     reg  [143:0] gathered;
     reg  [1:0]   position;
+    reg  [2:0]   available;
+    reg          shown;
     integer      gather_lane;
 
     always @* begin
         for (gather_lane = 0; gather_lane < 9; gather_lane = gather_lane + 1) begin
             position = lane_read[3*gather_lane +: 2] + entry_index;
-            gathered[8*gather_lane +: 8] = lane_entries[64*gather_lane + 16*position +: 8];
-            gathered[72 + 8*gather_lane +: 8] = lane_entries[64*gather_lane + 16*position + 8 +: 8];
+            available = lane_written[3*gather_lane +: 3] - lane_read[3*gather_lane +: 3];
+            shown = available > {1'b0, entry_index};
+            gathered[8*gather_lane +: 8] = shown ? lane_entries[64*gather_lane + 16*position +: 8] : 8'd0;
+            gathered[72 + 8*gather_lane +: 8] = shown ? lane_entries[64*gather_lane + 16*position + 8 +: 8] : 8'd0;
         end
     end
 
