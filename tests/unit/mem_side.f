@@ -9,4 +9,5 @@ rtl/dmc_cmd_gen.v
 rtl/dmc_wr_lane.v
 rtl/dmc_rd_lane.v
 rtl/dmc_rd_align.v
+rtl/dmc_apb_regs.v
 tests/unit/mem_side_tb.sv

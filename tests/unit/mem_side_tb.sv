@@ -11,6 +11,8 @@ module mem_side_tb;
     // Clocks and resets
     reg clk_mem = 1'b0;
     reg clk_core = 1'b0;
+    reg pclk = 1'b0;
+    reg presetn = 1'b1;
     reg mem_rst_n = 1'b1;
     reg core_rst_n = 1'b1;
     reg test_mode = 1'b0;
@@ -18,11 +20,13 @@ module mem_side_tb;
 
     always #(MEM_PERIOD / 2) clk_mem = ~clk_mem;
     always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+    always #10.0 pclk = ~pclk;
 
     wire core_rst_sync_n;
     wire core_xrst_n;
     wire mem_rst_sync_n;
     wire mem_xrst_n;
+    wire apb_rst_sync_n;
 
     dmc_reset_sync u_reset_core (
         .clk       (clk_core),
@@ -44,6 +48,31 @@ module mem_side_tb;
         .test_mode (test_mode),
         .rst_out_n (mem_rst_sync_n)
     );
+
+    dmc_reset_sync u_reset_apb (
+        .clk       (pclk),
+        .rst_in_n  (presetn),
+        .test_mode (test_mode),
+        .rst_out_n (apb_rst_sync_n)
+    );
+
+    // Registers
+    reg         apb_psel = 1'b0;
+    reg         apb_penable = 1'b0;
+    reg         apb_pwrite = 1'b0;
+    reg  [11:0] apb_paddr = 12'd0;
+    reg  [31:0] apb_pwdata = 32'd0;
+    wire [31:0] apb_prdata;
+    wire        apb_pready;
+    wire        apb_pslverr;
+    wire [3:0]  client_enable_apb;
+    wire        commit_req;
+    wire [95:0] commit_table;
+    wire [5:0]  commit_frame_length;
+    wire [5:0]  commit_rd_open;
+    wire [5:0]  commit_rd_close;
+    wire [3:0]  commit_owned;
+    wire        clear_req;
 
     // Link
     wire init_done;
@@ -67,9 +96,9 @@ module mem_side_tb;
         .core_down_mem     (core_down_mem),
         .client_busy       (4'd0),
         .client_busy_mem   (client_busy_mem),
-        .client_enable_apb (4'hF),
+        .client_enable_apb (client_enable_apb),
         .client_enable     (client_enable),
-        .clear_req         (1'b0),
+        .clear_req         (clear_req),
         .clear_ack_core    (clear_ack_core),
         .fault_clear_core  (fault_clear_core)
     );
@@ -179,16 +208,16 @@ module mem_side_tb;
         .wdata_head          (wdata_head),
         .wdata_tags          (wdata_tags),
         .wdata_pop           (wdata_pop),
-        .commit_req          (1'b0),
-        .commit_table        (96'd0),
-        .commit_frame_length (6'd10),
-        .commit_rd_open      (6'd16),
-        .commit_rd_close     (6'd33),
-        .commit_owned        (4'hF),
+        .commit_req          (commit_req),
+        .commit_table        (commit_table),
+        .commit_frame_length (commit_frame_length),
+        .commit_rd_open      (commit_rd_open),
+        .commit_rd_close     (commit_rd_close),
+        .commit_owned        (commit_owned),
         .commit_ack          (commit_ack),
         .commit_deferred     (commit_deferred),
         .client_busy         (client_busy_mem),
-        .clear_req           (1'b0),
+        .clear_req           (clear_req),
         .clear_ack           (clear_ack_mem),
         .fault_skip          (fault_skip),
         .skip_recorded       (skip_recorded),
@@ -274,6 +303,40 @@ module mem_side_tb;
         .rd_stall      (1'b0),
         .fault_clear   (fault_clear_core),
         .fault_framing (fault_framing)
+    );
+
+    // Registers
+    dmc_apb_regs u_apb_regs (
+        .pclk                (pclk),
+        .rst_n               (apb_rst_sync_n),
+        .psel                (apb_psel),
+        .penable             (apb_penable),
+        .pwrite              (apb_pwrite),
+        .paddr               (apb_paddr),
+        .pwdata              (apb_pwdata),
+        .prdata              (apb_prdata),
+        .pready              (apb_pready),
+        .pslverr             (apb_pslverr),
+        .client_enable       (client_enable_apb),
+        .commit_req          (commit_req),
+        .commit_table        (commit_table),
+        .commit_frame_length (commit_frame_length),
+        .commit_rd_open      (commit_rd_open),
+        .commit_rd_close     (commit_rd_close),
+        .commit_owned        (commit_owned),
+        .commit_ack          (commit_ack),
+        .commit_deferred     (commit_deferred),
+        .clear_req           (clear_req),
+        .clear_ack_core      (clear_ack_core),
+        .clear_ack_mem       (clear_ack_mem),
+        .mem_ready           (init_done),
+        .link_up             (link_up_core),
+        .fault_skip          (fault_skip),
+        .skip_recorded       (skip_recorded),
+        .skip_addr           (skip_addr),
+        .fault_framing       (fault_framing),
+        .error_uncorrectable (1'b0),
+        .error_corrected     (1'b0)
     );
 
     // Bookkeeping
@@ -366,12 +429,50 @@ module mem_side_tb;
         end
     endfunction
 
+    // Read window edges, exact to the half cycle
+    integer expect_open = 16;
+    integer expect_close = 33;
+    reg     check_window = 1'b1;
+    integer windows_checked = 0;
+
+    task automatic check_read_window(input realtime slot_start);
+        begin
+            #(slot_start + 5.0 * expect_open - 1.0 - $realtime);
+            if (dram_rd_en)
+                fail($sformatf("read window open before %0d half cycles", expect_open));
+            #2.0;
+            if (!dram_rd_en)
+                fail($sformatf("read window not open at %0d half cycles", expect_open));
+            #(slot_start + 5.0 * expect_close - 1.0 - $realtime);
+            if (!dram_rd_en)
+                fail($sformatf("read window closed before %0d half cycles", expect_close));
+            #2.0;
+            if (dram_rd_en)
+                fail($sformatf("read window still open at %0d half cycles", expect_close));
+            windows_checked = windows_checked + 1;
+        end
+    endtask
+
+    // One read can lose the last two strobe edges of lane 8
+    integer reads_driven = 0;
+    integer short_read = -1;
+    integer faults_seen = 0;
+    reg     fault_expect [$];
+
     task automatic drive_read(input [21:0] address, input realtime ck_rise);
         realtime first_edge;
+        reg      short_lane;
         begin
             first_edge = ck_rise + 60.0 + STROBE_PHASE;
+            short_lane = reads_driven == short_read;
+            reads_driven = reads_driven + 1;
+            fault_expect.push_back(short_lane);
             for (int beat = 0; beat < 8; beat++)
                 read_expect.push_back(stored(address, beat));
+            if (check_window)
+                fork
+                    check_read_window(ck_rise - 20.0);
+                join_none
             fork
                 begin
                     for (int beat = 0; beat < 8; beat++) begin
@@ -379,6 +480,8 @@ module mem_side_tb;
                         dram_dq_in = stored(address, beat);
                         #5.0;
                         strobe_device = beat[0] ? 9'd0 : 9'h1FF;
+                        if (short_lane && beat >= 6)
+                            strobe_device[8] = 1'b0;
                     end
                     #10.0;
                     strobe_device = 9'd0;
@@ -437,19 +540,24 @@ module mem_side_tb;
     // Read data at the crossing's exit
     always @(posedge clk_core) begin
         if (rd_valid) begin
-            if (rd_fault)
-                fail("framing fault on a clean read");
-            if (read_expect.size() < 2) begin
+            if (read_expect.size() < 2 || fault_expect.size() == 0) begin
                 fail("read entry without a read");
             end else begin
                 reg [71:0] beat0;
                 reg [71:0] beat1;
                 beat0 = read_expect.pop_front();
                 beat1 = read_expect.pop_front();
-                if (rd_data != {beat1, beat0})
+                if (rd_fault != fault_expect[0])
+                    fail($sformatf("read entry %0d has rd_fault %0b", rd_index, rd_fault));
+                else if (!rd_fault && rd_data != {beat1, beat0})
                     fail($sformatf("read entry %0d is %h", rd_index, rd_data));
-                if (rd_index == 2'd3)
-                    reads_checked = reads_checked + 1;
+                if (rd_index == 2'd3) begin
+                    if (rd_fault)
+                        faults_seen = faults_seen + 1;
+                    else
+                        reads_checked = reads_checked + 1;
+                    void'(fault_expect.pop_front());
+                end
             end
         end
     end
@@ -465,7 +573,82 @@ module mem_side_tb;
         end
     end
 
+    // APB transfers
+    task automatic apb_transfer(input bit write, input [11:0] address, input [31:0] value,
+                                output [31:0] read_value, output bit error);
+        begin
+            @(posedge pclk);
+            #1;
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = write;
+            apb_paddr = address;
+            apb_pwdata = value;
+            @(posedge pclk);
+            #1;
+            apb_penable = 1'b1;
+            @(posedge pclk);
+            read_value = apb_prdata;
+            error = apb_pslverr;
+            #1;
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+        end
+    endtask
+
+    task automatic apb_write(input [11:0] address, input [31:0] value, input bit want_error);
+        reg [31:0] unused;
+        bit        error;
+        begin
+            apb_transfer(1'b1, address, value, unused, error);
+            if (error != want_error)
+                fail($sformatf("write of %h to %h gave pslverr %0b", value, address, error));
+        end
+    endtask
+
+    task automatic apb_expect(input [11:0] address, input [31:0] want);
+        reg [31:0] value;
+        bit        error;
+        begin
+            apb_transfer(1'b0, address, 32'd0, value, error);
+            if (value != want || error)
+                fail($sformatf("read of %h gave %h, expected %h", address, value, want));
+        end
+    endtask
+
+    task automatic wait_commit(output reg [31:0] status);
+        bit error;
+        begin
+            status = 32'd1;
+            for (int poll = 0; poll < 400 && status[0]; poll++)
+                apb_transfer(1'b0, 12'h010, 32'd0, status, error);
+            if (status[0])
+                fail("commit still busy");
+        end
+    endtask
+
+    // Announced owners, recorded for the table checks
+    reg [2:0] owner_log [$];
+    always @(ann_toggle) begin
+        if (init_done)
+            owner_log.push_back(ann_owner);
+    end
+
+    // Core reset of the minimum length, then wait for the link
+    task automatic core_reset_pulse;
+        begin
+            core_rst_n = 1'b0;
+            repeat (8) @(posedge clk_core);
+            core_rst_n = 1'b1;
+            wait (!link_up_core);
+            wait (link_up_core);
+            read_expect.delete();
+            fault_expect.delete();
+        end
+    endtask
+
     // Stimulus
+    reg [31:0] status;
     integer slots;
     initial begin
         if ($test$plusargs("skip_data"))
@@ -474,7 +657,9 @@ module mem_side_tb;
         #1;
         mem_rst_n = 1'b0;
         core_rst_n = 1'b0;
+        presetn = 1'b0;
         #100;
+        presetn = 1'b1;
         mem_rst_n = 1'b1;
         #50;
         core_rst_n = 1'b1;
@@ -493,24 +678,138 @@ module mem_side_tb;
         // Core reset at ck 3 of a write slot
         wait (u_cmd_gen.exec_op == 2'd2 && u_cmd_gen.cycle == 4'd6);
         $display("UNIT mem_side: core reset during the write slot at %0t ns", $time);
-        core_rst_n = 1'b0;
-        repeat (8) @(posedge clk_core);
-        core_rst_n = 1'b1;
-        wait (!link_up_core);
-        wait (link_up_core);
-        $display("UNIT mem_side: link up again at %0t ns", $time);
+        core_reset_pulse();
         if (flushes != 1)
             fail("link up again before the memory halves were reset");
-        read_expect.delete();
         repeat (30 * 16) @(posedge clk_mem);
 
-        if (flushes != 1)
+        // Core reset at every cycle before and during a write slot
+        $display("UNIT mem_side: core reset at each cycle of the slot before a write and of the write");
+        for (int offset = 0; offset < 32; offset++) begin
+            @(posedge clk_mem);
+            if (offset < 16)
+                wait (u_cmd_gen.cycle == 4'(offset) && u_cmd_gen.pipe_expect && cmd_count != 3'd0 &&
+                      cmd_head[23:22] == 2'd2 && wdata_count >= 4'd4);
+            else
+                wait (u_cmd_gen.exec_op == 2'd2 && u_cmd_gen.cycle == 4'(offset - 16));
+            core_reset_pulse();
+            repeat (4 * 16) @(posedge clk_mem);
+        end
+        if (flushes != 33)
+            fail($sformatf("%0d flushes after 33 core resets", flushes));
+        $display("UNIT mem_side: %0d writes and %0d reads checked", writes_checked, reads_checked);
+        repeat (10 * 16) @(posedge clk_mem);
+
+        $display("UNIT mem_side: registers");
+        apb_expect(12'h000, 32'h444D4331);
+        apb_expect(12'h004, 32'h0021100A);
+        apb_expect(12'h020, 32'h21043210);
+        apb_expect(12'h024, 32'h66666653);
+        apb_write(12'h000, 32'd1, 1'b1);
+        apb_write(12'h040, 32'd1, 1'b1);
+
+        // A read that loses two strobe edges on lane 8, and the next one clean
+        $display("UNIT mem_side: lane 8 short by one entry in one read");
+        short_read = reads_driven + 2;
+        repeat (10 * 16) @(posedge clk_mem);
+        if (faults_seen != 1)
+            fail($sformatf("%0d framing faults seen", faults_seen));
+        apb_expect(12'h010, 32'h0000_0230);
+        apb_write(12'h014, 32'd1, 1'b0);
+        repeat (20) @(posedge pclk);
+        apb_expect(12'h010, 32'h0000_0030);
+
+        // New read window by commit, odd open and even close
+        $display("UNIT mem_side: commit of the read window 15 to 34");
+        check_window = 1'b0;
+        apb_write(12'h004, 32'h0022_0F0A, 1'b0);
+        apb_write(12'h00C, 32'd1, 1'b0);
+        apb_write(12'h020, 32'h21043210, 1'b1);
+        wait_commit(status);
+        if (!status[3] || status[2])
+            fail($sformatf("commit status %h", status));
+        repeat (30 * 16) @(posedge clk_mem);
+        expect_open = 15;
+        expect_close = 34;
+        check_window = 1'b1;
+        repeat (20 * 16) @(posedge clk_mem);
+
+        // An APB reset alone keeps the active window
+        $display("UNIT mem_side: APB reset alone during traffic");
+        presetn = 1'b0;
+        repeat (8) @(posedge pclk);
+        presetn = 1'b1;
+        repeat (4) @(posedge pclk);
+        apb_expect(12'h004, 32'h0021100A);
+        repeat (20 * 16) @(posedge clk_mem);
+
+        // A new table of eight slots, refresh and scrub first
+        $display("UNIT mem_side: commit of the table R S 0 1 2 3 0 1");
+        apb_write(12'h020, 32'h10321054, 1'b0);
+        apb_write(12'h004, 32'h0022_0F08, 1'b0);
+        apb_write(12'h00C, 32'd1, 1'b0);
+        wait_commit(status);
+        if (!status[3] || status[2])
+            fail($sformatf("commit status %h", status));
+        repeat (30 * 16) @(posedge clk_mem);
+        owner_log.delete();
+        repeat (16 * 16) @(posedge clk_mem);
+        while (owner_log.size() != 0 && owner_log[0] != 3'd4)
+            void'(owner_log.pop_front());
+        for (int slot = 0; slot < 8; slot++) begin
+            if (owner_log.size() == 0 || owner_log.pop_front() != 3'(32'h10321054 >> (4 * slot)))
+                fail($sformatf("slot %0d of the new table announced wrongly", slot));
+        end
+
+        // A table without refresh is refused and the old one stays
+        $display("UNIT mem_side: refused commit");
+        apb_write(12'h020, 32'h10321000, 1'b0);
+        apb_write(12'h00C, 32'd1, 1'b0);
+        wait_commit(status);
+        if (!status[2] || status[3])
+            fail($sformatf("refused commit status %h", status));
+        owner_log.delete();
+        repeat (16 * 16) @(posedge clk_mem);
+        while (owner_log.size() != 0 && owner_log[0] != 3'd4)
+            void'(owner_log.pop_front());
+        if (owner_log.size() < 8 || owner_log[1] != 3'd5)
+            fail("table changed by a refused commit");
+        repeat (10 * 16) @(posedge clk_mem);
+
+        // A memory reset alone returns to the init sequence and the reset window
+        $display("UNIT mem_side: memory reset alone during traffic");
+        check_window = 1'b0;
+        mem_rst_n = 1'b0;
+        repeat (8) @(posedge clk_mem);
+        mem_rst_n = 1'b1;
+        write_beat = -1;
+        init_order = "";
+        if (link_up_core || init_done)
+            fail("link or init still up in a memory reset");
+        wait (init_done);
+        repeat (32) @(posedge clk_mem);
+        if (init_order != "PRRME")
+            fail({"initialization order after the memory reset ", init_order});
+        wait (link_up_core);
+        read_expect.delete();
+        fault_expect.delete();
+        expect_open = 16;
+        expect_close = 33;
+        check_window = 1'b1;
+        repeat (20 * 16) @(posedge clk_mem);
+
+        if (flushes != 33)
             fail($sformatf("%0d flushes of the memory halves", flushes));
+        if (windows_checked < 20)
+            fail($sformatf("only %0d read windows checked", windows_checked));
         if (writes_checked < 20 || reads_checked < 20)
             fail("too little traffic");
         if (fault_skip || fault_framing)
             fail("fault flag set");
-        $display("UNIT mem_side: %0d writes, %0d reads, %0d flushes", writes_checked, reads_checked, flushes);
+        if (faults_seen != 1)
+            fail("framing fault not seen exactly once");
+        $display("UNIT mem_side: %0d writes, %0d reads, %0d read windows, %0d flushes", writes_checked, reads_checked,
+                 windows_checked, flushes);
         if (errors == 0)
             $display("UNIT PASS");
         else
@@ -520,7 +819,7 @@ module mem_side_tb;
 
     // Watchdog
     initial begin
-        #2_000_000;
+        #5_000_000;
         $display("UNIT FAIL watchdog");
         $finish;
     end
