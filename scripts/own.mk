@@ -1,0 +1,60 @@
+# Own sign-off scripts, for the targets that the sign-off command does not measure
+
+OWN_DIR := $(BUILD)/own
+OWN_SCRIPTS := scripts/own
+OWN_CASES := tests/cases/own
+OWN_FLOW := $(BUILD)/pnr
+OWN_PYTHON := python3
+
+# Latest layout of the flow: the final DEF, else the last stage written
+OWN_STAGES := 12_eco 11_fill 10_antenna 9_detail_route 8_global_route 7_cts 6_detail_place
+OWN_LAYOUT ?= $(firstword $(wildcard $(OWN_FLOW)/final.def) $(foreach stage,$(OWN_STAGES),$(wildcard $(OWN_FLOW)/$(stage).odb)) $(OWN_FLOW)/6_detail_place.odb)
+OWN_NETLIST ?= $(BUILD)/syn/hornblende_dmc.v
+OWN_CHAIN_REPORT ?= $(wildcard $(OWN_FLOW)/logs/5_global_place.log)
+OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
+
+.PHONY: own-checks own-selftest own-utilization own-scan own-selftest-utilization own-selftest-scan
+
+own-checks: own-scan own-utilization
+
+own-selftest: own-selftest-scan own-selftest-utilization
+
+$(OWN_DIR) $(OWN_DIR)/cases:
+	@mkdir -p $@
+
+# Utilization at the outline and of the layout, and lane region density
+own-utilization: | $(OWN_DIR)
+	@echo "== utilization of $(OWN_LAYOUT)"
+	@OWN_LAYOUT=$(OWN_LAYOUT) OWN_NETLIST=$(OWN_NETLIST) $(run_layout) $(OWN_SCRIPTS)/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|PASS|outline|layout|region|reading|Error)' $(OWN_DIR)/utilization.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(OWN_DIR)/utilization.log; then echo "FAIL utilization: the check did not run, see $(OWN_DIR)/utilization.log"; fi; exit $$status
+
+own-selftest-utilization: | $(OWN_DIR)/cases
+	@echo "== utilization check on a crowded lane region"
+	@CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/crowded_lane.odb $(run_layout) $(OWN_CASES)/crowded_lane.tcl > $(OWN_DIR)/cases/crowded_lane_setup.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/cases/crowded_lane_setup.log; exit 1; }
+	@OWN_LAYOUT=$(OWN_DIR)/cases/crowded_lane.odb OWN_NETLIST=$(OWN_NETLIST) $(OWN_EXPECT) crowded-lane $(OWN_DIR)/cases/crowded_lane.log \
+	  "region lane3 is" $(run_layout) $(OWN_SCRIPTS)/utilization.tcl
+
+# Scan shift through every chain of the layout's netlist, written afresh unless one is given
+OWN_SCAN_NETLIST ?=
+own_scan_netlist = $(or $(OWN_SCAN_NETLIST),$(OWN_DIR)/scan/netlist.v)
+
+define own_write_netlist
+	@mkdir -p $(OWN_DIR)/scan
+	@$(if $(OWN_SCAN_NETLIST),echo "netlist given: $(OWN_SCAN_NETLIST)",OWN_LAYOUT=$(OWN_LAYOUT) OWN_NETLIST_OUT=$(OWN_DIR)/scan/netlist.v \
+	  $(run_layout) $(OWN_SCRIPTS)/write_netlist.tcl > $(OWN_DIR)/scan/netlist.log 2>&1 \
+	  || { tail -3 $(OWN_DIR)/scan/netlist.log; echo "FAIL scan shift: no netlist from $(OWN_LAYOUT)"; exit 1; })
+endef
+
+own-scan:
+	@echo "== scan shift on the netlist of $(or $(OWN_SCAN_NETLIST),$(OWN_LAYOUT))"
+	$(own_write_netlist)
+	@$(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(own_scan_netlist) --out $(OWN_DIR)/scan $(if $(OWN_CHAIN_REPORT),--chain-report $(OWN_CHAIN_REPORT))
+
+own-selftest-scan: | $(OWN_DIR)/cases
+	@echo "== scan shift on a netlist with one scan connection cut"
+	$(own_write_netlist)
+	@$(OWN_PYTHON) $(OWN_CASES)/cut_scan_chain.py $(own_scan_netlist) $(OWN_DIR)/cases/cut_chain.v
+	@$(OWN_EXPECT) cut-chain $(OWN_DIR)/cases/cut_chain.log "bits wrong" \
+	  $(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(OWN_DIR)/cases/cut_chain.v --out $(OWN_DIR)/cases/cut_chain

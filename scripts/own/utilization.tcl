@@ -1,0 +1,123 @@
+# Utilization and lane region density
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set target_utilization 53.0
+set outline_tolerance 0.5
+set lane_density_limit 60.0
+
+proc fail {message} { incr ::failures; puts "FAIL $message" }
+set failures 0
+
+# Read the kit views and one layout, database or DEF
+proc open_layout {path} {
+    global kit sram_master
+    if {![file exists $path]} { error "no layout $path" }
+    if {[file extension $path] eq ".def"} {
+        read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+        read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+        read_lef $kit/sg13g2_sram/lef/$sram_master.lef
+        read_def $path
+    } else {
+        read_db $path
+    }
+    return [ord::get_db_block]
+}
+
+proc um2 {block width height} {
+    set dbu [$block getDbUnitsPerMicron]
+    expr {double($width) * $height / $dbu / $dbu}
+}
+
+# Fill, decap and tap cells carry no logic and are left out of every sum
+proc counted {master} {
+    if {[$master isFiller]} { return 0 }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} { return 0 }
+    if {[string match *decap* [$master getName]] || [string match *fill* [$master getName]]} { return 0 }
+    return 1
+}
+
+# Sum cell and SRAM areas over the core
+proc utilization {block} {
+    set core [$block getCoreArea]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![counted $master]} continue
+        set area [um2 $block [$master getWidth] [$master getHeight]]
+        if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
+    }
+    set core_area [um2 $block [$core dx] [$core dy]]
+    return [list [expr {100.0 * ($cells + $macros) / $core_area}] $cells $macros $core_area]
+}
+
+# Measure the layout
+set layout $::env(OWN_LAYOUT)
+puts "reading the layout $layout"
+set block [open_layout $layout]
+lassign [utilization $block] placed_pct cells macros core_area
+puts [format "layout: cells %.0f um2, SRAMs %.0f um2, core %.0f um2, %.2f%%" $cells $macros $core_area $placed_pct]
+if {$placed_pct < $target_utilization - $outline_tolerance} {
+    fail [format "the layout fills the core to %.2f%%, below the %.1f%% it was sized for" $placed_pct $target_utilization]
+}
+
+# Check the outline against the synthesized netlist it was sized from
+set netlist $::env(OWN_NETLIST)
+puts "reading the synthesized netlist $netlist"
+if {![file exists $netlist]} { error "no netlist $netlist" }
+set masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] { dict set masters [$master getName] $master }
+}
+set stream [open $netlist]
+set synthesized 0.0
+set instances 0
+while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*(\S+)\s+\S+\s*\($} $line -> name] || ![dict exists $masters $name]} continue
+    set master [dict get $masters $name]
+    if {![counted $master]} continue
+    incr instances
+    set synthesized [expr {$synthesized + [um2 $block [$master getWidth] [$master getHeight]]}]
+}
+close $stream
+if {!$instances} { error "no kit cell found in $netlist" }
+set outline_pct [expr {100.0 * $synthesized / $core_area}]
+puts [format "outline: %d synthesized instances, %.0f um2 with the SRAMs, %.2f%% of the core" $instances $synthesized $outline_pct]
+if {abs($outline_pct - $target_utilization) > $outline_tolerance} {
+    fail [format "the core holds the synthesized netlist at %.2f%%, not %.1f%%" $outline_pct $target_utilization]
+}
+
+# Measure each lane region: every counted cell, fenced or not, by its overlap with the region
+set regions 0
+set densest ""
+set densest_pct 0.0
+foreach region [$block getRegions] {
+    set name [$region getName]
+    if {![string match lane* $name]} continue
+    incr regions
+    set box [lindex [$region getBoundaries] 0]
+    set used 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![counted $master]} continue
+        set cell [$inst getBBox]
+        set width [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
+        set height [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
+        if {$width > 0 && $height > 0} { set used [expr {$used + double($width) * $height}] }
+    }
+    set density [expr {100.0 * $used / ([$box dx] * double([$box dy]))}]
+    puts [format "region %s: %.1f%% of %.0f um2" $name $density [um2 $block [$box dx] [$box dy]]]
+    if {$density > $lane_density_limit} { fail [format "region %s is %.1f%% dense, over %.0f%%" $name $density $lane_density_limit] }
+    if {$density > $densest_pct} { set densest $name; set densest_pct $density }
+}
+if {$regions != 9} { fail "found $regions lane regions, not 9" }
+
+# Report the verdict
+set figure [format "layout %.2f%%, outline %.2f%% (target %.1f%%), densest lane region %s %.1f%%" \
+    $placed_pct $outline_pct $target_utilization $densest $densest_pct]
+if {$failures} {
+    puts "FAIL utilization: $figure"
+    exit 1
+}
+puts "PASS utilization: $figure"
