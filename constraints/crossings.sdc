@@ -33,3 +33,12 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # Core to APB hold is dropped for the same reason.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# APB commits and the memory domain meet in a four-phase handshake with held payload, bounded the same way.
+set_max_delay $mem_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_mem]
+# APB to memory hold is dropped for the same reason.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_mem]
+# The acknowledge and status into the APB registers are bounded the same way.
+set_max_delay $mem_period -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks pclk]
+# Memory to APB hold is dropped for the same reason.
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks pclk]

@@ -82,16 +82,10 @@ set_output_delay -clock ck -max 9.0 $command_ports
 set_output_delay -clock ck -min 0.0 $command_ports
 
 # Command, address and enable registers load only on the clk_mem rising edge at which ck falls
-# (u_cmd_gen.cmd_edge, checked by the RTL assertion on those registers in dmc_cmd_gen), so each
-# value is held 10 ns past the ck rise that takes it. The read window is left out.
+# (RTL assertion command_loads_on_ck_fall in dmc_cmd_gen and dmc_wr_lane), so each value is held
+# 10 ns past the ck rise that takes it. The read window registers load on any edge and are left out.
 set held_ports [get_ports {dram_cke dram_cs_n dram_ras_n dram_cas_n dram_we_n dram_ba[*] dram_a[*] dram_dq_oe[*] dram_dqs_oe[*]}]
 set_multicycle_path -hold -start 1 -rise_from [get_clocks clk_mem] -to $held_ports
-
-# The falling-edge half of the read window, u_cmd_gen.rd_en_fall_q, may load only on the clk_mem
-# falling edge 5 ns after a ck rise (while u_cmd_gen.ck_q is 1), so it has 15 ns to the next ck rise.
-set_multicycle_path -setup -start 2 -fall_from [get_clocks clk_mem] -to [get_ports dram_rd_en]
-# Restore the hold check of that register to the ck rise 5 ns before its launch edge.
-set_multicycle_path -hold -start 1 -fall_from [get_clocks clk_mem] -to [get_ports dram_rd_en]
 
 # Scan ports against the functional clock of their chain: chains 0 to 8 hold read lanes 0 to 8,
 # 9 the memory domain, 10 the APB domain and 11 to 15 the core domain
@@ -106,16 +100,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 source constraints/crossings.sdc
 
-# Each read lane FIFO is written on its strobe and read by the core through Gray pointers.
-# Bound every path between them to one core period, which keeps the pointer bits within one
-# core clock of each other, and drop the hold check.
+# Each read lane FIFO is written on its strobe and read by the core through Gray pointers, and is
+# reset from the memory domain while its strobe is idle. Bound every path between them to one core
+# period, which keeps the pointer bits within one core clock of each other, and drop the hold check.
 for {set lane 0} {$lane < 9} {incr lane} {
     # Lane entries and write pointer into the core, bounded as above
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks dqs_rd$lane] -to [get_clocks clk_core]
     # Their hold check is dropped for the same reason.
     set_false_path -hold -from [get_clocks dqs_rd$lane] -to [get_clocks clk_core]
-    # Core read pointer and lane reset into the lane, bounded as above
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks dqs_rd$lane]
-    # Their hold check is dropped for the same reason.
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks dqs_rd$lane]
+    # The lane reset from the memory domain is bounded in the same way.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks dqs_rd$lane]
+    # Its hold check is dropped for the same reason.
+    set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks dqs_rd$lane]
 }
