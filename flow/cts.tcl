@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 open_stage 6_detail_place {slow fast}
-read_constraints {constraints/hornblende_dmc_func.sdc constraints/layout.sdc}
+read_constraints {constraints/hornblende_dmc_func.sdc}
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that the port budgets count from the mean arrival of the tree
 set ::clock_tree_built 1
-read_constraints {constraints/hornblende_dmc_func.sdc constraints/layout.sdc}
+read_constraints {constraints/hornblende_dmc_func.sdc}
 set_propagated_clock [all_clocks]
 
 # Repair setup, then hold at both corners, and legalize

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 open_stage 5_global_place slow
-read_constraints {constraints/hornblende_dmc_func.sdc constraints/layout.sdc}
+read_constraints {constraints/hornblende_dmc_func.sdc}
 set_parasitics
 
 # Legalize and check

@@ -109,7 +109,8 @@ foreach slot $slots {
     set x [expr {$x + $width}]
 }
 
-# Find the cells that drive the command ports, through buffers and the read window gate
+# Find the cells that drive the command ports, through buffers and the read window gate.
+# Lane enables stay in their lane's fence.
 proc port_drivers {port_pattern} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -154,7 +155,9 @@ foreach lane {0 1 2 3 4 5 6 7 8} {
 }
 set command_cells {}
 foreach pattern {dram_ck dram_ck_n dram_cke dram_cs_n dram_ras_n dram_cas_n dram_we_n dram_ba* dram_a* dram_dq_oe* dram_dqs_oe* dram_rd_en} {
-    foreach inst [port_drivers $pattern] { if {$inst ni $command_cells} { lappend command_cells $inst } }
+    foreach inst [port_drivers $pattern] {
+        if {$inst ni $command_cells && [$inst getGroup] eq "NULL"} { lappend command_cells $inst }
+    }
 }
 make_fence command [expr {$slot_left(command) + $lane_region_margin / 2}] $core_bottom \
     [expr {$slot_right(command) - $lane_region_margin / 2}] $region_top $command_cells

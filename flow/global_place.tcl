@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 open_stage 4_scan slow
-read_constraints {constraints/hornblende_dmc_func.sdc constraints/layout.sdc}
+read_constraints {constraints/hornblende_dmc_func.sdc}
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -13,7 +13,8 @@ remove_buffers
 global_placement -density $placement_density -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 
-# Repair slew, capacitance and fanout on the placed wires
+# Repair slew, capacitance and fanout on the placed wires. The test inputs are held by case
+# analysis, so -case_ports is needed to buffer their nets.
 estimate_parasitics -placement
 repair_design -case_ports
 check_constraints

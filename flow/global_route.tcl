@@ -3,7 +3,7 @@
 source flow/setup.tcl
 open_stage 7_cts {slow fast}
 set ::clock_tree_built 1
-read_constraints {constraints/hornblende_dmc_func.sdc constraints/layout.sdc}
+read_constraints {constraints/hornblende_dmc_func.sdc}
 set_propagated_clock [all_clocks]
 set_parasitics
 

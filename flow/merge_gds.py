@@ -6,9 +6,9 @@ import pya
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 lefs = [
-    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-    os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+    os.path.join(platform, "lef", "sg13g2_tech.lef"),
+    os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+    os.path.join(platform, "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
 ]
 cell_layouts = [
     os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),

@@ -6,9 +6,10 @@ set flow_dir $::env(FLOW_DIR)
 set top $::env(DESIGN_TOP)
 source flow/settings.tcl
 
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+# LEF views as sign-off reads the layout, whose via rules carry the names that the DEF cites
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_lef $platform/lef/$sram_master.lef
 set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 
