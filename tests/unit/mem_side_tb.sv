@@ -74,6 +74,8 @@ module mem_side_tb;
     wire [3:0]  commit_owned;
     wire        clear_req;
 
+    reg  [3:0]  client_busy = 4'd0;
+
     // Link
     wire init_done;
     wire link_up_core;
@@ -94,7 +96,7 @@ module mem_side_tb;
         .link_up_core      (link_up_core),
         .link_up_mem       (link_up_mem),
         .core_down_mem     (core_down_mem),
-        .client_busy       (4'd0),
+        .client_busy       (client_busy),
         .client_busy_mem   (client_busy_mem),
         .client_enable_apb (client_enable_apb),
         .client_enable     (client_enable),
@@ -760,6 +762,23 @@ module mem_side_tb;
             if (owner_log.size() == 0 || owner_log.pop_front() != 3'(32'h10321054 >> (4 * slot)))
                 fail($sformatf("slot %0d of the new table announced wrongly", slot));
         end
+
+        // A commit that drops a busy client waits until it is idle
+        $display("UNIT mem_side: deferred commit");
+        apb_write(12'h008, 32'h0000_0007, 1'b0);
+        client_busy = 4'b1000;
+        apb_write(12'h020, 32'h10221054, 1'b0);
+        apb_write(12'h00C, 32'd1, 1'b0);
+        repeat (40 * 16) @(posedge clk_mem);
+        apb_expect(12'h010, 32'h0000_0033);
+        client_busy = 4'b0000;
+        wait_commit(status);
+        if (!status[3] || status[2] || status[1])
+            fail($sformatf("deferred commit status %h", status));
+        apb_write(12'h020, 32'h10321054, 1'b0);
+        apb_write(12'h008, 32'h0000_000F, 1'b0);
+        apb_write(12'h00C, 32'd1, 1'b0);
+        wait_commit(status);
 
         // A table without refresh is refused and the old one stays
         $display("UNIT mem_side: refused commit");
