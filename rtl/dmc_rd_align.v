@@ -111,6 +111,18 @@ module dmc_rd_align (
     end
 
     wire accepted = rd_valid & ~rd_stall;
+    wire load_entry = state == STATE_DELIVER && !rd_valid && !gap;
+
+    // Exit register, loaded whatever the link does, since rd_valid qualifies it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_data <= 144'd0;
+            rd_index <= 2'd0;
+        end else if (load_entry) begin
+            rd_data <= gathered;
+            rd_index <= entry_index;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -121,8 +133,6 @@ module dmc_rd_align (
             gap <= 1'b0;
             lane_read <= 27'd0;
             rd_valid <= 1'b0;
-            rd_data <= 144'd0;
-            rd_index <= 2'd0;
             rd_seq <= 6'd0;
             rd_fault <= 1'b0;
             fault_framing <= 1'b0;
@@ -162,11 +172,8 @@ module dmc_rd_align (
                     end
 
                     default: begin
-                        if (!rd_valid && !gap) begin
+                        if (!rd_valid && !gap)
                             rd_valid <= 1'b1;
-                            rd_data <= gathered;
-                            rd_index <= entry_index;
-                        end
                         if (accepted) begin
                             gap <= 1'b1;
                             entry_index <= entry_index + 2'd1;
