@@ -13,6 +13,10 @@ OWN_NETLIST ?= $(BUILD)/syn/hornblende_dmc.v
 OWN_CHAIN_REPORT ?= $(wildcard $(OWN_FLOW)/logs/5_global_place.log)
 OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 
+# Simulator command templates
+include tools/own.mk
+OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
+
 .PHONY: own-checks own-selftest own-utilization own-scan own-selftest-utilization own-selftest-scan
 
 own-checks: own-scan own-utilization
@@ -50,11 +54,11 @@ endef
 own-scan:
 	@echo "== scan shift on the netlist of $(or $(OWN_SCAN_NETLIST),$(OWN_LAYOUT))"
 	$(own_write_netlist)
-	@$(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(own_scan_netlist) --out $(OWN_DIR)/scan $(if $(OWN_CHAIN_REPORT),--chain-report $(OWN_CHAIN_REPORT))
+	@$(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(own_scan_netlist) --out $(OWN_DIR)/scan $(OWN_SIMULATION) $(if $(OWN_CHAIN_REPORT),--chain-report $(OWN_CHAIN_REPORT))
 
 own-selftest-scan: | $(OWN_DIR)/cases
 	@echo "== scan shift on a netlist with one scan connection cut"
 	$(own_write_netlist)
 	@$(OWN_PYTHON) $(OWN_CASES)/cut_scan_chain.py $(own_scan_netlist) $(OWN_DIR)/cases/cut_chain.v
 	@$(OWN_EXPECT) cut-chain $(OWN_DIR)/cases/cut_chain.log "bits wrong" \
-	  $(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(OWN_DIR)/cases/cut_chain.v --out $(OWN_DIR)/cases/cut_chain
+	  $(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(OWN_DIR)/cases/cut_chain.v --out $(OWN_DIR)/cases/cut_chain $(OWN_SIMULATION)

@@ -5,7 +5,7 @@ import argparse
 import os
 import random
 import re
-import shutil
+import shlex
 import subprocess
 import sys
 
@@ -169,7 +169,7 @@ def read_chain_report(path):
     return counts
 
 
-def write_bench(path, top, ports, cycles, patterns_path, observed_path, resets):
+def write_bench(path, top, ports, cycles, patterns_path, observed_path, resets, probes, probes_path):
     lines = ["`timescale 1ns/10ps", "module scan_shift_tb;", "    reg clock = 1'b0;", "    reg [15:0] scan_in = 16'h0;",
              "    wire [15:0] scan_out;", f"    reg [15:0] pattern [0:{cycles - 1}];", "    integer cycle;", "    integer observed;"]
     connections = []
@@ -205,6 +205,9 @@ def write_bench(path, top, ports, cycles, patterns_path, observed_path, resets):
         f"            #{PERIOD - SAMPLE + APPLY};",
         "        end",
         "        $fclose(observed);",
+        f"        observed = $fopen(\"{probes_path}\", \"w\");",
+    ] + [f"        $fdisplay(observed, \"%b\", dut.{name} .Q);" for name in probes] + [
+        "        $fclose(observed);",
         "        $finish;",
         "    end",
         "endmodule",
@@ -219,16 +222,15 @@ def main():
     parser.add_argument("--chain-report")
     parser.add_argument("--resets", default="1'b0", help="value on the three reset ports during shift")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulate", required=True, help="simulator command with {top} and {files}")
+    parser.add_argument("--library", required=True, help="simulator option that reads {file} as a cell library")
     arguments = parser.parse_args()
 
-    for tool in ("iverilog", "vvp"):
-        if not shutil.which(tool):
-            fail(f"{tool} is not installed")
     cells = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-    models = [f"{cells}/sg13g2_stdcell.v", f"{cells}/sg13g2_udp.v", f"{sram}/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
-              f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-    for path in [arguments.netlist] + models + ([arguments.chain_report] if arguments.chain_report else []):
+    models = [f"{cells}/sg13g2_udp.v", f"{sram}/RM_IHPSG13_1P_256x64_c2_bm_bist.v", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    library = f"{cells}/sg13g2_stdcell.v"
+    for path in [arguments.netlist, library] + models + ([arguments.chain_report] if arguments.chain_report else []):
         if not os.path.exists(path):
             fail(f"missing input {path}")
     os.makedirs(arguments.out, exist_ok=True)
@@ -252,6 +254,7 @@ def main():
         print("no chain report given: chain lengths come from the netlist alone")
 
     failures = []
+    members = {}
     expected = {}
     polarity = {}
     for chain in range(CHAINS):
@@ -280,6 +283,7 @@ def main():
             net = netlist.pin(load, "Q") or netlist.pin(load, "Q_N")
             if netlist.pin(load, "Q") is None:
                 inverted ^= 1
+        members[chain] = flops
         falling = edges.count("fall")
         expected[chain] = shift_cycles(edges) if complete and flops else None
         polarity[chain] = inverted
@@ -306,26 +310,29 @@ def main():
     # Build and run the bench on the kit's cell models
     observed_path = os.path.join(arguments.out, "observed.txt")
     bench = os.path.join(arguments.out, "scan_shift_tb.v")
-    write_bench(bench, netlist.top, ports, cycles, os.path.abspath(patterns_path), os.path.abspath(observed_path), arguments.resets)
-    program = os.path.join(arguments.out, "scan_shift.vvp")
-    print(f"compiling the netlist with the kit's cell models, {cycles} shift cycles")
-    build = subprocess.run(["iverilog", "-g2005", "-o", program, "-s", "scan_shift_tb", bench, arguments.netlist] + models,
-                           capture_output=True, text=True)
-    open(os.path.join(arguments.out, "compile.log"), "w").write(build.stdout + build.stderr)
-    if build.returncode or not os.path.exists(program):
-        fail(f"the simulator could not compile the netlist, see {arguments.out}/compile.log")
+    probes = [name if name.startswith("\\") else name for chain in range(CHAINS) for name in members[chain]]
+    probes_path = os.path.join(arguments.out, "probes.txt")
+    write_bench(bench, netlist.top, ports, cycles, os.path.abspath(patterns_path), os.path.abspath(observed_path), arguments.resets,
+                [name + " " if name.startswith("\\") else name for name in probes], os.path.abspath(probes_path))
+    print(f"simulating the netlist with the kit's cell models, {cycles} shift cycles")
     if os.path.exists(observed_path):
         os.remove(observed_path)
-    run = subprocess.run(["vvp", "-n", program], capture_output=True, text=True)
-    open(os.path.join(arguments.out, "simulate.log"), "w").write(run.stdout + run.stderr)
+    files = " ".join(shlex.quote(path) for path in [bench, arguments.netlist] + models) + " " + arguments.library.format(file=shlex.quote(library))
+    command = arguments.simulate.format(top="scan_shift_tb", files=files)
+    run = subprocess.run(command, shell=True, capture_output=True, text=True)
+    open(os.path.join(arguments.out, "simulate.log"), "w").write(command + "\n" + run.stdout + run.stderr)
     for line in run.stdout.splitlines():
         if line.startswith("shift cycle"):
             print(line)
     if run.returncode or not os.path.exists(observed_path):
-        fail(f"the simulation did not finish, see {arguments.out}/simulate.log")
+        fail(f"the simulation did not finish (exit {run.returncode}), see {arguments.out}/simulate.log")
     observed = [line.strip() for line in open(observed_path) if line.strip()]
     if len(observed) != cycles:
         fail(f"the simulation wrote {len(observed)} of {cycles} cycles")
+
+    # Read the flops' final state, to tell where an unknown enters a chain
+    final = [line.strip() for line in open(probes_path)] if os.path.exists(probes_path) else []
+    state = dict(zip(probes, final)) if len(final) == len(probes) else {}
 
     # Compare each chain's output with its input, delayed by the chain's length
     for chain in range(CHAINS):
@@ -345,6 +352,10 @@ def main():
         if wrong:
             unknown = sum(stream[cycle] not in "01" for cycle in wrong)
             failures.append(f"chain {chain}: {len(wrong)} of {cycles - latency} bits wrong ({unknown} unknown), first at shift cycle {wrong[0]}")
+            first = next((index for index, name in enumerate(members[chain]) if state.get(name, "0") not in "01"), None)
+            if first is not None:
+                name = members[chain][first]
+                failures.append(f"chain {chain}: flop {first} of {len(members[chain])}, {name}, is unknown at the end, clocked by {netlist.pin(name, 'CLK')}")
         else:
             print(f"chain {chain}: {cycles - latency} bits out after {latency} shift cycles, all correct")
 
