@@ -65,9 +65,11 @@ module dmc_rd_align (
     reg  [1:0]  entry_index;
     reg         gap;
     reg  [26:0] lane_read;
+    reg         overrun_seen;
 
     // Count what each lane wrote since the last read
     reg  [8:0]  lane_exact;
+    reg  [8:0]  lane_ahead;
     reg  [2:0]  lane_level;
     integer     check_lane;
 
@@ -75,8 +77,13 @@ module dmc_rd_align (
         for (check_lane = 0; check_lane < 9; check_lane = check_lane + 1) begin
             lane_level = lane_written[3*check_lane +: 3] - lane_read[3*check_lane +: 3];
             lane_exact[check_lane] = lane_level == 3'd4;
+            lane_ahead[check_lane] = lane_level > 3'd4;
         end
     end
+
+    // A lane that already holds entries of the next read may have overwritten
+    // the entry being taken, so such an entry is marked as a fault.
+    wire lane_overrun = |lane_ahead;
 
     // Gather one entry from every lane. Take an entry only once the lane's
     // synchronized pointer shows it, so that it has settled; a short lane
@@ -132,6 +139,7 @@ module dmc_rd_align (
             entry_index <= 2'd0;
             gap <= 1'b0;
             lane_read <= 27'd0;
+            overrun_seen <= 1'b0;
             rd_valid <= 1'b0;
             rd_seq <= 6'd0;
             rd_fault <= 1'b0;
@@ -165,6 +173,7 @@ module dmc_rd_align (
                     end
 
                     STATE_CHECK: begin
+                        overrun_seen <= 1'b0;
                         rd_seq <= rdone_seq;
                         rd_fault <= ~&lane_exact;
                         entry_index <= 2'd0;
@@ -172,8 +181,14 @@ module dmc_rd_align (
                     end
 
                     default: begin
-                        if (!rd_valid && !gap)
+                        if (lane_overrun)
+                            overrun_seen <= 1'b1;
+                        if (!rd_valid && !gap) begin
+                            exit_before_lane_overwrite: assert (!lane_overrun && !overrun_seen);
                             rd_valid <= 1'b1;
+                            if (lane_overrun || overrun_seen)
+                                rd_fault <= 1'b1;
+                        end
                         if (accepted) begin
                             gap <= 1'b1;
                             entry_index <= entry_index + 2'd1;
@@ -188,6 +203,8 @@ module dmc_rd_align (
 
             // Sticky framing fault
             if (state == STATE_CHECK && !(&lane_exact))
+                fault_framing <= 1'b1;
+            else if (link_up && state == STATE_DELIVER && lane_overrun)
                 fault_framing <= 1'b1;
             else if (fault_clear)
                 fault_framing <= 1'b0;
