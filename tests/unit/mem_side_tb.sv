@@ -288,6 +288,7 @@ module mem_side_tb;
     wire [5:0]   rd_seq;
     wire         rd_fault;
     wire         fault_framing;
+    reg          rd_stall = 1'b0;
 
     dmc_rd_align u_rd_align (
         .clk           (clk_core),
@@ -302,7 +303,7 @@ module mem_side_tb;
         .rd_index      (rd_index),
         .rd_seq        (rd_seq),
         .rd_fault      (rd_fault),
-        .rd_stall      (1'b0),
+        .rd_stall      (rd_stall),
         .fault_clear   (fault_clear_core),
         .fault_framing (fault_framing)
     );
@@ -539,9 +540,28 @@ module mem_side_tb;
         end
     end
 
+    // Stall the exit now and then, once for long with +long_stall
+    integer stall_left = 0;
+    integer stall_length = 2;
+    initial void'($value$plusargs("stall=%d", stall_length));
+    integer entries_seen = 0;
+    always @(posedge clk_core) begin
+        if (rd_valid && !rd_stall)
+            entries_seen <= entries_seen + 1;
+        if (stall_left != 0) begin
+            stall_left <= stall_left - 1;
+            rd_stall <= stall_left != 1;
+        end else if (rd_valid && !rd_stall && entries_seen % 7 == 3) begin
+            stall_left <= $test$plusargs("long_stall") && entries_seen > 200 ? 40 : stall_length;
+            rd_stall <= 1'b1;
+        end else begin
+            rd_stall <= 1'b0;
+        end
+    end
+
     // Read data at the crossing's exit
     always @(posedge clk_core) begin
-        if (rd_valid) begin
+        if (rd_valid && !rd_stall) begin
             if (read_expect.size() < 2 || fault_expect.size() == 0) begin
                 fail("read entry without a read");
             end else begin
