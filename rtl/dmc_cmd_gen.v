@@ -51,8 +51,8 @@ module dmc_cmd_gen (
     output reg  [21:0]  skip_addr,
 
     // Devices
-    output reg          dram_ck,
-    output reg          dram_ck_n,
+    output wire         dram_ck,
+    output wire         dram_ck_n,
     output reg          dram_cke,
     output reg          dram_cs_n,
     output reg          dram_ras_n,
@@ -143,6 +143,8 @@ module dmc_cmd_gen (
 
     // Slot cycle and forwarded clock
     reg  [3:0] cycle;
+    reg        ck_q;
+    reg        ck_n_q;
     wire       slot_end = cycle == 4'd15;
     wire       decide = cycle == 4'd14;
 
@@ -151,14 +153,17 @@ module dmc_cmd_gen (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle <= 4'd0;
-            dram_ck <= 1'b0;
-            dram_ck_n <= 1'b1;
+            ck_q <= 1'b0;
+            ck_n_q <= 1'b1;
         end else begin
             cycle <= cycle + 4'd1;
-            dram_ck <= cycle[0];
-            dram_ck_n <= ~cycle[0];
+            ck_q <= cycle[0];
+            ck_n_q <= ~cycle[0];
         end
     end
+
+    assign dram_ck = ck_q;
+    assign dram_ck_n = ck_n_q;
 
     // Power-up wait
     reg [14:0] init_count;
