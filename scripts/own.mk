@@ -17,11 +17,11 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-selftest-utilization own-selftest-scan
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-selftest-utilization own-selftest-scan own-selftest-reset
 
-own-checks: own-scan own-utilization
+own-checks: own-scan own-reset own-utilization
 
-own-selftest: own-selftest-scan own-selftest-utilization
+own-selftest: own-selftest-scan own-selftest-reset own-selftest-utilization
 
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
@@ -62,3 +62,16 @@ own-selftest-scan: | $(OWN_DIR)/cases
 	@$(OWN_PYTHON) $(OWN_CASES)/cut_scan_chain.py $(own_scan_netlist) $(OWN_DIR)/cases/cut_chain.v
 	@$(OWN_EXPECT) cut-chain $(OWN_DIR)/cases/cut_chain.log "bits wrong" \
 	  $(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(OWN_DIR)/cases/cut_chain.v --out $(OWN_DIR)/cases/cut_chain $(OWN_SIMULATION)
+
+# Control outputs after the minimum resets, from an unknown start, on the RTL
+OWN_RTL_SIM = $(OWN_PYTHON) $(OWN_SCRIPTS)/simulate_rtl.py $(OWN_SIMULATION)
+OWN_RESET_SIM = $(OWN_RTL_SIM) $(OWN_SCRIPTS)/reset_x_tb.sv --name reset --top reset_x_tb
+
+own-reset: | $(OWN_DIR)
+	@echo "== control outputs after reset, from an unknown start"
+	@$(OWN_RESET_SIM) --log $(OWN_DIR)/reset/reset.log
+
+own-selftest-reset: | $(OWN_DIR)/cases
+	@echo "== reset check with the memory reset left out"
+	@$(OWN_EXPECT) memory-reset-left-out $(OWN_DIR)/cases/memory_reset_left_out.log "unknown: dram_" \
+	  $(OWN_RESET_SIM) --log $(OWN_DIR)/cases/memory_reset_left_out_sim.log --plusarg own_skip_reset=mem_rst_n
