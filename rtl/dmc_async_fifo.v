@@ -46,7 +46,9 @@ module dmc_async_fifo #(
     wire [ADDR_W:0] rd_binary_synced = gray_to_binary(rd_gray_synced);
 
     assign wr_level = wr_binary - rd_binary_synced;
-    wire            write = wr_en & ~wr_full;
+    // Block writes during a write-side reset, so that the storage of a burst
+    // that the read side is still sending is never overwritten.
+    wire            write = wr_en & ~wr_full & wr_rst_n;
     wire [ADDR_W:0] wr_binary_next = wr_binary + {{ADDR_W{1'b0}}, write};
 
     assign wr_full = wr_level[ADDR_W];
