@@ -237,6 +237,13 @@ module dmc_cmd_gen (
     wire [2:0] owner_next = table_next[3*index_next +: 3];
     wire       owner_needs_descriptor = owner_next[2] == 1'b0 || owner_next == 3'd5;
 
+    // Announce a client or scrub slot as idle (owner 7) unless the link has
+    // been up for the whole slot before. The planner can then act on every
+    // announcement it sees while its own side is up, and no descriptor is
+    // written for a slot that this side will not run.
+    wire       link_steady = link_whole_slot && link_ok;
+    wire [2:0] owner_announced = owner_needs_descriptor && !link_steady ? 3'd7 : owner_next;
+
     // Decision for slot s + 1 at cycle 14
     wire [5:0]  head_seq = cmd_head[29:24];
     wire [1:0]  head_op = cmd_head[23:22];
@@ -328,9 +335,9 @@ module dmc_cmd_gen (
                 ann_valid <= 1'b1;
                 ann_toggle <= ~ann_toggle;
                 ann_index <= index_next;
-                ann_owner <= owner_next;
+                ann_owner <= owner_announced;
                 ann_seq <= seq_count;
-                ann_expect <= owner_needs_descriptor && link_whole_slot && link_ok;
+                ann_expect <= owner_needs_descriptor && link_steady;
                 ann_first <= commit_apply;
                 seq_count <= seq_count + 6'd1;
                 pipe_valid <= ann_valid;
