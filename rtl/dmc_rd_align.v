@@ -73,17 +73,23 @@ module dmc_rd_align (
     reg  [2:0]  lane_level;
     integer     check_lane;
 
+    // Entry e is at risk once a lane shows more than max(e, 1) entries of the
+    // next read, because one more write can be on its way through the
+    // synchronizer. A lane that shows three has possibly overwritten all four.
+    reg  [8:0]  lane_full;
+    wire [2:0]  overrun_level = entry_index == 2'd0 ? 3'd5 : 3'd4 + {1'b0, entry_index};
+
     always @* begin
         for (check_lane = 0; check_lane < 9; check_lane = check_lane + 1) begin
             lane_level = lane_written[3*check_lane +: 3] - lane_read[3*check_lane +: 3];
             lane_exact[check_lane] = lane_level == 3'd4;
-            lane_ahead[check_lane] = lane_level > 3'd4;
+            lane_ahead[check_lane] = lane_level >= overrun_level;
+            lane_full[check_lane] = lane_level == 3'd7;
         end
     end
 
-    // A lane that already holds entries of the next read may have overwritten
-    // the entry being taken, so such an entry is marked as a fault.
     wire lane_overrun = |lane_ahead;
+    wire lane_wrap_risk = |lane_full;
 
     // Gather one entry from every lane. Take an entry only once the lane's
     // synchronized pointer shows it, so that it has settled; a short lane
@@ -181,7 +187,7 @@ module dmc_rd_align (
                     end
 
                     default: begin
-                        if (lane_overrun)
+                        if (lane_wrap_risk)
                             overrun_seen <= 1'b1;
                         if (!rd_valid && !gap) begin
                             exit_before_lane_overwrite: assert (!lane_overrun && !overrun_seen);
@@ -204,7 +210,7 @@ module dmc_rd_align (
             // Sticky framing fault
             if (state == STATE_CHECK && !(&lane_exact))
                 fault_framing <= 1'b1;
-            else if (link_up && state == STATE_DELIVER && lane_overrun)
+            else if (link_up && load_entry && (lane_overrun || overrun_seen))
                 fault_framing <= 1'b1;
             else if (fault_clear)
                 fault_framing <= 1'b0;
