@@ -223,7 +223,7 @@ module dmc_apb_regs (
         end
     end
 
-    // Commit handshake: request up until acknowledged, busy until the acknowledge falls
+    // Raise the commit request until acknowledged, and stay busy until the acknowledge falls
     always @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             commit_req <= 1'b0;
@@ -250,7 +250,7 @@ module dmc_apb_regs (
         end
     end
 
-    // Fault clear handshake towards both sides
+    // Request a fault clear from both sides
     reg clear_pending;
 
     always @(posedge pclk or negedge rst_n) begin

@@ -35,13 +35,13 @@ module dmc_async_fifo #(
         end
     endfunction
 
-    // Pointers
+    // Hold both pointers
     reg  [ADDR_W:0] wr_binary;
     reg  [ADDR_W:0] wr_gray;
     reg  [ADDR_W:0] rd_binary;
     reg  [ADDR_W:0] rd_gray;
 
-    // Write side
+    // Advance the write pointer
     wire [ADDR_W:0] rd_gray_synced;
     wire [ADDR_W:0] rd_binary_synced = gray_to_binary(rd_gray_synced);
 
@@ -73,7 +73,7 @@ module dmc_async_fifo #(
         .q     (rd_gray_synced)
     );
 
-    // Storage, one clock gate per entry
+    // Store each entry behind its own clock gate
     wire [DEPTH*WIDTH-1:0] storage;
 
     genvar entry;
@@ -96,7 +96,7 @@ module dmc_async_fifo #(
         end
     endgenerate
 
-    // Read side
+    // Advance the read pointer
     wire [ADDR_W:0] wr_gray_synced;
     wire [ADDR_W:0] wr_binary_synced = gray_to_binary(wr_gray_synced);
     wire [ADDR_W:0] rd_binary_next = rd_binary + {{ADDR_W{1'b0}}, rd_en};
@@ -124,7 +124,7 @@ module dmc_async_fifo #(
         .q     (wr_gray_synced)
     );
 
-    // Head entry and the tags of the entries behind it
+    // Present the head entry and the tags behind it
     wire [ADDR_W-1:0] head = rd_binary[ADDR_W-1:0];
 
     assign rd_data = storage[head*WIDTH +: WIDTH];

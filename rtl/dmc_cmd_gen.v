@@ -141,7 +141,7 @@ module dmc_cmd_gen (
         end
     endfunction
 
-    // Slot cycle and forwarded clock
+    // Count the slot cycle and toggle ck
     reg  [3:0] cycle;
     reg        ck_q;
     reg        ck_n_q;
@@ -165,7 +165,7 @@ module dmc_cmd_gen (
     assign dram_ck = ck_q;
     assign dram_ck_n = ck_n_q;
 
-    // Power-up wait
+    // Wait 200 us after reset
     reg [14:0] init_count;
     reg        init_waited;
     reg [2:0]  init_step;
@@ -181,7 +181,7 @@ module dmc_cmd_gen (
         end
     end
 
-    // Deferred core reset of the memory halves
+    // Hold the deferred core reset of the memory halves
     reg       flush_pending;
     reg       flushing;
     reg [1:0] flush_count;
@@ -190,7 +190,7 @@ module dmc_cmd_gen (
 
     assign mem_xrst_n = mem_xrst_q | test_mode;
 
-    // Active table and read window
+    // Hold the active table and read window
     reg [95:0] active_table;
     reg [5:0]  active_length;
     reg [5:0]  active_open;
@@ -198,7 +198,7 @@ module dmc_cmd_gen (
     reg [5:0]  window_open_new;
     reg [5:0]  window_close_new;
 
-    // Commit copy
+    // Copy a commit
     reg [1:0]  commit_state;
     reg [1:0]  commit_wait;
     reg [95:0] pending_table;
@@ -218,7 +218,7 @@ module dmc_cmd_gen (
         .q     (commit_req_synced)
     );
 
-    // Announcement pipeline: ann_* is slot s + 2, pipe_* is slot s + 1
+    // Pipeline the announcements (ann_* holds slot s + 2, pipe_* slot s + 1)
     reg        ann_valid;
     reg        ann_expect;
     reg        ann_first;
@@ -244,7 +244,7 @@ module dmc_cmd_gen (
     wire       link_steady = link_whole_slot && link_ok;
     wire [2:0] owner_announced = owner_needs_descriptor && !link_steady ? 3'd7 : owner_next;
 
-    // Decision for slot s + 1 at cycle 14
+    // Decide slot s + 1 in cycle 14
     wire [5:0]  head_seq = cmd_head[29:24];
     wire [1:0]  head_op = cmd_head[23:22];
     wire [21:0] head_addr = cmd_head[21:0];
@@ -293,7 +293,7 @@ module dmc_cmd_gen (
     assign cmd_pop = take_descriptor | cmd_drop;
     assign wdata_pop = write_pop | wdata_drop;
 
-    // Frame, announcements and execution
+    // Run the frame, announcements and execution
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             init_done <= 1'b0;
@@ -371,7 +371,7 @@ module dmc_cmd_gen (
         end
     end
 
-    // Commit handshake
+    // Run the commit handshake
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             commit_state <= COMMIT_IDLE;
@@ -424,7 +424,7 @@ module dmc_cmd_gen (
         end
     end
 
-    // Command registers
+    // Load the command registers on cmd_edge
     reg  [3:0]  command;
     reg  [1:0]  command_ba;
     reg  [12:0] command_a;
@@ -496,7 +496,7 @@ module dmc_cmd_gen (
         end
     end
 
-    // Write beats, strobe and enables for the lanes
+    // Present write beats, strobe and enables to the lanes
     wire        beat_slot = writing && cycle >= 4'd2 && cycle <= 4'd9;
 
     always @(posedge clk or negedge rst_n) begin
@@ -518,7 +518,7 @@ module dmc_cmd_gen (
         end
     end
 
-    // Read window, one register on each clock edge
+    // Open the read window from one register on each clock edge
     reg        read_current;
     reg  [5:0] read_current_seq;
     reg  [5:0] read_current_open;
@@ -624,7 +624,7 @@ module dmc_cmd_gen (
         end
     end
 
-    // Skipped slots are confirmed three cycles later, unless the link fell
+    // Confirm a skipped slot three cycles later, unless the link fell
     wire      clear_synced;
     reg       clear_seen;
     reg [1:0] skip_wait;

@@ -26,7 +26,7 @@ module dmc_link (
     localparam STATE_WAIT_UP   = 2'd1;
     localparam STATE_UP        = 2'd2;
 
-    // Core side alive flag
+    // Flag the core side alive
     reg core_alive;
 
     always @(posedge clk_core or negedge core_xrst_n) begin
@@ -36,7 +36,7 @@ module dmc_link (
             core_alive <= 1'b1;
     end
 
-    // Memory side up flag
+    // Set the memory side up after init
     wire core_alive_mem;
     reg  mem_up;
 
@@ -57,7 +57,7 @@ module dmc_link (
     assign link_up_mem = mem_up & core_alive_mem;
     assign core_down_mem = mem_up & ~core_alive_mem;
 
-    // Core side sees the memory side go down, then up
+    // Wait on the core side for the memory side to go down, then up
     wire      mem_up_core;
     reg [1:0] state;
 
@@ -95,7 +95,7 @@ module dmc_link (
 
     assign link_up_core = state == STATE_UP;
 
-    // Client status into the memory domain
+    // Pass client status into the memory domain
     dmc_sync #(
         .WIDTH (4)
     ) u_sync_client_busy (
@@ -105,7 +105,7 @@ module dmc_link (
         .q     (client_busy_mem)
     );
 
-    // Client enables into the core domain
+    // Pass client enables into the core domain
     dmc_sync #(
         .WIDTH (4)
     ) u_sync_client_enable (
@@ -115,7 +115,7 @@ module dmc_link (
         .q     (client_enable)
     );
 
-    // Fault clear request from the APB side
+    // Take the fault clear request from the APB side
     reg clear_seen;
 
     dmc_sync u_sync_clear (

@@ -58,7 +58,7 @@ module dmc_rd_align (
         .q     (rdone_synced)
     );
 
-    // Alignment state
+    // Hold the alignment state
     reg  [1:0]  state;
     reg         rdone_seen;
     reg  [1:0]  wait_count;
@@ -126,7 +126,7 @@ module dmc_rd_align (
     wire accepted = rd_valid & ~rd_stall;
     wire load_entry = state == STATE_DELIVER && !rd_valid && !gap;
 
-    // Exit register, loaded whatever the link does, since rd_valid qualifies it
+    // Load the exit register whatever the link does, since rd_valid qualifies it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_data <= 144'd0;
@@ -207,7 +207,7 @@ module dmc_rd_align (
                 endcase
             end
 
-            // Sticky framing fault
+            // Record a framing fault
             if (state == STATE_CHECK && !(&lane_exact))
                 fault_framing <= 1'b1;
             else if (link_up && load_entry && (lane_overrun || overrun_seen))

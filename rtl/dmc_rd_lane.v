@@ -20,13 +20,13 @@ module dmc_rd_lane (
         .clk    (lane_clk)
     );
 
-    // Rising-edge byte
+    // Capture the rising-edge byte
     reg [7:0] rise_q;
 
     always @(posedge lane_clk)
         rise_q <= dq;
 
-    // Falling edge writes the entry and advances the pointer
+    // Write the entry and advance the pointer on the falling edge
     wire [2:0] wr_binary = {wr_gray[2], wr_gray[2] ^ wr_gray[1], wr_gray[2] ^ wr_gray[1] ^ wr_gray[0]};
     wire [2:0] wr_binary_next = wr_binary + 3'd1;
 

@@ -21,7 +21,7 @@ module dmc_wr_lane (
         dm_out <= beat_dm;
     end
 
-    // Strobe and enables
+    // Load the strobe and the enables
     wire enable_d = cmd_edge ? enable_next : dq_oe;
 
     always @(posedge clk_mem or negedge rst_n) begin

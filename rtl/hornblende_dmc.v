@@ -97,10 +97,10 @@ module hornblende_dmc #(
     output wire         dram_rd_en
 );
 
-    // Scan chains are stitched after synthesis
+    // Tie off scan outputs until the chains are stitched
     assign scan_out = 16'd0;
 
-    // Reset synchronizers
+    // Synchronize the resets
     wire core_rst_sync_n;
     wire core_xrst_n;
     wire mem_rst_sync_n;
@@ -136,7 +136,7 @@ module hornblende_dmc #(
         .rst_out_n (apb_rst_sync_n)
     );
 
-    // Link between the domains
+    // Link the domains
     wire       init_done;
     wire       link_up_core;
     wire       link_up_mem;
@@ -169,7 +169,7 @@ module hornblende_dmc #(
         .fault_clear_core  (fault_clear_core)
     );
 
-    // Client queues
+    // Queue client requests
     wire [3:0]   head_valid;
     wire [7:0]   head_kind;
     wire [87:0]  head_addr;
@@ -384,7 +384,7 @@ module hornblende_dmc #(
         .read_data      (client_read_data[255:192])
     );
 
-    // Client SRAMs
+    // Buffer client write data
     dmc_sram_256x64 u_sram_client0 (
         .clk    (clk_core),
         .enable (client_sram_enable[0]),
@@ -421,7 +421,7 @@ module hornblende_dmc #(
         .rdata  (client_sram_rdata[255:192])
     );
 
-    // Planner and scrubber
+    // Plan the slots and walk the scrub addresses
     wire         ann_toggle;
     wire [4:0]   ann_index;
     wire [2:0]   ann_owner;
@@ -497,7 +497,7 @@ module hornblende_dmc #(
         .scrub_addr    (scrub_addr)
     );
 
-    // Read-modify-write, merge and old-burst SRAMs
+    // Merge partial writes into old bursts
     wire         old_valid;
     wire [1:0]   old_kind;
     wire [1:0]   old_client;
@@ -593,7 +593,7 @@ module hornblende_dmc #(
         .rdata  (old_rdata)
     );
 
-    // Write data path and its crossing
+    // Fetch, encode and cross the write data
     wire         wdata_push;
     wire [151:0] wdata_data;
     wire [3:0]   wdata_level;
@@ -676,7 +676,7 @@ module hornblende_dmc #(
         .rd_count (wdata_count)
     );
 
-    // Read lanes, one by one so that the layout finds each by name
+    // Capture the read lanes, one by one so that the layout finds each by name
     wire [575:0] lane_entries;
     wire [26:0]  lane_gray;
 
@@ -770,7 +770,7 @@ module hornblende_dmc #(
         .wr_gray   (lane_gray[26:24])
     );
 
-    // Read alignment and data path
+    // Align, correct and return read data
     wire         rdone_toggle;
     wire [5:0]   rdone_seq;
     wire         rd_valid;
@@ -838,7 +838,7 @@ module hornblende_dmc #(
         .error_uncorrectable   (error_uncorrectable)
     );
 
-    // Command generator
+    // Generate the slot frame and commands
     wire         commit_req;
     wire [95:0]  commit_table;
     wire [5:0]   commit_frame_length;
@@ -908,7 +908,7 @@ module hornblende_dmc #(
         .enable_next         (enable_next)
     );
 
-    // Write lanes
+    // Drive the write lanes
     dmc_wr_lane u_wr_lane0 (
         .clk_mem     (clk_mem),
         .rst_n       (mem_rst_sync_n),
@@ -1044,7 +1044,7 @@ module hornblende_dmc #(
         .dqs_oe      (dram_dqs_oe[8])
     );
 
-    // Registers
+    // Decode the APB registers
     dmc_apb_regs u_apb_regs (
         .pclk                (pclk),
         .rst_n               (apb_rst_sync_n),
