@@ -33,7 +33,7 @@ module dmc_apb_regs (
     input  wire        mem_ready,
     input  wire        link_up,
     input  wire        fault_skip,
-    input  wire        skip_recorded,
+    input  wire        skip_toggle,
     input  wire [21:0] skip_addr,
     input  wire        fault_framing,
     input  wire        error_uncorrectable,
@@ -97,7 +97,7 @@ module dmc_apb_regs (
     ) u_sync_status (
         .clk   (pclk),
         .rst_n (rst_n),
-        .d     ({skip_recorded, error_corrected, error_uncorrectable, fault_framing, fault_skip, link_up, mem_ready}),
+        .d     ({skip_toggle, error_corrected, error_uncorrectable, fault_framing, fault_skip, link_up, mem_ready}),
         .q     (status_synced)
     );
 
@@ -270,7 +270,7 @@ module dmc_apb_regs (
         end
     end
 
-    // Record the first skipped write address after each rise of its flag
+    // Take the last skipped write address at each change of its toggle
     always @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             skip_seen <= 1'b0;
@@ -278,7 +278,7 @@ module dmc_apb_regs (
             skip_valid <= 1'b0;
         end else begin
             skip_seen <= status_synced[6];
-            if (status_synced[6] && !skip_seen) begin
+            if (status_synced[6] != skip_seen) begin
                 skip_addr_q <= skip_addr;
                 skip_valid <= 1'b1;
             end

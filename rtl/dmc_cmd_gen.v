@@ -47,7 +47,7 @@ module dmc_cmd_gen (
     input  wire         clear_req,
     output wire         clear_ack,
     output reg          fault_skip,
-    output reg          skip_recorded,
+    output reg          skip_toggle,
     output reg  [21:0]  skip_addr,
 
     // Devices
@@ -648,7 +648,7 @@ module dmc_cmd_gen (
             skip_write <= 1'b0;
             skip_candidate <= 22'd0;
             fault_skip <= 1'b0;
-            skip_recorded <= 1'b0;
+            skip_toggle <= 1'b0;
             skip_addr <= 22'd0;
         end else begin
             clear_seen <= clear_synced;
@@ -667,15 +667,15 @@ module dmc_cmd_gen (
                 write_entries_at_decision: assert (!skip_write);
             end
 
-            if (skip_confirm) begin
+            if (skip_confirm)
                 fault_skip <= 1'b1;
-                if (skip_write && !skip_recorded) begin
-                    skip_recorded <= 1'b1;
-                    skip_addr <= skip_candidate;
-                end
-            end else if (clear_synced && !clear_seen) begin
+            else if (clear_synced && !clear_seen)
                 fault_skip <= 1'b0;
-                skip_recorded <= 1'b0;
+
+            // Hand over each skipped write address with a toggle
+            if (skip_confirm && skip_write) begin
+                skip_toggle <= ~skip_toggle;
+                skip_addr <= skip_candidate;
             end
 
             if (write_pop && cycle == 4'd3)

@@ -848,7 +848,7 @@ module hornblende_dmc #(
     wire         commit_ack;
     wire         commit_deferred;
     wire         fault_skip;
-    wire         skip_recorded;
+    wire         skip_toggle;
     wire [21:0]  skip_addr;
     wire         cmd_edge;
     wire [71:0]  beat_data;
@@ -889,7 +889,7 @@ module hornblende_dmc #(
         .clear_req           (clear_req),
         .clear_ack           (clear_ack_mem),
         .fault_skip          (fault_skip),
-        .skip_recorded       (skip_recorded),
+        .skip_toggle         (skip_toggle),
         .skip_addr           (skip_addr),
         .dram_ck             (dram_ck),
         .dram_ck_n           (dram_ck_n),
@@ -1071,7 +1071,7 @@ module hornblende_dmc #(
         .mem_ready           (init_done),
         .link_up             (link_up_core),
         .fault_skip          (fault_skip),
-        .skip_recorded       (skip_recorded),
+        .skip_toggle         (skip_toggle),
         .skip_addr           (skip_addr),
         .fault_framing       (fault_framing),
         .error_uncorrectable (error_uncorrectable),
