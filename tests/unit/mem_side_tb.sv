@@ -171,7 +171,7 @@ module mem_side_tb;
     wire        commit_deferred;
     wire        clear_ack_mem;
     wire        fault_skip;
-    wire        skip_recorded;
+    wire        skip_toggle;
     wire [21:0] skip_addr;
     wire        dram_ck;
     wire        dram_ck_n;
@@ -222,7 +222,7 @@ module mem_side_tb;
         .clear_req           (clear_req),
         .clear_ack           (clear_ack_mem),
         .fault_skip          (fault_skip),
-        .skip_recorded       (skip_recorded),
+        .skip_toggle         (skip_toggle),
         .skip_addr           (skip_addr),
         .dram_ck             (dram_ck),
         .dram_ck_n           (dram_ck_n),
@@ -335,7 +335,7 @@ module mem_side_tb;
         .mem_ready           (init_done),
         .link_up             (link_up_core),
         .fault_skip          (fault_skip),
-        .skip_recorded       (skip_recorded),
+        .skip_toggle         (skip_toggle),
         .skip_addr           (skip_addr),
         .fault_framing       (fault_framing),
         .error_uncorrectable (1'b0),
@@ -370,6 +370,7 @@ module mem_side_tb;
 
     // Core-side stand-in for the planner and the write data path
     reg  [2:0]  ann_sync = 3'd0;
+    reg         skip_done = 1'b0;
     reg  [21:0] last_write_address = 22'd0;
     reg         have_written = 1'b0;
     reg  [29:0] descriptor_queue [$];
@@ -388,7 +389,9 @@ module mem_side_tb;
                 descriptor_queue.push_back({ann_seq, 2'd2, write_address(ann_seq)});
                 last_write_address <= write_address(ann_seq);
                 have_written <= 1'b1;
-                if (32'(ann_seq) != skip_data_slot) begin
+                if (32'(ann_seq) == skip_data_slot && !skip_done) begin
+                    skip_done <= 1'b1;
+                end else begin
                     for (int entry = 0; entry < 4; entry++)
                         entry_queue.push_back({ann_seq, entry == 3 ? 2'b10 : 2'b00,
                                                pattern(write_address(ann_seq), 2 * entry + 1),
@@ -674,7 +677,7 @@ module mem_side_tb;
     integer slots;
     initial begin
         if ($test$plusargs("skip_data"))
-            skip_data_slot = 40;
+            skip_data_slot = 30;
         $display("UNIT mem_side: reset");
         #1;
         mem_rst_n = 1'b0;
@@ -696,6 +699,16 @@ module mem_side_tb;
 
         repeat (40 * 16) @(posedge clk_mem);
         $display("UNIT mem_side: %0d writes and %0d reads checked", writes_checked, reads_checked);
+
+        // With +skip_data and assertions off, check how the skip is reported
+        if (skip_data_slot >= 0) begin
+            $display("UNIT mem_side: skipped write reported in STATUS and SKIP_ADDR");
+            apb_expect(12'h010, 32'h0000_0130);
+            apb_expect(12'h018, {1'b1, 9'd0, write_address(6'(skip_data_slot))});
+            apb_write(12'h014, 32'd1, 1'b0);
+            repeat (20) @(posedge pclk);
+            apb_expect(12'h010, 32'h0000_0030);
+        end
 
         // Core reset at ck 3 of a write slot
         wait (u_cmd_gen.exec_op == 2'd2 && u_cmd_gen.cycle == 4'd6);
