@@ -17,11 +17,11 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-selftest-utilization own-selftest-scan own-selftest-reset
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-clocks own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-clocks
 
-own-checks: own-scan own-reset own-utilization
+own-checks: own-scan own-reset own-clocks own-utilization
 
-own-selftest: own-selftest-scan own-selftest-reset own-selftest-utilization
+own-selftest: own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-utilization
 
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
@@ -75,3 +75,24 @@ own-selftest-reset: | $(OWN_DIR)/cases
 	@echo "== reset check with the memory reset left out"
 	@$(OWN_EXPECT) memory-reset-left-out $(OWN_DIR)/cases/memory_reset_left_out.log "unknown: dram_" \
 	  $(OWN_RESET_SIM) --log $(OWN_DIR)/cases/memory_reset_left_out_sim.log --plusarg own_skip_reset=mem_rst_n
+
+# Clock insertion, skew and clock-tree slew of the routed layout, by mode and corner
+OWN_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/hornblende_dmc/parasitics
+OWN_TIMING = $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_SIGNOFF_PARASITICS)
+
+own-clocks: | $(OWN_DIR)
+	@echo "== clock insertion, skew and slew of $(OWN_LAYOUT)"
+	@$(OWN_TIMING) $(OWN_SCRIPTS)/clock_tree.tcl --name clocks --layout $(OWN_LAYOUT) --out $(OWN_DIR)/clocks
+
+own-selftest-clocks: | $(OWN_DIR)/cases
+	@echo "== clock check on parasitics with 0.5 pF on a strobe net of lane 3"
+	@mkdir -p $(OWN_DIR)/cases/loaded_lane
+	@OWN_LAYOUT=$(OWN_LAYOUT) OWN_SPEF=$(OWN_DIR)/cases/layout.spef $(run_layout) $(OWN_SCRIPTS)/extract.tcl > $(OWN_DIR)/cases/layout_extract.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/cases/layout_extract.log; exit 1; }
+	@$(OWN_PYTHON) $(OWN_CASES)/loaded_lane_leaf.py $(OWN_DIR)/cases/layout.spef $(OWN_DIR)/cases/loaded_lane/slow_1p08V_125C.spef 3
+	@$(OWN_EXPECT) loaded-lane-net $(OWN_DIR)/cases/loaded_lane.log "FAIL func slow dqs_rd3: skew" \
+	  $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_DIR)/cases/loaded_lane \
+	  $(OWN_SCRIPTS)/clock_tree.tcl --name clocks --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/loaded_lane --modes func --corners slow
+	@echo "== clock check with a clock-path slew limit of 50 ps"
+	@OWN_EXTRA_SDC=$(OWN_CASES)/clock_slew_limit.sdc $(OWN_EXPECT) clock-slew-limit $(OWN_DIR)/cases/clock_slew_limit.log "FAIL func typical slew" \
+	  $(OWN_TIMING) $(OWN_SCRIPTS)/clock_tree.tcl --name clocks --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/clock_slew_limit --modes func --corners typical
