@@ -17,11 +17,11 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-clocks own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-clocks
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-clocks own-lanes own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-lanes
 
-own-checks: own-scan own-reset own-clocks own-utilization
+own-checks: own-scan own-reset own-clocks own-lanes own-utilization
 
-own-selftest: own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-utilization
+own-selftest: own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-lanes own-selftest-utilization
 
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
@@ -84,15 +84,38 @@ own-clocks: | $(OWN_DIR)
 	@echo "== clock insertion, skew and slew of $(OWN_LAYOUT)"
 	@$(OWN_TIMING) $(OWN_SCRIPTS)/clock_tree.tcl --name clocks --layout $(OWN_LAYOUT) --out $(OWN_DIR)/clocks
 
-own-selftest-clocks: | $(OWN_DIR)/cases
+# Parasitics of the layout, for the bad inputs that load one net. The layout is not a prerequisite,
+# so that a check never starts the flow.
+define own_case_parasitics
+	@mkdir -p $(OWN_DIR)/cases
+	@if [ ! $(OWN_DIR)/cases/layout.spef -nt $(OWN_LAYOUT) ]; then \
+	  OWN_LAYOUT=$(OWN_LAYOUT) OWN_SPEF=$(OWN_DIR)/cases/layout.spef $(run_layout) $(OWN_SCRIPTS)/extract.tcl > $(OWN_DIR)/cases/layout_extract.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/cases/layout_extract.log; exit 1; }; fi
+endef
+
+own-selftest-clocks:
 	@echo "== clock check on parasitics with 0.5 pF on a strobe net of lane 3"
+	$(own_case_parasitics)
 	@mkdir -p $(OWN_DIR)/cases/loaded_lane
-	@OWN_LAYOUT=$(OWN_LAYOUT) OWN_SPEF=$(OWN_DIR)/cases/layout.spef $(run_layout) $(OWN_SCRIPTS)/extract.tcl > $(OWN_DIR)/cases/layout_extract.log 2>&1 \
-	  || { tail -5 $(OWN_DIR)/cases/layout_extract.log; exit 1; }
-	@$(OWN_PYTHON) $(OWN_CASES)/loaded_lane_leaf.py $(OWN_DIR)/cases/layout.spef $(OWN_DIR)/cases/loaded_lane/slow_1p08V_125C.spef 3
+	@$(OWN_PYTHON) $(OWN_CASES)/loaded_net.py $(OWN_DIR)/cases/layout.spef $(OWN_DIR)/cases/loaded_lane/slow_1p08V_125C.spef --lane-strobe 3
 	@$(OWN_EXPECT) loaded-lane-net $(OWN_DIR)/cases/loaded_lane.log "FAIL func slow dqs_rd3: skew" \
 	  $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_DIR)/cases/loaded_lane \
 	  $(OWN_SCRIPTS)/clock_tree.tcl --name clocks --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/loaded_lane --modes func --corners slow
 	@echo "== clock check with a clock-path slew limit of 50 ps"
 	@OWN_EXTRA_SDC=$(OWN_CASES)/clock_slew_limit.sdc $(OWN_EXPECT) clock-slew-limit $(OWN_DIR)/cases/clock_slew_limit.log "FAIL func typical slew" \
 	  $(OWN_TIMING) $(OWN_SCRIPTS)/clock_tree.tcl --name clocks --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/clock_slew_limit --modes func --corners typical
+
+# Per-lane write offsets and read strobe insertion at both corners, and the table for the documents
+own-lanes: | $(OWN_DIR)
+	@echo "== lane offsets and read strobe insertion of $(OWN_LAYOUT)"
+	@$(OWN_TIMING) $(OWN_SCRIPTS)/lane_offsets.tcl --name lanes --layout $(OWN_LAYOUT) --out $(OWN_DIR)/lanes --modes func --corners "slow fast"; status=$$?; \
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/lane_table.py $(OWN_DIR)/lanes/figures.txt $(OWN_DIR)/lane_table.rst || status=1; exit $$status
+
+own-selftest-lanes:
+	@echo "== lane check on parasitics with 2 pF on dram_dq_out[17] of lane 2"
+	$(own_case_parasitics)
+	@mkdir -p $(OWN_DIR)/cases/loaded_dq
+	@$(OWN_PYTHON) $(OWN_CASES)/loaded_net.py $(OWN_DIR)/cases/layout.spef $(OWN_DIR)/cases/loaded_dq/fast_1p32V_m40C.spef --net 'dram_dq_out[17]' --picofarads 2.0
+	@$(OWN_EXPECT) loaded-dq $(OWN_DIR)/cases/loaded_dq.log "FAIL fast lane 2" \
+	  $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_DIR)/cases/loaded_dq \
+	  $(OWN_SCRIPTS)/lane_offsets.tcl --name lanes --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/loaded_dq --modes func --corners fast

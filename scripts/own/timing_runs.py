@@ -18,7 +18,10 @@ def summarize(figures):
         subject = re.sub(r"\d+$", "", words[2])
         for measure, value in zip(words[3::2], words[4::2]):
             key = f"{subject} {measure}"
-            worst[key] = max(worst.get(key, float("-inf")), float(value))
+            if measure.endswith("_low"):
+                worst[key] = min(worst.get(key, float("inf")), float(value))
+            else:
+                worst[key] = max(worst.get(key, float("-inf")), float(value))
     return ", ".join(f"{key} {value:.3f} ns" for key, value in worst.items())
 
 
@@ -33,7 +36,6 @@ def main():
     parser.add_argument("--corners", default="slow fast typical")
     parser.add_argument("--signoff-parasitics", default="", help="folder of the sign-off command's SPEF files")
     parser.add_argument("--extract", default="scripts/own/extract.tcl")
-    parser.add_argument("--table", help="reStructuredText table to write from the sessions' table lines")
     arguments = parser.parse_args()
 
     def fail(message):
@@ -70,7 +72,7 @@ def main():
     if any(parasitics(corner) == own_spef for corner in arguments.corners.split()):
         print("note: parasitics extracted at nominal RC serve every such corner, since no newer sign-off SPEF was found")
 
-    faults, figures, rows = [], [], []
+    faults, figures = [], []
     for mode in arguments.modes.split():
         for corner in arguments.corners.split():
             log_path = os.path.join(arguments.out, f"{mode}_{corner}.log")
@@ -87,16 +89,10 @@ def main():
                     faults.append(line)
                 if line.startswith("figure "):
                     figures.append(line.split(maxsplit=1)[1])
-                if line.startswith("table "):
-                    rows.append(line.split(maxsplit=1)[1])
             errors = re.findall(r"^(?:Error|\[ERROR[^\]]*\]).*$", text, re.M)
             if status or errors:
                 faults.append(f"FAIL {mode} {corner}: the session ended with exit {status}: {errors[0] if errors else 'see ' + log_path}")
 
-    if arguments.table:
-        with open(arguments.table, "w") as stream:
-            stream.write("\n".join(rows) + "\n")
-        print(f"table written to {arguments.table}")
     open(os.path.join(arguments.out, "figures.txt"), "w").write("\n".join(figures) + "\n")
     summary = summarize(figures) or f"{len(figures)} figures"
     summary += f" over modes {arguments.modes} and corners {arguments.corners}"
