@@ -17,11 +17,11 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-clocks own-lanes own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-lanes
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-clocks own-lanes own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-lanes own-selftest-current
 
-own-checks: own-scan own-reset own-clocks own-lanes own-utilization
+own-checks: own-scan own-reset own-clocks own-lanes own-current own-utilization
 
-own-selftest: own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-lanes own-selftest-utilization
+own-selftest: own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-lanes own-selftest-current own-selftest-utilization
 
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
@@ -119,3 +119,26 @@ own-selftest-lanes:
 	@$(OWN_EXPECT) loaded-dq $(OWN_DIR)/cases/loaded_dq.log "FAIL fast lane 2" \
 	  $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_DIR)/cases/loaded_dq \
 	  $(OWN_SCRIPTS)/lane_offsets.tcl --name lanes --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/loaded_dq --modes func --corners fast
+
+# Current density in the grid, from the currents of the sign-off run's static IR analysis
+OWN_IR_DIR ?= $(BUILD)/signoff/hornblende_dmc/ir
+OWN_IR_LAYOUT ?= $(OWN_FLOW)/final.def
+own_currents = $(wildcard $(OWN_IR_DIR)/*.current.csv)
+
+define own_current_density
+	@OWN_LAYOUT=$(1) OWN_CURRENTS="$(2)" $(run_layout) $(OWN_SCRIPTS)/current_density.tcl > $(3) 2>&1; status=$$?; \
+	grep -E '^(FAIL|PASS|DC limits|net|no |Error)' $(3) | head -30; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(3); then echo "FAIL current density: the check did not run, see $(3)"; fi; exit $$status
+endef
+
+own-current: | $(OWN_DIR)
+	@echo "== current density in the grid of $(OWN_IR_LAYOUT)"
+	@if [ -z "$(own_currents)" ]; then echo "FAIL current density: no $(OWN_IR_DIR)/NET.current.csv, so the sign-off run's ir check has not run"; exit 1; fi
+	$(call own_current_density,$(OWN_IR_LAYOUT),$(own_currents),$(OWN_DIR)/current_density.log)
+
+own-selftest-current: | $(OWN_DIR)/cases
+	@echo "== current density check on a current file with one overdriven segment"
+	@if [ -z "$(own_currents)" ]; then echo "missed overdriven-segment: no $(OWN_IR_DIR)/NET.current.csv to copy"; exit 1; fi
+	@$(OWN_PYTHON) $(OWN_CASES)/overdriven_segment.py $(firstword $(own_currents)) $(OWN_DIR)/cases/$(notdir $(firstword $(own_currents)))
+	@OWN_LAYOUT=$(OWN_IR_LAYOUT) OWN_CURRENTS=$(OWN_DIR)/cases/$(notdir $(firstword $(own_currents))) $(OWN_EXPECT) overdriven-segment \
+	  $(OWN_DIR)/cases/overdriven_segment.log "over its limit" $(run_layout) $(OWN_SCRIPTS)/current_density.tcl
