@@ -17,11 +17,11 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-clocks own-lanes own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-lanes own-selftest-current
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-current
 
-own-checks: own-scan own-reset own-clocks own-lanes own-current own-utilization
+own-checks: own-scan own-reset own-latency own-clocks own-lanes own-current own-utilization
 
-own-selftest: own-selftest-scan own-selftest-reset own-selftest-clocks own-selftest-lanes own-selftest-current own-selftest-utilization
+own-selftest: own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-current own-selftest-utilization
 
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
@@ -142,3 +142,15 @@ own-selftest-current: | $(OWN_DIR)/cases
 	@$(OWN_PYTHON) $(OWN_CASES)/overdriven_segment.py $(firstword $(own_currents)) $(OWN_DIR)/cases/$(notdir $(firstword $(own_currents)))
 	@OWN_LAYOUT=$(OWN_IR_LAYOUT) OWN_CURRENTS=$(OWN_DIR)/cases/$(notdir $(firstword $(own_currents))) $(OWN_EXPECT) overdriven-segment \
 	  $(OWN_DIR)/cases/overdriven_segment.log "over its limit" $(run_layout) $(OWN_SCRIPTS)/current_density.tcl
+
+# Read latency from the read crossing's exit to the client ports, on the RTL
+OWN_LATENCY_SIM = $(OWN_RTL_SIM) $(OWN_SCRIPTS)/read_latency_tb.sv --name latency --top read_latency_tb
+
+own-latency: | $(OWN_DIR)
+	@echo "== read latency from the read crossing's exit to the client ports"
+	@$(OWN_LATENCY_SIM) --log $(OWN_DIR)/latency/latency.log
+
+own-selftest-latency: | $(OWN_DIR)/cases
+	@echo "== latency check with the measured responses delayed by a cycle"
+	@$(OWN_EXPECT) delayed-response $(OWN_DIR)/cases/delayed_response.log "FAIL latency" \
+	  $(OWN_LATENCY_SIM) --log $(OWN_DIR)/cases/delayed_response_sim.log --plusarg own_delay_response
