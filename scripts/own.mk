@@ -19,9 +19,19 @@ OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
 .PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-current
 
-own-checks: own-scan own-reset own-latency own-clocks own-lanes own-current own-utilization
+OWN_CHECKS := own-scan own-reset own-latency own-clocks own-lanes own-current own-utilization
+OWN_SELFTESTS := $(patsubst own-%,own-selftest-%,$(OWN_CHECKS))
 
-own-selftest: own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-current own-selftest-utilization
+# Run every check, or every bad input, to the end and count the results
+own-checks:
+	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check failed"; fi; done; \
+	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+own-selftest:
+	@caught=0; missed=0; for case in $(OWN_SELFTESTS); do \
+	  if $(MAKE) --no-print-directory $$case; then caught=$$((caught + 1)); else missed=$$((missed + 1)); echo "$$case missed"; fi; done; \
+	echo "own self-test: $$caught targets caught their bad inputs, $$missed missed"; test $$missed -eq 0
 
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
