@@ -73,9 +73,10 @@ module dmc_rd_align (
     reg  [2:0]  lane_level;
     integer     check_lane;
 
-    // Entry e is at risk once a lane shows more than max(e, 1) entries of the
-    // next read, because one more write can be on its way through the
-    // synchronizer. A lane that shows three has possibly overwritten all four.
+    // Entry e of a clean read is at risk once a lane shows more than max(e, 1)
+    // entries of the next read, because one more write can be on its way
+    // through the synchronizer. A lane that shows three has possibly
+    // overwritten all four. A read with a framing fault is flagged already.
     reg  [8:0]  lane_full;
     wire [2:0]  overrun_level = entry_index == 2'd0 ? 3'd5 : 3'd4 + {1'b0, entry_index};
 
@@ -190,7 +191,7 @@ module dmc_rd_align (
                         if (lane_wrap_risk)
                             overrun_seen <= 1'b1;
                         if (!rd_valid && !gap) begin
-                            exit_before_lane_overwrite: assert (!lane_overrun && !overrun_seen);
+                            exit_before_lane_overwrite: assert (rd_fault || (!lane_overrun && !overrun_seen));
                             rd_valid <= 1'b1;
                             if (lane_overrun || overrun_seen)
                                 rd_fault <= 1'b1;
@@ -210,7 +211,7 @@ module dmc_rd_align (
             // Record a framing fault
             if (state == STATE_CHECK && !(&lane_exact))
                 fault_framing <= 1'b1;
-            else if (link_up && load_entry && (lane_overrun || overrun_seen))
+            else if (link_up && load_entry && !rd_fault && (lane_overrun || overrun_seen))
                 fault_framing <= 1'b1;
             else if (fault_clear)
                 fault_framing <= 1'b0;
