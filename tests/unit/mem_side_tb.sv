@@ -462,17 +462,20 @@ module mem_side_tb;
     // One read can lose the last two strobe edges of lane 8
     integer reads_driven = 0;
     integer short_read = -1;
+    integer glitch_read = -1;
     integer faults_seen = 0;
     reg     fault_expect [$];
 
     task automatic drive_read(input [21:0] address, input realtime ck_rise);
         realtime first_edge;
         reg      short_lane;
+        reg      glitch;
         begin
             first_edge = ck_rise + 60.0 + STROBE_PHASE;
             short_lane = reads_driven == short_read;
+            glitch = reads_driven == glitch_read;
             reads_driven = reads_driven + 1;
-            fault_expect.push_back(short_lane);
+            fault_expect.push_back(short_lane || glitch);
             for (int beat = 0; beat < 8; beat++)
                 read_expect.push_back(stored(address, beat));
             if (check_window)
@@ -489,7 +492,14 @@ module mem_side_tb;
                         if (short_lane && beat >= 6)
                             strobe_device[8] = 1'b0;
                     end
-                    #10.0;
+                    // Let the strobes float high into the window close
+                    if (glitch) begin
+                        #2.0;
+                        strobe_device = 9'h1FF;
+                        #20.0;
+                    end else begin
+                        #10.0;
+                    end
                     strobe_device = 9'd0;
                 end
             join_none
@@ -749,6 +759,13 @@ module mem_side_tb;
         repeat (10 * 16) @(posedge clk_mem);
         if (faults_seen != 1)
             fail($sformatf("%0d framing faults seen", faults_seen));
+
+        // A glitch on all strobes at the window close, counted against its read
+        $display("UNIT mem_side: strobe glitch at the window close in one read");
+        glitch_read = reads_driven + 2;
+        repeat (10 * 16) @(posedge clk_mem);
+        if (faults_seen != 2)
+            fail($sformatf("%0d framing faults seen after the glitch", faults_seen));
         apb_expect(12'h010, 32'h0000_0230);
         apb_write(12'h014, 32'd1, 1'b0);
         repeat (20) @(posedge pclk);
@@ -858,8 +875,8 @@ module mem_side_tb;
             fail("too little traffic");
         if (fault_skip || fault_framing)
             fail("fault flag set");
-        if (faults_seen != 1)
-            fail("framing fault not seen exactly once");
+        if (faults_seen != 2)
+            fail("framing faults not seen exactly twice");
         $display("UNIT mem_side: %0d writes, %0d reads, %0d read windows, %0d flushes", writes_checked, reads_checked,
                  windows_checked, flushes);
         if (errors == 0)
