@@ -148,9 +148,14 @@ own-current: | $(OWN_DIR)
 
 own-selftest-current: | $(OWN_DIR)/cases
 	@echo "== current density check on a current file with one overdriven segment"
-	@if [ -z "$(own_currents)" ]; then echo "missed overdriven-segment: no $(OWN_IR_DIR)/NET.current.csv to copy"; exit 1; fi
-	@$(OWN_PYTHON) $(OWN_CASES)/overdriven_segment.py $(firstword $(own_currents)) $(OWN_DIR)/cases/$(notdir $(firstword $(own_currents)))
-	@OWN_LAYOUT=$(OWN_IR_LAYOUT) OWN_CURRENTS=$(OWN_DIR)/cases/$(notdir $(firstword $(own_currents))) $(OWN_EXPECT) overdriven-segment \
+	@mkdir -p $(OWN_DIR)/cases/overdriven
+	@name=VDD.current.csv; if [ -n "$(own_currents)" ]; then name=$(notdir $(firstword $(own_currents))); \
+	  cp $(firstword $(own_currents)) $(OWN_DIR)/cases/grid.current.csv; layout=$(OWN_IR_LAYOUT); \
+	else echo "no sign-off current file: taking the currents of $(OWN_LAYOUT) from its own grid analysis"; layout=$(OWN_LAYOUT); \
+	  CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/grid.current.csv $(run_layout) $(OWN_CASES)/grid_currents.tcl > $(OWN_DIR)/cases/grid_currents.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/cases/grid_currents.log; exit 1; }; fi; \
+	$(OWN_PYTHON) $(OWN_CASES)/overdriven_segment.py $(OWN_DIR)/cases/grid.current.csv $(OWN_DIR)/cases/overdriven/$$name && \
+	OWN_LAYOUT=$$layout OWN_CURRENTS=$(OWN_DIR)/cases/overdriven/$$name $(OWN_EXPECT) overdriven-segment \
 	  $(OWN_DIR)/cases/overdriven_segment.log "over its limit" $(run_layout) $(OWN_SCRIPTS)/current_density.tcl
 
 # Read latency from the read crossing's exit to the client ports, on the RTL
