@@ -70,7 +70,7 @@ own-selftest-scan: | $(OWN_DIR)/cases
 	@echo "== scan shift on a netlist with one scan connection cut"
 	$(own_write_netlist)
 	@$(OWN_PYTHON) $(OWN_CASES)/cut_scan_chain.py $(own_scan_netlist) $(OWN_DIR)/cases/cut_chain.v
-	@$(OWN_EXPECT) cut-chain $(OWN_DIR)/cases/cut_chain.log "bits wrong" \
+	@$(OWN_EXPECT) cut-chain $(OWN_DIR)/cases/cut_chain.log "no delay carries the pattern" \
 	  $(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(OWN_DIR)/cases/cut_chain.v --out $(OWN_DIR)/cases/cut_chain $(OWN_SIMULATION)
 
 # Control outputs after the minimum resets, from an unknown start, on the RTL
@@ -167,5 +167,5 @@ own-latency: | $(OWN_DIR)
 
 own-selftest-latency: | $(OWN_DIR)/cases
 	@echo "== latency check with the measured responses delayed by a cycle"
-	@$(OWN_EXPECT) delayed-response $(OWN_DIR)/cases/delayed_response.log "FAIL latency" \
+	@$(OWN_EXPECT) delayed-response $(OWN_DIR)/cases/delayed_response.log "FAIL latency: worst 5 core cycles" \
 	  $(OWN_LATENCY_SIM) --log $(OWN_DIR)/cases/delayed_response_sim.log --plusarg own_delay_response
