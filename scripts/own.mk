@@ -6,9 +6,10 @@ OWN_CASES := tests/cases/own
 OWN_FLOW := $(BUILD)/pnr
 OWN_PYTHON := python3
 
-# Latest layout of the flow: the final DEF, else the last stage written
+# Latest layout database of the flow. The final DEF holds the same layout, but the router stops
+# reading it at the generated via rules of the grid, so the database is read instead.
 OWN_STAGES := 12_eco 11_fill 10_antenna 9_detail_route 8_global_route 7_cts 6_detail_place
-OWN_LAYOUT ?= $(firstword $(wildcard $(OWN_FLOW)/final.def) $(foreach stage,$(OWN_STAGES),$(wildcard $(OWN_FLOW)/$(stage).odb)) $(OWN_FLOW)/6_detail_place.odb)
+OWN_LAYOUT ?= $(firstword $(foreach stage,$(OWN_STAGES),$(wildcard $(OWN_FLOW)/$(stage).odb)) $(OWN_FLOW)/12_eco.odb)
 OWN_NETLIST ?= $(BUILD)/syn/hornblende_dmc.v
 OWN_CHAIN_REPORT ?= $(wildcard $(OWN_FLOW)/logs/5_global_place.log)
 OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
@@ -132,7 +133,7 @@ own-selftest-lanes:
 
 # Current density in the grid, from the currents of the sign-off run's static IR analysis
 OWN_IR_DIR ?= $(BUILD)/signoff/hornblende_dmc/ir
-OWN_IR_LAYOUT ?= $(OWN_FLOW)/final.def
+OWN_IR_LAYOUT ?= $(OWN_FLOW)/12_eco.odb
 own_currents = $(wildcard $(OWN_IR_DIR)/*.current.csv)
 
 define own_current_density

@@ -1,6 +1,14 @@
 # Crowded lane region
 
-read_db $::env(CASE_INPUT)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if {[file extension $::env(CASE_INPUT)] eq ".def"} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+    read_def $::env(CASE_INPUT)
+} else {
+    read_db $::env(CASE_INPUT)
+}
 set block [ord::get_db_block]
 set region [$block findRegion lane3]
 if {$region eq "NULL"} { error "no region lane3" }
