@@ -339,7 +339,7 @@ module ddr_device_model (
         model.grid_restart();
     end
     else if ((ck_count - grid_origin) % 8 != 0)
-      report($sformatf("%s at ck %0d of a slot, not at ck 0", kind == 1 ? "REFRESH" : "ACTIVE",
+      report($sformatf("%s at ck %0d of a slot, not at ck 0", kind == 1 ? string'("REFRESH") : string'("ACTIVE"),
                        (ck_count - grid_origin) % 8));
     if (slot_kind != 0)
       report("second ACTIVE or REFRESH in one slot");
@@ -401,20 +401,20 @@ module ddr_device_model (
     bit [21:0] addr;
     realtime precharge_start;
     bank = dram_ba;
-    check_init_ready(is_write ? "WRITE" : "READ");
+    check_init_ready(is_write ? string'("WRITE") : string'("READ"));
     if (!bank_active[bank]) begin
-      report($sformatf("%s to bank %0d, which is not open", is_write ? "WRITE" : "READ", bank));
+      report($sformatf("%s to bank %0d, which is not open", is_write ? string'("WRITE") : string'("READ"), bank));
       return;
     end
     if (now - bank_act_time[bank] < T_RCD)
-      report($sformatf("%s %0.1f ns after ACTIVE, tRCD is %0.1f ns", is_write ? "WRITE" : "READ",
+      report($sformatf("%s %0.1f ns after ACTIVE, tRCD is %0.1f ns", is_write ? string'("WRITE") : string'("READ"),
                        now - bank_act_time[bank], T_RCD));
     if (dram_a[2:0] != 3'b000)
       report($sformatf("column %0d does not start a burst of eight", dram_a[9:0]));
     if (!is_write && now - last_write_end < T_WTR)
       report("READ closer than tWTR to the end of a write burst");
     if (grid_started && (ck_count - grid_origin) % 8 != 1)
-      report($sformatf("%s at ck %0d of the slot, expected ck 1", is_write ? "WRITE" : "READ", (ck_count - grid_origin) % 8));
+      report($sformatf("%s at ck %0d of the slot, expected ck 1", is_write ? string'("WRITE") : string'("READ"), (ck_count - grid_origin) % 8));
     if (slot_op == null || column_seen) begin
       report("READ or WRITE without its own ACTIVE in the slot");
       return;

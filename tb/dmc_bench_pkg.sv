@@ -1,5 +1,7 @@
 // Bench types and ECC
 
+`timescale 1ns/1ps
+
 package dmc_bench_pkg;
 
   typedef bit [71:0] codeword_t;

@@ -70,9 +70,9 @@ module dmc_client_driver #(
 
     // Check the ready rules
     if (req_ready === 1'b1 && (in_reset || !device_init_done))
-      fail(in_reset ? "req_ready is 1 while a reset is asserted" : "req_ready is 1 before device initialization ended");
+      fail(in_reset ? string'("req_ready is 1 while a reset is asserted") : string'("req_ready is 1 before device initialization ended"));
     if (wr_ready === 1'b1 && (in_reset || !device_init_done))
-      fail(in_reset ? "wr_ready is 1 while a reset is asserted" : "wr_ready is 1 before device initialization ended");
+      fail(in_reset ? string'("wr_ready is 1 while a reset is asserted") : string'("wr_ready is 1 before device initialization ended"));
     if (wr_ready === 1'b1 && !has_write())
       fail("wr_ready is 1 while no accepted write expects beats");
     if ((req_ready === 1'b1) && (writing != null)) begin

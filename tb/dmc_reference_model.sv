@@ -1,5 +1,7 @@
 // Reference model and scoreboard
 
+`timescale 1ns/1ps
+
 package dmc_reference_model_pkg;
   import dmc_bench_pkg::*;
 
@@ -53,6 +55,14 @@ package dmc_reference_model_pkg;
 
     function int last_switch();
       return segment_start[segment_start.size() - 1];
+    endfunction
+
+    function string image();
+      string text;
+      text = $sformatf("serial %0d:", switched_serial);
+      foreach (segment_start[i])
+        text = {text, $sformatf(" [from %0d origin %0d: %s]", segment_start[i], segment_origin[i], segment_table[i].image())};
+      return text;
     endfunction
 
     function schedule_hypothesis copy();
@@ -139,6 +149,7 @@ package dmc_reference_model_pkg;
     slot_table commit_table;
     bit regions_enabled;
     bit schedule_lost;
+    bit schedule_debug;
 
     // Slot use
     realtime use_from;
@@ -182,9 +193,20 @@ package dmc_reference_model_pkg;
         candidate.segment_start.push_back(-1000000);
         candidate.segment_origin.push_back(-align);
         candidate.segment_table.push_back(power_up_table);
-        candidate.switched_serial = commit_serial;
+        candidate.switched_serial = commit_open ? -1 : commit_serial;
         hypotheses.push_back(candidate);
       end
+      // A commit may have switched the table before the first slot command
+      if (commit_open)
+        for (int align = 0; align < commit_table.length; align++) begin
+          schedule_hypothesis candidate;
+          candidate = new();
+          candidate.segment_start.push_back(-1000000);
+          candidate.segment_origin.push_back(-align);
+          candidate.segment_table.push_back(commit_table);
+          candidate.switched_serial = commit_serial;
+          hypotheses.push_back(candidate);
+        end
       grid_valid = 1'b1;
       grid_now = 0;
       schedule_lost = 1'b0;
@@ -293,10 +315,15 @@ package dmc_reference_model_pkg;
       if (kept.size() == 0 && !schedule_lost) begin
         schedule_lost = 1'b1;
         error($sformatf("slot %0d (%s at the devices) fits no slot table that can be active; the schedule is lost from here",
-                        grid, kind == 0 ? "nothing" : kind == 1 ? "REFRESH" : op.write ? "a write" : "a read"));
+                        grid, kind == 0 ? string'("nothing") : kind == 1 ? string'("REFRESH") : op.write ? string'("a write") : string'("a read")));
       end
       if (kept.size() > 0)
         hypotheses = kept;
+      if (schedule_debug) begin
+        $display("schedule: slot %0d kind %0d addr 0x%06h, %0d guesses", grid, kind, kind == 2 ? op.addr : 22'h0, hypotheses.size());
+        foreach (hypotheses[i])
+          $display("schedule:   %s", hypotheses[i].image());
+      end
       observations.push_back(observation);
       process();
     endfunction
@@ -387,7 +414,7 @@ package dmc_reference_model_pkg;
     endfunction
 
     function string op_image(device_op op);
-      return $sformatf("%s of burst 0x%06h", op.write ? "write" : "read", op.addr);
+      return $sformatf("%s of burst 0x%06h", op.write ? string'("write") : string'("read"), op.addr);
     endfunction
 
     function void client_op(int client, device_op op, int grid);
@@ -716,9 +743,9 @@ package dmc_reference_model_pkg;
       grid_valid = 1'b0;
       commit_open = 1'b0;
       for (int client = 0; client < 4; client++) begin
-        foreach (expected[client][i])
+        for (int i = 0; i < expected[client].size(); i++)
           expected[client][i].either = 1'b1;
-        foreach (accepted[client][i]) begin
+        for (int i = 0; i < accepted[client].size(); i++) begin
           if (accepted[client][i].kind == KIND_READ) begin
             expected_response response;
             response = new();

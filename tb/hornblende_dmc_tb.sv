@@ -1150,7 +1150,7 @@ module hornblende_dmc_tb;
     active_table = make_table("0 1 2 3 R 0 1 2 3 S");
 
     progress("commits and refusals");
-    commit(make_table("0 1 2 3 R 0 1 2"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_REFUSED, 8);
+    commit(make_table("0 1 2 3 S 0 1 2"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_REFUSED, 8);
     expect_status(32'h00F, 32'h004, "commit_refused alone after a refused commit");
     commit(make_table("0 1 2 3 R 0 1 2 3 S 0 1 2 3 S"), 17, 34, COMMIT_DONE);
     expect_status(32'h00F, 32'h008, "commit_done alone after a commit");
@@ -1238,6 +1238,7 @@ module hornblende_dmc_tb;
     mem_offset = ($urandom % 10000) / 1000.0;
     apb_offset = ($urandom % 20000) / 1000.0;
     model.core_period = core_period;
+    model.schedule_debug = $test$plusargs("schedule_debug");
     $display("bench: test %s, seed %0d, clk_core %0.3f ns, clk_mem %0.1f ns, pclk %0.1f ns", test_name, seed,
              core_period, MEM_PERIOD, APB_PERIOD);
     ecc_self_check();
