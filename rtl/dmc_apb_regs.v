@@ -122,7 +122,8 @@ module dmc_apb_regs (
     end
 
     wire length_ok = commit_frame_length >= 6'd8 && commit_frame_length <= 6'd32;
-    wire table_ok = length_ok && has_refresh && (client_enable & ~owned) == 4'd0;
+    wire window_ok = commit_rd_open < commit_rd_close && commit_rd_close <= 6'd43;
+    wire table_ok = length_ok && has_refresh && window_ok && (client_enable & ~owned) == 4'd0;
 
     assign commit_owned = owned;
 
