@@ -830,6 +830,20 @@ module mem_side_tb;
         apb_write(12'h00C, 32'd1, 1'b0);
         wait_commit(status);
 
+        // A read window closing after 43 half cycles is refused
+        $display("UNIT mem_side: refused read window");
+        apb_write(12'h004, 32'h002C_0F08, 1'b0);
+        apb_write(12'h00C, 32'd1, 1'b0);
+        wait_commit(status);
+        if (!status[2] || status[3])
+            fail($sformatf("commit of rd_close 44 gave status %h", status));
+        apb_write(12'h004, 32'h000F_1008, 1'b0);
+        apb_write(12'h00C, 32'd1, 1'b0);
+        wait_commit(status);
+        if (!status[2] || status[3])
+            fail($sformatf("commit of rd_close below rd_open gave status %h", status));
+        apb_write(12'h004, 32'h0022_0F08, 1'b0);
+
         // A table without refresh is refused and the old one stays
         $display("UNIT mem_side: refused commit");
         apb_write(12'h020, 32'h10321000, 1'b0);
