@@ -193,6 +193,7 @@ module ddr_device_model (
     return fault_kind != FAULT_NONE;
   endfunction
 
+  // Start every variable from a known value; gate-level runs fill the rest randomly
   initial begin
     read_phase_ns = 10.0;
     rx_strobe = 9'h000;
@@ -200,6 +201,54 @@ module ddr_device_model (
     dq_drive = '0;
     content_seed = 32'h1234_5678;
     init_stage = INIT_OFF;
+    fault_kind = FAULT_NONE;
+    fault_lane = 0;
+    fault_any_addr = 1'b0;
+    fault_addr = '0;
+    fault_close_halves = 0;
+    injected_faults = 0;
+    strict_framing = 1'b0;
+    init_clock_start = 0.0;
+    init_refreshes = 0;
+    mode_set = 1'b0;
+    extended_mode_set = 1'b0;
+    init_done_time = 0.0;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_active[bank] = 1'b0;
+      bank_row[bank] = '0;
+      bank_act_time[bank] = 0.0;
+      bank_ready_time[bank] = 0.0;
+    end
+    last_act_time = 0.0;
+    last_refresh_time = 0.0;
+    last_mode_time = -1000.0;
+    last_write_end = -1000.0;
+    last_ck_rise = 0.0;
+    command_change_time = 0.0;
+    epoch = 0;
+    period_reported = 1'b0;
+    refresh_count = 0;
+    refresh_gap_max = 0.0;
+    ck_count = 0;
+    grid_origin = 0;
+    grid_started = 1'b0;
+    grid_index = 0;
+    slot_kind = 0;
+    slot_start_time = 0.0;
+    column_seen = 1'b0;
+    write_time = 0.0;
+    enable_until = 0.0;
+    window_open = 1'b0;
+    window_faulted = 1'b0;
+    reads_done = 0;
+    writes_done = 0;
+    for (int lane = 0; lane < 9; lane++) begin
+      write_edges[lane] = 0;
+      dq_change_time[lane] = 0.0;
+      dqs_edge_time[lane] = 0.0;
+      rise_byte[lane] = 8'h00;
+      lane_count[lane] = 0;
+    end
   end
 
   // ------------------------------------------------------------------

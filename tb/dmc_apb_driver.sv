@@ -20,6 +20,7 @@ module dmc_apb_driver (
   int transfers;
 
   initial begin
+    transfers = 0;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;

@@ -39,6 +39,17 @@ module dmc_client_driver #(
   longint beats_taken;
 
   initial begin
+    beat_index = 0;
+    writing_mem_epoch = 0;
+    response_data = '0;
+    response_error = '0;
+    response_beats = 0;
+    gap_percent = 0;
+    disabled = 1'b0;
+    disabled_since = 0.0;
+    cycle = 0;
+    accepted_count = 0;
+    beats_taken = 0;
     req_valid = 1'b0;
     req_write = 1'b0;
     req_addr = '0;
@@ -61,11 +72,17 @@ module dmc_client_driver #(
     response_beats = 0;
   end
 
+  // Judge no output before the reset has acted on a few edges
   always @(posedge clk) begin
+    cycle++;
+    if (cycle >= 4)
+      clock_step();
+  end
+
+  task automatic clock_step();
     bit in_reset;
     bit request_fire;
     bit data_fire;
-    cycle++;
     in_reset = core_rst_n !== 1'b1 || mem_rst_n !== 1'b1;
 
     // Check the ready rules
@@ -167,7 +184,7 @@ module dmc_client_driver #(
       fail($sformatf("response beat %0d does not follow beat %0d in the next cycle", response_beats, response_beats - 1));
       response_beats++;
     end
-  end
+  endtask
 
   // A null test inside && is kept apart because the simulator misevaluates that form
   function automatic bit has_write();

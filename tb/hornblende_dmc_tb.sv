@@ -143,14 +143,15 @@ module hornblende_dmc_tb;
   // ------------------------------------------------------------------
   // Clocks
 
-  real core_offset;
-  real mem_offset;
-  real apb_offset;
+  real core_offset = 0.0;
+  real mem_offset = 0.0;
+  real apb_offset = 0.0;
+  bit clocks_started = 1'b0;
   longint core_cycles;
 
   initial begin
     clk_core = 1'b0;
-    wait (core_period > 0.0);
+    wait (clocks_started);
     #(core_offset);
     forever begin
       clk_core = 1'b1;
@@ -162,7 +163,7 @@ module hornblende_dmc_tb;
 
   initial begin
     clk_mem = 1'b0;
-    wait (core_period > 0.0);
+    wait (clocks_started);
     #(mem_offset);
     forever begin
       clk_mem = 1'b1;
@@ -174,7 +175,7 @@ module hornblende_dmc_tb;
 
   initial begin
     pclk = 1'b0;
-    wait (core_period > 0.0);
+    wait (clocks_started);
     #(apb_offset);
     forever begin
       pclk = 1'b1;
@@ -1213,8 +1214,22 @@ module hornblende_dmc_tb;
   // Main
 
   initial begin
-    string period_text;
     test_mode = 1'b0;
+    core_cycles = 0;
+    request_serial = 0;
+    stop_traffic = 1'b0;
+    traffic_running = 0;
+    last_core_edge = 0.0;
+    last_mem_edge = 0.0;
+    last_apb_edge = 0.0;
+    active_open = RD_OPEN_RESET;
+    active_close = RD_CLOSE_RESET;
+    device_init_done = 1'b0;
+    epoch_mem = 0;
+    epoch_core = 0;
+    bench_fault_done = 1'b0;
+    for (int client = 0; client < 4; client++)
+      outstanding_requests[client] = 0;
     scan_en = 1'b0;
     scan_in = '0;
     core_rst_n = 1'b0;
@@ -1239,6 +1254,7 @@ module hornblende_dmc_tb;
     apb_offset = ($urandom % 20000) / 1000.0;
     model.core_period = core_period;
     model.schedule_debug = $test$plusargs("schedule_debug");
+    clocks_started = 1'b1;
     $display("bench: test %s, seed %0d, clk_core %0.3f ns, clk_mem %0.1f ns, pclk %0.1f ns", test_name, seed,
              core_period, MEM_PERIOD, APB_PERIOD);
     ecc_self_check();
