@@ -169,6 +169,28 @@ and the specification now states them. The link rows match the memory side's
 RTL as built. Of the other ways to close the pointer race, resetting the core
 halves only with the memory side's deferred pulse also passes the model.
 
+Planner RTL
+-----------
+
+``rtl/dmc_planner.v`` follows the planner model rule for rule. It handles one
+announcement in three registered steps after the synchronized toggle changes:
+it selects the client head or due write-back and the address to compare, it
+compares that address with every pending write-back, every waiting head and
+the reserved scrub burst, and it decides and pushes the descriptor together
+with its tag, fetch and copy. A new scrub read is pushed two cycles after the
+decision, so that a skip has advanced the scrub address first. Each client
+keeps a pending RMW (valid, burst, ``seq`` of its read), a wait (valid, burst)
+and the set of clients that were already waiting on the same burst when it
+started to wait.
+
+That set replaces the wait stamp of the microarchitecture document. A stamp
+of 6-bit slot sequence numbers orders two waits correctly only while they
+start fewer than 32 slots apart, and a wait can last longer (the head bound
+of client 1 in the specification's example table is 68 slots). The set is
+exact for any length. The scrub skip advances past one burst with a pending
+write-back and reads the next one without a further check, because the stale
+rule covers a read of a burst whose write-back is planned later.
+
 Testbench scenarios
 -------------------
 
