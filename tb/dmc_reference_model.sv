@@ -122,6 +122,9 @@ package dmc_reference_model_pkg;
 
     // Device-side history
     int last_write_grid [bit [21:0]];
+    bit watch_on;
+    bit [21:0] watch_addr;
+    string watch_log [$];
 
     // Scrubber
     device_op scrub_read;
@@ -360,6 +363,23 @@ package dmc_reference_model_pkg;
         end
     endfunction
 
+    // Frame position of a grid slot, or -1 while the guesses disagree
+    function int frame_position(int grid);
+      int position;
+      int last;
+      if (hypotheses.size() == 0)
+        return -1;
+      last = hypotheses[0].segment_start.size() - 1;
+      position = modulo(grid - hypotheses[0].segment_origin[last], hypotheses[0].segment_table[last].length);
+      foreach (hypotheses[i]) begin
+        int other_last;
+        other_last = hypotheses[i].segment_start.size() - 1;
+        if (modulo(grid - hypotheses[i].segment_origin[other_last], hypotheses[i].segment_table[other_last].length) != position)
+          return -1;
+      end
+      return position;
+    endfunction
+
     function bit table_switch_since(int grid);
       foreach (hypotheses[i])
         if (hypotheses[i].last_switch() > grid)
@@ -422,6 +442,8 @@ package dmc_reference_model_pkg;
       bit want_write;
 
       // Write-back of this client's read-modify-write
+      if (watch_on && op.addr == watch_addr)
+        watch_log.push_back($sformatf("c%0d %s", client, op.write ? string'("write") : string'("read")));
       if (rmw_pending[client] != null && op.write && op.addr == rmw_pending[client].addr) begin
         check_rmw_writeback(client, rmw_pending[client], rmw_old[client], op, grid - rmw_grid[client]);
         rmw_pending[client] = null;

@@ -607,6 +607,23 @@ module hornblende_dmc_tb;
     #1;
   endtask
 
+  // Wait for the start of a slot at a frame position of the active table
+  task automatic wait_slot_position(int position);
+    int seen;
+    realtime limit;
+    seen = u_device.grid_index;
+    limit = $realtime + 20000.0;
+    while ($realtime < limit) begin
+      #(2.0);
+      if (u_device.grid_index != seen) begin
+        seen = u_device.grid_index;
+        if (model.frame_position(seen) == position)
+          return;
+      end
+    end
+    fail($sformatf("no slot at frame position %0d within 20 us", position));
+  endtask
+
   // Wait until the scrubber has read a burst it has not read before
   task automatic wait_scrub_reads(int count, real timeout);
     int target;
@@ -727,6 +744,38 @@ module hornblende_dmc_tb;
     expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
   endtask
 
+  // Client 0 holds a read-modify-write of the burst; clients 1, 2 and 0 then queue on it in that order
+  task automatic shared_reservation(bit [21:0] burst);
+    string expected_order [6];
+    string order;
+    expected_order = '{"c0 read", "c0 write", "c1 read", "c2 read", "c2 write", "c0 read"};
+    wait_drained(20000.0);
+    model.watch_addr = burst;
+    model.watch_log.delete();
+    model.watch_on = 1'b1;
+    wait_slot_position(5);
+    send(new_write(0, burst, 64'h0000_00FF_0000_0F0F));
+    wait_slot_position(6);
+    #(60.0);
+    send_read(1, burst);
+    send(new_write(2, burst, 64'hFFFF_0000_00FF_F0F0));
+    send_read(0, burst);
+    wait_drained(40000.0);
+    model.watch_on = 1'b0;
+    order = "";
+    foreach (model.watch_log[i])
+      order = {order, i > 0 ? ", " : "", model.watch_log[i]};
+    if (model.watch_log.size() != 6)
+      fail($sformatf("accesses to the shared burst: %s; expected six", order));
+    else
+      foreach (expected_order[i])
+        if (model.watch_log[i] != expected_order[i]) begin
+          fail($sformatf("accesses to the shared burst ran as %s; the waiters must go in the order they first waited", order));
+          break;
+        end
+    progress($sformatf("shared burst order: %s", order));
+  endtask
+
   task automatic test_collide();
     bit [21:0] shared_burst;
     bit [21:0] scrub_target;
@@ -737,6 +786,9 @@ module hornblende_dmc_tb;
 
     // Head bounds H_c of this table, in slots
     model.latency_bound_slots = '{65, 68, 68, 68};
+
+    progress("waiters on one burst are served in the order they first waited");
+    shared_reservation(region_addr(0, 'h7A0));
 
     progress("collisions on one burst from all clients");
     traffic_running++;
@@ -1034,34 +1086,39 @@ module hornblende_dmc_tb;
   endtask
 
   task automatic test_reset_min();
-    realtime limit;
+    int first_slot;
     power_up(10.0);
-    wait_ready();
-    start_traffic(100000, 40, 30, 15, 1'b0);
-    #(6000.0);
 
-    // Core resets at the minimum length, stepped across a slot
-    for (int step = 0; step < 8; step++) begin
-      limit = $realtime + 5000.0;
-      wait (u_device.slot_op != null || $realtime > limit);
-      #(step * 20.0 + ($urandom % 7));
+    // Memory reset alone while the core side waits for the link
+    #(20000.0);
+    progress("memory reset at its minimum length during initialization");
+    mem_reset(8.0 * MEM_PERIOD + 0.5);
+    wait_ready();
+    start_traffic(100000, 30, 50, 10, 1'b0);
+    #(4000.0);
+
+    // Core resets at the minimum length, one per core cycle of a slot
+    for (int step = 0; step < 22; step++) begin
+      wait_slot_position(step % 10);
+      #(step * core_period + 0.5 + ($urandom % 3));
       core_reset(8.0 * core_period + 0.5);
-      #(3000.0 + $urandom % 1000);
+      #(2000.0 + $urandom % 500);
     end
 
     // APB resets at the minimum length, stepped through a commit
     for (int step = 0; step < 3; step++) begin
       bit error;
-      write_table(step % 2 == 0 ? make_table("0 1 2 3 0 R 1 2 3 S") : make_table("0 1 2 3 R 0 1 2 3 S"), 10,
-                  RD_OPEN_RESET, RD_CLOSE_RESET);
+      slot_table next_table;
+      next_table = step % 2 == 0 ? make_table("0 1 2 3 0 R 1 2 3 S") : make_table("0 1 2 3 R 0 1 2 3 S");
+      write_table(next_table, 10, RD_OPEN_RESET, RD_CLOSE_RESET);
       reg_write(REG_COMMIT, 32'h1, error);
-      model.commit_written(step % 2 == 0 ? make_table("0 1 2 3 0 R 1 2 3 S") : make_table("0 1 2 3 R 0 1 2 3 S"));
+      model.commit_written(next_table);
       #(step * APB_PERIOD + 3.0);
       apb_reset(8.0 * APB_PERIOD + 0.5);
-      #(8000.0);
+      #(6000.0);
     end
     commit(make_table("0 1 2 3 R 0 1 2 3 S"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
-    #(3000.0);
+    #(2000.0);
 
     // All three together, each released after its own minimum
     progress("all resets together at their minimum length");
@@ -1091,7 +1148,7 @@ module hornblende_dmc_tb;
     join
     #(1000.0);
     wait_ready();
-    #(10000.0);
+    #(6000.0);
     stop_traffic = 1'b1;
     wait_drained(60000.0);
     expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
@@ -1206,6 +1263,18 @@ module hornblende_dmc_tb;
       send_read(0, target + 22'(i));
     wait_drained(20000.0);
     wait_scrub_reads(24, 60000.0);
+
+    progress("a client read of a burst with a pending scrub write-back, then a table without scrub slots");
+    target = model.scrub_last_addr + 22'd3;
+    u_device.flip_stored_bits(target, 4, 72'h1 << 22);
+    wait_scrub_at(target, 30000.0);
+    model.latency_bound_slots[0] = 18;
+    send_read(0, target);
+    commit(make_table("0 1 2 3 R 0 1 2 3 I"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
+    wait_drained(20000.0);
+    if (model.latency_checked[0] == 0)
+      fail("client0's read next to the pending scrub write-back was not checked against its bound");
+    model.latency_bound_slots[0] = 0;
     clear_faults();
     expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
   endtask
