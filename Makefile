@@ -8,6 +8,7 @@ help:
 	@echo "targets: model bench synth floorplan place ci signoff"
 
 -include tools/tools.mk
+-include tools/unit.mk
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
