@@ -48,7 +48,9 @@ equivalence: $$(FLOW_DIR)/$$(EQUIVALENCE_STAGE).odb
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$$(printf "'%s', " $(EQUIVALENCE_CLOCKS) | sed 's/, $$//')]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "reset: {core_rst_n: 0, mem_rst_n: 0, presetn: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 900"; \
