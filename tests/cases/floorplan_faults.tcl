@@ -52,11 +52,12 @@ foreach iterm [$net getITerms] {
     }
 }
 
-# Crowd lane 4's cells into the lane 5 fence
+# Crowd the cells of lanes 4 and 6 into the lane 5 fence
 foreach region [$block getRegions] { set fence([$region getName]) [lindex [$region getBoundaries] 0] }
-set shift [expr {[$fence(lane5) xMin] - [$fence(lane4) xMin]}]
 foreach region [$block getRegions] {
-    if {[$region getName] ne "lane4"} continue
+    set name [$region getName]
+    if {$name ni {lane4 lane6}} continue
+    set shift [expr {[$fence(lane5) xMin] - [$fence($name) xMin]}]
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
             lassign [$inst getLocation] x y
