@@ -23,8 +23,7 @@ module dmc_rd_align (
 
     localparam STATE_IDLE    = 2'd0;
     localparam STATE_WAIT    = 2'd1;
-    localparam STATE_CHECK   = 2'd2;
-    localparam STATE_DELIVER = 2'd3;
+    localparam STATE_DELIVER = 2'd2;
 
     // Synchronize the lane write pointers
     wire [26:0] lane_gray_synced;
@@ -63,7 +62,6 @@ module dmc_rd_align (
     reg         rdone_seen;
     reg  [1:0]  wait_count;
     reg  [1:0]  entry_index;
-    reg         gap;
     reg  [26:0] lane_read;
     reg         overrun_seen;
 
@@ -125,7 +123,8 @@ module dmc_rd_align (
     end
 
     wire accepted = rd_valid & ~rd_stall;
-    wire load_entry = state == STATE_DELIVER && !rd_valid && !gap;
+    wire check_now = state == STATE_WAIT && wait_count == 2'd0;
+    wire load_entry = check_now || (state == STATE_DELIVER && !rd_valid);
 
     // Load the exit register whatever the link does, since rd_valid qualifies it
     always @(posedge clk or negedge rst_n) begin
@@ -144,7 +143,6 @@ module dmc_rd_align (
             rdone_seen <= 1'b0;
             wait_count <= 2'd0;
             entry_index <= 2'd0;
-            gap <= 1'b0;
             lane_read <= 27'd0;
             overrun_seen <= 1'b0;
             rd_valid <= 1'b0;
@@ -152,7 +150,6 @@ module dmc_rd_align (
             rd_fault <= 1'b0;
             fault_framing <= 1'b0;
         end else begin
-            gap <= 1'b0;
             if (accepted)
                 rd_valid <= 1'b0;
 
@@ -168,36 +165,34 @@ module dmc_rd_align (
                         if (rdone_synced != rdone_seen) begin
                             rdone_seen <= rdone_synced;
                             wait_count <= 2'd1;
+                            entry_index <= 2'd0;
                             state <= STATE_WAIT;
                         end
                     end
 
-                    // Wait two more cycles for the last lane pointer
+                    // Wait two more cycles for the last lane pointer, then
+                    // check the lanes and load the first entry together
                     STATE_WAIT: begin
                         wait_count <= wait_count - 2'd1;
-                        if (wait_count == 2'd0)
-                            state <= STATE_CHECK;
-                    end
-
-                    STATE_CHECK: begin
-                        overrun_seen <= 1'b0;
-                        rd_seq <= rdone_seq;
-                        rd_fault <= ~&lane_exact;
-                        entry_index <= 2'd0;
-                        state <= STATE_DELIVER;
+                        if (check_now) begin
+                            overrun_seen <= 1'b0;
+                            rd_seq <= rdone_seq;
+                            rd_fault <= ~&lane_exact;
+                            rd_valid <= 1'b1;
+                            state <= STATE_DELIVER;
+                        end
                     end
 
                     default: begin
                         if (lane_wrap_risk)
                             overrun_seen <= 1'b1;
-                        if (!rd_valid && !gap) begin
+                        if (!rd_valid) begin
                             exit_before_lane_overwrite: assert (rd_fault || (!lane_overrun && !overrun_seen));
                             rd_valid <= 1'b1;
                             if (lane_overrun || overrun_seen)
                                 rd_fault <= 1'b1;
                         end
                         if (accepted) begin
-                            gap <= 1'b1;
                             entry_index <= entry_index + 2'd1;
                             if (entry_index == 2'd3) begin
                                 lane_read <= lane_read_next;
@@ -209,7 +204,7 @@ module dmc_rd_align (
             end
 
             // Record a framing fault
-            if (state == STATE_CHECK && !(&lane_exact))
+            if (link_up && check_now && !(&lane_exact))
                 fault_framing <= 1'b1;
             else if (link_up && load_entry && !rd_fault && (lane_overrun || overrun_seen))
                 fault_framing <= 1'b1;
