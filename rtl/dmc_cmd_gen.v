@@ -88,10 +88,11 @@ module dmc_cmd_gen (
     localparam [1:0] OP_READ  = 2'd1;
     localparam [1:0] OP_WRITE = 2'd2;
 
-    localparam [1:0] COMMIT_IDLE    = 2'd0;
-    localparam [1:0] COMMIT_CHECK   = 2'd1;
-    localparam [1:0] COMMIT_PENDING = 2'd2;
-    localparam [1:0] COMMIT_ACK     = 2'd3;
+    localparam [2:0] COMMIT_IDLE     = 3'd0;
+    localparam [2:0] COMMIT_CHECK    = 3'd1;
+    localparam [2:0] COMMIT_PENDING  = 3'd2;
+    localparam [2:0] COMMIT_APPLYING = 3'd3;
+    localparam [2:0] COMMIT_ACK      = 3'd4;
 
     // Reset table: slots 0 1 2 3 R 0 1 2 3 S, then idle, three bits per slot
     localparam [95:0] RESET_TABLE = 96'hDB6DB6DB_6DB6DB6D_AB444688;
@@ -199,7 +200,7 @@ module dmc_cmd_gen (
     reg [5:0]  window_close_new;
 
     // Copy a commit
-    reg [1:0]  commit_state;
+    reg [2:0]  commit_state;
     reg [1:0]  commit_wait;
     reg [95:0] pending_table;
     reg [5:0]  pending_length;
@@ -362,9 +363,10 @@ module dmc_cmd_gen (
                     active_open <= window_open_new;
                     active_close <= window_close_new;
                 end
+                // End init one slot after EMRS, which covers tMRD
                 if (!init_done && init_waited) begin
                     init_step <= init_step + 3'd1;
-                    if (init_step == 3'd5)
+                    if (init_step == 3'd6)
                         init_done <= 1'b1;
                 end
             end
@@ -409,6 +411,15 @@ module dmc_cmd_gen (
                     if (!commit_req_synced) begin
                         commit_state <= COMMIT_IDLE;
                     end else if (slot_end && init_done && commit_apply) begin
+                        commit_state <= COMMIT_APPLYING;
+                    end
+                end
+
+                // Acknowledge once the first slot of the new table is
+                // decided, so that every later slot runs with the new table
+                // and read window when software sees commit_done.
+                COMMIT_APPLYING: begin
+                    if (decide && init_done && pipe_valid && pipe_first) begin
                         commit_ack <= 1'b1;
                         commit_state <= COMMIT_ACK;
                     end
@@ -434,9 +445,8 @@ module dmc_cmd_gen (
         command = CMD_NOP;
         command_ba = 2'd0;
         command_a = 13'd0;
-        command_cke = dram_cke;
+        command_cke = 1'b1;
         if (decide && !init_done && init_waited) begin
-            command_cke = 1'b1;
             case (init_step)
                 3'd1: begin
                     command = CMD_PRE;
