@@ -139,6 +139,7 @@ module dmc_apb_regs (
     reg  [21:0] skip_addr_q;
     reg        skip_valid;
     reg        write_ok_q;
+    reg        registers_ready;
 
     wire busy_word = word == ADDR_CONFIG || word == ADDR_COMMIT || word == ADDR_TABLE0 ||
                      word == ADDR_TABLE1 || word == ADDR_TABLE2 || word == ADDR_TABLE3;
@@ -186,13 +187,32 @@ module dmc_apb_regs (
     assign pready = 1'b1;
 
     wire write_now = access && pwrite && write_ok_q;
+
+    // Answer transfers even while the registers are in reset. The answer
+    // registers have no reset, so a transfer in the reset's release cycles
+    // is refused with pslverr instead of reading a cleared register.
+
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n)
+            registers_ready <= 1'b0;
+        else
+            registers_ready <= 1'b1;
+    end
+
+    always @(posedge pclk) begin
+        if (!psel) begin
+            prdata <= 32'd0;
+            pslverr <= 1'b0;
+        end else if (setup) begin
+            prdata <= pwrite || !registers_ready ? 32'd0 : read_value;
+            pslverr <= !registers_ready || (pwrite && !write_ok);
+        end
+    end
     wire commit_now = write_now && word == ADDR_COMMIT && pwdata[0];
     wire clear_now = write_now && word == ADDR_FAULT_CLEAR && pwdata[0];
 
     always @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
-            prdata <= 32'd0;
-            pslverr <= 1'b0;
             write_ok_q <= 1'b0;
             client_enable <= 4'hF;
             commit_table <= RESET_TABLE;
@@ -200,11 +220,8 @@ module dmc_apb_regs (
             commit_rd_open <= 6'd16;
             commit_rd_close <= 6'd33;
         end else begin
-            if (setup) begin
-                prdata <= pwrite ? 32'd0 : read_value;
-                pslverr <= pwrite && !write_ok;
-                write_ok_q <= write_ok;
-            end
+            if (setup)
+                write_ok_q <= write_ok && registers_ready;
 
             if (write_now) begin
                 case (word)
