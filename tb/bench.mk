@@ -6,13 +6,16 @@ BENCH_FILES := tb/dmc_bench_pkg.sv tb/dmc_reference_model.sv tb/ddr_device_model
 	tb/dmc_client_driver.sv tb/dmc_apb_driver.sv tb/hornblende_dmc_tb.sv
 BENCH_RUNS := workload ecc collide rmw strobe commit reset_core reset_mem reset_apb reset_min apb scrub
 BENCH_PERIOD_NS := 7.142
-BENCH_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+BENCH_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_PROGRAM := $(BENCH_DIR)/obj/bench
 
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	--x-initial unique --x-assign unique -Irtl --top-module $(BENCH_TOP)
+	--x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module $(BENCH_TOP)
 
 .PHONY: bench bench-build bench-run bench-selftest
 
@@ -22,7 +25,7 @@ $(BENCH_PROGRAM): $(BENCH_FILES) $(BENCH_RTL) design.json
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with Verilator"
 	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench \
-		$(BENCH_SRAM_MODEL) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		$(BENCH_CELL_MODELS) $(BENCH_SRAM_MODEL) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (grep -m 5 -A 3 '%Error' $(BENCH_DIR)/build.log; exit 1)
 
 # Run every test; each prints its verdict and wall time, and the target fails if any run fails

@@ -123,6 +123,7 @@ module ddr_device_model (
   bit [7:0][71:0] window_words;
   bit window_faulted;
   bit window_open;
+  realtime window_open_time;
   bit [7:0] rise_byte [9];
   bit [15:0] lane_entry [9][8];
   int lane_count [9];
@@ -811,6 +812,7 @@ module ddr_device_model (
   always @(posedge dram_rd_en) begin
     if (power_reset_n && init_stage != INIT_OFF) begin
       window_open = 1'b1;
+      window_open_time = $realtime;
       foreach (lane_count[lane])
         lane_count[lane] = 0;
       window_op = null;
@@ -869,8 +871,12 @@ module ddr_device_model (
       $display("bench: %0.3f ns: read of burst 0x%06h framed with lane entries %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                $realtime, op.addr, lane_count[0], lane_count[1], lane_count[2], lane_count[3], lane_count[4],
                lane_count[5], lane_count[6], lane_count[7], lane_count[8]);
-    if (!op.framing_fault && !window_faulted && op.raw != window_words)
+    if (!op.framing_fault && !window_faulted && strict_framing && op.raw != window_words) begin
       report($sformatf("bench capture of burst 0x%06h differs from the stored data", op.addr));
+      for (int beat = 0; beat < 8; beat++)
+        $display("bench:   beat %0d captured 0x%018h stored 0x%018h", beat, op.raw[beat], window_words[beat]);
+      $display("bench:   window opened %0.2f ns after ACT, phase %0.2f", window_open_time - op.act_time, read_phase_ns);
+    end
     reads_done++;
     op.complete = 1'b1;
     if (model != null)

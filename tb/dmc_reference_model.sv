@@ -108,6 +108,7 @@ package dmc_reference_model_pkg;
     expected_response expected [4][$];
     received_response received [4][$];
     realtime flush_deadline;
+    realtime core_reset_time;
     int executed_count [4];
     int response_count [4];
     realtime latency_max [4];
@@ -135,6 +136,7 @@ package dmc_reference_model_pkg;
     int scrub_writebacks;
     int scrub_beats_written;
     bit [21:0] scrub_last_addr;
+    realtime scrub_last_read_time;
     bit scrub_walk_valid;
     int scrub_walk_steps;
 
@@ -616,6 +618,10 @@ package dmc_reference_model_pkg;
             error($sformatf("scrub read of burst 0x%06h in slot %0d, but the corrected beats of burst 0x%06h (read in slot %0d) were not written back",
                             op.addr, grid, scrub_read.addr, scrub_read_grid));
         end
+        // The walk may start again after a core reset
+        if (scrub_walk_valid && scrub_last_read_time <= flush_deadline && op.act_time > flush_deadline)
+          scrub_walk_valid = 1'b0;
+        scrub_last_read_time = op.act_time;
         if (scrub_walk_valid) begin
           if (op.addr == scrub_last_addr)
             scrub_rereads++;
@@ -704,6 +710,7 @@ package dmc_reference_model_pkg;
     function void compare_response(int client, expected_response want, received_response got);
       string what;
       string problem;
+      realtime port_time;
       what = $sformatf("client%0d read of burst 0x%06h (request %0d)", client, want.request.addr, want.request.id);
       if (want.all_error) begin
         if (got.error != 8'hFF)
@@ -713,11 +720,21 @@ package dmc_reference_model_pkg;
       if (want.either && got.error == 8'hFF)
         return;
       problem = "";
-      if (got.done_time - want.op.act_time > response_time_max)
-        response_time_max = got.done_time - want.op.act_time;
-      if (got.done_time - want.op.act_time > 304.0 + core_period + 0.01)
-        problem = $sformatf("last beat taken %0.1f ns after the slot start, more than 304 ns and one sampling cycle",
-                            got.done_time - want.op.act_time);
+      // The last beat reached the port one core cycle before the bench took it
+      port_time = got.done_time - core_period - want.op.act_time;
+      if (port_time > response_time_max)
+        response_time_max = port_time;
+      if (port_time > 304.0 + 0.01)
+        problem = $sformatf("last beat at the port %0.1f ns after the slot start, more than 304 ns", port_time);
+      else if (want.either) begin
+        for (int beat = 0; beat < 8 && problem == ""; beat++) begin
+          decoded_t decoded;
+          decoded = ecc_decode(want.op.raw[beat]);
+          if (!got.error[beat] && (want.op.framing_fault || decoded.uncorrectable || got.data[beat] != decoded.data))
+            problem = $sformatf("read in flight at the memory reset: beat %0d without rsp_error carries 0x%016h, expected 0x%016h",
+                                beat, got.data[beat], decoded.data);
+        end
+      end
       else if (want.op.framing_fault) begin
         if (got.error != 8'hFF)
           problem = $sformatf("the read had a strobe framing fault, but the error flags are %08b", got.error);
@@ -742,6 +759,7 @@ package dmc_reference_model_pkg;
     // Resets
 
     function void core_reset_asserted();
+      core_reset_time = $realtime;
       flush_deadline = $realtime + 400.0;
       for (int client = 0; client < 4; client++) begin
         flushed[client] = accepted[client];
@@ -833,7 +851,7 @@ package dmc_reference_model_pkg;
                rmw_writeback_distance_max);
       $display("bench: scrub reads %0d (again %0d, walk steps %0d), write-backs %0d, corrected beats written %0d",
                scrub_reads, scrub_rereads, scrub_walk_steps, scrub_writebacks, scrub_beats_written);
-      $display("bench: refresh slots %0d, latest read response %0.1f ns after its slot start (taken one core cycle after the port)",
+      $display("bench: refresh slots %0d, latest last read beat at the port %0.1f ns after its slot start",
                refresh_slots, response_time_max);
     endfunction
   endclass
