@@ -520,7 +520,12 @@ module mem_side_tb;
                 if (!dram_a[10])
                     fail("read without auto-precharge");
             end
-            4'b0010: if (!init_done) init_order = {init_order, "P"};
+            4'b0010: begin
+                if (!init_done)
+                    init_order = {init_order, "P"};
+                if (!init_done && $realtime - cke_rise < 200000.0)
+                    fail($sformatf("PRECHARGE ALL %0.1f ns after CKE rose", $realtime - cke_rise));
+            end
             4'b0001: if (!init_done) init_order = {init_order, "R"};
             4'b0000: begin
                 if (dram_ba == 2'd0 && dram_a != 13'h0033)
@@ -531,6 +536,11 @@ module mem_side_tb;
         endcase
     end
 
+
+    // CKE rises once, before the 200 us wait
+    realtime cke_rise = 0.0;
+    always @(posedge dram_cke)
+        cke_rise = $realtime;
 
     // Write beats at both strobe edges
     always @(dram_dqs_wr[0]) begin
