@@ -63,7 +63,7 @@ $(eval $(call layout_stage,12_eco,$(FLOW_DIR)/11_fill.odb $(wildcard eco/*.tcl) 
 
 # GDS merge of the final layout with the kit's cells and SRAM
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_eco.odb flow/merge_gds.py
-	$(call run_step,gds,klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$@)
+	$(call run_step,gds,klayout -zz -r flow/merge_gds.py -rd design_def=$(FLOW_DIR)/final.def -rd gds_out=$@)
 
 .PHONY: synth floorplan place route layout gds FORCE
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v

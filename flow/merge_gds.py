@@ -15,15 +15,17 @@ cell_layouts = [
     os.path.join(kit, "sg13g2_sram", "gds", "RM_IHPSG13_1P_256x64_c2_bm_bist.gds"),
 ]
 
-# Read the DEF with the kit's layer map, LEF paths given in full
+# Read the DEF with the kit's layer map, its paths given in full because the technology
+# file counts them from the DEF's folder
 technology = pya.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs
+options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
-layout.read(def_file, options)
-print("read %s: %d cells" % (def_file, layout.cells()))
+layout.read(design_def, options)
+print("read %s: %d cells" % (design_def, layout.cells()))
 
 # Replace each abstract by the kit's drawn cell
 merge = pya.LoadLayoutOptions()
@@ -40,5 +42,5 @@ if not design:
 for cell in top:
     if cell.cell_index() != design[0].cell_index():
         layout.delete_cell_rec(cell.cell_index())
-layout.write(out)
-print("wrote %s" % out)
+layout.write(gds_out)
+print("wrote %s" % gds_out)
