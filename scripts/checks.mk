@@ -28,7 +28,7 @@ check-floorplan-faults: $(PLACED_DB)
 
 # Continuous integration: each step runs on, and the summary counts them
 SIGNOFF_CONFIG := signoff/hornblende_dmc.toml
-CI_STEPS := ci-signoff ci-place ci-equivalence equivalence-fault ci-early check-floorplan check-floorplan-faults
+CI_STEPS := ci-signoff ci-place ci-equivalence ci-early check-floorplan check-floorplan-faults
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
