@@ -1,7 +1,7 @@
 // Hornblende-DMC top level
 
 module hornblende_dmc #(
-    parameter QUEUE_DEPTH = 8
+    parameter QUEUE_DEPTH = 4
 ) (
     // Clocks, resets and test
     input  wire         clk_core,
