@@ -40,7 +40,7 @@ module dmc_cmd_gen (
     input  wire [5:0]   commit_rd_close,
     input  wire [3:0]   commit_owned,
     output reg          commit_ack,
-    output wire         commit_deferred,
+    output reg          commit_deferred,
     input  wire [3:0]   client_busy,
 
     // Fault status
@@ -210,7 +210,6 @@ module dmc_cmd_gen (
     wire       commit_req_synced;
     wire       commit_blocked = |(~pending_owned & client_busy);
 
-    assign commit_deferred = commit_state == COMMIT_PENDING && commit_blocked;
 
     dmc_sync u_sync_commit (
         .clk   (clk),
@@ -379,12 +378,14 @@ module dmc_cmd_gen (
             commit_state <= COMMIT_IDLE;
             commit_wait <= 2'd0;
             commit_ack <= 1'b0;
+            commit_deferred <= 1'b0;
             pending_table <= RESET_TABLE;
             pending_length <= 6'd10;
             pending_open <= 6'd16;
             pending_close <= 6'd33;
             pending_owned <= 4'hF;
         end else begin
+            commit_deferred <= commit_state == COMMIT_PENDING && commit_blocked;
             case (commit_state)
                 COMMIT_IDLE: begin
                     if (commit_req_synced) begin
