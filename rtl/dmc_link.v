@@ -8,7 +8,7 @@ module dmc_link (
     input  wire       mem_xrst_n,
 
     input  wire       init_done,
-    output wire       link_up_core,
+    output reg        link_up_core,
     output wire       link_up_mem,
     output wire       core_down_mem,
 
@@ -72,28 +72,37 @@ module dmc_link (
         .q     (mem_up_core)
     );
 
+    // Keep link_up_core in a register of its own, since it also crosses to
+    // the APB status synchronizer.
+    reg [1:0] state_next;
+
+    always @* begin
+        state_next = state;
+        case (state)
+            STATE_WAIT_DOWN: begin
+                if (!mem_up_core)
+                    state_next = STATE_WAIT_UP;
+            end
+            STATE_WAIT_UP: begin
+                if (mem_up_core)
+                    state_next = STATE_UP;
+            end
+            default: begin
+                if (!mem_up_core)
+                    state_next = STATE_WAIT_UP;
+            end
+        endcase
+    end
+
     always @(posedge clk_core or negedge core_xrst_n) begin
         if (!core_xrst_n) begin
             state <= STATE_WAIT_DOWN;
+            link_up_core <= 1'b0;
         end else begin
-            case (state)
-                STATE_WAIT_DOWN: begin
-                    if (!mem_up_core)
-                        state <= STATE_WAIT_UP;
-                end
-                STATE_WAIT_UP: begin
-                    if (mem_up_core)
-                        state <= STATE_UP;
-                end
-                default: begin
-                    if (!mem_up_core)
-                        state <= STATE_WAIT_UP;
-                end
-            endcase
+            state <= state_next;
+            link_up_core <= state_next == STATE_UP;
         end
     end
-
-    assign link_up_core = state == STATE_UP;
 
     // Pass client status into the memory domain
     dmc_sync #(
