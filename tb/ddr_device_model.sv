@@ -70,6 +70,7 @@ module ddr_device_model (
   int fault_close_halves;
   int injected_faults;
   bit strict_framing;
+  bit trace;
 
   // Command side state
   int init_stage;
@@ -202,6 +203,7 @@ module ddr_device_model (
     dq_drive = '0;
     content_seed = 32'h1234_5678;
     init_stage = INIT_OFF;
+    trace = $test$plusargs("trace_device");
     fault_kind = FAULT_NONE;
     fault_lane = 0;
     fault_any_addr = 1'b0;
@@ -397,6 +399,13 @@ module ddr_device_model (
   endfunction
 
   function automatic void close_slot(realtime now);
+    if (trace) begin
+      string what;
+      what = slot_kind == 1 ? "REF" : "idle";
+      if (slot_kind == 2)
+        what = $sformatf("%s 0x%06h", slot_op.write ? string'("WR") : string'("RD"), slot_op.addr);
+      $display("device: %0.3f ns: slot %0d %s", slot_start_time, grid_index, what);
+    end
     if (slot_kind == 2 && !column_seen) begin
       report("ACTIVE with no READ or WRITE in its slot");
       slot_kind = 0;
@@ -878,6 +887,10 @@ module ddr_device_model (
       $display("bench:   window opened %0.2f ns after ACT, phase %0.2f", window_open_time - op.act_time, read_phase_ns);
     end
     reads_done++;
+    if (trace)
+      $display("device: %0.3f ns: window of the read of burst 0x%06h (ACT %0.3f) from %0.3f, entries %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+               $realtime, op.addr, op.act_time, window_open_time, lane_count[0], lane_count[1], lane_count[2], lane_count[3],
+               lane_count[4], lane_count[5], lane_count[6], lane_count[7], lane_count[8]);
     op.complete = 1'b1;
     if (model != null)
       model.op_completed();

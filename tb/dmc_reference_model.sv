@@ -155,6 +155,7 @@ package dmc_reference_model_pkg;
     bit regions_enabled;
     bit schedule_lost;
     bit schedule_debug;
+    bit trace;
 
     // Slot use
     realtime use_from;
@@ -444,6 +445,8 @@ package dmc_reference_model_pkg;
       bit want_write;
 
       // Write-back of this client's read-modify-write
+      if (trace)
+        $display("model: slot %0d client%0d %s", grid, client, op_image(op));
       if (watch_on && op.addr == watch_addr)
         watch_log.push_back($sformatf("c%0d %s", client, op.write ? string'("write") : string'("read")));
       if (rmw_pending[client] != null && op.write && op.addr == rmw_pending[client].addr) begin
@@ -522,6 +525,8 @@ package dmc_reference_model_pkg;
           rmw_grid[client] = grid;
           rmw_slot_reported[client] = 1'b0;
           rmw_count++;
+          if (trace)
+            $display("model: slot %0d client%0d starts a read-modify-write of burst 0x%06h", grid, client, op.addr);
         end
       endcase
     endfunction

@@ -835,6 +835,17 @@ module hornblende_dmc_tb;
     bit [21:0] old_burst;
     power_up(10.0);
     wait_ready();
+
+    // The reset table gives the four clients slots 5 to 8; requests ready before the announcement of slot 5 put
+    // the four old reads back to back, with the write-backs in slots 0 to 3 of the next frame
+    progress("byte-masked writes on all four clients at once, so that old reads run back to back");
+    wait_slot_position(2);
+    traffic_running++;
+    for (int j = 0; j < 12; j++)
+      for (int client = 0; client < 4; client++)
+        send(new_request(client, KIND_BYTE_MASKED, region_addr(client, 'h280 + j)));
+    traffic_running--;
+    wait_drained(60000.0);
     active_table = make_table("0 1 0 0 R S 2 3");
     u_device.set_strict_framing(1'b0);
     commit(active_table, window_open_for(20.0), window_close_for(20.0), COMMIT_DONE);
@@ -1323,6 +1334,7 @@ module hornblende_dmc_tb;
     apb_offset = ($urandom % 20000) / 1000.0;
     model.core_period = core_period;
     model.schedule_debug = $test$plusargs("schedule_debug");
+    model.trace = $test$plusargs("trace_model");
     clocks_started = 1'b1;
     $display("bench: test %s, seed %0d, clk_core %0.3f ns, clk_mem %0.1f ns, pclk %0.1f ns", test_name, seed,
              core_period, MEM_PERIOD, APB_PERIOD);
