@@ -36,6 +36,7 @@ bench: $(BENCH_PROGRAM)
 		$(BENCH_PROGRAM) +verilator+seed+1 +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.$$test.log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/run.$$test.log | tail -1); \
+		[ -n "$$verdict" ] || verdict=$$(grep -m 1 '%Error' $(BENCH_DIR)/run.$$test.log); \
 		[ -n "$$verdict" ] || verdict="no verdict"; \
 		[ "$$verdict" = "BENCH PASS" ] || failed=1; \
 		printf 'bench: %-12s %6.2f s  %s\n' "$$test" "$$seconds" "$$verdict"; \
