@@ -135,9 +135,7 @@ module dmc_cmd_gen (
         input [4:0] cycle;
         reg   [5:0] last;
         begin
-            last = ({1'b0, close_step[5:1]} + {5'd0, close_step[0]});
-            if (last > 6'd31)
-                last = 6'd31;
+            last = {1'b0, close_step[5:1]} + {5'd0, close_step[0]};
             window_done = enable && {1'b0, cycle} == last;
         end
     endfunction
@@ -605,9 +603,10 @@ module dmc_cmd_gen (
         .X (dram_rd_en)
     );
 
-    // Flush the memory halves at cycle 6 of a slot that moves no data
-    wire previous_window_closed = !read_previous || read_previous_close <= 6'd43;
-    wire flush_point = cycle == 4'd5 && !read_current && !writing && previous_window_closed;
+    // Flush the memory halves at cycle 6 of a slot that moves no data. A
+    // committed rd_close is at most 43, so the previous read's window has
+    // closed by then.
+    wire flush_point = cycle == 4'd5 && !read_current && !writing;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
