@@ -23,3 +23,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after the first global placement"
+
+# Scan ports in the functional mode, where scan_en is held low: the last register of each chain
+# still drives its scan output, so both ports keep a budget against the chain's clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
