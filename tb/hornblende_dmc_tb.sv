@@ -12,6 +12,7 @@ module hornblende_dmc_tb;
   localparam bit [11:0] REG_TABLE1 = 12'h024;
 
   real core_period;
+  real default_phase;
   string test_name;
   int seed;
 
@@ -652,7 +653,7 @@ module hornblende_dmc_tb;
   task automatic test_workload();
     realtime start_time;
     int percent;
-    power_up(10.0);
+    power_up(default_phase);
     wait_ready();
     start_traffic(100000, 35, 35, 15, 1'b1);
     #(8000.0);
@@ -679,7 +680,7 @@ module hornblende_dmc_tb;
     bit [21:0] base;
     bit [21:0] scrub_target;
     client_request request;
-    power_up(10.0);
+    power_up(default_phase);
     wait_ready();
     base = region_addr(0, 'h100);
 
@@ -779,7 +780,7 @@ module hornblende_dmc_tb;
   task automatic test_collide();
     bit [21:0] shared_burst;
     bit [21:0] scrub_target;
-    power_up(10.0);
+    power_up(default_phase);
     wait_ready();
     commit(make_table("0 1 I 0 R S 2 3"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
     shared_burst = region_addr(0, 'h777);
@@ -955,7 +956,7 @@ module hornblende_dmc_tb;
     slot_table without_client3;
     bit [31:0] data;
     bit error;
-    power_up(10.0);
+    power_up(default_phase);
     wait_ready();
     model.regions_enabled = 1'b1;
     active_table = make_table("0 1 2 3 R 0 1 2 3 S");
@@ -1037,7 +1038,7 @@ module hornblende_dmc_tb;
   endtask
 
   task automatic test_reset_core();
-    power_up(10.0);
+    power_up(default_phase);
     wait_ready();
     start_traffic(100000, 40, 30, 15, 1'b0);
     #(12000.0);
@@ -1056,10 +1057,14 @@ module hornblende_dmc_tb;
   endtask
 
   task automatic test_reset_mem();
-    power_up(10.0);
+    power_up(default_phase);
     wait_ready();
     start_traffic(100000, 40, 30, 15, 1'b0);
     #(15000.0);
+
+    // Reset while a client hands over write beats
+    wait ((wr_valid & wr_ready) != 4'h0);
+    @(negedge clk_core);
     mem_reset(8.0 * MEM_PERIOD + 0.5);
     #(1000.0);
     wait_ready();
@@ -1098,7 +1103,7 @@ module hornblende_dmc_tb;
 
   task automatic test_reset_min();
     int first_slot;
-    power_up(10.0);
+    power_up(default_phase);
 
     // Memory reset alone while the core side waits for the link
     #(20000.0);
@@ -1168,7 +1173,7 @@ module hornblende_dmc_tb;
   task automatic test_apb();
     bit [31:0] data;
     bit error;
-    power_up(10.0);
+    power_up(default_phase);
 
     progress("register reset values during initialization");
     #(1000.0);
@@ -1221,9 +1226,11 @@ module hornblende_dmc_tb;
     progress("commits and refusals");
     commit(make_table("0 1 2 3 S 0 1 2"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_REFUSED, 8);
     expect_status(32'h00F, 32'h004, "commit_refused alone after a refused commit");
-    commit(make_table("0 1 2 3 R 0 1 2 3 S 0 1 2 3 S"), 17, 34, COMMIT_DONE);
+    commit(make_table("0 1 2 3 R 0 1 2 3 S 0 1 2 3 S"), window_open_for(default_phase), window_close_for(default_phase),
+           COMMIT_DONE);
     expect_status(32'h00F, 32'h008, "commit_done alone after a commit");
-    expect_read(REG_CONFIG, {10'h0, 6'd34, 2'h0, 6'd17, 2'h0, 6'd15}, "CONFIG after a commit");
+    expect_read(REG_CONFIG, {10'h0, 6'(window_close_for(default_phase)), 2'h0, 6'(window_open_for(default_phase)), 2'h0,
+                             6'd15}, "CONFIG after a commit");
     commit(make_table("0 1 2 3 R 0 1 2 3 S"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
     start_traffic(16, 50, 30, 10, 1'b0);
     wait_drained(40000.0);
@@ -1233,7 +1240,7 @@ module hornblende_dmc_tb;
   task automatic test_scrub();
     bit [21:0] start;
     bit [21:0] target;
-    power_up(10.0);
+    power_up(default_phase);
     wait_ready();
     active_table = make_table("0 1 S 2 3 S R S");
     commit(active_table, RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
@@ -1329,6 +1336,9 @@ module hornblende_dmc_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.142;
     void'($urandom(seed));
+    // Runs on the reset read window take a random strobe phase that the window suits
+    if (!$value$plusargs("phase_ns=%f", default_phase))
+      default_phase = 6.0 + ($urandom % 17) * 0.5;
     core_offset = ($urandom % 7000) / 1000.0;
     mem_offset = ($urandom % 10000) / 1000.0;
     apb_offset = ($urandom % 20000) / 1000.0;
@@ -1336,8 +1346,8 @@ module hornblende_dmc_tb;
     model.schedule_debug = $test$plusargs("schedule_debug");
     model.trace = $test$plusargs("trace_model");
     clocks_started = 1'b1;
-    $display("bench: test %s, seed %0d, clk_core %0.3f ns, clk_mem %0.1f ns, pclk %0.1f ns", test_name, seed,
-             core_period, MEM_PERIOD, APB_PERIOD);
+    $display("bench: test %s, seed %0d, clk_core %0.3f ns, clk_mem %0.1f ns, pclk %0.1f ns, strobe phase %0.1f ns",
+             test_name, seed, core_period, MEM_PERIOD, APB_PERIOD, default_phase);
     ecc_self_check();
     active_table = make_table("0 1 2 3 R 0 1 2 3 S");
     active_open = RD_OPEN_RESET;
