@@ -25,6 +25,10 @@ module dmc_rd_align (
     localparam STATE_WAIT    = 2'd1;
     localparam STATE_DELIVER = 2'd2;
 
+    // A read-done left waiting this long may have lost its entries to the
+    // read after next, so its read is marked as a fault.
+    localparam PENDING_LIMIT = 5'd20;
+
     // Synchronize the lane write pointers
     wire [26:0] lane_gray_synced;
     wire [26:0] lane_written;
@@ -58,54 +62,58 @@ module dmc_rd_align (
     );
 
     // Hold the alignment state
-    reg  [1:0]  state;
-    reg         rdone_seen;
-    reg  [1:0]  wait_count;
-    reg  [1:0]  entry_index;
-    reg  [26:0] lane_read;
-    reg         overrun_seen;
+    reg  [1:0]   state;
+    reg          rdone_last;
+    reg  [1:0]   pending_reads;
+    reg  [1:0]   wait_count;
+    reg  [1:0]   entry_index;
+    reg  [26:0]  lane_read;
+    reg  [4:0]   pending_age;
+    reg          late;
+    reg  [431:0] held;
+
+    wire rdone_change = rdone_synced != rdone_last;
+    wire rdone_pending = pending_reads != 2'd0;
+    wire check_now = state == STATE_WAIT && wait_count == 2'd0;
+    wire accepted = rd_valid & ~rd_stall;
+    wire load_next = state == STATE_DELIVER && !rd_valid;
 
     // Count what each lane wrote since the last read
     reg  [8:0]  lane_exact;
-    reg  [8:0]  lane_ahead;
     reg  [2:0]  lane_level;
     integer     check_lane;
-
-    // Entry e of a clean read is at risk once a lane shows more than max(e, 1)
-    // entries of the next read, because one more write can be on its way
-    // through the synchronizer. A lane that shows three has possibly
-    // overwritten all four. A read with a framing fault is flagged already.
-    reg  [8:0]  lane_full;
-    wire [2:0]  overrun_level = entry_index == 2'd0 ? 3'd5 : 3'd4 + {1'b0, entry_index};
 
     always @* begin
         for (check_lane = 0; check_lane < 9; check_lane = check_lane + 1) begin
             lane_level = lane_written[3*check_lane +: 3] - lane_read[3*check_lane +: 3];
             lane_exact[check_lane] = lane_level == 3'd4;
-            lane_ahead[check_lane] = lane_level >= overrun_level;
-            lane_full[check_lane] = lane_level == 3'd7;
         end
     end
 
-    wire lane_overrun = |lane_ahead;
-    wire lane_wrap_risk = |lane_full;
+    wire read_good = &lane_exact && !late;
 
-    // Gather one entry from every lane. Take an entry only once the lane's
-    // synchronized pointer shows it, so that it has settled; a short lane
-    // gives zeros, and its read is marked as a fault anyway.
-    reg  [143:0] gathered;
+    // Gather all four entries of every lane at the check. Take an entry only
+    // once the lane's synchronized pointer shows it, so that it has settled;
+    // a short lane gives zeros, and its read is marked as a fault anyway.
+    reg  [575:0] gathered;
     reg  [1:0]   position;
     reg  [2:0]   available;
-    reg          shown;
     integer      gather_lane;
+    integer      gather_entry;
 
     always @* begin
         for (gather_lane = 0; gather_lane < 9; gather_lane = gather_lane + 1) begin
-            position = lane_read[3*gather_lane +: 2] + entry_index;
             available = lane_written[3*gather_lane +: 3] - lane_read[3*gather_lane +: 3];
-            shown = available > {1'b0, entry_index};
-            gathered[8*gather_lane +: 8] = shown ? lane_entries[64*gather_lane + 16*position +: 8] : 8'd0;
-            gathered[72 + 8*gather_lane +: 8] = shown ? lane_entries[64*gather_lane + 16*position + 8 +: 8] : 8'd0;
+            for (gather_entry = 0; gather_entry < 4; gather_entry = gather_entry + 1) begin
+                position = lane_read[3*gather_lane +: 2] + gather_entry[1:0];
+                if (available > gather_entry[2:0]) begin
+                    gathered[144*gather_entry + 8*gather_lane +: 8] = lane_entries[64*gather_lane + 16*position +: 8];
+                    gathered[144*gather_entry + 72 + 8*gather_lane +: 8] = lane_entries[64*gather_lane + 16*position + 8 +: 8];
+                end else begin
+                    gathered[144*gather_entry + 8*gather_lane +: 8] = 8'd0;
+                    gathered[144*gather_entry + 72 + 8*gather_lane +: 8] = 8'd0;
+                end
+            end
         end
     end
 
@@ -115,36 +123,47 @@ module dmc_rd_align (
 
     always @* begin
         for (advance_lane = 0; advance_lane < 9; advance_lane = advance_lane + 1) begin
-            if (rd_fault)
-                lane_read_next[3*advance_lane +: 3] = lane_written[3*advance_lane +: 3];
-            else
+            if (read_good)
                 lane_read_next[3*advance_lane +: 3] = lane_read[3*advance_lane +: 3] + 3'd4;
+            else
+                lane_read_next[3*advance_lane +: 3] = lane_written[3*advance_lane +: 3];
         end
     end
 
-    wire accepted = rd_valid & ~rd_stall;
-    wire check_now = state == STATE_WAIT && wait_count == 2'd0;
-    wire load_entry = check_now || (state == STATE_DELIVER && !rd_valid);
-
-    // Load the exit register whatever the link does, since rd_valid qualifies it
+    // Load the exit register and the held entries whatever the link does,
+    // since rd_valid qualifies them. The lanes are read once, at the check,
+    // so a stalled exit never waits on lane entries that the next read can
+    // overwrite.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_data <= 144'd0;
             rd_index <= 2'd0;
-        end else if (load_entry) begin
-            rd_data <= gathered;
+        end else if (check_now) begin
+            rd_data <= gathered[143:0];
+            rd_index <= 2'd0;
+        end else if (load_next) begin
+            rd_data <= held[143:0];
             rd_index <= entry_index;
         end
+    end
+
+    always @(posedge clk) begin
+        if (check_now)
+            held <= gathered[575:144];
+        else if (load_next)
+            held <= {144'd0, held[431:144]};
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            rdone_seen <= 1'b0;
+            rdone_last <= 1'b0;
+            pending_reads <= 2'd0;
             wait_count <= 2'd0;
             entry_index <= 2'd0;
             lane_read <= 27'd0;
-            overrun_seen <= 1'b0;
+            pending_age <= 5'd0;
+            late <= 1'b0;
             rd_valid <= 1'b0;
             rd_seq <= 6'd0;
             rd_fault <= 1'b0;
@@ -153,17 +172,33 @@ module dmc_rd_align (
             if (accepted)
                 rd_valid <= 1'b0;
 
+            // Count read-dones, and age one that waits for the previous
+            // read's delivery
+            rdone_last <= rdone_synced;
+            if (rdone_change && pending_reads != 2'd3)
+                pending_reads <= pending_reads + 2'd1;
+            if (!rdone_pending)
+                pending_age <= 5'd0;
+            else if (pending_age != PENDING_LIMIT)
+                pending_age <= pending_age + 5'd1;
+
             // Follow the lanes while the link is down
             if (!link_up) begin
                 state <= STATE_IDLE;
-                rdone_seen <= rdone_synced;
+                pending_reads <= 2'd0;
                 lane_read <= lane_written;
                 rd_valid <= 1'b0;
             end else begin
                 case (state)
                     STATE_IDLE: begin
-                        if (rdone_synced != rdone_seen) begin
-                            rdone_seen <= rdone_synced;
+                        // Take the next read. With two or more waiting, the
+                        // first has lost its entries and its sequence number,
+                        // so one faulty read stands for all of them.
+                        if (rdone_pending) begin
+                            read_taken_in_time: assert (pending_reads == 2'd1 && pending_age != PENDING_LIMIT);
+                            late <= pending_reads != 2'd1 || pending_age == PENDING_LIMIT;
+                            pending_reads <= pending_reads != 2'd1 ? 2'd0 : {1'b0, rdone_change};
+                            pending_age <= 5'd0;
                             wait_count <= 2'd1;
                             entry_index <= 2'd0;
                             state <= STATE_WAIT;
@@ -171,42 +206,32 @@ module dmc_rd_align (
                     end
 
                     // Wait two more cycles for the last lane pointer, then
-                    // check the lanes and load the first entry together
+                    // check the lanes, take all entries and free the lanes
                     STATE_WAIT: begin
                         wait_count <= wait_count - 2'd1;
                         if (check_now) begin
-                            overrun_seen <= 1'b0;
                             rd_seq <= rdone_seq;
-                            rd_fault <= ~&lane_exact;
+                            rd_fault <= !read_good;
                             rd_valid <= 1'b1;
+                            lane_read <= lane_read_next;
                             state <= STATE_DELIVER;
                         end
                     end
 
                     default: begin
-                        if (lane_wrap_risk)
-                            overrun_seen <= 1'b1;
-                        if (!rd_valid) begin
-                            exit_before_lane_overwrite: assert (rd_fault || (!lane_overrun && !overrun_seen));
+                        if (load_next)
                             rd_valid <= 1'b1;
-                            if (lane_overrun || overrun_seen)
-                                rd_fault <= 1'b1;
-                        end
                         if (accepted) begin
                             entry_index <= entry_index + 2'd1;
-                            if (entry_index == 2'd3) begin
-                                lane_read <= lane_read_next;
+                            if (entry_index == 2'd3)
                                 state <= STATE_IDLE;
-                            end
                         end
                     end
                 endcase
             end
 
             // Record a framing fault
-            if (link_up && check_now && !(&lane_exact))
-                fault_framing <= 1'b1;
-            else if (link_up && load_entry && !rd_fault && (lane_overrun || overrun_seen))
+            if (link_up && check_now && !read_good)
                 fault_framing <= 1'b1;
             else if (fault_clear)
                 fault_framing <= 1'b0;
