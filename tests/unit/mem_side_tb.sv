@@ -575,7 +575,7 @@ module mem_side_tb;
             stall_left <= stall_left - 1;
             rd_stall <= stall_left != 1;
         end else if (rd_valid && !rd_stall && entries_seen % 7 == 3) begin
-            stall_left <= $test$plusargs("long_stall") && entries_seen > 200 ? 40 : stall_length;
+            stall_left <= $test$plusargs("long_stall") && entries_seen > 200 ? 80 : stall_length;
             rd_stall <= 1'b1;
         end else begin
             rd_stall <= 1'b0;
