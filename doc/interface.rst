@@ -162,7 +162,8 @@ while the request queue holds ``QUEUE_DEPTH`` requests, while a write's beats
 are outstanding, and while the controller is not ready: either clock domain in
 reset, the link between them not yet up, or the device initialization not
 finished (``STATUS.mem_ready`` = 0). ``QUEUE_DEPTH`` is a parameter of the top
-level (8 by default, 4 to 16 accepted).
+level, 4 to 16 accepted, and is set to 4: synthesis gives 31,260 cells at 4
+and 38,711 at 8, so the smallest depth comes nearest the planned size.
 
 The write kind follows from the 64 strobes of the burst:
 
@@ -378,7 +379,7 @@ clocks running.
      - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response.
    * - ``mem_rst_n``
      - 8 ``clk_mem`` cycles
-     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side and not yet answered is answered with eight beats of ``rsp_error``. Queued writes are dropped.
+     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side is answered in full: the beats not yet delivered when the reset is asserted carry ``rsp_error``. Queued writes are dropped.
    * - ``presetn``
      - 8 ``pclk`` cycles
      - restores the registers to their reset values. The active table and read window settings are kept and traffic continues. A commit in progress is abandoned unless it was already applied.
