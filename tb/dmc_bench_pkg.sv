@@ -253,7 +253,7 @@ package dmc_bench_pkg;
     bit [7:0][8:0] wmask;
   endclass
 
-  // Client traffic mailboxes between the tests and the drivers
+  // Request queues between the tests and the client drivers
   client_request request_queue [4][$];
   int outstanding_requests [4];
   bit device_init_done;

@@ -262,7 +262,7 @@ package dmc_reference_model_pkg;
         return 1'b1;
       if (owner > 3)
         return 1'b0;
-      if (regions_enabled && observation.op.addr[21:20] != owner[1:0])
+      if (regions_enabled && observation.op.addr[21:19] != {owner[1:0], 1'b1})
         return 1'b0;
       return 1'b1;
     endfunction
