@@ -272,7 +272,10 @@ asks for an error response without data (accepted reads drained after the
 link went down). ``u_rdata_path`` matches each ``rd_seq`` with the oldest tag.
 A tag older than the entry, or older than the latest announced ``seq`` by 6
 or more, belongs to a read that was never executed and is answered with eight
-error beats. An entry without a tag is dropped.
+error beats. An entry without a tag is dropped. The oldest tag waits in a
+head register, which is loaded in the cycle after a pop, and an entry that
+arrives during that load is stalled. The expiry is judged against a copy of
+the latest ``seq`` that is one cycle late.
 
 Correction is two registered stages: syndrome, then correction and flags.
 For a client read, the corrected beat 2e goes into that client's response
@@ -282,8 +285,14 @@ reaches the port in at most 4 core cycles after the crossing's exit.
 For the two old-burst kinds, ``u_rdata_path`` passes ``old_valid``,
 ``old_kind``, ``old_client``, ``old_index[1:0]``, ``old_data[127:0]`` (two
 corrected data words), ``old_corrected[1:0]`` and ``old_uncorrectable[1:0]``
-(which already include ``rd_fault``) to ``u_rmw`` in the cycle after the
-correction stage.
+(which already include ``rd_fault``) to ``u_rmw`` in the second cycle that
+the correction registers hold the pair. The merge SRAM reads that go with it
+come from registers: ``merge_read`` with ``merge_read_client`` and
+``merge_read_index`` for the two partial words, in the cycle that the pair
+spends in the syndrome stage, and ``merge_prefetch`` with
+``merge_prefetch_client`` for the strobe word, at least one cycle before the
+first pair. ``u_rmw`` thus arbitrates its merge SRAM port from registers
+alone.
 
 SRAM use
 --------

@@ -474,18 +474,20 @@ must be pushed by cycle 16 j - 4 to count at the decision for slot k + j:
      - time after slot k starts
    * - last old pair leaves correction
      - 248 to 290 ns (plan: 200 to 240 ns)
-   * - merge done, fetch, encode and push (about 93 ns)
-     - 341 to 383 ns, cycle 35 to 39
+   * - last merge written, then fetch, encode and push (about 100 ns)
+     - 348 to 390 ns, cycle 35 to 39
    * - push deadline for slot k + 2 (decision at cycle 30, ACT at 31)
      - 280 ns, cycle 28
    * - push deadline for slot k + 3 (decision at cycle 46, ACT at 47)
      - 440 ns, cycle 44
 
-Slot k + 2 misses by 61 to 103 ns (by 13 to 53 ns with the plan's figures),
+Slot k + 2 misses by 68 to 110 ns (by 20 to 60 ns with the plan's figures),
 so the write-back takes the client's first own slot at or after k + 3. There
-the margin is 57 ns, about 5 ``clk_mem`` cycles (over 100 ns with the plan's
-figures). The ``rmw`` run uses a client that owns k, k + 2 and k + 3, so a
-write-back planned too early would show as a skipped slot.
+the margin is 50 ns, 5 ``clk_mem`` cycles (100 ns with the plan's figures).
+The 100 ns include one core cycle by which the merge follows the pair's exit
+from correction, because the merge SRAM reads are registered for timing. The
+``rmw`` run uses a client that owns k, k + 2 and k + 3, so a write-back
+planned too early would show as a skipped slot.
 
 Uncorrectable old data
 ~~~~~~~~~~~~~~~~~~~~~~

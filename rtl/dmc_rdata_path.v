@@ -25,7 +25,7 @@ module dmc_rdata_path (
   output wire         resp_last,
   output wire         resp_error,
 
-  output wire         old_valid,
+  output reg          old_valid,
   output wire [1:0]   old_kind,
   output wire [1:0]   old_client,
   output wire [1:0]   old_index,
@@ -33,11 +33,11 @@ module dmc_rdata_path (
   output wire [1:0]   old_corrected,
   output wire [1:0]   old_uncorrectable,
 
-  output wire         merge_prefetch,
-  output wire [1:0]   merge_prefetch_client,
-  output wire         merge_read,
-  output wire [1:0]   merge_read_client,
-  output wire [1:0]   merge_read_index,
+  output reg          merge_prefetch,
+  output reg  [1:0]   merge_prefetch_client,
+  output reg          merge_read,
+  output reg  [1:0]   merge_read_client,
+  output reg  [1:0]   merge_read_index,
 
   output reg          error_corrected,
   output reg          error_uncorrectable
@@ -46,27 +46,43 @@ module dmc_rdata_path (
   localparam [1:0] KIND_CLIENT = 2'd0;
   localparam [1:0] KIND_RMW = 2'd1;
 
-  // Tag FIFO
+  // Tag FIFO and its head register
   reg  [10:0] tag_store [0:7];
   reg  [2:0]  tag_write_ptr;
   reg  [2:0]  tag_read_ptr;
   reg  [3:0]  tag_count;
+  reg         head_present;
+  reg  [10:0] head_tag;
 
-  wire [10:0] head_tag = tag_store[tag_read_ptr];
-  wire        head_present = tag_count != 4'd0;
   wire        head_fail = head_tag[10];
   wire [1:0]  head_kind = head_tag[9:8];
   wire [1:0]  head_client = head_tag[7:6];
   wire [5:0]  head_seq = head_tag[5:0];
   wire        tag_write = tag_push & ~tag_full;
+  wire        head_load = ~head_present & (tag_count != 4'd0);
+  wire        tags_empty = ~head_present & (tag_count == 4'd0);
 
   assign tag_full = tag_count[3];
 
+  // Copy the announced sequence number beside the compare. The planner
+  // drives it from the far side of the block, and seeing a new
+  // announcement one cycle late only delays an expiry by that cycle.
+  reg  [5:0] announced_seq;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      announced_seq <= 6'd0;
+    end else begin
+      announced_seq <= latest_seq;
+    end
+  end
+
   // Compare the head tag with the arriving entry and the announcements
-  wire [5:0] head_age_slots = latest_seq - head_seq;
+  wire [5:0] head_age_slots = announced_seq - head_seq;
   wire [5:0] entry_ahead = rd_seq - head_seq;
   wire       head_expired = head_age_slots >= 6'd6;
-  wire       entry_newer = (entry_ahead != 6'd0) & ~entry_ahead[5];
+  wire       entry_match = rd_seq == head_seq;
+  wire       entry_newer = ~entry_match & ~entry_ahead[5];
   wire       entry_older = entry_ahead[5] & (entry_ahead != 6'd32);
   wire       head_bad = head_fail | head_expired | ~link_up | (rd_valid & entry_newer);
 
@@ -78,28 +94,29 @@ module dmc_rdata_path (
   reg  [1:0] next_index;
 
   wire head_rmw = head_present & (head_kind == KIND_RMW);
-  wire head_ready = head_bad | (rd_valid & (entry_ahead == 6'd0));
+  wire head_ready = head_bad | (rd_valid & entry_match);
   wire need_prefetch = head_rmw & (next_index == 2'd0) & ~prefetched;
   wire prefetch = need_prefetch & head_ready & ~issued_last & ~copy_busy[head_client];
   wire can_issue = head_present & ~issued_last & ~need_prefetch;
   wire fill_issue = can_issue & head_bad;
-  wire accept = can_issue & ~head_bad & rd_valid & (entry_ahead == 6'd0);
-  wire drop = rd_valid & (~head_present | entry_older | ~link_up);
+
+  // Take a matching entry. The head's own conditions come from registers
+  // alone, so that the stall answers the entry after a short compare.
+  wire head_open = can_issue & ~head_fail & ~head_expired & link_up;
+  wire accept = rd_valid & entry_match & head_open;
+  wire drop = rd_valid & (tags_empty | (head_present & entry_older) | ~link_up);
   wire issue = accept | fill_issue;
   wire pop = issue & (next_index == 2'd3);
 
+  // An entry waits while the next head is being loaded
   assign rd_stall = rd_valid & ~accept & ~drop;
-  assign merge_prefetch = prefetch;
-  assign merge_prefetch_client = head_client;
-  assign merge_read = issue & (head_kind == KIND_RMW);
-  assign merge_read_client = head_client;
-  assign merge_read_index = next_index;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_write_ptr <= 3'd0;
       tag_read_ptr <= 3'd0;
       tag_count <= 4'd0;
+      head_present <= 1'b0;
       issued_last <= 1'b0;
       prefetched <= 1'b0;
       next_index <= 2'd0;
@@ -107,13 +124,14 @@ module dmc_rdata_path (
       push_only_with_room: assert (!(tag_push && tag_full));
       entries_in_order: assert (!accept || rd_index == next_index);
 
-      tag_count <= tag_count + {3'd0, tag_write} - {3'd0, pop};
+      tag_count <= tag_count + {3'd0, tag_write} - {3'd0, head_load};
       if (tag_write) begin
         tag_write_ptr <= tag_write_ptr + 3'd1;
       end
-      if (pop) begin
+      if (head_load) begin
         tag_read_ptr <= tag_read_ptr + 3'd1;
       end
+      head_present <= head_load | (head_present & ~pop);
       issued_last <= issue;
       if (pop) begin
         next_index <= 2'd0;
@@ -128,9 +146,36 @@ module dmc_rdata_path (
     end
   end
 
+  // Store the tags and load the head. The load takes the cycle after a
+  // pop, in which no pair can be issued anyway.
   always @(posedge clk) begin
     if (tag_write) begin
       tag_store[tag_write_ptr] <= tag_data;
+    end
+    if (head_load) begin
+      head_tag <= tag_store[tag_read_ptr];
+    end
+  end
+
+  // Register the merge SRAM reads, so that the RMW unit decides its copy
+  // writes from registers alone
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_prefetch <= 1'b0;
+      merge_read <= 1'b0;
+    end else begin
+      merge_prefetch <= prefetch;
+      merge_read <= issue & (head_kind == KIND_RMW);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (prefetch) begin
+      merge_prefetch_client <= head_client;
+    end
+    if (issue) begin
+      merge_read_client <= head_client;
+      merge_read_index <= next_index;
     end
   end
 
@@ -234,9 +279,13 @@ module dmc_rdata_path (
     if (!rst_n) begin
       correct_valid <= 1'b0;
       correct_second <= 1'b0;
+      old_valid <= 1'b0;
     end else begin
+      pair_held_two_cycles: assert (!(correct_valid && syndrome_valid));
+
       correct_valid <= syndrome_valid;
       correct_second <= client_first;
+      old_valid <= correct_valid & (correct_kind != KIND_CLIENT);
     end
   end
 
@@ -269,8 +318,10 @@ module dmc_rdata_path (
   assign resp_last = correct_second & (correct_index == 2'd3);
   assign resp_error = correct_bad | beat_uncorrectable;
 
-  // Old bursts for the RMW merge and the scrubber
-  assign old_valid = correct_valid & (correct_kind != KIND_CLIENT);
+  // Old bursts for the RMW merge and the scrubber. Each pair is passed on in
+  // the second cycle that correction holds it, in step with the registered
+  // merge reads. The correction registers still hold it then, because a pair
+  // is issued at most every second cycle.
   assign old_kind = correct_kind;
   assign old_client = correct_client;
   assign old_index = correct_index;
