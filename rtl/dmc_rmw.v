@@ -145,7 +145,8 @@ module dmc_rmw (
     if (copy_granted) begin
       arriving_word <= copy_word;
     end
-    if (copy_arriving && !copy_direct) begin
+    // Take every arriving word, which counts only while hold_valid is set
+    if (copy_arriving) begin
       hold_data <= copy_arrival_data;
       hold_word <= arriving_word;
     end
@@ -181,6 +182,11 @@ module dmc_rmw (
       merge_addr <= {2'b00, merge_prefetch_client, 4'b1000};
     end else if (copy_write) begin
       merge_addr <= copy_target;
+    end
+
+    // Load the copy word whenever one is at hand. The wide load then waits
+    // on registers alone, and the word is written only with merge_write.
+    if (hold_valid | copy_arriving) begin
       merge_wdata <= hold_valid ? hold_data : copy_arrival_data;
     end
   end
@@ -225,6 +231,7 @@ module dmc_rmw (
   reg  [127:0] pair_data;
   reg  [1:0]  pair_corrected;
   reg  [1:0]  pair_uncorrectable;
+  reg  [15:0] pair_strobes;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -252,6 +259,7 @@ module dmc_rmw (
     pair_data <= old_data;
     pair_corrected <= old_corrected;
     pair_uncorrectable <= old_uncorrectable;
+    pair_strobes <= strobes[16 * old_index +: 16];
   end
 
   // Merge one beat: the new byte where its strobe is set
@@ -260,7 +268,7 @@ module dmc_rmw (
   wire [63:0] old_word = write_second ? pair_data[127:64] : pair_data[63:0];
   wire        beat_corrected = write_second ? pair_corrected[1] : pair_corrected[0];
   wire        beat_uncorrectable = write_second ? pair_uncorrectable[1] : pair_uncorrectable[0];
-  wire [7:0]  beat_strobes = strobes[8 * beat +: 8];
+  wire [7:0]  beat_strobes = write_second ? pair_strobes[15:8] : pair_strobes[7:0];
   wire        merging = pair_kind == KIND_RMW;
   wire [2:0]  region = merging ? {1'b0, pair_client} : 3'd4;
   reg  [63:0] merged_word;
