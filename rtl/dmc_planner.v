@@ -81,6 +81,7 @@ module dmc_planner (
   reg       ann_seen;
   reg [2:0] owner_q;
   reg [5:0] seq_q;
+  reg       step_due;
   reg       step_select;
   reg       step_compare;
   reg       step_decide;
@@ -94,6 +95,7 @@ module dmc_planner (
       ann_seen <= 1'b0;
       owner_q <= 3'd7;
       seq_q <= 6'd0;
+      step_due <= 1'b0;
       step_select <= 1'b0;
       step_compare <= 1'b0;
       step_decide <= 1'b0;
@@ -103,7 +105,8 @@ module dmc_planner (
         owner_q <= ann_owner;
         seq_q <= ann_seq;
       end
-      step_select <= ann_new & link_up;
+      step_due <= ann_new & link_up;
+      step_select <= step_due & link_up;
       step_compare <= step_select & link_up;
       step_decide <= step_compare & link_up;
     end
@@ -130,12 +133,44 @@ module dmc_planner (
   reg         scrub_stale;
   reg  [21:0] scrub_reserved;
 
-  // Select the client head, its write-back and the address to compare
+  // Find a due write-back and decode the client one step ahead
   wire [5:0]  rmw_age = seq_q - rmw_seq[client];
-  wire        write_back_due = rmw_valid[client] & (rmw_age >= 6'd3);
-  wire [21:0] client_addr = write_back_due ? rmw_addr[client] : head_addr[22*client +: 22];
-
   reg         due_q;
+  reg  [3:0]  select_q;
+
+  always @(posedge clk) begin
+    if (step_due) begin
+      due_q <= rmw_valid[client] & (rmw_age >= 6'd3);
+      select_q <= client_bit;
+    end
+  end
+
+  // Pick the client's head with the decoded select
+  reg         select_valid;
+  reg  [1:0]  select_kind;
+  reg  [3:0]  select_entry;
+  reg  [7:0]  select_beat_mask;
+  reg  [21:0] select_addr;
+  integer     h;
+
+  always @* begin
+    select_valid = 1'b0;
+    select_kind = 2'd0;
+    select_entry = 4'd0;
+    select_beat_mask = 8'd0;
+    select_addr = 22'd0;
+    for (h = 0; h < 4; h = h + 1) begin
+      select_valid = select_valid | (select_q[h] & head_valid[h]);
+      select_kind = select_kind | ({2{select_q[h]}} & head_kind[2*h +: 2]);
+      select_entry = select_entry | ({4{select_q[h]}} & head_entry[4*h +: 4]);
+      select_beat_mask = select_beat_mask | ({8{select_q[h]}} & head_beat_mask[8*h +: 8]);
+      select_addr = select_addr | ({22{select_q[h]}} & head_addr[22*h +: 22]);
+    end
+  end
+
+  // Select the client head, its write-back and the address to compare
+  wire [21:0] client_addr = due_q ? rmw_addr[client] : select_addr;
+
   reg         head_q;
   reg  [1:0]  kind_q;
   reg  [3:0]  entry_q;
@@ -146,11 +181,10 @@ module dmc_planner (
 
   always @(posedge clk) begin
     if (step_select) begin
-      due_q <= write_back_due;
-      head_q <= head_valid[client];
-      kind_q <= head_kind[2*client +: 2];
-      entry_q <= head_entry[4*client +: 4];
-      beat_mask_q <= head_beat_mask[8*client +: 8];
+      head_q <= select_valid;
+      kind_q <= select_kind;
+      entry_q <= select_entry;
+      beat_mask_q <= select_beat_mask;
       subject_q <= owner_scrub ? scrub_addr : client_addr;
       scrub_known_q <= merge_done[4];
       scrub_fix_q <= |scrub_corrected;
