@@ -78,7 +78,7 @@ module dmc_client #(
   reg  [QUEUE_DEPTH-1:0] entry_complete;
   reg  [QUEUE_DEPTH-1:0] entry_held;
 
-  // Entry contents, one gated bank per entry
+  // Entry contents, in gated banks
   wire [QUEUE_DEPTH-1:0] entry_write;
   wire [21:0]            entry_addr [0:QUEUE_DEPTH-1];
   wire [1:0]             entry_kind [0:QUEUE_DEPTH-1];
@@ -97,10 +97,36 @@ module dmc_client #(
   wire req_accept = req_valid & req_ready;
   wire beat_accept = wr_valid & wr_ready;
   wire beat_last = beat_accept & (fill_beat == 3'd7);
-  wire beat_all_set = &wr_strb;
-  wire beat_none = ~|wr_strb;
-  wire final_all_set = fill_all_set & beat_all_set;
-  wire final_mixed = fill_mixed | ~(beat_all_set | beat_none);
+
+  // Register each accepted beat's strobes before they are stored and
+  // classified, so that the port's strobes reach registers alone. The kind
+  // is then known in the cycle in which the last word can be written, and
+  // the entry is not complete before.
+  reg        beat_taken;
+  reg  [7:0] beat_strb;
+  reg  [ENTRY_W-1:0] beat_entry;
+  reg  [2:0] beat_index;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_taken <= 1'b0;
+    end else begin
+      beat_taken <= beat_accept;
+    end
+  end
+
+  always @(posedge clk) begin
+    beat_strb <= wr_strb;
+    beat_entry <= fill_entry;
+    beat_index <= fill_beat;
+  end
+
+  // Classify the burst beat by beat, starting afresh at beat 0
+  wire beat_first = beat_index == 3'd0;
+  wire beat_all_set = &beat_strb;
+  wire beat_none = ~|beat_strb;
+  wire final_all_set = (beat_first | fill_all_set) & beat_all_set;
+  wire final_mixed = (~beat_first & fill_mixed) | ~(beat_all_set | beat_none);
   wire [1:0] final_kind = final_mixed ? 2'd3 : (final_all_set ? 2'd1 : 2'd2);
   wire [7:0] final_beat_mask = {beat_none, fill_beat_mask[6:0]};
 
@@ -110,8 +136,13 @@ module dmc_client #(
 
   wire [4:0] unplanned_next = unplanned_count + {4'd0, req_accept} - {4'd0, pop};
   wire [4:0] planned_next = planned_count + {4'd0, pop} - {4'd0, free_entry};
-  wire [4:0] count_next = unplanned_next + planned_next;
   wire beats_pending_next = (beats_pending & ~beat_last) | (req_accept & req_write);
+
+  // Find the queue room from registers, then pick by this cycle's request
+  wire [4:0] count_kept = unplanned_count + planned_count - {4'd0, free_entry};
+  wire room_kept = count_kept < DEPTH;
+  wire room_added = count_kept < DEPTH - 5'd1;
+  wire room_next = req_accept ? room_added : room_kept;
 
   // Skid buffer between the write-data port and the SRAM
   reg  [63:0] skid_data [0:1];
@@ -154,7 +185,7 @@ module dmc_client #(
     end else begin
       unplanned_count <= unplanned_next;
       planned_count <= planned_next;
-      req_ready <= link_up & enable & (count_next < DEPTH) & ~beats_pending_next;
+      req_ready <= link_up & enable & room_next & ~beats_pending_next;
       wr_ready <= beats_pending_next & (skid_count_next != 2'd2);
       beats_pending <= beats_pending_next;
       skid_count <= skid_count_next;
@@ -168,19 +199,20 @@ module dmc_client #(
       if (req_accept & req_write) begin
         fill_entry <= alloc_ptr;
         fill_beat <= 3'd0;
-        fill_all_set <= 1'b1;
-        fill_mixed <= 1'b0;
-        fill_beat_mask <= 7'd0;
       end
 
-      // Classify the burst beat by beat
+      // Count the beats into the skid buffer
       if (beat_accept) begin
         fill_beat <= fill_beat + 3'd1;
-        fill_all_set <= final_all_set;
-        fill_mixed <= final_mixed;
-        fill_beat_mask[fill_beat] <= beat_none;
         skid_write_ptr <= ~skid_write_ptr;
         skid_last[skid_write_ptr] <= beat_last;
+      end
+
+      // Sum up the strobes of the registered beat
+      if (beat_taken) begin
+        fill_all_set <= final_all_set;
+        fill_mixed <= final_mixed;
+        fill_beat_mask[beat_index] <= beat_none;
       end
 
       // Mark the entry complete once its last word is written
@@ -214,43 +246,54 @@ module dmc_client #(
     end
   end
 
-  // Hold the accepted beats until the SRAM port is free
+  // Hold the accepted beats until the SRAM port is free. The skid slot at the
+  // write pointer is empty whenever wr_ready is 1, so it takes the port's
+  // data in every such cycle, and only the pointer waits on wr_valid.
   always @(posedge clk) begin
-    if (beat_accept) begin
+    if (wr_ready) begin
       skid_data[skid_write_ptr] <= wr_data;
       skid_word[skid_write_ptr] <= {{(4 - ENTRY_W){1'b0}}, fill_entry, fill_beat};
     end
   end
 
-  // Keep the entry banks, each behind its own clock gate
+  // Keep the entry banks. Each entry has one clock gate for the request and
+  // one for the beats, so that a request's valid reaches a gate enable and
+  // no wide register enable.
   genvar entry;
   generate
     for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
       wire alloc_here = req_accept & (alloc_ptr == entry);
-      wire beat_here = beat_accept & (fill_entry == entry);
-      wire entry_clk;
+      wire beat_here = beat_taken & (beat_entry == entry);
+      wire request_clk;
+      wire beat_clk;
       reg         write_q;
       reg  [21:0] addr_q;
       reg  [1:0]  kind_q;
       reg  [7:0]  beat_mask_q;
       reg  [63:0] strobes_q;
 
-      dmc_clock_gate u_clock_gate (
+      dmc_clock_gate u_request_gate (
         .clk     (clk),
-        .enable  (alloc_here | beat_here),
+        .enable  (alloc_here),
         .scan_en (scan_en),
-        .gclk    (entry_clk)
+        .gclk    (request_clk)
       );
 
-      always @(posedge entry_clk) begin
-        if (alloc_here) begin
-          write_q <= req_write;
-          addr_q <= req_addr;
-        end
-        if (beat_here) begin
-          strobes_q[8 * fill_beat +: 8] <= wr_strb;
-        end
-        if (beat_here & (fill_beat == 3'd7)) begin
+      dmc_clock_gate u_beat_gate (
+        .clk     (clk),
+        .enable  (beat_here),
+        .scan_en (scan_en),
+        .gclk    (beat_clk)
+      );
+
+      always @(posedge request_clk) begin
+        write_q <= req_write;
+        addr_q <= req_addr;
+      end
+
+      always @(posedge beat_clk) begin
+        strobes_q[8 * beat_index +: 8] <= beat_strb;
+        if (beat_index == 3'd7) begin
           kind_q <= final_kind;
           beat_mask_q <= final_beat_mask;
         end
