@@ -70,6 +70,7 @@ module dmc_rd_align (
     reg  [26:0]  lane_read;
     reg  [4:0]   pending_age;
     reg          late;
+    reg          lanes_checked;
     reg  [431:0] held;
 
     wire rdone_change = rdone_synced != rdone_last;
@@ -78,15 +79,17 @@ module dmc_rd_align (
     wire accepted = rd_valid & ~rd_stall;
     wire load_next = state == STATE_DELIVER && !rd_valid;
 
-    // Count what each lane wrote since the last read
+    // Check that each lane wrote exactly four entries since the last read.
+    // The synchronized Gray pointer is compared with the Gray code of the
+    // read pointer plus four, so that the check waits on no conversion.
     reg  [8:0]  lane_exact;
-    reg  [2:0]  lane_level;
+    reg  [2:0]  exact_written;
     integer     check_lane;
 
     always @* begin
         for (check_lane = 0; check_lane < 9; check_lane = check_lane + 1) begin
-            lane_level = lane_written[3*check_lane +: 3] - lane_read[3*check_lane +: 3];
-            lane_exact[check_lane] = lane_level == 3'd4;
+            exact_written = lane_read[3*check_lane +: 3] + 3'd4;
+            lane_exact[check_lane] = lane_gray_synced[3*check_lane +: 3] == (exact_written ^ (exact_written >> 1));
         end
     end
 
@@ -117,16 +120,19 @@ module dmc_rd_align (
         end
     end
 
-    // Advance every read pointer by four, or re-base it after a fault
+    // Advance every read pointer by four, or re-base it after a fault. This
+    // happens in the cycle after the check, from the registered verdict, so
+    // that the check of all nine lanes does not also steer every pointer.
+    // The next read's strobes come a slot later.
     reg  [26:0] lane_read_next;
     integer     advance_lane;
 
     always @* begin
         for (advance_lane = 0; advance_lane < 9; advance_lane = advance_lane + 1) begin
-            if (read_good)
-                lane_read_next[3*advance_lane +: 3] = lane_read[3*advance_lane +: 3] + 3'd4;
-            else
+            if (rd_fault)
                 lane_read_next[3*advance_lane +: 3] = lane_written[3*advance_lane +: 3];
+            else
+                lane_read_next[3*advance_lane +: 3] = lane_read[3*advance_lane +: 3] + 3'd4;
         end
     end
 
@@ -164,6 +170,7 @@ module dmc_rd_align (
             lane_read <= 27'd0;
             pending_age <= 5'd0;
             late <= 1'b0;
+            lanes_checked <= 1'b0;
             rd_valid <= 1'b0;
             rd_seq <= 6'd0;
             rd_fault <= 1'b0;
@@ -171,6 +178,7 @@ module dmc_rd_align (
         end else begin
             if (accepted)
                 rd_valid <= 1'b0;
+            lanes_checked <= check_now;
 
             // Count read-dones, and age one that waits for the previous
             // read's delivery
@@ -213,12 +221,13 @@ module dmc_rd_align (
                             rd_seq <= rdone_seq;
                             rd_fault <= !read_good;
                             rd_valid <= 1'b1;
-                            lane_read <= lane_read_next;
                             state <= STATE_DELIVER;
                         end
                     end
 
                     default: begin
+                        if (lanes_checked)
+                            lane_read <= lane_read_next;
                         if (load_next)
                             rd_valid <= 1'b1;
                         if (accepted) begin
