@@ -266,8 +266,6 @@ module dmc_rmw (
   wire        writing = write_first | write_second;
   wire [2:0]  beat = {pair_index, write_second};
   wire [63:0] old_word = write_second ? pair_data[127:64] : pair_data[63:0];
-  wire        beat_corrected = write_second ? pair_corrected[1] : pair_corrected[0];
-  wire        beat_uncorrectable = write_second ? pair_uncorrectable[1] : pair_uncorrectable[0];
   wire [7:0]  beat_strobes = write_second ? pair_strobes[15:8] : pair_strobes[7:0];
   wire        merging = pair_kind == KIND_RMW;
   wire [2:0]  region = merging ? {1'b0, pair_client} : 3'd4;
@@ -324,17 +322,19 @@ module dmc_rmw (
   // Write-back masks. An RMW beat keeps DM only where the old beat was
   // uncorrectable and the new strobes do not cover it; a scrub write-back
   // writes the corrected beats alone.
+  // Both beats of a pair are recorded in its first write cycle, from the
+  // pair registers, ahead of the merge_done that releases them.
   reg  [7:0] region_mask [0:4];
-  wire       beat_full = &beat_strobes;
+  wire [1:0] pair_full = {&pair_strobes[15:8], &pair_strobes[7:0]};
 
   always @(posedge clk) begin
-    if (writing & merging) begin
-      region_mask[region][beat] <= beat_uncorrectable & ~beat_full;
+    if (write_first & merging) begin
+      region_mask[region][2 * pair_index +: 2] <= pair_uncorrectable & ~pair_full;
     end
-    if (writing & ~merging) begin
-      region_mask[4][beat] <= ~beat_corrected;
-      scrub_corrected[beat] <= beat_corrected;
-      scrub_uncorrectable[beat] <= beat_uncorrectable;
+    if (write_first & ~merging) begin
+      region_mask[4][2 * pair_index +: 2] <= ~pair_corrected;
+      scrub_corrected[2 * pair_index +: 2] <= pair_corrected;
+      scrub_uncorrectable[2 * pair_index +: 2] <= pair_uncorrectable;
     end
   end
 
