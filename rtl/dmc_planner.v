@@ -307,24 +307,28 @@ module dmc_planner (
     end
   end
 
-  // Drain the queues while the link is down, one pop every second cycle so
-  // that the client shows its next head before the next choice
-  reg        drain_phase;
-  wire [3:0] drainable;
+  // Drain the queues while the link is down. The heads and tag_full are
+  // taken into registers first, so a pop is decided every third cycle, when
+  // they show the effect of the last pop or tag, also of one planned just
+  // before the link went down.
+  reg  [1:0] drain_wait;
+  reg  [3:0] drainable;
+  reg  [3:0] drain_reads;
   wire [3:0] drain_pick;
+  integer    d;
 
-  genvar g;
-  generate
-    for (g = 0; g < 4; g = g + 1) begin : gen_drain
-      assign drainable[g] = head_valid[g] & ((head_kind[2*g +: 2] != KIND_READ) | ~tag_full);
+  always @(posedge clk) begin
+    for (d = 0; d < 4; d = d + 1) begin
+      drain_reads[d] <= head_kind[2*d +: 2] == KIND_READ;
+      drainable[d] <= head_valid[d] & ((head_kind[2*d +: 2] != KIND_READ) | ~tag_full);
     end
-  endgenerate
+  end
 
   assign drain_pick = drainable & ~(drainable - 4'd1);
 
-  wire drain = ~link_up & ~drain_phase & (drainable != 4'd0);
+  wire drain = ~link_up & (drain_wait == 2'd0) & (drainable != 4'd0);
   wire [1:0] drain_client = {drain_pick[3] | drain_pick[2], drain_pick[3] | drain_pick[1]};
-  wire drain_read = drain & (head_kind[2*drain_client +: 2] == KIND_READ);
+  wire drain_read = drain & (|(drain_pick & drain_reads));
 
   // Drive the descriptor, tag, fetch, copy and pop outputs
   wire [1:0] client_op = plan_client_read | plan_rmw ? OP_READ : (write_planned ? OP_WRITE : OP_IDLE);
@@ -334,7 +338,7 @@ module dmc_planner (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_phase <= 1'b0;
+      drain_wait <= 2'd2;
       cmd_push <= 1'b0;
       cmd_data <= 30'd0;
       tag_push <= 1'b0;
@@ -357,7 +361,11 @@ module dmc_planner (
       tag_room: assert (!(tag_push && tag_full));
       fetch_room: assert (!(fetch_push && fetch_full));
 
-      drain_phase <= drain;
+      if (link_up | drain) begin
+        drain_wait <= 2'd2;
+      end else if (drain_wait != 2'd0) begin
+        drain_wait <= drain_wait - 2'd1;
+      end
       client_busy <= queue_busy | rmw_valid | wait_valid;
 
       cmd_push <= client_slot | (scrub_slot & ~scrub_next) | scrub_read;
