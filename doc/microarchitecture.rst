@@ -314,8 +314,14 @@ SRAM use
      - ``u_rmw``; serves fetch reads for ``u_wdata_path``
 
 Read data (``A_DOUT``) goes straight into registers in the wrapper's owner,
-in the cycle after the read. An SRAM port shared by several requesters has a
-request, grant and address interface, with fixed-timing requests first.
+in the cycle after the read, and a client's register has nothing else at its
+input. An SRAM port shared by several requesters has a request, grant and
+address interface, with fixed-timing requests first. The client's copy grant
+is 1 whenever no fetch uses the port and counts only with a copy request, so
+that ``u_rmw`` sees it without waiting on its own request. With each copy
+read of beat b the client returns that beat's strobe byte on
+``copy_strobes``, held from the cycle after the read, and ``u_rmw`` builds
+the strobe word of merge region c from the eight bytes.
 
 Client queue
 ------------

@@ -47,9 +47,10 @@ module dmc_client #(
   input  wire        release_fetch,
 
   input  wire        copy_req,
-  input  wire [7:0]  copy_addr,
+  input  wire [6:0]  copy_addr,
   output wire        copy_grant,
   input  wire        release_copy,
+  output reg  [7:0]  copy_strobes,
 
   output reg  [63:0] read_data
 );
@@ -153,10 +154,13 @@ module dmc_client #(
   reg  [1:0]  skid_count;
 
   // Arbitrate the SRAM port: fetch, then copy, then intake
-  wire copy_sram = copy_req & ~copy_addr[7];
+  // The copy grant does not wait on the copy request, so that the RMW unit
+  // sees it without a round trip; it counts only with a request.
+  wire copy_taken = copy_req & ~fetch_req;
+
   assign fetch_grant = fetch_req;
-  assign copy_grant = copy_req & ~fetch_req;
-  wire sram_read = fetch_req | copy_sram;
+  assign copy_grant = ~fetch_req;
+  wire sram_read = fetch_req | copy_req;
   wire intake_write = (skid_count != 2'd0) & ~sram_read;
   wire [1:0] skid_count_next = skid_count + {1'b0, beat_accept} - {1'b0, intake_write};
   wire [6:0] intake_word = skid_word[skid_read_ptr];
@@ -326,53 +330,46 @@ module dmc_client #(
     end
   end
 
+  // Load the address and write data in every cycle, with the copy address
+  // picked last, since its request comes from the RMW unit on the far side
+  // of the block. sram_enable and sram_write qualify them.
+  wire [6:0] local_addr = fetch_req ? fetch_addr : intake_word;
+
   always @(posedge clk) begin
-    if (fetch_req) begin
-      sram_addr <= {1'b0, fetch_addr};
-    end else if (copy_sram) begin
-      sram_addr <= {1'b0, copy_addr[6:0]};
-    end else if (intake_write) begin
-      sram_addr <= {1'b0, intake_word};
-      sram_wdata <= skid_data[skid_read_ptr];
-    end
+    sram_addr <= {1'b0, copy_taken ? copy_addr : local_addr};
+    sram_wdata <= skid_data[skid_read_ptr];
   end
 
   // Track each read to the cycle its word is registered
   reg        read_stage1;
   reg        read_stage2;
-  reg        strobe_stage1;
-  reg        strobe_stage2;
-  reg  [ENTRY_W-1:0] strobe_entry1;
-  reg  [ENTRY_W-1:0] strobe_entry2;
-  wire       strobe_read = copy_grant & copy_addr[7];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-      strobe_stage1 <= 1'b0;
-      strobe_stage2 <= 1'b0;
     end else begin
       read_stage1 <= sram_read;
       read_stage2 <= read_stage1;
-      strobe_stage1 <= strobe_read;
-      strobe_stage2 <= strobe_stage1;
     end
   end
 
-  always @(posedge clk) begin
-    if (strobe_read) begin
-      strobe_entry1 <= copy_entry;
-    end
-    strobe_entry2 <= strobe_entry1;
-  end
-
-  // Capture the SRAM word right at its output, or the strobe word
+  // Capture the SRAM word right at its output, with nothing else at the
+  // register's input
   always @(posedge clk) begin
     if (read_stage2) begin
       read_data <= sram_rdata;
-    end else if (strobe_stage2) begin
-      read_data <= entry_strobes[strobe_entry2];
+    end
+  end
+
+  // Return the strobe byte of each copied word, from which the RMW unit
+  // builds the strobe word. It is held until the next copy read, which
+  // comes no earlier than the word's arrival.
+  wire [63:0] copy_entry_strobes = entry_strobes[copy_entry];
+
+  always @(posedge clk) begin
+    if (copy_taken) begin
+      copy_strobes <= copy_entry_strobes[8 * copy_addr[2:0] +: 8];
     end
   end
 

@@ -13,9 +13,10 @@ module dmc_rmw (
   input  wire [1:0]   tag_kind,
 
   output wire [3:0]   client_copy_req,
-  output wire [31:0]  client_copy_addr,
+  output wire [27:0]  client_copy_addr,
   input  wire [3:0]   client_copy_grant,
   input  wire [255:0] client_read_data,
+  input  wire [31:0]  client_copy_strobes,
   output wire [3:0]   release_copy,
 
   input  wire         old_valid,
@@ -71,6 +72,7 @@ module dmc_rmw (
   reg  [3:0] copy_pending_entry [0:3];
 
   reg        copy_active;
+  reg        copy_more;
   reg  [1:0] copy_client_q;
   reg  [3:0] copy_entry_q;
   reg  [3:0] copy_word;
@@ -86,19 +88,23 @@ module dmc_rmw (
   wire       copy_start = ~copy_active & (|copy_ready);
 
   // Request one word at a time; a word may be requested in the cycle the
-  // previous one arrives if that one goes straight into the merge SRAM
-  wire [63:0] copy_arrival_data = client_read_data[64 * copy_client_q +: 64];
+  // previous one arrives if that one goes straight into the merge SRAM.
+  // Words 0 to 7 come from the client SRAM, each with its strobe byte, and
+  // word 8 is the strobe word built here, granted without a client read.
+  reg  [63:0] copy_strobes;
+  wire [63:0] copy_arrival_data = arriving_word[3] ? copy_strobes : client_read_data[64 * copy_client_q +: 64];
   wire        copy_arriving = copy_stage[2];
   wire        copy_write = ~merge_port_busy & (hold_valid | copy_arriving);
   wire        copy_direct = copy_arriving & ~hold_valid & ~merge_port_busy;
-  wire        copy_clear = (copy_stage[1:0] == 2'b00) & (~copy_arriving | copy_direct);
-  wire        copy_request = copy_active & (copy_word != 4'd9) & ~hold_valid & copy_clear;
-  wire [7:0]  copy_address = {copy_word[3], copy_entry_q, copy_word[2:0]};
-  wire        copy_granted = copy_request & client_copy_grant[copy_client_q];
+  wire        copy_may_request = copy_more & ~hold_valid & (copy_stage[1:0] == 2'b00);
+  wire        copy_request = copy_may_request & ~(copy_arriving & merge_port_busy);
+  wire        copy_from_client = ~copy_word[3];
+  wire [6:0]  copy_address = {copy_entry_q, copy_word[2:0]};
+  wire        copy_granted = copy_request & (~copy_from_client | client_copy_grant[copy_client_q]);
   wire [3:0]  written_word = hold_valid ? hold_word : arriving_word;
   wire        copy_finish = copy_write & (written_word == 4'd8);
 
-  assign client_copy_req = {4{copy_request}} & (4'd1 << copy_client_q);
+  assign client_copy_req = {4{copy_request & copy_from_client}} & (4'd1 << copy_client_q);
   assign client_copy_addr = {4{copy_address}};
   assign release_copy = {4{copy_finish}} & (4'd1 << copy_client_q);
   assign copy_busy = copy_pending;
@@ -107,6 +113,7 @@ module dmc_rmw (
     if (!rst_n) begin
       copy_pending <= 4'd0;
       copy_active <= 1'b0;
+      copy_more <= 1'b0;
       copy_client_q <= 2'd0;
       copy_word <= 4'd0;
       copy_stage <= 3'd0;
@@ -117,11 +124,15 @@ module dmc_rmw (
       copy_stage <= {copy_stage[1:0], copy_granted};
       if (copy_start) begin
         copy_active <= 1'b1;
+        copy_more <= 1'b1;
         copy_client_q <= copy_pick;
         copy_word <= 4'd0;
       end
       if (copy_granted) begin
         copy_word <= copy_word + 4'd1;
+      end
+      if (copy_granted && copy_word == 4'd8) begin
+        copy_more <= 1'b0;
       end
       if (copy_arriving && !copy_direct) begin
         hold_valid <= 1'b1;
@@ -145,6 +156,12 @@ module dmc_rmw (
     if (copy_granted) begin
       arriving_word <= copy_word;
     end
+
+    // Build the strobe word from the bytes that come with words 0 to 7
+    if (copy_arriving & ~arriving_word[3]) begin
+      copy_strobes[8 * arriving_word[2:0] +: 8] <= client_copy_strobes[8 * copy_client_q +: 8];
+    end
+
     // Take every arriving word, which counts only while hold_valid is set
     if (copy_arriving) begin
       hold_data <= copy_arrival_data;

@@ -191,7 +191,8 @@ module hornblende_dmc #(
     wire [3:0]   client_fetch_grant;
     wire [3:0]   release_fetch;
     wire [3:0]   client_copy_req;
-    wire [31:0]  client_copy_addr;
+    wire [27:0]  client_copy_addr;
+    wire [31:0]  client_copy_strobes;
     wire [3:0]   client_copy_grant;
     wire [3:0]   release_copy;
     wire [255:0] client_read_data;
@@ -237,9 +238,10 @@ module hornblende_dmc #(
         .fetch_grant    (client_fetch_grant[0]),
         .release_fetch  (release_fetch[0]),
         .copy_req       (client_copy_req[0]),
-        .copy_addr      (client_copy_addr[7:0]),
+        .copy_addr      (client_copy_addr[6:0]),
         .copy_grant     (client_copy_grant[0]),
         .release_copy   (release_copy[0]),
+        .copy_strobes   (client_copy_strobes[7:0]),
         .read_data      (client_read_data[63:0])
     );
 
@@ -284,9 +286,10 @@ module hornblende_dmc #(
         .fetch_grant    (client_fetch_grant[1]),
         .release_fetch  (release_fetch[1]),
         .copy_req       (client_copy_req[1]),
-        .copy_addr      (client_copy_addr[15:8]),
+        .copy_addr      (client_copy_addr[13:7]),
         .copy_grant     (client_copy_grant[1]),
         .release_copy   (release_copy[1]),
+        .copy_strobes   (client_copy_strobes[15:8]),
         .read_data      (client_read_data[127:64])
     );
 
@@ -331,9 +334,10 @@ module hornblende_dmc #(
         .fetch_grant    (client_fetch_grant[2]),
         .release_fetch  (release_fetch[2]),
         .copy_req       (client_copy_req[2]),
-        .copy_addr      (client_copy_addr[23:16]),
+        .copy_addr      (client_copy_addr[20:14]),
         .copy_grant     (client_copy_grant[2]),
         .release_copy   (release_copy[2]),
+        .copy_strobes   (client_copy_strobes[23:16]),
         .read_data      (client_read_data[191:128])
     );
 
@@ -378,9 +382,10 @@ module hornblende_dmc #(
         .fetch_grant    (client_fetch_grant[3]),
         .release_fetch  (release_fetch[3]),
         .copy_req       (client_copy_req[3]),
-        .copy_addr      (client_copy_addr[31:24]),
+        .copy_addr      (client_copy_addr[27:21]),
         .copy_grant     (client_copy_grant[3]),
         .release_copy   (release_copy[3]),
+        .copy_strobes   (client_copy_strobes[31:24]),
         .read_data      (client_read_data[255:192])
     );
 
@@ -541,6 +546,7 @@ module hornblende_dmc #(
         .client_copy_addr      (client_copy_addr),
         .client_copy_grant     (client_copy_grant),
         .client_read_data      (client_read_data),
+        .client_copy_strobes   (client_copy_strobes),
         .release_copy          (release_copy),
         .copy_busy             (copy_busy),
         .old_valid             (old_valid),

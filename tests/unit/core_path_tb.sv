@@ -81,7 +81,8 @@ module core_path_tb;
   wire [3:0]   client_fetch_grant;
   wire [3:0]   release_fetch;
   wire [3:0]   client_copy_req;
-  wire [31:0]  client_copy_addr;
+  wire [27:0]  client_copy_addr;
+  wire [31:0]  client_copy_strobes;
   wire [3:0]   client_copy_grant;
   wire [3:0]   release_copy;
   wire [255:0] client_read_data;
@@ -136,9 +137,10 @@ module core_path_tb;
         .fetch_grant    (client_fetch_grant[c]),
         .release_fetch  (release_fetch[c]),
         .copy_req       (client_copy_req[c]),
-        .copy_addr      (client_copy_addr[8*c +: 8]),
+        .copy_addr      (client_copy_addr[7*c +: 7]),
         .copy_grant     (client_copy_grant[c]),
         .release_copy   (release_copy[c]),
+        .copy_strobes   (client_copy_strobes[8*c +: 8]),
         .read_data      (client_read_data[64*c +: 64])
       );
 
@@ -239,6 +241,7 @@ module core_path_tb;
     .client_copy_addr      (client_copy_addr),
     .client_copy_grant     (client_copy_grant),
     .client_read_data      (client_read_data),
+    .client_copy_strobes   (client_copy_strobes),
     .release_copy          (release_copy),
     .old_valid             (old_valid),
     .old_kind              (old_kind),
