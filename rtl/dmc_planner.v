@@ -212,13 +212,19 @@ module dmc_planner (
   wire client_slot = step_decide & link_up & owner_client;
   wire scrub_slot = step_decide & link_up & owner_scrub;
 
-  wire waiters_ahead = wait_valid[client] ? |wait_ahead[client] : |wait_hit;
-  wire own_rmw_busy = (kind_q == KIND_BYTE_MASKED) & rmw_valid[client];
+  // Look up the client's own table entries with the decoded select
+  wire [3:0] any_waiter_ahead = {|wait_ahead[3], |wait_ahead[2], |wait_ahead[1], |wait_ahead[0]};
+  wire own_wait = |(wait_valid & select_q);
+  wire own_waiters_ahead = |(any_waiter_ahead & select_q);
+  wire own_rmw = |(rmw_valid & select_q);
+
+  wire waiters_ahead = own_wait ? own_waiters_ahead : |wait_hit;
+  wire own_rmw_busy = (kind_q == KIND_BYTE_MASKED) & own_rmw;
   wire blocked = |rmw_hit | waiters_ahead | own_rmw_busy;
 
   wire plan_write_back = client_slot & due_q;
   wire plan_head = client_slot & ~due_q & head_q & ~blocked;
-  wire start_wait = client_slot & ~due_q & head_q & blocked & ~wait_valid[client];
+  wire start_wait = client_slot & ~due_q & head_q & blocked & ~own_wait;
   wire plan_rmw = plan_head & (kind_q == KIND_BYTE_MASKED);
   wire plan_client_read = plan_head & (kind_q == KIND_READ);
   wire plan_client_write = plan_head & (kind_q != KIND_READ) & (kind_q != KIND_BYTE_MASKED);
@@ -258,18 +264,19 @@ module dmc_planner (
       step_scrub_skip <= scrub_next;
       step_scrub_read <= step_scrub_skip;
 
-      if (plan_write_back) begin
-        rmw_valid[client] <= 1'b0;
-      end
-      if (plan_rmw) begin
-        rmw_valid[client] <= 1'b1;
-      end
-
-      if (start_wait) begin
-        wait_valid[client] <= 1'b1;
-      end
-      if (plan_head) begin
-        wait_valid[client] <= 1'b0;
+      for (c = 0; c < 4; c = c + 1) begin
+        if (plan_write_back & select_q[c]) begin
+          rmw_valid[c] <= 1'b0;
+        end
+        if (plan_rmw & select_q[c]) begin
+          rmw_valid[c] <= 1'b1;
+        end
+        if (start_wait & select_q[c]) begin
+          wait_valid[c] <= 1'b1;
+        end
+        if (plan_head & select_q[c]) begin
+          wait_valid[c] <= 1'b0;
+        end
       end
 
       if (write_planned & scrub_hit) begin
@@ -289,17 +296,17 @@ module dmc_planner (
   end
 
   always @(posedge clk) begin
-    if (plan_rmw) begin
-      rmw_addr[client] <= subject_q;
-      rmw_seq[client] <= seq_q;
-    end
-    if (start_wait) begin
-      wait_addr[client] <= subject_q;
-      wait_ahead[client] <= wait_hit;
-    end
     for (c = 0; c < 4; c = c + 1) begin
+      if (plan_rmw & select_q[c]) begin
+        rmw_addr[c] <= subject_q;
+        rmw_seq[c] <= seq_q;
+      end
+      if (start_wait & select_q[c]) begin
+        wait_addr[c] <= subject_q;
+        wait_ahead[c] <= wait_hit;
+      end
       if (plan_head) begin
-        wait_ahead[c] <= wait_ahead[c] & ~client_bit;
+        wait_ahead[c] <= wait_ahead[c] & ~select_q;
       end
     end
     if (scrub_read) begin
