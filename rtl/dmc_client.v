@@ -10,11 +10,11 @@ module dmc_client #(
   input  wire        scan_en,
 
   input  wire        req_valid,
-  output reg         req_ready,
+  output wire        req_ready,
   input  wire        req_write,
   input  wire [21:0] req_addr,
   input  wire        wr_valid,
-  output reg         wr_ready,
+  output wire        wr_ready,
   input  wire [63:0] wr_data,
   input  wire [7:0]  wr_strb,
   output reg         rsp_valid,
@@ -95,6 +95,15 @@ module dmc_client #(
   reg  [6:0] fill_beat_mask;
 
   // Decode the accepted transfers
+  // Close both ports at once when the link falls, since a memory reset
+  // reaches the link flag asynchronously and the ready registers only at
+  // the next edge
+  reg  req_ready_q;
+  reg  wr_ready_q;
+
+  assign req_ready = req_ready_q & link_up;
+  assign wr_ready = wr_ready_q & link_up;
+
   wire req_accept = req_valid & req_ready;
   wire beat_accept = wr_valid & wr_ready;
   wire beat_last = beat_accept & (fill_beat == 3'd7);
@@ -137,7 +146,7 @@ module dmc_client #(
 
   wire [4:0] unplanned_next = unplanned_count + {4'd0, req_accept} - {4'd0, pop};
   wire [4:0] planned_next = planned_count + {4'd0, pop} - {4'd0, free_entry};
-  wire beats_pending_next = (beats_pending & ~beat_last) | (req_accept & req_write);
+  wire beats_pending_next = link_up & ((beats_pending & ~beat_last) | (req_accept & req_write));
 
   // Find the queue room from registers, then pick by this cycle's request
   wire [4:0] count_kept = unplanned_count + planned_count - {4'd0, free_entry};
@@ -172,8 +181,8 @@ module dmc_client #(
       free_ptr <= FIRST_ENTRY;
       unplanned_count <= 5'd0;
       planned_count <= 5'd0;
-      req_ready <= 1'b0;
-      wr_ready <= 1'b0;
+      req_ready_q <= 1'b0;
+      wr_ready_q <= 1'b0;
       beats_pending <= 1'b0;
       fill_entry <= FIRST_ENTRY;
       fill_beat <= 3'd0;
@@ -189,8 +198,8 @@ module dmc_client #(
     end else begin
       unplanned_count <= unplanned_next;
       planned_count <= planned_next;
-      req_ready <= link_up & enable & room_next & ~beats_pending_next;
-      wr_ready <= beats_pending_next & (skid_count_next != 2'd2);
+      req_ready_q <= link_up & enable & room_next & ~beats_pending_next;
+      wr_ready_q <= beats_pending_next & (skid_count_next != 2'd2);
       beats_pending <= beats_pending_next;
       skid_count <= skid_count_next;
 
@@ -210,6 +219,12 @@ module dmc_client #(
         fill_beat <= fill_beat + 3'd1;
         skid_write_ptr <= ~skid_write_ptr;
         skid_last[skid_write_ptr] <= beat_last;
+      end
+
+      // Give up a write whose beats stop at a link loss, so that the drain
+      // can release its entry
+      if (!link_up && beats_pending) begin
+        entry_complete[fill_entry] <= 1'b1;
       end
 
       // Sum up the strobes of the registered beat
