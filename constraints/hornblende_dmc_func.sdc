@@ -81,19 +81,14 @@ set command_ports [get_ports {dram_cke dram_cs_n dram_ras_n dram_cas_n dram_we_n
 set_output_delay -clock ck -max 9.0 $command_ports
 set_output_delay -clock ck -min 0.0 $command_ports
 
-# Read window. dram_rd_en only gates the SoC's strobe receivers and is never sampled by ck, and its
-# two registers load on both clk_mem edges to place the window in 5 ns steps. Each register is
-# therefore timed to the pin from its own launch edge, with the same 9 ns budget.
+# Read window. dram_rd_en has registers on both clk_mem edges, so that the window moves in 5 ns
+# steps. The rising-edge register meets the 9 ns budget against either edge of ck. The falling-edge
+# register is half a clk_mem cycle from every ck edge and cannot, so its miss is listed as open.
 set rd_en_port [get_ports dram_rd_en]
-set_output_delay {*}[at_mean_arrival clk_mem] -max 9.0 $rd_en_port
-set_output_delay {*}[at_mean_arrival clk_mem] -min 0.0 -add_delay $rd_en_port
-set_output_delay {*}[at_mean_arrival clk_mem] -clock_fall -max 9.0 -add_delay $rd_en_port
-set_output_delay {*}[at_mean_arrival clk_mem] -clock_fall -min 0.0 -add_delay $rd_en_port
-# The rising-edge window register is judged against the rising edge alone, because the falling-edge
-# reference only serves the other register.
-set_false_path -rise_from [get_clocks clk_mem] -through $rd_en_port -fall_to [get_clocks clk_mem]
-# The falling-edge window register is judged against the falling edge alone, for the same reason.
-set_false_path -fall_from [get_clocks clk_mem] -through $rd_en_port -rise_to [get_clocks clk_mem]
+set_output_delay -clock ck -max 9.0 $rd_en_port
+set_output_delay -clock ck -min 0.0 $rd_en_port
+set_output_delay -clock ck -clock_fall -max 9.0 -add_delay $rd_en_port
+set_output_delay -clock ck -clock_fall -min 0.0 -add_delay $rd_en_port
 
 # Command, address and enable registers load only on the clk_mem rising edge at which ck falls
 # (RTL assertion command_loads_on_ck_fall in dmc_cmd_gen and dmc_wr_lane), so each value is held

@@ -11,7 +11,8 @@ quoted here.
 Ports
 -----
 
-Every output is driven from a register or through a kit cell from a register.
+Every output is driven from a register, or from registers through one gate
+(``req_ready`` and ``wr_ready`` fall with the link status in the same cycle).
 Buses are little-endian (``[msb:0]``).
 
 .. list-table:: Clocks, resets and test
