@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 
 help:
-	@echo "targets: model bench synth floorplan place ci signoff"
+	@echo "targets: ci bench unit model synth floorplan place route gds signoff"
 
 -include tools/tools.mk
 -include tools/unit.mk
@@ -16,3 +16,10 @@ help:
 -include scripts/own.mk
 
 .PHONY: help
+
+# Sign-off of the level: the layout to GDS, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/hornblende_dmc.toml -j 8; status=$$?; \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	echo "sign-off command exit $$status, own checks exit $$own"; test $$status -eq 0 -a $$own -eq 0
