@@ -145,8 +145,13 @@ write, the write-data FIFO holds its four entries with that ``seq``. Otherwise
 the slot is idle, ``fault_skip`` is set and, for a write, ``SKIP_ADDR``
 records the address. Descriptors and entries with an older ``seq`` are
 dropped whenever they reach the head. A refresh slot issues REF from the
-table alone. The mem side expects descriptors only for slots announced while
-the link was up for a whole slot.
+table alone. Until the link has been up for a whole slot, ``u_cmd_gen``
+announces every client and scrub slot with owner 7 (idle), so the planner
+never plans a slot that the memory side will not run. The read side of the
+write-data FIFO registers its level once more after the pointer
+synchronizer, to avoid a race with a core reset, so an entry counts at the
+decision only if it was pushed by m = 11 of the slot before, 50 ns ahead of
+the slot start.
 
 ``dram_rd_en`` is ``rd_en_rise_q | rd_en_fall_q`` through a kit OR cell.
 ``rd_en_rise_q`` is clocked on the rising and ``rd_en_fall_q`` on the falling
@@ -199,7 +204,9 @@ the core side while the core side is in reset.
 ``dmc_link`` holds the peer-up handshake. ``core_alive`` is 1 when
 ``core_xrst_n`` is released. ``mem_up`` is cleared by ``mem_xrst_n`` and set
 when init is done and the synchronized ``core_alive`` is 1. The core side
-goes through WAIT_DOWN (until the synchronized ``mem_up`` is 0), WAIT_UP
+goes through WAIT_DOWN (until the synchronized ``mem_up`` is 0; its
+synchronizer resets to 1, so a core reset alone cannot pass this state
+early), WAIT_UP
 (until it is 1) and UP. ``link_up_core`` (UP) gates every client
 ``req_ready``, the planner and ``u_rd_align``; when the core side leaves UP it
 is reset through ``core_xrst_n`` or answers every accepted read with an
@@ -350,7 +357,10 @@ Client slot (owner c)
      of any client is on its burst (a client never waits for the scrubber), when another client waits on the same
      burst and started waiting earlier, or when it is byte-masked and c
      already has a pending read-modify-write. A blocked head starts waiting
-     (``wait_valid``, ``wait_addr``, ``wait_stamp``) the first time.
+     (``wait_valid``, ``wait_addr``) the first time and records the set of
+     clients already waiting on that burst, which must run first. A set
+     replaces an arrival stamp because a wait can last longer than the
+     64-slot range of ``seq``.
   3. Otherwise plan the head: a read (descriptor read, tag kind 0), a full or
      beat-masked write (descriptor write, fetch of the client entry with its
      beat mask), or a byte-masked write (descriptor read of the old burst,
@@ -401,14 +411,23 @@ lanes hold DQ and DM registers on the falling edge of ``clk_mem`` and the DQS
 and enable registers on the rising edge, the enables loaded only on
 ``cmd_edge``.
 
-Commits from ``u_apb_regs`` use a four-phase request and acknowledge with
-the payload (96 bits of table, ``frame_length``, ``rd_open``, ``rd_close``)
-held while the request is up. ``u_cmd_gen`` copies the payload, applies it
-only if the synchronized request is still up four cycles after the copy, and
-drops a pending commit when the request falls before it is applied. The
-result (done or refused, and deferred while waiting) is returned as levels
-with the acknowledge. ``FAULT_CLEAR`` uses the same handshake towards the
-core and the mem side. ``CLIENT_ENABLE`` reaches both sides through
-synchronizers. Status bits are crossed to pclk by synchronizers, and
-``SKIP_ADDR`` is held in the mem side and taken by pclk registers when the
-synchronized ``fault_skip`` rises.
+``u_apb_regs`` checks a commit (frame length, a refresh slot, a slot for
+every enabled client, the read window range) before it requests it, and
+refuses it there. Accepted commits use a four-phase request and acknowledge
+with the payload (96 bits of table, ``frame_length``, ``rd_open``,
+``rd_close`` and ``commit_owned[3:0]``, the clients that own a slot) held
+while the request is up. ``u_cmd_gen`` copies the payload, applies it only if
+the synchronized request is still up four cycles after the copy, defers it
+while a client outside ``commit_owned`` is busy, and drops a pending commit
+when the request falls before it is applied. It acknowledges once the first
+slot of the new table is decided, so ``commit_done`` means that the new read
+window is in use. ``FAULT_CLEAR`` uses the same handshake towards the core
+and the mem side. ``CLIENT_ENABLE`` reaches the core side through
+synchronizers. Status bits are crossed to pclk by synchronizers. Each skipped
+write toggles ``skip_toggle`` with its address held, and pclk registers take
+``SKIP_ADDR`` when the synchronized toggle changes.
+
+``u_rd_align`` must hand each entry on within 20 core cycles of its check;
+the assertion ``read_taken_in_time`` holds ``rd_stall`` of ``u_rdata_path``
+to that. A read-done that waits longer, or behind a second one, turns its
+read into an error response.
