@@ -230,9 +230,10 @@ at the edge that starts m = 15, 10 ns before the slot starts. A client or
 scrub slot runs only if the descriptor with its sequence number is in the
 command FIFO and, for a write, the four entries with that sequence number are
 visible in the write-data FIFO. The read side sees the write pointer through
-a two-flop synchronizer, and one more cycle must be allowed for a first
-stage that goes metastable. An entry therefore counts at the decision only if
-it was pushed at least 40 ns before the slot starts (by m = 12 of the slot
+a two-flop synchronizer and registers the level once more, which closes a
+race with a core reset, and one more cycle must be allowed for a first stage
+that goes metastable. An entry therefore counts at the decision only if it
+was pushed at least 50 ns before the slot starts (by m = 11 of the slot
 before). This is the deadline used below.
 
 A slot that does not run is idle, sets ``fault_skip`` and, for a write,
@@ -244,7 +245,7 @@ does not cause a skip on purpose.
 For a client write the fetch starts when the planner has the announcement,
 about 320 ns before the slot plus up to 21 ns for the toggle synchronizer. The
 fetch, encode and push take about 93 ns, so the entries are ready about
-165 ns before the 40 ns deadline. The write-data FIFO holds two bursts and
+155 ns before the 50 ns deadline. The write-data FIFO holds two bursts and
 has room by then, because slot s sends its entries at m = 3 to 9 of slot s.
 
 Read framing
@@ -465,7 +466,7 @@ Write-back slot
 ~~~~~~~~~~~~~~~
 
 Counting ``clk_mem`` cycles from the start of slot k, the write-back entries
-must be pushed by cycle 16 j - 4 to count at the decision for slot k + j:
+must be pushed by cycle 16 j - 5 to count at the decision for slot k + j:
 
 .. list-table::
    :header-rows: 1
@@ -477,13 +478,13 @@ must be pushed by cycle 16 j - 4 to count at the decision for slot k + j:
    * - last merge written, then fetch, encode and push (about 100 ns)
      - 348 to 390 ns, cycle 35 to 39
    * - push deadline for slot k + 2 (decision at cycle 30, ACT at 31)
-     - 280 ns, cycle 28
+     - 270 ns, cycle 27
    * - push deadline for slot k + 3 (decision at cycle 46, ACT at 47)
-     - 440 ns, cycle 44
+     - 430 ns, cycle 43
 
-Slot k + 2 misses by 68 to 110 ns (by 20 to 60 ns with the plan's figures),
+Slot k + 2 misses by 78 to 120 ns (by 20 to 60 ns with the plan's figures),
 so the write-back takes the client's first own slot at or after k + 3. There
-the margin is 50 ns, 5 ``clk_mem`` cycles (100 ns with the plan's figures).
+the margin is 40 ns, 4 ``clk_mem`` cycles (100 ns with the plan's figures).
 The 100 ns include one core cycle by which the merge follows the pair's exit
 from correction, because the merge SRAM reads are registered for timing. The
 ``rmw`` run uses a client that owns k, k + 2 and k + 3, so a write-back
