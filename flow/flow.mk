@@ -73,3 +73,10 @@ route: $(FLOW_DIR)/11_fill.odb
 layout: $(FLOW_DIR)/12_eco.odb
 gds: $(FLOW_DIR)/final.gds
 FORCE:
+
+# Picture of the final layout, drawn by KLayout from the GDS
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
+	klayout -zz -r flow/picture.py -rd gds_in=$(FLOW_DIR)/final.gds -rd png_out=$@ > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: picture
+picture: $(FLOW_DIR)/layout.png
