@@ -242,13 +242,36 @@ module dmc_cmd_gen (
     wire       link_steady = link_whole_slot && link_ok;
     wire [2:0] owner_announced = owner_needs_descriptor && !link_steady ? 3'd7 : owner_next;
 
+    // Register the command FIFO head and its seq compare one cycle before
+    // use. The copy is loaded only while the FIFO shows an entry, and it is
+    // current unless that cycle popped, so a descriptor counts at the
+    // decision if the FIFO shows it in cycle 13.
+    reg  [29:0] head_q;
+    reg         head_current;
+    reg         head_matches;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_q <= 30'd0;
+            head_current <= 1'b0;
+            head_matches <= 1'b0;
+        end else begin
+            head_current <= cmd_count != 3'd0 && !cmd_pop;
+            if (cmd_count != 3'd0) begin
+                head_q <= cmd_head;
+                head_matches <= cmd_head[29:24] == pipe_seq;
+            end
+        end
+    end
+
     // Decide slot s + 1 in cycle 14
-    wire [5:0]  head_seq = cmd_head[29:24];
-    wire [1:0]  head_op = cmd_head[23:22];
-    wire [21:0] head_addr = cmd_head[21:0];
+    wire [5:0]  head_seq = head_q[29:24];
+    wire [1:0]  head_op = head_q[23:22];
+    wire [21:0] head_addr = head_q[21:0];
+    wire        head_held = head_current && cmd_count != 3'd0;
     wire        pipe_client = pipe_owner[2] == 1'b0 || pipe_owner == 3'd5;
     wire        slot_expected = pipe_valid && pipe_client && pipe_expect && link_ok;
-    wire        descriptor_ready = cmd_count != 3'd0 && head_seq == pipe_seq;
+    wire        descriptor_ready = head_held && head_matches;
     wire        data_ready = wdata_count >= 4'd4 &&
                              wdata_tags[5:0] == pipe_seq && wdata_tags[11:6] == pipe_seq &&
                              wdata_tags[17:12] == pipe_seq && wdata_tags[23:18] == pipe_seq;
@@ -285,7 +308,7 @@ module dmc_cmd_gen (
     wire write_window = writing && cycle <= 4'd9;
     wire write_pop = writing && cycle[0] && cycle >= 4'd3 && cycle <= 4'd9;
     wire drop_allowed = link_ok && pipe_valid && !decide;
-    wire cmd_drop = drop_allowed && cmd_count != 3'd0 && older(head_seq, pipe_seq);
+    wire cmd_drop = drop_allowed && head_held && older(head_seq, pipe_seq);
     wire wdata_drop = drop_allowed && !write_window && wdata_count != 4'd0 && older(wdata_tags[5:0], pipe_seq);
 
     assign cmd_pop = take_descriptor | cmd_drop;
