@@ -138,7 +138,9 @@ those registers changes only at that edge.
      - 8 to 15
      - read: data at the devices, at the pins later by the unknown strobe phase (0 to 20 ns)
 
-The decision for a slot is made in cycle m = 14 of the slot before and takes
+The command FIFO head and its ``seq`` compare are registered, so a
+descriptor counts only if the FIFO shows it by m = 13. The decision for a
+slot is made in cycle m = 14 of the slot before and takes
 effect at the edge that loads ACT. A client or scrub slot is executed only if
 the command FIFO holds its descriptor (matching ``seq``) by then and, for a
 write, the write-data FIFO holds its four entries with that ``seq``. Otherwise
