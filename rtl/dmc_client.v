@@ -310,8 +310,15 @@ module dmc_client #(
         addr_q <= req_addr;
       end
 
+      integer lane;
+
+      // Store the strobe byte in the lane of its beat, from constant slices
       always @(posedge beat_clk) begin
-        strobes_q[8 * beat_index +: 8] <= beat_strb;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+          if (beat_index == lane) begin
+            strobes_q[8 * lane +: 8] <= beat_strb;
+          end
+        end
         if (beat_index == 3'd7) begin
           kind_q <= final_kind;
           beat_mask_q <= final_beat_mask;

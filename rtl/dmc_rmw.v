@@ -92,6 +92,7 @@ module dmc_rmw (
   // Words 0 to 7 come from the client SRAM, each with its strobe byte, and
   // word 8 is the strobe word built here, granted without a client read.
   reg  [63:0] copy_strobes;
+  integer     strobe_lane;
   wire [63:0] copy_arrival_data = arriving_word[3] ? copy_strobes : client_read_data[64 * copy_client_q +: 64];
   wire        copy_arriving = copy_stage[2];
   wire        copy_write = ~merge_port_busy & (hold_valid | copy_arriving);
@@ -157,9 +158,12 @@ module dmc_rmw (
       arriving_word <= copy_word;
     end
 
-    // Build the strobe word from the bytes that come with words 0 to 7
-    if (copy_arriving & ~arriving_word[3]) begin
-      copy_strobes[8 * arriving_word[2:0] +: 8] <= client_copy_strobes[8 * copy_client_q +: 8];
+    // Build the strobe word from the bytes that come with words 0 to 7,
+    // each byte into its constant lane
+    for (strobe_lane = 0; strobe_lane < 8; strobe_lane = strobe_lane + 1) begin
+      if (copy_arriving & ~arriving_word[3] & (arriving_word[2:0] == strobe_lane)) begin
+        copy_strobes[8 * strobe_lane +: 8] <= client_copy_strobes[8 * copy_client_q +: 8];
+      end
     end
 
     // Take every arriving word, which counts only while hold_valid is set
@@ -341,21 +345,29 @@ module dmc_rmw (
   // writes the corrected beats alone.
   // Both beats of a pair are recorded in its first write cycle, from the
   // pair registers, ahead of the merge_done that releases them.
-  reg  [7:0] region_mask [0:4];
-  wire [1:0] pair_full = {&pair_strobes[15:8], &pair_strobes[7:0]};
+  // Region r keeps its mask in bits 8r to 8r + 7, pair p in bits 8r + 2p
+  // and 8r + 2p + 1; every slice is written at a constant position.
+  reg  [39:0] region_masks;
+  wire [1:0]  pair_full = {&pair_strobes[15:8], &pair_strobes[7:0]};
+  integer     mask_region;
+  integer     mask_pair;
 
   always @(posedge clk) begin
-    if (write_first & merging) begin
-      region_mask[region][2 * pair_index +: 2] <= pair_uncorrectable & ~pair_full;
-    end
-    if (write_first & ~merging) begin
-      region_mask[4][2 * pair_index +: 2] <= ~pair_corrected;
-      scrub_corrected[2 * pair_index +: 2] <= pair_corrected;
-      scrub_uncorrectable[2 * pair_index +: 2] <= pair_uncorrectable;
+    for (mask_pair = 0; mask_pair < 4; mask_pair = mask_pair + 1) begin
+      for (mask_region = 0; mask_region < 4; mask_region = mask_region + 1) begin
+        if (write_first & merging & (pair_index == mask_pair) & (pair_client == mask_region)) begin
+          region_masks[8 * mask_region + 2 * mask_pair +: 2] <= pair_uncorrectable & ~pair_full;
+        end
+      end
+      if (write_first & ~merging & (pair_index == mask_pair)) begin
+        region_masks[32 + 2 * mask_pair +: 2] <= ~pair_corrected;
+        scrub_corrected[2 * mask_pair +: 2] <= pair_corrected;
+        scrub_uncorrectable[2 * mask_pair +: 2] <= pair_uncorrectable;
+      end
     end
   end
 
-  assign writeback_mask = {region_mask[4], region_mask[3], region_mask[2], region_mask[1], region_mask[0]};
+  assign writeback_mask = region_masks;
 
   // Region status. A region is done from its last merged beat until its
   // write-back has been fetched; the scrub region is also cleared by each
