@@ -325,6 +325,80 @@ module hornblende_dmc_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // Read window at the pin: dram_rd_en rises rd_open and falls rd_close half clk_mem cycles after the read slot starts
+
+  int window_allowed [$];
+  realtime read_slot_starts [$];
+  realtime window_slot_start;
+  bit window_pending;
+  int window_open_steps;
+  int windows_checked;
+
+  function automatic int window_pair(int open, int close);
+    return 64 * open + close;
+  endfunction
+
+  function automatic int window_steps(realtime from, realtime now, output bit exact);
+    real steps;
+    int whole;
+    steps = (now - from) / 5.0;
+    whole = $rtoi(steps + 0.5);
+    exact = (steps - whole) < 0.05 && (whole - steps) < 0.05;
+    return whole;
+  endfunction
+
+  function automatic bit window_setting_allowed(int open, int close);
+    foreach (window_allowed[i])
+      if (window_allowed[i] == window_pair(open, close))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A READ at ck 1 of its slot: the slot started one ck earlier
+  always @(posedge dram_ck)
+    if (mem_rst_n === 1'b1 && device_init_done && dram_cke === 1'b1 && dram_cs_n === 1'b0 &&
+        {dram_ras_n, dram_cas_n, dram_we_n} === 3'b101)
+      read_slot_starts.push_back($realtime - 20.0);
+
+  always @(negedge mem_rst_n) begin
+    read_slot_starts.delete();
+    window_pending = 1'b0;
+    window_allowed.delete();
+    window_allowed.push_back(window_pair(RD_OPEN_RESET, RD_CLOSE_RESET));
+    active_open = RD_OPEN_RESET;
+    active_close = RD_CLOSE_RESET;
+  end
+
+  always @(posedge dram_rd_en) begin
+    bit exact;
+    if (mem_rst_n === 1'b1 && device_init_done) begin
+      if (read_slot_starts.size() == 0)
+        fail("dram_rd_en rose with no READ issued");
+      else begin
+        window_slot_start = read_slot_starts.pop_front();
+        window_open_steps = window_steps(window_slot_start, $realtime, exact);
+        window_pending = 1'b1;
+        if (!exact)
+          fail($sformatf("dram_rd_en rose %0.2f ns after the read slot start, not on a 5 ns step",
+                         $realtime - window_slot_start));
+      end
+    end
+  end
+
+  always @(negedge dram_rd_en) begin
+    bit exact;
+    int close_steps;
+    if (mem_rst_n === 1'b1 && window_pending) begin
+      window_pending = 1'b0;
+      close_steps = window_steps(window_slot_start, $realtime, exact);
+      windows_checked++;
+      if (!exact || !window_setting_allowed(window_open_steps, close_steps))
+        fail($sformatf("read slot at %0.3f ns: dram_rd_en rose after %0d and fell after %0.2f half cycles, not a committed rd_open and rd_close",
+                       window_slot_start, window_open_steps, ($realtime - window_slot_start) / 5.0));
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Registers
 
   task automatic reg_read(bit [11:0] addr, output bit [31:0] data, output bit error);
@@ -409,6 +483,7 @@ module hornblende_dmc_tb;
     if (length < 0)
       length = table_value.length;
     write_table(table_value, length, open, close);
+    window_allowed.push_back(window_pair(open, close));
     reg_write(REG_COMMIT, 32'h1, error);
     if (error) begin
       fail("APB write of COMMIT refused");
@@ -432,6 +507,7 @@ module hornblende_dmc_tb;
       fail($sformatf("STATUS 0x%08h shows commit_done and commit_refused together", status));
     if (status[STATUS_COMMIT_DONE]) begin
       model.commit_done_seen();
+      window_settle(window_pair(open, close));
       active_table = table_value;
       active_open = open;
       active_close = close;
@@ -439,6 +515,7 @@ module hornblende_dmc_tb;
     end
     else begin
       model.commit_refused_seen();
+      window_settle(window_pair(active_open, active_close));
       progress($sformatf("commit of [%s] length %0d refused", table_value.image(), length));
     end
     case (outcome)
@@ -455,6 +532,17 @@ module hornblende_dmc_tb;
           fail($sformatf("commit of [%s] was never shown as deferred", table_value.image()));
       end
     endcase
+  endtask
+
+  // Once a commit has settled and the last read of the old frame has closed, only one window setting holds
+  task automatic window_settle(int pair);
+    fork
+      begin
+        #(400.0);
+        window_allowed.delete();
+        window_allowed.push_back(pair);
+      end
+    join_none
   endtask
 
   function automatic slot_table make_table(string text);
@@ -709,6 +797,20 @@ module hornblende_dmc_tb;
     send_read(3, base + 7);
     wait_drained(20000.0);
     expect_status(32'hC00, 32'h800, "only error_corrected after a single bit error");
+    clear_faults();
+
+    // Every codeword bit position, once on an even and once on an odd beat
+    progress("single bit error on each of the 72 codeword bits");
+    for (int i = 0; i < 18; i++)
+      send_full(0, base + 22'h40 + 22'(i));
+    wait_drained(20000.0);
+    for (int i = 0; i < 18; i++)
+      for (int beat = 0; beat < 8; beat++)
+        u_device.flip_stored_bits(base + 22'h40 + 22'(i), beat, 72'h1 << (4 * i + beat / 2));
+    for (int i = 0; i < 18; i++)
+      send_read(1 + i % 3, base + 22'h40 + 22'(i));
+    wait_drained(40000.0);
+    expect_status(32'hC00, 32'h800, "only error_corrected after single bit errors on every codeword bit");
     clear_faults();
 
     progress("read-modify-write over a single bit error");
@@ -1311,6 +1413,9 @@ module hornblende_dmc_tb;
     last_apb_edge = 0.0;
     active_open = RD_OPEN_RESET;
     active_close = RD_CLOSE_RESET;
+    window_allowed.push_back(window_pair(RD_OPEN_RESET, RD_CLOSE_RESET));
+    window_pending = 1'b0;
+    windows_checked = 0;
     device_init_done = 1'b0;
     epoch_mem = 0;
     epoch_core = 0;
@@ -1376,6 +1481,9 @@ module hornblende_dmc_tb;
     model.final_check();
     u_device.final_check();
     model.print_summary();
+    $display("bench: read windows checked at the pin %0d", windows_checked);
+    if (u_device.reads_done > 0 && windows_checked == 0)
+      fail("no read window was checked at the pin");
     $display("FIGURE cycles %0d", core_cycles);
     if (model.errors == 0)
       $display("BENCH PASS");
