@@ -10,6 +10,7 @@ module hornblende_dmc_tb;
   localparam real APB_PERIOD = 20.0;
   localparam real WATCHDOG_NS = 1200000.0;
   localparam bit [11:0] REG_TABLE1 = 12'h024;
+  localparam int QUEUE_DEPTH = 4;
 
   real core_period;
   real default_phase;
@@ -399,6 +400,45 @@ module hornblende_dmc_tb;
   end
 
   // ------------------------------------------------------------------
+  // After a reset: no ACT from the end of the slots already decided until the ports accept again
+
+  bit quiet_active;
+  realtime quiet_from;
+  string quiet_reason;
+
+  function automatic void quiet_start(realtime from, string reason);
+    if (!quiet_active || from < quiet_from) begin
+      quiet_from = from;
+      quiet_reason = reason;
+    end
+    quiet_active = 1'b1;
+  endfunction
+
+  always @(posedge clk_core)
+    if (quiet_active && core_rst_n === 1'b1 && mem_rst_n === 1'b1 && (req_ready[0] === 1'b1 || req_ready[1] === 1'b1 || req_ready[2] === 1'b1 || req_ready[3] === 1'b1))
+      quiet_active = 1'b0;
+
+  always @(negedge mem_rst_n)
+    quiet_start($realtime, "memory reset");
+
+  always @(posedge dram_ck)
+    if (quiet_active && $realtime > quiet_from && mem_rst_n === 1'b1 && dram_cke === 1'b1 && dram_cs_n === 1'b0 &&
+        {dram_ras_n, dram_cas_n, dram_we_n} === 3'b011)
+      fail($sformatf("ACT to bank %0d row 0x%04h after the %s, before any port accepts again", dram_ba, dram_a,
+                     quiet_reason));
+
+  // The ports accept again within a time after the last release, and the scrubber reads again
+  task automatic expect_resumed(real timeout, string what);
+    realtime limit;
+    limit = $realtime + timeout;
+    while (quiet_active && $realtime < limit)
+      @(posedge clk_core);
+    if (quiet_active)
+      fail($sformatf("no port accepts %0.1f us after the %s", timeout / 1000.0, what));
+    wait_scrub_reads(2, 8000.0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Registers
 
   task automatic reg_read(bit [11:0] addr, output bit [31:0] data, output bit error);
@@ -621,6 +661,7 @@ module hornblende_dmc_tb;
     epoch_core++;
     core_rst_n = 1'b0;
     model.core_reset_asserted();
+    quiet_start($realtime + 400.0, "core reset");
     progress($sformatf("core reset for %0.1f ns", length));
     #(length);
     clear_of_edges();
@@ -1123,6 +1164,33 @@ module hornblende_dmc_tb;
     commit(make_table("0 1 2 3 R 0 1 2 3 S"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
     start_traffic(16, 50, 30, 10, 1'b0);
     wait_drained(60000.0);
+
+    // Queue full: client0 owns one slot of 32, so nothing leaves its queue between slot 1 and the next announcement
+    progress("client0 queue fills to QUEUE_DEPTH between its slots");
+    commit(make_table("0 1 2 3 R S I I I I I I I I I I I I I I I I I I I I I I I I I I"), RD_OPEN_RESET, RD_CLOSE_RESET,
+           COMMIT_DONE);
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      longint taken;
+      wait_slot_position(1);
+      start = u_client0.accepted_count;
+      traffic_running++;
+      for (int i = 0; i < 6; i++)
+        if (round == 0)
+          send_read(0, region_addr(0, 'h600 + i));
+        else
+          send_full(0, region_addr(0, 'h610 + i));
+      #(3000.0);
+      taken = u_client0.accepted_count - start;
+      if (taken != QUEUE_DEPTH)
+        fail($sformatf("client0 accepted %0d requests while none could leave its queue, expected QUEUE_DEPTH = %0d",
+                       taken, QUEUE_DEPTH));
+      if (req_ready[0] !== 1'b0)
+        fail("client0 req_ready is 1 with QUEUE_DEPTH requests queued");
+      traffic_running--;
+      wait_drained(60000.0);
+    end
+    commit(make_table("0 1 2 3 R 0 1 2 3 S"), RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
     expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
   endtask
 
@@ -1146,15 +1214,37 @@ module hornblende_dmc_tb;
     #(12000.0);
     progress("core reset during a write burst");
     core_reset_in_write(20.0 * core_period);
+    expect_resumed(2000.0, "core reset");
     #(10000.0);
     progress("core reset in mid-traffic");
     #($urandom % 500);
     core_reset(12.0 * core_period);
+    expect_resumed(2000.0, "core reset");
     #(10000.0);
     core_reset_in_write(9.0 * core_period);
+    expect_resumed(2000.0, "core reset");
     #(8000.0);
     stop_traffic = 1'b1;
     wait_drained(60000.0);
+
+    // The write kind of the first writes after a core reset that cut a byte-masked write
+    for (int cut = 1; cut <= 8; cut++) begin
+      longint start;
+      bit [21:0] addr;
+      addr = region_addr(0, 'h500 + 8 * cut);
+      progress($sformatf("core reset after beat %0d of a byte-masked write, then a full and a beat-masked write", cut - 1));
+      start = u_client0.beats_taken;
+      send(new_write(0, addr, 64'h0F0F_0F0F_0F0F_0F0F));
+      wait (u_client0.beats_taken >= start + cut);
+      #(cut % 3);
+      core_reset(8.0 * core_period + 0.5);
+      expect_resumed(2000.0, "core reset");
+      send_full(0, addr + 22'd1);
+      send(new_request(0, KIND_BEAT_MASKED, addr + 22'd2));
+      send_read(0, addr + 22'd1);
+      send_read(0, addr + 22'd2);
+      wait_drained(20000.0);
+    end
     expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
   endtask
 
@@ -1170,6 +1260,7 @@ module hornblende_dmc_tb;
     mem_reset(8.0 * MEM_PERIOD + 0.5);
     #(1000.0);
     wait_ready();
+    expect_resumed(2000.0, "memory reset");
     #(15000.0);
     stop_traffic = 1'b1;
     wait_drained(60000.0);
@@ -1212,6 +1303,7 @@ module hornblende_dmc_tb;
     progress("memory reset at its minimum length during initialization");
     mem_reset(8.0 * MEM_PERIOD + 0.5);
     wait_ready();
+    expect_resumed(2000.0, "memory reset");
     start_traffic(100000, 30, 50, 10, 1'b0);
     #(4000.0);
 
@@ -1221,7 +1313,10 @@ module hornblende_dmc_tb;
       #(step * core_period + 0.5 + ($urandom % 3));
       core_reset(8.0 * core_period + 0.5);
       #(2000.0 + $urandom % 500);
+      if (quiet_active)
+        fail("no port accepts 2 us after a core reset at the minimum length");
     end
+    wait_scrub_reads(2, 8000.0);
 
     // APB resets at the minimum length, stepped through a commit
     for (int step = 0; step < 3; step++) begin
@@ -1247,6 +1342,7 @@ module hornblende_dmc_tb;
     mem_rst_n = 1'b0;
     presetn = 1'b0;
     model.core_reset_asserted();
+    quiet_start($realtime, "memory reset");
     fork
       begin
         #(8.0 * core_period + 0.5);
@@ -1266,6 +1362,7 @@ module hornblende_dmc_tb;
     join
     #(1000.0);
     wait_ready();
+    expect_resumed(2000.0, "resets together");
     #(6000.0);
     stop_traffic = 1'b1;
     wait_drained(60000.0);
@@ -1416,6 +1513,8 @@ module hornblende_dmc_tb;
     window_allowed.push_back(window_pair(RD_OPEN_RESET, RD_CLOSE_RESET));
     window_pending = 1'b0;
     windows_checked = 0;
+    quiet_active = 1'b0;
+    quiet_from = 0.0;
     device_init_done = 1'b0;
     epoch_mem = 0;
     epoch_core = 0;
