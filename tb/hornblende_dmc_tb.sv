@@ -264,6 +264,16 @@ module hornblende_dmc_tb;
     send(new_request(client, KIND_FULL, addr));
   endtask
 
+  function automatic longint client_accepted(int client);
+    return client == 0 ? u_client0.accepted_count : client == 1 ? u_client1.accepted_count :
+           client == 2 ? u_client2.accepted_count : u_client3.accepted_count;
+  endfunction
+
+  function automatic longint client_beats_taken(int client);
+    return client == 0 ? u_client0.beats_taken : client == 1 ? u_client1.beats_taken :
+           client == 2 ? u_client2.beats_taken : u_client3.beats_taken;
+  endfunction
+
   function automatic bit drivers_idle();
     return u_client0.idle() && u_client1.idle() && u_client2.idle() && u_client3.idle();
   endfunction
@@ -1165,28 +1175,32 @@ module hornblende_dmc_tb;
     start_traffic(16, 50, 30, 10, 1'b0);
     wait_drained(60000.0);
 
-    // Queue full: client0 owns one slot of 32, so nothing leaves its queue between slot 1 and the next announcement
-    progress("client0 queue fills to QUEUE_DEPTH between its slots");
+    // Queue full: each client owns one slot of 32, so nothing leaves a queue between slot 4 and the next announcement
+    progress("every client queue fills to QUEUE_DEPTH between its slots");
     commit(make_table("0 1 2 3 R S I I I I I I I I I I I I I I I I I I I I I I I I I I"), RD_OPEN_RESET, RD_CLOSE_RESET,
            COMMIT_DONE);
     for (int round = 0; round < 2; round++) begin
-      longint start;
+      longint start [4];
       longint taken;
-      wait_slot_position(1);
-      start = u_client0.accepted_count;
+      wait_slot_position(4);
+      for (int client = 0; client < 4; client++)
+        start[client] = client_accepted(client);
       traffic_running++;
-      for (int i = 0; i < 6; i++)
-        if (round == 0)
-          send_read(0, region_addr(0, 'h600 + i));
-        else
-          send_full(0, region_addr(0, 'h610 + i));
+      for (int client = 0; client < 4; client++)
+        for (int i = 0; i < 6; i++)
+          if (round == 0)
+            send_read(client, region_addr(client, 'h600 + i));
+          else
+            send_full(client, region_addr(client, 'h610 + i));
       #(3000.0);
-      taken = u_client0.accepted_count - start;
-      if (taken != QUEUE_DEPTH)
-        fail($sformatf("client0 accepted %0d requests while none could leave its queue, expected QUEUE_DEPTH = %0d",
-                       taken, QUEUE_DEPTH));
-      if (req_ready[0] !== 1'b0)
-        fail("client0 req_ready is 1 with QUEUE_DEPTH requests queued");
+      for (int client = 0; client < 4; client++) begin
+        taken = client_accepted(client) - start[client];
+        if (taken != QUEUE_DEPTH)
+          fail($sformatf("client%0d accepted %0d requests while none could leave its queue, expected QUEUE_DEPTH = %0d",
+                         client, taken, QUEUE_DEPTH));
+        if (req_ready[client] !== 1'b0)
+          fail($sformatf("client%0d req_ready is 1 with QUEUE_DEPTH requests queued", client));
+      end
       traffic_running--;
       wait_drained(60000.0);
     end
@@ -1228,21 +1242,27 @@ module hornblende_dmc_tb;
     wait_drained(60000.0);
 
     // The write kind of the first writes after a core reset that cut a byte-masked write
-    for (int cut = 1; cut <= 8; cut++) begin
+    for (int round = 0; round < 16; round++) begin
       longint start;
       bit [21:0] addr;
-      addr = region_addr(0, 'h500 + 8 * cut);
-      progress($sformatf("core reset after beat %0d of a byte-masked write, then a full and a beat-masked write", cut - 1));
-      start = u_client0.beats_taken;
-      send(new_write(0, addr, 64'h0F0F_0F0F_0F0F_0F0F));
-      wait (u_client0.beats_taken >= start + cut);
-      #(cut % 3);
+      int client;
+      int cut;
+      client = round % 4;
+      cut = 1 + round % 8;
+      addr = region_addr(client, 'h500 + 8 * round);
+      progress($sformatf("client%0d: core reset after beat %0d of a byte-masked write, then a full and a beat-masked write",
+                         client, cut - 1));
+      start = client_beats_taken(client);
+      send(new_write(client, addr, 64'h0F0F_0F0F_0F0F_0F0F));
+      while (client_beats_taken(client) < start + cut)
+        @(posedge clk_core);
+      #(round % 3);
       core_reset(8.0 * core_period + 0.5);
       expect_resumed(2000.0, "core reset");
-      send_full(0, addr + 22'd1);
-      send(new_request(0, KIND_BEAT_MASKED, addr + 22'd2));
-      send_read(0, addr + 22'd1);
-      send_read(0, addr + 22'd2);
+      send_full(client, addr + 22'd1);
+      send(new_request(client, KIND_BEAT_MASKED, addr + 22'd2));
+      send_read(client, addr + 22'd1);
+      send_read(client, addr + 22'd2);
       wait_drained(20000.0);
     end
     expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
