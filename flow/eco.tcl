@@ -19,8 +19,16 @@ foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
     puts "eco: applying $edit"
     source $edit
 }
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+adopt_into_fences
+detailed_placement
+
+# Repair again the nets that legalization stretched, since hold buffers beside the SRAM pins
+# can find room only far away
+estimate_parasitics -global_routing
+repair_design
 adopt_into_fences
 detailed_placement
 global_route -end_incremental

@@ -13,9 +13,10 @@ remove_buffers
 global_placement -density $placement_density -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 
-# Repair slew, capacitance and fanout on the placed wires. The test inputs are held by case
+# Put a buffer at every port, then repair slew, capacitance and fanout on the placed wires. The test inputs are held by case
 # analysis, so -case_ports is needed to buffer their nets.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design -case_ports
 check_constraints
 report_slack "global placement"

@@ -116,6 +116,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {![llength $loads]} {
             foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
             odb::dbNet_destroy $tie_net
+        } else {
+            # Rename a tie net that synthesis shared with other constant pins (the SRAMs' test
+            # inputs), so that it no longer carries the port's name, which made the netlist show
+            # two drivers on the scan output
+            $tie_net rename "scan_tie_$chain"
         }
     }
     puts [format "scan chain %d: %d flops (%d on the falling edge)" $chain [llength $order] [llength $falling]]

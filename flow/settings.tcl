@@ -49,7 +49,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.3
 set hold_margin 0.1
-set setup_margin 0.0
+set setup_margin 0.1
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
