@@ -64,4 +64,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_out[$chain]"]
 }
 
+# Shift: every lane capture register takes its scan input while scan_en is 1, so the read data
+# inputs reach no register that captures them, and their hold check is dropped.
+set_false_path -hold -from [get_ports {dram_dq_in[*]}]
+
 source constraints/crossings.sdc

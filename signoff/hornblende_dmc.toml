@@ -63,7 +63,7 @@ reason = "four-phase request and acknowledge levels of the commit and fault-clea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.mem_up", "u_link.core_alive", "u_link.link_up_core", "u_cmd_gen.init_done", "u_cmd_gen.fault_skip", "u_cmd_gen.commit_deferred", "u_rd_align.fault_framing", "u_rdata_path.error_corrected", "u_rdata_path.error_uncorrectable", "u_apb_regs.client_enable", "u_planner.client_busy*"]
+from = ["u_link.mem_up", "u_link.link_up_core", "u_cmd_gen.init_done", "u_cmd_gen.fault_skip", "u_cmd_gen.commit_deferred", "u_rd_align.fault_framing", "u_rdata_path.error_corrected", "u_rdata_path.error_uncorrectable", "u_apb_regs.client_enable", "u_planner.client_busy*"]
 reason = "single-bit status and enable levels that change rarely and are read as levels"
 
 [[crossing]]
@@ -73,12 +73,12 @@ reason = "FIFO words, read only after the synchronized Gray write pointer shows 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cmd_gen.ann_index", "u_cmd_gen.ann_owner", "u_cmd_gen.ann_seq", "u_cmd_gen.rdone_seq", "u_cmd_gen.skip_addr"]
+from = ["u_cmd_gen.ann_owner", "u_cmd_gen.ann_seq", "u_cmd_gen.rdone_seq", "u_cmd_gen.skip_addr"]
 reason = "data held for a whole slot and taken after the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.commit_table", "u_apb_regs.commit_frame_length", "u_apb_regs.commit_rd_open", "u_apb_regs.commit_rd_close", "u_apb_regs.commit_owned"]
+from = ["u_apb_regs.commit_table", "u_apb_regs.commit_frame_length", "u_apb_regs.commit_rd_open", "u_apb_regs.commit_rd_close"]
 reason = "commit payload, held while the request is up and copied only after the synchronized request rises"
 
 [[crossing]]
