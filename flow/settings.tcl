@@ -57,3 +57,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Scan exclusions: first stages of synchronizers, which must read nothing but the other clock
 set scan_exclude {*.stage1_q*}
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set fence_adopt_distance 60.0

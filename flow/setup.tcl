@@ -109,6 +109,18 @@ proc report_slack {label} {
 
 # Put cells that the tree and repair added into the fence of the cells they drive, so that
 # legalization keeps lane buffers beside their lane
+# Distance in um from a cell to the nearest box of a fence
+proc fence_distance {group inst} {
+    lassign [$inst getLocation] x y
+    set best 1e9
+    foreach box [[$group getRegion] getBoundaries] {
+        set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+        set best [expr {min($best, hypot($dx, $dy) / 1000.0)}]
+    }
+    return $best
+}
+
 proc adopt_into_fences {} {
     set block [ord::get_db_block]
     set adopted 0
@@ -129,7 +141,12 @@ proc adopt_into_fences {} {
             }
             set groups [lsort -unique $groups]
             if {$sinks && [llength $groups] == 1 && $groups ne "none"} {
-                [$block findGroup $groups] addInst $inst
+                # Leave a cell that lies far from the fence outside it: a buffer near the driver
+                # of a long net, pulled into a small fence, moved across the die and stretched
+                # the net that it was inserted to shorten
+                set group [$block findGroup $groups]
+                if {[fence_distance $group $inst] > $::fence_adopt_distance} continue
+                $group addInst $inst
                 incr adopted
             }
         }
