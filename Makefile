@@ -20,6 +20,7 @@ help:
 # Sign-off of the level: the layout to GDS, the sign-off command, then the project's own checks
 .PHONY: signoff
 signoff: gds
+	python3 scripts/feed_points.py $(FLOW_DIR)/final.def signoff/hornblende_dmc_feeds.toml
 	signoff run signoff/hornblende_dmc.toml -j 8; status=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	echo "sign-off command exit $$status, own checks exit $$own"; test $$status -eq 0 -a $$own -eq 0

@@ -1,4 +1,4 @@
-include = "signoff/hornblende_dmc.limits.toml"
+include = ["signoff/hornblende_dmc.limits.toml", "signoff/hornblende_dmc_feeds.toml"]
 design = "design.json"
 patience = 3
 
