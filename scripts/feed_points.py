@@ -14,9 +14,9 @@ def stripes(def_text, net):
     """Return the TopMetal1 stripes of a special net as (x, y_low, y_high) in um."""
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
     section = def_text[def_text.index("SPECIALNETS"):def_text.index("END SPECIALNETS")]
-    start = section.index("- " + net + " ")
-    end = section.find("\n- ", start + 3)
-    body = section[start:end if end > 0 else len(section)]
+    start = re.search(r"- " + net + r"\s", section).start()
+    following = re.search(r"\n\s*- ", section[start + 3:])
+    body = section[start:start + 3 + following.start() if following else len(section)]
     found = []
     pattern = r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\d+) \)"
     for match in re.finditer(pattern, body):
