@@ -65,9 +65,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Shift: every lane capture register takes its scan input while scan_en is 1, so the read data
-# inputs reach no register that captures them. Bound them within the tester budget and drop their
-# hold check.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports {dram_dq_in[*]}]
+# inputs reach no register that captures them. Bound them by one shift period, which counts from
+# the tester's launch and so holds the 12 ns input delay too, and drop their hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {dram_dq_in[*]}]
 # Their hold check is dropped for the same reason.
 set_false_path -hold -from [get_ports {dram_dq_in[*]}]
 
