@@ -38,9 +38,18 @@ foreach inst [$block getInsts] {
 
 # Cut the scan chain of lane 3 after its first flop
 set first ""
-foreach iterm [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { set first [$iterm getInst] }
+set scan_nets [list [[$block findBTerm "scan_in\[3\]"] getNet]]
+while {$first eq "" && [llength $scan_nets]} {
+    set scan_nets [lassign $scan_nets scan_net]
+    foreach iterm [$scan_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { set first [$iterm getInst] }
+        # Follow the port buffer
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            lappend scan_nets [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
 }
+if {$first eq ""} { error "no first flop on scan chain 3" }
 set net [[$first findITerm Q] getNet]
 foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect }
