@@ -40,6 +40,46 @@ router's extraction. The records below the table give the cause and fix.
      - not routed
      - see record
      - 1,163,247 (synthesized)
+   * - r03_first_signoff
+     - 2d25e27
+     - whole sign-off
+     - -5.497 (dram_rd_en); -0.071 otherwise
+     - -5.57
+     - -0.016 (shift)
+     - 0
+     - 0
+     - 52,257 (older layout) / see r05
+     - 884,330 cells + 559,083 SRAMs
+   * - r04_second_signoff
+     - 5421627
+     - whole sign-off, stopped in DRC
+     - -5.279 (dram_rd_en)
+     - -5.28
+     - +0.025
+     - 0
+     - not reached
+     - 44,819
+     - 879,051 cells + 559,083 SRAMs
+   * - r05_third_signoff
+     - 5c1e7a7
+     - whole sign-off, 27 of 28 checks
+     - -5.279 (dram_rd_en); -2.49 shift setup
+     - -5.28 func
+     - +0.025
+     - 0
+     - 0
+     - 44,819
+     - 879,051 cells + 559,083 SRAMs
+   * - r06_shift_timing
+     - 93253a9
+     - timing only, same layout
+     - -5.279 (dram_rd_en); shift +0.647
+     - -5.28
+     - +0.025
+     - 0
+     - 0 (r05)
+     - 44,819
+     - as r05
 
 Records
 -------
@@ -48,3 +88,5 @@ Records
 
    r01_depth8_standin
    r02_depth4_placed
+   r03_first_signoff
+   r04_r06_signoff
