@@ -163,7 +163,7 @@ while the request queue holds ``QUEUE_DEPTH`` requests, while a write's beats
 are outstanding, and while the controller is not ready: either clock domain in
 reset, the link between them not yet up, or the device initialization not
 finished (``STATUS.mem_ready`` = 0). ``QUEUE_DEPTH`` is a parameter of the top
-level, 4 to 16 accepted, and is set to 4: synthesis gives 31,260 cells at 4
+level, 4 to 16 accepted, and is set to 4: synthesis gave 31,260 cells at 4
 and 38,711 at 8, so the smallest depth comes nearest the planned size.
 
 The write kind follows from the 64 strobes of the burst:

@@ -938,6 +938,28 @@ signoff early run and the floorplan CI check on the placed database.
 RTL freeze record
 -----------------
 
-RTL freeze is not declared yet. When it is, this section records the commit,
-the synthesized and placed areas, the outline fixed from 53% utilization,
-and the testbench, coverage and mutant figures at that commit.
+RTL freeze is declared at commit 2d25e27, the RTL of sign-off runs r05 and
+r06. From then on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``QUEUE_DEPTH``
+     - 4, the smallest accepted (synthesis gave 38,711 cells at 8)
+   * - synthesized cells
+     - 33,500 (31,175 logic cells, 8,749 registers)
+   * - synthesized area
+     - 1,209,838 um2 with the six SRAMs (559,083 um2)
+   * - outline from 53% utilization at 1.6:1
+     - 1937.28 x 1213.38 um, core 1917.12 x 1190.70 um
+   * - placed cells and cell area (r05)
+     - 44,819 and 879,051 um2, 63.0% of the core with the SRAMs
+   * - testbench
+     - 12 runs pass, slot use 100%
+   * - coverage
+     - 98.4% of lines, 98.2% of branches
+   * - mutants
+     - 27 of 30, and 15 of 20 in control logic

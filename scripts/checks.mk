@@ -38,7 +38,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
 
 ci-place: $(PLACED_DB)
 

@@ -19,7 +19,9 @@ The block is not signed off. The last whole sign-off run (r05, commit
 5c1e7a7) passed every check but two: its shift-mode setup, which a constraint
 fix at commit 93253a9 cleared (timing-only run r06), and the output setup of
 ``dram_rd_en``, which stands open in `signoff/pending` with two misses of the
-project's own checks. RTL freeze is not declared yet. Figures below come from
+project's own checks. RTL freeze is declared at commit 2d25e27 with
+``QUEUE_DEPTH`` = 4 and the outline 1937.28 x 1213.38 um (specification,
+section RTL freeze record). Figures below come from
 r05 and r06 unless a row names another run; `runs/` has the table and records.
 
 | target | limit | measured | run |
@@ -47,8 +49,8 @@ r05 and r06 unless a row names another run; `runs/` has the table and records.
 Open work, in order: the read window's falling-edge register against the
 limits' 9 ns output delay to ck (the limit does not fit a signal that ck never
 samples, see the design review table, second review case 4); the 1 ps write
-offset miss of lane 0; the current-density check's unmatched segments; RTL
-freeze; the hand-off views (LEF abstract, Liberty, SPEF and SDC export) and the
+offset miss of lane 0; the current-density check's unmatched segments; the
+hand-off views (LEF abstract, Liberty, SPEF and SDC export) and the
 per-lane table in the integration notes, which the flow does not write yet.
 The tool versions and which tool runs each step are in `tools/README.rst`.
 
