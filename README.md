@@ -13,6 +13,10 @@ being merged or scrubbed.
 
 ![layout](doc/layout.png)
 
+The routed layout of run r05 (Metal2 to Metal4 and the SRAM outlines),
+drawn by `make picture` (`flow/picture.py`). The SRAMs stand in two columns
+of three rows around the central spine; the lanes sit along the bottom edge.
+
 ## Status
 
 The block is not signed off. The last whole sign-off run (r05, commit
@@ -50,8 +54,8 @@ Open work, in order: the read window's falling-edge register against the
 limits' 9 ns output delay to ck (the limit does not fit a signal that ck never
 samples, see the design review table, second review case 4); the 1 ps write
 offset miss of lane 0; the current-density check's unmatched segments; the
-hand-off views (LEF abstract, Liberty, SPEF and SDC export) and the
-per-lane table in the integration notes, which the flow does not write yet.
+hand-off views that the flow does not write yet (LEF abstract, Liberty and
+SPEF).
 The tool versions and which tool runs each step are in `tools/README.rst`.
 
 ## Documents
