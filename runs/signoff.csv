@@ -9,7 +9,7 @@ hornblende_dmc,die_area_um2,2.35066e+06
 hornblende_dmc,excepted_endpoints,4666
 hornblende_dmc,exceptions,29
 hornblende_dmc,hold_slack_ns,0.024792
-hornblende_dmc,max_delays_ns,89.142
+hornblende_dmc,max_delays_ns,77.142
 hornblende_dmc,multicycles,1
 hornblende_dmc,period_ns,7.142
 hornblende_dmc,power_mw,41.0896
