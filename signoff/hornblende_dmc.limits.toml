@@ -73,12 +73,20 @@ input_ns = [1.75, 8.25]
 against = "pin"
 both_edges = true
 
-# Command, address, output enables and read window: 9 ns output delay to the forwarded ck
+# Command, address and output enables: 9 ns output delay to the forwarded ck
 [[timing.port]]
-name = ["dram_cke", "dram_cs_n", "dram_ras_n", "dram_cas_n", "dram_we_n", "dram_ba*", "dram_a*", "dram_dq_oe*", "dram_dqs_oe*", "dram_rd_en*"]
+name = ["dram_cke", "dram_cs_n", "dram_ras_n", "dram_cas_n", "dram_we_n", "dram_ba*", "dram_a*", "dram_dq_oe*", "dram_dqs_oe*"]
 modes = ["func"]
 output_ns = [0.0, 9.0]
 against = "pin"
+
+# Read window enable: moves in 5 ns steps on both clk_mem edges and is never sampled by ck,
+# so it is budgeted against each clk_mem edge; the strobe gate keeps half of each step
+[[timing.port]]
+name = ["dram_rd_en*"]
+modes = ["func"]
+output_ns = [0.0, 2.5]
+against = "mean"
 
 # Scan shift: tester budgets of 30% of the 40 ns shift period
 [[timing.port]]
@@ -97,3 +105,14 @@ load_ff = 10
 [[goal]]
 figure = "bench_slot_use_pct"
 min = 100
+
+# Outline fixed at RTL freeze: 1937.28 x 1213.38 um from 53% utilization, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 2350660
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
