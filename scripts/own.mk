@@ -138,7 +138,7 @@ own_currents = $(wildcard $(OWN_IR_DIR)/*.current.csv)
 
 define own_current_density
 	@OWN_LAYOUT=$(1) OWN_CURRENTS="$(2)" $(run_layout) $(OWN_SCRIPTS)/current_density.tcl > $(3) 2>&1; status=$$?; \
-	grep -E '^(FAIL|PASS|DC limits|net|no |Error)' $(3) | head -30; \
+	grep -E '^(FAIL|PASS|DC limits|net|no |Error)' $(3) | head -40; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(3); then echo "FAIL current density: the check did not run, see $(3)"; fi; exit $$status
 endef
 
@@ -155,9 +155,9 @@ own-selftest-current: | $(OWN_DIR)/cases
 	else echo "no sign-off current file: taking the currents of $(OWN_LAYOUT) from its own grid analysis"; layout=$(OWN_LAYOUT); \
 	  CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/grid.current.csv $(run_layout) $(OWN_CASES)/grid_currents.tcl > $(OWN_DIR)/cases/grid_currents.log 2>&1 \
 	  || { tail -5 $(OWN_DIR)/cases/grid_currents.log; exit 1; }; fi; \
-	$(OWN_PYTHON) $(OWN_CASES)/overdriven_segment.py $(OWN_DIR)/cases/grid.current.csv $(OWN_DIR)/cases/overdriven/$$name && \
-	OWN_LAYOUT=$$layout OWN_CURRENTS=$(OWN_DIR)/cases/overdriven/$$name $(OWN_EXPECT) overdriven-segment \
-	  $(OWN_DIR)/cases/overdriven_segment.log "over its limit" $(run_layout) $(OWN_SCRIPTS)/current_density.tcl
+	planted=$$($(OWN_PYTHON) $(OWN_CASES)/overdriven_segment.py $(OWN_DIR)/cases/grid.current.csv $(OWN_DIR)/cases/overdriven/$$name) && \
+	echo "$$planted" && OWN_LAYOUT=$$layout OWN_CURRENTS=$(OWN_DIR)/cases/overdriven/$$name $(OWN_EXPECT) overdriven-segment \
+	  $(OWN_DIR)/cases/overdriven_segment.log "$${planted%%:*}" $(run_layout) $(OWN_SCRIPTS)/current_density.tcl
 
 # Read latency from the read crossing's exit to the client ports, on the RTL
 OWN_LATENCY_SIM = $(OWN_RTL_SIM) $(OWN_SCRIPTS)/read_latency_tb.sv --name latency --top read_latency_tb
