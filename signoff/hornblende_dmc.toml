@@ -87,11 +87,9 @@ from = ["u_cmd_gen.mem_xrst_q"]
 to = ["u_rd_lane*.wr_gray*"]
 reason = "the lane FIFO write side is reset from the memory domain only at the safe point of the deferred reset or a memory reset, when no strobe toggles; the bench's core reset and memory reset runs check the following reads"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-modes = ["shift"]
-reason = "scan shift: every chain holds registers of one clock and edge, resets are held inactive by test_mode, and the lane clocks are clk_mem through the test clock mux; the scan shift simulation flushes every chain"
+# Scan shift adds no crossing of its own: each of the 16 chains holds the registers of one clock,
+# its falling-edge registers ahead of its rising-edge ones, and the read lanes shift on clk_mem
+# through their test clock mux. The crossings check run without a shift entry passed.
 
 # Structure
 
