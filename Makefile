@@ -10,6 +10,7 @@ help:
 -include tools/tools.mk
 -include tools/unit.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk

@@ -1,0 +1,107 @@
+# Hand-off views of the routed block, and their read-back check
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_CORNERS ?= slow typical fast
+
+# Liberty name and extraction corner of each corner
+views_library_slow := slow_1p08V_125C
+views_library_typical := typ_1p20V_25C
+views_library_fast := fast_1p32V_m40C
+views_rc_slow := max
+views_rc_typical := nom
+views_rc_fast := min
+
+# The platform's rules hold nominal RC only, so the max and min SPEF scale its capacitance by 12%,
+# as the sign-off command's slow and fast corners do. Resistance stays nominal.
+views_capacitance_max := 1.12
+views_capacitance_min := 0.88
+
+VIEWS_FILES = gds/$(DESIGN_TOP).gds verilog/$(DESIGN_TOP).v verilog/$(DESIGN_TOP).pg.v lef/$(DESIGN_TOP).lef \
+	$(foreach corner,$(VIEWS_CORNERS),lib/$(DESIGN_TOP)_$(views_library_$(corner)).lib spef/$(DESIGN_TOP).$(views_rc_$(corner)).spef) \
+	sdc/$(DESIGN_TOP)_func.sdc sdc/$(DESIGN_TOP)_shift.sdc
+
+# Run one step of the views, keep its log and its runtime
+define views_step
+	@echo "== views: $(1)"
+	@start=$$(date +%s%3N); \
+	if $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1; then \
+	  elapsed=$$(( $$(date +%s%3N) - start )); printf "%s %d.%d s\n" $(1) $$((elapsed / 1000)) $$((elapsed % 1000 / 100)) >> $(VIEWS_DIR)/runtimes.txt; \
+	  grep -hE '^(view |abstract:|model constraints|liberty:|\S+\.spef: )' $(VIEWS_DIR)/logs/$(1).log || true; \
+	else tail -20 $(VIEWS_DIR)/logs/$(1).log; echo "FAIL views: step $(1), log in $(VIEWS_DIR)/logs/$(1).log"; exit 1; fi
+endef
+
+views_spef = python3 flow/scale_spef.py $(VIEWS_DIR)/spef/$(DESIGN_TOP).nom.spef $(VIEWS_DIR)/spef/$(DESIGN_TOP).$(1).spef \
+	--capacitance $(views_capacitance_$(1))
+views_liberty = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_LIBRARY=$(views_library_$(1)) VIEWS_RC=$(views_rc_$(1)) \
+	$(run_layout) flow/write_timing_model.tcl
+
+# The routed layout is not a prerequisite, so that the views never start the flow
+.PHONY: views views-check views-selftest
+views:
+	@test -s $(FLOW_DIR)/12_eco.odb -a -s $(FLOW_DIR)/final.gds || { echo "FAIL views: no routed layout in $(FLOW_DIR), run make gds first"; exit 1; }
+	@rm -rf $(addprefix $(VIEWS_DIR)/,gds verilog lef lib spef sdc work logs check cases runtimes.txt sizes.txt source.sha256)
+	@mkdir -p $(addprefix $(VIEWS_DIR)/,gds verilog lef lib spef sdc work logs)
+	@sha256sum $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/final.gds > $(VIEWS_DIR)/source.sha256
+	$(call views_step,gds,cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/gds/$(DESIGN_TOP).gds)
+	$(call views_step,netlist_abstract_constraints,env VIEWS_DIR=$(VIEWS_DIR) $(run_layout) flow/write_views.tcl)
+	$(call views_step,spef_max,$(call views_spef,max))
+	$(call views_step,spef_min,$(call views_spef,min))
+	$(call views_step,liberty_slow,$(call views_liberty,slow))
+	$(call views_step,liberty_typical,$(call views_liberty,typical))
+	$(call views_step,liberty_fast,$(call views_liberty,fast))
+	@cd $(VIEWS_DIR) && ls -l $(VIEWS_FILES) | awk '{ printf "%-36s %10d bytes\n", $$9, $$5 }' | tee sizes.txt
+	@echo "views of $(FLOW_DIR) written to $(VIEWS_DIR)"
+
+# Read-back: the abstract against the routed layout, then the port timing of a top that holds the
+# block as its model against the flat timing of the routed layout, at each corner
+VIEWS_CHECK_OUT ?= $(VIEWS_DIR)/check
+
+# Largest difference in ps between the model's port timing and flat timing. Interpolation in the
+# model's slew and load tables leaves 12 ps at most on this block, and a model that is off by 25 ps
+# still leaves half of the 50 ps hold uncertainty between a hidden miss and silicon.
+VIEWS_BOUND_PS ?= 25
+VIEWS_ABSTRACT ?= $(VIEWS_DIR)/lef/$(DESIGN_TOP).lef
+VIEWS_LIBERTY_slow ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_slow).lib
+VIEWS_LIBERTY_typical ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_typical).lib
+VIEWS_LIBERTY_fast ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_fast).lib
+
+views_session = echo "views check: $(1) at $(2)"; env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$(1) VIEWS_CORNER=$(2) VIEWS_RC=$(views_rc_$(2)) \
+	VIEWS_ABSTRACT=$(VIEWS_ABSTRACT) VIEWS_LIBERTY=$(VIEWS_LIBERTY_$(2)) VIEWS_FIGURES=$(VIEWS_CHECK_OUT)/$(1)_$(2).txt \
+	$(run_layout) scripts/check_views.tcl > $(VIEWS_CHECK_OUT)/$(1)_$(2).log 2>&1 \
+	|| { grep -h '^FAIL' $(VIEWS_CHECK_OUT)/$(1)_$(2).log || tail -5 $(VIEWS_CHECK_OUT)/$(1)_$(2).log; echo "FAIL views: the $(1) session at $(2) failed"; false; }
+
+views-check:
+	@echo "== read-back of the views in $(VIEWS_DIR)"
+	@rm -rf $(VIEWS_CHECK_OUT) && mkdir -p $(VIEWS_CHECK_OUT)
+	@status=0; for file in $(VIEWS_FILES); do \
+	  if [ ! -s $(VIEWS_DIR)/$$file ]; then echo "FAIL views: $$file is missing or empty"; status=1; fi; done; \
+	if [ -s $(VIEWS_DIR)/source.sha256 ] && [ "$$(sha256sum $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/final.gds 2>/dev/null | cut -d' ' -f1)" = \
+	  "$$(cut -d' ' -f1 $(VIEWS_DIR)/source.sha256)" ]; then :; \
+	else echo "FAIL views: they were not written from the layout now in $(FLOW_DIR)"; status=1; fi; \
+	{ $(call views_session,abstract,slow) && grep -h '^abstract' $(VIEWS_CHECK_OUT)/abstract_slow.log; } || status=1; \
+	python3 scripts/check_spef.py $(VIEWS_DIR)/spef/$(DESIGN_TOP).nom.spef \
+	  $(foreach rc,max min,$(VIEWS_DIR)/spef/$(DESIGN_TOP).$(rc).spef:$(views_capacitance_$(rc))) || status=1; \
+	{ $(call views_session,route,slow) && grep -h '^route' $(VIEWS_CHECK_OUT)/route_slow.log; } || status=1; \
+	{ $(call views_session,physical,slow) && grep -h '^physical' $(VIEWS_CHECK_OUT)/physical_slow.log; } || status=1; \
+	$(foreach corner,$(VIEWS_CORNERS),$(foreach side,flat top netlist,$(call views_session,$(side),$(corner)) || status=1;)) \
+	python3 scripts/compare_views.py $(VIEWS_CHECK_OUT) --corners "$(VIEWS_CORNERS)" --bound-ps $(VIEWS_BOUND_PS) \
+	  --rst $(VIEWS_CHECK_OUT)/differences.rst || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL views: read-back of $(VIEWS_DIR)"; else echo "PASS views: read-back of $(VIEWS_DIR)"; fi; exit $$status
+
+# The check must fail on a slow Liberty with the clock-to-output arcs of one port 5% slower, and
+# on an abstract with one pin moved by a pitch and an obstruction on TopMetal2
+VIEWS_CASES := $(VIEWS_DIR)/cases
+views-selftest:
+	@echo "== views check on a Liberty with one arc scaled, and on a broken abstract"
+	@mkdir -p $(VIEWS_CASES)
+	@python3 tests/cases/scale_liberty_arc.py $(VIEWS_LIBERTY_slow) $(VIEWS_CASES)/scaled_arc.lib --pin 'client2_rsp_data[17]' --factor 1.05
+	@python3 tests/cases/break_abstract.py $(VIEWS_ABSTRACT) $(VIEWS_CASES)/broken.lef --pin 'dram_dq_out[17]'
+	@caught=0; \
+	scripts/own/expect_failure.sh scaled-arc $(VIEWS_CASES)/scaled_arc.log 'FAIL views: slow client2_rsp_data\[17\]: setup differs' \
+	  $(MAKE) --no-print-directory views-check VIEWS_CORNERS=slow VIEWS_LIBERTY_slow=$(VIEWS_CASES)/scaled_arc.lib \
+	  VIEWS_CHECK_OUT=$(VIEWS_CASES)/scaled_arc && caught=$$((caught + 1)); \
+	scripts/own/expect_failure.sh moved-pin $(VIEWS_CASES)/broken_abstract.log 'FAIL views: pin dram_dq_out\[17\]: the layout' \
+	  $(MAKE) --no-print-directory views-check VIEWS_CORNERS=slow VIEWS_ABSTRACT=$(VIEWS_CASES)/broken.lef \
+	  VIEWS_CHECK_OUT=$(VIEWS_CASES)/broken_abstract && caught=$$((caught + 1)); \
+	grep -h '^FAIL views: obstruction on TopMetal2' $(VIEWS_CASES)/broken_abstract.log && caught=$$((caught + 1)); \
+	echo "views self-test: $$caught of 3 faults caught"; test $$caught -eq 3
