@@ -26,6 +26,26 @@ check-floorplan-faults: $(PLACED_DB)
 	  else missed=$$((missed + 1)); echo "missed: $$message"; fi; done; \
 	echo "planted faults: $$caught caught, $$missed missed"; test $$missed -eq 0
 
+# Placed cells by origin in the final layout, and what each stage of the flow added. Each stage
+# database is listed in its own session, since a session holds one database; a missing one fails.
+CELL_DIR := $(BUILD)/cells
+CELL_LAYOUT ?= $(FLOW_DIR)/12_eco.odb
+CELL_STAGES := 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_global_route 9_detail_route 10_antenna 11_fill 12_eco
+
+.PHONY: cell-report
+cell-report:
+	@echo "== cells by origin in $(CELL_LAYOUT)"
+	@mkdir -p $(CELL_DIR)
+	@for stage in $(CELL_STAGES); do \
+	  CELL_LAYOUT=$(FLOW_DIR)/$$stage.odb CELL_LIST_OUT=$(CELL_DIR)/$$stage.cells $(run_layout) scripts/cell_report.tcl > $(CELL_DIR)/$$stage.log 2>&1 \
+	    || { grep -h '^FAIL' $(CELL_DIR)/$$stage.log || tail -3 $(CELL_DIR)/$$stage.log; exit 1; }; \
+	  grep -h '^listed' $(CELL_DIR)/$$stage.log; done
+	@CELL_LAYOUT=$(CELL_LAYOUT) CELL_NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v CELL_STAGE_LISTS="$(CELL_STAGES:%=$(CELL_DIR)/%.cells)" \
+	  $(run_layout) scripts/cell_report.tcl > $(CELL_DIR)/report.log 2>&1; status=$$?; \
+	sed -n '/^synthesized netlist/,$$p' $(CELL_DIR)/report.log | tee $(CELL_DIR)/report.txt; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CELL_DIR)/report.txt; then \
+	  grep -h '^FAIL' $(CELL_DIR)/report.log || { tail -5 $(CELL_DIR)/report.log; echo "FAIL cell report: the script did not run"; }; fi; exit $$status
+
 # Continuous integration: each step runs on, and the summary counts them
 SIGNOFF_CONFIG := signoff/hornblende_dmc.toml
 CI_STEPS := ci-signoff ci-place ci-equivalence ci-early check-floorplan check-floorplan-faults
