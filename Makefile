@@ -15,6 +15,7 @@ help:
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/own.mk
+-include scripts/doc.mk
 
 .PHONY: help
 
