@@ -286,8 +286,11 @@ integration notes.
 ``dram_rd_en`` is the OR of a register on the rising and a register on the
 falling edge of ``clk_mem``, so each setting is exact to 5 ns. Neither
 register is in the hold exception of the command outputs. ck never samples
-``dram_rd_en``, so each launch edge is timed to the pin with its own written
-exception.
+``dram_rd_en``, so it is budgeted against each ``clk_mem`` edge instead: it
+must change 0 to 2.5 ns after the edge at the mean clock arrival, which leaves
+the strobe gate half of each 5 ns step. Both registers and their OR are placed
+over the pin. The falling-edge register and the falling reference are the same
+edge, so the duty model's source latency is kept out of that one hold check.
 
 Read latency inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,10 +666,14 @@ block's pins.
      - bottom
      - ``dqs_rd`` of the lane, both edges
      - input delay 1.75 to 8.25 ns
-   * - command, address, output enables, ``dram_rd_en``
+   * - command, address, output enables
      - bottom, centre
      - ``ck``
      - 9 ns output delay
+   * - ``dram_rd_en``
+     - bottom, centre
+     - ``clk_mem``, both edges
+     - 0 to 2.5 ns output delay from the mean clock arrival
    * - scan
      - right
      - shift clocks
@@ -934,6 +941,50 @@ RTL freeze on. It runs the flow through global placement, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply, proves that netlist equal to the RTL, and runs the
 signoff early run and the floorplan CI check on the placed database.
+
+Mutants judged equivalent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and the runs must catch 26 and 14 of them. A mutant that no run
+catches is answered with a test, unless no input sequence at the ports tells
+it from the design, or it changes only what the interface leaves open. The
+survivors at RTL freeze are judged below. They are named by file, line and
+change, because each draw numbers its mutants afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - mutant
+     - judgement
+     - reason
+   * - ``dmc_cmd_gen.v`` line 106: ``distance != 6'd0`` stuck at 0 in the ``older`` call of ``cmd_drop``, so a stale descriptor is never dropped
+     - equivalent
+     - ``cmd_drop`` needs a descriptor at the command FIFO head whose ``seq`` is older than the slot being decided while ``link_ok`` is 1. The planner writes each descriptor through the announcement synchronizer and a fixed pipeline with no stall, 50 to 72 ns after m = 0 of slot s in the bench runs, against the deadline of slot s + 2 at 270 ns, and the FIFO always has room for it (assertion ``cmd_room``). The decision of its own slot therefore takes it. The link goes down only with a core reset or a memory reset, and both reset the two FIFO halves before the link is up again, so a descriptor of a slot decided with the link down is gone. ``cmd_drop`` is never 1. A late descriptor, which the drop guards against, would also set ``fault_skip`` and fail the assertion ``slot_not_skipped``.
+   * - ``dmc_cmd_gen.v`` line 365: ``link_ok`` stuck at 1 in ``pipe_expect <= ann_expect && link_ok``
+     - equivalent
+     - The two differ only when ``link_ok`` is 0 in m = 15 while ``ann_expect`` is 1, which needs ``link_ok`` = 1 in m = 14. ``flush_pending`` is then 0 in m = 15, and ``mem_up`` is still 1, because only the deferred reset (which needs ``flush_pending``) or a memory reset (which also resets the command generator) clears it. So ``link_ok`` falls in m = 15 only with ``core_down``, and ``flush_pending``, set at that edge, holds it at 0 from m = 0 until the deferred reset has ended, at m = 10 of a slot at the earliest. That clears ``pipe_expect`` in both before the decision at m = 14, where ``slot_expected`` also needs ``link_ok``.
+   * - ``dmc_cmd_gen.v`` line 260: ``cmd_count != 3'd0`` stuck at 1 as the load condition of ``head_q`` and ``head_matches``
+     - equivalent
+     - The mutant also loads both while the FIFO is empty. In the next cycle ``head_current`` is 0, because it is loaded from the same ``cmd_count != 0``, so ``head_held`` and ``descriptor_ready`` are 0. Every use of ``head_q`` needs one of them: ``cmd_drop``, the decision, the ACT address, ``exec_addr`` (used only for a READ or WRITE, which needs ``descriptor_ready``) and ``skip_candidate`` (copied to ``SKIP_ADDR`` only for a write skip, which needs it too).
+   * - ``dmc_client.v`` line 177: ``unplanned_count[3]`` stuck at 0 in client 2
+     - equivalent at ``QUEUE_DEPTH`` = 4
+     - ``req_ready_q`` is loaded from ``room_next``, so it is 1 only in a cycle in which the queue holds fewer than ``QUEUE_DEPTH`` entries, and an accepted request never takes ``unplanned_count`` + ``planned_count`` above ``QUEUE_DEPTH``. A pop moves an entry from unplanned to planned, and ``free_entry`` needs ``planned_count`` above 0. ``unplanned_count`` is therefore at most 4, and bit 3 is always 0. With ``QUEUE_DEPTH`` of 8 or more the count reaches 8, and the queue-full case of ``test=commit``, set to that depth, catches the mutant.
+   * - ``dmc_client.v`` line 177: ``fill_mixed`` without its reset in client 0
+     - equivalent
+     - ``fill_mixed`` is read only in ``final_mixed``, and only when ``beat_first`` is 0. The first registered beat of every burst has ``beat_index`` = 0, because ``fill_beat`` is reset to 0 and set to 0 by every write request, and ``wr_ready`` needs an accepted write request. That beat writes ``fill_mixed``, so its reset value is never read.
+   * - ``dmc_cmd_gen.v`` line 318: ``ann_valid`` without its reset, and ``ann_valid`` stuck at 1
+     - open in the interface
+     - After a memory reset (or from power-up) ``ann_valid`` is 1 instead of 0 until the first announcement, and from then on it is 1 in the design too. ``frame_wrap`` is then 0 at the first announcement, so it announces slot 1 of the reset table instead of slot 0. The frame runs one slot earlier against the end of initialization (the first REF of the frame comes one slot sooner after EMRS), and a commit already pending then applies after that short first frame instead of at once. The interface fixes neither the frame phase against the initialization nor the frame start at which a commit pending at the end of initialization applies. The short frame cannot be told from a full frame whose slot 0 (client 0) was announced idle because the link was not yet up, and the reference model accepts every frame phase at the first slot after initialization. Refresh spacing, one burst per slot and the latency bounds hold for both, and a commit still takes effect at a frame start.
+   * - ``dmc_cmd_gen.v`` line 512: ``dram_cs_n`` stuck at 0
+     - open in the interface, and no device sees it
+     - The design drives ``dram_cs_n`` = 1 only from the assertion of the memory reset to the first ``clk_mem`` edge after the reset synchronizer releases it, which loads a NOP (``dram_cs_n`` = 0) together with ``dram_cke`` = 1. The same reset holds ck at 0, and ck first rises one edge later, so no ck rising edge samples ``dram_cs_n`` while the two differ, and ``dram_cke`` is 0 throughout. The interface defines the command pins only at ck rising edges and gives no level during reset.
+
+Checks of two things that the interface does not define would catch the
+last three: the frame phase after initialization, and the level of
+``dram_cs_n`` during a memory reset. If the interface comes to define either,
+add its check to ``test=reset_mem``.
 
 RTL freeze record
 -----------------
