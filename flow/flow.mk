@@ -52,7 +52,7 @@ endef
 $(eval $(call layout_stage,2_floorplan,$(SYNTH_DIR)/$(DESIGN_TOP).v $(CONSTRAINTS),flow/floorplan.tcl))
 $(eval $(call layout_stage,3_pdn,$(FLOW_DIR)/2_floorplan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,4_scan,$(FLOW_DIR)/3_pdn.odb,flow/scan_swap.tcl))
-$(eval $(call layout_stage,5_global_place,$(FLOW_DIR)/4_scan.odb flow/scan_stitch.tcl $(CONSTRAINTS),flow/global_place.tcl))
+$(eval $(call layout_stage,5_global_place,$(FLOW_DIR)/4_scan.odb flow/scan_stitch.tcl flow/lanes.tcl $(CONSTRAINTS),flow/global_place.tcl))
 $(eval $(call layout_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb $(CONSTRAINTS),flow/detail_place.tcl))
 $(eval $(call layout_stage,7_cts,$(FLOW_DIR)/6_detail_place.odb $(CONSTRAINTS),flow/cts.tcl))
 $(eval $(call layout_stage,8_global_route,$(FLOW_DIR)/7_cts.odb $(CONSTRAINTS),flow/global_route.tcl))
@@ -74,9 +74,11 @@ layout: $(FLOW_DIR)/12_eco.odb
 gds: $(FLOW_DIR)/final.gds
 FORCE:
 
-# Picture of the final layout, drawn by KLayout from the GDS
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
-	klayout -zz -r flow/picture.py -rd gds_in=$(FLOW_DIR)/final.gds -rd png_out=$@ > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+# Floorplan picture, drawn by KLayout from the final DEF, which the ECO stage writes
+# KLayout runs with its Qt platform offscreen rather than with -zz, because the labels need Qt's fonts.
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/12_eco.odb $(wildcard $(FLOW_DIR)/final.def) flow/picture.py
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call run_step,picture,env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture.py -rd design_def=$(FLOW_DIR)/final.def -rd png_out=$@)
 
 .PHONY: picture
 picture: $(FLOW_DIR)/layout.png

@@ -9,14 +9,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Take out the synthesis buffers, which were chosen before the cells had places
 remove_buffers
 
+# Build the lane launch structure and the read window over their pins
+source flow/lanes.tcl
+set launch_flops {}
+set launch_clock_cells {}
+for {set lane 0} {$lane < 9} {incr lane} {
+    lassign [build_lane_launch $lane] flops clock_cells
+    lappend launch_flops {*}$flops
+    lappend launch_clock_cells {*}$clock_cells
+}
+build_read_window
+
 # Place, then stitch the scan chains by the placement
 global_placement -density $placement_density -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
+finish_lane_launch $launch_flops $launch_clock_cells
 
 # Put a buffer at every port, then repair slew, capacitance and fanout on the placed wires. The test inputs are held by case
 # analysis, so -case_ports is needed to buffer their nets.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+adopt_port_buffers
 repair_design -case_ports
 check_constraints
 report_slack "global placement"

@@ -58,3 +58,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set scan_exclude {*.stage1_q*}
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set fence_adopt_distance 60.0
+
+# Lane launch structure
+set lane_launch_flop sg13g2_sdfrbpq_2
+set lane_port_buffer sg13g2_buf_4
+set lane_clock_leaf sg13g2_buf_4
+# Inverter sizes centre the write window: with inv_4 throughout, the strobe clock arrived 0.12 ns
+# after the data clock at the slow corner. These sizes left under 15 ps at both corners.
+set lane_clock_inverter sg13g2_inv_1
+set lane_strobe_inverter sg13g2_inv_2
+set lane_scan_buffer sg13g2_buf_1
