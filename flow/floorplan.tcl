@@ -21,20 +21,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized area: cells %.0f um2, SRAMs %.0f um2" $cell_area $macro_area]
 
-# Size the outline from the utilization target, with the aspect ratio on the die
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $die_margin * ($aspect_ratio + 1.0)}]
-set c [expr {4.0 * $die_margin * $die_margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
+# Fix the outline of the RTL freeze, and report the utilization that it gives
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-set core_width [expr {ceil(($aspect_ratio * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-puts [format "outline %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+puts [format "outline %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" $die_width $die_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,8 +1,9 @@
 # Flow settings
 
 # Floorplan
-set utilization 0.53
-set aspect_ratio 1.6
+# Outline fixed at RTL freeze, from 53% utilization at 1.6:1
+set die_width 1937.28
+set die_height 1213.38
 set die_margin 10.0
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_edge_margin 20.0

@@ -17,7 +17,8 @@ proc pass {message} { puts "pass $message" }
 
 # Targets of the specification, section Floorplan
 set target_utilization 0.53
-set target_aspect 1.6
+set target_die_area 2350660.0
+set target_aspect {1.59 1.61}
 set target_halo 8.0
 set target_lane_density 0.60
 set target_top_layer Metal5
@@ -26,8 +27,7 @@ set target_chains 16
 
 # Flow settings against the targets
 puts "checking the flow settings"
-foreach {name value target} [list utilization $utilization $target_utilization aspect_ratio $aspect_ratio $target_aspect \
-        sram_halo $sram_halo $target_halo lane_region_density $lane_region_density $target_lane_density \
+foreach {name value target} [list sram_halo $sram_halo $target_halo lane_region_density $lane_region_density $target_lane_density \
         max_routing_layer $max_routing_layer $target_top_layer scan_chains $scan_chains $target_chains] {
     if {$value ne $target && !([string is double $value] && [string is double $target] && $value == $target)} {
         fail "setting $name is $value, the specification asks for $target"
@@ -43,7 +43,9 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
-if {abs($aspect - $target_aspect) > 0.01 * $target_aspect} { fail [format "die aspect %.3f, not %.1f" $aspect $target_aspect] } else { pass [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect] }
+lassign $target_aspect aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} { fail [format "die aspect %.3f, outside %.2f to %.2f" $aspect $aspect_low $aspect_high] } else { pass [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect] }
+if {$die_width * $die_height > $target_die_area} { fail [format "die area %.0f um2, above %.0f" [expr {$die_width * $die_height}] $target_die_area] } else { pass [format "die area %.0f um2" [expr {$die_width * $die_height}]] }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
