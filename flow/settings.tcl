@@ -50,6 +50,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.3
 set hold_margin 0.1
+set sram_clock_advance 0.9
+set sram_clock_buffer_delay 0.15
+set max_fanout 8
 set setup_margin 0.1
 
 # Fill, without decap cells
