@@ -8,8 +8,14 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Time the routed wires
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+# Time the routed wires. The extraction reaches the timer only through a SPEF.
+proc time_routed_wires {name} {
+    global platform flow_dir
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $flow_dir/logs/$name.spef
+    foreach corner {slow fast} { read_spef -corner $corner $flow_dir/logs/$name.spef }
+}
+time_routed_wires routed
 report_slack "routed"
 
 # Repair on the routed design and route only what changed. Edits in eco/, if any, run first.
@@ -19,7 +25,11 @@ foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
     puts "eco: applying $edit"
     source $edit
 }
-repair_design
+# Repair capacitance and slew on the extracted wires, then time on global-route estimates, since
+# the nets that the repairs add have no extracted wires. The margin covers the extraction's nominal
+# capacitance against the 12% more of sign-off's slow corner.
+repair_design -cap_margin $cap_margin
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 adopt_into_fences
@@ -36,7 +46,7 @@ detailed_route -output_drc $flow_dir/logs/eco_route_drc.rpt -verbose 0
 filler_placement $fill_cells
 global_connect
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+time_routed_wires eco
 report_slack "after the ECO"
 save_stage 12_eco
 write_def $flow_dir/final.def

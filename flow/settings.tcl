@@ -53,6 +53,7 @@ set hold_margin 0.1
 set sram_clock_advance 0.9
 set sram_clock_buffer_delay 0.15
 set max_fanout 8
+set cap_margin 15
 set setup_margin 0.1
 
 # Fill, without decap cells
