@@ -62,14 +62,16 @@ proc tie_cell {master} {
 # command gives them, as the stage databases show: ports buffered at global placement are named
 # input and output, repair_design names fanout, load_slew and max_cap, setup repair names rebuffer,
 # hold repair names hold, the tree builder names clkbuf and clone, and the edits in eco/ name eco.
-# The lane launch structure names its port buffers lane*_out_* and read_window_out, and its clock
-# cells lane*_launch_clock*.
+# The lane launch structure names its port buffers lane*_out_* and read_window_out, its clock
+# cells lane*_launch_clock* and the buffers of its scan connections *_scan. The tree stage names
+# the early SRAM clock buffers after their SRAM, and setup repair names remapped gates remap.
 set origins {
     logic "synthesized logic"
     register "synthesized registers"
     sram "SRAMs"
     clock_tree "clock tree buffers and inverters"
     port_buffer "port buffers"
+    lane_scan "lane launch scan buffers"
     repair_design "slew, capacitance and fanout buffers"
     setup_repair "setup repair cells"
     hold "hold cells"
@@ -86,10 +88,11 @@ proc origin {name master} {
     if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} { return fill }
     if {[$master getType] eq "CORE_ANTENNACELL"} { return antenna }
     if {[tie_cell $master]} { return tie }
-    if {[regexp {^(clkbuf_|clone_\d+_|lane\d_launch_clock)} $name]} { return clock_tree }
+    if {[regexp {^(clkbuf_|clone_\d+_|lane\d_launch_clock)} $name] || [regexp {^u_sram_\w+_clock$} $name]} { return clock_tree }
+    if {[regexp {^u_wr_lane\d_\w+_scan$} $name]} { return lane_scan }
     if {[regexp {^((input|output)\d+|lane\d_out_.+|read_window_out)$} $name]} { return port_buffer }
     if {[regexp {^(fanout|load_slew|max_cap)\d+$} $name]} { return repair_design }
-    if {[regexp {^rebuffer\d+$} $name]} { return setup_repair }
+    if {[regexp {^(rebuffer|remap)\d+$} $name]} { return setup_repair }
     if {[regexp {^hold\d+$} $name]} { return hold }
     if {[string match eco_* $name]} { return eco }
     if {[dict exists $synthesized [string map {\\ ""} $name]]} {
