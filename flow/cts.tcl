@@ -13,15 +13,21 @@ set_propagated_clock [all_clocks]
 
 # Clock each SRAM early from an upper level of its tree. Its input hold times at the slow corner
 # (0.9 ns on the data pins) exceed the delay from the launching registers, which took about 600
-# hold buffers when it was clocked with them, and its inputs have over 4 ns of setup slack.
+# hold buffers when it was clocked with them, and its inputs have over 4 ns of setup slack. The
+# advance stops where the SRAM would open the clock's skew beyond its budget.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set early 0
+set latest_register 0.0
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} continue
+    set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
+}
 set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq $sram_master} { set inst } else continue }]
 foreach sram $srams {
     set clock_pin [$sram findITerm A_CLK]
     set sram_arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
-    set target [expr {$sram_arrival - $sram_clock_advance}]
+    set target [expr {max($sram_arrival - $sram_clock_advance, $latest_register - $sram_clock_skew)}]
     set net [$clock_pin getNet]
     set best ""
     set best_error 1e9

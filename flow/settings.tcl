@@ -52,6 +52,8 @@ set cts_max_skew 0.3
 set hold_margin 0.1
 set sram_clock_advance 0.9
 set sram_clock_buffer_delay 0.15
+# Skew of the SRAM clock pins against the latest register, inside the 0.6 ns clk_core skew limit
+set sram_clock_skew 0.45
 set max_fanout 8
 set cap_margin 15
 set setup_margin 0.1
