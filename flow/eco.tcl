@@ -36,9 +36,11 @@ adopt_into_fences
 detailed_placement
 
 # Repair again the nets that legalization stretched, since hold buffers beside the SRAM pins
-# can find room only far away
+# can find room only far away, and hold once more, since those repairs change the paths into the
+# SRAMs (trial x6 missed hold at an SRAM data pin by 3 ps at sign-off)
 estimate_parasitics -global_routing
 repair_design
+repair_timing -hold -hold_margin $hold_margin
 adopt_into_fences
 detailed_placement
 global_route -end_incremental
