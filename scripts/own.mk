@@ -170,3 +170,15 @@ own-selftest-latency: | $(OWN_DIR)/cases
 	@echo "== latency check with the measured responses delayed by a cycle"
 	@$(OWN_EXPECT) delayed-response $(OWN_DIR)/cases/delayed_response.log "FAIL latency: worst 5 core cycles" \
 	  $(OWN_LATENCY_SIM) --log $(OWN_DIR)/cases/delayed_response_sim.log --plusarg own_delay_response
+
+# Launch paths of every write lane by part (clock, clock to output, cells, wires), at both corners,
+# on the router's nominal extraction of the layout; a report for the run records, not a check
+.PHONY: lane-paths
+lane-paths: | $(OWN_DIR)
+	@echo "== write launch paths of $(OWN_LAYOUT)"
+	@OWN_LAYOUT=$(OWN_LAYOUT) OWN_SPEF=$(OWN_DIR)/lane_paths.spef $(run_layout) $(OWN_SCRIPTS)/extract.tcl > $(OWN_DIR)/lane_paths_extract.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/lane_paths_extract.log; exit 1; }
+	@for corner in slow fast; do OWN_CORNER=$$corner OWN_LAYOUT=$(OWN_LAYOUT) OWN_SPEF=$(OWN_DIR)/lane_paths.spef \
+	  $(run_layout) $(OWN_SCRIPTS)/lane_paths.tcl > $(OWN_DIR)/lane_paths_$$corner.log 2>&1 || { tail -5 $(OWN_DIR)/lane_paths_$$corner.log; exit 1; }; done
+	@grep -h '^dram_' $(OWN_DIR)/lane_paths_slow.log $(OWN_DIR)/lane_paths_fast.log > $(OWN_DIR)/lane_paths.txt
+	@$(OWN_PYTHON) $(OWN_SCRIPTS)/lane_paths_table.py $(OWN_DIR)/lane_paths.txt
