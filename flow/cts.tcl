@@ -45,7 +45,7 @@ foreach sram $srams {
     if {$best eq ""} { error "no tree level to clock [$sram getName] from" }
     set name [$sram getName]_clock
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffer] [regsub -all {[^A-Za-z0-9_]} $name _]]
-    set buffer_net [odb::dbNet_create $block [$buffer getName]]
+    set buffer_net [odb::dbNet_create $block [$buffer getName]_net]
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm X] connect $buffer_net

@@ -144,7 +144,7 @@ proc build_lane_launch {lane} {
     set strobe [lindex $flops [lsearch -glob $ports "dram_dqs_wr*"]]
     set clock_net [[$strobe findITerm CLK] getNet]
     set leaf [make_cell $lane_clock_leaf lane${lane}_launch_clock]
-    set leaf_net [odb::dbNet_create $block lane${lane}_launch_clock]
+    set leaf_net [odb::dbNet_create $block lane${lane}_launch_clock_net]
     [$leaf findITerm A] connect $clock_net
     [$leaf findITerm X] connect $leaf_net
     set centre [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
@@ -157,7 +157,7 @@ proc build_lane_launch {lane} {
     set clock_cells [list $leaf]
     foreach part $parts index {0 1} {
         set inverter [make_cell $lane_clock_inverter lane${lane}_launch_clock_data$index]
-        set net [odb::dbNet_create $block lane${lane}_launch_clock_data$index]
+        set net [odb::dbNet_create $block lane${lane}_launch_clock_data${index}_net]
         [$inverter findITerm A] connect $leaf_net
         [$inverter findITerm Y] connect $net
         set sum 0.0
@@ -173,11 +173,11 @@ proc build_lane_launch {lane} {
         lappend clock_cells $inverter
     }
     set first [make_cell $lane_strobe_inverter lane${lane}_launch_clock_strobe0]
-    set first_net [odb::dbNet_create $block lane${lane}_launch_clock_strobe0]
+    set first_net [odb::dbNet_create $block lane${lane}_launch_clock_strobe0_net]
     [$first findITerm A] connect $leaf_net
     [$first findITerm Y] connect $first_net
     set second [make_cell $lane_strobe_inverter lane${lane}_launch_clock_strobe1]
-    set second_net [odb::dbNet_create $block lane${lane}_launch_clock_strobe1]
+    set second_net [odb::dbNet_create $block lane${lane}_launch_clock_strobe1_net]
     [$second findITerm A] connect $first_net
     [$second findITerm Y] connect $second_net
     set clock_pin [$strobe findITerm CLK]
@@ -258,7 +258,7 @@ proc finish_lane_launch {flops clock_cells} {
         set scan_loads [lmap iterm [$q_net getITerms] { if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set iterm } else continue }]
         set name [regsub -all {[^A-Za-z0-9_]} [$flop getName] _]
         set buffer [make_cell $lane_scan_buffer ${name}_scan]
-        set scan_net [odb::dbNet_create $block ${name}_scan]
+        set scan_net [odb::dbNet_create $block ${name}_scan_net]
         [$buffer findITerm A] connect $q_net
         [$buffer findITerm X] connect $scan_net
         foreach load $scan_loads {
