@@ -55,15 +55,18 @@ proc make_cell {master_name name} {
     return $inst
 }
 
-# Insert a buffer between a net's driver and a port, and return it
+# Insert a buffer between a net's driver and a port, and return it. The port keeps its net, whose
+# name the netlist gives the port, and the driver moves to a new net.
 proc buffer_port {port_name master_name name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port_name]
-    set net [$bterm getNet]
+    set port_net [$bterm getNet]
     set buffer [make_cell $master_name $name]
-    set port_net [odb::dbNet_create $block ${name}_port]
-    $bterm disconnect
-    $bterm connect $port_net
+    set net [odb::dbNet_create $block ${name}_in]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $port_net
     return $buffer
