@@ -70,7 +70,10 @@ foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
             lassign [$inst getLocation] x y
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
             $inst setLocation [expr {$x + $shift}] $y
+            $inst setPlacementStatus $status
         }
     }
 }
