@@ -216,6 +216,10 @@ for name, (master, x, y, orient) in components.items():
     top = re.split(r"[./]", name)[0]
     if top.startswith("u_"):
         prefix = top.rstrip("0123456789")
+        # Cells that the flow adds beside a unit's register carry its flattened name (u_wr_lane0_...)
+        flattened = re.match(r"(u_[a-z_]+?)\d+_", top)
+        if prefix not in unit_of_prefix and flattened:
+            prefix = flattened.group(1)
         if prefix not in unit_of_prefix:
             unknown[prefix] += 1
         else:
