@@ -81,6 +81,27 @@ router's extraction. The records below the table give the cause and fix.
      - 44,819
      - as r05
 
+   * - trials x1 to x8
+     - working tree, 1d2e4eb to 4d03819
+     - routed; timing, clocks and electrical sign-off only
+     - see record r07
+     - 0
+     - see record r07
+     - 0
+     - not run
+     - 44,415 to 45,728
+     - see record r07
+   * - r07_closure
+     - 4d03819
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.227 (output setup, dram_ba[0]); +0.650 register paths
+     - 0
+     - +0.070 (shift); +0.079 func
+     - 0
+     - 0
+     - 44,908
+     - 876,750 cells + 559,083 SRAMs
+
 Records
 -------
 
@@ -90,3 +111,4 @@ Records
    r02_depth4_placed
    r03_first_signoff
    r04_r06_signoff
+   r07_closure
