@@ -13,50 +13,73 @@ being merged or scrubbed.
 
 ![layout](doc/layout.png)
 
-The routed layout of run r05 (Metal2 to Metal4 and the SRAM outlines),
-drawn by `make picture` (`flow/picture.py`). The SRAMs stand in two columns
-of three rows around the central spine; the lanes sit along the bottom edge.
+The signed-off layout of run r07, drawn from its DEF by `make picture`
+(`flow/picture.py`). The six SRAMs stand in two columns of three rows on
+either side of the central spine, pin edges dark. The nine lane fences and
+the command fence sit along the bottom edge, under their pins. Cells are
+coloured by the unit they belong to, and the clock trees are drawn over
+them: clk_core enters at the top and spreads from the spine, clk_mem enters
+under the command fence and runs along the lanes, and each lane's read strobe
+tree stays by its own pins.
 
 ## Status
 
-The block is not signed off. The last whole sign-off run (r05, commit
-5c1e7a7) passed every check but two: its shift-mode setup, which a constraint
-fix at commit 93253a9 cleared (timing-only run r06), and the output setup of
-``dram_rd_en``, which stands open in `signoff/pending` with two misses of the
-project's own checks. RTL freeze is declared at commit 2d25e27 with
-``QUEUE_DEPTH`` = 4 and the outline 1937.28 x 1213.38 um (specification,
-section RTL freeze record). Figures below come from
-r05 and r06 unless a row names another run; `runs/` has the table and records.
+The block is signed off. `make signoff` on a clean checkout of commit
+4d03819, with `build/` emptied, ended in `SIGNOFF PASS hornblende_dmc`
+(run r07, recorded in `runs/signoff.csv`), and every project check passed
+(`own checks: 7 passed, 0 failed`), as did the read-back of the hand-off
+views. `signoff/pending` is empty. The figures below are from r07 unless a
+row says otherwise; `runs/` holds the run table and the record of each run.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, func, slow / typ / fast (register paths) | 0 ns | met | r06 |
-| setup at ``dram_rd_en`` (falling-edge window register) | 0 ns | **-5.28 / -5.22 / -5.20 ns, open** | r06 |
-| setup, shift, slow | 0 ns | +0.647 ns | r06 |
-| hold, func, slow / typ / fast | 0 ns | +0.123 / +0.056 / +0.025 ns | r06 |
-| hold, shift, slow / typ / fast | 0 ns | +0.266 / +0.150 / +0.082 ns | r06 |
-| clk_core insertion, skew | 2.7 ns, 0.6 ns | 1.815 ns, 0.430 ns | own clocks check, r05 layout |
-| clk_mem insertion, skew | 2.7 ns, 0.5 ns | 1.570 ns, 0.170 ns | same |
-| dqs_rd insertion, skew within a lane | 1.0 ns, 0.2 ns | 0.878 ns, 0.149 ns (worst lane) | same |
-| write DQ/DM offset against DQS, both corners | +-1.0 ns | **-1.001 to +0.896 ns, open (lane 0)** | own lane check |
-| corrected data at the port after the read crossing | 4 core cycles | 4 cycles (384 beats) | own latency check |
-| static IR drop per rail, at the SoC feed points | 3% | 0.10% (1.22 mV, VDD) | r05 |
-| current density against the LEF's DC limits | 100% | **25.0% of matched segments; check fails on unmatched ones, open** | own current check |
-| utilization of the outline | 53% | 53.00% (1.6:1, 1937.28 x 1213.38 um) | own utilization check |
-| lane regions | 60% dense at most | 40.7% (lane 2) | same |
-| placed cells (planned 31,000; ceiling 62,000) | 62,000 | 44,819 placed (31,175 synthesized logic cells) (QUEUE_DEPTH 4, the smallest accepted) | r05 |
-| sustained workload, client slots used | 100% | 100% | testbench, r05 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% lines, 98.2% branches; 27 of 30 and 15 of 20 | r05 |
-| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna, 0 router violations | r05 |
-| power on the workload (typical) | none | 41.1 mW | r05 |
+| target | limit | measured in r07 |
+|---|---|---|
+| setup, func, slow / typ / fast (all endpoints) | 0 ns | +0.227 / +0.267 / +0.293 ns |
+| setup, shift, slow | 0 ns | +2.609 ns |
+| hold, func, slow / typ / fast | 0 ns | +0.276 / +0.164 / +0.079 ns |
+| hold, shift, fast (output hold) | 0 ns | +0.070 ns |
+| `dram_rd_en` against each clk_mem edge | 0 to 2.5 ns | met at every corner |
+| clk_core insertion, skew | 2.7 ns, 0.6 ns | 1.955 ns, 0.563 ns (own clocks check) |
+| clk_mem insertion, skew | 2.7 ns, 0.5 ns | 1.713 ns, 0.289 ns |
+| dqs_rd insertion, skew within a lane | 1.0 ns, 0.2 ns | 0.870 ns, 0.132 ns (worst lane) |
+| write DQ/DM offset against DQS, both corners | ±1.0 ns | -0.797 to +0.793 ns (slow), -0.63 to +0.62 ns (fast) |
+| corrected data at the port after the read crossing | 4 core cycles | 4 cycles (384 beats) |
+| static IR drop per rail, at the SoC feed points | 3% | 0.085% VDD (1.02 mV), 0.075% VSS |
+| current density against the LEF's DC limits | 100% | 26.0% (worst of 520,359 segments) |
+| outline (area, width/height) | 2,350,660 um², 1.59 to 1.61 | 2,350,657 um², 1.597 (1937.28 x 1213.38 um) |
+| utilization of the outline, lane regions | 53%, 60% dense at most | 53.06%, 43.5% (lane 7) |
+| placed cells (planned 31,000; ceiling 62,000) | 62,000 | 44,908 (33,615 synthesized; breakdown in record r07) |
+| sustained workload, client slots used | 100% | 100% |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4%, 98.2%; 27 of 30 and 15 of 20 |
+| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna, 0 router violations |
+| scan | 16 chains | 16 chains flushed, longest 1,421 cycles |
+| power on the workload (typical) | none | 41.0 mW |
 
-Open work, in order: the read window's falling-edge register against the
-limits' 9 ns output delay to ck (the limit does not fit a signal that ck never
-samples, see the design review table, second review case 4); the 1 ps write
-offset miss of lane 0; the current-density check's unmatched segments; the
-hand-off views that the flow does not write yet (LEF abstract, Liberty and
-SPEF).
-The tool versions and which tool runs each step are in `tools/README.rst`.
+Left as they are, each with its reason in record r07: the eight surviving
+mutants, argued in the specification (section Mutants judged equivalent);
+most SRAM hold cells, since the SRAM clock advance that would remove them is
+bounded by the clk_core skew limit; the command generator's place beside the
+APB registers in the top band rather than in the bottom band of the plan.
+
+## Release 1.0
+
+Release 1.0 is the layout that r07 signed off, at commit 4d03819. It was
+signed off against the locked limits in `signoff/hornblende_dmc.limits.toml`
+(kit ihp-sg13g2, corners slow 1.08 V 125 C, typical and fast, modes func and
+shift) with the configuration `signoff/hornblende_dmc.toml`. `make signoff`
+at that commit rebuilds it and its views:
+
+| view | file under `build/views/` |
+|---|---|
+| GDS | `gds/hornblende_dmc.gds` |
+| netlist for timing, and with VDD and VSS | `verilog/hornblende_dmc.v`, `verilog/hornblende_dmc.pg.v` |
+| LEF abstract | `lef/hornblende_dmc.lef` |
+| Liberty, one per corner | `lib/hornblende_dmc_slow_1p08V_125C.lib`, `_typ_1p20V_25C.lib`, `_fast_1p32V_m40C.lib` |
+| SPEF, max, nominal and min RC | `spef/hornblende_dmc.max.spef`, `.nom.spef`, `.min.spef` |
+| SDC, func and shift | `sdc/hornblende_dmc_func.sdc`, `sdc/hornblende_dmc_shift.sdc` |
+
+`doc/integration.rst` tells the integrator how to use them, and what the
+Liberty model leaves out. The verdict lines of `signoff run --release` are
+in record r07.
 
 ## Documents
 
@@ -65,7 +88,7 @@ The tool versions and which tool runs each step are in `tools/README.rst`.
 | `doc/specification.rst` | the specification: clocks, slot frame, hazards, resets, budgets, floorplan, verification plan |
 | `doc/interface.rst` | ports, registers and what is seen at them |
 | `doc/microarchitecture.rst` | units and the signals between them |
-| `doc/integration.rst` | pin order, strobe gating, calibration, power feed, hand-off views |
+| `doc/integration.rst` | pin order, clocks, strobe gating, calibration, power feed, scan, views and the lane table |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/protocol_model.rst` | the Murphi models of the slot protocol and the planner |
 | `runs/` | the run table and a record of each run that decided something |
@@ -73,16 +96,22 @@ The tool versions and which tool runs each step are in `tools/README.rst`.
 
 ## Building
 
-The repository builds from its own checkout with the tools installed on the
-machine (see `tools/README.rst`), the IHP SG13G2 PDK in `$PDK_ROOT` and the
-sign-off command `signoff`, which the project needs for every check it
+The repository builds from its own checkout. It needs the tools listed in
+`tools/README.rst` (synthesis, the router, the simulator, the equivalence
+checker, KLayout and OpenROAD's flow platform files in `$FLOW_HOME`), the
+IHP SG13G2 PDK in `$PDK_ROOT`, Python 3, and
+the sign-off command `signoff`, which the project needs for every check it
 states. `build/` holds every result and can be a link to a cache folder.
+Each flow stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
-| `make bench` | the twelve testbench runs on the RTL |
-| `make unit` | unit tests of the core datapath, the planner and the memory side |
+| `make ci` | the test command: sign-off of the lock, design, testbench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check with its planted faults |
+| `make bench`, `make unit` | the twelve testbench runs on the RTL, and the unit tests |
 | `make model` | the Murphi models (outside CI) |
-| `make place`, `make route`, `make gds` | the flow up to each stage; a stage is redone when the content of its inputs changes |
-| `make signoff` | the whole level from a clean checkout to GDS, the sign-off command and the project's own checks |
+| `make place`, `make route`, `make gds` | the flow up to each stage |
+| `make signoff` | the whole level: GDS, the sign-off command, the project's own checks, the views and their read-back (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make views`, `make views-check` | the hand-off views of the routed layout, and their read-back |
+| `make own-checks` | the project's own checks: scan shift, reset, read latency, clocks, lanes, current density, utilization |
+| `make cell-report`, `make lane-paths` | placed cells by origin, and the write launch paths by part |
+| `make doc-tables`, `make picture` | the generated tables of the integration notes, and the layout picture |
