@@ -10,8 +10,10 @@ moves exactly one 64-byte burst, and a slot table set over APB decides which
 client, refresh or scrub owns each slot. The latency of every client then
 follows from the table alone.
 
-The block is built in IHP SG13G2 as one flat block of about 31,000 placed
-cells and six 256x64 SRAMs. The interface document gives the ports, the
+The block is built in IHP SG13G2 as one flat block of 44,908 placed cells
+(33,615 of them from synthesis, the rest port, clock-tree, repair and tie
+cells) and six 256x64 SRAMs, as signed off in run r07. The first plan of
+about 31,000 placed cells counted the synthesized logic alone. The interface document gives the ports, the
 registers and the ordering rules seen by a client. The microarchitecture
 document fixes the units and the signals between them. This specification
 derives the timing figures that both documents quote, and you should read it
@@ -1008,6 +1010,8 @@ failing test, named in its commit.
      - 1937.28 x 1213.38 um, core 1917.12 x 1190.70 um
    * - placed cells and cell area (r05)
      - 44,819 and 879,051 um2, 63.0% of the core with the SRAMs
+   * - placed cells and cell area (r07, the signed-off layout)
+     - 44,908 and 876,750 um2, of which 1,203 hold cells; record r07 breaks them down by origin
    * - testbench
      - 12 runs pass, slot use 100%
    * - coverage
