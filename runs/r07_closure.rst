@@ -321,12 +321,28 @@ in the project at the same commit, ``signoff run --only lock`` passed.
 
 The views of the same build passed their read-back: every port of the
 Liberty model within 15 ps of flat timing at each corner (bound 25 ps), the
-abstract equal to the layout pin by pin. The release run is below.
+abstract equal to the layout pin by pin.
+
+Release run
+-----------
+
+``signoff run signoff/hornblende_dmc.toml -j 8 --release`` on the same build
+and checkout, after r07 had been recorded, ended::
+
+    PASS  drc          3 of 3 items passed, 1032 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS hornblende_dmc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal those of r07. The DRC of r07 itself ran the kit's deck with
+its extra rules (862 rules, 2,542 s), also with 0 violations. A clean clone
+of the project at the commit that records r07 then passed ``.ci/run`` (6 of 6
+steps, 15 m 52 s), and ``make own-selftest`` on the r07 layout caught all 7
+planted faults.
 
 Not checked or open
 -------------------
 
-* ``signoff run --release``: see the next section.
 * The eight surviving mutants are argued in the specification (section
   Mutants judged equivalent). Two of the arguments rest on written reasoning
   alone, since their proofs did not finish in 25 minutes.

@@ -78,8 +78,9 @@ at that commit rebuilds it and its views:
 | SDC, func and shift | `sdc/hornblende_dmc_func.sdc`, `sdc/hornblende_dmc_shift.sdc` |
 
 `doc/integration.rst` tells the integrator how to use them, and what the
-Liberty model leaves out. The verdict lines of `signoff run --release` are
-in record r07.
+Liberty model leaves out. `signoff run --release` on the same build ended in
+`SIGNOFF PASS hornblende_dmc: 29 passed`; its verdict lines are in record
+r07.
 
 ## Documents
 
