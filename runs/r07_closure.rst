@@ -336,7 +336,7 @@ and checkout, after r07 had been recorded, ended::
 
 Its figures equal those of r07. The DRC of r07 itself ran the kit's deck with
 its extra rules (862 rules, 2,542 s), also with 0 violations. A clean clone
-of the project at the commit that records r07 then passed ``.ci/run`` (6 of 6
+of the project at commit 02a3445 then passed ``.ci/run`` (6 of 6
 steps, 15 m 52 s), and ``make own-selftest`` on the r07 layout caught all 7
 planted faults.
 
