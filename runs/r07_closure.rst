@@ -157,7 +157,61 @@ the slow corner, with the strobe inside that spread:
      - 1.981
      - 1
 
-The lane table of every lane at both corners is in the integration notes.
+.. list-table:: Write offset of each lane against DQS (ns), own lane check with sign-off parasitics
+   :header-rows: 1
+
+   * - lane
+     - r05, slow
+     - r05, fast
+     - r07, slow
+     - r07, fast
+   * - 0
+     - -1.00 to +0.70
+     - -0.73 to +0.55
+     - -0.78 to +0.76
+     - -0.62 to +0.60
+   * - 1
+     - -0.93 to +0.75
+     - -0.71 to +0.56
+     - -0.79 to +0.75
+     - -0.62 to +0.60
+   * - 2
+     - -0.93 to +0.76
+     - -0.70 to +0.57
+     - -0.78 to +0.75
+     - -0.62 to +0.60
+   * - 3
+     - -1.00 to +0.75
+     - -0.72 to +0.57
+     - -0.76 to +0.79
+     - -0.61 to +0.62
+   * - 4
+     - -0.95 to +0.84
+     - -0.71 to +0.61
+     - -0.79 to +0.76
+     - -0.63 to +0.61
+   * - 5
+     - -0.96 to +0.68
+     - -0.73 to +0.55
+     - -0.79 to +0.76
+     - -0.63 to +0.61
+   * - 6
+     - -0.69 to +0.90
+     - -0.61 to +0.62
+     - -0.80 to +0.76
+     - -0.63 to +0.61
+   * - 7
+     - -0.89 to +0.69
+     - -0.69 to +0.55
+     - -0.80 to +0.75
+     - -0.63 to +0.61
+   * - 8
+     - -0.91 to +0.78
+     - -0.69 to +0.58
+     - -0.77 to +0.77
+     - -0.62 to +0.61
+
+The read strobe insertion of every lane is in the integration notes' lane table.
 
 Current density
 ---------------
@@ -175,6 +229,33 @@ nothing fails the check. On the r05 layout it passed with none unmatched and
 the worst segment at 33.6% of the LEF limit (a 0.26 um VSS pin stub on
 Metal1), vias under 3%. On r07: 520,359 segments, none unmatched, worst 26.0%
 (0.0677 mA in a 0.26 um VSS Metal1 pin stub).
+
+.. list-table:: Current density in r07, worst segment of each rail and layer against the LEF's DC limit
+   :header-rows: 1
+
+   * - layer
+     - VDD
+     - VSS
+   * - Metal1
+     - 16.1% (0.44 um rail)
+     - 26.0% (0.26 um cell pin stub)
+   * - Via1 to Via4, 10 cuts
+     - 2.0%
+     - 2.2%
+   * - Metal4 (SRAM pins)
+     - 0.1%
+     - 0.1%
+   * - Metal5 (SRAM stripes)
+     - 0.1%
+     - 0.1%
+   * - TopVia1, 4 cuts
+     - 1.4%
+     - 1.6%
+   * - TopMetal1 (straps)
+     - 0.5%
+     - 0.4%
+
+Metal2 and Metal3 carry no grid segment.
 
 Added cells
 -----------
