@@ -91,6 +91,16 @@ router's extraction. The records below the table give the cause and fix.
      - not run
      - 44,415 to 45,728
      - see record r07
+   * - r07 attempts
+     - e199d5d, 300c2c1
+     - whole sign-off, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - see record r07
+     - see record r07
    * - r07_closure
      - 4d03819
      - whole sign-off from a clean checkout, SIGNOFF PASS

@@ -7,6 +7,43 @@ preceded by the trial layouts x1 to x8, built from the working tree with the
 flow's own stages and judged by ``signoff run --only`` on their DEF. Each
 paragraph below gives a cause, the fix and what the trials showed.
 
+.. list-table:: Trial layouts and stopped runs
+   :header-rows: 1
+
+   * - run
+     - change judged
+     - outcome
+   * - x1
+     - lane launch structure, read window budget
+     - every slack item passed; sdc, constrained, exceptions passed; lanes -0.797 to +0.777 ns; an SRAM output at 79 fF against 64 fF
+   * - x2
+     - a fence for the command generator in the bottom band
+     - stopped after the floorplan: synthesis keeps names on registers alone, so the fence held 541 registers and would have shut out their logic
+   * - x3
+     - SRAMs clocked early, ECO timed on its extraction
+     - 1,233 ECO hold buffers for 69 endpoints; fanout 9 at the clk_core root and 64.5 fF at an SRAM output failed electrical
+   * - x4
+     - ECO timing repairs on global-route estimates
+     - 103 ECO hold buffers; the same electrical failures as x3
+   * - x5
+     - fanout limit on the SRAM clock choice, 15% capacitance margin
+     - slack, electrical and sign-off clocks passed; own clock check failed, clk_core skew 1.42 ns
+   * - x6
+     - SRAM advance bounded by the skew limit
+     - own clocks passed (0.563 ns); sign-off hold missed by 3 ps at an SRAM data pin
+   * - x7
+     - tree built to 0.15 ns of skew
+     - clk_core skew 0.676 ns and dqs_rd3 insertion 1.080 ns over their limits; not kept
+   * - x8
+     - second ECO hold repair
+     - stopped; judged instead by the whole run
+   * - r07, first attempt (e199d5d)
+     - whole run
+     - stopped: the netlist reader of equiv, crossings and rtl met a net and a cell both named lane0_launch_clock
+   * - r07, second attempt (300c2c1)
+     - whole run
+     - stopped: structure found 91 loops and fighting drivers at the lane port buffers, whose port net had been renamed
+
 Read window
 -----------
 
