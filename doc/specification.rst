@@ -86,6 +86,81 @@ and ``clk_core``, ``clk_mem`` and ``pclk`` are driven at 40 ns (25 MHz).
 root that selects ``clk_mem`` when ``test_mode`` is 1. The forwarded clocks
 run at 80 ns in shift mode.
 
+Clock gating
+------------
+
+Release 1.1 gates the clock of every register group that holds its value in
+most cycles. The sign-off power report of release 1.0 (run r07, typical
+corner, the workload's activity) gives the reason: 8,749 registers drew
+25.8 mW of 41.0 mW, and the 3,811 registers with a load enable that were
+clocked every cycle drew 19.7 mW of it, about 5.5 uW each, against 0.08 to
+0.38 uW for a register already behind one of the 48 clock gates. Their
+enables are active in about 2% of the workload's cycles.
+
+Grouping rule
+  A group is the set of registers of one unit, in one clock domain, that
+  load under the same enable expression and otherwise hold. Every group of
+  four or more registers is gated; this is the smallest group. Below four, a
+  gate and its latch cost more cells than the hold multiplexers they remove,
+  and such registers stay on the free clock. A group is cut into slices of at
+  most eight registers, each slice with its own gate on the same enable, so
+  that the gate drives its slice directly within the kit's fanout limit of
+  eight and no leaf buffer stands between gate and registers. Slices follow
+  the bit order of the register, so that the placer can keep a gate beside
+  its slice.
+
+Gate
+  Each slice has one ``dmc_clock_gate``, the kit's latch-based gate with a
+  test enable (``sg13g2_slgcp_1``). Its enable is the group's load
+  enable, or that enable ORed with any synchronous clear or set of the
+  group. Its test enable is ``scan_en``, so every gate is open in the scan
+  shift mode and the 16 chains shift as in release 1.0. In capture
+  (``test_mode`` 1, ``scan_en`` 0) the gates follow their enables, as in the
+  functional mode.
+
+Excluded
+  The read-lane entry registers on ``dqs_rd`` (a gate would add 0.3 to
+  0.4 ns to a strobe tree that has 0.13 ns left under its 1.0 ns insertion
+  limit, for about 0.01 mW a lane); registers already behind a gate; every
+  register that launches a port (command, address, ``cke``,
+  ``dram_rd_en``, and the write-lane launch registers), whose timing
+  depends on its clock leaf; synchronizer stages, which sample every cycle;
+  and registers without a load enable, such as counters that step every
+  cycle and pipeline stages that load every cycle.
+
+Enable timing
+  A gate's latch closes at the rising edge of the gate's own clock, which
+  the tree delivers earlier than the registers' clock by the gate's delay.
+  An enable therefore comes from registers through a few levels of logic. An
+  enable that would arrive late at the slow corner (an input port's full
+  budget followed by a compare, for example) is taken from an earlier,
+  registered form of the same condition where the function allows, or its
+  group stays on the free clock.
+
+Resets
+  Asynchronous resets act on the registers whatever the gate does. A
+  synchronous clear is part of the gate's enable. The gate's latch has no
+  reset and follows its enable while the clock is low, so no gate holds a
+  stale state after a reset.
+
+Domain crossings
+  A gated register that takes data from another clock domain loads under an
+  enable formed in its own domain from synchronized signals, the same
+  qualifier that its multiplexer used before. No enable is taken from
+  another domain's register directly.
+
+Clock tree
+  The tree reaches each gate's clock pin as it reached a register before,
+  earlier by the gate's delay, within the release 1.0 limits (``clk_core``
+  2.7 ns insertion and 0.6 ns skew, ``clk_mem`` 2.7 ns and 0.5 ns). The
+  SRAMs keep their early clock. The read-strobe trees stay as they are.
+
+Checks
+  Equivalence of the synthesized and placed netlists with the RTL, the
+  sign-off ``rtl`` check, the twelve runs of the testbench with its coverage
+  and mutants, the scan shift check through the gated registers, and timing
+  of both modes at every corner.
+
 Units and data flow
 -------------------
 
