@@ -102,12 +102,12 @@ Grouping rule
   load under the same enable expression and otherwise hold. Every group of
   four or more registers is gated; this is the smallest group. Below four, a
   gate and its latch cost more cells than the hold multiplexers they remove,
-  and such registers stay on the free clock. A group is cut into slices of at
-  most eight registers, each slice with its own gate on the same enable, so
-  that the gate drives its slice directly within the kit's fanout limit of
-  eight and no leaf buffer stands between gate and registers. Slices follow
-  the bit order of the register, so that the placer can keep a gate beside
-  its slice.
+  and such registers stay on the free clock. A group of n registers is cut
+  into ceil(n / 8) slices whose sizes differ by at most one, each slice with
+  its own gate on the same enable, so that the gate drives its slice directly
+  within the kit's fanout limit of eight and no leaf buffer stands between
+  gate and registers. Slices follow the bit order of the register, so that
+  the placer can keep a gate beside its slice.
 
 Gate
   Each slice has one ``dmc_clock_gate``, the kit's latch-based gate with a
@@ -116,50 +116,80 @@ Gate
   group. Its test enable is ``scan_en``, so every gate is open in the scan
   shift mode and the 16 chains shift as in release 1.0. In capture
   (``test_mode`` 1, ``scan_en`` 0) the gates follow their enables, as in the
-  functional mode.
+  functional mode. The wrapper instantiates the kit cell in the RTL, so that
+  simulation, synthesis and equivalence checking see the same cell and the
+  RTL infers no latch.
 
 Excluded
   The read-lane entry registers on ``dqs_rd`` (a gate would add 0.3 to
   0.4 ns to a strobe tree that has 0.13 ns left under its 1.0 ns insertion
-  limit, for about 0.01 mW a lane); registers already behind a gate; every
-  register that launches a port (command, address, ``cke``,
-  ``dram_rd_en``, and the write-lane launch registers), whose timing
-  depends on its clock leaf; synchronizer stages, which sample every cycle;
-  and registers without a load enable, such as counters that step every
-  cycle and pipeline stages that load every cycle.
+  limit, for about 0.01 mW a lane); registers already behind a gate; the
+  registers that launch the DRAM ports (command, address, ``cke``,
+  ``dram_rd_en`` and the write-lane launch registers) and the ck divider,
+  whose timing depends on their clock leaf; synchronizer stages, which
+  sample every cycle; Gray pointer registers and handshake toggles, which
+  the crossing check names as sources; and registers without a load enable,
+  such as counters that step every cycle and pipeline stages that load every
+  cycle. Client response and APB read-data registers that load under an
+  enable are gated, since their budgets count from the mean clock arrival.
 
 Enable timing
   A gate's latch closes at the rising edge of the gate's own clock, which
   the tree delivers earlier than the registers' clock by the gate's delay.
-  An enable therefore comes from registers through a few levels of logic. An
-  enable that would arrive late at the slow corner (an input port's full
-  budget followed by a compare, for example) is taken from an earlier,
-  registered form of the same condition where the function allows, or its
-  group stays on the free clock.
+  An enable therefore comes from registers through a few levels of logic.
+  It must reach the gate by the registers' clock edge less the 0.214 ns
+  setup uncertainty, the gate's delay (up to 0.35 ns at the slow corner with
+  eight loads) and the latch setup. For an enable from a client port that
+  leaves 7.142 - 3.2 - 0.214 - 0.35 - 0.3 = 3.08 ns less the latch setup,
+  where 0.3 ns allows for a slice at the early end of the skew; APB enables
+  have about 11 ns. Timing at every corner checks each enable path at its
+  gate. A group whose enable cannot meet it stays on the free clock, with
+  its cost listed.
 
 Resets
   Asynchronous resets act on the registers whatever the gate does. A
   synchronous clear is part of the gate's enable. The gate's latch has no
   reset and follows its enable while the clock is low, so no gate holds a
-  stale state after a reset.
+  stale state after a reset. A gate's enable uses only ports and registers
+  of the group's own reset domain; a level from a register with another
+  asynchronous reset passes a synchronizer on the group's clock first, since
+  its asynchronous change could otherwise give a runt clock pulse to
+  registers that are not in reset. The enable of a group with a reset
+  depends on ports and reset registers only, so that no latch is unknown
+  after reset.
 
 Domain crossings
   A gated register that takes data from another clock domain loads under an
   enable formed in its own domain from synchronized signals, the same
   qualifier that its multiplexer used before. No enable is taken from
-  another domain's register directly.
+  another domain's register directly. The crossing check is run on the
+  gated capture registers; a destination group that it does not pass stays
+  on the free clock with its multiplexer.
 
 Clock tree
-  The tree reaches each gate's clock pin as it reached a register before,
-  earlier by the gate's delay, within the release 1.0 limits (``clk_core``
-  2.7 ns insertion and 0.6 ns skew, ``clk_mem`` 2.7 ns and 0.5 ns). The
+  The tree treats each gate as a tree cell and balances at the clock pins of
+  the registers and SRAMs, so a gate's clock pin is early by the gate's own
+  delay, and the gate stands beside its slice. The limits are those of
+  release 1.0 (``clk_core`` 2.7 ns insertion and 0.6 ns skew, ``clk_mem``
+  2.7 ns and 0.5 ns). The insertion and skew check traces through the gates
+  and measures at register and SRAM pins, never at a gate's clock pin. The
   SRAMs keep their early clock. The read-strobe trees stay as they are.
 
+Expected power
+  The gating must remove about 16 mW. Gated registers keep about 0.3 to
+  1.5 mW, so the new gates, at least 477 of them, may draw 2.3 to 3.4 mW
+  together, 4.7 to 7.1 uW each; the 48 gates of release 1.0 drew about
+  2.1 uW each. Every group left on the free clock is listed with its cost,
+  about 5.3 uW a register.
+
 Checks
-  Equivalence of the synthesized and placed netlists with the RTL, the
-  sign-off ``rtl`` check, the twelve runs of the testbench with its coverage
-  and mutants, the scan shift check through the gated registers, and timing
-  of both modes at every corner.
+  Equivalence of the synthesized and placed netlists with the RTL; the
+  sign-off ``rtl`` and crossing checks; the twelve runs of the testbench
+  with their coverage and mutants, which include the four-state simulation;
+  the scan shift check through the gated registers, seen to fail once on a
+  netlist with one gate's test enable tied low; the clock insertion, skew and
+  slew check through the gates; timing of both modes at every corner; power
+  on the workload at the typical corner; and the placed cell count.
 
 Units and data flow
 -------------------
