@@ -831,6 +831,14 @@ applies to the die, which has a 10 um margin around the core. Solving
 (1.6 h - 20)(h - 20) = 2.187 mm2 gives a die of about 1,897 x 1,187 um and,
 rounded to sites and rows, a core of 1,876.8 x 1,164.2 um at 53.0%.
 
+At RTL freeze the outline was fixed from the freeze netlist, which fills it at
+53.06%, as a die of 1,937.28 x 1,213.38 um and a core of 1,917.12 x 1,190.70 um.
+Later netlists fill it less, because release 1.1 gates clocks and shares tie
+cells, and the outline stays as it is. The utilization check holds the die and
+core to these sizes and each of the nine lane regions to 60% density, and
+reports the utilization of the netlist and of the layout as figures without a
+limit.
+
 SRAM columns and spine
 ~~~~~~~~~~~~~~~~~~~~~~
 

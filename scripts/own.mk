@@ -37,14 +37,19 @@ own-selftest:
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
 
-# Utilization at the outline and of the layout, and lane region density
+# Outline against the one fixed at RTL freeze, lane region density, and utilization as a figure
 own-utilization: | $(OWN_DIR)
 	@echo "== utilization of $(OWN_LAYOUT)"
 	@OWN_LAYOUT=$(OWN_LAYOUT) OWN_NETLIST=$(OWN_NETLIST) $(run_layout) $(OWN_SCRIPTS)/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; \
-	grep -E '^(FAIL|PASS|outline|layout|region|reading|Error)' $(OWN_DIR)/utilization.log; \
+	grep -E '^(FAIL|PASS|outline|layout|netlist|region|reading|Error)' $(OWN_DIR)/utilization.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(OWN_DIR)/utilization.log; then echo "FAIL utilization: the check did not run, see $(OWN_DIR)/utilization.log"; fi; exit $$status
 
 own-selftest-utilization: | $(OWN_DIR)/cases
+	@echo "== utilization check on a layout with a wider die"
+	@CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/other_outline.odb $(run_layout) $(OWN_CASES)/other_outline.tcl > $(OWN_DIR)/cases/other_outline_setup.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/cases/other_outline_setup.log; exit 1; }
+	@OWN_LAYOUT=$(OWN_DIR)/cases/other_outline.odb OWN_NETLIST=$(OWN_NETLIST) $(OWN_EXPECT) other-outline $(OWN_DIR)/cases/other_outline.log \
+	  "FAIL outline: the die" $(run_layout) $(OWN_SCRIPTS)/utilization.tcl
 	@echo "== utilization check on a crowded lane region"
 	@CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/crowded_lane.odb $(run_layout) $(OWN_CASES)/crowded_lane.tcl > $(OWN_DIR)/cases/crowded_lane_setup.log 2>&1 \
 	  || { tail -5 $(OWN_DIR)/cases/crowded_lane_setup.log; exit 1; }

@@ -1,10 +1,13 @@
-# Utilization and lane region density
+# Outline, utilization and lane region density
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set target_utilization 53.0
-set outline_tolerance 0.5
 set lane_density_limit 60.0
+
+# Outline fixed at RTL freeze, in um, die then core. It was sized from the freeze netlist at 53.06%,
+# and later netlists fill it less, so the size is held and the utilization is only reported.
+set frozen_die {1937.28 1213.38}
+set frozen_core {1917.12 1190.70}
 
 proc fail {message} { incr ::failures; puts "FAIL $message" }
 set failures 0
@@ -52,17 +55,26 @@ proc utilization {block} {
     return [list [expr {100.0 * ($cells + $macros) / $core_area}] $cells $macros $core_area]
 }
 
-# Measure the layout
+# Check the outline against the one fixed at RTL freeze
 set layout $::env(OWN_LAYOUT)
 puts "reading the layout $layout"
 set block [open_layout $layout]
-lassign [utilization $block] placed_pct cells macros core_area
-puts [format "layout: cells %.0f um2, SRAMs %.0f um2, core %.0f um2, %.2f%%" $cells $macros $core_area $placed_pct]
-if {$placed_pct < $target_utilization - $outline_tolerance} {
-    fail [format "the layout fills the core to %.2f%%, below the %.1f%% it was sized for" $placed_pct $target_utilization]
+set dbu [$block getDbUnitsPerMicron]
+foreach {name box frozen} [list die [$block getDieArea] $frozen_die core [$block getCoreArea] $frozen_core] {
+    set size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+    set outline($name) [format "%.2f x %.2f um" {*}$size]
+    puts [format "outline %s: %s, frozen %.2f x %.2f um" $name $outline($name) {*}$frozen]
+    lassign $frozen width height
+    if {[$box dx] != round($width * $dbu) || [$box dy] != round($height * $dbu)} {
+        fail [format "outline: the %s is %s, not the frozen %.2f x %.2f um" $name $outline($name) {*}$frozen]
+    }
 }
 
-# Check the outline against the synthesized netlist it was sized from
+# Report how much of the core the layout fills
+lassign [utilization $block] placed_pct cells macros core_area
+puts [format "layout: cells %.0f um2, SRAMs %.0f um2, core %.0f um2, %.2f%%" $cells $macros $core_area $placed_pct]
+
+# Report how much of the core the synthesized netlist fills
 set netlist $::env(OWN_NETLIST)
 puts "reading the synthesized netlist $netlist"
 if {![file exists $netlist]} { error "no netlist $netlist" }
@@ -82,11 +94,8 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 if {!$instances} { error "no kit cell found in $netlist" }
-set outline_pct [expr {100.0 * $synthesized / $core_area}]
-puts [format "outline: %d synthesized instances, %.0f um2 with the SRAMs, %.2f%% of the core" $instances $synthesized $outline_pct]
-if {abs($outline_pct - $target_utilization) > $outline_tolerance} {
-    fail [format "the core holds the synthesized netlist at %.2f%%, not %.1f%%" $outline_pct $target_utilization]
-}
+set netlist_pct [expr {100.0 * $synthesized / $core_area}]
+puts [format "netlist: %d synthesized instances, %.0f um2 with the SRAMs, %.2f%% of the core" $instances $synthesized $netlist_pct]
 
 # Measure each lane region: every counted cell, fenced or not, by its overlap with the region
 set regions 0
@@ -114,8 +123,8 @@ foreach region [$block getRegions] {
 if {$regions != 9} { fail "found $regions lane regions, not 9" }
 
 # Report the verdict
-set figure [format "layout %.2f%%, outline %.2f%% (target %.1f%%), densest lane region %s %.1f%%" \
-    $placed_pct $outline_pct $target_utilization $densest $densest_pct]
+set figure [format "die %s, core %s, netlist %.2f%%, layout %.2f%%, densest lane region %s %.1f%%" \
+    $outline(die) $outline(core) $netlist_pct $placed_pct $densest $densest_pct]
 if {$failures} {
     puts "FAIL utilization: $figure"
     exit 1
