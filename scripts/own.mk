@@ -18,9 +18,9 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-current
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-read-window own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-read-window own-selftest-current
 
-OWN_CHECKS := own-scan own-reset own-latency own-clocks own-lanes own-current own-utilization
+OWN_CHECKS := own-scan own-reset own-latency own-clocks own-lanes own-read-window own-current own-utilization
 OWN_SELFTESTS := $(patsubst own-%,own-selftest-%,$(OWN_CHECKS))
 
 # Run every check, or every bad input, to the end and count the results
@@ -135,6 +135,20 @@ own-selftest-lanes:
 	@$(OWN_EXPECT) loaded-dq $(OWN_DIR)/cases/loaded_dq.log "FAIL fast lane 2" \
 	  $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_DIR)/cases/loaded_dq \
 	  $(OWN_SCRIPTS)/lane_offsets.tcl --name lanes --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/loaded_dq --modes func --corners fast
+
+# Hold of the falling-edge read window to dram_rd_en at the fast corner, timed without the duty
+# latency and the hold exception that the func constraints give it
+OWN_WINDOW = env OWN_WINDOW_SDC=$(1)/func_window.sdc $(OWN_TIMING) $(OWN_SCRIPTS)/read_window.tcl --name 'read window' \
+  --layout $(OWN_LAYOUT) --out $(1) --modes func --corners fast
+
+own-read-window: | $(OWN_DIR)
+	@echo "== read window hold of $(OWN_LAYOUT)"
+	@$(call OWN_WINDOW,$(OWN_DIR)/read_window)
+
+own-selftest-read-window: | $(OWN_DIR)/cases
+	@echo "== read window check with dram_rd_en held 3 ns past the clk_mem fall"
+	@OWN_EXTRA_SDC=$(OWN_CASES)/read_window_hold.sdc $(OWN_EXPECT) read-window-hold $(OWN_DIR)/cases/read_window_hold.log \
+	  "FAIL read window: hold slack" $(call OWN_WINDOW,$(OWN_DIR)/cases/read_window_hold)
 
 # Current density in the grid, from the currents of the sign-off run's static IR analysis
 OWN_IR_DIR ?= $(BUILD)/signoff/hornblende_dmc/ir

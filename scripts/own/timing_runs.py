@@ -83,7 +83,7 @@ def main():
                                         stdout=log, stderr=subprocess.STDOUT).returncode
             text = open(log_path).read()
             for line in text.splitlines():
-                if re.match(r"^(clock|lane|slew|parasitics|note|FAIL|  )", line):
+                if re.match(r"^(clock|lane|window|slew|parasitics|note|FAIL|  )", line):
                     print(f"  {line}")
                 if line.startswith("FAIL"):
                     faults.append(line)
