@@ -201,3 +201,14 @@ lane-paths: | $(OWN_DIR)
 	  $(run_layout) $(OWN_SCRIPTS)/lane_paths.tcl > $(OWN_DIR)/lane_paths_$$corner.log 2>&1 || { tail -5 $(OWN_DIR)/lane_paths_$$corner.log; exit 1; }; done
 	@grep -h '^dram_' $(OWN_DIR)/lane_paths_slow.log $(OWN_DIR)/lane_paths_fast.log > $(OWN_DIR)/lane_paths.txt
 	@$(OWN_PYTHON) $(OWN_SCRIPTS)/lane_paths_table.py $(OWN_DIR)/lane_paths.txt
+
+# Power of the sign-off run by unit, cell class and clock; a report for the run records, not a check
+POWER_INSTANCES ?= $(BUILD)/signoff/hornblende_dmc/power/instances.tsv
+POWER_NETLIST ?= $(OWN_FLOW)/final.v
+POWER_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: power-report
+power-report: | $(OWN_DIR)
+	@echo "== power of $(POWER_INSTANCES) by unit, cell class and clock"
+	@$(OWN_PYTHON) scripts/power_report.py $(POWER_INSTANCES) $(POWER_NETLIST) --liberty $(POWER_LIBERTY) --out $(OWN_DIR)/power_report.rst
