@@ -18,9 +18,9 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-current
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-read-window own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-read-window own-selftest-current
 
-OWN_CHECKS := own-scan own-reset own-latency own-clocks own-lanes own-current own-utilization
+OWN_CHECKS := own-scan own-reset own-latency own-clocks own-lanes own-read-window own-current own-utilization
 OWN_SELFTESTS := $(patsubst own-%,own-selftest-%,$(OWN_CHECKS))
 
 # Run every check, or every bad input, to the end and count the results
@@ -37,14 +37,19 @@ own-selftest:
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
 
-# Utilization at the outline and of the layout, and lane region density
+# Outline against the one fixed at RTL freeze, lane region density, and utilization as a figure
 own-utilization: | $(OWN_DIR)
 	@echo "== utilization of $(OWN_LAYOUT)"
 	@OWN_LAYOUT=$(OWN_LAYOUT) OWN_NETLIST=$(OWN_NETLIST) $(run_layout) $(OWN_SCRIPTS)/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; \
-	grep -E '^(FAIL|PASS|outline|layout|region|reading|Error)' $(OWN_DIR)/utilization.log; \
+	grep -E '^(FAIL|PASS|outline|layout|netlist|region|reading|Error)' $(OWN_DIR)/utilization.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(OWN_DIR)/utilization.log; then echo "FAIL utilization: the check did not run, see $(OWN_DIR)/utilization.log"; fi; exit $$status
 
 own-selftest-utilization: | $(OWN_DIR)/cases
+	@echo "== utilization check on a layout with a wider die"
+	@CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/other_outline.odb $(run_layout) $(OWN_CASES)/other_outline.tcl > $(OWN_DIR)/cases/other_outline_setup.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/cases/other_outline_setup.log; exit 1; }
+	@OWN_LAYOUT=$(OWN_DIR)/cases/other_outline.odb OWN_NETLIST=$(OWN_NETLIST) $(OWN_EXPECT) other-outline $(OWN_DIR)/cases/other_outline.log \
+	  "FAIL outline: the die" $(run_layout) $(OWN_SCRIPTS)/utilization.tcl
 	@echo "== utilization check on a crowded lane region"
 	@CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/crowded_lane.odb $(run_layout) $(OWN_CASES)/crowded_lane.tcl > $(OWN_DIR)/cases/crowded_lane_setup.log 2>&1 \
 	  || { tail -5 $(OWN_DIR)/cases/crowded_lane_setup.log; exit 1; }
@@ -131,6 +136,20 @@ own-selftest-lanes:
 	  $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_DIR)/cases/loaded_dq \
 	  $(OWN_SCRIPTS)/lane_offsets.tcl --name lanes --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/loaded_dq --modes func --corners fast
 
+# Hold of the falling-edge read window to dram_rd_en at the fast corner, timed without the duty
+# latency and the hold exception that the func constraints give it
+OWN_WINDOW = env OWN_WINDOW_SDC=$(1)/func_window.sdc $(OWN_TIMING) $(OWN_SCRIPTS)/read_window.tcl --name 'read window' \
+  --layout $(OWN_LAYOUT) --out $(1) --modes func --corners fast
+
+own-read-window: | $(OWN_DIR)
+	@echo "== read window hold of $(OWN_LAYOUT)"
+	@$(call OWN_WINDOW,$(OWN_DIR)/read_window)
+
+own-selftest-read-window: | $(OWN_DIR)/cases
+	@echo "== read window check with dram_rd_en held 3 ns past the clk_mem fall"
+	@OWN_EXTRA_SDC=$(OWN_CASES)/read_window_hold.sdc $(OWN_EXPECT) read-window-hold $(OWN_DIR)/cases/read_window_hold.log \
+	  "FAIL read window: hold slack" $(call OWN_WINDOW,$(OWN_DIR)/cases/read_window_hold)
+
 # Current density in the grid, from the currents of the sign-off run's static IR analysis
 OWN_IR_DIR ?= $(BUILD)/signoff/hornblende_dmc/ir
 OWN_IR_LAYOUT ?= $(OWN_FLOW)/12_eco.odb
@@ -182,3 +201,14 @@ lane-paths: | $(OWN_DIR)
 	  $(run_layout) $(OWN_SCRIPTS)/lane_paths.tcl > $(OWN_DIR)/lane_paths_$$corner.log 2>&1 || { tail -5 $(OWN_DIR)/lane_paths_$$corner.log; exit 1; }; done
 	@grep -h '^dram_' $(OWN_DIR)/lane_paths_slow.log $(OWN_DIR)/lane_paths_fast.log > $(OWN_DIR)/lane_paths.txt
 	@$(OWN_PYTHON) $(OWN_SCRIPTS)/lane_paths_table.py $(OWN_DIR)/lane_paths.txt
+
+# Power of the sign-off run by unit, cell class and clock; a report for the run records, not a check
+POWER_INSTANCES ?= $(BUILD)/signoff/hornblende_dmc/power/instances.tsv
+POWER_NETLIST ?= $(OWN_FLOW)/final.v
+POWER_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: power-report
+power-report: | $(OWN_DIR)
+	@echo "== power of $(POWER_INSTANCES) by unit, cell class and clock"
+	@$(OWN_PYTHON) scripts/power_report.py $(POWER_INSTANCES) $(POWER_NETLIST) --liberty $(POWER_LIBERTY) --out $(OWN_DIR)/power_report.rst
