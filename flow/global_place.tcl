@@ -11,6 +11,7 @@ remove_buffers
 
 # Build the lane launch structure and the read window over their pins
 source flow/lanes.tcl
+source flow/ties.tcl
 set launch_flops {}
 set launch_clock_cells {}
 for {set lane 0} {$lane < 9} {incr lane} {
@@ -31,6 +32,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 adopt_port_buffers
 repair_design -case_ports
+share_ties
 check_constraints
 report_slack "global placement"
 
