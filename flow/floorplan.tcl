@@ -157,6 +157,69 @@ foreach pattern {dram_ck dram_ck_n dram_cke dram_cs_n dram_ras_n dram_cas_n dram
 make_fence command [expr {$slot_left(command) + $lane_region_margin / 2}] $core_bottom \
     [expr {$slot_right(command) - $lane_region_margin / 2}] $region_top $command_cells
 
+# Command generator logic in the bottom band, over the command pins. Synthesis keeps the names of
+# registers only, so the unit is its registers and the logic that drives nothing but them. The
+# region admits other cells too; it keeps the unit together and by its pins, where the commit
+# table's wires from the APB registers would otherwise pull it into the top band.
+proc unit_cells {prefix} {
+    set block [ord::get_db_block]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match "$prefix.*" [$inst getName]] && [$inst getGroup] eq "NULL"} { dict set members $inst 1 }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $members $inst] || [$inst getGroup] ne "NULL"} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} continue
+            set loads 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[llength [[$iterm getNet] getBTerms]]} { set inside 0 }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    incr loads
+                    if {![dict exists $members [$load getInst]]} { set inside 0 }
+                }
+            }
+            if {$loads && $inside} { dict set members $inst 1; set changed 1 }
+        }
+    }
+    return [dict keys $members]
+}
+
+# A region that keeps a unit's cells at a density, width from the cells' area, placed at x from
+# the left (anchor left), around x (anchor centre), between bottom and top
+proc unit_region {name prefix anchor x bottom top density} {
+    global core_left core_width
+    set block [ord::get_db_block]
+    set cells [unit_cells $prefix]
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set width [expr {$area / ($density * ($top - $bottom))}]
+    set left [expr {$anchor eq "left" ? $x : $x - $width / 2.0}]
+    set left [expr {max($core_left, $left)}]
+    set right [expr {min($core_left + $core_width, $left + $width)}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells { $group addInst $inst }
+    puts [format "region %s: %d cells, %.0f um2 in (%.1f %.1f) (%.1f %.1f)" $name [llength $cells] $area $left $bottom $right $top]
+}
+
+unit_region command_logic u_cmd_gen centre [expr {($slot_left(command) + $slot_right(command)) / 2.0}] \
+    $region_top [expr {$region_top + $bottom_band_height}] $command_logic_density
+# The APB registers stay at the left of the top band, by their pins, rather than follow the
+# commit table's wires to the command generator
+unit_region apb_registers u_apb_regs left $core_left $top_band_bottom [expr {$core_bottom + $core_height}] $apb_region_density
+
 # Place pins along an edge in the order given, centred on a span
 proc place_pin_row {names edge from to} {
     global pin_pitch pin_layer_vertical pin_layer_horizontal die_width die_height

@@ -310,7 +310,7 @@ proc adopt_port_buffers {} {
             if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isSequential]} continue
             foreach group [$block getGroups] {
                 set region [$group getRegion]
-                if {$region eq "NULL"} continue
+                if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} continue
                 foreach fence [$region getBoundaries] {
                     if {$x >= [$fence xMin] && $x <= [$fence xMax]} { $group addInst $inst; incr adopted; break }
                 }
