@@ -11,6 +11,10 @@ clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers -max_skew $cts
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
 
+# One level of equal leaves for the ck divider and the command registers
+source flow/command_clock.tcl
+build_command_clock
+
 # Clock each SRAM early from an upper level of its tree. Its input hold times at the slow corner
 # (0.9 ns on the data pins) exceed the delay from the launching registers, which took about 600
 # hold buffers when it was clocked with them, and its inputs have over 4 ns of setup slack. The

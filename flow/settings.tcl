@@ -14,6 +14,10 @@ set sram_gap 20.0
 set sram_channel 120.0
 set command_region_width 160.0
 set lane_region_margin 10.0
+# Cell density of the command generator's region in the bottom band
+set command_logic_density 0.65
+# Cell density of the APB registers' region at the left of the top band
+set apb_region_density 0.5
 
 # Pins
 set pin_layer_vertical Metal2
@@ -55,8 +59,14 @@ set sram_clock_buffer_delay 0.15
 # Skew of the SRAM clock pins against the latest register, inside the 0.6 ns clk_core skew limit
 set sram_clock_skew 0.45
 set max_fanout 8
+# Leaves of the ck divider and command registers
+set command_clock_leaf sg13g2_buf_4
 set cap_margin 15
 set setup_margin 0.1
+
+# Shared tie cells of constant SRAM pins: pins per tie, and reach from the group's first pin (um)
+set tie_max_fanout 8
+set tie_max_distance 50.0
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
