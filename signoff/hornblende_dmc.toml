@@ -102,3 +102,12 @@ reason = "every APB transfer completes in its access phase, as the interface spe
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[7]", "apb_pwdata[15]", "apb_pwdata[23]", "apb_pwdata[27]", "apb_pwdata[31]"]
 reason = "registers are 32-bit and word aligned, so the byte offset bits are ignored; the write data bits listed fall only on reserved fields of every writable register (the fourth bit of each table slot, CONFIG and CLIENT_ENABLE reserved bits)"
+
+# Release 1.1 targets: power on the workload at the typical corner, and placed cells
+[[goal]]
+figure = "power_mw"
+max = 25.0
+
+[[goal]]
+figure = "placed_cells"
+max = 38000
