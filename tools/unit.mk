@@ -11,7 +11,7 @@ UNIT_KIT_CELLS := $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ECC_UNIT_FILES := tests/unit/ecc_pair_tb.sv rtl/dmc_ecc_encode.v rtl/dmc_ecc_correct.v
 CORE_UNIT_FILES := tests/unit/core_path_tb.sv rtl/dmc_client.v rtl/dmc_rdata_path.v rtl/dmc_rmw.v \
   rtl/dmc_wdata_path.v rtl/dmc_ecc_encode.v rtl/dmc_ecc_correct.v rtl/dmc_sram_256x64.v rtl/dmc_clock_gate.v
-PLANNER_UNIT_FILES := tests/unit/planner_tb.sv rtl/dmc_planner.v rtl/dmc_scrubber.v rtl/dmc_sync.v
+PLANNER_UNIT_FILES := tests/unit/planner_tb.sv rtl/dmc_planner.v rtl/dmc_scrubber.v rtl/dmc_sync.v rtl/dmc_clock_gate.v
 
 # Zero-delay runs: the kit models' timing checks are left out
 unit_sim = $(SIMULATOR) sim +incdir+rtl -nospecify
@@ -31,7 +31,7 @@ unit:
 	  if [ $$status -ne 0 ] || ! grep -q "CORE PATH PASS" $(UNIT_DIR)/core_path_$$seed.log; then echo "unit test core_path_tb: FAIL"; exit 1; fi; \
 	done
 	@echo "== unit test planner_tb"
-	@$(unit_sim) $(PLANNER_UNIT_FILES) --top planner_tb --seed 1 > $(UNIT_DIR)/planner.log 2>&1; status=$$?; \
+	@$(unit_sim) $(PLANNER_UNIT_FILES) $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(UNIT_KIT_CELLS) --top planner_tb --seed 1 > $(UNIT_DIR)/planner.log 2>&1; status=$$?; \
 	  tail -3 $(UNIT_DIR)/planner.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "PLANNER PASS" $(UNIT_DIR)/planner.log; then echo "unit test planner_tb: FAIL"; exit 1; fi
 	@echo "unit tests: passed"
