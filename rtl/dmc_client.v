@@ -155,8 +155,8 @@ module dmc_client #(
   wire room_next = req_accept ? room_added : room_kept;
 
   // Skid buffer between the write-data port and the SRAM
-  reg  [63:0] skid_data [0:1];
-  reg  [6:0]  skid_word [0:1];
+  wire [63:0] skid_data [0:1];
+  wire [6:0]  skid_word [0:1];
   reg  [1:0]  skid_last;
   reg         skid_write_ptr;
   reg         skid_read_ptr;
@@ -267,13 +267,49 @@ module dmc_client #(
 
   // Hold the accepted beats until the SRAM port is free. The skid slot at the
   // write pointer is empty whenever wr_ready is 1, so it takes the port's
-  // data in every such cycle, and only the pointer waits on wr_valid.
-  always @(posedge clk) begin
-    if (wr_ready) begin
-      skid_data[skid_write_ptr] <= wr_data;
-      skid_word[skid_write_ptr] <= {{(4 - ENTRY_W){1'b0}}, fill_entry, fill_beat};
+  // data in every such cycle, and only the pointer waits on wr_valid. The
+  // gates take wr_ready, which comes from registers, and never wr_valid.
+  wire [6:0] fill_word = {{(4 - ENTRY_W){1'b0}}, fill_entry, fill_beat};
+
+  genvar slot;
+  genvar part;
+  generate
+    for (slot = 0; slot < 2; slot = slot + 1) begin : g_skid
+      wire        load = wr_ready & (skid_write_ptr == slot);
+      wire        word_clk;
+      reg  [63:0] data_q;
+      reg  [6:0]  word_q;
+
+      for (part = 0; part < 8; part = part + 1) begin : g_data
+        wire data_clk;
+
+        dmc_clock_gate u_data_gate (
+          .clk     (clk),
+          .enable  (load),
+          .scan_en (scan_en),
+          .gclk    (data_clk)
+        );
+
+        always @(posedge data_clk) begin
+          data_q[8 * part +: 8] <= wr_data[8 * part +: 8];
+        end
+      end
+
+      dmc_clock_gate u_word_gate (
+        .clk     (clk),
+        .enable  (load),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always @(posedge word_clk) begin
+        word_q <= fill_word;
+      end
+
+      assign skid_data[slot] = data_q;
+      assign skid_word[slot] = word_q;
     end
-  end
+  endgenerate
 
   // Keep the entry banks. Each entry has one clock gate for the request and
   // one for the beats, so that a request's valid reaches a gate enable and
@@ -378,42 +414,86 @@ module dmc_client #(
 
   // Capture the SRAM word right at its output, with nothing else at the
   // register's input
-  always @(posedge clk) begin
-    if (read_stage2) begin
-      read_data <= sram_rdata;
+  generate
+    for (part = 0; part < 8; part = part + 1) begin : g_read
+      wire read_clk;
+
+      dmc_clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (read_stage2),
+        .scan_en (scan_en),
+        .gclk    (read_clk)
+      );
+
+      always @(posedge read_clk) begin
+        read_data[8 * part +: 8] <= sram_rdata[8 * part +: 8];
+      end
     end
-  end
+  endgenerate
 
   // Return the strobe byte of each copied word, from which the RMW unit
   // builds the strobe word. It is held until the next copy read, which
   // comes no earlier than the word's arrival.
   wire [63:0] copy_entry_strobes = entry_strobes[copy_entry];
+  wire        copy_clk;
 
-  always @(posedge clk) begin
-    if (copy_taken) begin
-      copy_strobes <= copy_entry_strobes[8 * copy_addr[2:0] +: 8];
-    end
+  dmc_clock_gate u_copy_gate (
+    .clk     (clk),
+    .enable  (copy_taken),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always @(posedge copy_clk) begin
+    copy_strobes <= copy_entry_strobes[8 * copy_addr[2:0] +: 8];
   end
 
   // Response register
+  // Open the flag gate during the reset as well, so that a two-state
+  // simulation that starts in reset loads the flags' reset value
+  wire flag_load = resp_valid | ~rst_n;
+  wire flag_clk;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
-      rsp_last <= 1'b0;
-      rsp_error <= 1'b0;
     end else begin
       rsp_valid <= resp_valid;
-      if (resp_valid) begin
-        rsp_last <= resp_last;
-        rsp_error <= resp_error;
-      end
     end
   end
 
-  always @(posedge clk) begin
-    if (resp_valid) begin
-      rsp_data <= resp_data;
+  dmc_clock_gate u_flag_gate (
+    .clk     (clk),
+    .enable  (flag_load),
+    .scan_en (scan_en),
+    .gclk    (flag_clk)
+  );
+
+  always @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_last <= 1'b0;
+      rsp_error <= 1'b0;
+    end else begin
+      rsp_last <= resp_last;
+      rsp_error <= resp_error;
     end
   end
+
+  generate
+    for (part = 0; part < 8; part = part + 1) begin : g_response
+      wire response_clk;
+
+      dmc_clock_gate u_response_gate (
+        .clk     (clk),
+        .enable  (resp_valid),
+        .scan_en (scan_en),
+        .gclk    (response_clk)
+      );
+
+      always @(posedge response_clk) begin
+        rsp_data[8 * part +: 8] <= resp_data[8 * part +: 8];
+      end
+    end
+  endgenerate
 
 endmodule
