@@ -3,6 +3,7 @@
 module dmc_planner (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         link_up,
   input  wire [3:0]   client_enable,
 
@@ -88,23 +89,55 @@ module dmc_planner (
 
   wire ann_new = ann_sync ^ ann_seen;
 
+  // Open the gates of registers with a reset value while the reset is low.
+  // A two-state simulation can start in reset with no falling edge on rst_n,
+  // and these registers then take their reset value only at a clock edge.
+  wire in_reset = ~rst_n;
+  wire ann_load = ann_new | in_reset;
+  wire owner_clk;
+  wire seq_clk;
+
   assign latest_seq = seq_q;
+
+  dmc_clock_gate u_owner_gate (
+    .clk     (clk),
+    .enable  (ann_load),
+    .scan_en (scan_en),
+    .gclk    (owner_clk)
+  );
+
+  dmc_clock_gate u_seq_gate (
+    .clk     (clk),
+    .enable  (ann_load),
+    .scan_en (scan_en),
+    .gclk    (seq_clk)
+  );
+
+  always @(posedge owner_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_q <= 3'd7;
+    end else begin
+      owner_q <= ann_owner;
+    end
+  end
+
+  always @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_q <= 6'd0;
+    end else begin
+      seq_q <= ann_seq;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ann_seen <= 1'b0;
-      owner_q <= 3'd7;
-      seq_q <= 6'd0;
       step_due <= 1'b0;
       step_select <= 1'b0;
       step_compare <= 1'b0;
       step_decide <= 1'b0;
     end else begin
       ann_seen <= ann_sync;
-      if (ann_new) begin
-        owner_q <= ann_owner;
-        seq_q <= ann_seq;
-      end
       step_due <= ann_new & link_up;
       step_select <= step_due & link_up;
       step_compare <= step_select & link_up;
@@ -119,14 +152,14 @@ module dmc_planner (
 
   // Pending read-modify-writes, one per client
   reg  [3:0]  rmw_valid;
-  reg  [21:0] rmw_addr [0:3];
-  reg  [5:0]  rmw_seq [0:3];
+  wire [21:0] rmw_addr [0:3];
+  wire [5:0]  rmw_seq [0:3];
 
   // Waiting heads; wait_ahead[c] holds the clients that were already waiting
   // on the same burst when c started to wait
   reg  [3:0]  wait_valid;
-  reg  [21:0] wait_addr [0:3];
-  reg  [3:0]  wait_ahead [0:3];
+  wire [21:0] wait_addr [0:3];
+  wire [3:0]  wait_ahead [0:3];
 
   // Scrub read in flight and its reserved burst
   reg         scrub_reading;
@@ -135,14 +168,20 @@ module dmc_planner (
 
   // Find a due write-back and decode the client one step ahead
   wire [5:0]  rmw_age = seq_q - rmw_seq[client];
+  wire        due_clk;
   reg         due_q;
   reg  [3:0]  select_q;
 
-  always @(posedge clk) begin
-    if (step_due) begin
-      due_q <= rmw_valid[client] & (rmw_age >= 6'd3);
-      select_q <= client_bit;
-    end
+  dmc_clock_gate u_due_gate (
+    .clk     (clk),
+    .enable  (step_due),
+    .scan_en (scan_en),
+    .gclk    (due_clk)
+  );
+
+  always @(posedge due_clk) begin
+    due_q <= rmw_valid[client] & (rmw_age >= 6'd3);
+    select_q <= client_bit;
   end
 
   // Pick the client's head with the decoded select
@@ -179,16 +218,43 @@ module dmc_planner (
   reg         scrub_known_q;
   reg         scrub_fix_q;
 
-  always @(posedge clk) begin
-    if (step_select) begin
-      head_q <= select_valid;
-      kind_q <= select_kind;
-      entry_q <= select_entry;
-      beat_mask_q <= select_beat_mask;
-      subject_q <= owner_scrub ? scrub_addr : client_addr;
-      scrub_known_q <= merge_done[4];
-      scrub_fix_q <= |scrub_corrected;
+  wire [21:0] subject_next = owner_scrub ? scrub_addr : client_addr;
+  wire [4:0]  select_clk;
+
+  genvar part;
+  generate
+    for (part = 0; part < 5; part = part + 1) begin : g_select
+      dmc_clock_gate u_select_gate (
+        .clk     (clk),
+        .enable  (step_select),
+        .scan_en (scan_en),
+        .gclk    (select_clk[part])
+      );
     end
+  endgenerate
+
+  always @(posedge select_clk[0]) begin
+    subject_q[7:0] <= subject_next[7:0];
+  end
+
+  always @(posedge select_clk[1]) begin
+    subject_q[15:8] <= subject_next[15:8];
+  end
+
+  always @(posedge select_clk[2]) begin
+    subject_q[21:16] <= subject_next[21:16];
+    scrub_known_q <= merge_done[4];
+    scrub_fix_q <= |scrub_corrected;
+  end
+
+  always @(posedge select_clk[3]) begin
+    beat_mask_q <= select_beat_mask;
+  end
+
+  always @(posedge select_clk[4]) begin
+    head_q <= select_valid;
+    kind_q <= select_kind;
+    entry_q <= select_entry;
   end
 
   // Compare the address with every table
@@ -197,14 +263,33 @@ module dmc_planner (
   reg        scrub_hit;
 
   integer i;
+  wire    rmw_hit_clk;
+  wire    wait_hit_clk;
 
-  always @(posedge clk) begin
-    if (step_compare) begin
-      for (i = 0; i < 4; i = i + 1) begin
-        rmw_hit[i] <= rmw_valid[i] & (rmw_addr[i] == subject_q);
-        wait_hit[i] <= wait_valid[i] & (wait_addr[i] == subject_q);
-      end
-      scrub_hit <= scrub_reading & (scrub_reserved == subject_q);
+  dmc_clock_gate u_rmw_hit_gate (
+    .clk     (clk),
+    .enable  (step_compare),
+    .scan_en (scan_en),
+    .gclk    (rmw_hit_clk)
+  );
+
+  dmc_clock_gate u_wait_hit_gate (
+    .clk     (clk),
+    .enable  (step_compare),
+    .scan_en (scan_en),
+    .gclk    (wait_hit_clk)
+  );
+
+  always @(posedge rmw_hit_clk) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      rmw_hit[i] <= rmw_valid[i] & (rmw_addr[i] == subject_q);
+    end
+    scrub_hit <= scrub_reading & (scrub_reserved == subject_q);
+  end
+
+  always @(posedge wait_hit_clk) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      wait_hit[i] <= wait_valid[i] & (wait_addr[i] == subject_q);
     end
   end
 
@@ -295,24 +380,99 @@ module dmc_planner (
     end
   end
 
-  always @(posedge clk) begin
-    for (c = 0; c < 4; c = c + 1) begin
-      if (plan_rmw & select_q[c]) begin
-        rmw_addr[c] <= subject_q;
-        rmw_seq[c] <= seq_q;
+  // Keep each client's write-back and wait entries
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_table
+      wire        rmw_load = plan_rmw & select_q[entry];
+      wire        wait_load = start_wait & select_q[entry];
+      wire        ahead_load = wait_load | plan_head;
+      wire        rmw_seq_clk;
+      wire        ahead_clk;
+      reg  [21:0] rmw_addr_q;
+      reg  [5:0]  rmw_seq_q;
+      reg  [21:0] wait_addr_q;
+      reg  [3:0]  wait_ahead_q;
+
+      for (part = 0; part < 3; part = part + 1) begin : g_addr
+        localparam integer LOW = 8 * part;
+        localparam integer WIDTH = (part == 2) ? 6 : 8;
+        wire rmw_clk;
+        wire wait_clk;
+
+        dmc_clock_gate u_rmw_gate (
+          .clk     (clk),
+          .enable  (rmw_load),
+          .scan_en (scan_en),
+          .gclk    (rmw_clk)
+        );
+
+        dmc_clock_gate u_wait_gate (
+          .clk     (clk),
+          .enable  (wait_load),
+          .scan_en (scan_en),
+          .gclk    (wait_clk)
+        );
+
+        always @(posedge rmw_clk) begin
+          rmw_addr_q[LOW +: WIDTH] <= subject_q[LOW +: WIDTH];
+        end
+
+        always @(posedge wait_clk) begin
+          wait_addr_q[LOW +: WIDTH] <= subject_q[LOW +: WIDTH];
+        end
       end
-      if (start_wait & select_q[c]) begin
-        wait_addr[c] <= subject_q;
-        wait_ahead[c] <= wait_hit;
+
+      dmc_clock_gate u_rmw_seq_gate (
+        .clk     (clk),
+        .enable  (rmw_load),
+        .scan_en (scan_en),
+        .gclk    (rmw_seq_clk)
+      );
+
+      always @(posedge rmw_seq_clk) begin
+        rmw_seq_q <= seq_q;
       end
-      if (plan_head) begin
-        wait_ahead[c] <= wait_ahead[c] & ~select_q;
+
+      // Clear the planned client from every waiter's list, or take the list
+      // of a new waiter; the two never come in one cycle
+      dmc_clock_gate u_ahead_gate (
+        .clk     (clk),
+        .enable  (ahead_load),
+        .scan_en (scan_en),
+        .gclk    (ahead_clk)
+      );
+
+      always @(posedge ahead_clk) begin
+        wait_ahead_q <= plan_head ? wait_ahead_q & ~select_q : wait_hit;
+      end
+
+      assign rmw_addr[entry] = rmw_addr_q;
+      assign rmw_seq[entry] = rmw_seq_q;
+      assign wait_addr[entry] = wait_addr_q;
+      assign wait_ahead[entry] = wait_ahead_q;
+    end
+  endgenerate
+
+  // Reserve the burst of each scrub read
+  generate
+    for (part = 0; part < 3; part = part + 1) begin : g_reserved
+      localparam integer LOW = 8 * part;
+      localparam integer WIDTH = (part == 2) ? 6 : 8;
+      wire reserved_clk;
+
+      dmc_clock_gate u_reserved_gate (
+        .clk     (clk),
+        .enable  (scrub_read),
+        .scan_en (scan_en),
+        .gclk    (reserved_clk)
+      );
+
+      always @(posedge reserved_clk) begin
+        scrub_reserved[LOW +: WIDTH] <= scrub_addr[LOW +: WIDTH];
       end
     end
-    if (scrub_read) begin
-      scrub_reserved <= scrub_addr;
-    end
-  end
+  endgenerate
 
   // Drain the queues while the link is down. The heads and tag_full are
   // taken into registers first, so a pop is decided every third cycle, when
@@ -347,18 +507,9 @@ module dmc_planner (
     if (!rst_n) begin
       drain_wait <= 2'd2;
       cmd_push <= 1'b0;
-      cmd_data <= 30'd0;
       tag_push <= 1'b0;
-      tag_data <= 11'd0;
       fetch_push <= 1'b0;
-      fetch_old <= 1'b0;
-      fetch_region <= 3'd0;
-      fetch_entry <= 4'd0;
-      fetch_seq <= 6'd0;
-      fetch_beat_mask <= 8'd0;
       copy_push <= 1'b0;
-      copy_client <= 2'd0;
-      copy_entry <= 4'd0;
       plan_pop <= 4'd0;
       scrub_advance <= 1'b0;
       client_busy <= 4'd0;
@@ -376,47 +527,136 @@ module dmc_planner (
       client_busy <= queue_busy | rmw_valid | wait_valid;
 
       cmd_push <= client_slot | (scrub_slot & ~scrub_next) | scrub_read;
-      if (client_slot) begin
-        cmd_data <= {seq_q, client_op, client_cmd_addr};
-      end
-      if (scrub_slot) begin
-        cmd_data <= {seq_q, scrub_op, scrub_cmd_addr};
-      end
-      if (scrub_read) begin
-        cmd_data <= {seq_q, OP_READ, scrub_addr};
-      end
-
       tag_push <= plan_client_read | plan_rmw | (scrub_slot & scrub_again) | scrub_read | drain_read;
-      if (plan_head) begin
-        tag_data <= {1'b0, plan_rmw ? TAG_RMW : TAG_CLIENT, client, seq_q};
-      end
-      if (scrub_slot | scrub_read) begin
-        tag_data <= {1'b0, TAG_SCRUB, 2'd0, seq_q};
-      end
-      if (drain) begin
-        tag_data <= {1'b1, TAG_CLIENT, drain_client, seq_q};
-      end
-
       fetch_push <= write_planned | (scrub_slot & scrub_write_back);
-      if (step_decide) begin
-        fetch_seq <= seq_q;
-        fetch_old <= ~plan_client_write;
-        fetch_region <= owner_scrub ? REGION_SCRUB : {1'b0, client};
-        fetch_entry <= entry_q;
-        fetch_beat_mask <= plan_client_write ? beat_mask_q : 8'd0;
-      end
-
       copy_push <= plan_rmw;
-      if (plan_rmw) begin
-        copy_client <= client;
-        copy_entry <= entry_q;
-      end
-
       plan_pop <= ({4{plan_head}} & client_bit) | ({4{drain}} & drain_pick);
 
       // Advance once past a burst with a pending write-back, and once more
       // past the burst that is read
       scrub_advance <= scrub_read | (scrub_next & |rmw_hit);
+    end
+  end
+
+  // Load the descriptor; a scrub read wins over the slot's own descriptor
+  wire        cmd_load = client_slot | scrub_slot | scrub_read | in_reset;
+  wire [29:0] cmd_next = scrub_read ? {seq_q, OP_READ, scrub_addr} :
+                         scrub_slot ? {seq_q, scrub_op, scrub_cmd_addr} :
+                                      {seq_q, client_op, client_cmd_addr};
+
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : g_cmd
+      localparam integer LOW = 8 * part;
+      localparam integer WIDTH = (part == 3) ? 6 : 8;
+      wire cmd_clk;
+
+      dmc_clock_gate u_cmd_gate (
+        .clk     (clk),
+        .enable  (cmd_load),
+        .scan_en (scan_en),
+        .gclk    (cmd_clk)
+      );
+
+      always @(posedge cmd_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          cmd_data[LOW +: WIDTH] <= {WIDTH{1'b0}};
+        end else begin
+          cmd_data[LOW +: WIDTH] <= cmd_next[LOW +: WIDTH];
+        end
+      end
+    end
+  endgenerate
+
+  // Load the return tag, the drain first
+  wire        tag_load = plan_head | scrub_slot | scrub_read | drain | in_reset;
+  wire [10:0] tag_next = drain ? {1'b1, TAG_CLIENT, drain_client, seq_q} :
+                         (scrub_slot | scrub_read) ? {1'b0, TAG_SCRUB, 2'd0, seq_q} :
+                                                     {1'b0, plan_rmw ? TAG_RMW : TAG_CLIENT, client, seq_q};
+
+  generate
+    for (part = 0; part < 2; part = part + 1) begin : g_tag
+      localparam integer LOW = 8 * part;
+      localparam integer WIDTH = (part == 1) ? 3 : 8;
+      wire tag_clk;
+
+      dmc_clock_gate u_tag_gate (
+        .clk     (clk),
+        .enable  (tag_load),
+        .scan_en (scan_en),
+        .gclk    (tag_clk)
+      );
+
+      always @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tag_data[LOW +: WIDTH] <= {WIDTH{1'b0}};
+        end else begin
+          tag_data[LOW +: WIDTH] <= tag_next[LOW +: WIDTH];
+        end
+      end
+    end
+  endgenerate
+
+  // Load the fetch request at every decision
+  wire       fetch_load = step_decide | in_reset;
+  wire [2:0] fetch_clk;
+
+  generate
+    for (part = 0; part < 3; part = part + 1) begin : g_fetch
+      dmc_clock_gate u_fetch_gate (
+        .clk     (clk),
+        .enable  (fetch_load),
+        .scan_en (scan_en),
+        .gclk    (fetch_clk[part])
+      );
+    end
+  endgenerate
+
+  always @(posedge fetch_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_beat_mask <= 8'd0;
+    end else begin
+      fetch_beat_mask <= plan_client_write ? beat_mask_q : 8'd0;
+    end
+  end
+
+  always @(posedge fetch_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_old <= 1'b0;
+      fetch_region <= 3'd0;
+      fetch_entry <= 4'd0;
+    end else begin
+      fetch_old <= ~plan_client_write;
+      fetch_region <= owner_scrub ? REGION_SCRUB : {1'b0, client};
+      fetch_entry <= entry_q;
+    end
+  end
+
+  always @(posedge fetch_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_seq <= 6'd0;
+    end else begin
+      fetch_seq <= seq_q;
+    end
+  end
+
+  // Load the copy request of each read-modify-write
+  wire copy_load = plan_rmw | in_reset;
+  wire copy_clk;
+
+  dmc_clock_gate u_copy_gate (
+    .clk     (clk),
+    .enable  (copy_load),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_client <= 2'd0;
+      copy_entry <= 4'd0;
+    end else begin
+      copy_client <= client;
+      copy_entry <= entry_q;
     end
   end
 

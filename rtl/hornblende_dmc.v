@@ -457,6 +457,7 @@ module hornblende_dmc #(
     dmc_planner u_planner (
         .clk                 (clk_core),
         .rst_n               (core_rst_sync_n),
+        .scan_en             (scan_en),
         .link_up             (link_up_core),
         .client_enable       (client_enable),
         .ann_toggle          (ann_toggle),
@@ -498,6 +499,7 @@ module hornblende_dmc #(
     dmc_scrubber u_scrubber (
         .clk           (clk_core),
         .rst_n         (core_rst_sync_n),
+        .scan_en       (scan_en),
         .scrub_advance (scrub_advance),
         .scrub_addr    (scrub_addr)
     );

@@ -59,6 +59,7 @@ module planner_tb;
   dmc_planner u_planner (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .link_up             (link_up),
     .client_enable       (4'hF),
     .ann_toggle          (ann_toggle),
@@ -100,6 +101,7 @@ module planner_tb;
   dmc_scrubber u_scrubber (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .scrub_advance (scrub_advance),
     .scrub_addr    (scrub_addr)
   );
@@ -186,7 +188,8 @@ module planner_tb;
   initial begin
     bad_order = $test$plusargs("bad_order");
     repeat (4) @(posedge clk);
-    rst_n = 1'b1;
+    // Release the reset after the edge, as the reset synchronizer does
+    rst_n <= 1'b1;
     repeat (4) @(posedge clk);
     link_up = 1'b1;
     repeat (4) @(posedge clk);
