@@ -3,6 +3,7 @@
 module dmc_apb_regs (
     input  wire        pclk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        psel,
     input  wire        penable,
@@ -199,47 +200,147 @@ module dmc_apb_regs (
             registers_ready <= 1'b1;
     end
 
-    always @(posedge pclk) begin
-        if (!psel) begin
-            prdata <= 32'd0;
-            pslverr <= 1'b0;
-        end else if (setup) begin
-            prdata <= pwrite || !registers_ready ? 32'd0 : read_value;
-            pslverr <= !registers_ready || (pwrite && !write_ok);
+    // Load the answer in the setup phase, and zero it outside transfers
+    wire        answer_load = !psel || setup;
+    wire [31:0] answer_data = psel && !pwrite && registers_ready ? read_value : 32'd0;
+    wire        answer_error = psel && (!registers_ready || (pwrite && !write_ok));
+    wire        error_clk;
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_answer
+            wire answer_clk;
+
+            dmc_clock_gate u_answer_gate (
+                .clk     (pclk),
+                .enable  (answer_load),
+                .scan_en (scan_en),
+                .gclk    (answer_clk)
+            );
+
+            always @(posedge answer_clk)
+                prdata[8*part +: 8] <= answer_data[8*part +: 8];
         end
-    end
+    endgenerate
+
+    dmc_clock_gate u_error_gate (
+        .clk     (pclk),
+        .enable  (answer_load),
+        .scan_en (scan_en),
+        .gclk    (error_clk)
+    );
+
+    always @(posedge error_clk)
+        pslverr <= answer_error;
+
     wire commit_now = write_now && word == ADDR_COMMIT && pwdata[0];
     wire clear_now = write_now && word == ADDR_FAULT_CLEAR && pwdata[0];
 
     always @(posedge pclk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             write_ok_q <= 1'b0;
-            client_enable <= 4'hF;
-            commit_table <= RESET_TABLE;
-            commit_frame_length <= 6'd10;
-            commit_rd_open <= 6'd16;
-            commit_rd_close <= 6'd33;
-        end else begin
-            if (setup)
-                write_ok_q <= write_ok && registers_ready;
+        else if (setup)
+            write_ok_q <= write_ok && registers_ready;
+    end
 
-            if (write_now) begin
-                case (word)
-                    ADDR_CONFIG: begin
-                        commit_frame_length <= pwdata[5:0];
-                        commit_rd_open <= pwdata[13:8];
-                        commit_rd_close <= pwdata[21:16];
-                    end
-                    ADDR_CLIENT_ENABLE: client_enable <= pwdata[3:0];
-                    ADDR_TABLE0: commit_table[23:0] <= table_owners(pwdata);
-                    ADDR_TABLE1: commit_table[47:24] <= table_owners(pwdata);
-                    ADDR_TABLE2: commit_table[71:48] <= table_owners(pwdata);
-                    ADDR_TABLE3: commit_table[95:72] <= table_owners(pwdata);
-                    default: ;
-                endcase
+    // Open the gates of registers with a reset value while the reset is low.
+    // A two-state simulation can start in reset with no falling edge on rst_n,
+    // and these registers then take their reset value only at a clock edge.
+    wire in_reset = !rst_n;
+
+    // Write the frame settings
+    wire config_load = write_now && word == ADDR_CONFIG || in_reset;
+    wire enable_load = write_now && word == ADDR_CLIENT_ENABLE || in_reset;
+    wire length_clk;
+    wire open_clk;
+    wire close_clk;
+    wire enable_clk;
+
+    dmc_clock_gate u_length_gate (
+        .clk     (pclk),
+        .enable  (config_load),
+        .scan_en (scan_en),
+        .gclk    (length_clk)
+    );
+
+    dmc_clock_gate u_open_gate (
+        .clk     (pclk),
+        .enable  (config_load),
+        .scan_en (scan_en),
+        .gclk    (open_clk)
+    );
+
+    dmc_clock_gate u_close_gate (
+        .clk     (pclk),
+        .enable  (config_load),
+        .scan_en (scan_en),
+        .gclk    (close_clk)
+    );
+
+    dmc_clock_gate u_enable_gate (
+        .clk     (pclk),
+        .enable  (enable_load),
+        .scan_en (scan_en),
+        .gclk    (enable_clk)
+    );
+
+    always @(posedge length_clk or negedge rst_n) begin
+        if (!rst_n)
+            commit_frame_length <= 6'd10;
+        else
+            commit_frame_length <= pwdata[5:0];
+    end
+
+    always @(posedge open_clk or negedge rst_n) begin
+        if (!rst_n)
+            commit_rd_open <= 6'd16;
+        else
+            commit_rd_open <= pwdata[13:8];
+    end
+
+    always @(posedge close_clk or negedge rst_n) begin
+        if (!rst_n)
+            commit_rd_close <= 6'd33;
+        else
+            commit_rd_close <= pwdata[21:16];
+    end
+
+    always @(posedge enable_clk or negedge rst_n) begin
+        if (!rst_n)
+            client_enable <= 4'hF;
+        else
+            client_enable <= pwdata[3:0];
+    end
+
+    // Write the master table, one word of eight slots at a time
+    wire [23:0] table_value = table_owners(pwdata);
+    genvar quarter;
+
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_table
+            localparam [9:0] WORD_ADDR = ADDR_TABLE0 + quarter;
+            wire word_load = write_now && word == WORD_ADDR || in_reset;
+
+            for (part = 0; part < 3; part = part + 1) begin : g_slice
+                localparam integer LOW = 24 * quarter + 8 * part;
+                wire table_clk;
+
+                dmc_clock_gate u_table_gate (
+                    .clk     (pclk),
+                    .enable  (word_load),
+                    .scan_en (scan_en),
+                    .gclk    (table_clk)
+                );
+
+                always @(posedge table_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        commit_table[LOW +: 8] <= RESET_TABLE[LOW +: 8];
+                    else
+                        commit_table[LOW +: 8] <= table_value[8*part +: 8];
+                end
             end
         end
-    end
+    endgenerate
 
     // Raise the commit request until acknowledged, and stay busy until the acknowledge falls
     always @(posedge pclk or negedge rst_n) begin
@@ -289,17 +390,48 @@ module dmc_apb_regs (
     end
 
     // Take the last skipped write address at each change of its toggle
+    wire       skip_load = status_synced[6] != skip_seen || in_reset;
+    wire [2:0] skip_clk;
+
     always @(posedge pclk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             skip_seen <= 1'b0;
-            skip_addr_q <= 22'd0;
+        else
+            skip_seen <= status_synced[6];
+    end
+
+    generate
+        for (part = 0; part < 3; part = part + 1) begin : g_skip
+            dmc_clock_gate u_skip_gate (
+                .clk     (pclk),
+                .enable  (skip_load),
+                .scan_en (scan_en),
+                .gclk    (skip_clk[part])
+            );
+        end
+    endgenerate
+
+    always @(posedge skip_clk[0] or negedge rst_n) begin
+        if (!rst_n)
+            skip_addr_q[7:0] <= 8'd0;
+        else
+            skip_addr_q[7:0] <= skip_addr[7:0];
+    end
+
+    always @(posedge skip_clk[1] or negedge rst_n) begin
+        if (!rst_n)
+            skip_addr_q[15:8] <= 8'd0;
+        else
+            skip_addr_q[15:8] <= skip_addr[15:8];
+    end
+
+    always @(posedge skip_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_addr_q[21:16] <= 6'd0;
             skip_valid <= 1'b0;
         end else begin
-            skip_seen <= status_synced[6];
-            if (status_synced[6] != skip_seen) begin
-                skip_addr_q <= skip_addr;
-                skip_valid <= 1'b1;
-            end
+            skip_addr_q[21:16] <= skip_addr[21:16];
+            skip_valid <= 1'b1;
         end
     end
 

@@ -1056,6 +1056,7 @@ module hornblende_dmc #(
     dmc_apb_regs u_apb_regs (
         .pclk                (pclk),
         .rst_n               (apb_rst_sync_n),
+        .scan_en             (scan_en),
         .psel                (apb_psel),
         .penable             (apb_penable),
         .pwrite              (apb_pwrite),

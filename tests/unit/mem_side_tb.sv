@@ -311,6 +311,7 @@ module mem_side_tb;
     // Registers
     dmc_apb_regs u_apb_regs (
         .pclk                (pclk),
+        .scan_en             (scan_en),
         .rst_n               (apb_rst_sync_n),
         .psel                (apb_psel),
         .penable             (apb_penable),
