@@ -457,6 +457,7 @@ module hornblende_dmc #(
     dmc_planner u_planner (
         .clk                 (clk_core),
         .rst_n               (core_rst_sync_n),
+        .scan_en             (scan_en),
         .link_up             (link_up_core),
         .client_enable       (client_enable),
         .ann_toggle          (ann_toggle),
@@ -498,6 +499,7 @@ module hornblende_dmc #(
     dmc_scrubber u_scrubber (
         .clk           (clk_core),
         .rst_n         (core_rst_sync_n),
+        .scan_en       (scan_en),
         .scrub_advance (scrub_advance),
         .scrub_addr    (scrub_addr)
     );
@@ -1054,6 +1056,7 @@ module hornblende_dmc #(
     dmc_apb_regs u_apb_regs (
         .pclk                (pclk),
         .rst_n               (apb_rst_sync_n),
+        .scan_en             (scan_en),
         .psel                (apb_psel),
         .penable             (apb_penable),
         .pwrite              (apb_pwrite),
