@@ -4,6 +4,7 @@ module dmc_rd_align (
     input  wire           clk,
     input  wire           rst_n,
     input  wire           link_up,
+    input  wire           scan_en,
 
     input  wire [26:0]    lane_gray,
     input  wire [575:0]   lane_entries,
@@ -140,24 +141,103 @@ module dmc_rd_align (
     // since rd_valid qualifies them. The lanes are read once, at the check,
     // so a stalled exit never waits on lane entries that the next read can
     // overwrite.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rd_data <= 144'd0;
-            rd_index <= 2'd0;
-        end else if (check_now) begin
-            rd_data <= gathered[143:0];
-            rd_index <= 2'd0;
-        end else if (load_next) begin
-            rd_data <= held[143:0];
-            rd_index <= entry_index;
+    wire         exit_load = check_now | load_next;
+    wire [431:0] held_shifted = {144'd0, held[431:144]};
+    wire [145:0] exit_next = check_now ? {2'd0, gathered[143:0]} : {entry_index, held[143:0]};
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 54; slice = slice + 1) begin : g_held
+            wire held_clk;
+
+            dmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (exit_load),
+                .scan_en (scan_en),
+                .gclk    (held_clk)
+            );
+
+            always @(posedge held_clk) begin
+                held[8*slice +: 8] <= check_now ? gathered[144 + 8*slice +: 8] : held_shifted[8*slice +: 8];
+            end
         end
+
+        for (slice = 0; slice < 18; slice = slice + 1) begin : g_exit
+            wire exit_clk;
+
+            dmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (exit_load),
+                .scan_en (scan_en),
+                .gclk    (exit_clk)
+            );
+
+            always @(posedge exit_clk or negedge rst_n) begin
+                if (!rst_n)
+                    rd_data[8*slice +: 8] <= 8'd0;
+                else
+                    rd_data[8*slice +: 8] <= exit_next[8*slice +: 8];
+            end
+        end
+    endgenerate
+
+    wire index_clk;
+
+    dmc_clock_gate u_index_gate (
+        .clk     (clk),
+        .enable  (exit_load),
+        .scan_en (scan_en),
+        .gclk    (index_clk)
+    );
+
+    always @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n)
+            rd_index <= 2'd0;
+        else
+            rd_index <= exit_next[145:144];
     end
 
-    always @(posedge clk) begin
-        if (check_now)
-            held <= gathered[575:144];
-        else if (load_next)
-            held <= {144'd0, held[431:144]};
+    // Advance or re-base the read pointers, and follow the lanes while the
+    // link is down
+    wire        lane_load = !link_up || (state[1] && lanes_checked);
+    wire [26:0] lane_read_load = link_up ? lane_read_next : lane_written;
+
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : g_lane_read
+            localparam WIDTH = slice == 3 ? 3 : 8;
+            wire pointer_clk;
+
+            dmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (lane_load),
+                .scan_en (scan_en),
+                .gclk    (pointer_clk)
+            );
+
+            always @(posedge pointer_clk or negedge rst_n) begin
+                if (!rst_n)
+                    lane_read[8*slice +: WIDTH] <= {WIDTH{1'b0}};
+                else
+                    lane_read[8*slice +: WIDTH] <= lane_read_load[8*slice +: WIDTH];
+            end
+        end
+    endgenerate
+
+    // Take the read's sequence number at the check
+    wire seq_clk;
+
+    dmc_clock_gate u_seq_gate (
+        .clk     (clk),
+        .enable  (link_up & check_now),
+        .scan_en (scan_en),
+        .gclk    (seq_clk)
+    );
+
+    always @(posedge seq_clk or negedge rst_n) begin
+        if (!rst_n)
+            rd_seq <= 6'd0;
+        else
+            rd_seq <= rdone_seq;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -167,12 +247,10 @@ module dmc_rd_align (
             pending_reads <= 2'd0;
             wait_count <= 2'd0;
             entry_index <= 2'd0;
-            lane_read <= 27'd0;
             pending_age <= 5'd0;
             late <= 1'b0;
             lanes_checked <= 1'b0;
             rd_valid <= 1'b0;
-            rd_seq <= 6'd0;
             rd_fault <= 1'b0;
             fault_framing <= 1'b0;
         end else begin
@@ -190,11 +268,10 @@ module dmc_rd_align (
             else if (pending_age != PENDING_LIMIT)
                 pending_age <= pending_age + 5'd1;
 
-            // Follow the lanes while the link is down
+            // Stay idle while the link is down
             if (!link_up) begin
                 state <= STATE_IDLE;
                 pending_reads <= 2'd0;
-                lane_read <= lane_written;
                 rd_valid <= 1'b0;
             end else begin
                 case (state)
@@ -218,7 +295,6 @@ module dmc_rd_align (
                     STATE_WAIT: begin
                         wait_count <= wait_count - 2'd1;
                         if (check_now) begin
-                            rd_seq <= rdone_seq;
                             rd_fault <= !read_good;
                             rd_valid <= 1'b1;
                             state <= STATE_DELIVER;
@@ -226,8 +302,6 @@ module dmc_rd_align (
                     end
 
                     default: begin
-                        if (lanes_checked)
-                            lane_read <= lane_read_next;
                         if (load_next)
                             rd_valid <= 1'b1;
                         if (accepted) begin

@@ -793,6 +793,7 @@ module hornblende_dmc #(
         .clk           (clk_core),
         .rst_n         (core_xrst_n),
         .link_up       (link_up_core),
+        .scan_en       (scan_en),
         .lane_gray     (lane_gray),
         .lane_entries  (lane_entries),
         .rdone_toggle  (rdone_toggle),
