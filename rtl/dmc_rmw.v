@@ -69,7 +69,7 @@ module dmc_rmw (
 
   // Copy requests, at most one per client
   reg  [3:0] copy_pending;
-  reg  [3:0] copy_pending_entry [0:3];
+  reg  [15:0] copy_pending_entry;
 
   reg        copy_active;
   reg        copy_more;
@@ -92,7 +92,6 @@ module dmc_rmw (
   // Words 0 to 7 come from the client SRAM, each with its strobe byte, and
   // word 8 is the strobe word built here, granted without a client read.
   reg  [63:0] copy_strobes;
-  integer     strobe_lane;
   wire [63:0] copy_arrival_data = arriving_word[3] ? copy_strobes : client_read_data[64 * copy_client_q +: 64];
   wire        copy_arriving = copy_stage[2];
   wire        copy_write = ~merge_port_busy & (hold_valid | copy_arriving);
@@ -116,7 +115,6 @@ module dmc_rmw (
       copy_active <= 1'b0;
       copy_more <= 1'b0;
       copy_client_q <= 2'd0;
-      copy_word <= 4'd0;
       copy_stage <= 3'd0;
       hold_valid <= 1'b0;
     end else begin
@@ -127,10 +125,6 @@ module dmc_rmw (
         copy_active <= 1'b1;
         copy_more <= 1'b1;
         copy_client_q <= copy_pick;
-        copy_word <= 4'd0;
-      end
-      if (copy_granted) begin
-        copy_word <= copy_word + 4'd1;
       end
       if (copy_granted && copy_word == 4'd8) begin
         copy_more <= 1'b0;
@@ -147,30 +141,111 @@ module dmc_rmw (
     end
   end
 
-  always @(posedge clk) begin
-    if (copy_push) begin
-      copy_pending_entry[copy_client] <= copy_entry;
-    end
-    if (copy_start) begin
-      copy_entry_q <= copy_pending_entry[copy_pick];
-    end
-    if (copy_granted) begin
-      arriving_word <= copy_word;
-    end
+  // Store each client's copy entry
+  genvar client;
+  generate
+    for (client = 0; client < 4; client = client + 1) begin : g_copy_entry
+      wire entry_clk;
 
-    // Build the strobe word from the bytes that come with words 0 to 7,
-    // each byte into its constant lane
-    for (strobe_lane = 0; strobe_lane < 8; strobe_lane = strobe_lane + 1) begin
-      if (copy_arriving & ~arriving_word[3] & (arriving_word[2:0] == strobe_lane)) begin
-        copy_strobes[8 * strobe_lane +: 8] <= client_copy_strobes[8 * copy_client_q +: 8];
+      dmc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (copy_push & (copy_client == client)),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        copy_pending_entry[4 * client +: 4] <= copy_entry;
       end
     end
+  endgenerate
 
-    // Take every arriving word, which counts only while hold_valid is set
-    if (copy_arriving) begin
-      hold_data <= copy_arrival_data;
-      hold_word <= arriving_word;
+  // Take the entry and step the word count of the copy being started
+  wire start_clk;
+  wire copy_word_clk;
+  wire granted_clk;
+
+  dmc_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (copy_start),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  dmc_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (copy_start | copy_granted),
+    .scan_en (scan_en),
+    .gclk    (copy_word_clk)
+  );
+
+  dmc_clock_gate u_granted_gate (
+    .clk     (clk),
+    .enable  (copy_granted),
+    .scan_en (scan_en),
+    .gclk    (granted_clk)
+  );
+
+  always @(posedge start_clk) begin
+    copy_entry_q <= copy_pending_entry[4 * copy_pick +: 4];
+  end
+
+  always @(posedge copy_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_word <= 4'd0;
+    end else begin
+      copy_word <= copy_granted ? copy_word + 4'd1 : 4'd0;
     end
+  end
+
+  always @(posedge granted_clk) begin
+    arriving_word <= copy_word;
+  end
+
+  // Build the strobe word from the bytes that come with words 0 to 7,
+  // each byte into its constant lane, and take every arriving word, which
+  // counts only while hold_valid is set
+  wire hold_clk;
+
+  genvar byte_lane;
+  generate
+    for (byte_lane = 0; byte_lane < 8; byte_lane = byte_lane + 1) begin : g_copy_byte
+      wire strobe_clk;
+      wire data_clk;
+
+      dmc_clock_gate u_strobe_gate (
+        .clk     (clk),
+        .enable  (copy_arriving & ~arriving_word[3] & (arriving_word[2:0] == byte_lane)),
+        .scan_en (scan_en),
+        .gclk    (strobe_clk)
+      );
+
+      dmc_clock_gate u_hold_gate (
+        .clk     (clk),
+        .enable  (copy_arriving),
+        .scan_en (scan_en),
+        .gclk    (data_clk)
+      );
+
+      always @(posedge strobe_clk) begin
+        copy_strobes[8 * byte_lane +: 8] <= client_copy_strobes[8 * copy_client_q +: 8];
+      end
+
+      always @(posedge data_clk) begin
+        hold_data[8 * byte_lane +: 8] <= copy_arrival_data[8 * byte_lane +: 8];
+      end
+    end
+  endgenerate
+
+  dmc_clock_gate u_hold_word_gate (
+    .clk     (clk),
+    .enable  (copy_arriving),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    hold_word <= arriving_word;
   end
 
   // Merge SRAM port: pair reads and the strobe prefetch first, copies after
@@ -190,27 +265,60 @@ module dmc_rmw (
     end
   end
 
-  always @(posedge clk) begin
-    if (merge_read) begin
-      second_client <= merge_read_client;
-      second_index <= merge_read_index;
-    end
+  wire second_clk;
+  wire merge_addr_clk;
+
+  dmc_clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (merge_read),
+    .scan_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  dmc_clock_gate u_merge_addr_gate (
+    .clk     (clk),
+    .enable  (merge_port_busy | copy_write),
+    .scan_en (scan_en),
+    .gclk    (merge_addr_clk)
+  );
+
+  always @(posedge second_clk) begin
+    second_client <= merge_read_client;
+    second_index <= merge_read_index;
+  end
+
+  always @(posedge merge_addr_clk) begin
     if (merge_read) begin
       merge_addr <= {2'b00, merge_read_client, 1'b0, merge_read_index, 1'b0};
     end else if (second_read) begin
       merge_addr <= {2'b00, second_client, 1'b0, second_index, 1'b1};
     end else if (merge_prefetch) begin
       merge_addr <= {2'b00, merge_prefetch_client, 4'b1000};
-    end else if (copy_write) begin
+    end else begin
       merge_addr <= copy_target;
     end
-
-    // Load the copy word whenever one is at hand. The wide load then waits
-    // on registers alone, and the word is written only with merge_write.
-    if (hold_valid | copy_arriving) begin
-      merge_wdata <= hold_valid ? hold_data : copy_arrival_data;
-    end
   end
+
+  // Load the copy word whenever one is at hand. The wide load then waits
+  // on registers alone, and the word is written only with merge_write.
+  wire [63:0] copy_word_data = hold_valid ? hold_data : copy_arrival_data;
+
+  generate
+    for (byte_lane = 0; byte_lane < 8; byte_lane = byte_lane + 1) begin : g_merge_byte
+      wire wdata_clk;
+
+      dmc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (hold_valid | copy_arriving),
+        .scan_en (scan_en),
+        .gclk    (wdata_clk)
+      );
+
+      always @(posedge wdata_clk) begin
+        merge_wdata[8 * byte_lane +: 8] <= copy_word_data[8 * byte_lane +: 8];
+      end
+    end
+  endgenerate
 
   // Capture merge SRAM words right at the pins
   reg        word_stage1;
@@ -234,14 +342,34 @@ module dmc_rmw (
     end
   end
 
-  always @(posedge clk) begin
-    if (word_stage2) begin
-      partial_word <= merge_rdata;
+  generate
+    for (byte_lane = 0; byte_lane < 8; byte_lane = byte_lane + 1) begin : g_capture_byte
+      wire word_clk;
+      wire strobe_clk;
+
+      dmc_clock_gate u_word_gate (
+        .clk     (clk),
+        .enable  (word_stage2),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      dmc_clock_gate u_strobe_gate (
+        .clk     (clk),
+        .enable  (strobe_stage2),
+        .scan_en (scan_en),
+        .gclk    (strobe_clk)
+      );
+
+      always @(posedge word_clk) begin
+        partial_word[8 * byte_lane +: 8] <= merge_rdata[8 * byte_lane +: 8];
+      end
+
+      always @(posedge strobe_clk) begin
+        strobes[8 * byte_lane +: 8] <= merge_rdata[8 * byte_lane +: 8];
+      end
     end
-    if (strobe_stage2) begin
-      strobes <= merge_rdata;
-    end
-  end
+  endgenerate
 
   // Hold each old pair for its two write cycles
   reg         write_first;
@@ -312,14 +440,39 @@ module dmc_rmw (
     end
   end
 
-  always @(posedge clk) begin
+  wire old_addr_clk;
+
+  dmc_clock_gate u_old_addr_gate (
+    .clk     (clk),
+    .enable  (writing | old_fetch_req),
+    .scan_en (scan_en),
+    .gclk    (old_addr_clk)
+  );
+
+  always @(posedge old_addr_clk) begin
     if (writing) begin
       old_addr <= {2'b00, region, beat};
-      old_wdata <= merged_word;
-    end else if (old_fetch_req) begin
+    end else begin
       old_addr <= {2'b00, old_fetch_addr};
     end
   end
+
+  generate
+    for (byte_lane = 0; byte_lane < 8; byte_lane = byte_lane + 1) begin : g_old_byte
+      wire old_wdata_clk;
+
+      dmc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (writing),
+        .scan_en (scan_en),
+        .gclk    (old_wdata_clk)
+      );
+
+      always @(posedge old_wdata_clk) begin
+        old_wdata[8 * byte_lane +: 8] <= merged_word[8 * byte_lane +: 8];
+      end
+    end
+  endgenerate
 
   reg fetch_stage1;
   reg fetch_stage2;
@@ -334,11 +487,22 @@ module dmc_rmw (
     end
   end
 
-  always @(posedge clk) begin
-    if (fetch_stage2) begin
-      old_read_data <= old_rdata;
+  generate
+    for (byte_lane = 0; byte_lane < 8; byte_lane = byte_lane + 1) begin : g_fetch_byte
+      wire fetch_clk;
+
+      dmc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (fetch_stage2),
+        .scan_en (scan_en),
+        .gclk    (fetch_clk)
+      );
+
+      always @(posedge fetch_clk) begin
+        old_read_data[8 * byte_lane +: 8] <= old_rdata[8 * byte_lane +: 8];
+      end
     end
-  end
+  endgenerate
 
   // Write-back masks. An RMW beat keeps DM only where the old beat was
   // uncorrectable and the new strobes do not cover it; a scrub write-back
@@ -359,13 +523,29 @@ module dmc_rmw (
           region_masks[8 * mask_region + 2 * mask_pair +: 2] <= pair_uncorrectable & ~pair_full;
         end
       end
-      if (write_first & ~merging & (pair_index == mask_pair)) begin
-        region_masks[32 + 2 * mask_pair +: 2] <= ~pair_corrected;
-        scrub_corrected[2 * mask_pair +: 2] <= pair_corrected;
-        scrub_uncorrectable[2 * mask_pair +: 2] <= pair_uncorrectable;
-      end
     end
   end
+
+  // Record the scrub region's mask and status of each pair under one gate
+  genvar scrub_pair;
+  generate
+    for (scrub_pair = 0; scrub_pair < 4; scrub_pair = scrub_pair + 1) begin : g_scrub_pair
+      wire scrub_clk;
+
+      dmc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (write_first & ~merging & (pair_index == scrub_pair)),
+        .scan_en (scan_en),
+        .gclk    (scrub_clk)
+      );
+
+      always @(posedge scrub_clk) begin
+        region_masks[32 + 2 * scrub_pair +: 2] <= ~pair_corrected;
+        scrub_corrected[2 * scrub_pair +: 2] <= pair_corrected;
+        scrub_uncorrectable[2 * scrub_pair +: 2] <= pair_uncorrectable;
+      end
+    end
+  endgenerate
 
   assign writeback_mask = region_masks;
 
