@@ -47,7 +47,7 @@ module dmc_rdata_path (
   localparam [1:0] KIND_RMW = 2'd1;
 
   // Tag FIFO and its head register
-  reg  [10:0] tag_store [0:7];
+  reg  [87:0] tag_store;
   reg  [2:0]  tag_write_ptr;
   reg  [2:0]  tag_read_ptr;
   reg  [3:0]  tag_count;
@@ -148,13 +148,61 @@ module dmc_rdata_path (
 
   // Store the tags and load the head. The load takes the cycle after a
   // pop, in which no pair can be issued anyway.
-  always @(posedge clk) begin
-    if (tag_write) begin
-      tag_store[tag_write_ptr] <= tag_data;
+  wire [10:0] tag_read = tag_store[11 * tag_read_ptr +: 11];
+
+  genvar tag_entry;
+  generate
+    for (tag_entry = 0; tag_entry < 8; tag_entry = tag_entry + 1) begin : g_tag_entry
+      wire low_clk;
+      wire high_clk;
+
+      dmc_clock_gate u_low_gate (
+        .clk     (clk),
+        .enable  (tag_write & (tag_write_ptr == tag_entry)),
+        .scan_en (scan_en),
+        .gclk    (low_clk)
+      );
+
+      dmc_clock_gate u_high_gate (
+        .clk     (clk),
+        .enable  (tag_write & (tag_write_ptr == tag_entry)),
+        .scan_en (scan_en),
+        .gclk    (high_clk)
+      );
+
+      always @(posedge low_clk) begin
+        tag_store[11 * tag_entry +: 8] <= tag_data[7:0];
+      end
+
+      always @(posedge high_clk) begin
+        tag_store[11 * tag_entry + 8 +: 3] <= tag_data[10:8];
+      end
     end
-    if (head_load) begin
-      head_tag <= tag_store[tag_read_ptr];
-    end
+  endgenerate
+
+  wire head_low_clk;
+  wire head_high_clk;
+
+  dmc_clock_gate u_head_low_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_low_clk)
+  );
+
+  dmc_clock_gate u_head_high_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_high_clk)
+  );
+
+  always @(posedge head_low_clk) begin
+    head_tag[7:0] <= tag_read[7:0];
+  end
+
+  always @(posedge head_high_clk) begin
+    head_tag[10:8] <= tag_read[10:8];
   end
 
   // Register the merge SRAM reads, so that the RMW unit decides its copy
@@ -173,10 +221,20 @@ module dmc_rdata_path (
     if (prefetch) begin
       merge_prefetch_client <= head_client;
     end
-    if (issue) begin
-      merge_read_client <= head_client;
-      merge_read_index <= next_index;
-    end
+  end
+
+  wire issue_clk;
+
+  dmc_clock_gate u_issue_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always @(posedge issue_clk) begin
+    merge_read_client <= head_client;
+    merge_read_index <= next_index;
   end
 
   // Syndrome stage
@@ -213,6 +271,7 @@ module dmc_rdata_path (
   end
 
   wire syndrome_clk;
+  wire tag_stage_clk;
 
   dmc_clock_gate u_syndrome_gate (
     .clk     (clk),
@@ -221,14 +280,19 @@ module dmc_rdata_path (
     .gclk    (syndrome_clk)
   );
 
-  always @(posedge clk) begin
-    if (issue) begin
-      syndrome_fill <= fill_issue;
-      syndrome_fault <= rd_fault & ~fill_issue;
-      syndrome_kind <= head_kind;
-      syndrome_client <= head_client;
-      syndrome_index <= next_index;
-    end
+  dmc_clock_gate u_tag_stage_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (tag_stage_clk)
+  );
+
+  always @(posedge tag_stage_clk) begin
+    syndrome_fill <= fill_issue;
+    syndrome_fault <= rd_fault & ~fill_issue;
+    syndrome_kind <= head_kind;
+    syndrome_client <= head_client;
+    syndrome_index <= next_index;
   end
 
   always @(posedge syndrome_clk) begin
