@@ -34,12 +34,12 @@ module dmc_wdata_path (
 );
 
   // Fetch queue in slot order
-  reg  [21:0] queue_store [0:3];
+  reg  [87:0] queue_store;
   reg  [1:0]  queue_write_ptr;
   reg  [1:0]  queue_read_ptr;
   reg  [2:0]  queue_count;
 
-  wire [21:0] queue_head = queue_store[queue_read_ptr];
+  wire [21:0] queue_head = queue_store[22 * queue_read_ptr +: 22];
   wire        head_old = queue_head[21];
   wire [2:0]  head_region = queue_head[20:18];
   wire        queue_write = fetch_push & ~fetch_full;
@@ -91,7 +91,6 @@ module dmc_wdata_path (
       queue_read_ptr <= 2'd0;
       queue_count <= 3'd0;
       active <= 1'b0;
-      request_beat <= 4'd0;
       request_stage <= 3'd0;
       receive_odd <= 1'b0;
       push_index <= 2'd0;
@@ -109,12 +108,8 @@ module dmc_wdata_path (
 
       if (start) begin
         active <= 1'b1;
-        request_beat <= 4'd0;
         receive_odd <= 1'b0;
         push_index <= 2'd0;
-      end
-      if (request_granted) begin
-        request_beat <= request_beat + 4'd1;
       end
       request_stage <= {request_stage[1:0], request_granted};
 
@@ -132,16 +127,84 @@ module dmc_wdata_path (
     end
   end
 
-  always @(posedge clk) begin
-    if (queue_write) begin
-      queue_store[queue_write_ptr] <= {fetch_old, fetch_region, fetch_entry, fetch_seq, fetch_beat_mask};
+  // Store the fetches in the queue
+  wire [21:0] queue_entry = {fetch_old, fetch_region, fetch_entry, fetch_seq, fetch_beat_mask};
+
+  genvar queue_slot;
+  genvar slice;
+  generate
+    for (queue_slot = 0; queue_slot < 4; queue_slot = queue_slot + 1) begin : g_queue_slot
+      for (slice = 0; slice < 3; slice = slice + 1) begin : g_slice
+        localparam WIDTH = slice == 2 ? 6 : 8;
+        wire slot_clk;
+
+        dmc_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (queue_write & (queue_write_ptr == queue_slot)),
+          .scan_en (scan_en),
+          .gclk    (slot_clk)
+        );
+
+        always @(posedge slot_clk) begin
+          queue_store[22 * queue_slot + 8 * slice +: WIDTH] <= queue_entry[8 * slice +: WIDTH];
+        end
+      end
     end
-    if (start) begin
-      source_old <= head_old;
-      source_region <= head_region;
-      source_entry <= queue_head[17:14];
-      burst_seq <= queue_head[13:8];
-      burst_mask <= head_old ? region_mask[8 * head_region +: 8] : queue_head[7:0];
+  endgenerate
+
+  // Take the head's burst at its start, and count its requested words
+  wire mask_clk;
+  wire seq_clk;
+  wire source_clk;
+  wire beat_clk;
+
+  dmc_clock_gate u_mask_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (mask_clk)
+  );
+
+  dmc_clock_gate u_seq_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (seq_clk)
+  );
+
+  dmc_clock_gate u_source_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (source_clk)
+  );
+
+  dmc_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (start | request_granted),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always @(posedge mask_clk) begin
+    burst_mask <= head_old ? region_mask[8 * head_region +: 8] : queue_head[7:0];
+  end
+
+  always @(posedge seq_clk) begin
+    burst_seq <= queue_head[13:8];
+  end
+
+  always @(posedge source_clk) begin
+    source_old <= head_old;
+    source_region <= head_region;
+    source_entry <= queue_head[17:14];
+  end
+
+  always @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_beat <= 4'd0;
+    end else begin
+      request_beat <= request_granted ? request_beat + 4'd1 : 4'd0;
     end
   end
 
