@@ -162,12 +162,15 @@ module dmc_rd_align (
             end
         end
 
+        // Keep every gate of a register with a reset open while rst_n is
+        // low. A reset that is already low at power-up has no falling edge,
+        // so the simulator clears such a register only on a clock edge.
         for (slice = 0; slice < 18; slice = slice + 1) begin : g_exit
             wire exit_clk;
 
             dmc_clock_gate u_gate (
                 .clk     (clk),
-                .enable  (exit_load),
+                .enable  (exit_load | ~rst_n),
                 .scan_en (scan_en),
                 .gclk    (exit_clk)
             );
@@ -185,7 +188,7 @@ module dmc_rd_align (
 
     dmc_clock_gate u_index_gate (
         .clk     (clk),
-        .enable  (exit_load),
+        .enable  (exit_load | ~rst_n),
         .scan_en (scan_en),
         .gclk    (index_clk)
     );
@@ -209,7 +212,7 @@ module dmc_rd_align (
 
             dmc_clock_gate u_gate (
                 .clk     (clk),
-                .enable  (lane_load),
+                .enable  (lane_load | ~rst_n),
                 .scan_en (scan_en),
                 .gclk    (pointer_clk)
             );
@@ -228,7 +231,7 @@ module dmc_rd_align (
 
     dmc_clock_gate u_seq_gate (
         .clk     (clk),
-        .enable  (link_up & check_now),
+        .enable  ((link_up & check_now) | ~rst_n),
         .scan_en (scan_en),
         .gclk    (seq_clk)
     );

@@ -160,7 +160,10 @@ module dmc_rmw (
     end
   endgenerate
 
-  // Take the entry and step the word count of the copy being started
+  // Take the entry and step the word count of the copy being started. The
+  // count's gate is also open while rst_n is low, because a reset that is
+  // already low at power-up has no falling edge, and the simulator then
+  // clears the count only on a clock edge.
   wire start_clk;
   wire copy_word_clk;
   wire granted_clk;
@@ -174,7 +177,7 @@ module dmc_rmw (
 
   dmc_clock_gate u_word_gate (
     .clk     (clk),
-    .enable  (copy_start | copy_granted),
+    .enable  (copy_start | copy_granted | ~rst_n),
     .scan_en (scan_en),
     .gclk    (copy_word_clk)
   );

@@ -152,7 +152,10 @@ module dmc_wdata_path (
     end
   endgenerate
 
-  // Take the head's burst at its start, and count its requested words
+  // Take the head's burst at its start, and count its requested words. The
+  // count's gate is also open while rst_n is low, because a reset that is
+  // already low at power-up has no falling edge, and the simulator then
+  // clears the count only on a clock edge.
   wire mask_clk;
   wire seq_clk;
   wire source_clk;
@@ -181,7 +184,7 @@ module dmc_wdata_path (
 
   dmc_clock_gate u_beat_gate (
     .clk     (clk),
-    .enable  (start | request_granted),
+    .enable  (start | request_granted | ~rst_n),
     .scan_en (scan_en),
     .gclk    (beat_clk)
   );
