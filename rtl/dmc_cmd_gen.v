@@ -4,6 +4,7 @@ module dmc_cmd_gen (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         test_mode,
+    input  wire         scan_en,
 
     // Link and the deferred core reset
     input  wire         link_up,
@@ -168,16 +169,43 @@ module dmc_cmd_gen (
     reg [14:0] init_count;
     reg        init_waited;
     reg [2:0]  init_step;
+    wire       init_count_clk_low;
+    wire       init_count_clk_high;
+    wire [14:0] init_count_next = init_count + 15'd1;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            init_count <= 15'd0;
+        if (!rst_n)
             init_waited <= 1'b0;
-        end else if (!init_waited) begin
-            init_count <= init_count + 15'd1;
-            if (init_count == INIT_WAIT_CYCLES - 1)
-                init_waited <= 1'b1;
-        end
+        else if (!init_waited && init_count == INIT_WAIT_CYCLES - 1)
+            init_waited <= 1'b1;
+    end
+
+    dmc_clock_gate u_init_low_gate (
+        .clk     (clk),
+        .enable  (!init_waited),
+        .scan_en (scan_en),
+        .gclk    (init_count_clk_low)
+    );
+
+    dmc_clock_gate u_init_high_gate (
+        .clk     (clk),
+        .enable  (!init_waited),
+        .scan_en (scan_en),
+        .gclk    (init_count_clk_high)
+    );
+
+    always @(posedge init_count_clk_low or negedge rst_n) begin
+        if (!rst_n)
+            init_count[7:0] <= 8'd0;
+        else
+            init_count[7:0] <= init_count_next[7:0];
+    end
+
+    always @(posedge init_count_clk_high or negedge rst_n) begin
+        if (!rst_n)
+            init_count[14:8] <= 7'd0;
+        else
+            init_count[14:8] <= init_count_next[14:8];
     end
 
     // Hold the deferred core reset of the memory halves
@@ -251,16 +279,53 @@ module dmc_cmd_gen (
     reg         head_matches;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            head_q <= 30'd0;
+        if (!rst_n)
             head_current <= 1'b0;
+        else
+            head_current <= cmd_count != 3'd0 && !cmd_pop;
+    end
+
+    // Keep every gate of a register with a reset open while rst_n is low. A
+    // reset that is already low at power-up has no falling edge, so the
+    // simulator clears such a register only on a clock edge.
+    wire head_load = cmd_count != 3'd0;
+    wire head_top_clk;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 3; slice = slice + 1) begin : g_head
+            wire head_clk;
+
+            dmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (head_load | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (head_clk)
+            );
+
+            always @(posedge head_clk or negedge rst_n) begin
+                if (!rst_n)
+                    head_q[8*slice +: 8] <= 8'd0;
+                else
+                    head_q[8*slice +: 8] <= cmd_head[8*slice +: 8];
+            end
+        end
+    endgenerate
+
+    dmc_clock_gate u_head_top_gate (
+        .clk     (clk),
+        .enable  (head_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (head_top_clk)
+    );
+
+    always @(posedge head_top_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_q[29:24] <= 6'd0;
             head_matches <= 1'b0;
         end else begin
-            head_current <= cmd_count != 3'd0 && !cmd_pop;
-            if (cmd_count != 3'd0) begin
-                head_q <= cmd_head;
-                head_matches <= cmd_head[29:24] == pipe_seq;
-            end
+            head_q[29:24] <= cmd_head[29:24];
+            head_matches <= cmd_head[29:24] == pipe_seq;
         end
     end
 
@@ -315,33 +380,16 @@ module dmc_cmd_gen (
     assign wdata_pop = write_pop | wdata_drop;
 
     // Run the frame, announcements and execution
+    wire announce = slot_end && init_done;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             init_done <= 1'b0;
             init_step <= 3'd0;
-            ann_valid <= 1'b0;
             ann_expect <= 1'b0;
-            ann_first <= 1'b0;
             ann_toggle <= 1'b0;
-            ann_index <= 5'd0;
-            ann_owner <= 3'd6;
-            ann_seq <= 6'd0;
-            pipe_valid <= 1'b0;
             pipe_expect <= 1'b0;
-            pipe_first <= 1'b0;
-            pipe_owner <= 3'd6;
-            pipe_seq <= 6'd0;
-            seq_count <= 6'd0;
             link_whole_slot <= 1'b0;
-            active_table <= RESET_TABLE;
-            active_length <= 6'd10;
-            active_open <= 6'd16;
-            active_close <= 6'd33;
-            window_open_new <= 6'd16;
-            window_close_new <= 6'd33;
-            exec_op <= EXEC_NONE;
-            exec_seq <= 6'd0;
-            exec_addr <= 9'd0;
         end else begin
             // Expectations hold only while the link stays up
             if (!link_ok) begin
@@ -351,70 +399,277 @@ module dmc_cmd_gen (
             end
 
             // Announce slot s + 2 and shift the pipeline
-            if (slot_end && init_done) begin
+            if (announce) begin
                 link_whole_slot <= link_ok;
-                ann_valid <= 1'b1;
                 ann_toggle <= ~ann_toggle;
-                ann_index <= index_next;
-                ann_owner <= owner_announced;
-                ann_seq <= seq_count;
                 ann_expect <= owner_needs_descriptor && link_steady;
-                ann_first <= commit_apply;
-                seq_count <= seq_count + 6'd1;
-                pipe_valid <= ann_valid;
                 pipe_expect <= ann_expect && link_ok;
-                pipe_first <= ann_first;
-                pipe_owner <= ann_owner;
-                pipe_seq <= ann_seq;
-                if (commit_apply) begin
-                    active_table <= pending_table;
-                    active_length <= pending_length;
-                    window_open_new <= pending_open;
-                    window_close_new <= pending_close;
-                end
             end
 
-            // Decide slot s + 1
-            if (decide) begin
-                exec_op <= init_done ? decision_op : EXEC_NONE;
-                exec_seq <= pipe_seq;
-                exec_addr <= head_addr[8:0];
-                if (init_done && pipe_valid && pipe_first) begin
-                    active_open <= window_open_new;
-                    active_close <= window_close_new;
-                end
-                // End init one slot after EMRS, which covers tMRD
-                if (!init_done && init_waited) begin
-                    init_step <= init_step + 3'd1;
-                    if (init_step == 3'd6)
-                        init_done <= 1'b1;
-                end
+            // End init one slot after EMRS, which covers tMRD
+            if (decide && !init_done && init_waited) begin
+                init_step <= init_step + 3'd1;
+                if (init_step == 3'd6)
+                    init_done <= 1'b1;
             end
         end
     end
 
+    // Load the announcement and the pipeline at each announcement
+    wire ann_slot_clk;
+    wire ann_seq_clk;
+    wire count_clk;
+    wire pipe_seq_clk;
+    wire pipe_owner_clk;
+
+    dmc_clock_gate u_ann_slot_gate (
+        .clk     (clk),
+        .enable  (announce | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (ann_slot_clk)
+    );
+
+    dmc_clock_gate u_ann_seq_gate (
+        .clk     (clk),
+        .enable  (announce | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (ann_seq_clk)
+    );
+
+    dmc_clock_gate u_count_gate (
+        .clk     (clk),
+        .enable  (announce | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (count_clk)
+    );
+
+    dmc_clock_gate u_pipe_seq_gate (
+        .clk     (clk),
+        .enable  (announce | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (pipe_seq_clk)
+    );
+
+    dmc_clock_gate u_pipe_owner_gate (
+        .clk     (clk),
+        .enable  (announce | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (pipe_owner_clk)
+    );
+
+    always @(posedge ann_slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ann_index <= 5'd0;
+            ann_owner <= 3'd6;
+        end else begin
+            ann_index <= index_next;
+            ann_owner <= owner_announced;
+        end
+    end
+
+    always @(posedge ann_seq_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ann_seq <= 6'd0;
+            ann_valid <= 1'b0;
+            ann_first <= 1'b0;
+        end else begin
+            ann_seq <= seq_count;
+            ann_valid <= 1'b1;
+            ann_first <= commit_apply;
+        end
+    end
+
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq_count <= 6'd0;
+            pipe_valid <= 1'b0;
+            pipe_first <= 1'b0;
+        end else begin
+            seq_count <= seq_count + 6'd1;
+            pipe_valid <= ann_valid;
+            pipe_first <= ann_first;
+        end
+    end
+
+    always @(posedge pipe_seq_clk or negedge rst_n) begin
+        if (!rst_n)
+            pipe_seq <= 6'd0;
+        else
+            pipe_seq <= ann_seq;
+    end
+
+    always @(posedge pipe_owner_clk or negedge rst_n) begin
+        if (!rst_n)
+            pipe_owner <= 3'd6;
+        else
+            pipe_owner <= ann_owner;
+    end
+
+    // Switch to the committed table at the frame start
+    wire table_load = announce && commit_apply;
+
+    generate
+        for (slice = 0; slice < 12; slice = slice + 1) begin : g_active_table
+            wire table_clk;
+
+            dmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (table_load | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (table_clk)
+            );
+
+            always @(posedge table_clk or negedge rst_n) begin
+                if (!rst_n)
+                    active_table[8*slice +: 8] <= RESET_TABLE[8*slice +: 8];
+                else
+                    active_table[8*slice +: 8] <= pending_table[8*slice +: 8];
+            end
+        end
+    endgenerate
+
+    wire length_clk;
+    wire window_open_clk;
+    wire window_close_clk;
+
+    dmc_clock_gate u_length_gate (
+        .clk     (clk),
+        .enable  (table_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (length_clk)
+    );
+
+    dmc_clock_gate u_window_open_gate (
+        .clk     (clk),
+        .enable  (table_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (window_open_clk)
+    );
+
+    dmc_clock_gate u_window_close_gate (
+        .clk     (clk),
+        .enable  (table_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (window_close_clk)
+    );
+
+    always @(posedge length_clk or negedge rst_n) begin
+        if (!rst_n)
+            active_length <= 6'd10;
+        else
+            active_length <= pending_length;
+    end
+
+    always @(posedge window_open_clk or negedge rst_n) begin
+        if (!rst_n)
+            window_open_new <= 6'd16;
+        else
+            window_open_new <= pending_open;
+    end
+
+    always @(posedge window_close_clk or negedge rst_n) begin
+        if (!rst_n)
+            window_close_new <= 6'd33;
+        else
+            window_close_new <= pending_close;
+    end
+
+    // Decide slot s + 1, and take the new read window with the first slot
+    // of a new table
+    wire exec_clk;
+    wire exec_addr_clk;
+    wire exec_bank_clk;
+    wire open_clk;
+    wire close_clk;
+    wire window_load = decide && init_done && pipe_valid && pipe_first;
+
+    dmc_clock_gate u_exec_gate (
+        .clk     (clk),
+        .enable  (decide | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (exec_clk)
+    );
+
+    dmc_clock_gate u_exec_addr_gate (
+        .clk     (clk),
+        .enable  (decide | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (exec_addr_clk)
+    );
+
+    dmc_clock_gate u_exec_bank_gate (
+        .clk     (clk),
+        .enable  (decide | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (exec_bank_clk)
+    );
+
+    dmc_clock_gate u_open_gate (
+        .clk     (clk),
+        .enable  (window_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (open_clk)
+    );
+
+    dmc_clock_gate u_close_gate (
+        .clk     (clk),
+        .enable  (window_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (close_clk)
+    );
+
+    always @(posedge exec_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            exec_op <= EXEC_NONE;
+            exec_seq <= 6'd0;
+        end else begin
+            exec_op <= init_done ? decision_op : EXEC_NONE;
+            exec_seq <= pipe_seq;
+        end
+    end
+
+    always @(posedge exec_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            exec_addr[7:0] <= 8'd0;
+        else
+            exec_addr[7:0] <= head_addr[7:0];
+    end
+
+    always @(posedge exec_bank_clk or negedge rst_n) begin
+        if (!rst_n)
+            exec_addr[8] <= 1'b0;
+        else
+            exec_addr[8] <= head_addr[8];
+    end
+
+    always @(posedge open_clk or negedge rst_n) begin
+        if (!rst_n)
+            active_open <= 6'd16;
+        else
+            active_open <= window_open_new;
+    end
+
+    always @(posedge close_clk or negedge rst_n) begin
+        if (!rst_n)
+            active_close <= 6'd33;
+        else
+            active_close <= window_close_new;
+    end
+
     // Run the commit handshake
+    wire commit_take = commit_state == COMMIT_IDLE && commit_req_synced;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             commit_state <= COMMIT_IDLE;
             commit_wait <= 2'd0;
             commit_ack <= 1'b0;
             commit_deferred <= 1'b0;
-            pending_table <= RESET_TABLE;
-            pending_length <= 6'd10;
-            pending_open <= 6'd16;
-            pending_close <= 6'd33;
-            pending_owned <= 4'hF;
         end else begin
             commit_deferred <= commit_state == COMMIT_PENDING && commit_blocked;
             case (commit_state)
                 COMMIT_IDLE: begin
                     if (commit_req_synced) begin
-                        pending_table <= commit_table;
-                        pending_length <= commit_frame_length;
-                        pending_open <= commit_rd_open;
-                        pending_close <= commit_rd_close;
-                        pending_owned <= commit_owned;
                         commit_wait <= 2'd0;
                         commit_state <= COMMIT_CHECK;
                     end
@@ -455,6 +710,88 @@ module dmc_cmd_gen (
                 end
             endcase
         end
+    end
+
+    // Copy the requested table and settings
+    generate
+        for (slice = 0; slice < 12; slice = slice + 1) begin : g_pending_table
+            wire table_clk;
+
+            dmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (commit_take | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (table_clk)
+            );
+
+            always @(posedge table_clk or negedge rst_n) begin
+                if (!rst_n)
+                    pending_table[8*slice +: 8] <= RESET_TABLE[8*slice +: 8];
+                else
+                    pending_table[8*slice +: 8] <= commit_table[8*slice +: 8];
+            end
+        end
+    endgenerate
+
+    wire pending_length_clk;
+    wire pending_open_clk;
+    wire pending_close_clk;
+    wire pending_owned_clk;
+
+    dmc_clock_gate u_pending_length_gate (
+        .clk     (clk),
+        .enable  (commit_take | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (pending_length_clk)
+    );
+
+    dmc_clock_gate u_pending_open_gate (
+        .clk     (clk),
+        .enable  (commit_take | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (pending_open_clk)
+    );
+
+    dmc_clock_gate u_pending_close_gate (
+        .clk     (clk),
+        .enable  (commit_take | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (pending_close_clk)
+    );
+
+    dmc_clock_gate u_pending_owned_gate (
+        .clk     (clk),
+        .enable  (commit_take | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (pending_owned_clk)
+    );
+
+    always @(posedge pending_length_clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_length <= 6'd10;
+        else
+            pending_length <= commit_frame_length;
+    end
+
+    always @(posedge pending_open_clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_open <= 6'd16;
+        else
+            pending_open <= commit_rd_open;
+    end
+
+    always @(posedge pending_close_clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_close <= 6'd33;
+        else
+            pending_close <= commit_rd_close;
+    end
+
+    always @(posedge pending_owned_clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_owned <= 4'hF;
+        else
+            pending_owned <= commit_owned;
     end
 
     // Load the command registers on cmd_edge
@@ -576,41 +913,135 @@ module dmc_cmd_gen (
 
     wire new_done = window_done(next_new_enable, next_new_close, next_new_cycle);
     wire old_done = window_done(next_old_enable, next_old_close, next_old_cycle);
+    wire read_done = new_done || old_done;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_current <= 1'b0;
-            read_current_seq <= 6'd0;
-            read_current_open <= 6'd16;
-            read_current_close <= 6'd33;
-            read_previous <= 1'b0;
-            read_previous_seq <= 6'd0;
-            read_previous_open <= 6'd16;
-            read_previous_close <= 6'd33;
             rd_en_rise_q <= 1'b0;
             rd_en_fall_early_q <= 1'b0;
             rdone_toggle <= 1'b0;
-            rdone_seq <= 6'd0;
         end else begin
-            if (slot_end) begin
-                read_current <= exec_op == EXEC_READ;
-                read_current_seq <= exec_seq;
-                read_current_open <= active_open;
-                read_current_close <= active_close;
-                read_previous <= read_current;
-                read_previous_seq <= read_current_seq;
-                read_previous_open <= read_current_open;
-                read_previous_close <= read_current_close;
-            end
             rd_en_rise_q <= window_rise(next_new_enable, next_new_open, next_new_close, next_new_cycle) |
                             window_rise(next_old_enable, next_old_open, next_old_close, next_old_cycle);
             rd_en_fall_early_q <= window_fall(next_new_enable, next_new_open, next_new_close, next_new_cycle) |
                                   window_fall(next_old_enable, next_old_open, next_old_close, next_old_cycle);
-            if (new_done || old_done) begin
+            if (read_done)
                 rdone_toggle <= ~rdone_toggle;
-                rdone_seq <= old_done ? next_old_seq : next_new_seq;
-            end
         end
+    end
+
+    // Shift the read windows at each slot end
+    wire current_clk;
+    wire current_open_clk;
+    wire current_close_clk;
+    wire previous_clk;
+    wire previous_open_clk;
+    wire previous_close_clk;
+    wire rdone_seq_clk;
+
+    dmc_clock_gate u_current_gate (
+        .clk     (clk),
+        .enable  (slot_end | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (current_clk)
+    );
+
+    dmc_clock_gate u_current_open_gate (
+        .clk     (clk),
+        .enable  (slot_end | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (current_open_clk)
+    );
+
+    dmc_clock_gate u_current_close_gate (
+        .clk     (clk),
+        .enable  (slot_end | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (current_close_clk)
+    );
+
+    dmc_clock_gate u_previous_gate (
+        .clk     (clk),
+        .enable  (slot_end | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (previous_clk)
+    );
+
+    dmc_clock_gate u_previous_open_gate (
+        .clk     (clk),
+        .enable  (slot_end | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (previous_open_clk)
+    );
+
+    dmc_clock_gate u_previous_close_gate (
+        .clk     (clk),
+        .enable  (slot_end | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (previous_close_clk)
+    );
+
+    always @(posedge current_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_current <= 1'b0;
+            read_current_seq <= 6'd0;
+        end else begin
+            read_current <= exec_op == EXEC_READ;
+            read_current_seq <= exec_seq;
+        end
+    end
+
+    always @(posedge current_open_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_current_open <= 6'd16;
+        else
+            read_current_open <= active_open;
+    end
+
+    always @(posedge current_close_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_current_close <= 6'd33;
+        else
+            read_current_close <= active_close;
+    end
+
+    always @(posedge previous_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_previous <= 1'b0;
+            read_previous_seq <= 6'd0;
+        end else begin
+            read_previous <= read_current;
+            read_previous_seq <= read_current_seq;
+        end
+    end
+
+    always @(posedge previous_open_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_previous_open <= 6'd16;
+        else
+            read_previous_open <= read_current_open;
+    end
+
+    always @(posedge previous_close_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_previous_close <= 6'd33;
+        else
+            read_previous_close <= read_current_close;
+    end
+
+    // Hand over the finished read's sequence number with its toggle
+    dmc_clock_gate u_rdone_seq_gate (
+        .clk     (clk),
+        .enable  (read_done | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (rdone_seq_clk)
+    );
+
+    always @(posedge rdone_seq_clk or negedge rst_n) begin
+        if (!rst_n)
+            rdone_seq <= 6'd0;
+        else
+            rdone_seq <= old_done ? next_old_seq : next_new_seq;
     end
 
     always @(negedge clk or negedge rst_n) begin
@@ -664,6 +1095,8 @@ module dmc_cmd_gen (
     reg       skip_write;
     reg [21:0] skip_candidate;
     wire      skip_confirm = skip_wait == 2'd1 && link_ok;
+    wire      skip_take = decide && init_done && decision_skip && link_ok;
+    wire      skip_report = skip_confirm && skip_write;
 
     dmc_sync u_sync_clear (
         .clk   (clk),
@@ -678,22 +1111,16 @@ module dmc_cmd_gen (
         if (!rst_n) begin
             clear_seen <= 1'b0;
             skip_wait <= 2'd0;
-            skip_write <= 1'b0;
-            skip_candidate <= 22'd0;
             fault_skip <= 1'b0;
             skip_toggle <= 1'b0;
-            skip_addr <= 22'd0;
         end else begin
             clear_seen <= clear_synced;
             if (!link_ok)
                 skip_wait <= 2'd0;
             else if (skip_wait != 2'd0)
                 skip_wait <= skip_wait - 2'd1;
-            if (decide && init_done && decision_skip && link_ok) begin
+            if (skip_take)
                 skip_wait <= 2'd3;
-                skip_write <= decision_skip_write;
-                skip_candidate <= head_addr;
-            end
 
             if (skip_confirm) begin
                 slot_not_skipped: assert (skip_write);
@@ -706,13 +1133,70 @@ module dmc_cmd_gen (
                 fault_skip <= 1'b0;
 
             // Hand over each skipped write address with a toggle
-            if (skip_confirm && skip_write) begin
+            if (skip_report)
                 skip_toggle <= ~skip_toggle;
-                skip_addr <= skip_candidate;
-            end
 
             if (write_pop && cycle == 4'd3)
                 write_pops_own_entries: assert (wdata_head[151:146] == exec_seq);
+        end
+    end
+
+    // Keep the skipped slot's address, and hand it over when confirmed
+    wire candidate_top_clk;
+
+    generate
+        for (slice = 0; slice < 2; slice = slice + 1) begin : g_skip_candidate
+            wire candidate_clk;
+
+            dmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (skip_take | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (candidate_clk)
+            );
+
+            always @(posedge candidate_clk or negedge rst_n) begin
+                if (!rst_n)
+                    skip_candidate[8*slice +: 8] <= 8'd0;
+                else
+                    skip_candidate[8*slice +: 8] <= head_addr[8*slice +: 8];
+            end
+        end
+
+        for (slice = 0; slice < 3; slice = slice + 1) begin : g_skip_addr
+            localparam WIDTH = slice == 2 ? 6 : 8;
+            wire report_clk;
+
+            dmc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (skip_report | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (report_clk)
+            );
+
+            always @(posedge report_clk or negedge rst_n) begin
+                if (!rst_n)
+                    skip_addr[8*slice +: WIDTH] <= {WIDTH{1'b0}};
+                else
+                    skip_addr[8*slice +: WIDTH] <= skip_candidate[8*slice +: WIDTH];
+            end
+        end
+    endgenerate
+
+    dmc_clock_gate u_candidate_top_gate (
+        .clk     (clk),
+        .enable  (skip_take | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (candidate_top_clk)
+    );
+
+    always @(posedge candidate_top_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_candidate[21:16] <= 6'd0;
+            skip_write <= 1'b0;
+        end else begin
+            skip_candidate[21:16] <= head_addr[21:16];
+            skip_write <= decision_skip_write;
         end
     end
 

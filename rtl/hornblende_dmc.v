@@ -867,6 +867,7 @@ module hornblende_dmc #(
         .clk                 (clk_mem),
         .rst_n               (mem_rst_sync_n),
         .test_mode           (test_mode),
+        .scan_en             (scan_en),
         .link_up             (link_up_mem),
         .core_down           (core_down_mem),
         .mem_xrst_n          (mem_xrst_n),
