@@ -156,7 +156,12 @@ Resets
   its asynchronous change could otherwise give a runt clock pulse to
   registers that are not in reset. The enable of a group with a reset
   depends on ports and reset registers only, so that no latch is unknown
-  after reset.
+  after reset. Every gate of a group with an asynchronous reset is also
+  open while that reset is low (its enable ORs in the inverted reset). In
+  silicon this changes nothing, since the reset acts without a clock; in a
+  two-state simulation that starts with the reset already low, it gives the
+  registers the clock edges at which the simulator applies their reset
+  value, which the testbench runs needed.
 
 Domain crossings
   A gated register that takes data from another clock domain loads under an

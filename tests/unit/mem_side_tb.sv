@@ -193,6 +193,7 @@ module mem_side_tb;
         .clk                 (clk_mem),
         .rst_n               (mem_rst_sync_n),
         .test_mode           (test_mode),
+        .scan_en             (scan_en),
         .link_up             (link_up_mem),
         .core_down           (core_down_mem),
         .mem_xrst_n          (mem_xrst_n),
@@ -293,6 +294,7 @@ module mem_side_tb;
     dmc_rd_align u_rd_align (
         .clk           (clk_core),
         .rst_n         (core_xrst_n),
+        .scan_en       (scan_en),
         .link_up       (link_up_core),
         .lane_gray     (lane_gray),
         .lane_entries  (lane_entries),
