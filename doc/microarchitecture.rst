@@ -433,3 +433,77 @@ write toggles ``skip_toggle`` with its address held, and pclk registers take
 the assertion ``read_taken_in_time`` holds ``rd_stall`` of ``u_rdata_path``
 to that. A read-done that waits longer, or behind a second one, turns its
 read into an error response.
+
+Clock gating
+------------
+
+Release 1.1 gates register groups by their load enables as the specification's
+section Clock gating sets out. Each gate is a ``dmc_clock_gate`` on ``scan_en``
+that drives at most eight registers of one group; the slices follow the bit
+order. Gates of groups with an asynchronous reset are also open while the
+reset is low. Synthesis keeps 518 new gates (566 with the 48 of release 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated groups (width), enable
+     - new gates
+     - left on the free clock
+   * - ``dmc_client`` (each of four)
+     - skid data and word slots (2 x 71), write-ready and slot pointer; SRAM
+       read register (64), second read stage; copy strobes (8), copy taken;
+       response data, last and error (66), response valid
+     - 36
+     - pointers, fill counters and per-entry flags, groups under four
+   * - ``dmc_planner``
+     - announcement owner and sequence (9); due and select (5); subject,
+       masks, head and scrub descriptors (39), select step; hazard hits (9);
+       per-client RMW and wait tables (4 x 54); scrub reservation (22);
+       command and tag words (41); fetch descriptor (22); copy descriptor (6)
+     - 55
+     - valid, reading, stale and drain flags, one bit each
+   * - ``dmc_scrubber``
+     - scrub address (22), advance
+     - 3
+     -
+   * - ``dmc_apb_regs``
+     - read answer and error (33), outside the access phase; master table
+       (4 x 24), write of its word; CONFIG fields (18); client enables (4);
+       skip address and valid (23), synchronized skip toggle
+     - 24
+     - write flags, commit status and clear request, single bits
+   * - ``dmc_rd_align``
+     - held words (432) and exit register (144), check or load of the next
+       entry; lane read pointers (27); read sequence (6)
+     - 77
+     - ``pending_age``, which steps in nearly every idle cycle; state and
+       counters under four; ``fault_framing``; the synchronizers
+   * - ``dmc_rmw``
+     - copy entries, word and strobes; hold data and word; merge address and
+       data; partial word, strobes, old address, data and read data (64 bits
+       each where data); upper region masks with the scrub results (24)
+     - 71
+     - lower region masks (16 groups of two bits), copy flags
+   * - ``dmc_rdata_path``
+     - tag store (88), per entry; head tag (11); syndrome and merge read tags
+       (12), issue
+     - 20
+     - pointers and prefetch flags
+   * - ``dmc_wdata_path``
+     - fetch queue (88), per slot; burst mask, sequence and source (22), start;
+       request beat (4)
+     - 16
+     - queue pointers and push flags; the pair registers, already gated
+   * - ``dmc_cmd_gen``
+     - init counter (15); command FIFO head (31); announcement pipeline (33);
+       active and pending tables with their lengths and windows (232);
+       decision (17); read windows (50); done sequence (6); skip candidate and
+       address (45)
+     - 60
+     - command, address, ``cke``, ``dram_rd_en``, divider and lane launch
+       registers; toggles and other crossing sources; groups under four
+
+Three arrays became flat vectors so that their slices can take gates:
+``u_rdata_path.tag_store``, ``u_wdata_path.queue_store`` and
+``u_rmw.copy_pending_entry``.
