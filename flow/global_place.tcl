@@ -12,6 +12,7 @@ remove_buffers
 # Build the lane launch structure and the read window over their pins
 source flow/lanes.tcl
 source flow/ties.tcl
+source flow/fanout_trees.tcl
 set launch_flops {}
 set launch_clock_cells {}
 for {set lane 0} {$lane < 9} {incr lane} {
@@ -25,6 +26,7 @@ build_read_window
 global_placement -density $placement_density -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 finish_lane_launch $launch_flops $launch_clock_cells
+build_fanout_trees
 
 # Put a buffer at every port, then repair slew, capacitance and fanout on the placed wires. The test inputs are held by case
 # analysis, so -case_ports is needed to buffer their nets.
