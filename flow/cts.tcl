@@ -79,7 +79,7 @@ set_propagated_clock [all_clocks]
 # Repair setup, then hold at both corners, and legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 adopt_into_fences
 detailed_placement
 check_placement -verbose

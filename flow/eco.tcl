@@ -31,7 +31,7 @@ foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
 repair_design -cap_margin $cap_margin
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 adopt_into_fences
 detailed_placement
 
@@ -40,7 +40,7 @@ detailed_placement
 # SRAMs (trial x6 missed hold at an SRAM data pin by 3 ps at sign-off)
 estimate_parasitics -global_routing
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 adopt_into_fences
 detailed_placement
 global_route -end_incremental

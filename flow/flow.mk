@@ -52,7 +52,7 @@ endef
 $(eval $(call layout_stage,2_floorplan,$(SYNTH_DIR)/$(DESIGN_TOP).v $(CONSTRAINTS),flow/floorplan.tcl))
 $(eval $(call layout_stage,3_pdn,$(FLOW_DIR)/2_floorplan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,4_scan,$(FLOW_DIR)/3_pdn.odb,flow/scan_swap.tcl))
-$(eval $(call layout_stage,5_global_place,$(FLOW_DIR)/4_scan.odb flow/scan_stitch.tcl flow/lanes.tcl flow/ties.tcl $(CONSTRAINTS),flow/global_place.tcl))
+$(eval $(call layout_stage,5_global_place,$(FLOW_DIR)/4_scan.odb flow/scan_stitch.tcl flow/lanes.tcl flow/ties.tcl flow/fanout_trees.tcl $(CONSTRAINTS),flow/global_place.tcl))
 $(eval $(call layout_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb $(CONSTRAINTS),flow/detail_place.tcl))
 $(eval $(call layout_stage,7_cts,$(FLOW_DIR)/6_detail_place.odb flow/command_clock.tcl $(CONSTRAINTS),flow/cts.tcl))
 $(eval $(call layout_stage,8_global_route,$(FLOW_DIR)/7_cts.odb $(CONSTRAINTS),flow/global_route.tcl))

@@ -17,7 +17,7 @@ global_route -congestion_report_file $flow_dir/logs/congestion.rpt
 # Repair on the routed estimates
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 adopt_into_fences
 detailed_placement
 check_placement -verbose

@@ -54,10 +54,30 @@ for {set index 0} {$index < [llength $ordered]} {incr index} {
     lappend members([expr {11 + $index / $per_chain}]) [list $inst [expr {$inverted % 2}]]
 }
 
-# Order a set of flops by nearest neighbour from a start point
+# The clock gate that drives a flop's clock pin directly, or the flop itself if none does
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    return $inst
+}
+
+# Order a set of flops by nearest neighbour from a start point. The flops of one clock gate follow
+# one another, so that only the steps between gates see the skew between their clocks: in release
+# 1.1 the gated slices took about a thousand hold cells on the scan data inputs when chains wove
+# between them.
 proc nearest_order {flops x y} {
     set left {}
-    foreach inst $flops { lappend left $inst [$inst getLocation] }
+    set groups {}
+    foreach inst $flops {
+        lappend left $inst [$inst getLocation]
+        dict lappend groups [clock_group $inst] $inst
+    }
     set order {}
     while {[dict size $left]} {
         set best ""
@@ -66,9 +86,23 @@ proc nearest_order {flops x y} {
             set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
             if {$distance < $best_distance} { set best $inst; set best_distance $distance }
         }
-        lappend order $best
-        lassign [dict get $left $best] x y
-        dict unset left $best
+        # Take the rest of the nearest flop's group, each time the nearest of them
+        set group [clock_group $best]
+        set members [dict get $groups $group]
+        dict unset groups $group
+        while {$best ne ""} {
+            lappend order $best
+            lassign [dict get $left $best] x y
+            dict unset left $best
+            set members [lsearch -all -inline -not -exact $members $best]
+            set best ""
+            set best_distance 1e30
+            foreach inst $members {
+                lassign [dict get $left $inst] mx my
+                set distance [expr {abs($mx - $x) + abs($my - $y)}]
+                if {$distance < $best_distance} { set best $inst; set best_distance $distance }
+            }
+        }
     }
     return $order
 }

@@ -54,6 +54,8 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.3
 set hold_margin 0.1
+# Cells that hold repair may not use, so that it takes delay cells for more than a buffer's delay
+set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set sram_clock_advance 0.9
 set sram_clock_buffer_delay 0.15
 # Skew of the SRAM clock pins against the latest register, inside the 0.6 ns clk_core skew limit
@@ -67,6 +69,12 @@ set setup_margin 0.1
 # Shared tie cells of constant SRAM pins: pins per tie, and reach from the group's first pin (um)
 set tie_max_fanout 8
 set tie_max_distance 50.0
+
+# Planned trees of scan_en and the synchronized resets: leaf and trunk buffers, and the fewest
+# sinks, mostly reset pins, that make a net a reset net
+set fanout_tree_leaf sg13g2_buf_2
+set fanout_tree_trunk sg13g2_buf_4
+set fanout_tree_min_sinks 64
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -153,3 +153,12 @@ proc adopt_into_fences {} {
     }
     puts "fences: $adopted added cells joined the fence of their loads"
 }
+
+# Hold repair with the smallest buffers barred, so that a path that needs more than a buffer's
+# delay gets one of the kit's delay cells instead of a chain of buffers
+proc repair_hold {} {
+    global hold_margin hold_dont_use
+    set_dont_use $hold_dont_use
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_use $hold_dont_use
+}
