@@ -64,7 +64,9 @@ proc tie_cell {master} {
 # hold repair names hold, the tree builder names clkbuf and clone, and the edits in eco/ name eco.
 # The lane launch structure names its port buffers lane*_out_* and read_window_out, its clock
 # cells lane*_launch_clock* and the buffers of its scan connections *_scan. The tree stage names
-# the early SRAM clock buffers after their SRAM, and setup repair names remapped gates remap.
+# the early SRAM clock buffers after their SRAM and the command leaves command_clock_leaf*, setup
+# repair names remapped gates remap, and the planned trees of the control nets name their buffers
+# NET_tree_*.
 set origins {
     logic "synthesized logic"
     register "synthesized registers"
@@ -72,6 +74,7 @@ set origins {
     clock_tree "clock tree buffers and inverters"
     port_buffer "port buffers"
     lane_scan "lane launch scan buffers"
+    control_tree "control net trees (scan_en, resets)"
     repair_design "slew, capacitance and fanout buffers"
     setup_repair "setup repair cells"
     hold "hold cells"
@@ -88,7 +91,8 @@ proc origin {name master} {
     if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} { return fill }
     if {[$master getType] eq "CORE_ANTENNACELL"} { return antenna }
     if {[tie_cell $master]} { return tie }
-    if {[regexp {^(clkbuf_|clone_\d+_|lane\d_launch_clock)} $name] || [regexp {^u_sram_\w+_clock$} $name]} { return clock_tree }
+    if {[regexp {^(clkbuf_|clone_\d+_|lane\d_launch_clock)} $name] || [regexp {^u_sram_\w+_clock$} $name] || [regexp {^command_clock_leaf\d+$} $name]} { return clock_tree }
+    if {[regexp {^\w+_tree_\d+_\d+$} $name]} { return control_tree }
     if {[regexp {^u_wr_lane\d_\w+_scan$} $name]} { return lane_scan }
     if {[regexp {^((input|output)\d+|lane\d_out_.+|read_window_out)$} $name]} { return port_buffer }
     if {[regexp {^(fanout|load_slew|max_cap)\d+$} $name]} { return repair_design }
