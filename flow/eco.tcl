@@ -35,11 +35,13 @@ repair_hold
 adopt_into_fences
 detailed_placement
 
-# Repair again the nets that legalization stretched, since hold buffers beside the SRAM pins
+# Repair again the nets that legalization stretched, with the same capacitance margin (a buffer
+# repaired without it drove 312 fF at sign-off's slow corner, over the 300 fF limit), since hold
+# buffers beside the SRAM pins
 # can find room only far away, and hold once more, since those repairs change the paths into the
 # SRAMs (trial x6 missed hold at an SRAM data pin by 3 ps at sign-off)
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $cap_margin
 repair_hold
 adopt_into_fences
 detailed_placement
