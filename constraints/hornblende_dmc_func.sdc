@@ -92,8 +92,9 @@ set_output_delay {*}[at_mean_arrival clk_mem] -clock_fall -max 2.5 -add_delay $r
 set_output_delay {*}[at_mean_arrival clk_mem] -clock_fall -min 0.0 -add_delay $rd_en_port
 # The falling-edge window register and the falling reference are one and the same clk_mem edge, so
 # the duty model's 0.5 ns early and late source latency cannot both apply to that hold check. Drop
-# it. Timed without the duty latency it keeps positive hold slack at the fast corner (run record
-# r07), and the testbench checks every window edge at the pin.
+# it. The project check own-read-window (make own-checks) times that path without the duty latency
+# and without this exception at the fast corner on sign-off's parasitics, and fails below zero
+# slack; the testbench checks every window edge at the pin.
 set_false_path -hold -fall_from [get_clocks clk_mem] -through [get_pins u_cmd_gen.u_rd_en_or/B] -fall_to [get_clocks clk_mem]
 
 # Command, address and enable registers load only on the clk_mem rising edge at which ck falls
