@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 
 help:
-	@echo "targets: ci bench unit model synth floorplan place route gds signoff views views-check doc-tables picture cell-report"
+	@echo "targets: ci bench unit model synth floorplan place route gds signoff views views-check abstract-compare doc-tables picture cell-report"
 
 -include tools/tools.mk
 -include tools/unit.mk

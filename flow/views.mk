@@ -36,7 +36,7 @@ views_liberty = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_LIBRARY=$(vie
 	$(run_layout) flow/write_timing_model.tcl
 
 # The routed layout is not a prerequisite, so that the views never start the flow
-.PHONY: views views-check views-selftest
+.PHONY: views views-check views-selftest abstract-compare
 views:
 	@test -s $(FLOW_DIR)/12_eco.odb -a -s $(FLOW_DIR)/final.gds || { echo "FAIL views: no routed layout in $(FLOW_DIR), run make gds first"; exit 1; }
 	@rm -rf $(addprefix $(VIEWS_DIR)/,gds verilog lef lib spef sdc work logs check cases runtimes.txt sizes.txt source.sha256)
@@ -105,3 +105,25 @@ views-selftest:
 	  VIEWS_CHECK_OUT=$(VIEWS_CASES)/broken_abstract && caught=$$((caught + 1)); \
 	grep -h '^FAIL views: obstruction on TopMetal2' $(VIEWS_CASES)/broken_abstract.log && caught=$$((caught + 1)); \
 	echo "views self-test: $$caught of 3 faults caught"; test $$caught -eq 3
+
+# Abstract against release 1.0, whose outline, pins and supply pins the block keeps. The release
+# abstract is built once from its own commit in its own build folder.
+ABSTRACT_RELEASE := 4d03819
+ABSTRACT_RELEASE_DIR ?= $(abspath $(BUILD))/release_1_0
+ABSTRACT_REFERENCE ?= $(ABSTRACT_RELEASE_DIR)/$(DESIGN_TOP).lef
+
+# The release's flow must not see this build's folders, which flow.mk exports, nor the variables
+# given to this make, so they are taken out of its environment. Only a dry run is passed on.
+$(ABSTRACT_RELEASE_DIR)/$(DESIGN_TOP).lef:
+	@echo "== release 1.0 abstract from commit $(ABSTRACT_RELEASE), built in $(ABSTRACT_RELEASE_DIR)"
+	@rm -rf $(ABSTRACT_RELEASE_DIR)/src && mkdir -p $(ABSTRACT_RELEASE_DIR)/src
+	@set -o pipefail; git archive $(ABSTRACT_RELEASE) | tar -x -C $(ABSTRACT_RELEASE_DIR)/src
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_DIR -u SYNTH_DIR -u VIEWS_DIR \
+	  $(MAKE) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) -C $(ABSTRACT_RELEASE_DIR)/src gds views BUILD=$(ABSTRACT_RELEASE_DIR)/build THREADS=$(THREADS)
+	cp $(ABSTRACT_RELEASE_DIR)/build/views/lef/$(DESIGN_TOP).lef $@
+
+# The current abstract is required, not made, so that the comparison never starts the flow
+abstract-compare: $(ABSTRACT_REFERENCE)
+	@echo "== abstract of $(VIEWS_DIR) against release 1.0"
+	@test -s $(VIEWS_ABSTRACT) || { echo "FAIL abstract: no abstract at $(VIEWS_ABSTRACT), run make views first"; exit 1; }
+	@python3 scripts/compare_abstracts.py $(VIEWS_ABSTRACT) $(ABSTRACT_REFERENCE)
