@@ -36,7 +36,7 @@ views_liberty = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_LIBRARY=$(vie
 	$(run_layout) flow/write_timing_model.tcl
 
 # The routed layout is not a prerequisite, so that the views never start the flow
-.PHONY: views views-check views-selftest abstract-compare
+.PHONY: views views-check views-selftest abstract-compare abstract-compare-selftest
 views:
 	@test -s $(FLOW_DIR)/12_eco.odb -a -s $(FLOW_DIR)/final.gds || { echo "FAIL views: no routed layout in $(FLOW_DIR), run make gds first"; exit 1; }
 	@rm -rf $(addprefix $(VIEWS_DIR)/,gds verilog lef lib spef sdc work logs check cases runtimes.txt sizes.txt source.sha256)
@@ -127,3 +127,25 @@ abstract-compare: $(ABSTRACT_REFERENCE)
 	@echo "== abstract of $(VIEWS_DIR) against release 1.0"
 	@test -s $(VIEWS_ABSTRACT) || { echo "FAIL abstract: no abstract at $(VIEWS_ABSTRACT), run make views first"; exit 1; }
 	@python3 scripts/compare_abstracts.py $(VIEWS_ABSTRACT) $(ABSTRACT_REFERENCE)
+
+# The comparison must pass the abstract against itself, and fail on a copy with one signal pin
+# moved by a track, on one with a larger outline and on one with a statement that it does not read
+ABSTRACT_CASES := $(BUILD)/abstract_cases
+ABSTRACT_TECH_LEF := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_tech.lef
+abstract-compare-selftest:
+	@echo "== abstract comparison on a moved pin, a larger outline and an unknown statement"
+	@test -s $(VIEWS_ABSTRACT) || { echo "FAIL abstract: no abstract at $(VIEWS_ABSTRACT), run make views first"; exit 1; }
+	@rm -rf $(ABSTRACT_CASES) && mkdir -p $(ABSTRACT_CASES)
+	@python3 tests/cases/alter_abstract.py $(VIEWS_ABSTRACT) $(ABSTRACT_CASES)/moved_pin.lef --move-pin 'apb_paddr[3]' --tech-lef $(ABSTRACT_TECH_LEF)
+	@python3 tests/cases/alter_abstract.py $(VIEWS_ABSTRACT) $(ABSTRACT_CASES)/larger_outline.lef --grow-size 0.48
+	@python3 tests/cases/alter_abstract.py $(VIEWS_ABSTRACT) $(ABSTRACT_CASES)/unknown_statement.lef --unknown-statement 'dram_cke'
+	@python3 scripts/compare_abstracts.py $(VIEWS_ABSTRACT) $(VIEWS_ABSTRACT) > $(ABSTRACT_CASES)/itself.log 2>&1 \
+	  || { tail -3 $(ABSTRACT_CASES)/itself.log; echo "FAIL abstract: the abstract differs from itself"; exit 1; }
+	@caught=0; \
+	scripts/own/expect_failure.sh moved-pin $(ABSTRACT_CASES)/moved_pin.log 'difference: pin apb_paddr\[3\]: shape missing now' \
+	  python3 scripts/compare_abstracts.py $(ABSTRACT_CASES)/moved_pin.lef $(VIEWS_ABSTRACT) && caught=$$((caught + 1)); \
+	scripts/own/expect_failure.sh larger-outline $(ABSTRACT_CASES)/larger_outline.log 'difference: outline: SIZE' \
+	  python3 scripts/compare_abstracts.py $(ABSTRACT_CASES)/larger_outline.lef $(VIEWS_ABSTRACT) && caught=$$((caught + 1)); \
+	scripts/own/expect_failure.sh unknown-statement $(ABSTRACT_CASES)/unknown_statement.log 'FAIL abstract: cannot read the current abstract: .*TAPERRULE' \
+	  python3 scripts/compare_abstracts.py $(ABSTRACT_CASES)/unknown_statement.lef $(VIEWS_ABSTRACT) && caught=$$((caught + 1)); \
+	echo "abstract comparison self-test: $$caught of 3 faults caught"; test $$caught -eq 3

@@ -113,7 +113,7 @@ Each flow stage is redone when the content of its inputs changes.
 | `make place`, `make route`, `make gds` | the flow up to each stage |
 | `make signoff` | the whole level: GDS, the sign-off command, the project's own checks, the views and their read-back (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make views`, `make views-check` | the hand-off views of the routed layout, and their read-back |
-| `make abstract-compare` | the abstract in the views against release 1.0's, which it builds once from its commit |
+| `make abstract-compare` | the abstract in the views against release 1.0's, which it builds once from its commit (`make abstract-compare-selftest` for its planted faults) |
 | `make own-checks` | the project's own checks: scan shift, reset, read latency, clocks, lanes, current density, utilization |
 | `make cell-report`, `make lane-paths` | placed cells by origin, and the write launch paths by part |
 | `make doc-tables`, `make picture` | the generated tables of the integration notes, and the layout picture |
