@@ -51,6 +51,21 @@ filler_placement $fill_cells
 global_connect
 
 time_routed_wires eco
+
+# Hold repair may size a repair buffer into a delay cell after the capacitance repair on extracted
+# wires, and the route estimates do not see the long wire that it then drives (a delay cell drove
+# 312 fF at sign-off's slow corner). Repair capacitance and slew once more on the extracted wires of
+# the final route, and route what changed.
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $cap_margin
+adopt_into_fences
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/logs/eco_final_route_drc.rpt -verbose 0
+filler_placement $fill_cells
+global_connect
+time_routed_wires eco_final
 report_slack "after the ECO"
 save_stage 12_eco
 write_def $flow_dir/final.def
