@@ -122,3 +122,4 @@ Records
    r03_first_signoff
    r04_r06_signoff
    r07_closure
+   r08_release_1_1_trials

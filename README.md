@@ -24,6 +24,33 @@ tree stays by its own pins.
 
 ## Status
 
+Release 1.0 stands signed off (below). Release 1.1, which cuts power and
+flow-added cells, is built but **not signed off**: no whole `make signoff`
+run of it has been made yet, and one project check fails. The figures of
+release 1.1 come from the flow at commit 4080470 (`make gds THREADS=8`) and
+`signoff run --only` runs on that layout:
+
+| release 1.1 target | limit | measured at 4080470 |
+|---|---|---|
+| power on the workload, typical (`power_mw`) | 25.0 mW | 22.0 mW (r07: 41.0); clock tree 8.0 mW (11.3), registers 9.9 mW (25.8) |
+| placed cells (`make cell-report`) | 38,000 | 37,206 (r07: 44,908); hold cells 739 (1,203), tie cells 1,136 (2,162) |
+| setup, hold (sign-off, all modes and corners) | 0 ns | +0.169 ns, +0.078 ns (`slack` passed) |
+| slew, capacitance, fanout | Liberty | `electrical` passed |
+| clk_core skew, slow corner (own clocks check) | 0.6 ns | **0.995 ns, fails**; clk_mem 0.504 ns over 0.5 ns |
+| LEF abstract against release 1.0 (`make abstract-compare`) | equal | 999 pins, 1,052 pin shapes, outline and supply pins equal |
+
+Passed on that layout (or the one before the last ECO change, which touched
+one net): sign-off `slack`, `electrical`, `parasitics`, `power`, `structure`,
+`equiv`, `crossings`; own utilization, scan shift, reset and read latency
+checks. The RTL halves passed the testbench, coverage, mutants and the
+equivalence proof each on its own branch; the merged RTL is run by CI. Open:
+the clock skew above (the gated branches against the SRAMs' early clock),
+the whole sign-off run with DRC, LVS and gate-level simulation, the
+record, the views' read-back, the design review's outcomes, and the
+release 1.1 section. `signoff/pending` lists the skew.
+
+Release 1.0 status:
+
 The block is signed off. `make signoff` on a clean checkout of commit
 4d03819, with `build/` emptied, ended in `SIGNOFF PASS hornblende_dmc`
 (run r07, recorded in `runs/signoff.csv`), and every project check passed
