@@ -202,9 +202,16 @@ foreach region [$block getRegions] {
     }
     set density [expr {$used / $area}]
     if {$outside} { fail "$outside cells of fence $name lie outside it" }
+    # A unit region (command generator logic, APB registers) admits other cells and only keeps
+    # its unit together: its members must lie inside, and its density is a figure
+    if {[$region getRegionType] ne "EXCLUSIVE"} {
+        puts [format "pass region %s: members inside, %.1f%% dense with the other cells there" $name [expr {100 * $density}]]
+        continue
+    }
     if {$density > $target_lane_density} { fail [format "fence %s is %.1f%% dense, over %.0f%%" $name [expr {100 * $density}] [expr {100 * $target_lane_density}]] } else { puts [format "pass fence %s %.1f%% dense" $name [expr {100 * $density}]] }
 }
-if {[llength [$block getRegions]] != 10} { fail "[llength [$block getRegions]] fences, not 10 (nine lanes and the command group)" }
+set fences [llength [lmap region [$block getRegions] { if {[$region getRegionType] eq "EXCLUSIVE"} { set region } else continue }]]
+if {$fences != 10} { fail "$fences fences, not 10 (nine lanes and the command group)" }
 
 # Scan chains: each from its scan_in to its scan_out, one clock each, no synchronizer first stage
 puts "checking the scan chains"
