@@ -42,7 +42,9 @@ release 1.1 come from the flow at commit 4080470 (`make gds THREADS=8`) and
 Passed on that layout (or the one before the last ECO change, which touched
 one net): sign-off `slack`, `electrical`, `parasitics`, `power`, `structure`,
 `equiv`, `crossings`; own utilization, scan shift, reset and read latency
-checks. The RTL halves passed the testbench, coverage, mutants and the
+checks, and the lane and read-window checks. The own current-density check
+did not run, since it needs the IR report of a whole sign-off run. The RTL
+halves passed the testbench, coverage, mutants and the
 equivalence proof each on its own branch; the merged RTL is run by CI. Open:
 the clock skew above (the gated branches against the SRAMs' early clock),
 the whole sign-off run with DRC, LVS and gate-level simulation, the
