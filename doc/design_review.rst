@@ -157,8 +157,8 @@ The review read the requirements, the whole specification with its clock
 gating section as the plan under review, and the microarchitecture document.
 Every case below was worked on paper against that plan before the RTL change,
 using the periods, uncertainties, port budgets, reset rules and release 1.0
-figures that those documents give. None of the covering checks has been run on
-gated RTL or a gated layout yet.
+figures that those documents give. The outcome column gives what was run on the gated RTL and the trial
+layouts of record r08; no whole sign-off run of release 1.1 has been made.
 
 .. list-table::
    :header-rows: 1
@@ -175,67 +175,67 @@ gated RTL or a gated layout yet.
      - low
      - Every ``dmc_clock_gate``, the 48 gates of release 1.0 included, takes ``scan_en`` as test enable. The CI scan check counts gates whose test enable is not ``scan_en``, and the scan shift simulation is seen to fail once on a netlist case in which one gate's test enable is tied low.
      - scan shift simulation (``make own-checks``) with the tied-low case, CI scan check
-     - open: not yet run
+     - partly run: scan shift simulation passed on the gated layout of trial t5 (record r08); the tied-low case and the CI gate count are not written yet
    * - 2
      - Client intake enable at the slow corner. A group that loads in the cycle of a client handshake (strobe store and queue entry fields, if loaded from ``clientC_wr_valid`` and ``clientC_req_valid`` directly) gets its enable 3.2 ns after the mean clock arrival. The latch closes up to 0.35 ns before its registers' edge, and a slice at the early end of the 0.6 ns skew is about 0.3 ns before the mean, so the input buffer, handshake AND, entry and beat decode and the fanout to the gates have 7.142 - 3.2 - 0.214 - 0.35 - 0.3 = 3.08 ns less the latch setup. That is 0.1 to 0.3 ns less than the hold multiplexer had. The plan gives no figure for a late enable, and its fallback fails: these enables have no earlier registered form, so the groups would stay free. At ``QUEUE_DEPTH`` 4 that is up to 1,024 strobe store and 400 queue entry registers, about 7.5 mW, which alone misses the 25.0 mW target.
      - medium
      - The specification states the enable's required time at the gate, and synthesis reports every enable path against it. A port-driven group that cannot meet it takes its enable, beat index and strobe byte from a free-running intake register (about 35 registers per client) and loads one cycle later. The latency bounds are re-checked for that one core cycle.
      - timing of the functional mode at the slow corner (early run on the synthesized netlist, sign-off), ``test=collide`` for the latency bound
-     - open: not yet run
+     - run: every gate enable met at placement (tightest +1.15 ns on clk_core); sign-off setup +0.169 ns at 4080470; no group was left out for enable timing
    * - 3
      - Uneven slices. A group of nine registers cut into slices of at most eight gives slices of eight and one. The one-register slice costs more in gate and latch than the multiplexer it removes, against the plan's own four-register minimum, and its gate delay (about 0.2 ns with one load) differs by 0.15 ns from that of the eight-load slice (about 0.35 ns), which the tree must absorb.
      - low
      - A group of n registers is cut into ceil(n / 8) slices whose sizes differ by at most one (nine gives five and four), so every slice holds four to eight registers.
      - slice sizes read from the synthesized netlist by the project clock check (``make own-checks``)
-     - open: not yet run
+     - open: the synthesized netlist still holds small slices (a one-register slice in dmc_cmd_gen, groups cut 8 + n); not yet evened out
    * - 4
      - ``clk_core`` skew and the SRAM early clock. Release 1.0 had 0.563 ns against the 0.6 ns limit, with the SRAMs up to 0.45 ns before the latest register. A gate added below an existing leaf makes its registers the latest sinks, 0.2 to 0.35 ns later than before, so the skew grows to 0.76 to 0.91 ns while the earliest register stays free, and insertion grows by the same amount. A tree that moves every gate's clock pin by one common offset leaves slices of one and eight loads 0.15 ns apart. A tree or skew check that takes the gate's clock pin as a sink either fails on a pin that is early by design or makes the gated registers late by the gate's delay. At the fast corner the gate's delay and the compensating buffers scale differently, which moves gated registers against free ones for hold on data and scan paths and on the SRAM inputs. ``clk_mem`` (0.5 ns) has the same exposure.
      - high
      - The tree treats each gate as a tree cell and balances at the clock pins of the registers and SRAMs, with each gate's own delay from its load, and the gate is placed beside its slice. The SRAMs' early arrival is a stated figure inside the 0.6 ns. The project clock check traces through the gates and measures insertion and skew at register and SRAM pins, and reads the slew at every gate output where the constraints limit clock-path slew. Hold is fixed at the tree before delay cells are added.
      - project clock insertion and skew check (``make own-checks``), sign-off timing in both modes at both corners
-     - open: not yet run
+     - failed as found: own clocks check on 4080470 gives clk_core skew 0.995 ns at the slow corner, over 0.6 ns (clk_mem 0.504 ns over 0.5 ns); listed in the pending list, not yet mended
    * - 5
      - Power sum. The plan does not show that gating reaches 25.0 mW. It must remove 16.0 mW. The 3,811 registers drew 19.7 mW and keep 0.30 to 1.45 mW behind gates, so the new gates may draw only 2.25 to 3.4 mW together. With at least 477 gates (3,811 / 8), more with groups of four to seven, that is 4.7 to 7.1 uW per gate clocked every cycle, close to the 5.5 uW of a free register. Each register that an exclusion or fallback leaves free costs about 5.3 uW of the saving.
      - medium
      - The specification derives the expected figure from the gate count and the power of the 48 existing gates in the release 1.0 power report, and lists the groups left free with their cost. A group whose saving does not cover its gate is not gated.
      - power on the workload's activity at the typical corner against 25.0 mW
-     - open: not yet run
+     - run: sign-off power 22.0 mW on trial t5, clock tree 8.0 mW, registers 9.9 mW
    * - 6
      - Port registers excluded too widely. The exclusion reads "every register that launches a port", but its reason, timing that depends on the clock leaf, holds only for the DRAM ports and the command group's leaf. Read as written, it keeps the client response registers (about 66 per client) and an APB read data register free, about 300 registers and 1.6 mW, although their budgets (3.2 ns and 8 ns from the mean clock arrival) hold with a balanced tree whatever the gate does.
      - low
      - The exclusion names the DRAM launch registers, the command group under the ck toggle register's leaf and ``dram_rd_en``. Client response and APB read data registers that load under an enable are gated.
      - sign-off timing (port budgets, skew at port registers)
-     - open: not yet run
+     - run: client response and APB read data were gated (record r08); sign-off slack passed at 4080470
    * - 7
      - Crossing destinations behind gates. A register that captures another domain's data (announcement data in the planner, the commit payload copy, ``SKIP_ADDR``, ``rdone_seq``, the read crossing's exit register, the command FIFO head) loses its hold multiplexer, so the other domain's register drives its D pin straight and the synchronized qualifier sits in the clock path. A crossing check that looks for the qualifier in the data path reports about 340 bits as unsynchronized. Gray pointers of four bits and handshake toggles are crossing sources and would be gated too. Functionally the plan holds, because each enable is formed in the destination's domain from synchronized signals.
      - medium
      - The announcement capture is gated first and the crossing check is run on it. The other destinations are gated only if that passes, and otherwise stay free with their multiplexers, about 1.8 mW, which the power sum carries. Gray pointers and toggles stay free, because they save a few microwatts.
      - sign-off crossing check, also in CI's early run
-     - open: not yet run
+     - run: sign-off crossing check passed on trial t6 (12 of 12 items)
    * - 8
      - Reset-domain crossing into an enable. A memory reset alone asserts ``core_xrst_n`` asynchronously, so ``link_up_core`` falls at any point of a ``clk_core`` cycle. Planner and client registers on ``core_rst_sync_n`` stay out of reset and start the drain from that level. If it enters a gate's enable, the latch can close during the change and give a runt or missing pulse to a slice of up to eight registers that are not in reset (a queue pointer or a return tag), so a drained read is answered twice or not at all. Release 1.0 had the level at multiplexer inputs, where it risked each register alone and never a clock pulse.
      - medium
      - A gate's enable uses only ports and registers of the group's own reset domain. A level from a register with another asynchronous reset, such as ``link_up_core``, passes a ``dmc_sync`` on the group's clock and reset first, which delays the drain by two core cycles within the 0.35 us reset sequence. A reset level in a synchronous clear of the same group needs nothing, because the reset lasts at least 8 cycles and clears the group again.
      - sign-off crossing check where it reports reset domains, ``test=reset_mem`` and ``test=reset_min`` for the function (simulation cannot show a runt pulse)
-     - open: not yet run
+     - partly run: crossing check passed on trial t6; gate enables of reset groups also open while the reset is low (specification, Clock gating, Resets); runt pulses are not shown by simulation
    * - 9
      - Unknown enable at simulation start. A gated group of reset registers whose enable depends on a register without reset (a datapath valid or an address compare) leaves the gate's latch unknown after reset. Every edge through that gate is then unknown and the group goes unknown, where release 1.0's multiplexer with an unknown select held the known reset value in RTL simulation. The four-state simulation then reports unknown control outputs late in the flow.
      - medium
      - The enable of every group with a reset is a function of ports and reset registers only. The wrapper's simulation model passes an unknown enable on as an unknown clock, and the four-state simulation is seen to fail once on a case in ``tests/cases`` with an enable from a register without reset.
      - four-state simulation (``make own-checks``) with that case
-     - open: not yet run
+     - open: the four-state case is not written; the testbench runs passed on the merged RTL in CI
    * - 10
      - Equivalence of gated registers. The plan does not say how the gate is compared. A behavioural latch in the RTL wrapper against the kit cell in the netlist must be modelled or matched by the checker, and the ``rtl`` check sees an inferred latch. An enable joined to a neighbouring slice is caught only if the gate is compared pin for pin.
      - low
      - The wrapper instantiates the kit cell in the RTL, so all views hold the same cell and no latch is inferred. The equivalence checker matches it pin for pin, and is seen to fail once on a netlist in which two slices' enables are swapped.
      - sign-off equivalence and ``rtl`` checks, CI equivalence of the placed netlist
-     - open: not yet run
+     - run: equivalence passed in CI and in sign-off on trial t6; the rtl check is not yet run on a gated layout
    * - 11
      - The plan's checks leave out the crossing check, the four-state simulation, the project clock check, the power figure and the placed cell count, and cases 4, 5, 7, 8 and 9 show that gating can fail each of them.
      - low
      - The clock gating section lists them with the bad inputs named above.
      - ``make own-checks``, sign-off timing, crossings, ``rtl`` and equivalence
-     - open: not yet run
+     - open: the specification's check list was amended; the whole sign-off run of release 1.1 is not yet made
 
 The review also worked through these cases and found no fault in the plan.
 In capture (``test_mode`` 1, ``scan_en`` 0) the gates follow their enables,
