@@ -1105,9 +1105,9 @@ Checks of two things that the interface does not define would catch the
 last three: the frame phase after initialization, and the level of
 ``dram_cs_n`` during a memory reset. If the interface comes to define either,
 add its check to ``test=reset_mem``.
-   * - release 1.1, ``dmc_cmd_gen.v`` line 722: ``~rst_n`` stuck at 1 in a gate enable ``commit_take | ~rst_n``, so that the gate of a pending-table slice is always open
-     - changes power only
-     - The gate's registers load ``commit_take ? new : old`` through their own data logic in every opened cycle, and the reset term only opens the gate while the reset is low (section Clock gating, Resets). An always-open gate clocks the slice every cycle with the same next state, which no port can tell; only the power figure changes. Seen in the CI mutant run of the merged gated RTL (90% and 80% caught), not answered with a test, since the testbench is locked for release 1.1.
+   * - release 1.1, ``dmc_cmd_gen.v`` line 722: ``~rst_n`` stuck at 1 in the gate enable ``commit_take | ~rst_n`` of a pending-table slice, so that the gate is always open
+     - not equivalent; open
+     - With the gate always open the slice copies the master table in every ``clk_mem`` cycle instead of once at ``commit_take``, so a TABLE write made after a commit request and before its application would reach the pending copy, and the copy would sample a ``pclk`` register without its handshake. The runs never write a table word while a commit is outstanding, so none tells the mutant apart. It was seen in the CI mutant run of the merged gated RTL (90% and 80% caught, above the bars). The testbench is locked for release 1.1, so no run was added: this is a listed weakness, to be answered by a run that writes TABLE during a pending commit.
 
 RTL freeze record
 -----------------
