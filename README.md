@@ -48,8 +48,10 @@ halves passed the testbench, coverage, mutants and the
 equivalence proof each on its own branch; the merged RTL is run by CI. Open:
 the clock skew above (the gated branches against the SRAMs' early clock),
 the whole sign-off run with DRC, LVS and gate-level simulation, the
-record, the views' read-back, the design review's outcomes, and the
-release 1.1 section. `signoff/pending` lists the skew.
+record, the views' read-back, the release 1.1 section, and one mutant
+survivor of the gated RTL that changes what the pending table copies and
+that the locked testbench does not see (specification, Mutants judged
+equivalent). The design review gives the outcome of each of its cases. `signoff/pending` lists the skew.
 
 Release 1.0 status:
 
