@@ -111,6 +111,36 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 44,908
      - 876,750 cells + 559,083 SRAMs
+   * - r08 t2
+     - d85b861 (before the APB region)
+     - global route failed: 1,393 nets across the bottom band's edge against 869 tracks
+     - not reached
+     - not reached
+     - not reached
+     - yes
+     - not reached
+     - not counted
+     - see record r08
+   * - r08 t4
+     - merged gated RTL, before 258142d
+     - routed; flow's own timing only
+     - +0.352 (flow, after the ECO)
+     - 0
+     - +0.078 (flow)
+     - 0
+     - not run
+     - 39,134 (2,353 hold cells)
+     - see record r08
+   * - r08 t5 to t7
+     - 4080470
+     - routed; sign-off --only slack, electrical, parasitics, power, clocks (t5 to t7), equiv, structure, crossings (t6); own checks (t7)
+     - +0.169 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - not run
+     - 37,206
+     - see record r08; own clocks check fails, clk_core skew 0.995 ns
 
 Records
 -------

@@ -103,15 +103,20 @@ def read_geometry(tokens, context, allow_class):
             tokens.fail(f"statement {word} in {context} is not handled")
 
 
+def close_block(tokens, name, context):
+    """Read the name after END and fail unless it closes the block that is open"""
+    end_name, end_line = tokens.next(context)
+    if end_name != name:
+        tokens.fail(f"{context} closed by END {end_name}", end_line)
+
+
 def read_pin(tokens, name, line):
     context = f"PIN {name}"
     pin = {"line": line, "DIRECTION": None, "USE": None, "SHAPE": None, "ports": [], "antenna": 0}
     while True:
         word, line = tokens.next(context)
         if word == "END":
-            end_name, end_line = tokens.next(context)
-            if end_name != name:
-                tokens.fail(f"{context} closed by END {end_name}", end_line)
+            close_block(tokens, name, context)
             return pin
         if word in ("DIRECTION", "USE", "SHAPE"):
             if pin[word] is not None:
@@ -135,9 +140,7 @@ def read_macro(tokens, name):
     while True:
         word, line = tokens.next(context)
         if word == "END":
-            end_name, end_line = tokens.next(context)
-            if end_name != name:
-                tokens.fail(f"{context} closed by END {end_name}", end_line)
+            close_block(tokens, name, context)
             return macro
         if word in MACRO_KEYWORDS:
             if word in macro:
