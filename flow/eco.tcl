@@ -27,10 +27,12 @@ foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
 }
 # Repair capacitance and slew on the extracted wires, then time on global-route estimates, since
 # the nets that the repairs add have no extracted wires. The margin covers the extraction's nominal
-# capacitance against the 12% more of sign-off's slow corner.
+# capacitance against the 12% more of sign-off's slow corner. The setup margin here is wider than
+# at the earlier stages: a clock gate's enable path with long wires met by 0.21 ns on the flow's
+# extraction and missed by 0.07 ns at sign-off's slow corner (trial r08 t15).
 repair_design -cap_margin $cap_margin
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold
 adopt_into_fences
 detailed_placement

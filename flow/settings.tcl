@@ -57,14 +57,33 @@ set hold_margin 0.1
 # Cells that hold repair may not use, so that it takes delay cells for more than a buffer's delay
 set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set sram_clock_advance 0.9
-set sram_clock_buffer_delay 0.15
 # Skew of the SRAM clock pins against the latest register, inside the 0.6 ns clk_core skew limit
-set sram_clock_skew 0.45
+set sram_clock_skew 0.4
 set max_fanout 8
+# Clock nets across an SRAM row: the way round (um) above which the far sinks get their own driver,
+# and the largest arrival difference (ns) of the tree net that such a driver may hang on, and of its
+# sinks from their arrival before
+set clock_side_detour 100.0
+set clock_side_tolerance 0.1
+# Candidate nets tried for each such driver, nearest first
+set clock_side_trials 6
+# Delay (ns) on the clk_mem input of each read lane's clock mux, which only shift mode uses, and
+# the cells tried for it
+set lane_shift_clock_delay 0.15
+set lane_shift_clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+# Half width (ns) of the window about the median arrival that each head's registers are brought
+# into, and the passes that do so
+set clock_balance_window 0.12
+set clock_balance_passes 3
+# Setup slack (ns) of a clock gate's enable, on the placement's estimates, that no move of the gate
+# may go below
+set clock_balance_enable_slack 0.3
 # Leaves of the ck divider and command registers
 set command_clock_leaf sg13g2_buf_4
 set cap_margin 15
 set setup_margin 0.1
+# Setup margin (ns) of the repair on the routed database, against sign-off's slow extraction
+set eco_setup_margin 0.35
 
 # Shared tie cells of constant SRAM pins: pins per tie, and reach from the group's first pin (um)
 set tie_max_fanout 8

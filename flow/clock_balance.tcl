@@ -1,0 +1,173 @@
+# Register clock arrivals brought into a window
+#
+# After the tree builder and its own repair, the registers of clk_core still spread over 0.55 ns
+# on the placement's estimates of the release 1.1 layout (trial r08 t10), against a skew limit of
+# 0.6 ns that the SRAMs' early clock shares. The spread comes from a few heads of the tree: a leaf
+# driver in the free part of the tree, or a clock gate with everything below it. Each head whose
+# registers leave the window of clock_balance_window about the median is hung on another tree net
+# of the same clock, on its own side of the SRAM rows, or behind one more buffer on its own net,
+# whichever brings its registers nearest the median while the other loads of that net keep their
+# arrival. Each try is timed on the placement's estimates.
+
+# Head of a register's clock pin: the nearest clock gate above it, else the driver of its net
+proc balance_head {iterm} {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set head [$driver getInst]
+    set inst $head
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[is_clock_gate $inst]} { return $inst }
+        if {![is_tree_buffer $inst]} { return $head }
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        if {$net eq "NULL"} { return $head }
+        foreach bterm [$net getBTerms] { return $head }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return $head }
+        set inst [$driver getInst]
+    }
+    return $head
+}
+
+proc head_input {head} {
+    return [expr {[is_clock_gate $head] ? "CLK" : "A"}]
+}
+
+# How far a set of arrivals lies outside the window, with a small weight on the mean's offset
+proc window_error {arrivals centre half} {
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [expr {max(0.0, ($centre - $half) - $low) + max(0.0, $high - ($centre + $half)) + 0.1 * abs($mean - $centre)}]
+}
+
+proc balance_clock {clock} {
+    global clock_balance_window clock_balance_enable_slack cts_buffer max_fanout sides_nets
+    sides_setup
+    estimate_parasitics -placement
+    sides_index
+    set block [ord::get_db_block]
+
+    # Registers of the clock by head, with the median of their arrivals
+    set heads {}
+    set all {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
+        set head [balance_head $iterm]
+        if {$head eq ""} continue
+        dict lappend heads $head $iterm
+        lappend all [get_property $pin arrival_max_rise]
+    }
+    set all [lsort -real $all]
+    set centre [lindex $all [expr {[llength $all] / 2}]]
+    set half $clock_balance_window
+    puts [format "clock balance: %s, %d registers under %d heads, %.3f to %.3f ns, median %.3f ns" \
+        $clock [llength $all] [dict size $heads] [lindex $all 0] [lindex $all end] $centre]
+
+    set moved 0
+    set outside 0
+    dict for {head iterms} $heads {
+        set arrivals [lmap iterm $iterms { iterm_arrival $iterm }]
+        set error [window_error $arrivals $centre $half]
+        if {$error <= 0.1 * abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $centre) + 1e-6} continue
+        incr outside
+        set input_pin [head_input $head]
+        set input [$head findITerm $input_pin]
+        set original [$input getNet]
+        set root [lindex [tree_root [[net_driver $original] getInst]] 1]
+        set in_arrival [iterm_arrival $input]
+        set shift [expr {$centre - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lassign [iterm_xy $input] x y
+        set side [side_of $x $y]
+
+        # Tree nets on this side whose arrival would move the head by about the shift it needs
+        set options {}
+        foreach entry $sides_nets {
+            lassign $entry net net_root net_side arrival dx dy
+            if {$net eq $original || $net_root ne $root || ($net_side ne $side && $net_side ne "free")} continue
+            if {[llength [net_loads $net]] >= $max_fanout} continue
+            if {abs($arrival - ($in_arrival + $shift)) > 0.25} continue
+            if {[below $net $head]} continue
+            lappend options [list [expr {abs($arrival - ($in_arrival + $shift)) + 0.0005 * (abs($dx - $x) + abs($dy - $y)) / 1000.0}] net $net]
+        }
+        set options [lrange [lsort -real -index 0 $options] 0 5]
+        if {$shift > 0} { lappend options [list 0 buffer $original] }
+
+        # A gate's enable is timed against the gate's own clock: a move may not take its setup
+        # slack below clock_balance_enable_slack, or below what it had.
+        set enable_floor 1e9
+        if {[is_clock_gate $head]} {
+            set enable_pin [get_pins [$head getName]/GATE]
+            set enable_floor [expr {min([get_property $enable_pin slack_max], $clock_balance_enable_slack) - 0.01}]
+        }
+        set best ""
+        set best_error $error
+        foreach option $options {
+            lassign $option score kind net
+            set others [lmap load [net_loads $net] { if {$load eq $input} continue; set load }]
+            set before [lmap load $others { iterm_arrival $load }]
+            $input disconnect
+            if {$kind eq "net"} {
+                $input connect $net
+            } else {
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffer] balance_trial]
+                set buffer_net [odb::dbNet_create $block balance_trial_net]
+                $buffer_net setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $buffer_net
+                $input connect $buffer_net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+            }
+            estimate_parasitics -placement
+            set trial [window_error [lmap iterm $iterms { iterm_arrival $iterm }] $centre $half]
+            if {[is_clock_gate $head] && [get_property $enable_pin slack_max] < $enable_floor} { set trial 1e9 }
+            foreach load $others old $before { set trial [expr {$trial + max(0.0, abs([iterm_arrival $load] - $old) - 0.02)}] }
+            if {$trial < $best_error - 0.01} { set best $option; set best_error $trial }
+            $input disconnect
+            if {$kind eq "buffer"} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $buffer_net
+            }
+            $input connect $original
+        }
+        if {$best eq ""} {
+            estimate_parasitics -placement
+            continue
+        }
+        lassign $best score kind net
+        $input disconnect
+        if {$kind eq "net"} {
+            $input connect $net
+        } else {
+            set name [regsub -all {[^A-Za-z0-9_]} [$head getName] _]_balance
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffer] $name]
+            set buffer_net [odb::dbNet_create $block ${name}_net]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffer_net
+            $input connect $buffer_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set group [$head getGroup]
+            if {$group ne "NULL"} { $group addInst $buffer }
+        }
+        estimate_parasitics -placement
+        set arrivals_after [lmap iterm $iterms { iterm_arrival $iterm }]
+        puts [format "clock balance: %s (%d registers) %.3f to %.3f ns, now %.3f to %.3f ns by %s %s" [$head getName] [llength $iterms] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [tcl::mathfunc::min {*}$arrivals_after] [tcl::mathfunc::max {*}$arrivals_after] $kind [$net getName]]
+        incr moved
+    }
+    set all {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
+        lappend all [get_property $pin arrival_max_rise]
+    }
+    set all [lsort -real $all]
+    puts [format "clock balance: %s, %d of %d heads outside %.3f +- %.3f ns, %d moved; registers now %.3f to %.3f ns" \
+        $clock $outside [dict size $heads] $centre $half $moved [lindex $all 0] [lindex $all end]]
+}
