@@ -64,14 +64,17 @@ proc tie_cell {master} {
 # hold repair names hold, the tree builder names clkbuf and clone, and the edits in eco/ name eco.
 # The lane launch structure names its port buffers lane*_out_* and read_window_out, its clock
 # cells lane*_launch_clock* and the buffers of its scan connections *_scan. The tree stage names
-# the early SRAM clock buffers after their SRAM and the command leaves command_clock_leaf*, setup
-# repair names remapped gates remap, and the planned trees of the control nets name their buffers
-# NET_tree_*.
+# the early SRAM clock buffers after their SRAM (SRAM_clock and SRAM_clock_N), the command leaves
+# command_clock_leaf*, the read lanes' shift clock delays u_rd_laneN_shift_clock*, the copies of a
+# tree cell or clock gate for the far side of an SRAM row ORIGINAL_sideN and the buffers that move
+# a head of the tree into the skew window HEAD_balance; setup repair names remapped gates remap,
+# and the planned trees of the control nets name their buffers NET_tree_*.
 set origins {
     logic "synthesized logic"
     register "synthesized registers"
     sram "SRAMs"
     clock_tree "clock tree buffers and inverters"
+    clock_gate_copy "clock gate copies across SRAM rows"
     port_buffer "port buffers"
     lane_scan "lane launch scan buffers"
     control_tree "control net trees (scan_en, resets)"
@@ -91,7 +94,9 @@ proc origin {name master} {
     if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} { return fill }
     if {[$master getType] eq "CORE_ANTENNACELL"} { return antenna }
     if {[tie_cell $master]} { return tie }
-    if {[regexp {^(clkbuf_|clone_\d+_|lane\d_launch_clock)} $name] || [regexp {^u_sram_\w+_clock$} $name] || [regexp {^command_clock_leaf\d+$} $name]} { return clock_tree }
+    if {[regexp {_side\d+$} $name] && [string match *lgcp* [$master getName]]} { return clock_gate_copy }
+    if {[regexp {^(clkbuf_|clone_\d+_|lane\d_launch_clock)} $name] || [regexp {^u_sram_\w+_clock(_\d+)?$} $name] || [regexp {^command_clock_leaf\d+$} $name]} { return clock_tree }
+    if {[regexp {^u_rd_lane\d_shift_clock(_\d+)?$} $name] || [regexp {_(side\d+|balance)$} $name]} { return clock_tree }
     if {[regexp {^\w+_tree_\d+_\d+$} $name]} { return control_tree }
     if {[regexp {^u_wr_lane\d_\w+_scan$} $name]} { return lane_scan }
     if {[regexp {^((input|output)\d+|lane\d_out_.+|read_window_out)$} $name]} { return port_buffer }
