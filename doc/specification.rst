@@ -180,6 +180,32 @@ Clock tree
   and measures at register and SRAM pins, never at a gate's clock pin. The
   SRAMs keep their early clock. The read-strobe trees stay as they are.
 
+  No clock net crosses an SRAM row. The SRAMs block Metal1 to Metal4, and
+  Metal5 runs along x and carries their supply straps, so a clock net with
+  pins above and below a row is routed round the row's end, which the tree
+  builder's estimates do not see. On the first release 1.1 layout, five gated
+  nets of the planner had 1.3 to 2.7 mm of wire for 0.19 mm of pin spread,
+  and their registers came 0.54 ns later than the builder planned. Where the
+  way round adds more than 100 um, the sinks on the far side get a copy of
+  their driver placed among them: a copy of a tree buffer hangs on a tree
+  net of the same clock on its own side, and a copy of a clock gate takes the
+  same enable and test enable and clocks its side of the group alone.
+
+  After the builder, each head of the ``clk_core`` tree (a leaf driver of the
+  free tree, or a clock gate with all below it) whose registers lie outside
+  0.12 ns of the median arrival is hung on another tree net of its side, or
+  behind one more buffer, in three passes, each try timed on the
+  placement's estimates. The SRAMs' early clock then aims at 0.4 ns before
+  the latest register, and not earlier, through a chain of one to three tree
+  buffers from a level above the SRAM's leaf.
+
+  In shift mode each read lane's clock mux passes ``clk_mem`` to the lane's
+  capture registers through the strobe tree. They were the earliest
+  ``clk_mem`` sinks there, 0.51 ns before the latest command generator
+  register. A delay of about 0.15 ns on the mux's ``clk_mem`` input, which
+  only shift mode uses, keeps them inside the 0.5 ns skew and leaves the
+  functional strobe path as it is.
+
 Expected power
   The gating must remove about 16 mW. Gated registers keep about 0.3 to
   1.5 mW, so the new gates, at least 477 of them, may draw 2.3 to 3.4 mW
