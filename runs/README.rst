@@ -141,6 +141,16 @@ router's extraction. The records below the table give the cause and fix.
      - not run
      - 37,206
      - see record r08; own clocks check fails, clk_core skew 0.995 ns
+   * - r08 t8 to t16
+     - working trees on 4080470, flow of d3d95e7 (t16)
+     - routed; sign-off --only slack, electrical, parasitics, clocks (t8, t13, t15, t16), power (t15, t16), equiv, structure, crossings (t13); own clocks check (t8, t13, t15, t16)
+     - +0.248 (sign-off, t16)
+     - 0
+     - +0.061 (sign-off, t16)
+     - 0
+     - not run
+     - 37,477 (t16)
+     - see record r08; own clocks check passes on t16, clk_core skew 0.545 ns
 
 Records
 -------
