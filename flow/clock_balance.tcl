@@ -171,3 +171,27 @@ proc balance_clock {clock} {
     puts [format "clock balance: %s, %d of %d heads outside %.3f +- %.3f ns, %d moved; registers now %.3f to %.3f ns" \
         $clock $outside [dict size $heads] $centre $half $moved [lindex $all 0] [lindex $all end]]
 }
+
+# Tree cells whose loads all moved to copies or other nets drive nothing: on the first whole run
+# of release 1.1 seventeen such buffers were left, whose empty nets the views' SPEF leaves out.
+# Remove them, and the cells above that they leave without loads.
+proc remove_unloaded_clock_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+            set driver [net_driver $net]
+            if {$driver eq "" || [llength [net_loads $net]]} continue
+            set inst [$driver getInst]
+            if {!([is_tree_buffer $inst] || [is_clock_gate $inst])} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set changed 1
+        }
+    }
+    puts "clock cells without loads removed: $removed"
+}

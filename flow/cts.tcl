@@ -35,6 +35,7 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 source flow/sram_clock.tcl
 clock_srams_early $latest_register
+remove_unloaded_clock_cells
 
 # A later shift clock for the read lanes, behind their clock muxes
 source flow/lane_shift_clock.tcl
