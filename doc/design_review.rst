@@ -223,7 +223,7 @@ layouts of record r08; no whole sign-off run of release 1.1 has been made.
      - medium
      - The enable of every group with a reset is a function of ports and reset registers only. The wrapper's simulation model passes an unknown enable on as an unknown clock, and the four-state simulation is seen to fail once on a case in ``tests/cases`` with an enable from a register without reset.
      - four-state simulation (``make own-checks``) with that case
-     - open: the four-state case is not written; the testbench runs passed on the merged RTL in CI
+     - run: the own reset check now also reads every clock gate's enable at each rising clock edge after the resets, and fails on the case ``tests/cases/own/unreset_enable.py`` (the response flag gate of each client ORs in a register without reset: ``make own-selftest-reset``, caught at ``u_client0.u_flag_gate``); it passes on the release 1.1 RTL. Left open: the bench holds the ports idle, so an unknown term that enters an enable only while a functional condition is true (ANDed with a request) is not seen
    * - 10
      - Equivalence of gated registers. The plan does not say how the gate is compared. A behavioural latch in the RTL wrapper against the kit cell in the netlist must be modelled or matched by the checker, and the ``rtl`` check sees an inferred latch. An enable joined to a neighbouring slice is caught only if the gate is compared pin for pin.
      - low

@@ -1074,7 +1074,8 @@ crossings, timing in both modes at both corners, the layout and the power
 grid. The project's own scripts cover the rest:
 
 * the scan shift simulation through all 16 chains, with every ``dram_dqs_rd`` held at 0
-* a short four-state simulation in which no control output is unknown after reset
+* a short four-state simulation in which no control output and no clock gate's
+  enable is unknown after reset, with the ports held idle
 * clock insertion and skew (``clk_core`` 2.7 and 0.6 ns, ``clk_mem`` 2.7 and 0.5 ns, each ``dqs_rd`` 1.0 ns and 0.2 ns within its lane)
 * the DQ and DM offsets against DQS, within ±1.0 ns at both corners, and the per-lane table for the hand-off
 * the 4-cycle read latency, current density against the LEF, utilization, and the floorplan CI check of the lane region density, keep-outs, pin sides, macro orientation, chains and routing layers

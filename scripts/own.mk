@@ -91,6 +91,10 @@ own-selftest-reset: | $(OWN_DIR)/cases
 	@echo "== reset check with the memory reset left out"
 	@$(OWN_EXPECT) memory-reset-left-out $(OWN_DIR)/cases/memory_reset_left_out.log "unknown: dram_" \
 	  $(OWN_RESET_SIM) --log $(OWN_DIR)/cases/memory_reset_left_out_sim.log --plusarg own_skip_reset=mem_rst_n
+	@echo "== reset check with a clock gate enable taken from a register without reset"
+	@$(OWN_PYTHON) $(OWN_CASES)/unreset_enable.py rtl/dmc_client.v $(OWN_DIR)/cases/unreset_enable_client.v
+	@$(OWN_EXPECT) unreset-enable $(OWN_DIR)/cases/unreset_enable.log "unknown: clock gate enable at .*u_flag_gate" \
+	  $(OWN_RESET_SIM) --log $(OWN_DIR)/cases/unreset_enable_sim.log --replace rtl/dmc_client.v=$(OWN_DIR)/cases/unreset_enable_client.v
 
 # Clock insertion, skew and clock-tree slew of the routed layout, by mode and corner
 OWN_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/hornblende_dmc/parasitics

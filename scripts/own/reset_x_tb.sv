@@ -182,6 +182,7 @@ module reset_x_tb;
     // Watch the controls from the release of the last reset on
     logic checking = 1'b0;
     int unknown_samples = 0;
+    int unknown_enables = 0;
     logic [CONTROLS-1:0] ever_unknown = '0;
 
     always @(posedge clk_core or posedge clk_mem or posedge pclk or negedge clk_core or negedge clk_mem) begin
@@ -220,13 +221,38 @@ module reset_x_tb;
         #(CHECK_NS);
         checking = 1'b0;
 
-        if (unknown_samples) begin
-            $error("%0d control outputs unknown after reset, in %0d samples", $countones(ever_unknown), unknown_samples);
-            $display("FAIL reset: %0d of %0d control outputs unknown after reset", $countones(ever_unknown), CONTROLS);
+        if (unknown_samples || unknown_enables) begin
+            $error("%0d control outputs unknown after reset, in %0d samples; %0d clock gate enables unknown",
+                   $countones(ever_unknown), unknown_samples, unknown_enables);
+            $display("FAIL reset: %0d of %0d control outputs and %0d clock gate enables unknown after reset",
+                     $countones(ever_unknown), CONTROLS, unknown_enables);
         end else begin
-            $display("PASS reset: all %0d control outputs known for %0.0f ns after the minimum resets", CONTROLS, CHECK_NS);
+            $display("PASS reset: all %0d control outputs and every clock gate enable known for %0.0f ns after the minimum resets",
+                     CONTROLS, CHECK_NS);
         end
         $finish;
     end
 
 endmodule
+
+// The enable of each clock gate at its rising clock edge, from the release of the last reset on,
+// outside shift. An unknown enable leaves the gate's latch unknown, so its registers are clocked
+// or not at random in the silicon, even where the simulation loads a known value on the unknown
+// edge. Bound to every instance of the clock-gate wrapper.
+module reset_x_gate_check (
+    input wire clk,
+    input wire enable,
+    input wire scan_en
+);
+    logic reported = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset_x_tb.checking && !reported && $isunknown(enable) && scan_en !== 1'b1) begin
+            reported = 1'b1;
+            reset_x_tb.unknown_enables++;
+            $display("unknown: clock gate enable at %m is %b at %0.3f ns", enable, $realtime);
+        end
+    end
+endmodule
+
+bind dmc_clock_gate reset_x_gate_check u_reset_x_check (.clk(clk), .enable(enable), .scan_en(scan_en));
