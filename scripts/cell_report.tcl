@@ -60,8 +60,9 @@ proc tie_cell {master} {
 
 # Origins, in report order. Cells that the flow adds are told apart by the names that each
 # command gives them, as the stage databases show: ports buffered at global placement are named
-# input and output, repair_design names fanout, load_slew and max_cap, setup repair names rebuffer,
-# hold repair names hold, the tree builder names clkbuf and clone, and the edits in eco/ name eco.
+# input and output, repair_design names fanout, load_slew, max_cap and wire (a long wire cut),
+# setup repair names rebuffer, hold repair names hold, the tree builder names clkbuf and clone,
+# and the edits in eco/ name eco.
 # The lane launch structure names its port buffers lane*_out_* and read_window_out, its clock
 # cells lane*_launch_clock* and the buffers of its scan connections *_scan. The tree stage names
 # the early SRAM clock buffers after their SRAM (SRAM_clock and SRAM_clock_N), the command leaves
@@ -100,7 +101,7 @@ proc origin {name master} {
     if {[regexp {^\w+_tree_\d+_\d+$} $name]} { return control_tree }
     if {[regexp {^u_wr_lane\d_\w+_scan$} $name]} { return lane_scan }
     if {[regexp {^((input|output)\d+|lane\d_out_.+|read_window_out)$} $name]} { return port_buffer }
-    if {[regexp {^(fanout|load_slew|max_cap)\d+$} $name]} { return repair_design }
+    if {[regexp {^(fanout|load_slew|max_cap|wire)\d+$} $name]} { return repair_design }
     if {[regexp {^(rebuffer|remap)\d+$} $name]} { return setup_repair }
     if {[regexp {^hold\d+$} $name]} { return hold }
     if {[string match eco_* $name]} { return eco }

@@ -15,6 +15,7 @@ FLOW_KINDS = [
     (r"^rebuffer\d", "rebuffer* (timing repair)"),
     (r"^load_slew\d", "load_slew* (slew repair)"),
     (r"^max_cap\d", "max_cap* (capacitance repair)"),
+    (r"^wire\d", "wire* (long wire repair)"),
     (r"^fanout\d", "fanout* (fanout repair)"),
     (r"^clone_", "clone_* (cloned gates)"),
     (r"^input\d", "input* (input port buffers)"),
