@@ -314,11 +314,17 @@ for name, (master, x, y, orient) in components.items():
         shapes(sram_pin_layer).insert(pya.Box(box.left, box.top - strip, box.right, box.top))
     labels.append((sram_names[top] + " SRAM", box.center().x, box.center().y, 22))
 
-# Draw the fences, labelled below the die
+# Draw the fences and regions. Those on the bottom edge, the lanes and the command fence, are
+# labelled below the die, each under its pins; any other is labelled inside its top edge, so that
+# its label stays clear of theirs.
 for name, (left, bottom, right, top) in regions.items():
     box = pya.Box(left, bottom, right, top)
     shapes(region_layer).insert(pya.Polygon(box))
-    labels.append((name.replace("lane", "lane "), box.center().x, None, 18))
+    label = name.replace("lane", "lane ").replace("_", " ")
+    if bottom - die[1] < round(20 * micron):
+        labels.append((label, box.center().x, None, 18))
+    else:
+        labels.append((label, box.center().x, top - round(12 * micron), 16))
 
 # Draw the die and the I/O pins as ticks outside it
 die_box = pya.Box(*die)
@@ -414,25 +420,30 @@ painter.setRenderHint(pya.QPainter.Antialiasing)
 painter.setRenderHint(pya.QPainter.TextAntialiasing)
 
 
-def write(label, x, y, size, bold=False, centre=False):
+def write(label, x, y, size, bold=False, centre=False, backdrop=False):
     font = pya.QFont("DejaVu Sans")
     font.setPixelSize(size)
     font.setBold(bold)
     painter.setFont(font)
     painter.setPen(pya.QColor(0, 0, 0))
+    width = pya.QFontMetrics(font).width(label)
     if centre:
-        x -= pya.QFontMetrics(font).width(label) // 2
+        x -= width // 2
+    # Keep the label inside the picture
+    x = max(4, min(x, image.width() - width - 4))
+    if backdrop:
+        painter.fillRect(x - 3, y - size, width + 6, size + size // 3, pya.QColor(255, 255, 255))
     painter.drawText(x, y, label)
 
 
-# Label the SRAMs in place and the fences below the die
+# Label the SRAMs and the upper regions in place, and the bottom fences below the die
 _, die_bottom = to_pixels(0, die_box.bottom)
 for label, x, y, size in labels:
     if y is None:
         write(label, to_pixels(x, 0)[0], die_bottom + 34, size, centre=True)
     else:
         x, y = to_pixels(x, y)
-        write(label, x, y + size // 3, size, centre=True)
+        write(label, x, y + size // 3, size, centre=True, backdrop=size < 18)
 
 # Write the title and the legend
 write("%s, %.0f x %.0f um: SRAMs, fence regions, cells by unit and the clock trees"
