@@ -151,6 +151,16 @@ router's extraction. The records below the table give the cause and fix.
      - not run
      - 37,477 (t16)
      - see record r08; own clocks check passes on t16, clk_core skew 0.545 ns
+   * - r09_release_1_1_signoff
+     - d1effc4 (attempt a), 3d6c1c5 (signing run b)
+     - whole sign-off with --record, own checks and views; then --release on the same build
+     - +0.348
+     - 0
+     - +0.080 (shift, fast)
+     - 0
+     - 0
+     - 37,477
+     - 845,282 cells + 559,083 SRAMs
 
 Records
 -------
@@ -163,3 +173,4 @@ Records
    r04_r06_signoff
    r07_closure
    r08_release_1_1_trials
+   r09_release_1_1_signoff

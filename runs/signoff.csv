@@ -3,18 +3,18 @@ hornblende_dmc,bench_cycles,39454
 hornblende_dmc,bench_slot_use_pct,100
 hornblende_dmc,bench_workload_end_ns,273519
 hornblende_dmc,bench_workload_start_ns,209519
-hornblende_dmc,cell_area_um2,876751
+hornblende_dmc,cell_area_um2,845282
 hornblende_dmc,core_area_um2,2.28271e+06
 hornblende_dmc,die_area_um2,2.35066e+06
 hornblende_dmc,die_aspect,1.5966
-hornblende_dmc,excepted_endpoints,4667
+hornblende_dmc,excepted_endpoints,4591
 hornblende_dmc,exceptions,30
-hornblende_dmc,hold_slack_ns,0.070038
+hornblende_dmc,hold_slack_ns,0.080357
 hornblende_dmc,max_delays_ns,77.142
 hornblende_dmc,multicycles,1
 hornblende_dmc,period_ns,7.142
-hornblende_dmc,power_mw,40.9978
-hornblende_dmc,setup_slack_ns,0.227343
-hornblende_dmc,synth_cells,33615
-hornblende_dmc,timed_endpoints,38309
-hornblende_dmc,wire_length_um,3.39193e+06
+hornblende_dmc,power_mw,22.2788
+hornblende_dmc,setup_slack_ns,0.347796
+hornblende_dmc,synth_cells,26951
+hornblende_dmc,timed_endpoints,39225
+hornblende_dmc,wire_length_um,4.13366e+06
