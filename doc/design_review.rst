@@ -193,13 +193,13 @@ layouts of record r08; no whole sign-off run of release 1.1 has been made.
      - high
      - The tree treats each gate as a tree cell and balances at the clock pins of the registers and SRAMs, with each gate's own delay from its load, and the gate is placed beside its slice. The SRAMs' early arrival is a stated figure inside the 0.6 ns. The project clock check traces through the gates and measures insertion and skew at register and SRAM pins, and reads the slew at every gate output where the constraints limit clock-path slew. Hold is fixed at the tree before delay cells are added.
      - project clock insertion and skew check (``make own-checks``), sign-off timing in both modes at both corners
-     - failed as found: own clocks check on 4080470 gives clk_core skew 0.995 ns at the slow corner, over 0.6 ns (clk_mem 0.504 ns over 0.5 ns); listed in the pending list, not yet mended
+     - failed as found, then mended: the own clocks check on 4080470 gave clk_core skew 0.995 ns at the slow corner (clk_mem 0.504 ns). No clock net now crosses an SRAM row, the heads of the clk_core tree are brought into a window round the median, and the SRAMs are aimed at 0.4 ns before the latest register (specification, Clock tree; record r08). In the signing run r09 (commit 3d6c1c5) the check passed: clk_core 2.322 ns and 0.517 ns, clk_mem 1.665 ns and 0.383 ns; sign-off timing passed in both modes at every corner
    * - 5
      - Power sum. The plan does not show that gating reaches 25.0 mW. It must remove 16.0 mW. The 3,811 registers drew 19.7 mW and keep 0.30 to 1.45 mW behind gates, so the new gates may draw only 2.25 to 3.4 mW together. With at least 477 gates (3,811 / 8), more with groups of four to seven, that is 4.7 to 7.1 uW per gate clocked every cycle, close to the 5.5 uW of a free register. Each register that an exclusion or fallback leaves free costs about 5.3 uW of the saving.
      - medium
      - The specification derives the expected figure from the gate count and the power of the 48 existing gates in the release 1.0 power report, and lists the groups left free with their cost. A group whose saving does not cover its gate is not gated.
      - power on the workload's activity at the typical corner against 25.0 mW
-     - run: sign-off power 22.0 mW on trial t5, clock tree 8.0 mW, registers 9.9 mW
+     - run: sign-off power 22.279 mW in run r09 (clock 8.281 mW, registers 9.858 mW); the 532 gates draw 1.131 mW together, 2.1 uW each
    * - 6
      - Port registers excluded too widely. The exclusion reads "every register that launches a port", but its reason, timing that depends on the clock leaf, holds only for the DRAM ports and the command group's leaf. Read as written, it keeps the client response registers (about 66 per client) and an APB read data register free, about 300 registers and 1.6 mW, although their budgets (3.2 ns and 8 ns from the mean clock arrival) hold with a balanced tree whatever the gate does.
      - low
@@ -211,7 +211,7 @@ layouts of record r08; no whole sign-off run of release 1.1 has been made.
      - medium
      - The announcement capture is gated first and the crossing check is run on it. The other destinations are gated only if that passes, and otherwise stay free with their multiplexers, about 1.8 mW, which the power sum carries. Gray pointers and toggles stay free, because they save a few microwatts.
      - sign-off crossing check, also in CI's early run
-     - run: sign-off crossing check passed on trial t6 (12 of 12 items)
+     - run: sign-off crossing check passed on trial t6 and in run r09 (12 of 12 items)
    * - 8
      - Reset-domain crossing into an enable. A memory reset alone asserts ``core_xrst_n`` asynchronously, so ``link_up_core`` falls at any point of a ``clk_core`` cycle. Planner and client registers on ``core_rst_sync_n`` stay out of reset and start the drain from that level. If it enters a gate's enable, the latch can close during the change and give a runt or missing pulse to a slice of up to eight registers that are not in reset (a queue pointer or a return tag), so a drained read is answered twice or not at all. Release 1.0 had the level at multiplexer inputs, where it risked each register alone and never a clock pulse.
      - medium
@@ -229,13 +229,13 @@ layouts of record r08; no whole sign-off run of release 1.1 has been made.
      - low
      - The wrapper instantiates the kit cell in the RTL, so all views hold the same cell and no latch is inferred. The equivalence checker matches it pin for pin, and is seen to fail once on a netlist in which two slices' enables are swapped.
      - sign-off equivalence and ``rtl`` checks, CI equivalence of the placed netlist
-     - run: equivalence passed in CI and in sign-off on trial t6; the rtl check is not yet run on a gated layout
+     - run: equivalence passed in CI, on trial t6 and in run r09; the sign-off ``rtl`` check passed in run r09 (7 of 7)
    * - 11
      - The plan's checks leave out the crossing check, the four-state simulation, the project clock check, the power figure and the placed cell count, and cases 4, 5, 7, 8 and 9 show that gating can fail each of them.
      - low
      - The clock gating section lists them with the bad inputs named above.
      - ``make own-checks``, sign-off timing, crossings, ``rtl`` and equivalence
-     - open: the specification's check list was amended; the whole sign-off run of release 1.1 is not yet made
+     - run: the specification's check list was amended, and the whole sign-off run r09 passed every listed check: timing, crossings, ``rtl`` and equivalence, own checks 8 of 8, power 22.279 mW and 37,477 placed cells
 
 The review also worked through these cases and found no fault in the plan.
 In capture (``test_mode`` 1, ``scan_en`` 0) the gates follow their enables,

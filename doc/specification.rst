@@ -1135,6 +1135,9 @@ add its check to ``test=reset_mem``.
    * - release 1.1, ``dmc_cmd_gen.v`` line 722: ``~rst_n`` stuck at 1 in the gate enable ``commit_take | ~rst_n`` of a pending-table slice, so that the gate is always open
      - not equivalent; open
      - With the gate always open the slice copies the master table in every ``clk_mem`` cycle instead of once at ``commit_take``, so a TABLE write made after a commit request and before its application would reach the pending copy, and the copy would sample a ``pclk`` register without its handshake. The runs never write a table word while a commit is outstanding, so none tells the mutant apart. It was seen in the CI mutant run of the merged gated RTL (90% and 80% caught, above the bars). The testbench is locked for release 1.1, so no run was added: this is a listed weakness, to be answered by a run that writes TABLE during a pending commit.
+   * - release 1.1, ``dmc_rdata_path.v`` line 63: ``~head_present`` stuck at 0 in ``tags_empty``, so that a read entry that finds no tag is never dropped as such
+     - not shown equivalent; open
+     - The two differ only when a read entry leaves the read crossing while no tag is outstanding and the link is up: a return whose tag has already expired (six slots late) or a burst that no read planned. The design drops it at once. The mutant holds it, and the entries behind it, until the next tag is loaded, and drops it then as older; if that tag is 32 or more sequence numbers later, the held entry reads as newer, and the good read of that tag is answered as failed. Returns come only inside the read window of a planned read, so the case needs a fault in the channel. None of the runs makes one with no tag left, and the testbench is locked for release 1.1: this is a listed weakness, to be answered by a run with a late return after its tag has expired on an otherwise idle channel. The mutant was first drawn in the whole sign-off run of release 1.1 (record r09).
 
 RTL freeze record
 -----------------
