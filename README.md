@@ -13,83 +13,96 @@ being merged or scrubbed.
 
 ![layout](doc/layout.png)
 
-The signed-off layout of run r07, drawn from its DEF by `make picture`
-(`flow/picture.py`). The six SRAMs stand in two columns of three rows on
-either side of the central spine, pin edges dark. The nine lane fences and
-the command fence sit along the bottom edge, under their pins. Cells are
-coloured by the unit they belong to, and the clock trees are drawn over
-them: clk_core enters at the top and spreads from the spine, clk_mem enters
-under the command fence and runs along the lanes, and each lane's read strobe
-tree stays by its own pins.
+The signed-off layout of release 1.1 (run r09, commit 3d6c1c5), drawn from
+its DEF by `make picture` (`flow/picture.py`). The six SRAMs stand in two
+columns of three rows on either side of the central spine, pin edges dark.
+The nine lane fences and the command fence sit along the bottom edge, under
+their pins, and the command generator's logic fills the command logic region
+above them; the APB registers keep a region at the left of the top band.
+Cells are coloured by the unit they belong to, and the clock trees are drawn
+over them: clk_core enters at the top and spreads from the spine, with a copy
+of a tree cell on each side of an SRAM row where its loads lie on both;
+clk_mem enters under the command fence and stays in the bottom band; each
+lane's read strobe tree stays by its own pins.
 
 ## Status
 
-Release 1.0 stands signed off (below). Release 1.1, which cuts power and
-flow-added cells, is built but **not signed off**: no whole `make signoff`
-run of it has been made yet, and one project check fails. The figures of
-release 1.1 come from the flow at commit 4080470 (`make gds THREADS=8`) and
-`signoff run --only` runs on that layout:
+Release 1.1 is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 3d6c1c5, with `build/` emptied, rebuilt the flow from
+synthesis and ended in `SIGNOFF PASS hornblende_dmc: 28 passed` (run r09,
+recorded in `runs/signoff.csv`); every project check passed (`own checks: 8
+passed, 0 failed`), and so did the read-back of the views. `signoff run
+--release` on the same build ended in `SIGNOFF PASS hornblende_dmc: 29
+passed`. `signoff/pending` is empty. The figures below are from r09; record
+r09 in `runs/` has the before-and-after tables and the worst paths.
 
-| release 1.1 target | limit | measured at 4080470 |
+| target | limit | release 1.0 (r07) | release 1.1 (r09) |
+|---|---|---|---|
+| power on the workload, typical (`power_mw`) | 25.0 mW (1.1 goal) | 41.0 mW | **22.28 mW** |
+| clock power (`clock_power_mw`) | none | 11.27 mW | 8.28 mW |
+| placed cells (`placed_cells`) | 38,000 (1.1 goal) | 44,902 | **37,477** |
+| setup, func, slow / typ / fast | 0 ns | +0.227 / +0.267 / +0.293 ns | +0.348 / +0.384 / +0.385 ns |
+| setup, shift, slow | 0 ns | +2.609 ns | +2.442 ns |
+| hold, func, slow / typ / fast | 0 ns | +0.276 / +0.164 / +0.079 ns | +0.244 / +0.154 / +0.099 ns |
+| hold, shift, fast (output hold) | 0 ns | +0.070 ns | +0.080 ns |
+| clk_core insertion, skew | 2.7 ns, 0.6 ns | 1.955, 0.563 ns | 2.322, 0.517 ns |
+| clk_mem insertion, skew | 2.7 ns, 0.5 ns | 1.713, 0.289 ns | 1.665, 0.383 ns |
+| dqs_rd insertion, skew within a lane | 1.0 ns, 0.2 ns | 0.870, 0.132 ns | 0.866, 0.184 ns |
+| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.797 to +0.793 ns | -0.785 to +0.801 ns |
+| `dram_rd_en` falling-edge hold re-timed without duty latency, fast | 0 ns | not a check | +0.168 ns |
+| corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) |
+| static IR drop, VDD / VSS | 3% | 0.085% / 0.075% | 0.100% / 0.086% |
+| current density against the LEF's DC limits | 100% | 26.0% | 38.4% |
+| outline | 1937.28 x 1213.38 um, fixed at freeze | equal | equal |
+| utilization of the outline (netlist), densest lane region | reported; lane 60% | 53.06%, 43.5% | 51.05%, 41.9% |
+| LEF abstract against release 1.0 (`make abstract-compare`) | equal | - | equal: 999 pins, 1,052 shapes, outline, supply pins |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.4%, 98.2%; 27/30, 15/20 | 98.3%, 97.4%; 27/30, 16/20 |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| views' read-back, port timing of the model | 25 ps | 15 ps | 16 ps |
+
+Open, each written down in its place:
+
+- Two mutants that the locked testbench does not catch are not shown
+  equivalent: the reset term of a pending-table gate enable in the command
+  generator, and `tags_empty` in the read data path, first drawn in r09
+  (specification, Mutants judged equivalent). The testbench is locked for
+  this release, so no run was added.
+- The read strobe trees have the thinnest margin of the release: lane 5 skew
+  0.184 ns against 0.2 ns at the slow corner (0.132 ns in 1.0), with the
+  strobe trees built as in 1.0 (record r09).
+- The synthesized netlist still holds uneven gate slices, down to one
+  register (design review, case 3).
+- The own reset check reads every clock gate's enable from commit 50e1bcd
+  on, after the signing run, and passes on the same RTL; with the ports held
+  idle it cannot see an unknown term that enters an enable only with a
+  request (design review, case 9).
+
+Commits after 3d6c1c5 change the reports, the own reset check, the picture's
+labels and the documents; none changes the RTL, the constraints or a flow
+stage, so the signed-off layout is the one that 3d6c1c5 builds.
+
+## Release 1.1
+
+Release 1.1 is the layout of run r09 at commit 3d6c1c5. It replaces release
+1.0 in the SoC without a change there: outline, every pin's layer and place,
+and the supply straps are those of 1.0, as `make abstract-compare` shows
+against the 1.0 abstract, which it builds from 4d03819. Most registers that
+loaded under an enable now sit behind clock gates in groups with a common
+enable (specification, Clock gating), the command generator's logic sits in
+the bottom band over the command pins, constant pins share tie cells, and
+`scan_en` and the resets have planned buffer trees. `make signoff` at 3d6c1c5
+rebuilds it and its views, with the same file names as 1.0 (below).
+
+| | release 1.0 | release 1.1 |
 |---|---|---|
-| power on the workload, typical (`power_mw`) | 25.0 mW | 22.0 mW (r07: 41.0); clock tree 8.0 mW (11.3), registers 9.9 mW (25.8) |
-| placed cells (`make cell-report`) | 38,000 | 37,206 (r07: 44,908); hold cells 739 (1,203), tie cells 1,136 (2,162) |
-| setup, hold (sign-off, all modes and corners) | 0 ns | +0.169 ns, +0.078 ns (`slack` passed) |
-| slew, capacitance, fanout | Liberty | `electrical` passed |
-| clk_core skew, slow corner (own clocks check) | 0.6 ns | **0.995 ns, fails**; clk_mem 0.504 ns over 0.5 ns |
-| LEF abstract against release 1.0 (`make abstract-compare`) | equal | 999 pins, 1,052 pin shapes, outline and supply pins equal |
-
-Passed on that layout (or the one before the last ECO change, which touched
-one net): sign-off `slack`, `electrical`, `parasitics`, `power`, `structure`,
-`equiv`, `crossings`; own utilization, scan shift, reset and read latency
-checks, and the lane and read-window checks. The own current-density check
-did not run, since it needs the IR report of a whole sign-off run. The RTL
-halves passed the testbench, coverage, mutants and the
-equivalence proof each on its own branch; the merged RTL is run by CI. Open:
-the clock skew above (the gated branches against the SRAMs' early clock),
-the whole sign-off run with DRC, LVS and gate-level simulation, the
-record, the views' read-back, the release 1.1 section, and one mutant
-survivor of the gated RTL that changes what the pending table copies and
-that the locked testbench does not see (specification, Mutants judged
-equivalent). The design review gives the outcome of each of its cases. `signoff/pending` lists the skew.
-
-Release 1.0 status:
-
-The block is signed off. `make signoff` on a clean checkout of commit
-4d03819, with `build/` emptied, ended in `SIGNOFF PASS hornblende_dmc`
-(run r07, recorded in `runs/signoff.csv`), and every project check passed
-(`own checks: 7 passed, 0 failed`), as did the read-back of the hand-off
-views. `signoff/pending` is empty. The figures below are from r07 unless a
-row says otherwise; `runs/` holds the run table and the record of each run.
-
-| target | limit | measured in r07 |
-|---|---|---|
-| setup, func, slow / typ / fast (all endpoints) | 0 ns | +0.227 / +0.267 / +0.293 ns |
-| setup, shift, slow | 0 ns | +2.609 ns |
-| hold, func, slow / typ / fast | 0 ns | +0.276 / +0.164 / +0.079 ns |
-| hold, shift, fast (output hold) | 0 ns | +0.070 ns |
-| `dram_rd_en` against each clk_mem edge | 0 to 2.5 ns | met at every corner |
-| clk_core insertion, skew | 2.7 ns, 0.6 ns | 1.955 ns, 0.563 ns (own clocks check) |
-| clk_mem insertion, skew | 2.7 ns, 0.5 ns | 1.713 ns, 0.289 ns |
-| dqs_rd insertion, skew within a lane | 1.0 ns, 0.2 ns | 0.870 ns, 0.132 ns (worst lane) |
-| write DQ/DM offset against DQS, both corners | ±1.0 ns | -0.797 to +0.793 ns (slow), -0.63 to +0.62 ns (fast) |
-| corrected data at the port after the read crossing | 4 core cycles | 4 cycles (384 beats) |
-| static IR drop per rail, at the SoC feed points | 3% | 0.085% VDD (1.02 mV), 0.075% VSS |
-| current density against the LEF's DC limits | 100% | 26.0% (worst of 520,359 segments) |
-| outline (area, width/height) | 2,350,660 um², 1.59 to 1.61 | 2,350,657 um², 1.597 (1937.28 x 1213.38 um) |
-| utilization of the outline, lane regions | 53%, 60% dense at most | 53.06%, 43.5% (lane 7) |
-| placed cells (planned 31,000; ceiling 62,000) | 62,000 | 44,908 (33,615 synthesized; breakdown in record r07) |
-| sustained workload, client slots used | 100% | 100% |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4%, 98.2%; 27 of 30 and 15 of 20 |
-| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna, 0 router violations |
-| scan | 16 chains | 16 chains flushed, longest 1,421 cycles |
-| power on the workload (typical) | none | 41.0 mW |
-
-Left as they are, each with its reason in record r07: the eight surviving
-mutants, argued in the specification (section Mutants judged equivalent);
-most SRAM hold cells, since the SRAM clock advance that would remove them is
-bounded by the clk_core skew limit; the command generator's place beside the
-APB registers in the top band rather than in the bottom band of the plan.
+| commit, run | 4d03819, r07 | 3d6c1c5, r09 |
+| power on the workload | 41.0 mW | 22.28 mW |
+| registers clocked every cycle | 5,296 (24.4 mW) | 1,832 (6.4 mW) |
+| clock gates | 48 | 532 |
+| placed cells | 44,902 | 37,477 |
+| hold cells, tie cells | 1,203, 2,162 | 823, 1,136 |
+| worst setup, hold | +0.227, +0.070 ns | +0.348, +0.080 ns |
+| verdicts | 28 passed, release 29 passed | 28 passed, release 29 passed |
 
 ## Release 1.0
 
@@ -111,7 +124,9 @@ at that commit rebuilds it and its views:
 `doc/integration.rst` tells the integrator how to use them, and what the
 Liberty model leaves out. `signoff run --release` on the same build ended in
 `SIGNOFF PASS hornblende_dmc: 29 passed`; its verdict lines are in record
-r07.
+r07, and its figures in the Status table above. Release 1.0 stays buildable
+from 4d03819: `make abstract-compare` builds it there, and `signoff run
+--only power` on the layout so rebuilt gave 40.998 mW again (record r09).
 
 ## Documents
 
@@ -145,6 +160,7 @@ Each flow stage is redone when the content of its inputs changes.
 | `make signoff` | the whole level: GDS, the sign-off command, the project's own checks, the views and their read-back (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make views`, `make views-check` | the hand-off views of the routed layout, and their read-back |
 | `make abstract-compare` | the abstract in the views against release 1.0's, which it builds once from its commit (`make abstract-compare-selftest` for its planted faults) |
-| `make own-checks` | the project's own checks: scan shift, reset, read latency, clocks, lanes, current density, utilization |
+| `make own-checks` | the project's own checks: scan shift, reset, read latency, clocks, lanes, read window, current density, utilization (`make own-selftest` for their bad inputs) |
 | `make cell-report`, `make lane-paths` | placed cells by origin, and the write launch paths by part |
+| `make power-report` | the sign-off power report summed by unit, cell class and clock (a report, not a check) |
 | `make doc-tables`, `make picture` | the generated tables of the integration notes, and the layout picture |
