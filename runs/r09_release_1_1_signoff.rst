@@ -424,6 +424,11 @@ model lies within 16 ps of flat timing at each corner (bound 25 ps; worst
 ``client0_rsp_data[4]``, -15.6 ps at the slow corner, against -10 ps in release
 1.0).
 
+After the run, ``make own-selftest`` on the layout of run b caught the bad
+input of each of its 8 checks (the reset check's new case included), and a
+clean clone of the project at commit c27c68e passed ``.ci/run`` with an empty
+home folder (``ci: 6 passed, 0 failed``, about 19 minutes at 4 threads).
+
 Not checked or open
 -------------------
 
