@@ -34,6 +34,15 @@ proc head_input {head} {
     return [expr {[is_clock_gate $head] ? "CLK" : "A"}]
 }
 
+# Arrival of a register's clock pin after the edge that clocks it. A register on the falling edge
+# of a 50% duty clock reads its arrival from the falling edge, half a period later, so arrivals are
+# taken modulo half the period of the clock being balanced (balance_spacing), which leaves those of
+# clk_core, all below half its period, as they are.
+proc balance_arrival {iterm} {
+    global balance_spacing
+    return [expr {fmod([iterm_arrival $iterm], $balance_spacing)}]
+}
+
 # How far a set of arrivals lies outside the window, with a small weight on the mean's offset
 proc window_error {arrivals centre half} {
     set low [tcl::mathfunc::min {*}$arrivals]
@@ -42,8 +51,10 @@ proc window_error {arrivals centre half} {
     return [expr {max(0.0, ($centre - $half) - $low) + max(0.0, $high - ($centre + $half)) + 0.1 * abs($mean - $centre)}]
 }
 
-proc balance_clock {clock} {
-    global clock_balance_window clock_balance_enable_slack cts_buffer max_fanout sides_nets
+proc balance_clock {clock {window ""}} {
+    global clock_balance_window clock_balance_enable_slack cts_buffer max_fanout sides_nets balance_spacing
+    if {$window eq ""} { set window $clock_balance_window }
+    set balance_spacing [expr {[get_property [get_clocks $clock] period] / 2.0}]
     sides_setup
     estimate_parasitics -placement
     sides_index
@@ -59,18 +70,18 @@ proc balance_clock {clock} {
         set head [balance_head $iterm]
         if {$head eq ""} continue
         dict lappend heads $head $iterm
-        lappend all [get_property $pin arrival_max_rise]
+        lappend all [expr {fmod([get_property $pin arrival_max_rise], $balance_spacing)}]
     }
     set all [lsort -real $all]
     set centre [lindex $all [expr {[llength $all] / 2}]]
-    set half $clock_balance_window
+    set half $window
     puts [format "clock balance: %s, %d registers under %d heads, %.3f to %.3f ns, median %.3f ns" \
         $clock [llength $all] [dict size $heads] [lindex $all 0] [lindex $all end] $centre]
 
     set moved 0
     set outside 0
     dict for {head iterms} $heads {
-        set arrivals [lmap iterm $iterms { iterm_arrival $iterm }]
+        set arrivals [lmap iterm $iterms { balance_arrival $iterm }]
         set error [window_error $arrivals $centre $half]
         if {$error <= 0.1 * abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $centre) + 1e-6} continue
         incr outside
@@ -78,7 +89,7 @@ proc balance_clock {clock} {
         set input [$head findITerm $input_pin]
         set original [$input getNet]
         set root [lindex [tree_root [[net_driver $original] getInst]] 1]
-        set in_arrival [iterm_arrival $input]
+        set in_arrival [balance_arrival $input]
         set shift [expr {$centre - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         lassign [iterm_xy $input] x y
         set side [side_of $x $y]
@@ -108,7 +119,7 @@ proc balance_clock {clock} {
         foreach option $options {
             lassign $option score kind net
             set others [lmap load [net_loads $net] { if {$load eq $input} continue; set load }]
-            set before [lmap load $others { iterm_arrival $load }]
+            set before [lmap load $others { balance_arrival $load }]
             $input disconnect
             if {$kind eq "net"} {
                 $input connect $net
@@ -123,9 +134,9 @@ proc balance_clock {clock} {
                 $buffer setPlacementStatus PLACED
             }
             estimate_parasitics -placement
-            set trial [window_error [lmap iterm $iterms { iterm_arrival $iterm }] $centre $half]
+            set trial [window_error [lmap iterm $iterms { balance_arrival $iterm }] $centre $half]
             if {[is_clock_gate $head] && [get_property $enable_pin slack_max] < $enable_floor} { set trial 1e9 }
-            foreach load $others old $before { set trial [expr {$trial + max(0.0, abs([iterm_arrival $load] - $old) - 0.02)}] }
+            foreach load $others old $before { set trial [expr {$trial + max(0.0, abs([balance_arrival $load] - $old) - 0.02)}] }
             if {$trial < $best_error - 0.01} { set best $option; set best_error $trial }
             $input disconnect
             if {$kind eq "buffer"} {
@@ -144,6 +155,9 @@ proc balance_clock {clock} {
             $input connect $net
         } else {
             set name [regsub -all {[^A-Za-z0-9_]} [$head getName] _]_balance
+            # A head moved behind a buffer in an earlier pass gets a numbered one
+            set base $name
+            for {set count 2} {[$block findInst $name] ne "NULL"} {incr count} { set name ${base}_$count }
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffer] $name]
             set buffer_net [odb::dbNet_create $block ${name}_net]
             $buffer_net setSigType CLOCK
@@ -156,7 +170,7 @@ proc balance_clock {clock} {
             if {$group ne "NULL"} { $group addInst $buffer }
         }
         estimate_parasitics -placement
-        set arrivals_after [lmap iterm $iterms { iterm_arrival $iterm }]
+        set arrivals_after [lmap iterm $iterms { balance_arrival $iterm }]
         puts [format "clock balance: %s (%d registers) %.3f to %.3f ns, now %.3f to %.3f ns by %s %s" [$head getName] [llength $iterms] \
             [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
             [tcl::mathfunc::min {*}$arrivals_after] [tcl::mathfunc::max {*}$arrivals_after] $kind [$net getName]]
@@ -165,7 +179,7 @@ proc balance_clock {clock} {
     set all {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
-        lappend all [get_property $pin arrival_max_rise]
+        lappend all [expr {fmod([get_property $pin arrival_max_rise], $balance_spacing)}]
     }
     set all [lsort -real $all]
     puts [format "clock balance: %s, %d of %d heads outside %.3f +- %.3f ns, %d moved; registers now %.3f to %.3f ns" \

@@ -24,6 +24,16 @@ split_clock_sides
 source flow/clock_balance.tcl
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_core }
 
+# The trees behind the read lanes' clock muxes are built as part of clk_mem's tree, which reaches
+# the lane registers through the muxes in shift, so the builder balances them against clk_mem and
+# not against each lane's strobe. With a window set, each strobe's registers are brought into a
+# narrower window of their own (trial r10 t1; off in release 1.1).
+if {$lane_strobe_balance_window ne ""} {
+    for {set lane 0} {$lane < 9} {incr lane} {
+        for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock dqs_rd$lane $lane_strobe_balance_window }
+    }
+}
+
 # Clock each SRAM early from an upper level of its tree, up to its skew budget against the latest
 # register
 estimate_parasitics -placement

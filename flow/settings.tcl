@@ -75,6 +75,10 @@ set lane_shift_clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
 # into, and the passes that do so
 set clock_balance_window 0.12
 set clock_balance_passes 3
+# Half window of each read strobe's registers about their median, or empty for none. 0.04 ns took
+# the worst lane skew from 0.184 to 0.099 ns in trial r10 t1, but the clk_mem skew rose to 0.463 ns
+# and fast hold fell to +0.056 ns there, so release 1.1 keeps it off.
+set lane_strobe_balance_window ""
 # Setup slack (ns) of a clock gate's enable, on the placement's estimates, that no move of the gate
 # may go below
 set clock_balance_enable_slack 0.3
