@@ -97,7 +97,7 @@ proc origin {name master} {
     if {[tie_cell $master]} { return tie }
     if {[regexp {_side\d+$} $name] && [string match *lgcp* [$master getName]]} { return clock_gate_copy }
     if {[regexp {^(clkbuf_|clone_\d+_|lane\d_launch_clock)} $name] || [regexp {^u_sram_\w+_clock(_\d+)?$} $name] || [regexp {^command_clock_leaf\d+$} $name]} { return clock_tree }
-    if {[regexp {^u_rd_lane\d_shift_clock(_\d+)?$} $name] || [regexp {_(side\d+|balance)$} $name]} { return clock_tree }
+    if {[regexp {^u_rd_lane\d_shift_clock(_\d+)?$} $name] || [regexp {_(side\d+|balance(_\d+)?)$} $name]} { return clock_tree }
     if {[regexp {^\w+_tree_\d+_\d+$} $name]} { return control_tree }
     if {[regexp {^u_wr_lane\d_\w+_scan$} $name]} { return lane_scan }
     if {[regexp {^((input|output)\d+|lane\d_out_.+|read_window_out)$} $name]} { return port_buffer }

@@ -22,7 +22,7 @@ FLOW_KINDS = [
     (r"^output\d", "output* (output port buffers)"),
     (r"^lane\d+_", "laneN_* (write lane launch and outputs)"),
     (r"_u_macro_clock(_\d+)?$", "*_u_macro_clock* (SRAM early clock buffers)"),
-    (r"_balance$", "*_balance (clock tree heads moved into the skew window)"),
+    (r"_balance(_\d+)?$", "*_balance (clock tree heads moved into the skew window)"),
     (r"_side\d+$", "*_sideN (clock copies across SRAM rows)"),
     (r"^u_rd_lane\d_shift_clock(_\d+)?$", "u_rd_laneN_shift_clock* (read lane shift clock delay)"),
     (r"^command_clock_leaf\d+$", "command_clock_leafN (command register clock leaves)"),
