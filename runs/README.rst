@@ -161,6 +161,16 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 37,477
      - 845,282 cells + 559,083 SRAMs
+   * - r10_strobe_balance_trial
+     - d68f740 with the read strobe balance on
+     - routed; sign-off --only parasitics, slack, clocks, electrical; own clocks, lanes, read window
+     - +0.388 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - not run
+     - not counted
+     - see record r10; strobe skew 0.099 ns, clk_mem skew 0.463 ns; not adopted
 
 Records
 -------
@@ -174,3 +184,4 @@ Records
    r07_closure
    r08_release_1_1_trials
    r09_release_1_1_signoff
+   r10_strobe_balance_trial

@@ -69,7 +69,10 @@ Open, each written down in its place:
   this release, so no run was added.
 - The read strobe trees have the thinnest margin of the release: lane 5 skew
   0.184 ns against 0.2 ns at the slow corner (0.132 ns in 1.0), with the
-  strobe trees built as in 1.0 (record r09).
+  strobe trees built as in 1.0 (record r09). A balance of each strobe's
+  registers (trial r10 t1, in the flow but off) took it to 0.099 ns, but the
+  clk_mem skew rose to 0.463 ns and fast hold fell to +0.056 ns on that
+  layout, so it was not adopted.
 - The synthesized netlist still holds uneven gate slices, down to one
   register (design review, case 3).
 - The own reset check reads every clock gate's enable from commit 50e1bcd
@@ -78,8 +81,11 @@ Open, each written down in its place:
   request (design review, case 9).
 
 Commits after 3d6c1c5 change the reports, the own reset check, the picture's
-labels and the documents; none changes the RTL, the constraints or a flow
-stage, so the signed-off layout is the one that 3d6c1c5 builds.
+labels, the documents and, at d68f740, the clock tree stage, by an option for
+the read strobe balance that is off. With it off the flow builds the
+signed-off layout unchanged: `make gds THREADS=8` at 6f4741c gave the final
+DEF of run r09 byte for byte, and a GDS equal to it record for record but for
+the dates in its headers.
 
 ## Release 1.1
 
