@@ -162,15 +162,15 @@ router's extraction. The records below the table give the cause and fix.
      - 37,477
      - 845,282 cells + 559,083 SRAMs
    * - r10_strobe_balance_trial
-     - d68f740 with the read strobe balance on
+     - d68f740 with the read strobe balance on (t1); and clk_mem's gates balanced (t2, not committed)
      - routed; sign-off --only parasitics, slack, clocks, electrical; own clocks, lanes, read window
-     - +0.388 (sign-off)
+     - +0.388 (t1), +0.283 (t2)
      - 0
-     - +0.056 (sign-off)
+     - +0.056 (t1), +0.057 (t2)
      - 0
      - not run
      - not counted
-     - see record r10; strobe skew 0.099 ns, clk_mem skew 0.463 ns; not adopted
+     - see record r10; t1 strobe skew 0.099 ns, clk_mem skew 0.463 ns; t2 clk_mem skew 0.515 ns fails; neither adopted
 
 Records
 -------

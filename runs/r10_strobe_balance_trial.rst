@@ -3,8 +3,8 @@ r10: read strobe balance trial after release 1.1
 
 Release 1.1 (record r09) left the read strobe skew as its thinnest margin:
 0.184 ns in lane 5 and 0.182 ns in lane 6 against the 0.2 ns limit at the slow
-corner, where release 1.0 had 0.132 ns. This record is one trial against it.
-It was not adopted; release 1.1 stays the layout of run r09.
+corner, where release 1.0 had 0.132 ns. This record is two trials against it.
+Neither was adopted; release 1.1 stays the layout of run r09.
 
 Cause
 -----
@@ -86,6 +86,29 @@ them placed 3 and 12 um apart: the lane moves did not touch it, but the later
 stages placed and routed differently round them. The trial trades a
 margin of 16 ps on the strobe skew for 37 ps on the ``clk_mem`` skew and
 24 ps less hold margin, so it was not adopted.
+
+Trial t2
+--------
+
+The same, and then the clock gates of ``clk_mem`` (60 heads, all but a few in
+the command generator) brought into 0.12 ns of the median of ``clk_mem``'s
+registers in up to three passes; free leaves were left alone, since the
+write lanes' launch leaves set the lane offsets. The flow code of t2 was not
+committed. The median was taken over 1,396 sinks, the lane capture registers
+included, which the clock tree stage's constraints let ``clk_mem`` reach
+through the muxes, so it sat at 1.31 ns, and 31 gates moved 0.12 to 0.17 ns
+earlier. Judged as t1:
+
+* the own clocks check failed: ``clk_mem`` skew 0.515 ns over 0.5 ns at the
+  slow corner, in both modes, between ``u_cmd_gen.dram_a[11]`` (1.794 ns, on a
+  leaf of the ``ck`` divider, which the balance does not move) and a write
+  lane register (1.279 ns);
+* strobe skew 0.104 ns, ``clk_core`` skew 0.508 ns;
+* sign-off setup +0.283 ns, hold +0.057 ns at the fast corner.
+
+Moving the gates earlier did not bring the latest register in: the command
+registers on the divider's leaves became the latest, 0.06 ns later than in
+t1. Not adopted.
 
 Next
 ----
