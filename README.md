@@ -34,7 +34,8 @@ recorded in `runs/signoff.csv`); every project check passed (`own checks: 8
 passed, 0 failed`), and so did the read-back of the views. `signoff run
 --release` on the same build ended in `SIGNOFF PASS hornblende_dmc: 29
 passed`. `signoff/pending` is empty. The figures below are from r09; record
-r09 in `runs/` has the before-and-after tables and the worst paths.
+r09 in `runs/` has the before-and-after tables and the worst paths. A clean
+clone passed the test command (`.ci/run`, 6 of 6 steps) at c27c68e.
 
 | target | limit | release 1.0 (r07) | release 1.1 (r09) |
 |---|---|---|---|
