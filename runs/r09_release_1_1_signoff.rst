@@ -11,8 +11,9 @@ Attempt a, commit d1effc4
 d1effc4, with an empty ``build/``, rebuilt the flow from synthesis (the same
 layout as trial r08 t16). The sign-off command ended in ``SIGNOFF PASS
 hornblende_dmc: 28 passed`` and the own checks passed 8 of 8, but the views'
-read-back failed, so the run failed as a whole. The read-back failed because the SPEF of the views holds no net for 17
-clock tree buffers that drove nothing: the side copies and the balance moves
+read-back failed, so the run failed as a whole. The read-back failed because
+the SPEF of the views holds no net for 17 clock tree buffers that drove
+nothing: the side copies and the balance moves
 of the clock tree stage had taken their last loads away, and the timing of the
 top that holds the Liberty model found 17 drivers without parasitics. Commit
 3d6c1c5 removes every tree buffer and clock gate left without loads after those
@@ -33,7 +34,9 @@ synthesis in about 18 minutes and ended::
     sign-off command exit 0, own checks exit 0, views exit 0
 
 ``lock`` is not applicable in a checkout outside the project's folder; run in
-the project at the same commit, ``signoff run --only lock`` passed (3 of 3).
+the project's folder at commit c27c68e, whose testbench, limits and
+configuration equal those of 3d6c1c5, ``signoff run --only lock`` passed (3 of
+3).
 The record wrote 19 figures to ``runs/signoff.csv``.
 
 ``signoff run signoff/hornblende_dmc.toml -j 8 --release`` on the same build
