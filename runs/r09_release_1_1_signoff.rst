@@ -34,7 +34,7 @@ synthesis in about 18 minutes and ended::
     sign-off command exit 0, own checks exit 0, views exit 0
 
 ``lock`` is not applicable in a checkout outside the project's folder; run in
-the project's folder at commit c27c68e, whose testbench, limits and
+the project's folder at commit 8538418, whose testbench, limits and
 configuration equal those of 3d6c1c5, ``signoff run --only lock`` passed (3 of
 3).
 The record wrote 19 figures to ``runs/signoff.csv``.
