@@ -35,7 +35,8 @@ passed, 0 failed`), and so did the read-back of the views. `signoff run
 --release` on the same build ended in `SIGNOFF PASS hornblende_dmc: 29
 passed`. `signoff/pending` is empty. The figures below are from r09; record
 r09 in `runs/` has the before-and-after tables and the worst paths. A clean
-clone passed the test command (`.ci/run`, 6 of 6 steps) at c27c68e.
+clone passed the test command (`.ci/run`, 6 of 6 steps) at c27c68e, and again
+at b4ca95b after the strobe balance option went in.
 
 | target | limit | release 1.0 (r07) | release 1.1 (r09) |
 |---|---|---|---|
