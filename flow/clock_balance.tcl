@@ -38,9 +38,13 @@ proc head_input {head} {
 # of a 50% duty clock reads its arrival from the falling edge, half a period later, so arrivals are
 # taken modulo half the period of the clock being balanced (balance_spacing), which leaves those of
 # clk_core, all below half its period, as they are.
-proc balance_arrival {iterm} {
+proc balance_pin_arrival {pin} {
     global balance_spacing
-    return [expr {fmod([iterm_arrival $iterm], $balance_spacing)}]
+    return [expr {fmod([get_property $pin arrival_max_rise], $balance_spacing)}]
+}
+
+proc balance_arrival {iterm} {
+    return [balance_pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
 }
 
 # How far a set of arrivals lies outside the window, with a small weight on the mean's offset
@@ -70,7 +74,7 @@ proc balance_clock {clock {window ""}} {
         set head [balance_head $iterm]
         if {$head eq ""} continue
         dict lappend heads $head $iterm
-        lappend all [expr {fmod([get_property $pin arrival_max_rise], $balance_spacing)}]
+        lappend all [balance_pin_arrival $pin]
     }
     set all [lsort -real $all]
     set centre [lindex $all [expr {[llength $all] / 2}]]
@@ -179,7 +183,7 @@ proc balance_clock {clock {window ""}} {
     set all {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
-        lappend all [expr {fmod([get_property $pin arrival_max_rise], $balance_spacing)}]
+        lappend all [balance_pin_arrival $pin]
     }
     set all [lsort -real $all]
     puts [format "clock balance: %s, %d of %d heads outside %.3f +- %.3f ns, %d moved; registers now %.3f to %.3f ns" \
