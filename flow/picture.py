@@ -312,7 +312,7 @@ for name, (master, x, y, orient) in components.items():
         shapes(sram_pin_layer).insert(pya.Box(box.left, box.bottom, box.right, box.bottom + strip))
     else:
         shapes(sram_pin_layer).insert(pya.Box(box.left, box.top - strip, box.right, box.top))
-    labels.append((sram_names[top] + " SRAM", box.center().x, box.center().y, 22))
+    labels.append((sram_names[top] + " SRAM", box.center().x, box.center().y, 22, False))
 
 # Draw the fences and regions. Those on the bottom edge, the lanes and the command fence, are
 # labelled below the die, each under its pins; any other is labelled inside its top edge, so that
@@ -322,9 +322,9 @@ for name, (left, bottom, right, top) in regions.items():
     shapes(region_layer).insert(pya.Polygon(box))
     label = name.replace("lane", "lane ").replace("_", " ")
     if bottom - die[1] < round(20 * micron):
-        labels.append((label, box.center().x, None, 18))
+        labels.append((label, box.center().x, None, 18, False))
     else:
-        labels.append((label, box.center().x, top - round(12 * micron), 16))
+        labels.append((label, box.center().x, top - round(12 * micron), 16, True))
 
 # Draw the die and the I/O pins as ticks outside it
 die_box = pya.Box(*die)
@@ -438,12 +438,12 @@ def write(label, x, y, size, bold=False, centre=False, backdrop=False):
 
 # Label the SRAMs and the upper regions in place, and the bottom fences below the die
 _, die_bottom = to_pixels(0, die_box.bottom)
-for label, x, y, size in labels:
+for label, x, y, size, backdrop in labels:
     if y is None:
         write(label, to_pixels(x, 0)[0], die_bottom + 34, size, centre=True)
     else:
         x, y = to_pixels(x, y)
-        write(label, x, y + size // 3, size, centre=True, backdrop=size < 18)
+        write(label, x, y + size // 3, size, centre=True, backdrop=backdrop)
 
 # Write the title and the legend
 write("%s, %.0f x %.0f um: SRAMs, fence regions, cells by unit and the clock trees"
