@@ -85,9 +85,10 @@ Open, each written down in its place:
 Commits after 3d6c1c5 change the reports, the own reset check, the picture's
 labels, the documents and, at d68f740, the clock tree stage, by an option for
 the read strobe balance that is off. With it off the flow builds the
-signed-off layout unchanged: `make gds THREADS=8` at 6f4741c gave the final
-DEF of run r09 byte for byte, and a GDS equal to it record for record but for
-the dates in its headers.
+signed-off layout unchanged: `make gds THREADS=8` at 6f4741c and again at
+06545b6 gave the final DEF of run r09 byte for byte, and a GDS equal to it record
+for record but for the dates in its headers; `make picture` at 06545b6 drew
+`doc/layout.png` byte for byte.
 
 ## Release 1.1
 
