@@ -79,9 +79,12 @@ own-selftest-scan: | $(OWN_DIR)/cases
 	@$(OWN_EXPECT) cut-chain $(OWN_DIR)/cases/cut_chain.log "no delay carries the pattern" \
 	  $(OWN_PYTHON) $(OWN_SCRIPTS)/scan_shift.py $(OWN_DIR)/cases/cut_chain.v --out $(OWN_DIR)/cases/cut_chain $(OWN_SIMULATION)
 
-# Control outputs after the minimum resets, from an unknown start, on the RTL
+# Control outputs and clock gate enables after the minimum resets, from an unknown start, on the RTL,
+# first with the ports idle and then with a write and a read on each client port and APB transfers.
+# The functional bench's device model answers the reads.
 OWN_RTL_SIM = $(OWN_PYTHON) $(OWN_SCRIPTS)/simulate_rtl.py $(OWN_SIMULATION)
-OWN_RESET_SIM = $(OWN_RTL_SIM) $(OWN_SCRIPTS)/reset_x_tb.sv --name reset --top reset_x_tb
+OWN_RESET_DEVICES = $(foreach file,dmc_bench_pkg dmc_reference_model ddr_device_model,--support tb/$(file).sv)
+OWN_RESET_SIM = $(OWN_RTL_SIM) $(OWN_RESET_DEVICES) $(OWN_SCRIPTS)/reset_x_tb.sv --name reset --top reset_x_tb
 
 own-reset: | $(OWN_DIR)
 	@echo "== control outputs after reset, from an unknown start"
@@ -95,6 +98,10 @@ own-selftest-reset: | $(OWN_DIR)/cases
 	@$(OWN_PYTHON) $(OWN_CASES)/unreset_enable.py rtl/dmc_client.v $(OWN_DIR)/cases/unreset_enable_client.v
 	@$(OWN_EXPECT) unreset-enable $(OWN_DIR)/cases/unreset_enable.log "unknown: clock gate enable at .*u_flag_gate" \
 	  $(OWN_RESET_SIM) --log $(OWN_DIR)/cases/unreset_enable_sim.log --replace rtl/dmc_client.v=$(OWN_DIR)/cases/unreset_enable_client.v
+	@echo "== reset check with a clock gate enable that takes a register without reset on each request"
+	@$(OWN_PYTHON) $(OWN_CASES)/unreset_request_enable.py rtl/dmc_client.v $(OWN_DIR)/cases/unreset_request_enable_client.v
+	@$(OWN_EXPECT) unreset-request-enable $(OWN_DIR)/cases/unreset_request_enable.log "unknown: clock gate enable at .*u_flag_gate.* in the request phase" \
+	  $(OWN_RESET_SIM) --log $(OWN_DIR)/cases/unreset_request_enable_sim.log --replace rtl/dmc_client.v=$(OWN_DIR)/cases/unreset_request_enable_client.v
 
 # Clock insertion, skew and clock-tree slew of the routed layout, by mode and corner
 OWN_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/hornblende_dmc/parasitics

@@ -18,10 +18,11 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--replace", action="append", default=[], help="RTL=COPY, a bad input in place of an RTL file")
+    parser.add_argument("--support", action="append", default=[], help="bench file compiled ahead of the bench")
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--simulate", required=True, help="simulator command with {top} and {files}")
     parser.add_argument("--library", required=True, help="simulator option that reads {file} as a cell library")
-    parser.add_argument("--progress", default=r"^(reset|start|checking|unknown|read|beat|latency|warmup|init|note)")
+    parser.add_argument("--progress", default=r"^(reset|start|checking|unknown|read|beat|latency|warmup|init|note|traffic)")
     arguments = parser.parse_args()
 
     def fail(message):
@@ -43,12 +44,12 @@ def main():
     models = [f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v", f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
               f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     library = f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    missing = [path for path in files + [arguments.bench, library] + models if not os.path.exists(path)]
+    missing = [path for path in arguments.support + files + [arguments.bench, library] + models if not os.path.exists(path)]
     if missing:
         fail(f"missing input {', '.join(missing)}")
 
     # Compile and run in one step
-    sources = " ".join(shlex.quote(path) for path in [arguments.bench] + files + models)
+    sources = " ".join(shlex.quote(path) for path in arguments.support + [arguments.bench] + files + models)
     sources += " " + arguments.library.format(file=shlex.quote(library))
     sources += "".join(" " + shlex.quote("+" + plusarg) for plusarg in arguments.plusarg)
     command = arguments.simulate.format(top=arguments.top, files=sources)
