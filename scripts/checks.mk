@@ -48,7 +48,7 @@ cell-report:
 
 # Continuous integration: each step runs on, and the summary counts them
 SIGNOFF_CONFIG := signoff/hornblende_dmc.toml
-CI_STEPS := ci-signoff ci-place ci-equivalence ci-early check-floorplan check-floorplan-faults
+CI_STEPS := ci-signoff ci-eco-bench ci-place ci-equivalence ci-early check-floorplan check-floorplan-faults
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
@@ -59,6 +59,10 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
+
+# The testbench of release 1.2 on its patched copy of the RTL and bench
+ci-eco-bench: eco-src
+	signoff run signoff/hornblende_dmc_eco.toml --only design,bench -j 4 --out $(BUILD)/signoff/ci_eco
 
 ci-place: $(PLACED_DB)
 

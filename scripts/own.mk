@@ -82,7 +82,8 @@ own-selftest-scan: | $(OWN_DIR)/cases
 # Control outputs and clock gate enables after the minimum resets, from an unknown start, on the RTL,
 # first with the ports idle and then with a write and a read on each client port and APB transfers.
 # The functional bench's device model answers the reads.
-OWN_RTL_SIM = $(OWN_PYTHON) $(OWN_SCRIPTS)/simulate_rtl.py $(OWN_SIMULATION)
+OWN_DESIGN ?= design.json
+OWN_RTL_SIM = $(OWN_PYTHON) $(OWN_SCRIPTS)/simulate_rtl.py --design $(OWN_DESIGN) $(OWN_SIMULATION)
 OWN_RESET_DEVICES = $(foreach file,dmc_bench_pkg dmc_reference_model ddr_device_model,--support tb/$(file).sv)
 OWN_RESET_SIM = $(OWN_RTL_SIM) $(OWN_RESET_DEVICES) $(OWN_SCRIPTS)/reset_x_tb.sv --name reset --top reset_x_tb
 

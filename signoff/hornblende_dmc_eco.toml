@@ -1,0 +1,28 @@
+# Release 1.2: the configuration lock as a functional ECO on the routed layout of release 1.1
+include = ["signoff/hornblende_dmc.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_common.toml"]
+design = "build/eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/syn/hornblende_dmc.v"
+def = "build/eco/pnr/final.def"
+gds = "build/eco/pnr/final.gds"
+
+# The start is release 1.1's final DEF as the flow rebuilds it, checked against run r09's digest
+# before the ECO runs. The ECO adds the lock register and its logic, spare clusters and, where the
+# antenna check asks for them, diodes. It removes and moves no start cell.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_lock_*", "spare_*"]
+reason = "eco_lock_* are the lock register, a new sink of the ungated pclk leaf that clocks commit_busy, and the gates of its refusal, permit and read terms; spare_* are the spare clusters and their tie cells on free sites"
+
+# Release 1.2 targets: power as release 1.1, and placed cells with at most 500 spare cells and
+# their ties on top of release 1.1's 38,000
+[[goal]]
+figure = "power_mw"
+max = 25.0
+
+[[goal]]
+figure = "placed_cells"
+max = 38500
