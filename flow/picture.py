@@ -41,6 +41,13 @@ sram_names = {
 }
 skipped_masters = re.compile(r"sg13g2_(fill|decap|antenna)")
 
+# Cells drawn over the units with a mark of their own, each shown only where the DEF has such cells:
+# the spare clusters (spare_<cluster>_<kind>) and the cells that a functional ECO adds
+marks = [
+    ("spare", "spare cells", 0x5e2ca5, "spare_"),
+    ("eco", "ECO cells", 0x007a33, "eco_"),
+]
+
 
 def read_lef(path):
     sizes = {}
@@ -203,12 +210,17 @@ for root in roots:
 unit_of = {}
 unknown = collections.Counter()
 drawn = []
+marked = {}
 for name, (master, x, y, orient) in components.items():
     if skipped_masters.match(master):
         continue
     if master not in sizes:
         raise RuntimeError("no abstract of %s (%s) in the kit's LEF files" % (master, name))
     if name.split(".")[0] in sram_names and master.startswith("RM_"):
+        continue
+    mark = next((mark for mark, _, _, prefix in marks if name.startswith(prefix)), None)
+    if mark:
+        marked.setdefault(mark, []).append(name)
         continue
     drawn.append(name)
     if name in clock_drivers:
@@ -255,6 +267,8 @@ print("cells: %d named, %d by their neighbours in %d rounds, %d left to other, %
       % (named, len(unit_of) - named - len(open_cells), round_number, len(open_cells), len(clock_drivers)))
 per_unit = collections.Counter(unit_of.values())
 print("cells per unit: " + ", ".join("%s %d" % (name, per_unit[name]) for name, _, _, _ in units))
+if marked:
+    print("marked cells: " + ", ".join("%s %d" % (mark, len(names)) for mark, names in marked.items()))
 
 # Build a layout with one layer per class
 layout = pya.Layout()
@@ -293,6 +307,30 @@ for name in drawn:
         shapes(leaf_layers[clock_drivers[name]]).insert(box)
     else:
         shapes(unit_layers[unit_of[name]]).insert(box)
+
+# Draw the marked cells, and a frame around each spare cluster and each ECO cell, large enough
+# to be seen at the picture's scale
+mark_layers = {mark: layer(50 + index) for index, (mark, _, _, _) in enumerate(marks) if mark in marked}
+frame_layers = {mark: layer(60 + index) for index, (mark, _, _, _) in enumerate(marks) if mark in marked}
+groups = collections.defaultdict(list)
+for mark, names in marked.items():
+    for name in names:
+        master, x, y, orient = components[name]
+        box = oriented_box(master, x, y, orient)
+        shapes(mark_layers[mark]).insert(box)
+        key = name.split("_")[1] if mark == "spare" else name
+        groups[(mark, key)].append(box)
+least = round(12 * micron)
+for (mark, _), boxes in groups.items():
+    outline = pya.Box()
+    for box in boxes:
+        outline += box
+    centre = outline.center()
+    half_width = max(outline.width() // 2 + round(4 * micron), least)
+    half_height = max(outline.height() // 2 + round(4 * micron), least)
+    frame = pya.Box(centre.x - half_width, centre.y - half_height, centre.x + half_width, centre.y + half_height)
+    shapes(frame_layers[mark]).insert(pya.Polygon(frame))
+clusters = collections.Counter(mark for mark, _ in groups)
 
 # Draw the SRAMs with their pin edge
 labels = []
@@ -400,11 +438,15 @@ style(die_layer, 0x000000, width=2, hollow=True)
 style(region_layer, 0x000000, width=2, hollow=True)
 for name, _, colour, _, _ in clocks:
     style(clock_layers[name], colour)
+for mark, _, colour, _ in marks:
+    if mark in marked:
+        style(mark_layers[mark], colour)
+        style(frame_layers[mark], colour, width=2, hollow=True)
 
 # Render the die with room for the title above and the legend below
 width = 1600
 pixel = (die_box.width() / micron + 40) / width
-title_band, legend_band = 52, 200
+title_band, legend_band = 52, 200 if not marked else 232
 window = pya.DBox(die_box.left / micron - 20, die_box.bottom / micron - legend_band * pixel,
                   die_box.right / micron + 20, die_box.top / micron + title_band * pixel)
 height = round(window.height() / pixel)
@@ -453,6 +495,12 @@ swatches = [[(colour, None, label, False) for _, label, colour, _ in units[:4]],
             [(0xeeeeee, None, "SRAM, pins on the dark edge", True), (0xffffff, None, "fence region", True),
              (0x505050, None, "I/O pins", False), (None, None, "clock trunks dark, leaf nets light", False)],
             [(leaf, trunk, label, False) for _, label, trunk, leaf, _ in clocks]]
+for column, (mark, label, colour, _) in enumerate(mark for mark in marks if mark[0] in marked):
+    if mark == "spare":
+        label = "%s, %d in %d clusters" % (label, len(marked[mark]), clusters[mark])
+    else:
+        label = "%s, %d" % (label, len(marked[mark]))
+    swatches[column].append((colour, None, label, True))
 for column, entries in enumerate(swatches):
     for row, (colour, trunk, label, framed) in enumerate(entries):
         x = 20 + column * (width - 40) // 4
