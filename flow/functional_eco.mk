@@ -89,7 +89,7 @@ $(ECO_FLOW)/14_eco_route.odb: $(ECO_FLOW)/eco.sum
 	@echo "== eco: patch and route on $(ECO_START_DB)"
 	@start=$$(date +%s); \
 	if env FLOW_DIR=$(ECO_FLOW) ECO_START_DB=$(ECO_START_DB) $(run_layout) flow/functional_eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1; then \
-	  echo "eco $$(( $$(date +%s) - start )) s" > $(ECO_FLOW)/runtimes.txt; grep -hE '^(eco|spares|routed|after)' $(ECO_FLOW)/logs/eco.log | grep -v ' at (' ; \
+	  echo "eco $$(( $$(date +%s) - start )) s" > $(ECO_FLOW)/runtimes.txt; grep -hE '^(eco:|spares:|after the ECO)' $(ECO_FLOW)/logs/eco.log | grep -v '^eco: eco_lock_'; \
 	else tail -30 $(ECO_FLOW)/logs/eco.log; echo "FAIL eco: log in $(ECO_FLOW)/logs/eco.log"; exit 1; fi
 	@ln -sf 14_eco_route.odb $(ECO_FLOW)/12_eco.odb
 
