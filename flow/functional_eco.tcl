@@ -88,7 +88,32 @@ set lock [odb::dbInst_create $block $lock_master ${prefix}register]
 lappend added $lock
 set lock_q [odb::dbNet_create $block ${prefix}q]
 [$lock findITerm Q] connect $lock_q
-foreach pin {CLK RESET_B SCE} { [$lock findITerm $pin] connect [pin_net $commit_busy $pin] }
+foreach pin {CLK SCE} { [$lock findITerm $pin] connect [pin_net $commit_busy $pin] }
+
+# Take the reset from the nearest leaf of commit_busy's reset tree that has a free load, since
+# its own leaf already drives the fanout limit
+proc free_tree_leaf {net near} {
+    global max_fanout
+    if {![regexp {^(.*_tree_)0_\d+_net$} [$net getName] -> stem]} { return $net }
+    lassign [$near getLocation] x0 y0
+    set best $net
+    set best_distance 1e18
+    foreach leaf [[ord::get_db_block] getNets] {
+        if {![string match "${stem}0_*_net" [$leaf getName]]} continue
+        set loads [expr {[llength [$leaf getITerms]] - 1}]
+        if {$loads >= $max_fanout} continue
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+        }
+    }
+    return $best
+}
+set reset_leaf [free_tree_leaf [pin_net $commit_busy RESET_B] $commit_busy]
+[$lock findITerm RESET_B] connect $reset_leaf
+puts "eco: lock register reset from [$reset_leaf getName]"
 
 # Word decode: 0x034 is word 0x00D, and the busy words are CONFIG, COMMIT and TABLE0 to TABLE3
 set high_a [gate sg13g2_nor3_1 high_a [list A $paddr(6) B $paddr(7) C $paddr(8)]]
@@ -136,17 +161,40 @@ set lock_hold [gate sg13g2_or2_1 lock_hold [list A $lock_set B $lock_q]]
 set lock_next [gate sg13g2_and2_1 lock_next [list A $lock_hold B $mem_ready]]
 [$lock findITerm D] connect $lock_next
 
-# Scan: the lock register ends the chain of the APB registers, ahead of its output buffer
-set chain_port [$block findBTerm {scan_out[10]}]
-set chain_net [$chain_port getNet]
-set chain_driver {}
-foreach iterm [$chain_net getITerms] { if {[$iterm isOutputSignal]} { set chain_driver [$iterm getInst] } }
-if {$chain_driver eq "" || ![string match sg13g2_buf* [[$chain_driver getMaster] getName]]} {
-    error "eco: scan_out\[10\] is not driven by a port buffer"
+# Scan: the lock register ends the chain of the APB registers. Walk back from scan_out[10] over
+# the buffers that carry the chain to the port, and put the register ahead of the first, so that
+# those buffers still drive the long wire across the block.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
 }
-set chain_last [rewire $chain_driver A $lock_q]
+set chain_buffer [net_driver [[$block findBTerm {scan_out[10]}] getNet]]
+set chain_buffers {}
+while {$chain_buffer ne "" && [string match sg13g2_buf* [[$chain_buffer getMaster] getName]]} {
+    lappend chain_buffers $chain_buffer
+    set chain_last [pin_net $chain_buffer A]
+    set next [net_driver $chain_last]
+    if {$next eq "" || ![string match sg13g2_buf* [[$next getMaster] getName]] || [llength [$chain_last getITerms]] != 2} break
+    set chain_buffer $next
+}
+if {![llength $chain_buffers] || [net_driver $chain_last] eq ""} { error "eco: scan_out\[10\] does not reach a register over buffers" }
+set chain_flop [net_driver $chain_last]
+rewire $chain_buffer A $lock_q
 [$lock findITerm SCD] connect $chain_last
-puts "eco: scan chain 10 now ends [$chain_last getName] -> [$lock getName] -> [$chain_driver getName] -> scan_out\[10\]"
+puts "eco: scan chain 10 now ends [$chain_flop getName] -> [$lock getName] -> [join [lmap buffer [lreverse $chain_buffers] { $buffer getName }] { -> }] -> scan_out\[10\]"
+
+# Buffer the new loads of a start net that now drives more than the fanout limit
+set shared [list $psel $penable $pwrite $registers_ready $write_ok_q $mem_ready $pwdata0]
+for {set bit 2} {$bit < 12} {incr bit} { lappend shared $paddr($bit) }
+foreach port_net_name [lsort -unique [lmap net $shared { $net getName }]] {
+    set net [$block findNet $port_net_name]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] <= $max_fanout} continue
+    set moved [lmap iterm $loads { if {[$iterm getInst] in $added} { set iterm } else continue }]
+    set buffer [gate sg13g2_buf_1 fanout[llength $added] [list A $net]]
+    foreach iterm $moved { $iterm disconnect; $iterm connect $buffer }
+    puts "eco: [llength $moved] new loads of [$net getName] moved behind a buffer, [expr {[llength $loads] - [llength $moved] + 1}] loads left"
+}
 puts "eco: [llength $added] cells added by the patch"
 
 # Place each new cell at the mean of the start cells it connects to, inside the APB region
