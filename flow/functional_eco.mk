@@ -125,3 +125,17 @@ eco-own-checks: $(ECO_FLOW)/chains.txt
 
 eco-views:
 	@$(MAKE) --no-print-directory views views-check FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views
+
+# Each release 1.2 test must fail on the fault it was written for: every patch in tests/cases/eco
+# names its run ("test=NAME must fail"), and is applied to a copy of the patched sources
+ECO_FAULTS := $(sort $(wildcard tests/cases/eco/*.patch))
+.PHONY: eco-test-faults
+eco-test-faults: eco-src
+	@caught=0; missed=0; for fault in $(ECO_FAULTS); do \
+	  name=$$(basename $$fault .patch); test=$$(grep -m1 -o 'test=[a-z_]* must fail' $$fault | sed 's/test=//; s/ must fail//'); \
+	  copy=$(ECO_DIR)/faults/$$name; rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SRC)/. $$copy/; \
+	  if [ -z "$$test" ] || ! patch -p1 -s -d $$copy < $$fault; then echo "missed $$name: no run named, or the patch does not apply"; missed=$$((missed + 1)); continue; fi; \
+	  $(MAKE) --no-print-directory -C $$copy -f tb/bench.mk bench-run TEST=$$test BUILD=$(abspath $(ECO_DIR))/faults/$$name/build > $$copy/run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$copy/run.log; then caught=$$((caught + 1)); echo "caught $$name by test=$$test: $$(grep -m1 'BENCH ERROR' $$copy/run.log)"; \
+	  else missed=$$((missed + 1)); echo "missed $$name: test=$$test did not fail, see $$copy/run.log"; fi; \
+	done; echo "release 1.2 test faults: $$caught caught, $$missed missed"; test $$missed -eq 0
