@@ -223,7 +223,7 @@ layouts of record r08; no whole sign-off run of release 1.1 has been made.
      - medium
      - The enable of every group with a reset is a function of ports and reset registers only. The wrapper's simulation model passes an unknown enable on as an unknown clock, and the four-state simulation is seen to fail once on a case in ``tests/cases`` with an enable from a register without reset.
      - four-state simulation (``make own-checks``) with that case
-     - run: the own reset check now also reads every clock gate's enable at each rising clock edge after the resets, and fails on the case ``tests/cases/own/unreset_enable.py`` (the response flag gate of each client ORs in a register without reset: ``make own-selftest-reset``, caught at ``u_client0.u_flag_gate``); it passes on the release 1.1 RTL. Left open: the bench holds the ports idle, so an unknown term that enters an enable only while a functional condition is true (ANDed with a request) is not seen
+     - run: the own reset check now also reads every clock gate's enable at each rising clock edge after the resets, and fails on the case ``tests/cases/own/unreset_enable.py`` (the response flag gate of each client ORs in a register without reset: ``make own-selftest-reset``, caught at ``u_client0.u_flag_gate``); it passes on the release 1.1 RTL. Release 1.2 adds a request phase after the resets, with a full write and a read on each client port and APB transfers, during which every enable and control output stays checked. It passes on the release 1.1 RTL (205 us of simulated time, 4 writes, 4 reads and 3 APB transfers) and catches the case ``tests/cases/own/unreset_request_enable.py`` (an unreset register ANDed with the request accept in the flag gate's enable), which the idle phase passes, at ``u_client0.u_flag_gate`` in the request phase. The same change found that the list of control outputs was declared 48 bits wide for 57 names, so nine outputs (every ``req_ready`` and ``wr_ready`` and ``client3_rsp_valid``) had gone unchecked; all 57 are checked now
    * - 10
      - Equivalence of gated registers. The plan does not say how the gate is compared. A behavioural latch in the RTL wrapper against the kit cell in the netlist must be modelled or matched by the checker, and the ``rtl`` check sees an inferred latch. An enable joined to a neighbouring slice is caught only if the gate is compared pin for pin.
      - low
@@ -253,3 +253,53 @@ the ck divider, the command group and the write-lane launch registers free, so
 the command hold exception and the DQ-to-DQS offsets are untouched. APB enables
 have about 20 - 8 - 0.6 - 0.35 = 11 ns, less the latch setup. No pipeline stage
 is added, so the 4-cycle read latency stands.
+
+Functional ECO review (release 1.2)
+-----------------------------------
+
+The review of the plan for the configuration lock, the spare cells and the
+open interface gaps, made as an ECO on release 1.1's routed database, had the
+five findings below. Their numbers continue those of the plan reviews, in
+which cases 13 to 17 belong to the power and area recovery plan of release
+1.1. The plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - outcome
+   * - 18
+     - The gap tests edit the testbench in ``tb/``, which must stay equal to the locked testbench, so the lock check fails at the first landing. The 1.1 flow's ECO stage also sources every ``eco/*.tcl`` and lists them as inputs, so a functional ECO script saved under that pattern changes 1.1's rebuilt database.
+     - high
+     - ``tb/`` stays equal to the locked testbench. Every RTL and test change of release 1.2 is a patch in ``eco/`` that make applies to a copy of the sources in the build folder, and runs under the ECO's sign-off configuration. The functional ECO's files do not match ``eco/*.tcl``.
+     - the start database check (1.1 rebuilt, its final DEF against the checksum of run r09's final DEF), ``signoff lock``
+     - Outcome to be stated after the release 1.2 runs.
+   * - 19
+     - ``LOCK`` at 0x01C. ``test=apb`` writes 0xFFFFFFFF to 0x01C, 0x030, 0x100 and 0xFFC and expects ``apb_pslverr``, so on the patched RTL the write to 0x01C is taken without it and the run fails.
+     - high
+     - ``LOCK`` sits at 0x034, and 0x01C and 0x030 stay unmapped.
+     - ``test=lock``'s reads of 0x01C and 0x030, ``test=apb`` in the ECO configuration's bench
+     - Outcome to be stated after the release 1.2 runs.
+   * - 20
+     - Tests 4 and 5 as first written. Test 4 wrote TABLE during a pending commit, but TABLE writes are refused from a commit's request to its acknowledge, so it could not tell the pending-table gate mutant apart. Test 5 relied on the device model's strobes, which the SoC's gate cuts off when ``dram_rd_en`` closes, at most 215 ns into the slot, long before a tag expires six slots after its read.
+     - medium
+     - Test 4 sweeps ``presetn`` over every ``clk_mem`` cycle of the last slot before the frame start of a pending commit, and the specification's reason for that survivor is corrected. Test 5 forces strobes and data past the SoC's gate after the tag has expired, as a SoC fault on an otherwise idle channel, then makes a read at least 32 sequence numbers later and checks that it is answered correctly.
+     - each test applied to its mutant by hand, the mutant bars of the ECO configuration
+     - Outcome to be stated after the release 1.2 runs.
+   * - 21
+     - The clock leaf and chain of the new flop. Most ``pclk`` leaves near the APB registers are behind clock gates whose enables would never open for it, so on such a leaf the lock is never set or cleared. The nearest scan chain is a ``clk_core`` chain, and a chain with two clocks breaks the rule that every chain keeps one clock.
+     - medium
+     - The flop is clocked from the ungated ``pclk`` net that clocks ``commit_busy``, and it is the last flop of the chain that holds the APB registers' ``pclk`` flops, before that chain's ``scan_out`` port. The scan shift check's chain lengths follow.
+     - ``equiv``, the floorplan and scan checks and the scan shift simulation on the ECO database
+     - Outcome to be stated after the release 1.2 runs.
+   * - 22
+     - Removed start cells under ``[frozen]``. The placement item of the frozen check counts a removed start cell, and a plan that copies the new fan-in cones and sweeps the old gates removes start cells that no ``except`` entry names.
+     - medium
+     - The ECO patches the routed database in place where it can (the new flop, a term in the refusal, the bit in the read mux), so that it removes no start cell. The ECO script lists any start cell it does remove under ``except``, with its reason.
+     - the ECO configuration's sign-off run of ``frozen``, with its ``cells_removed`` figure
+     - Outcome to be stated after the release 1.2 runs.
