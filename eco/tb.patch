@@ -20,15 +20,15 @@ diff -ruN a/tb/dmc_apb_driver.sv b/tb/dmc_apb_driver.sv
 +    judge(write, addr, data, read_data, error);
 +  endtask
 +
-+  // Every completed transfer goes to the register model
++  // Report each transfer to the register model
 +  function automatic void judge(bit write, bit [11:0] addr, bit [31:0] data, bit [31:0] read_data, bit error);
 +    if (model != null && presetn === 1'b1)
 +      model.apb_transfer(write, addr, data, read_data, error);
 +  endfunction
 +
-+  // Two writes back to back: the second setup phase follows the first access phase directly. Its inputs change
-+  // 1 ns after the edge, as a master's outputs would, because registers behind clock gates see their edge a delta
-+  // later and would otherwise take the second address and data for the first write.
++  // Write twice back to back, with the second setup phase right after the first access phase. Change the inputs
++  // 1 ns after that edge, as a master's outputs would, because registers behind clock gates see the edge a delta
++  // later and would otherwise take the second address and data into the first write.
 +  task automatic write_pair(input bit [11:0] first_addr, input bit [31:0] first_data, input bit [11:0] second_addr,
 +                            input bit [31:0] second_data, output bit first_error, output bit second_error);
 +    @(posedge pclk);
@@ -81,7 +81,7 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
      bit schedule_debug;
      bit trace;
  
-+    // Registers: the master copy, CLIENT_ENABLE and LOCK as the APB side must hold them
++    // Register model
 +    bit [31:0] master_config;
 +    bit [31:0] master_table [4];
 +    bit [31:0] client_enable;
@@ -113,7 +113,7 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
        return position;
      endfunction
  
-+    // The table that every guess runs now, or null while they differ
++    // Return the table that every guess runs, or null
 +    function slot_table settled_table();
 +      slot_table running;
 +      if (hypotheses.size() == 0)
@@ -151,7 +151,7 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
 +      lock_clearing = 1'b0;
 +    endfunction
 +
-+    // An APB reset restores every register; transfers until the release settles are not judged
++    // Restore the registers, and judge no transfer until the release settles
 +    function void apb_reset_asserted();
 +      registers_reset();
 +      registers_from = 1.0e12;
@@ -161,7 +161,7 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
 +      registers_from = $realtime + settle;
 +    endfunction
 +
-+    // LOCK clears once mem_ready has fallen in the APB domain; until then it may still read 1
++    // Clear LOCK once mem_ready has fallen in the APB domain. It may still read 1 for a few pclk cycles.
 +    function void lock_memory_reset();
 +      mem_ready_seen = 1'b0;
 +      mem_release_time = 1.0e12;
@@ -176,7 +176,7 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
 +      mem_release_time = $realtime;
 +    endfunction
 +
-+    // 1 or 0 when known, -1 when it may be either
++    // Return LOCK, or -1 while it may be either
 +    function int lock_now();
 +      if (lock_clearing && $realtime >= lock_clear_time) begin
 +        lock_clearing = 1'b0;
@@ -185,7 +185,7 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
 +      return lock_value;
 +    endfunction
 +
-+    // mem_ready in the APB domain: 1 once STATUS showed it, 0 during a memory reset and early in initialization
++    // Return mem_ready as the APB side sees it, or -1 while unknown
 +    function int mem_ready_now();
 +      if (mem_ready_seen)
 +        return 1;
@@ -214,7 +214,7 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
 +      endcase
 +    endfunction
 +
-+    // Judge one completed APB transfer against the register model
++    // Judge one completed transfer
 +    function void apb_transfer(bit write, bit [11:0] addr, bit [31:0] write_data, bit [31:0] read_data, bit slave_error);
 +      bit [11:0] word_addr;
 +      int lock;
@@ -290,11 +290,11 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
 diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 --- a/tb/hornblende_dmc_tb.sv
 +++ b/tb/hornblende_dmc_tb.sv
-@@ -410,6 +410,180 @@
+@@ -410,6 +410,195 @@
    end
  
    // ------------------------------------------------------------------
-+  // Command pins during a memory reset: reset levels from the assertion to the NOP that follows the release
++  // Command pins during a memory reset
 +
 +  localparam int PINS_OFF = 0;
 +  localparam int PINS_IN_RESET = 1;
@@ -347,8 +347,10 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    case (pins_state)
 +      PINS_IN_RESET: begin
 +        pins_edges_checked++;
-+        if (!pins_at_reset_levels())
++        if (!pins_at_reset_levels()) begin
 +          fail($sformatf("clk_mem edge during the memory reset: command pins not at their reset levels, %s", pins_image()));
++          pins_state = PINS_DONE;
++        end
 +      end
 +      PINS_RELEASED: begin
 +        pins_edges_checked++;
@@ -361,31 +363,38 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +          progress($sformatf("first command after the memory reset, a NOP with cke 1, at rising clk_mem edge %0d after the release",
 +                             pins_rising_edges));
 +        end
-+        else if (!pins_at_reset_levels())
++        else if (!pins_at_reset_levels()) begin
 +          fail($sformatf("%s clk_mem edge after rising edge %0d of the memory reset release: %s, expected the reset levels until the NOP at the third rising edge",
 +                         rising ? "rising" : "falling", pins_rising_edges, pins_image()));
-+        else if (rising && pins_rising_edges >= 4)
++          pins_state = PINS_DONE;
++        end
++        else if (rising && pins_rising_edges >= 4) begin
 +          fail($sformatf("no NOP with cke 1 at rising clk_mem edge %0d after the memory reset release", pins_rising_edges));
++          pins_state = PINS_DONE;
++        end
 +      end
 +      PINS_NOP: begin
 +        if (rising)
 +          pins_rising_edges++;
 +        if (rising && pins_rising_edges == pins_nop_edge + 1 && dram_ck !== 1'b1)
 +          fail("dram_ck does not rise at the clk_mem edge after the first NOP");
-+        if (dram_cke !== 1'b1)
++        if (dram_cke !== 1'b1) begin
 +          fail($sformatf("cke fell after the first NOP of the initialization: %s", pins_image()));
++          pins_state = PINS_DONE;
++        end
 +        else if (dram_cs_n === 1'b0 && {dram_ras_n, dram_cas_n, dram_we_n} !== 3'b111)
 +          pins_state = PINS_DONE;
-+        else if (dram_cs_n !== 1'b0)
++        else if (dram_cs_n !== 1'b0) begin
 +          fail($sformatf("the initialization deselects the devices before its first command, expected NOPs: %s", pins_image()));
++          pins_state = PINS_DONE;
++        end
 +      end
 +      default: ;
 +    endcase
 +  end
 +
 +  // ------------------------------------------------------------------
-+  // Frame phase after initialization: slot i of the first frame drives its ACT or REF 48 + 16 i clk_mem cycles after
-+  // the edge that drives the last mode-register command
++  // Frame phase after initialization
 +
 +  localparam int PHASE_OFF = 0;
 +  localparam int PHASE_WAIT_MODE = 1;
@@ -435,9 +444,11 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +            refresh = command[3:1] == 3'b001;
 +            distance = edge_index - mode_edge;
 +            slot = distance < 48 ? -1 : (distance - 48) / 16;
-+            if (distance < 48 || (distance - 48) % 16 != 0)
++            if (distance < 48 || (distance - 48) % 16 != 0) begin
 +              fail($sformatf("%s %0d clk_mem cycles after the last mode-register command, not 48 + 16 i",
 +                             refresh ? "REF" : "ACT", distance));
++              phase_state = PHASE_DONE;
++            end
 +            else if (slot >= phase_table.length) begin
 +              if (phase_next_refresh < phase_table.length)
 +                fail($sformatf("no REF in slot %0d of the first frame after initialization, [%s]", phase_next_refresh,
@@ -445,14 +456,18 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +              phase_frames_checked++;
 +              phase_state = PHASE_DONE;
 +            end
-+            else if (refresh && slot != phase_next_refresh)
++            else if (refresh && slot != phase_next_refresh) begin
 +              fail($sformatf("REF in slot %0d of the first frame after initialization (%0d cycles after the last mode-register command), expected slot %0d of [%s]",
 +                             slot, distance, phase_next_refresh, phase_table.image()));
++              phase_state = PHASE_DONE;
++            end
 +            else if (!refresh && (phase_table.owner[slot] == OWNER_REFRESH || phase_table.owner[slot] >= OWNER_IDLE ||
-+                                  slot >= phase_next_refresh))
++                                  slot >= phase_next_refresh)) begin
 +              fail($sformatf("ACT in slot %0d of the first frame after initialization (%0d cycles after the last mode-register command), a %s slot of [%s]%s",
 +                             slot, distance, owner_name(phase_table.owner[slot]), phase_table.image(),
 +                             slot >= phase_next_refresh ? ", after the missing REF" : ""));
++              phase_state = PHASE_DONE;
++            end
 +            else begin
 +              if (refresh) begin
 +                progress($sformatf("first frame after initialization: REF of slot %0d, %0d clk_mem cycles after the last mode-register command",
@@ -471,7 +486,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
    // After a reset: no ACT from the end of the slots already decided until the ports accept again
  
    bit quiet_active;
-@@ -451,6 +625,18 @@
+@@ -451,6 +640,18 @@
    // ------------------------------------------------------------------
    // Registers
  
@@ -490,7 +505,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
    task automatic reg_read(bit [11:0] addr, output bit [31:0] data, output bit error);
      u_apb.transfer(1'b0, addr, 32'h0, data, error);
    endtask
-@@ -1269,8 +1455,15 @@
+@@ -1269,8 +1470,15 @@
    endtask
  
    task automatic test_reset_mem();
@@ -506,7 +521,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
      start_traffic(100000, 40, 30, 15, 1'b0);
      #(15000.0);
  
-@@ -1282,8 +1475,46 @@
+@@ -1282,8 +1490,46 @@
      wait_ready();
      expect_resumed(2000.0, "memory reset");
      #(15000.0);
@@ -553,7 +568,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
      expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
    endtask
  
-@@ -1516,6 +1747,307 @@
+@@ -1516,6 +1762,309 @@
      expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
    endtask
  
@@ -563,7 +578,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    expect_read(REG_LOCK, {31'd0, value}, $sformatf("LOCK %s", when));
 +  endtask
 +
-+  // Every write that the lock refuses, then each register read back
++  // Check every refused write and read back
 +  task automatic expect_locked_writes(slot_table master, bit [31:0] config_value, string when);
 +    bit [31:0] status_before;
 +    bit [31:0] status_after;
@@ -575,7 +590,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +      expect_read(REG_TABLE0 + 12'(4 * index), master.register_word(index), $sformatf("TABLE%0d after a refused write", index));
 +    expect_read(REG_CONFIG, config_value, "CONFIG after a refused write");
 +
-+    // A refused COMMIT starts nothing
++    // Check that a refused COMMIT starts nothing
 +    read_status(status_before);
 +    expect_write(REG_COMMIT, 32'h1, 1'b1, $sformatf("COMMIT %s", when));
 +    expect_status(32'h00F, status_before & 32'h00F, "commit bits unchanged just after a refused COMMIT");
@@ -707,6 +722,8 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    expect_status(32'h00F, status_before & 32'h00F, "commit bits unchanged after COMMIT right behind LOCK");
 +    #(3.0 * 160.0 * 32.0);
 +    expect_status(32'h00F, status_before & 32'h00F, "commit bits unchanged three long frames after COMMIT right behind LOCK");
++    if (model.schedule_lost || model.settled_table() != first)
++      fail($sformatf("the slots after the refused COMMIT do not run [%s] alone", first.image()));
 +    expect_lock(1'b1, "after LOCK and COMMIT");
 +    expect_locked_writes(refused, config_word(refused.length, RD_OPEN_RESET, RD_CLOSE_RESET), "after LOCK and COMMIT");
 +
@@ -740,8 +757,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    $display("bench: APB transfers judged by the register model %0d", model.apb_checked);
 +  endtask
 +
-+  // APB reset stepped over every clk_mem cycle before the announcement of the new frame's slot 0, where a pending
-+  // commit is loaded; the table that runs afterwards must be the old or the committed one
++  // Step an APB reset over the clk_mem cycles before a pending commit is loaded
 +  task automatic test_reset_apb_sweep();
 +    slot_table tables [2];
 +    slot_table running;
@@ -763,7 +779,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +      next_table = running == tables[0] ? tables[1] : tables[0];
 +      write_table(next_table, next_table.length, RD_OPEN_RESET, RD_CLOSE_RESET);
 +
-+      // Commit at a frame start, so that it is pending well before the frame's second-last slot
++      // Commit at a frame start
 +      wait_slot_position(0);
 +      frame_start = u_device.slot_start_time;
 +      reg_write(REG_COMMIT, 32'h1, error);
@@ -798,7 +814,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
 +  endtask
 +
-+  // Strobes and data past the SoC's strobe gate, as a fault of the SoC: one burst of four entries on every lane
++  // Drive one burst past the SoC's strobe gate, as a fault of the SoC would
 +  int stray_bursts;
 +
 +  task automatic stray_burst(bit [7:0][71:0] words);
@@ -819,7 +835,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    stray_bursts++;
 +  endtask
 +
-+  // A return with no tag left, on an otherwise idle channel, then a read 32 or more sequence numbers later
++  // Stray return with no tag left
 +  task automatic test_late_return();
 +    bit [21:0] base;
 +    bit [7:0][71:0] words;
@@ -836,7 +852,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    for (int beat = 0; beat < 8; beat++)
 +      words[beat] = u_device.peek_word(base, beat);
 +
-+    // Let every tag expire: six slots, with margin
++    // Let every tag expire
 +    #(10.0 * 160.0);
 +    for (int round = 0; round < 3; round++) begin
 +      wait_slot_position(1);
@@ -846,11 +862,12 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +      progress($sformatf("stray burst %0d past the strobe gate, no read outstanding", round));
 +      stray_burst(words);
 +
-+      // Wait 40 slots, so that the next read's sequence number is 32 or more later
++      // Read 32 or more sequence numbers later
 +      #(40.0 * 160.0);
 +      progress("read 40 slots after the stray burst");
 +      send_read(2, base);
 +      wait_drained(20000.0);
++      expect_status(32'h200, 32'h200, "fault_framing after the stray burst");
 +      clear_faults();
 +    end
 +    if (model.response_count[2] != 4)
@@ -861,7 +878,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
    // ------------------------------------------------------------------
    // Main
  
-@@ -1590,6 +2122,9 @@
+@@ -1590,6 +2139,9 @@
        "reset_min": test_reset_min();
        "apb": test_apb();
        "scrub": test_scrub();

@@ -127,12 +127,12 @@ eco-views:
 	@$(MAKE) --no-print-directory views views-check FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views
 
 # Each release 1.2 test must fail on the fault it was written for: every patch in tests/cases/eco
-# names its run ("test=NAME must fail"), and is applied to a copy of the patched sources
+# names its run (test=NAME) in its first lines, and is applied to a copy of the patched sources
 ECO_FAULTS := $(sort $(wildcard tests/cases/eco/*.patch))
 .PHONY: eco-test-faults
 eco-test-faults: eco-src
 	@caught=0; missed=0; for fault in $(ECO_FAULTS); do \
-	  name=$$(basename $$fault .patch); test=$$(grep -m1 -o 'test=[a-z_]* must fail' $$fault | sed 's/test=//; s/ must fail//'); \
+	  name=$$(basename $$fault .patch); test=$$(grep -m1 -o 'test=[a-z_]*' $$fault | sed 's/test=//'); \
 	  copy=$(ECO_DIR)/faults/$$name; rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SRC)/. $$copy/; \
 	  if [ -z "$$test" ] || ! patch -p1 -s -d $$copy < $$fault; then echo "missed $$name: no run named, or the patch does not apply"; missed=$$((missed + 1)); continue; fi; \
 	  $(MAKE) --no-print-directory -C $$copy -f tb/bench.mk bench-run TEST=$$test BUILD=$(abspath $(ECO_DIR))/faults/$$name/build > $$copy/run.log 2>&1; \
