@@ -88,8 +88,9 @@ views-check:
 	  --rst $(VIEWS_CHECK_OUT)/differences.rst || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL views: read-back of $(VIEWS_DIR)"; else echo "PASS views: read-back of $(VIEWS_DIR)"; fi; exit $$status
 
-# The check must fail on a slow Liberty with the clock-to-output arcs of one port 5% slower, and
-# on an abstract with one pin moved by a pitch and an obstruction on TopMetal2
+# The check must fail on a slow Liberty with the clock-to-output arcs of one port 5% slower, on an
+# abstract with one pin moved by a pitch and an obstruction on TopMetal2, and on a max SPEF without
+# one net's parasitics
 VIEWS_CASES := $(VIEWS_DIR)/cases
 views-selftest:
 	@echo "== views check on a Liberty with one arc scaled, and on a broken abstract"
@@ -104,7 +105,11 @@ views-selftest:
 	  $(MAKE) --no-print-directory views-check VIEWS_CORNERS=slow VIEWS_ABSTRACT=$(VIEWS_CASES)/broken.lef \
 	  VIEWS_CHECK_OUT=$(VIEWS_CASES)/broken_abstract && caught=$$((caught + 1)); \
 	grep -h '^FAIL views: obstruction on TopMetal2' $(VIEWS_CASES)/broken_abstract.log && caught=$$((caught + 1)); \
-	echo "views self-test: $$caught of 3 faults caught"; test $$caught -eq 3
+	rm -rf $(VIEWS_CASES)/no_parasitics && mkdir -p $(VIEWS_CASES)/no_parasitics && cp -r $(addprefix $(VIEWS_DIR)/,gds verilog lef lib spef sdc source.sha256) $(VIEWS_CASES)/no_parasitics/ && \
+	python3 tests/cases/drop_spef_net.py $(VIEWS_DIR)/spef/$(DESIGN_TOP).max.spef $(VIEWS_CASES)/no_parasitics/spef/$(DESIGN_TOP).max.spef 'scan_out[10]' && \
+	scripts/own/expect_failure.sh dropped-net $(VIEWS_CASES)/no_parasitics.log 'FAIL views: the max SPEF leaves 1 drivers without parasitics' \
+	  $(MAKE) --no-print-directory views-check VIEWS_CORNERS=slow VIEWS_DIR=$(VIEWS_CASES)/no_parasitics && caught=$$((caught + 1)); \
+	echo "views self-test: $$caught of 4 faults caught"; test $$caught -eq 4
 
 # Abstract against release 1.0, whose outline, pins and supply pins the block keeps. The release
 # abstract is built once from its own commit in its own build folder.

@@ -354,12 +354,23 @@ switch $check {
     default { error "unknown check $check" }
 }
 
-# Check that the SPEF annotates every driver
+# Check that the SPEF annotates every driver. An output left open, as on a spare cell, has no net
+# to annotate and is passed over.
 if {$check in {flat netlist}} {
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-        fail "the $::env(VIEWS_RC) SPEF leaves drivers without parasitics: [string map {"\n" " "} [string trim $annotation]]"
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    set open_outputs 0
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] && [get_nets -quiet -of_objects $pin] in {{} NULL}} { incr open_outputs; continue }
+        lappend missing $name
     }
+    if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation] || [llength $missing]} {
+        fail "the $::env(VIEWS_RC) SPEF leaves [llength $missing] drivers without parasitics, first [lrange $missing 0 4]: [lindex [split [string trim $annotation] "\n"] 0]"
+    }
+    if {$open_outputs} { puts "annotation: $open_outputs open outputs without a net passed over" }
 }
 
 # Write the port figures for the comparison
