@@ -288,12 +288,20 @@ changes nothing; an unmapped read returns 0.
      - RW
      - see below
      - slot 8r+i of the master table in bits [4i+2:4i] of ``TABLEr``
+   * - 0x034
+     - ``LOCK``
+     - RW
+     - 0
+     - [0] ``lock``: write 1 to set, see Configuration lock
 
 Slot owner codes: 0 to 3 client 0 to 3, 4 refresh, 5 scrub, 6 and 7 idle. The
 reset table has ten slots, 0 1 2 3 R 0 1 2 3 S, and slots 10 to 31 idle:
 ``TABLE0`` = 0x21043210, ``TABLE1`` = 0x66666653, ``TABLE2`` and ``TABLE3`` =
 0x66666666. The reset ``CONFIG`` gives a frame length of 10, ``rd_open`` = 16
 and ``rd_close`` = 33.
+
+Offsets 0x01C and 0x030 are unmapped. ``LOCK`` is added in release 1.2, and a
+block built from release 1.1 has no register at 0x034.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -303,7 +311,7 @@ and ``rd_close`` = 33.
      - meaning
    * - 0
      - ``commit_busy``
-     - a commit is in progress; ``TABLEr``, ``CONFIG`` and ``COMMIT`` writes are refused
+     - a commit is in progress. While this bit or ``LOCK`` is 1, writes to ``TABLEr``, ``CONFIG`` and ``COMMIT`` are refused
    * - 1
      - ``commit_deferred``
      - the commit waits for a client that the new table gives no slot to finish its work
@@ -345,7 +353,8 @@ slot refreshes the devices, a scrub slot serves the scrubber, and an idle
 slot does nothing.
 
 To change the table, write ``TABLE0`` to ``TABLE3`` and ``CONFIG``, then write
-``COMMIT``. While ``commit_busy`` is 1 those writes are refused. The commit is
+``COMMIT``. While ``commit_busy`` or ``LOCK`` is 1 those writes are refused.
+The commit is
 checked, and refused (``commit_refused``) unless ``frame_length`` is 8 to 32,
 the first ``frame_length`` slots hold at least one refresh slot, every
 client enabled in ``CLIENT_ENABLE`` owns at least one slot, and ``rd_open`` is
@@ -362,6 +371,30 @@ executed from the other. The read window settings ``rd_open`` and
 read slot, in half ``clk_mem`` cycles (5 ns) from the start of the slot. The
 integration notes give the calibration procedure.
 
+Configuration lock
+------------------
+
+Each client's worst-case latency follows from the active table and read
+window. When you have committed and calibrated them, write 1 to bit 0 of
+``LOCK`` to keep them. While ``LOCK`` is 1, writes to ``TABLE0`` to
+``TABLE3``, ``CONFIG`` and ``COMMIT`` are refused with ``apb_pslverr`` and
+change nothing, exactly as while ``STATUS.commit_busy`` is 1. The lock holds
+from the transfer after the one that set it, so a ``COMMIT`` written right
+after ``LOCK`` is refused.
+
+``CLIENT_ENABLE`` and ``FAULT_CLEAR`` stay writable under the lock. Clearing a
+client's ``CLIENT_ENABLE`` bit leaves its slots idle and moves no other
+client's bound, so you can still isolate a failing client. A commit already
+in progress when you set the lock completes and sets ``commit_done``.
+
+Writing 0 to ``LOCK`` completes without ``apb_pslverr`` and changes nothing, so
+only a reset clears the lock. ``presetn`` clears it, and a core reset leaves
+it. ``LOCK`` is held at 0 while ``STATUS.mem_ready`` is 0, so it clears in the
+``pclk`` cycle after ``mem_ready`` falls. A memory reset returns the active
+table and read window to their reset values, which you must commit and
+calibrate again before you set the lock again. A write of 1 while
+``mem_ready`` is 0 completes without ``apb_pslverr`` but leaves ``LOCK`` at 0.
+
 Resets
 ------
 
@@ -377,16 +410,40 @@ clocks running.
      - effect of that reset alone
    * - ``core_rst_n``
      - 8 ``clk_core`` cycles
-     - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response.
+     - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response. ``LOCK`` is kept.
    * - ``mem_rst_n``
      - 8 ``clk_mem`` cycles
-     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side is answered in full: the beats not yet delivered when the reset is asserted carry ``rsp_error``. Queued writes are dropped.
+     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side is answered in full: the beats not yet delivered when the reset is asserted carry ``rsp_error``. Queued writes are dropped. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends.
    * - ``presetn``
      - 8 ``pclk`` cycles
-     - restores the registers to their reset values. The active table and read window settings are kept and traffic continues. A commit in progress is abandoned unless it was already applied.
+     - restores the registers to their reset values, and clears ``LOCK``. The active table and read window settings are kept and traffic continues. A commit in progress is abandoned unless it was already applied.
 
 No port accepts a transfer while the logic behind it, on either clock, is in
 reset, before the link between the domains is up, or before device
 initialization ends. After ``mem_rst_n`` is released the device
 initialization takes about 201 us (200 us of stable clock, then precharge all,
 two refreshes and both mode registers).
+
+In the functional mode the assertion of ``mem_rst_n`` sets ``dram_cke`` to 0
+and ``dram_cs_n`` to 1 at once, without waiting for a ``clk_mem`` edge. ``dram_ras_n``,
+``dram_cas_n`` and ``dram_we_n`` go to 1, ``dram_ba`` and ``dram_a`` to 0,
+``dram_ck`` to 0 and ``dram_ck_n`` to 1. The pins keep these levels at every
+``clk_mem`` edge from the first edge after the assertion up to the first
+command after the release, which is a NOP with ``dram_cke`` = 1. The block
+drives that NOP at the third rising ``clk_mem`` edge after ``mem_rst_n``
+rises, because the reset synchronizer takes two edges and the command
+registers load at the next. ``dram_ck`` first rises one edge later, so the
+first ck rising edge that the devices see samples the NOP. A release within
+the setup or hold time of a ``clk_mem`` edge can take one edge more. The block
+then drives NOPs with ``dram_cke`` = 1 until the initialization commands.
+
+The initialization ends with the second mode-register command (``dram_ba`` =
+2). The first frame after it starts with slot 0 of the active table, and slot
+i of that frame drives its first command (ACT, or REF for a refresh slot)
+48 + 16 i ``clk_mem`` cycles after the ``clk_mem`` edge that drives that
+mode-register command. Slot 0 of the first frame runs only if it is a refresh
+slot, because a client or scrub slot runs only after the link has been up for
+a whole slot. A commit that is pending when the initialization ends, such as
+one written during the initialization, applies at that first frame start. The
+first frame then runs the committed table from its slot 0, with its read
+window.

@@ -688,6 +688,47 @@ the last old slot closes with the old setting. Unless it is deferred, a commit
 takes effect at most one frame plus two slots after the request reaches the
 memory side, 34 slots or 5.44 us with 32 slots.
 
+Configuration lock (release 1.2)
+--------------------------------
+
+Each client's bound follows from the active table and read window, so
+release 1.2 adds ``LOCK`` (interface, Configuration lock), with which software
+keeps a calibrated table from any later APB write. The lock is one register,
+``config_lock``, in ``dmc_apb_regs`` on ``pclk``, with the APB reset as its
+asynchronous reset. It uses the ``mem_ready`` level that the status
+synchronizer already brings into ``pclk`` for ``STATUS``, so it adds no port,
+no clock and no crossing. As a group of one register it stays on the free
+``pclk`` by the grouping rule of Clock gating.
+
+The registers decide in a transfer's setup phase whether its write is taken,
+and keep that decision for the access phase, where a refused write gets
+``apb_pslverr``. Release 1.1 refuses the busy words (``CONFIG``, ``COMMIT`` and
+``TABLE0`` to ``TABLE3``) while ``commit_busy`` is 1. Release 1.2 refuses the
+same words while ``commit_busy`` or the lock is 1, and makes ``LOCK`` itself
+writable. A locked write is therefore refused by the same path as a write
+during a commit, and the refused set is the busy set of release 1.1. A lock
+set in the access phase of one transfer is seen by the setup phase of the
+next, so a ``COMMIT`` written right after ``LOCK`` is refused. The lock does not
+enter the commit handshake, so a commit in progress when it is set completes.
+
+A write of 1 to bit 0 sets the lock, and nothing but the APB reset and a low
+``mem_ready`` clears it. While the synchronized ``mem_ready`` is 0 the lock is
+held at 0, whatever is written. A memory reset returns the active table and
+read window in ``dmc_cmd_gen`` to their reset values. A lock that outlived it
+would keep the reset table with an uncalibrated window and refuse the commit
+that restores the calibrated one, so software could recover only through an
+APB reset. ``mem_ready`` is reset only by the memory reset and stays 0 from
+its assertion until the initialization after it ends, about 201 us, far
+longer than the two ``pclk`` cycles the synchronizer needs, so ``pclk`` sees
+every memory reset. A core reset changes neither ``mem_ready`` nor the active
+table, and leaves the lock.
+
+In the layout of release 1.2 the lock's flop is clocked from the ungated
+``pclk`` net that clocks ``commit_busy``, because most ``pclk`` leaves near it
+are behind clock gates whose enables never open for it. It is the last flop of
+the scan chain that holds the APB registers' ``pclk`` flops, before that
+chain's ``scan_out`` port, so that every chain keeps one clock.
+
 Resets
 ------
 
@@ -718,10 +759,12 @@ contents are lost. The core halves of the crossings are reset with it. Every
 read that the core side accepted is answered with eight ``rsp_error`` beats,
 and queued writes are dropped. The active table and the read window settings
 are reset to their reset values, so software must commit the calibrated
-settings again after a memory reset.
+settings again after a memory reset. ``LOCK`` clears with ``mem_ready``, so that
+this commit is taken.
 
-An APB reset restores the registers. The active table and read window are
-kept and traffic continues. A commit that was not yet applied is dropped.
+An APB reset restores the registers and clears ``LOCK``. The active table and
+read window are kept and traffic continues. A commit that was not yet applied
+is dropped.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -1023,6 +1066,91 @@ rail, within the LEF's DC current density limits. The 3% is the block's own
 share, and the drop in the SoC's grid up to its TopMetal2 straps comes on top
 of it.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 adds spare cells to the layout, so that the next fix can be made
+in metal alone with the placement and every other cell kept. They stand in
+clusters, and every cluster holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kit cell
+     - per cluster
+   * - two-input NAND
+     - ``sg13g2_nand2_1``
+     - 2
+   * - two-input NOR
+     - ``sg13g2_nor2_1``
+     - 1
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 1
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+   * - two-input mux
+     - ``sg13g2_mux2_1``
+     - 1
+   * - AOI (a21oi)
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - resettable scan flop, the flop of the scan chains
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - tie-low, on every input of the cluster
+     - ``sg13g2_tielo``
+     - 1
+
+One tie-low cell drives every input of its cluster's spare cells, clock and
+reset pins included, and every output is left open. The flop's reset is
+active low, so the flop sits in reset with its output at 0 and its clock
+still. It adds no clock load and no unknown state, and it is in no scan
+chain. A fix that uses it moves its clock and reset pins to real nets with
+its data. The cells and the tie net are marked ``dont_touch``, so that repair
+and buffering leave them alone. The cells are named
+``spare_<cluster>_<kind><n>``, the tie cell ``spare_<cluster>_tie`` and its net
+``spare_<cluster>_low``.
+
+The clusters take free sites only. The layout step removes the fillers, keeps
+every cell of the start database where it is, and places each cluster's cells,
+largest first, on the free sites nearest its grid point. A cluster keeps to
+the fence that holds its grid point, or stays outside every fence, so that
+detailed placement finds each cell legal.
+
+The grid points stand on a regular grid over the core, with the first and
+last rows half the lane band (50 um) inside the core's bottom and top edges,
+so that the lowest row falls in the lane and command fences. A point over an
+SRAM moves to the nearest row of cells. On the core of 1,917.12 x 1,190.70 um,
+8 columns are 239.6 um apart and 5 rows 272.7 um apart, so before any point
+moves no point of the core is more than half a grid cell's diagonal, 181.5 um,
+from a cluster. The layout step measures the distance from every point of the
+standard-cell rows, at a 10 um step, to the nearest placed cluster, and stops
+if it exceeds 200 um.
+
+.. list-table:: Spare cells of release 1.2
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - grid
+     - 8 by 5 points
+   * - clusters
+     - about 39
+   * - spare cells
+     - about 312, 8 per cluster, about 0.8% of the placed cells
+   * - tie cells
+     - one per cluster
+   * - farthest point of the standard-cell area from a cluster
+     - at most 200 um
+
+The placed-cell goal of release 1.2 is 38,500 cells with the spares and their
+ties, and 38,000 without them, as in release 1.1. The run record of release
+1.2 gives the final figures and the map of the clusters, and the layout
+picture marks each cluster.
+
 Verification plan
 -----------------
 
@@ -1031,6 +1159,11 @@ model and checks every response against it, with a DDR device model that
 checks the -6 timings, the refresh count and every command. Every run checks
 ``fault_skip`` and the RTL assertions (command registers change only where ck
 falls, every executed write has its four entries at the decision).
+
+The testbench of the sources stays equal to the locked testbench. The runs
+added in release 1.2 are part of the release's patch, which make applies to a
+copy of the sources, and they run in the bench of the release 1.2 sign-off
+configuration on that copy.
 
 .. list-table::
    :header-rows: 1
@@ -1052,7 +1185,7 @@ falls, every executed write has its four entries at the decision).
    * - ``test=reset_core``
      - a core reset alone in mid-traffic, and an access in the first cycle after it ends
    * - ``test=reset_mem``
-     - a memory reset alone in the same way
+     - a memory reset alone in the same way. From release 1.2 also ``dram_cke`` and ``dram_cs_n`` at every ``clk_mem`` edge from the assertion to the first command after the release, and the first slot after initialization and its distance from the last initialization command, with and without a commit pending at the end of initialization
    * - ``test=reset_apb``
      - an APB reset alone in the same way, with a calibrated window that the reset values would fail
    * - ``test=reset_min``
@@ -1061,6 +1194,8 @@ falls, every executed write has its four entries at the decision).
      - every register, reset values, refused transfers
    * - ``test=scrub``
      - the scrub walk and its write-backs
+   * - ``test=lock`` (release 1.2)
+     - the configuration lock: refused writes with ``apb_pslverr`` and every refused register unchanged, ``CLIENT_ENABLE`` and ``FAULT_CLEAR`` still written, a commit requested before the lock completes, the clear by ``presetn`` and by a memory reset and none by a core reset, lock and commit written back to back, reads of ``LOCK`` and of 0x01C and 0x030
 
 The protocol models run with ``make model`` outside CI. The message model
 holds announcements, descriptors, write data, returns, pending write-backs,
@@ -1122,22 +1257,22 @@ change, because each draw numbers its mutants afresh.
      - equivalent
      - ``fill_mixed`` is read only in ``final_mixed``, and only when ``beat_first`` is 0. The first registered beat of every burst has ``beat_index`` = 0, because ``fill_beat`` is reset to 0 and set to 0 by every write request, and ``wr_ready`` needs an accepted write request. That beat writes ``fill_mixed``, so its reset value is never read.
    * - ``dmc_cmd_gen.v`` line 318: ``ann_valid`` without its reset, and ``ann_valid`` stuck at 1
-     - open in the interface
+     - open in the interface of release 1.1, checked by ``test=reset_mem`` from release 1.2
      - After a memory reset (or from power-up) ``ann_valid`` is 1 instead of 0 until the first announcement, and from then on it is 1 in the design too. ``frame_wrap`` is then 0 at the first announcement, so it announces slot 1 of the reset table instead of slot 0. The frame runs one slot earlier against the end of initialization (the first REF of the frame comes one slot sooner after EMRS), and a commit already pending then applies after that short first frame instead of at once. The interface fixes neither the frame phase against the initialization nor the frame start at which a commit pending at the end of initialization applies. The short frame cannot be told from a full frame whose slot 0 (client 0) was announced idle because the link was not yet up, and the reference model accepts every frame phase at the first slot after initialization. Refresh spacing, one burst per slot and the latency bounds hold for both, and a commit still takes effect at a frame start.
    * - ``dmc_cmd_gen.v`` line 512: ``dram_cs_n`` stuck at 0
-     - open in the interface, and no device sees it
-     - The design drives ``dram_cs_n`` = 1 only from the assertion of the memory reset to the first ``clk_mem`` edge after the reset synchronizer releases it, which loads a NOP (``dram_cs_n`` = 0) together with ``dram_cke`` = 1. The same reset holds ck at 0, and ck first rises one edge later, so no ck rising edge samples ``dram_cs_n`` while the two differ, and ``dram_cke`` is 0 throughout. The interface defines the command pins only at ck rising edges and gives no level during reset.
-
-Checks of two things that the interface does not define would catch the
-last three: the frame phase after initialization, and the level of
-``dram_cs_n`` during a memory reset. If the interface comes to define either,
-add its check to ``test=reset_mem``.
+     - open in the interface of release 1.1, and no device sees it. Checked by ``test=reset_mem`` from release 1.2
+     - The design drives ``dram_cs_n`` = 1 only from the assertion of the memory reset to the first ``clk_mem`` edge after the reset synchronizer releases it, which loads a NOP (``dram_cs_n`` = 0) together with ``dram_cke`` = 1. The same reset holds ck at 0, and ck first rises one edge later, so no ck rising edge samples ``dram_cs_n`` while the two differ, and ``dram_cke`` is 0 throughout. The interface of release 1.1 defines the command pins only at ck rising edges and gives no level during reset.
    * - release 1.1, ``dmc_cmd_gen.v`` line 722: ``~rst_n`` stuck at 1 in the gate enable ``commit_take | ~rst_n`` of a pending-table slice, so that the gate is always open
-     - not equivalent; open
-     - With the gate always open the slice copies the master table in every ``clk_mem`` cycle instead of once at ``commit_take``, so a TABLE write made after a commit request and before its application would reach the pending copy, and the copy would sample a ``pclk`` register without its handshake. The runs never write a table word while a commit is outstanding, so none tells the mutant apart. It was seen in the CI mutant run of the merged gated RTL (90% and 80% caught, above the bars). The testbench is locked for release 1.1, so no run was added: this is a listed weakness, to be answered by a run that writes TABLE during a pending commit.
+     - not equivalent; open in release 1.1, caught by ``test=reset_apb_sweep`` from release 1.2
+     - With the gate always open the slice copies the master table in every ``clk_mem`` cycle instead of once at ``commit_take``, so the copy samples a ``pclk`` register without its handshake. A TABLE write cannot show this, because TABLE writes are refused from a commit's request to its acknowledge, so the master table holds still while the commit is pending. An APB reset can. It returns the master table to its reset value and drops the request, which the command generator sees two ``clk_mem`` edges later through its synchronizer. The mutant's slice then holds the reset table's bits while the design's holds the committed ones, and the two differ only if the frame-start load of the pending commit falls before the dropped request is seen, that is when ``presetn`` falls in the ``clk_mem`` cycle before the frame-start load. The frame start then loads the committed table in the design and a mixture with the reset table in the mutant. It was seen in the CI mutant run of the merged gated RTL (90% and 80% caught, above the bars). The testbench is locked for release 1.1, so no run was added there. Release 1.2 adds ``test=reset_apb_sweep``, which steps ``presetn`` over 20 ``clk_mem`` cycles, from the start of the last slot before the load of a pending commit to four cycles after it, and checks the table that runs after each step. On the design the commit is dropped up to step 13 and applied from step 14 on. The mutant fails at step 14, where ``presetn`` falls two ``clk_mem`` cycles before the load, because the open gate copies the reset master table into the pending table while the synchronized request is still up, so the reset table's slots run with the committed frame length.
    * - release 1.1, ``dmc_rdata_path.v`` line 63: ``~head_present`` stuck at 0 in ``tags_empty``, so that a read entry that finds no tag is never dropped as such
-     - not shown equivalent; open
-     - The two differ only when a read entry leaves the read crossing while no tag is outstanding and the link is up: a return whose tag has already expired (six slots late) or a burst that no read planned. The design drops it at once. The mutant holds it, and the entries behind it, until the next tag is loaded, and drops it then as older; if that tag is 32 or more sequence numbers later, the held entry reads as newer, and the good read of that tag is answered as failed. Returns come only inside the read window of a planned read, so the case needs a fault in the channel. None of the runs makes one with no tag left, and the testbench is locked for release 1.1: this is a listed weakness, to be answered by a run with a late return after its tag has expired on an otherwise idle channel. The mutant was first drawn in the whole sign-off run of release 1.1 (record r09).
+     - not shown equivalent; open. ``test=late_return`` of release 1.2 does not catch it
+     - The two differ only when a read entry leaves the read crossing while no tag is outstanding and the link is up: a return whose tag has already expired (six slots late) or a burst that no read planned. The design drops it at once. The mutant holds it, and the entries behind it, until the next tag is loaded, and drops it then as older; if that tag is 32 or more sequence numbers later, the held entry reads as newer, and the good read of that tag is answered as failed. The device model cannot make such a return, because the SoC holds the strobes low outside ``dram_rd_en``, which closes at most 215 ns into the slot (``rd_close`` at most 43), while a tag expires only six slots (960 ns) after its read. The case therefore needs a fault in the SoC's strobe gate. None of the runs makes one, and the testbench is locked for release 1.1, so this stayed a listed weakness. The mutant was first drawn in the whole sign-off run of release 1.1 (record r09). Release 1.2 adds ``test=late_return``, which forces strobes and data past the SoC's gate after every tag has expired, as a SoC fault on an otherwise idle channel, then makes a read 40 slots later and checks that it is answered correctly. It passes on the mutant too. The read alignment passes lane entries on only at a read-done, which only an executed read gives, and that read's tag was pushed at its announcement two slots earlier and expires only six slots later. The stray burst is therefore counted into the next read's lanes, which fails its framing check and is answered with ``rsp_error`` under its own tag, and no entry reaches the read data path without a tag. A build of the release 1.1 RTL that reports any entry leaving the read crossing with no tag outstanding while the link is up reported none in all 15 runs. That is evidence, not a proof, that the mutant is equivalent at the ports. A test that forces an entry into the read crossing itself would reach the case, and none is written, so the survivor stays listed.
+
+Release 1.2's interface defines the frame phase after initialization and the
+command pins during a memory reset (interface, Resets), and ``test=reset_mem``
+checks both, so the three survivors that were open in the interface are
+answered by that run from release 1.2 on.
 
 RTL freeze record
 -----------------
