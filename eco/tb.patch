@@ -290,7 +290,7 @@ diff -ruN a/tb/dmc_reference_model.sv b/tb/dmc_reference_model.sv
 diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 --- a/tb/hornblende_dmc_tb.sv
 +++ b/tb/hornblende_dmc_tb.sv
-@@ -410,6 +410,195 @@
+@@ -410,6 +410,193 @@
    end
  
    // ------------------------------------------------------------------
@@ -468,12 +468,10 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +                             slot >= phase_next_refresh ? ", after the missing REF" : ""));
 +              phase_state = PHASE_DONE;
 +            end
-+            else begin
-+              if (refresh) begin
-+                progress($sformatf("first frame after initialization: REF of slot %0d, %0d clk_mem cycles after the last mode-register command",
-+                                   slot, distance));
-+                phase_next_refresh = first_refresh_from(phase_table, slot + 1);
-+              end
++            else if (refresh) begin
++              progress($sformatf("first frame after initialization: REF of slot %0d, %0d clk_mem cycles after the last mode-register command",
++                                 slot, distance));
++              phase_next_refresh = first_refresh_from(phase_table, slot + 1);
 +            end
 +          end
 +        default: ;
@@ -486,7 +484,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
    // After a reset: no ACT from the end of the slots already decided until the ports accept again
  
    bit quiet_active;
-@@ -451,6 +640,18 @@
+@@ -451,6 +638,18 @@
    // ------------------------------------------------------------------
    // Registers
  
@@ -505,7 +503,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
    task automatic reg_read(bit [11:0] addr, output bit [31:0] data, output bit error);
      u_apb.transfer(1'b0, addr, 32'h0, data, error);
    endtask
-@@ -1269,8 +1470,15 @@
+@@ -1269,8 +1468,15 @@
    endtask
  
    task automatic test_reset_mem();
@@ -521,7 +519,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
      start_traffic(100000, 40, 30, 15, 1'b0);
      #(15000.0);
  
-@@ -1282,8 +1490,46 @@
+@@ -1282,8 +1488,46 @@
      wait_ready();
      expect_resumed(2000.0, "memory reset");
      #(15000.0);
@@ -568,7 +566,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
      expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
    endtask
  
-@@ -1516,6 +1762,309 @@
+@@ -1516,6 +1760,304 @@
      expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
    endtask
  
@@ -604,7 +602,6 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +
 +  task automatic test_lock();
 +    slot_table first;
-+    slot_table second;
 +    slot_table refused;
 +    bit [31:0] status;
 +    bit [31:0] status_before;
@@ -815,8 +812,6 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +  endtask
 +
 +  // Drive one burst past the SoC's strobe gate, as a fault of the SoC would
-+  int stray_bursts;
-+
 +  task automatic stray_burst(bit [7:0][71:0] words);
 +    bit [8:0] strobe_level;
 +    strobe_level = 9'h000;
@@ -832,7 +827,6 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    #(5.0);
 +    release dram_dqs_rd;
 +    release dram_dq_in;
-+    stray_bursts++;
 +  endtask
 +
 +  // Stray return with no tag left
@@ -842,7 +836,6 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    power_up(default_phase);
 +    wait_ready();
 +    base = region_addr(2, 'h240);
-+    stray_bursts = 0;
 +
 +    progress("write and read one burst, so that a tag has been used and retired");
 +    send_full(2, base);
@@ -878,7 +871,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
    // ------------------------------------------------------------------
    // Main
  
-@@ -1590,6 +2139,9 @@
+@@ -1590,6 +2132,9 @@
        "reset_min": test_reset_min();
        "apb": test_apb();
        "scrub": test_scrub();
