@@ -1,15 +1,3 @@
-diff -ruN a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk
-+++ b/tb/bench.mk
-@@ -4,7 +4,7 @@
- BENCH_TOP := hornblende_dmc_tb
- BENCH_FILES := tb/dmc_bench_pkg.sv tb/dmc_reference_model.sv tb/ddr_device_model.sv \
- 	tb/dmc_client_driver.sv tb/dmc_apb_driver.sv tb/hornblende_dmc_tb.sv
--BENCH_RUNS := workload ecc collide rmw strobe commit reset_core reset_mem reset_apb reset_min apb scrub
-+BENCH_RUNS := workload ecc collide rmw strobe commit reset_core reset_mem reset_apb reset_min apb scrub lock reset_apb_sweep late_return
- BENCH_PERIOD_NS := 7.142
- BENCH_SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
- 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 diff -ruN a/tb/dmc_apb_driver.sv b/tb/dmc_apb_driver.sv
 --- a/tb/dmc_apb_driver.sv
 +++ b/tb/dmc_apb_driver.sv
@@ -503,7 +491,17 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
    task automatic reg_read(bit [11:0] addr, output bit [31:0] data, output bit error);
      u_apb.transfer(1'b0, addr, 32'h0, data, error);
    endtask
-@@ -1269,8 +1468,15 @@
+@@ -1102,6 +1301,9 @@
+       wait_drained(60000.0);
+       expect_status(32'hF00, 32'h000, $sformatf("no fault at strobe phase %0.1f ns", phases[i]));
+     end
++
++    // Run the late return after the strobe checks
++    late_return();
+   endtask
+ 
+   task automatic test_commit();
+@@ -1269,8 +1471,15 @@
    endtask
  
    task automatic test_reset_mem();
@@ -519,7 +517,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
      start_traffic(100000, 40, 30, 15, 1'b0);
      #(15000.0);
  
-@@ -1282,8 +1488,46 @@
+@@ -1282,8 +1491,46 @@
      wait_ready();
      expect_resumed(2000.0, "memory reset");
      #(15000.0);
@@ -566,7 +564,27 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
      expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
    endtask
  
-@@ -1516,6 +1760,304 @@
+@@ -1312,6 +1559,9 @@
+     stop_traffic = 1'b1;
+     wait_drained(60000.0);
+     expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
++
++    // Run the APB reset sweep after the reset checks
++    reset_apb_sweep();
+   endtask
+ 
+   task automatic test_reset_min();
+@@ -1454,6 +1704,9 @@
+     start_traffic(16, 50, 30, 10, 1'b0);
+     wait_drained(40000.0);
+     expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
++
++    // Run the configuration lock checks after the register checks
++    lock_checks();
+   endtask
+ 
+   task automatic test_scrub();
+@@ -1516,6 +1769,307 @@
      expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
    endtask
  
@@ -600,7 +618,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    return {10'h0, 6'(close), 2'h0, 6'(open), 2'h0, 6'(length)};
 +  endfunction
 +
-+  task automatic test_lock();
++  task automatic lock_checks();
 +    slot_table first;
 +    slot_table refused;
 +    bit [31:0] status;
@@ -610,11 +628,9 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    bit [21:0] base;
 +    longint accepted_before;
 +    realtime limit;
-+    power_up(default_phase);
-+    wait_ready();
 +    base = region_addr(0, 'h380);
 +
-+    progress("LOCK after reset, writes of 0, the unmapped neighbours");
++    progress("configuration lock: LOCK after reset, writes of 0, the unmapped neighbours");
 +    expect_lock(1'b0, "after reset");
 +    expect_write(REG_LOCK, 32'hFFFF_FFFE, 1'b0, "LOCK with bit 0 clear");
 +    expect_lock(1'b0, "after a write of 0");
@@ -755,7 +771,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +  endtask
 +
 +  // Step an APB reset over the clk_mem cycles before a pending commit is loaded
-+  task automatic test_reset_apb_sweep();
++  task automatic reset_apb_sweep();
 +    slot_table tables [2];
 +    slot_table running;
 +    slot_table next_table;
@@ -764,8 +780,10 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    realtime frame_start;
 +    realtime target;
 +    bit error;
-+    power_up(default_phase);
-+    wait_ready();
++
++    // Return to a strobe phase that the reset read window suits, since every APB reset restores it
++    progress("APB reset sweep before the load of a pending commit");
++    calibrate(10.0);
 +    tables[0] = make_table("R 0 1 2 3 S 0 1");
 +    tables[1] = make_table("0 1 2 3 S 0 R 1");
 +    commit(tables[0], RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
@@ -830,13 +848,15 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +  endtask
 +
 +  // Stray return with no tag left
-+  task automatic test_late_return();
++  task automatic late_return();
 +    bit [21:0] base;
 +    bit [7:0][71:0] words;
-+    power_up(default_phase);
-+    wait_ready();
++    int responses_before;
 +    base = region_addr(2, 'h240);
 +
++    progress("late return: back to the reset read window");
++    calibrate(10.0);
++    responses_before = model.response_count[2];
 +    progress("write and read one burst, so that a tag has been used and retired");
 +    send_full(2, base);
 +    wait_drained(20000.0);
@@ -863,35 +883,12 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +      expect_status(32'h200, 32'h200, "fault_framing after the stray burst");
 +      clear_faults();
 +    end
-+    if (model.response_count[2] != 4)
-+      fail($sformatf("client2 was answered %0d times, expected 4", model.response_count[2]));
++    if (model.response_count[2] - responses_before != 4)
++      fail($sformatf("client2 was answered %0d times in the late return part, expected 4",
++                     model.response_count[2] - responses_before));
 +    expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
 +  endtask
 +
    // ------------------------------------------------------------------
    // Main
  
-@@ -1590,6 +2132,9 @@
-       "reset_min": test_reset_min();
-       "apb": test_apb();
-       "scrub": test_scrub();
-+      "lock": test_lock();
-+      "reset_apb_sweep": test_reset_apb_sweep();
-+      "late_return": test_late_return();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
- 
---- a/design.json
-+++ b/design.json
-@@ -86,7 +86,10 @@
-       "+test=reset_apb",
-       "+test=reset_min",
-       "+test=apb",
--      "+test=scrub"
-+      "+test=scrub",
-+      "+test=lock",
-+      "+test=reset_apb_sweep",
-+      "+test=late_return"
-     ]
-   },
-   "spec": "doc/specification.rst",

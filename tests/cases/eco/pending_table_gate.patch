@@ -1,6 +1,6 @@
 Deliberate test fault: the clock gate of each pending-table slice in the command generator is
 always open, so the pending copy follows the APB master table in every clk_mem cycle.
-test=reset_apb_sweep must fail on it.
+test=reset_apb must fail on it, in its APB reset sweep.
 
 --- a/rtl/dmc_cmd_gen.v
 +++ b/rtl/dmc_cmd_gen.v

@@ -1,7 +1,7 @@
 Deliberate test fault: tags_empty in the read data path never sees an empty tag FIFO, so a
-read entry that finds no tag is held instead of dropped. test=late_return is the run aimed at it,
-and it does not fail on it: the read alignment passes entries on only at a read-done, so a stray
-burst never reaches the read data path as an entry of its own.
+read entry that finds no tag is held instead of dropped. The late return part of test=strobe is
+aimed at it, and that run does not fail on it: the read alignment passes entries on only at a
+read-done, so a stray burst never reaches the read data path as an entry of its own.
 
 --- a/rtl/dmc_rdata_path.v
 +++ b/rtl/dmc_rdata_path.v
