@@ -278,28 +278,28 @@ which cases 13 to 17 belong to the power and area recovery plan of release
      - high
      - ``tb/`` stays equal to the locked testbench. Every RTL and test change of release 1.2 is a patch in ``eco/`` that make applies to a copy of the sources in the build folder, and runs under the ECO's sign-off configuration. The functional ECO's files do not match ``eco/*.tcl``.
      - the start database check (1.1 rebuilt, its final DEF against the checksum of run r09's final DEF), ``signoff lock``
-     - Outcome to be stated after the release 1.2 runs.
+     - Run r11: the rebuilt start's final DEF equalled run r09's digest (``make eco-start-check``), and the check failed on a DEF with one cell moved by a site (``make eco-start-check-selftest``). The ECO's scripts are ``flow/functional_eco.tcl`` and ``flow/spares.tcl``, and ``signoff lock`` passed.
    * - 19
      - ``LOCK`` at 0x01C. ``test=apb`` writes 0xFFFFFFFF to 0x01C, 0x030, 0x100 and 0xFFC and expects ``apb_pslverr``, so on the patched RTL the write to 0x01C is taken without it and the run fails.
      - high
      - ``LOCK`` sits at 0x034, and 0x01C and 0x030 stay unmapped.
-     - ``test=lock``'s reads of 0x01C and 0x030, ``test=apb`` in the ECO configuration's bench
-     - Outcome to be stated after the release 1.2 runs.
+     - the lock part of ``test=apb``, with its reads of 0x01C and 0x030, in the ECO configuration's bench
+     - The lock part of ``test=apb`` reads 0 at 0x01C and 0x030 and gets ``apb_pslverr`` on writes there, and ``test=apb`` passes in the ECO configuration's bench (run r11). The three new tests run inside existing runs, because the sign-off command allows twelve runs at most.
    * - 20
      - Tests 4 and 5 as first written. Test 4 wrote TABLE during a pending commit, but TABLE writes are refused from a commit's request to its acknowledge, so it could not tell the pending-table gate mutant apart. Test 5 relied on the device model's strobes, which the SoC's gate cuts off when ``dram_rd_en`` closes, at most 215 ns into the slot, long before a tag expires six slots after its read.
      - medium
      - Test 4 sweeps ``presetn`` over every ``clk_mem`` cycle of the last slot before the frame start of a pending commit, and the specification's reason for that survivor is corrected. Test 5 forces strobes and data past the SoC's gate after the tag has expired, as a SoC fault on an otherwise idle channel, then makes a read at least 32 sequence numbers later and checks that it is answered correctly.
      - each test applied to its mutant by hand, the mutant bars of the ECO configuration
-     - Outcome to be stated after the release 1.2 runs.
+     - The sweep in ``test=reset_apb`` fails on its mutant at step 14, ``presetn`` two ``clk_mem`` cycles before the load. The late return in ``test=strobe`` passes on the ``tags_empty`` mutant, so that survivor stays open and the miss stands in the pending list (specification, Mutants judged equivalent).
    * - 21
      - The clock leaf and chain of the new flop. Most ``pclk`` leaves near the APB registers are behind clock gates whose enables would never open for it, so on such a leaf the lock is never set or cleared. The nearest scan chain is a ``clk_core`` chain, and a chain with two clocks breaks the rule that every chain keeps one clock.
      - medium
      - The flop is clocked from the ungated ``pclk`` net that clocks ``commit_busy``, and it is the last flop of the chain that holds the APB registers' ``pclk`` flops, before that chain's ``scan_out`` port. The scan shift check's chain lengths follow.
      - ``equiv``, the floorplan and scan checks and the scan shift simulation on the ECO database
-     - Outcome to be stated after the release 1.2 runs.
+     - The lock register is clocked from ``clknet_leaf_20_pclk`` and stitched after ``u_apb_regs.u_sync_status.stage2_q[5]``, ahead of the two buffers that carry chain 10 to its port. ``equiv`` and ``rtl`` passed, and the scan shift check passed with chain 10 at 197 registers (run r11).
    * - 22
      - Removed start cells under ``[frozen]``. The placement item of the frozen check counts a removed start cell, and a plan that copies the new fan-in cones and sweeps the old gates removes start cells that no ``except`` entry names.
      - medium
      - The ECO patches the routed database in place where it can (the new flop, a term in the refusal, the bit in the read mux), so that it removes no start cell. The ECO script lists any start cell it does remove under ``except``, with its reason.
      - the ECO configuration's sign-off run of ``frozen``, with its ``cells_removed`` figure
-     - Outcome to be stated after the release 1.2 runs.
+     - The frozen check passed with ``cells_removed`` 0 and ``cells_moved`` 0, and its ``except`` names only the ECO's cells and the spares (run r11).

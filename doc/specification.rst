@@ -1100,19 +1100,20 @@ clusters, and every cluster holds the same cells:
    * - resettable scan flop, the flop of the scan chains
      - ``sg13g2_sdfrbpq_1``
      - 1
-   * - tie-low, on every input of the cluster
+   * - tie-low, on the inputs of the cluster, at most 8 pins each
      - ``sg13g2_tielo``
-     - 1
+     - 3
 
-One tie-low cell drives every input of its cluster's spare cells, clock and
-reset pins included, and every output is left open. The flop's reset is
-active low, so the flop sits in reset with its output at 0 and its clock
-still. It adds no clock load and no unknown state, and it is in no scan
-chain. A fix that uses it moves its clock and reset pins to real nets with
-its data. The cells and the tie net are marked ``dont_touch``, so that repair
-and buffering leave them alone. The cells are named
-``spare_<cluster>_<kind><n>``, the tie cell ``spare_<cluster>_tie`` and its net
-``spare_<cluster>_low``.
+Three tie-low cells drive the 19 inputs of their cluster's spare cells, clock
+and reset pins included, at most eight pins each, which is the fanout limit
+that the shared ties of the flow keep. Every output is left open. The flop's
+reset is active low, so the flop sits in reset with its output at 0 and its
+clock still. It adds no clock load and no unknown state, and it is in no scan
+chain. A fix that uses it moves its clock and reset pins to real nets with its
+data. The cells and the tie nets are marked ``dont_touch``, so that repair and
+buffering leave them alone. The cells are named ``spare_<cluster>_<kind><n>``,
+the tie cells ``spare_<cluster>_tie<n>`` and their nets
+``spare_<cluster>_low<n>``.
 
 The clusters take free sites only. The layout step removes the fillers, keeps
 every cell of the start database where it is, and places each cluster's cells,
@@ -1138,18 +1139,20 @@ if it exceeds 200 um.
    * - grid
      - 8 by 5 points
    * - clusters
-     - about 39
+     - 40, of which 9 stand in fences (lanes 0, 1, 3, 4, 6, 7 and 8, the command fence and the command logic region)
    * - spare cells
-     - about 312, 8 per cluster, about 0.8% of the placed cells
+     - 320, 8 per cluster, 0.84% of the placed cells
    * - tie cells
-     - one per cluster
-   * - farthest point of the standard-cell area from a cluster
-     - at most 200 um
+     - 120, 3 per cluster
+   * - farthest point of the standard-cell rows from a cluster
+     - 191 um, at (10.1, 481.3) um in the strip left of the SRAM columns (limit 200 um)
+   * - widest cluster
+     - 43 um from its centre to its farthest cell, in the command logic region
 
 The placed-cell goal of release 1.2 is 38,500 cells with the spares and their
-ties, and 38,000 without them, as in release 1.1. The run record of release
-1.2 gives the final figures and the map of the clusters, and the layout
-picture marks each cluster.
+ties, and 38,000 without them, as in release 1.1. The layout picture marks
+each cluster, and the ECO stage writes their map (``spares.csv`` in its build
+folder, with each cluster's centre, fence and spread).
 
 Verification plan
 -----------------
@@ -1179,7 +1182,7 @@ configuration on that copy.
    * - ``test=rmw``
      - the write-back deadline with a client owning k, k + 2 and k + 3, fully strobed beats over uncorrectable old data
    * - ``test=strobe``
-     - a dropped strobe edge on lane 8 and on lane 3, a glitch at the window close, an extra first entry, a strobe phase sweep of 0 to 20 ns
+     - a dropped strobe edge on lane 8 and on lane 3, a glitch at the window close, an extra first entry, a strobe phase sweep of 0 to 20 ns. From release 1.2 then a stray burst forced past the SoC's strobe gate after every tag has expired, on an otherwise idle channel, and a read 40 slots later
    * - ``test=commit``
      - commits in mid-traffic between tables that differ in slots 0 and 1 and from 32 to 8 slots, refused and deferred commits, RMW then disable
    * - ``test=reset_core``
@@ -1187,15 +1190,13 @@ configuration on that copy.
    * - ``test=reset_mem``
      - a memory reset alone in the same way. From release 1.2 also ``dram_cke`` and ``dram_cs_n`` at every ``clk_mem`` edge from the assertion to the first command after the release, and the first slot after initialization and its distance from the last initialization command, with and without a commit pending at the end of initialization
    * - ``test=reset_apb``
-     - an APB reset alone in the same way, with a calibrated window that the reset values would fail
+     - an APB reset alone in the same way, with a calibrated window that the reset values would fail. From release 1.2 then an APB reset stepped over every ``clk_mem`` cycle of the last slot before the load of a pending commit, with the table that runs after each step
    * - ``test=reset_min``
      - each reset at its minimum length, alone and together, from a random start state and at each cycle of a transfer between clocks
    * - ``test=apb``
-     - every register, reset values, refused transfers
+     - every register, reset values, refused transfers. From release 1.2 then the configuration lock: refused writes with ``apb_pslverr`` and every refused register unchanged, ``CLIENT_ENABLE`` and ``FAULT_CLEAR`` still written, a commit requested before the lock completes, the clear by ``presetn`` and by a memory reset and none by a core reset, lock and commit written back to back, reads of ``LOCK`` and of 0x01C and 0x030
    * - ``test=scrub``
      - the scrub walk and its write-backs
-   * - ``test=lock`` (release 1.2)
-     - the configuration lock: refused writes with ``apb_pslverr`` and every refused register unchanged, ``CLIENT_ENABLE`` and ``FAULT_CLEAR`` still written, a commit requested before the lock completes, the clear by ``presetn`` and by a memory reset and none by a core reset, lock and commit written back to back, reads of ``LOCK`` and of 0x01C and 0x030
 
 The protocol models run with ``make model`` outside CI. The message model
 holds announcements, descriptors, write data, returns, pending write-backs,
@@ -1263,11 +1264,11 @@ change, because each draw numbers its mutants afresh.
      - open in the interface of release 1.1, and no device sees it. Checked by ``test=reset_mem`` from release 1.2
      - The design drives ``dram_cs_n`` = 1 only from the assertion of the memory reset to the first ``clk_mem`` edge after the reset synchronizer releases it, which loads a NOP (``dram_cs_n`` = 0) together with ``dram_cke`` = 1. The same reset holds ck at 0, and ck first rises one edge later, so no ck rising edge samples ``dram_cs_n`` while the two differ, and ``dram_cke`` is 0 throughout. The interface of release 1.1 defines the command pins only at ck rising edges and gives no level during reset.
    * - release 1.1, ``dmc_cmd_gen.v`` line 722: ``~rst_n`` stuck at 1 in the gate enable ``commit_take | ~rst_n`` of a pending-table slice, so that the gate is always open
-     - not equivalent; open in release 1.1, caught by ``test=reset_apb_sweep`` from release 1.2
-     - With the gate always open the slice copies the master table in every ``clk_mem`` cycle instead of once at ``commit_take``, so the copy samples a ``pclk`` register without its handshake. A TABLE write cannot show this, because TABLE writes are refused from a commit's request to its acknowledge, so the master table holds still while the commit is pending. An APB reset can. It returns the master table to its reset value and drops the request, which the command generator sees two ``clk_mem`` edges later through its synchronizer. The mutant's slice then holds the reset table's bits while the design's holds the committed ones, and the two differ only if the frame-start load of the pending commit falls before the dropped request is seen, that is when ``presetn`` falls in the ``clk_mem`` cycle before the frame-start load. The frame start then loads the committed table in the design and a mixture with the reset table in the mutant. It was seen in the CI mutant run of the merged gated RTL (90% and 80% caught, above the bars). The testbench is locked for release 1.1, so no run was added there. Release 1.2 adds ``test=reset_apb_sweep``, which steps ``presetn`` over 20 ``clk_mem`` cycles, from the start of the last slot before the load of a pending commit to four cycles after it, and checks the table that runs after each step. On the design the commit is dropped up to step 13 and applied from step 14 on. The mutant fails at step 14, where ``presetn`` falls two ``clk_mem`` cycles before the load, because the open gate copies the reset master table into the pending table while the synchronized request is still up, so the reset table's slots run with the committed frame length.
+     - not equivalent; open in release 1.1, caught by ``test=reset_apb`` from release 1.2
+     - With the gate always open the slice copies the master table in every ``clk_mem`` cycle instead of once at ``commit_take``, so the copy samples a ``pclk`` register without its handshake. A TABLE write cannot show this, because TABLE writes are refused from a commit's request to its acknowledge, so the master table holds still while the commit is pending. An APB reset can. It returns the master table to its reset value and drops the request, which the command generator sees two ``clk_mem`` edges later through its synchronizer. The mutant's slice then holds the reset table's bits while the design's holds the committed ones, and the two differ only if the frame-start load of the pending commit falls before the dropped request is seen, that is when ``presetn`` falls in the ``clk_mem`` cycle before the frame-start load. The frame start then loads the committed table in the design and a mixture with the reset table in the mutant. It was seen in the CI mutant run of the merged gated RTL (90% and 80% caught, above the bars). The testbench is locked for release 1.1, so no run was added there. Release 1.2 extends ``test=reset_apb`` with a sweep that steps ``presetn`` over 20 ``clk_mem`` cycles, from the start of the last slot before the load of a pending commit to four cycles after it, and checks the table that runs after each step. On the design the commit is dropped up to step 13 and applied from step 14 on. The mutant fails at step 14, where ``presetn`` falls two ``clk_mem`` cycles before the load, because the open gate copies the reset master table into the pending table while the synchronized request is still up, so the reset table's slots run with the committed frame length.
    * - release 1.1, ``dmc_rdata_path.v`` line 63: ``~head_present`` stuck at 0 in ``tags_empty``, so that a read entry that finds no tag is never dropped as such
-     - not shown equivalent; open. ``test=late_return`` of release 1.2 does not catch it
-     - The two differ only when a read entry leaves the read crossing while no tag is outstanding and the link is up: a return whose tag has already expired (six slots late) or a burst that no read planned. The design drops it at once. The mutant holds it, and the entries behind it, until the next tag is loaded, and drops it then as older; if that tag is 32 or more sequence numbers later, the held entry reads as newer, and the good read of that tag is answered as failed. The device model cannot make such a return, because the SoC holds the strobes low outside ``dram_rd_en``, which closes at most 215 ns into the slot (``rd_close`` at most 43), while a tag expires only six slots (960 ns) after its read. The case therefore needs a fault in the SoC's strobe gate. None of the runs makes one, and the testbench is locked for release 1.1, so this stayed a listed weakness. The mutant was first drawn in the whole sign-off run of release 1.1 (record r09). Release 1.2 adds ``test=late_return``, which forces strobes and data past the SoC's gate after every tag has expired, as a SoC fault on an otherwise idle channel, then makes a read 40 slots later and checks that it is answered correctly. It passes on the mutant too. The read alignment passes lane entries on only at a read-done, which only an executed read gives, and that read's tag was pushed at its announcement two slots earlier and expires only six slots later. The stray burst is therefore counted into the next read's lanes, which fails its framing check and is answered with ``rsp_error`` under its own tag, and no entry reaches the read data path without a tag. A build of the release 1.1 RTL that reports any entry leaving the read crossing with no tag outstanding while the link is up reported none in all 15 runs. That is evidence, not a proof, that the mutant is equivalent at the ports. A test that forces an entry into the read crossing itself would reach the case, and none is written, so the survivor stays listed.
+     - not shown equivalent; open. The late return that release 1.2 adds to ``test=strobe`` does not catch it
+     - The two differ only when a read entry leaves the read crossing while no tag is outstanding and the link is up: a return whose tag has already expired (six slots late) or a burst that no read planned. The design drops it at once. The mutant holds it, and the entries behind it, until the next tag is loaded, and drops it then as older; if that tag is 32 or more sequence numbers later, the held entry reads as newer, and the good read of that tag is answered as failed. The device model cannot make such a return, because the SoC holds the strobes low outside ``dram_rd_en``, which closes at most 215 ns into the slot (``rd_close`` at most 43), while a tag expires only six slots (960 ns) after its read. The case therefore needs a fault in the SoC's strobe gate. None of the runs makes one, and the testbench is locked for release 1.1, so this stayed a listed weakness. The mutant was first drawn in the whole sign-off run of release 1.1 (record r09). Release 1.2 extends ``test=strobe`` with a late return, which forces strobes and data past the SoC's gate after every tag has expired, as a SoC fault on an otherwise idle channel, then makes a read 40 slots later and checks that it is answered correctly. It passes on the mutant too. The read alignment passes lane entries on only at a read-done, which only an executed read gives, and that read's tag was pushed at its announcement two slots earlier and expires only six slots later. The stray burst is therefore counted into the next read's lanes, which fails its framing check and is answered with ``rsp_error`` under its own tag, and no entry reaches the read data path without a tag. A build of the release 1.1 RTL that reports any entry leaving the read crossing with no tag outstanding while the link is up reported none in any of the runs of the testbench of release 1.2, the late return included. That is evidence, not a proof, that the mutant is equivalent at the ports. A test that forces an entry into the read crossing itself would reach the case, and none is written, so the survivor stays listed.
 
 Release 1.2's interface defines the frame phase after initialization and the
 command pins during a memory reset (interface, Resets), and ``test=reset_mem``
