@@ -171,6 +171,16 @@ router's extraction. The records below the table give the cause and fix.
      - not run
      - not counted
      - see record r10; t1 strobe skew 0.099 ns, clk_mem skew 0.463 ns; t2 clk_mem skew 0.515 ns fails; neither adopted
+   * - r11_release_1_2_signoff
+     - ad338ed (trials t1 to t4 at 5cf9b06 to 43b88f0)
+     - release 1.1 rebuilt, functional ECO, GDS, sign-off of both configurations
+     - +0.348
+     - 0
+     - +0.080 (shift, fast)
+     - 0
+     - 0
+     - 37,947 (440 of them spare and tie cells)
+     - 851,511 cells + 559,083 SRAMs
 
 Records
 -------
@@ -185,3 +195,4 @@ Records
    r08_release_1_1_trials
    r09_release_1_1_signoff
    r10_strobe_balance_trial
+   r11_release_1_2_signoff

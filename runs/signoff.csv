@@ -18,3 +18,25 @@ hornblende_dmc,setup_slack_ns,0.347796
 hornblende_dmc,synth_cells,26951
 hornblende_dmc,timed_endpoints,39225
 hornblende_dmc,wire_length_um,4.13366e+06
+hornblende_dmc_eco,bench_cycles,39454
+hornblende_dmc_eco,bench_reset_apb_sweep_applied,6
+hornblende_dmc_eco,bench_reset_apb_sweep_kept,14
+hornblende_dmc_eco,bench_reset_pins_edges_checked,42
+hornblende_dmc_eco,bench_slot_use_pct,100
+hornblende_dmc_eco,bench_workload_end_ns,273519
+hornblende_dmc_eco,bench_workload_start_ns,209519
+hornblende_dmc_eco,cell_area_um2,851511
+hornblende_dmc_eco,core_area_um2,2.28271e+06
+hornblende_dmc_eco,die_area_um2,2.35066e+06
+hornblende_dmc_eco,die_aspect,1.5966
+hornblende_dmc_eco,excepted_endpoints,4591
+hornblende_dmc_eco,exceptions,30
+hornblende_dmc_eco,hold_slack_ns,0.08037
+hornblende_dmc_eco,max_delays_ns,77.142
+hornblende_dmc_eco,multicycles,1
+hornblende_dmc_eco,period_ns,7.142
+hornblende_dmc_eco,power_mw,22.2849
+hornblende_dmc_eco,setup_slack_ns,0.347526
+hornblende_dmc_eco,synth_cells,26947
+hornblende_dmc_eco,timed_endpoints,39230
+hornblende_dmc_eco,wire_length_um,4.14408e+06
