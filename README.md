@@ -13,9 +13,11 @@ being merged or scrubbed.
 
 ![layout](doc/layout.png)
 
-The signed-off layout of release 1.1 (run r09, commit 3d6c1c5), drawn from
-its DEF by `make picture` (`flow/picture.py`). The six SRAMs stand in two
-columns of three rows on either side of the central spine, pin edges dark.
+The signed-off layout of release 1.2 (run r11, commit ad338ed), drawn from
+its DEF by `make eco-picture` (`flow/picture.py`). It is the layout of release
+1.1 with the configuration lock patched in (green, in the APB registers' region
+at the top left) and 40 spare cell clusters (violet). The six SRAMs stand in
+two columns of three rows on either side of the central spine, pin edges dark.
 The nine lane fences and the command fence sit along the bottom edge, under
 their pins, and the command generator's logic fills the command logic region
 above them; the APB registers keep a region at the left of the top band.
@@ -27,68 +29,116 @@ lane's read strobe tree stays by its own pins.
 
 ## Status
 
-Release 1.1 is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 3d6c1c5, with `build/` emptied, rebuilt the flow from
-synthesis and ended in `SIGNOFF PASS hornblende_dmc: 28 passed` (run r09,
-recorded in `runs/signoff.csv`); every project check passed (`own checks: 8
-passed, 0 failed`), and so did the read-back of the views. `signoff run
---release` on the same build ended in `SIGNOFF PASS hornblende_dmc: 29
-passed`. `signoff/pending` is empty. The figures below are from r09; record
-r09 in `runs/` has the before-and-after tables and the worst paths. A clean
-clone passed the test command (`.ci/run`, 6 of 6 steps) at c27c68e, and again
-at b4ca95b after the strobe balance option went in.
+Release 1.2 is signed off. `make signoff SIGNOFF_FLAGS=--record THREADS=8`
+on a clean checkout of commit ad338ed, with `build/` a new empty folder,
+rebuilt release 1.1's layout from synthesis, checked its final DEF against
+the digest of run r09's (equal), made the functional ECO of release 1.2 on
+it, and judged both (run r11):
 
-| target | limit | release 1.0 (r07) | release 1.1 (r09) |
+| configuration | sign-off command | own checks | views' read-back |
 |---|---|---|---|
-| power on the workload, typical (`power_mw`) | 25.0 mW (1.1 goal) | 41.0 mW | **22.28 mW** |
-| clock power (`clock_power_mw`) | none | 11.27 mW | 8.28 mW |
-| placed cells (`placed_cells`) | 38,000 (1.1 goal) | 44,902 | **37,477** |
-| setup, func, slow / typ / fast | 0 ns | +0.227 / +0.267 / +0.293 ns | +0.348 / +0.384 / +0.385 ns |
-| setup, shift, slow | 0 ns | +2.609 ns | +2.442 ns |
-| hold, func, slow / typ / fast | 0 ns | +0.276 / +0.164 / +0.079 ns | +0.244 / +0.154 / +0.099 ns |
-| hold, shift, fast (output hold) | 0 ns | +0.070 ns | +0.080 ns |
-| clk_core insertion, skew | 2.7 ns, 0.6 ns | 1.955, 0.563 ns | 2.322, 0.517 ns |
-| clk_mem insertion, skew | 2.7 ns, 0.5 ns | 1.713, 0.289 ns | 1.665, 0.383 ns |
-| dqs_rd insertion, skew within a lane | 1.0 ns, 0.2 ns | 0.870, 0.132 ns | 0.866, 0.184 ns |
-| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.797 to +0.793 ns | -0.785 to +0.801 ns |
-| `dram_rd_en` falling-edge hold re-timed without duty latency, fast | 0 ns | not a check | +0.168 ns |
-| corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) |
-| static IR drop, VDD / VSS | 3% | 0.085% / 0.075% | 0.100% / 0.086% |
-| current density against the LEF's DC limits | 100% | 26.0% | 38.4% |
+| release 1.1, `signoff/hornblende_dmc.toml` | `SIGNOFF PASS hornblende_dmc: 28 passed` | 8 passed, 0 failed | PASS |
+| release 1.2, `signoff/hornblende_dmc_eco.toml` | `SIGNOFF PASS hornblende_dmc_eco: 29 passed` | 8 passed, 0 failed | PASS |
+
+In the ECO's run `frozen`, `equiv` and `rtl` passed. `signoff run --release`
+of the ECO configuration on the same build ended in `SIGNOFF PASS
+hornblende_dmc_eco: 30 passed` (record 24 of 24); that of release 1.1 was not
+repeated (record r09). `signoff run --only lock` passed for both configurations in the project
+folder, and `make abstract-compare` found the abstract of release 1.2 equal to
+release 1.0's. `runs/signoff.csv` holds the figures of both; record r11 in
+`runs/` has the ECO's steps, the trials before the run and the before-and-after
+tables. A clean clone passed the test command (`.ci/run`, 7 of 7 steps, 1,328
+s) at ad338ed.
+
+| target | limit | release 1.1 (r09) | release 1.2 (r11) |
+|---|---|---|---|
+| power on the workload, typical (`power_mw`) | 25.0 mW | 22.28 mW | **22.28 mW** (22.285) |
+| placed cells (`placed_cells`) | 38,000 (1.1); 38,500 with spares (1.2) | 37,477 | **37,948**; 37,508 without the 440 spare and tie cells |
+| frozen: cells added, removed, resized, moved; nets rerouted | no start cell moved or removed | - | 471 added, 0 removed, 0 resized, 0 moved; 438 nets rerouted |
+| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.348 / +0.384 / +0.385 ns |
+| setup, shift, slow | 0 ns | +2.442 ns | +2.442 ns |
+| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.244 / +0.154 / +0.099 ns |
+| hold, shift, fast (output hold) | 0 ns | +0.080 ns | +0.080 ns |
+| clk_core insertion, skew | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.322, 0.517 ns |
+| clk_mem insertion, skew | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.665, 0.383 ns |
+| pclk insertion, skew | none | 1.172, 0.242 ns | 1.179, 0.249 ns |
+| dqs_rd insertion, skew within a lane | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | 0.866, 0.184 ns |
+| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.785 to +0.801 ns |
+| `dram_rd_en` falling-edge hold re-timed without duty latency, fast | 0 ns | +0.168 ns | +0.168 ns |
+| corrected data at the port after the read crossing | 4 core cycles | 4 cycles (384 beats) | 4 cycles (384 beats) |
+| static IR drop, VDD / VSS | 3% | 0.100% / 0.086% | 0.100% / 0.086% |
+| current density against the LEF's DC limits | 100% | 38.4% | 38.4% |
 | outline | 1937.28 x 1213.38 um, fixed at freeze | equal | equal |
-| utilization of the outline (netlist), densest lane region | reported; lane 60% | 53.06%, 43.5% | 51.05%, 41.9% |
-| LEF abstract against release 1.0 (`make abstract-compare`) | equal | - | equal: 999 pins, 1,052 shapes, outline, supply pins |
-| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.4%, 98.2%; 27/30, 15/20 | 98.3%, 97.4%; 27/30, 16/20 |
+| LEF abstract against release 1.0 (`make abstract-compare`) | equal | equal | equal: 999 pins, 1,052 shapes, outline, supply pins |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.4%; 27/30, 16/20 | 98.3%, 97.4%; 27/30, 17/20 |
+| release 1.2 tests against the mutants they answer | each caught | - | 3 of 4 (`make eco-test-faults`) |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| views' read-back, port timing of the model | 25 ps | 15 ps | 16 ps |
+| views' read-back, port timing of the model | 25 ps | 16 ps | 16 ps |
 
 Open, each written down in its place:
 
-- Two mutants that the locked testbench does not catch are not shown
-  equivalent: the reset term of a pending-table gate enable in the command
-  generator, and `tags_empty` in the read data path, first drawn in r09
-  (specification, Mutants judged equivalent). The testbench is locked for
-  this release, so no run was added.
-- The read strobe trees have the thinnest margin of the release: lane 5 skew
-  0.184 ns against 0.2 ns at the slow corner (0.132 ns in 1.0), with the
-  strobe trees built as in 1.0 (record r09). A balance of each strobe's
-  registers (trial r10 t1, in the flow but off) took it to 0.099 ns, but the
-  clk_mem skew rose to 0.463 ns and fast hold fell to +0.056 ns on that
-  layout, so it was not adopted.
+- The late return that release 1.2 adds to `test=strobe` does not catch the
+  `tags_empty` mutant it was written for, so `make eco-test-faults` catches 3
+  of its 4 faults. A stray burst forced past the SoC's strobe gate is counted
+  into the next read and never reaches the read data path without a tag, so
+  the mutant looks equivalent at the ports, but that is not proved
+  (`signoff/pending`; specification, Mutants judged equivalent).
+- Two mutants of the ECO configuration's draw survive that are not
+  judged equivalent: `tags_empty` (above), and the reset term of the gate
+  enable of one pending-table slice (survivor 97, slice 10, `dmc_cmd_gen.v`
+  line 722). The APB reset sweep in `test=reset_apb` catches that term when
+  every slice's gate is open (`tests/cases/eco/pending_table_gate.patch`), but
+  its two 8-slot tables leave slots 8 to 31 idle, as the reset table does, so
+  a single open gate on slice 10 (slots 26 to 29) changes nothing that it
+  reads. The control bar is met (17 of 20 against 14).
+- The read strobe trees keep the thinnest margin: lane 5 skew 0.184 ns
+  against 0.2 ns at the slow corner, held by the frozen clock tree of release
+  1.1 (record r10 tried a balance that was not adopted).
 - The synthesized netlist still holds uneven gate slices, down to one
   register (design review, case 3).
-- The own reset check reads every clock gate's enable from commit 50e1bcd
-  on, after the signing run, and passes on the same RTL; with the ports held
-  idle it cannot see an unknown term that enters an enable only with a
-  request (design review, case 9).
+- Each spare flop has its clock and reset on a tie-low cell. A metal fix that
+  uses one must move both pins to real nets, and the fix must then pass the
+  whole sign-off again (specification, Spare cells).
 
-Commits after 3d6c1c5 change the reports, the own reset check, the picture's
-labels, the documents and, at d68f740, the clock tree stage, by an option for
-the read strobe balance that is off. With it off the flow builds the
-signed-off layout unchanged: `make gds THREADS=8` at 6f4741c and again at
-06545b6 gave the final DEF of run r09 byte for byte, and a GDS equal to it record
-for record but for the dates in its headers; `make picture` at 06545b6 drew
-`doc/layout.png` byte for byte.
+The reset check's request phase (design review, case 9) closed the last open
+item of release 1.1's own checks; it also found that nine control outputs had
+gone unchecked since the check was written, all of which pass now.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with a configuration lock, made as a functional ECO
+on release 1.1's routed database at commit ad338ed (run r11). `LOCK` at 0x034
+refuses writes to the slot table, `CONFIG` and `COMMIT` until the next APB or
+memory reset, so that each client's latency bound holds once software has
+calibrated and locked it (interface, Configuration lock). The RTL and
+testbench of release 1.1 stay as they are: the change is `eco/rtl.patch`, its
+tests are `eco/tb.patch`, and make applies both to a copy in `build/eco/src`,
+which has its own sign-off configuration, `signoff/hornblende_dmc_eco.toml`,
+with the same locked limits and a `[frozen]` table. `make gds` still rebuilds
+release 1.1's layout byte for byte, and the ECO stage checks that before it
+runs.
+
+The ECO stage (`flow/functional_eco.tcl`, about a minute) patches the routed
+database in place: the lock register on the ungated `pclk` leaf of
+`commit_busy`, at the end of scan chain 10, and 30 gates and a buffer that
+add the lock to the write refusal and to read bit 0. No start cell is removed,
+resized or moved. It also places 40 clusters of spare cells on free sites
+(`flow/spares.tcl`), then routes the changed nets incrementally. Record r11
+gives the steps and the trials before the signing run.
+
+| | release 1.1 | release 1.2 |
+|---|---|---|
+| commit, run | 3d6c1c5, r09 | ad338ed, r11 |
+| configuration | `signoff/hornblende_dmc.toml` | `signoff/hornblende_dmc_eco.toml` |
+| registers at 0x034 | none | `LOCK` |
+| placed cells | 37,477 | 37,948 (31 ECO cells, 320 spares, 120 spare ties) |
+| power on the workload | 22.28 mW | 22.28 mW |
+| worst setup, hold | +0.348, +0.080 ns | +0.348, +0.080 ns |
+| testbench | 12 runs | the same 12 runs with the lock, the APB reset sweep, the late return, the command pins in a memory reset and the frame phase after initialization |
+| verdicts | 28 passed, release 29 passed | 29 passed, release 30 passed |
+
+The views of release 1.2 are the same files as those of release 1.0 (below),
+under `build/eco/views/`, written by `make eco-views`.
 
 ## Release 1.1
 
@@ -162,11 +212,15 @@ Each flow stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check with its planted faults |
+| `make ci` | the test command: sign-off of the lock, design, testbench and mutants, the testbench of release 1.2's patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check with its planted faults |
 | `make bench`, `make unit` | the twelve testbench runs on the RTL, and the unit tests |
 | `make model` | the Murphi models (outside CI) |
 | `make place`, `make route`, `make gds` | the flow up to each stage |
-| `make signoff` | the whole level: GDS, the sign-off command, the project's own checks, the views and their read-back (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | both releases: release 1.1's GDS, the ECO of release 1.2 on it, and for each the sign-off command, the project's own checks, the views and their read-back (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make eco-src`, `make eco-bench`, `make eco-synth` | the patched copy of release 1.2, its testbench runs, and its synthesis |
+| `make eco-start-check`, `make eco-gds`, `make eco-picture` | the start layout against run r09, the ECO stage with its GDS, and its picture (`make eco-start-check-selftest` for its bad input) |
+| `make eco-own-checks`, `make eco-views` | the project's own checks and the views on the ECO layout |
+| `make eco-test-faults` | each release 1.2 test on the fault it answers, in `tests/cases/eco` |
 | `make views`, `make views-check` | the hand-off views of the routed layout, and their read-back |
 | `make abstract-compare` | the abstract in the views against release 1.0's, which it builds once from its commit (`make abstract-compare-selftest` for its planted faults) |
 | `make own-checks` | the project's own checks: scan shift, reset, read latency, clocks, lanes, read window, current density, utilization (`make own-selftest` for their bad inputs) |
