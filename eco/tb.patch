@@ -584,7 +584,7 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
    endtask
  
    task automatic test_scrub();
-@@ -1516,6 +1769,307 @@
+@@ -1516,6 +1769,309 @@
      expect_status(32'hF00, 32'h000, "no fault or error bit at the end");
    endtask
  
@@ -777,15 +777,16 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +    slot_table next_table;
 +    int applied;
 +    int kept;
-+    realtime frame_start;
++    realtime commit_start;
 +    realtime target;
 +    bit error;
 +
 +    // Return to a strobe phase that the reset read window suits, since every APB reset restores it
 +    progress("APB reset sweep before the load of a pending commit");
 +    calibrate(10.0);
-+    tables[0] = make_table("R 0 1 2 3 S 0 1");
-+    tables[1] = make_table("0 1 2 3 S 0 R 1");
++    // Use 32-slot frames that differ from the reset table and from each other in every 8-bit slice
++    tables[0] = make_table("R 0 1 R 2 3 R 0 R 1 2 R 3 S R 1 R 2 3 R 0 1 R 2 R 3 0 R 1 2 R 3");
++    tables[1] = make_table("2 R 3 0 1 2 3 R 0 R 1 2 R 3 0 R 1 R S 3 R 0 1 R 2 R 3 0 R 1 2 R");
 +    commit(tables[0], RD_OPEN_RESET, RD_CLOSE_RESET, COMMIT_DONE);
 +    running = tables[0];
 +    applied = 0;
@@ -794,18 +795,19 @@ diff -ruN a/tb/hornblende_dmc_tb.sv b/tb/hornblende_dmc_tb.sv
 +      next_table = running == tables[0] ? tables[1] : tables[0];
 +      write_table(next_table, next_table.length, RD_OPEN_RESET, RD_CLOSE_RESET);
 +
-+      // Commit at a frame start
-+      wait_slot_position(0);
-+      frame_start = u_device.slot_start_time;
++      // Commit eight slots before the frame end
++      wait_slot_position(next_table.length - 8);
++      commit_start = u_device.slot_start_time;
 +      reg_write(REG_COMMIT, 32'h1, error);
 +      if (error)
 +        fail("APB write of COMMIT refused");
 +      model.commit_written(next_table);
-+      target = frame_start + 160.0 * (next_table.length - 3) + 10.0 * step + 2.0;
++      target = commit_start + 160.0 * 5 + 10.0 * step + 2.0;
 +      if (target > $realtime)
 +        #(target - $realtime);
 +      apb_reset(8.0 * APB_PERIOD + 0.5);
-+      #(3.0 * 160.0 * next_table.length);
++      // Wait one frame past the load so that every slice of the loaded table is seen
++      #(160.0 * (next_table.length + 8));
 +      if (model.settled_table() == null) begin
 +        fail($sformatf("step %0d: no single slot table runs three frames after the APB reset", step));
 +        break;
