@@ -290,7 +290,7 @@ which cases 13 to 17 belong to the power and area recovery plan of release
      - medium
      - Test 4 sweeps ``presetn`` over every ``clk_mem`` cycle of the last slot before the frame start of a pending commit, and the specification's reason for that survivor is corrected. Test 5 forces strobes and data past the SoC's gate after the tag has expired, as a SoC fault on an otherwise idle channel, then makes a read at least 32 sequence numbers later and checks that it is answered correctly.
      - each test applied to its mutant by hand, the mutant bars of the ECO configuration
-     - The sweep in ``test=reset_apb`` fails on its mutant at step 14, ``presetn`` two ``clk_mem`` cycles before the load. The late return in ``test=strobe`` passes on the ``tags_empty`` mutant, so that survivor stays open and the miss stands in the pending list (specification, Mutants judged equivalent).
+     - The sweep in ``test=reset_apb`` fails on its mutant at step 14, ``presetn`` two ``clk_mem`` cycles before the load. With its first 8-slot tables the sign-off command's draw, which opens one slice's gate (slice 10), survived in run r11; the sweep now uses 32-slot tables that differ from the reset table in every slot, and the draw of run r12 kills it. The late return in ``test=strobe`` passes on the ``tags_empty`` mutant, so that survivor stays open and the miss stands in the pending list (specification, Mutants judged equivalent).
    * - 21
      - The clock leaf and chain of the new flop. Most ``pclk`` leaves near the APB registers are behind clock gates whose enables would never open for it, so on such a leaf the lock is never set or cleared. The nearest scan chain is a ``clk_core`` chain, and a chain with two clocks breaks the rule that every chain keeps one clock.
      - medium

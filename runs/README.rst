@@ -181,6 +181,16 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 37,947 (440 of them spare and tie cells)
      - 851,511 cells + 559,083 SRAMs
+   * - r12 (in record r11)
+     - 01ad686
+     - sign-off --only design, bench, coverage, mutants of the ECO configuration
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - mutants 27/30 and 18/20, the single-slice survivor 97 of r11 killed by the 32-slot sweep
 
 Records
 -------

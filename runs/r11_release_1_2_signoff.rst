@@ -197,10 +197,41 @@ new checks alone. The sign-off command's own draw still has survivor 97 (the
 line 722 term on slice 10 alone), because the sweep's 8-slot tables leave
 slots 8 to 31 idle, as the reset table does, and survivor 9 (``tags_empty``).
 
-Open after r11
+After r11: the sweep over every slice (run r12)
+-----------------------------------------------
+
+Commit 01ad686 changed only ``eco/tb.patch``. The sweep's two tables now have
+32 slots, differ from the reset table and from each other in every slot, and
+in every slice one of them has a refresh where the reset table has none or
+none where it has one. ``presetn`` is stepped over slot 29, 13 cycles into it
+at step 14, the same distance from the load as before. The new fault
+``tests/cases/eco/pending_table_slice10.patch`` opens slice 10's gate alone,
+survivor 97's form, and ``test=reset_apb`` fails on it ("slot 1182 (nothing at
+the devices) fits no slot table that can be active"), as on slice 0 alone and
+on every slice. On the release 1.1 RTL only ``test=apb`` fails, in its lock
+part. ``make eco-test-faults`` then caught 4 of its 5 faults, all but
+``tags_empty_head``.
+
+``signoff run signoff/hornblende_dmc_eco.toml --only design,bench,coverage,mutants -j 8``
+on that patch, in the project's folder with the patched copy remade by
+``make eco-src`` (run r12)::
+
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        17 of 17 items passed, 285 s
+    PASS  coverage     3 of 3 items passed, 292 s
+    PASS  mutants      2 of 2 items passed, 706 s
+            note: survivor 9 (all): ...dmc_rdata_path.v:63: '~head_present' stuck at 0 in '~head_present & (tag_count == 4'd0)', in the logic of u_rdata_path.tags_empty
+            note: survivor 104 (control): ...dmc_cmd_gen.v:406: u_cmd_gen.link_ok stuck at 1 in 'ann_expect && link_ok', in the logic of u_cmd_gen.pipe_expect
+            note: survivor 105 (control): ...dmc_client.v:177: u_client0.fill_mixed is never reset
+
+The draw is the same as r11's, and survivor 97 is gone: 27 of 30 and 18 of 20.
+The other survivors (28, 30, 104, 105) are those that the specification
+judges equivalent, and 9 is ``tags_empty``. The figures of the bench are
+those of r11 (sweep applied 6, kept 14). The whole run was not repeated at
+01ad686: the layout, the RTL and every other check are r11's.
+
+Open after r12
 --------------
 
 * ``tags_empty``: the late return cannot reach it through the ports.
-* Survivor 97 on a single slice: the sweep needs tables that differ from the
-  reset table in every slice.
 * The lane 5 strobe skew of 0.184 ns against 0.2 ns, held by the frozen tree.

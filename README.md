@@ -47,8 +47,17 @@ repeated (record r09). `signoff run --only lock` passed for both configurations 
 folder, and `make abstract-compare` found the abstract of release 1.2 equal to
 release 1.0's. `runs/signoff.csv` holds the figures of both; record r11 in
 `runs/` has the ECO's steps, the trials before the run and the before-and-after
-tables. A clean clone passed the test command (`.ci/run`, 7 of 7 steps, 1,328
-s) at ad338ed.
+tables. A clean clone passed the test command (`.ci/run`, 7 of 7 steps) at
+ad338ed (1,328 s) and again at 01ad686 (1,144 s).
+
+After r11, commit 01ad686 changed only the test patch: the APB reset sweep in
+`test=reset_apb` now uses two 32-slot tables, because the sign-off command's
+mutant on one pending-table slice survived the 8-slot tables in r11. `signoff
+run signoff/hornblende_dmc_eco.toml --only design,bench,coverage,mutants`
+on that test patch (run r12) passed all four: the bench 17 of 17, coverage
+98.3% and 97.4%, mutants 27 of 30 and 18 of 20, with that survivor killed.
+The layout, the RTL and every other check are those of r11, and the whole
+run was not repeated at 01ad686.
 
 | target | limit | release 1.1 (r09) | release 1.2 (r11) |
 |---|---|---|---|
@@ -70,27 +79,22 @@ s) at ad338ed.
 | current density against the LEF's DC limits | 100% | 38.4% | 38.4% |
 | outline | 1937.28 x 1213.38 um, fixed at freeze | equal | equal |
 | LEF abstract against release 1.0 (`make abstract-compare`) | equal | equal | equal: 999 pins, 1,052 shapes, outline, supply pins |
-| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.4%; 27/30, 16/20 | 98.3%, 97.4%; 27/30, 17/20 |
-| release 1.2 tests against the mutants they answer | each caught | - | 3 of 4 (`make eco-test-faults`) |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.4%; 27/30, 16/20 | 98.3%, 97.4%; 27/30, 17/20 (r11), 18/20 with the 32-slot sweep (r12) |
+| release 1.2 tests against the mutants they answer | each caught | - | 4 of 5 (`make eco-test-faults`) |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | views' read-back, port timing of the model | 25 ps | 16 ps | 16 ps |
 
 Open, each written down in its place:
 
 - The late return that release 1.2 adds to `test=strobe` does not catch the
-  `tags_empty` mutant it was written for, so `make eco-test-faults` catches 3
-  of its 4 faults. A stray burst forced past the SoC's strobe gate is counted
+  `tags_empty` mutant it was written for, so `make eco-test-faults` catches 4
+  of its 5 faults. A stray burst forced past the SoC's strobe gate is counted
   into the next read and never reaches the read data path without a tag, so
   the mutant looks equivalent at the ports, but that is not proved
   (`signoff/pending`; specification, Mutants judged equivalent).
-- Two mutants of the ECO configuration's draw survive that are not
-  judged equivalent: `tags_empty` (above), and the reset term of the gate
-  enable of one pending-table slice (survivor 97, slice 10, `dmc_cmd_gen.v`
-  line 722). The APB reset sweep in `test=reset_apb` catches that term when
-  every slice's gate is open (`tests/cases/eco/pending_table_gate.patch`), but
-  its two 8-slot tables leave slots 8 to 31 idle, as the reset table does, so
-  a single open gate on slice 10 (slots 26 to 29) changes nothing that it
-  reads. The control bar is met (17 of 20 against 14).
+- Of the ECO configuration's mutant draw, `tags_empty` (above) is the one
+  survivor that is not judged equivalent (r12); survivor 97 of r11, one
+  pending-table slice's gate enable, is killed by the 32-slot sweep.
 - The read strobe trees keep the thinnest margin: lane 5 skew 0.184 ns
   against 0.2 ns at the slow corner, held by the frozen clock tree of release
   1.1 (record r10 tried a balance that was not adopted).
