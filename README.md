@@ -124,7 +124,7 @@ runs.
 
 The ECO stage (`flow/functional_eco.tcl`, about a minute) patches the routed
 database in place: the lock register on the ungated `pclk` leaf of
-`commit_busy`, at the end of scan chain 10, and 30 gates and a buffer that
+`commit_busy`, at the end of scan chain 10, and 29 gates and a buffer that
 add the lock to the write refusal and to read bit 0. No start cell is removed,
 resized or moved. It also places 40 clusters of spare cells on free sites
 (`flow/spares.tcl`), then routes the changed nets incrementally. Record r11
