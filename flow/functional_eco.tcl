@@ -284,9 +284,10 @@ puts "eco: [dict size $touched] nets touched by the patch, $rewired of them had 
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/logs/eco_route_drc.rpt -verbose 0
 
-# Antenna check on the new wires, with diodes and a second route only where it finds a fault
+# Antenna check on the new wires, with diodes and a second route only where it finds a fault.
+# The report lists each violating net, so an empty report means none.
 check_antennas -report_file $flow_dir/logs/eco_antenna_before.rpt
-if {[check_antennas] > 0} {
+if {[file size $flow_dir/logs/eco_antenna_before.rpt] > 0} {
     repair_antennas -ratio_margin 30
     lock_start_cells
     detailed_placement
@@ -306,7 +307,7 @@ dict for {name state} $start_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst getLocation] ne [lindex $state 0] || [$inst getOrient] ne [lindex $state 1]} { incr moved }
 }
-puts "eco: $moved start cells moved or removed, [expr {[clock seconds] - $start_time}] s"
+puts "eco: $moved start cells moved or removed; patch, spares, route and fill took [expr {[clock seconds] - $start_time}] s"
 save_stage 14_eco_route
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
