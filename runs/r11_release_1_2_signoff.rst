@@ -230,6 +230,11 @@ judges equivalent, and 9 is ``tags_empty``. The figures of the bench are
 those of r11 (sweep applied 6, kept 14). The whole run was not repeated at
 01ad686: the layout, the RTL and every other check are r11's.
 
+Commit 859bf86 takes the antenna repair decision of the ECO stage from the
+check's report file, empty when no net violates, in place of a second check
+whose return value had only been seen at zero. ``make eco-layout THREADS=8``
+after it wrote r11's ECO DEF byte for byte (sha256 c00c0ec4...).
+
 Open after r12
 --------------
 

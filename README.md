@@ -58,6 +58,9 @@ on that test patch (run r12) passed all four: the bench 17 of 17, coverage
 98.3% and 97.4%, mutants 27 of 30 and 18 of 20, with that survivor killed.
 The layout, the RTL and every other check are those of r11, and the whole
 run was not repeated at 01ad686.
+Commit 859bf86 then changed how the ECO stage decides on an antenna repair (from
+its check's report, which is empty when no net violates); `make eco-layout`
+at 8 threads after it gave r11's ECO DEF byte for byte.
 
 | target | limit | release 1.1 (r09) | release 1.2 (r11) |
 |---|---|---|---|
