@@ -171,8 +171,18 @@ router's extraction. The records below the table give the cause and fix.
      - not run
      - not counted
      - see record r10; t1 strobe skew 0.099 ns, clk_mem skew 0.463 ns; t2 clk_mem skew 0.515 ns fails; neither adopted
+   * - r11 trials t1 to t4 (in record r11)
+     - before 5cf9b06 to 43b88f0
+     - ECO layout; sign-off of the ECO, whole (t2) or --only (t3); t4 stopped in release 1.1's sign-off
+     - +0.348 (t2, t3)
+     - 0
+     - +0.080 (t2, t3)
+     - 0
+     - 0
+     - 37,947 (t2)
+     - not counted; t1 name clash of a gate and its net; t2 electrical fails (315 fF, fanout 9); t3 views fail on spare outputs; t4 15 bench runs refused
    * - r11_release_1_2_signoff
-     - ad338ed (trials t1 to t4 at 5cf9b06 to 43b88f0)
+     - ad338ed
      - release 1.1 rebuilt, functional ECO, GDS, sign-off of both configurations
      - +0.348
      - 0
