@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 
 help:
-	@echo "targets: ci bench unit model synth floorplan place route gds signoff views views-check abstract-compare doc-tables picture cell-report eco-src eco-bench eco-synth eco-start-check eco-layout eco-gds eco-own-checks eco-views"
+	@echo "targets: ci bench unit model synth floorplan place route gds signoff views views-check abstract-compare doc-tables picture cell-report eco-src eco-bench eco-synth eco-start-check eco-layout eco-gds eco-own-checks eco-views signoff-1.2 metal-src metal-bench metal-synth metal-start-check metal-layout metal-gds metal-own-checks metal-views metal-test-faults"
 
 -include tools/tools.mk
 -include tools/unit.mk
@@ -17,28 +17,52 @@ help:
 -include scripts/own.mk
 -include scripts/doc.mk
 -include flow/functional_eco.mk
+-include flow/metal_eco.mk
 
 .PHONY: help
 
-# Sign-off of both levels: release 1.1's layout to GDS with the sign-off command, the project's own
-# checks and the hand-off views and their read-back, then the same for the functional ECO of release
-# 1.2 on that layout. The ECO's layout is made while release 1.1 is judged, and release 1.1's own
-# checks and views run while the ECO is judged. SIGNOFF_FLAGS takes --record or --release.
+# Sign-off of release 1.3. Release 1.1's layout and release 1.2's ECO layout are rebuilt and each
+# checked against its run's digest, then the metal-only ECO of release 1.3 is made on release 1.2's
+# routed database and judged with the sign-off command, the project's own checks, the hand-off
+# views and their read-back, and the release 1.3 test faults. The layouts repeat exactly only at
+# a fixed thread count, so both sign-off targets pin 8 threads. SIGNOFF_FLAGS takes --record or
+# --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-.PHONY: signoff
+.PHONY: signoff signoff-1.2
+signoff: override THREADS = 8
 signoff: gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	python3 scripts/feed_points.py $(FLOW_DIR)/final.def signoff/hornblende_dmc_feeds.toml
-	@$(MAKE) --no-print-directory eco-gds eco-picture > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-gds eco-picture metal-gds metal-picture > $(SIGNOFF_LOGS)/metal_layout.log 2>&1; layout=$$?; \
+	cat $(SIGNOFF_LOGS)/metal_layout.log; test $$layout -eq 0 || { echo "release 1.3: layouts failed"; exit 1; }
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) metal-start-check-selftest metal-wiring-selftest
+	@{ $(MAKE) --no-print-directory THREADS=$(THREADS) metal-views > $(SIGNOFF_LOGS)/metal_views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/metal_views.status; \
+	  $(MAKE) --no-print-directory THREADS=$(THREADS) metal-test-faults > $(SIGNOFF_LOGS)/metal_faults.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/metal_faults.status; } & checks=$$!; \
+	signoff run signoff/hornblende_dmc_metal.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	wait $$checks; cat $(SIGNOFF_LOGS)/metal_views.log $(SIGNOFF_LOGS)/metal_faults.log; \
+	views=$$(cat $(SIGNOFF_LOGS)/metal_views.status); faults=$$(cat $(SIGNOFF_LOGS)/metal_faults.status); \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) metal-own-checks; own=$$?; \
+	echo "release 1.3: sign-off command exit $$status, own checks exit $$own, views exit $$views, test faults exit $$faults"; \
+	test $$status -eq 0 -a $$own -eq 0 -a $$views -eq 0 -a $$faults -eq 0
+
+# Sign-off of releases 1.1 and 1.2, as run r11 made it: release 1.1's layout to GDS with the sign-off command, the project's own
+# checks and the hand-off views and their read-back, then the same for the functional ECO of release
+# 1.2 on that layout. The ECO's layout is made while release 1.1 is judged, and release 1.1's own
+# checks and views run while the ECO is judged. SIGNOFF_FLAGS takes --record or --release.
+signoff-1.2: override THREADS = 8
+signoff-1.2: gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	python3 scripts/feed_points.py $(FLOW_DIR)/final.def signoff/hornblende_dmc_feeds.toml
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-gds eco-picture > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
 	signoff run signoff/hornblende_dmc.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$eco; eco_layout=$$?; cat $(SIGNOFF_LOGS)/eco_layout.log; \
-	{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own.status; \
-	  $(MAKE) --no-print-directory views views-check > $(SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/views.status; } & checks=$$!; \
+	{ $(MAKE) --no-print-directory THREADS=$(THREADS) own-checks > $(SIGNOFF_LOGS)/own.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own.status; \
+	  $(MAKE) --no-print-directory THREADS=$(THREADS) views views-check > $(SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/views.status; } & checks=$$!; \
 	eco_status=1; if [ $$eco_layout -eq 0 ]; then signoff run signoff/hornblende_dmc_eco.toml -j 8 $(SIGNOFF_FLAGS); eco_status=$$?; fi; \
 	wait $$checks; cat $(SIGNOFF_LOGS)/own.log $(SIGNOFF_LOGS)/views.log; own=$$(cat $(SIGNOFF_LOGS)/own.status); views=$$(cat $(SIGNOFF_LOGS)/views.status); \
-	$(MAKE) --no-print-directory eco-own-checks; eco_own=$$?; \
-	$(MAKE) --no-print-directory eco-views; eco_views=$$?; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) eco-own-checks; eco_own=$$?; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) eco-views; eco_views=$$?; \
 	echo "release 1.1: sign-off command exit $$status, own checks exit $$own, views exit $$views"; \
 	echo "release 1.2: ECO layout exit $$eco_layout, sign-off command exit $$eco_status, own checks exit $$eco_own, views exit $$eco_views"; \
 	test $$status -eq 0 -a $$own -eq 0 -a $$views -eq 0 -a $$eco_layout -eq 0 -a $$eco_status -eq 0 -a $$eco_own -eq 0 -a $$eco_views -eq 0

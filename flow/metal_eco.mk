@@ -104,9 +104,24 @@ $(METAL_FLOW)/layout.png: $(METAL_FLOW)/15_metal_route.odb flow/picture.py
 	  -rd used_spares=$(METAL_FLOW)/used_spares.csv > $(METAL_FLOW)/logs/picture.log 2>&1 \
 	  || { tail -20 $(METAL_FLOW)/logs/picture.log; echo "FAIL metal eco: picture"; exit 1; }
 
+# Wiring that the ECO changed, by net and layer, for the record; the comparison must fail on a DEF
+# cut off before its nets
+$(METAL_FLOW)/wiring_changes.txt: $(METAL_FLOW)/15_metal_route.odb scripts/compare_def_wiring.py
+	@python3 scripts/compare_def_wiring.py $(METAL_START_DEF) $(METAL_FLOW)/final.def > $@.new && mv $@.new $@ \
+	  || { echo "FAIL metal eco: wiring comparison"; exit 1; }
+	@cat $@
+
+.PHONY: metal-wiring metal-wiring-selftest
+metal-wiring: $(METAL_FLOW)/wiring_changes.txt
+metal-wiring-selftest: $(METAL_FLOW)/15_metal_route.odb
+	@mkdir -p $(METAL_DIR)/cases
+	@sed '/^NETS /,$$d' $(METAL_FLOW)/final.def > $(METAL_DIR)/cases/no_nets.def
+	@scripts/own/expect_failure.sh def-without-nets $(METAL_DIR)/cases/wiring.log "no NETS section" \
+	  python3 scripts/compare_def_wiring.py $(METAL_START_DEF) $(METAL_DIR)/cases/no_nets.def
+
 .PHONY: metal-layout metal-gds metal-picture
 metal-layout: $(METAL_FLOW)/15_metal_route.odb
-metal-gds: $(METAL_FLOW)/final.gds metal-synth
+metal-gds: $(METAL_FLOW)/final.gds metal-synth metal-wiring
 metal-picture: $(METAL_FLOW)/layout.png
 
 # Scan chain lengths of the metal ECO layout: release 1.2's, with the record register after the

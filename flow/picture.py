@@ -48,6 +48,13 @@ marks = [
     ("eco", "ECO cells", 0x007a33, "eco_"),
 ]
 
+# Spares that a metal-only ECO used, from the list that its stage writes, when one is given
+used_names = set()
+if globals().get("used_spares"):
+    with open(used_spares) as table:
+        used_names = {line.split(",")[0] for line in table.read().splitlines()[1:] if line}
+    marks.insert(1, ("used", "spares used in metal", 0xff6a00, None))
+
 
 def read_lef(path):
     sizes = {}
@@ -218,7 +225,7 @@ for name, (master, x, y, orient) in components.items():
         raise RuntimeError("no abstract of %s (%s) in the kit's LEF files" % (master, name))
     if name.split(".")[0] in sram_names and master.startswith("RM_"):
         continue
-    mark = next((mark for mark, _, _, prefix in marks if name.startswith(prefix)), None)
+    mark = "used" if name in used_names else next((mark for mark, _, _, prefix in marks if prefix and name.startswith(prefix)), None)
     if mark:
         marked.setdefault(mark, []).append(name)
         continue
@@ -318,7 +325,7 @@ for mark, names in marked.items():
         master, x, y, orient = components[name]
         box = oriented_box(master, x, y, orient)
         shapes(mark_layers[mark]).insert(box)
-        key = name.split("_")[1] if mark == "spare" else name
+        key = name.split("_")[1] if mark in ("spare", "used") else name
         groups[(mark, key)].append(box)
 least = round(12 * micron)
 for (mark, _), boxes in groups.items():
@@ -496,7 +503,7 @@ swatches = [[(colour, None, label, False) for _, label, colour, _ in units[:4]],
              (0x505050, None, "I/O pins", False), (None, None, "clock trunks dark, leaf nets light", False)],
             [(leaf, trunk, label, False) for _, label, trunk, leaf, _ in clocks]]
 for column, (mark, label, colour, _) in enumerate(mark for mark in marks if mark[0] in marked):
-    if mark == "spare":
+    if mark in ("spare", "used"):
         label = "%s, %d in %d clusters" % (label, len(marked[mark]), clusters[mark])
     else:
         label = "%s, %d" % (label, len(marked[mark]))

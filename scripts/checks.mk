@@ -48,7 +48,7 @@ cell-report:
 
 # Continuous integration: each step runs on, and the summary counts them
 SIGNOFF_CONFIG := signoff/hornblende_dmc.toml
-CI_STEPS := ci-signoff ci-eco-bench ci-place ci-equivalence ci-early check-floorplan check-floorplan-faults
+CI_STEPS := ci-signoff ci-metal-bench ci-place ci-equivalence ci-early check-floorplan check-floorplan-faults
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
@@ -63,6 +63,10 @@ ci-signoff:
 # The testbench of release 1.2 on its patched copy of the RTL and bench
 ci-eco-bench: eco-src
 	signoff run signoff/hornblende_dmc_eco.toml --only design,bench -j 4 --out $(BUILD)/signoff/ci_eco
+
+# The testbench of release 1.3 on its patched copy, which holds the tests of release 1.2 too
+ci-metal-bench: metal-src
+	signoff run signoff/hornblende_dmc_metal.toml --only design,bench -j 4 --out $(BUILD)/signoff/ci_metal
 
 ci-place: $(PLACED_DB)
 
