@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 
 help:
-	@echo "targets: ci bench unit model synth floorplan place route gds signoff views views-check abstract-compare doc-tables picture cell-report eco-src eco-bench eco-synth eco-start-check eco-layout eco-gds eco-own-checks eco-views signoff-1.2 metal-src metal-bench metal-synth metal-start-check metal-layout metal-gds metal-own-checks metal-views metal-test-faults"
+	@echo "targets: ci bench unit model synth floorplan place route gds signoff views views-check abstract-compare doc-tables picture cell-report eco-src eco-bench eco-synth eco-start-check eco-layout eco-gds eco-own-checks eco-views signoff-1.2 metal-src metal-bench metal-synth metal-start-check metal-layout metal-gds metal-own-checks metal-views metal-test-faults proof-bench proof-tags-empty proof-faults"
 
 -include tools/tools.mk
 -include tools/unit.mk
@@ -18,6 +18,7 @@ help:
 -include scripts/doc.mk
 -include flow/functional_eco.mk
 -include flow/metal_eco.mk
+-include proof/proof.mk
 
 .PHONY: help
 
