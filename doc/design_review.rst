@@ -303,3 +303,58 @@ which cases 13 to 17 belong to the power and area recovery plan of release
      - The ECO patches the routed database in place where it can (the new flop, a term in the refusal, the bit in the read mux), so that it removes no start cell. The ECO script lists any start cell it does remove under ``except``, with its reason.
      - the ECO configuration's sign-off run of ``frozen``, with its ``cells_removed`` figure
      - The frozen check passed with ``cells_removed`` 0 and ``cells_moved`` 0, and its ``except`` names only the ECO's cells and the spares (run r11).
+
+Metal-only ECO review (release 1.3)
+-----------------------------------
+
+The review of the plan for the sticky ``STATUS.lock_refused`` bit, made in
+metal on release 1.2's spare cells with the base layers held, had the four
+findings below. Their numbers continue those of the release 1.2 review. The
+plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - outcome
+   * - 23
+     - The tests as planned cannot tell a wrong set term from the right one. Release 1.2's lock test sets the bit with its first refused write, waits for ``commit_busy`` to fall before any refused write, and never clears the bit, so every case that must leave it at 0 runs with the bit already 1. A set term taken from release 1.2's refusal without ``pwrite`` (set by a read of ``TABLE0``), one that needs ``commit_busy`` at 0 (a ``TABLE0`` write in the 5.44 us before ``commit_done`` gets ``apb_pslverr`` and leaves the bit at 0), and one made of ``apb_pslverr`` and ``LOCK`` (set by a write to 0x01C) all pass, and ``equiv`` proves only that the layout equals the RTL.
+     - high
+     - The test clears the bit before each case and reads ``STATUS`` after each transfer: refused writes with ``commit_busy`` at 0 and at 1, and reads, allowed writes and unmapped writes under the lock. Five faults of the set, clear and reset terms must each fail their run.
+     - ``test=apb`` of the release 1.3 copy, on its RTL and on each of the five faults (``make metal-test-faults``)
+     - ``test=apb`` fails on the release 1.2 RTL (181 errors) and passes on the release 1.3 RTL with 50 cases. Each of the five planned faults fails it, and so does a sixth, the set term made of ``apb_pslverr`` and ``LOCK`` (``set_from_pslverr``). Without the new cases, the lock test of release 1.2 passes the faults that set only without ``commit_busy`` and that set on a ``commit_busy`` refusal.
+   * - 24
+     - The spare cells and their tie nets are ``dont_touch``, and the database refuses every connect and disconnect on such a cell or net, so the first rewire of a spare's pin stops the stage.
+     - medium
+     - The stage clears ``dont_touch`` on each used spare and on the tie net that a pin leaves, rewires the pin, and sets ``dont_touch`` again.
+     - the log of the metal ECO stage on the release 1.2 database
+     - The stage clears and sets ``dont_touch`` on each used spare and its tie net. The trial on the release 1.2 database (``make metal-layout`` at 8 threads) rewired nine spares and routed 25 touched nets with no routing violation and no antenna fault.
+   * - 25
+     - A bounded proof of ``tags_empty`` from reset cannot reach the case. The initialization takes 20,000 ``clk_mem`` cycles, a tag expires after 96 cycles, and the mutant shows only at a read 512 cycles later. With free inputs the proof fails at once on sequences that the design never makes. Neither would be a well-founded third attempt.
+     - medium
+     - An unbounded proof (k-induction or PDR), on the read alignment and the read data path, of the invariant that no entry leaves the read crossing with no tag outstanding while the link is up. The read-done and tag protocol are its assumptions, and every bench run of the release 1.3 copy checks them as assertions.
+     - the proof's run, the bench of the release 1.3 copy, and the pending list, which states the outcome
+     - Undecided. PDR timed out with the invariant open, and k-induction failed its step from an unreached state (specification, Mutants judged equivalent). The sign-off bench refuses a checker bound inside the design, so the assumptions are asserted in all twelve runs of a copy of their own (``make proof-bench``, all pass). The survivor stays listed in ``signoff/pending``.
+   * - 26
+     - Run r11 records the digest of release 1.2's final DEF only in part, and its byte-for-byte rebuild was seen at 8 threads while make defaults to 4, so the start of release 1.3 cannot be checked against a recorded checksum.
+     - low
+     - Record the whole digest from a rebuild whose digest matches the part that r11 records, and pin 8 threads in ``make signoff`` and in the start checks.
+     - the start check of release 1.3 and its bad input
+     - ``metal_eco/start_def.sha256`` holds the whole digest, ``c00c0ec437d18ae0cc5781588d443a24f83cae72dd65ecead14081643cf41a72``, taken from the rebuild at commit 859bf86, whose DEF equals run r11's. The DEF of the r11 build has the same whole digest. ``make signoff`` and ``make signoff-1.2`` pin 8 threads, and ``make metal-start-check`` refuses another thread count. ``make metal-start-check-selftest`` shows the check failing on a DEF with one cell moved.
+
+The review also traced the bit through ``dmc_apb_regs`` with the release 1.2
+patch and found it sound for back-to-back transfers, the ``LOCK`` timing,
+refusals by ``commit_busy`` and each reset: the bit is set in the setup phase,
+cleared in the access phase of the ``FAULT_CLEAR`` write, and ``STATUS`` is
+sampled in the read's setup phase. It counted about 15 two-input functions,
+which need three of the nearest clusters, since two hold too few cells. The
+ECO needed only two clusters, because the start netlist already holds the
+decode terms and release 1.2's lock nets (specification, Metal-only ECO).
+The review did not read the sink count of the ``pclk`` leaf after release
+1.2's lock register, net lengths, capacitance, antenna ratios or hold slack
+of the new nets, which need the built database.

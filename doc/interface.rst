@@ -238,7 +238,8 @@ Registers
 Addresses are byte offsets on ``apb_paddr``. Reserved bits read 0 and are
 ignored on write. A write to a read-only register, an unmapped address, or a
 transfer refused as noted below completes with ``apb_pslverr`` = 1 and
-changes nothing; an unmapped read returns 0.
+changes nothing, except that a write refused by ``LOCK`` sets
+``STATUS.lock_refused``. An unmapped read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +278,7 @@ changes nothing; an unmapped read returns 0.
      - ``FAULT_CLEAR``
      - WO
      - 
-     - write 1 to bit 0 to clear the sticky fault and error bits of ``STATUS``
+     - write 1 to bit 0 to clear the sticky bits of ``STATUS``
    * - 0x018
      - ``SKIP_ADDR``
      - RO
@@ -301,7 +302,9 @@ reset table has ten slots, 0 1 2 3 R 0 1 2 3 S, and slots 10 to 31 idle:
 and ``rd_close`` = 33.
 
 Offsets 0x01C and 0x030 are unmapped. ``LOCK`` is added in release 1.2, and a
-block built from release 1.1 has no register at 0x034.
+block built from release 1.1 has no register at 0x034. ``STATUS.lock_refused``
+is added in release 1.3, and in a block built from an earlier release bit 12
+of ``STATUS`` reads 0.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -339,6 +342,9 @@ block built from release 1.1 has no register at 0x034.
    * - 11
      - ``error_corrected``
      - sticky: a single bit error was corrected
+   * - 12
+     - ``lock_refused``
+     - sticky, reset 0: a write was refused because ``LOCK`` was 1 (see Configuration lock). New in release 1.3
 
 Reads of ``TABLEr`` and ``CONFIG`` return the master copy, not the active
 table.
@@ -378,9 +384,9 @@ Each client's worst-case latency follows from the active table and read
 window. When you have committed and calibrated them, write 1 to bit 0 of
 ``LOCK`` to keep them. While ``LOCK`` is 1, writes to ``TABLE0`` to
 ``TABLE3``, ``CONFIG`` and ``COMMIT`` are refused with ``apb_pslverr`` and
-change nothing, exactly as while ``STATUS.commit_busy`` is 1. The lock holds
-from the transfer after the one that set it, so a ``COMMIT`` written right
-after ``LOCK`` is refused.
+leave the addressed register unchanged, exactly as while
+``STATUS.commit_busy`` is 1. The lock holds from the transfer after the one
+that set it, so a ``COMMIT`` written right after ``LOCK`` is refused.
 
 ``CLIENT_ENABLE`` and ``FAULT_CLEAR`` stay writable under the lock. Clearing a
 client's ``CLIENT_ENABLE`` bit leaves its slots idle and moves no other
@@ -394,6 +400,24 @@ it. ``LOCK`` is held at 0 while ``STATUS.mem_ready`` is 0, so it clears in the
 table and read window to their reset values, which you must commit and
 calibrate again before you set the lock again. A write of 1 while
 ``mem_ready`` is 0 completes without ``apb_pslverr`` but leaves ``LOCK`` at 0.
+
+``apb_pslverr`` tells only the master whose write was refused. From release
+1.3 the block also records the refusal in ``STATUS.lock_refused``, so that a
+safety monitor that polls ``STATUS`` sees it. Every write that the lock
+refuses sets the bit: a write to ``TABLE0`` to ``TABLE3``, ``CONFIG`` or
+``COMMIT`` while ``LOCK`` is 1, whether or not ``commit_busy`` also refuses
+it. A write that ``commit_busy`` alone refuses, with ``LOCK`` at 0, leaves the
+bit. So do reads, allowed writes, writes to a read-only register and
+transfers to an unmapped address. A ``STATUS`` read that starts after the
+refused transfer has completed returns 1.
+
+The bit stays 1 until you write 1 to ``FAULT_CLEAR`` or ``presetn`` is
+asserted. A ``STATUS`` read that starts after the ``FAULT_CLEAR`` transfer has
+completed returns 0, unless a later write was refused by the lock. The other
+sticky bits clear later, when the core and memory sides have taken the clear,
+as in earlier releases. A core reset and a memory reset leave
+``lock_refused``. A memory reset clears ``LOCK`` but not the record, which
+stays until software has read and cleared it.
 
 Resets
 ------
@@ -410,13 +434,13 @@ clocks running.
      - effect of that reset alone
    * - ``core_rst_n``
      - 8 ``clk_core`` cycles
-     - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response. ``LOCK`` is kept.
+     - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response. ``LOCK`` and ``STATUS.lock_refused`` are kept.
    * - ``mem_rst_n``
      - 8 ``clk_mem`` cycles
-     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side is answered in full: the beats not yet delivered when the reset is asserted carry ``rsp_error``. Queued writes are dropped. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends.
+     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side is answered in full: the beats not yet delivered when the reset is asserted carry ``rsp_error``. Queued writes are dropped. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends. ``STATUS.lock_refused`` is kept.
    * - ``presetn``
      - 8 ``pclk`` cycles
-     - restores the registers to their reset values, and clears ``LOCK``. The active table and read window settings are kept and traffic continues. A commit in progress is abandoned unless it was already applied.
+     - restores the registers to their reset values, and clears ``LOCK`` and ``STATUS.lock_refused``. The active table and read window settings are kept and traffic continues. A commit in progress is abandoned unless it was already applied.
 
 No port accepts a transfer while the logic behind it, on either clock, is in
 reset, before the link between the domains is up, or before device

@@ -729,6 +729,41 @@ are behind clock gates whose enables never open for it. It is the last flop of
 the scan chain that holds the APB registers' ``pclk`` flops, before that
 chain's ``scan_out`` port, so that every chain keeps one clock.
 
+Refused-write record (release 1.3)
+----------------------------------
+
+``apb_pslverr`` tells only the master whose write the lock refused, and a
+safety monitor that polls ``STATUS`` never sees it. Release 1.3 therefore
+adds the sticky bit ``STATUS.lock_refused`` (bit 12, interface, Configuration
+lock). It is one register, ``lock_refused``, in ``dmc_apb_regs`` on ``pclk``,
+with the APB reset as its asynchronous reset, and a few gates. It adds no
+port, no clock and no crossing.
+
+The register is set by the lock term of ``apb_pslverr``: ``psel``,
+``pwrite``, the registers ready, a busy word (``CONFIG``, ``COMMIT`` or
+``TABLE0`` to ``TABLE3``) and the lock. The term does not look at
+``commit_busy``, so a write that the lock refuses during a commit sets the
+register, and a write that ``commit_busy`` alone refuses, with the lock at 0,
+leaves it. A read has no ``pwrite``, and no other word is a busy word, so
+neither a read nor a write to another word or an unmapped address sets it.
+The term holds in both phases of the transfer, so the register is set at the
+end of the setup phase. A ``STATUS`` read loads its answer at the end of its
+own setup phase, so a read that starts after the refused transfer has
+completed returns 1.
+
+A ``FAULT_CLEAR`` write of 1 clears the register at the end of its access
+phase, with the same term that starts the fault-clear request. The clear comes
+first in the next state, although a clear and a set never meet in one cycle,
+because they need different words. The other sticky bits of ``STATUS`` are
+held on the core and memory sides and clear later, through the fault-clear
+handshake, which is unchanged. Only ``presetn`` resets the register. A core
+reset does not reach it. A memory reset clears the lock through ``mem_ready``
+and leaves the record, so that a refused write stays recorded until software
+has read and cleared it.
+
+On a ``STATUS`` read, bit 12 of the answer is the register. Every other word
+answers bit 12 as in release 1.2.
+
 Resets
 ------
 
@@ -760,11 +795,12 @@ read that the core side accepted is answered with eight ``rsp_error`` beats,
 and queued writes are dropped. The active table and the read window settings
 are reset to their reset values, so software must commit the calibrated
 settings again after a memory reset. ``LOCK`` clears with ``mem_ready``, so that
-this commit is taken.
+this commit is taken. ``STATUS.lock_refused`` is kept, as it is by a core
+reset.
 
-An APB reset restores the registers and clears ``LOCK``. The active table and
-read window are kept and traffic continues. A commit that was not yet applied
-is dropped.
+An APB reset restores the registers and clears ``LOCK`` and
+``STATUS.lock_refused``. The active table and read window are kept and
+traffic continues. A commit that was not yet applied is dropped.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -1152,7 +1188,192 @@ if it exceeds 200 um.
 The placed-cell goal of release 1.2 is 38,500 cells with the spares and their
 ties, and 38,000 without them, as in release 1.1. The layout picture marks
 each cluster, and the ECO stage writes their map (``spares.csv`` in its build
-folder, with each cluster's centre, fence and spread).
+folder, with each cluster's centre, fence and spread). Release 1.3 uses nine
+of the spares (Metal-only ECO).
+
+Metal-only ECO (release 1.3)
+----------------------------
+
+Release 1.3 makes the refused-write record in metal alone, on the routed
+database of release 1.2. Every cell of release 1.2's layout, fill and spares
+included, keeps its master, place and orientation, and only wires and vias
+change. The record is built from the spare cells that release 1.2 placed for
+such a fix (Spare cells).
+
+Sources and start
+~~~~~~~~~~~~~~~~~
+
+The RTL, testbench, flow and patches of releases 1.1 and 1.2 stay as they
+are, so that make still rebuilds both layouts exactly. The RTL change of
+release 1.3 and its tests are two patches in ``metal_eco/``, ``rtl.patch`` and
+``tb.patch``, which make applies in that order to a copy of release 1.2's
+patched sources. Release 1.2's make applies ``eco/*.patch`` and release 1.1's
+flow sources ``eco/*.tcl``, so the folder matches neither pattern. The copy is
+synthesized with the release's own synthesis script.
+
+The start is release 1.2's final DEF as make rebuilds it. Before the ECO runs,
+the start check compares its digest with the whole SHA-256 digest of run r11's
+final DEF,
+``c00c0ec437d18ae0cc5781588d443a24f83cae72dd65ecead14081643cf41a72``, which
+``metal_eco/start_def.sha256`` holds, and stops on any other. The layouts
+repeat exactly only at a fixed thread count, so the start check refuses any
+count but the 8 threads of the signing runs.
+
+The stage
+~~~~~~~~~
+
+``flow/metal_eco.tcl`` makes the change on the routed database as a script,
+with no hand edit. It first notes every cell with its master, place,
+orientation and placement status, fill included, and checks that each start
+net it uses is driven as in release 1.2's netlist. It then takes the spares,
+connects their pins to the new function's nets, moves two inputs of start
+cells onto new nets, and routes the touched nets again. At the end it compares
+every cell with the start and stops on any difference, so no cell is added,
+removed, resized or moved, and no filler is removed.
+
+The spares and their tie nets are ``dont_touch``, and the database refuses to
+connect or disconnect a pin of such a cell or net. The stage therefore clears
+``dont_touch`` on each spare that it uses and on each tie net that a pin
+leaves, moves the pin, and sets ``dont_touch`` again. The used spares keep
+their ``spare_*`` names. As in release 1.2, the new terms are added in place
+on the inputs that they change: the D pin of the answer register of
+``prdata[12]`` takes the new bit 12 term, and the first of the buffers that
+carry chain 10 to ``scan_out[10]`` takes the record register's output.
+
+Only the touched nets are routed again, incrementally, first by global and
+then by detailed routing. No cell can be added, so fanout, slew and
+capacitance must be met with the spares themselves, and the stage stops when
+a net that gained loads drives more than the fanout limit. Hold, where a path
+through the new cells needs it, can be fixed only by a spare buffer or by the
+route. An antenna fault must be mended by the route, with a layer change or a
+detour, never by a diode, so the stage stops on one. None was found in the
+trial on the release 1.2 database.
+
+Used spare cells
+~~~~~~~~~~~~~~~~
+
+Each function below is written with the names that the stage gives the new
+nets. ``set_low`` is 0 when the lock refuses a write, ``clear`` is 1 in the
+access phase of a ``FAULT_CLEAR`` write of 1, and ``next`` is the record
+register's next state: clear first, else set, else hold.
+
+.. list-table:: Spare cells used by release 1.3
+   :header-rows: 1
+   :widths: 20 18 8 54
+
+   * - spare cell
+     - kit cell
+     - cluster
+     - function
+   * - ``spare_32_flop0``
+     - ``sg13g2_sdfrbpq_1``
+     - 32
+     - the ``lock_refused`` register
+   * - ``spare_32_nand0``
+     - ``sg13g2_nand2_1``
+     - 32
+     - ``set_low`` = NAND(busy write, lock), from release 1.2's nets ``eco_lock_busy_write_out`` and ``eco_lock_q``
+   * - ``spare_32_inverter0``
+     - ``sg13g2_inv_1``
+     - 32
+     - ``record_low`` = NOT(``lock_refused``)
+   * - ``spare_32_nor0``
+     - ``sg13g2_nor2_1``
+     - 32
+     - ``clear`` = NOR of the two NAND terms that make the fault-clear term of ``clear_pending``
+   * - ``spare_32_aoi0``
+     - ``sg13g2_a21oi_1``
+     - 32
+     - ``next`` = NOT(``set_low`` AND ``record_low`` OR ``clear``), the register's D
+   * - ``spare_24_nand0``
+     - ``sg13g2_nand2_1``
+     - 24
+     - NAND(decode of word 4 or 5, ``lock_refused``)
+   * - ``spare_24_nor0``
+     - ``sg13g2_nor2_1``
+     - 24
+     - ``status_record`` = NOR(that NAND, ``paddr[2]``), the record on a ``STATUS`` address
+   * - ``spare_24_aoi0``
+     - ``sg13g2_a21oi_1``
+     - 24
+     - ``read_low`` = NOT(``status_record`` AND read access OR the old bit 12 answer), with the start netlist's read-access term (``psel``, not ``pwrite``, registers ready)
+   * - ``spare_24_inverter0``
+     - ``sg13g2_inv_1``
+     - 24
+     - the new D of the answer register of ``prdata[12]``
+
+The record register is clocked from ``clknet_leaf_20_pclk``, the ungated
+``pclk`` leaf that clocks ``commit_busy`` and release 1.2's lock register,
+which had 5 loads before. Its reset pin is on ``_01363__tree_0_19_net``, the
+nearest leaf of the APB reset tree with a free load, and its scan enable on
+``scan_en_tree_1_42_net``. Its scan data comes from the output of the lock
+register, ``eco_lock_register``, and its output drives the buffers to
+``scan_out[10]``, so it ends chain 10 and the chain keeps one clock. Chain 10
+is therefore one register longer than in release 1.2, and the scan shift check
+takes that length.
+
+The stage takes each group of spares from the nearest cluster that has every
+kind the group needs free: the record register and its next state from the
+cluster nearest ``commit_busy``, ``clear_pending`` and the drivers of the lock
+nets, and the read answer from the cluster nearest the answer register of bit
+12 and its decode. These are clusters 32, centred at (129.7, 1151.0) um, and
+24, at (130.3, 879.9) um, the two nearest the APB registers' region (x 10 to
+88 um, y 848 to 1202 um). The plan estimated about three clusters for about
+15 two-input functions. Two are enough, because the start netlist already has
+the decode terms (the decode of word 4 or 5, the fault-clear NAND terms and
+the read-access term) and release 1.2's lock nets. The ECO uses 9 spare cells
+and leaves 311 of the 320, and the 120 tie cells stay in place.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has its own sign-off configuration,
+``signoff/hornblende_dmc_metal.toml``, which includes the same locked limits.
+Its ``files.synth`` is the synthesized netlist of the release 1.3 copy, so
+``equiv`` compares the layout with it and ``rtl`` compares it with the release
+1.3 RTL, and its design and bench are those of the copy. Its ``[frozen]``
+table has release 1.2's final DEF as start and keeps the ports, pins, pin
+order, outline, base layers and clock tree (``keep = ["ports", "pins",
+"pin_order", "outline", "base_layers", "clock_tree"]``). Its ``layers`` holds
+TopMetal1 and TopVia1, the supply layers above the signal layers. Metal5
+carries both signals and the grid, so its signal wires may change, and no step
+of the ECO routes the grid on it. ``except`` names only the nine used spares,
+with the reason that the ECO rewires them in metal and that
+``spare_32_flop0`` is a new sink of the ungated ``pclk`` leaf of
+``commit_busy``. The goals are those of release 1.2, ``power_mw`` at most
+25.0 and ``placed_cells`` at most 38,500, and the timing targets are
+unchanged. The frozen figures ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` must all be 0, and the record gives
+``nets_rerouted`` and the layers whose shapes changed.
+
+.. list-table:: Make targets of release 1.3
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make metal-src``
+     - copies release 1.2's patched sources and applies the patches in ``metal_eco/`` in order
+   * - ``make metal-bench``
+     - the testbench runs of the release 1.3 copy
+   * - ``make metal-synth``
+     - synthesis of the release 1.3 copy
+   * - ``make metal-start-check``
+     - release 1.2's rebuilt final DEF against run r11's whole digest, at 8 threads only
+   * - ``make metal-start-check-selftest``
+     - the start check on a DEF with one cell moved, where it must fail
+   * - ``make metal-layout``, ``make metal-gds``, ``make metal-picture``
+     - the metal ECO stage, its GDS, and its picture with the used spares marked
+   * - ``make metal-own-checks``, ``make metal-views``
+     - the project's own checks and the hand-off views with their read-back, on the release 1.3 layout
+   * - ``make metal-test-faults``
+     - each fault in ``tests/cases/metal_eco`` applied to a copy, where ``test=apb`` must fail
+   * - ``make signoff``
+     - builds releases 1.1, 1.2 and 1.3 in turn at 8 threads, checks each start against its digest, and judges release 1.3 with its configuration, own checks, views and test faults
+   * - ``make signoff-1.2``
+     - the sign-off of releases 1.1 and 1.2 as run r11 made it
+
+Releases 1.1 and 1.2 keep their own configurations and targets, and their
+verdicts stand from runs r09 and r11.
 
 Verification plan
 -----------------
@@ -1166,7 +1387,10 @@ falls, every executed write has its four entries at the decision).
 The testbench of the sources stays equal to the locked testbench. The runs
 added in release 1.2 are part of the release's patch, which make applies to a
 copy of the sources, and they run in the bench of the release 1.2 sign-off
-configuration on that copy.
+configuration on that copy. The tests of release 1.3 are part of its own test
+patch, applied after release 1.2's to a copy of its patched sources, and run
+in the bench of the release 1.3 configuration. They stay inside the twelve
+runs, because the sign-off command allows no more.
 
 .. list-table::
    :header-rows: 1
@@ -1194,9 +1418,18 @@ configuration on that copy.
    * - ``test=reset_min``
      - each reset at its minimum length, alone and together, from a random start state and at each cycle of a transfer between clocks
    * - ``test=apb``
-     - every register, reset values, refused transfers. From release 1.2 then the configuration lock: refused writes with ``apb_pslverr`` and every refused register unchanged, ``CLIENT_ENABLE`` and ``FAULT_CLEAR`` still written, a commit requested before the lock completes, the clear by ``presetn`` and by a memory reset and none by a core reset, lock and commit written back to back, reads of ``LOCK`` and of 0x01C and 0x030
+     - every register, reset values, refused transfers. From release 1.2 then the configuration lock: refused writes with ``apb_pslverr`` and every refused register unchanged, ``CLIENT_ENABLE`` and ``FAULT_CLEAR`` still written, a commit requested before the lock completes, the clear by ``presetn`` and by a memory reset and none by a core reset, lock and commit written back to back, reads of ``LOCK`` and of 0x01C and 0x030. From release 1.3 then the refused-write record, cleared before each case and read in ``STATUS`` after each transfer. It must read 1 after a write to each of the six refused registers with ``LOCK`` at 1, with ``commit_busy`` at 0 and again at 1. It must read 0 after writes that ``commit_busy`` alone refuses, reads of the six registers under the lock, writes of ``CLIENT_ENABLE``, of ``LOCK`` and ``FAULT_CLEAR`` with 0, and writes to ``STATUS``, ``ID``, 0x01C and 0x030 under the lock. The run also checks the clear by ``FAULT_CLEAR`` with a refused write right after it, the clear by ``presetn``, none by a core reset or a memory reset while the memory reset clears ``LOCK``, and the other ``STATUS`` bits unchanged
    * - ``test=scrub``
      - the scrub walk and its write-backs
+
+The release 1.3 part of ``test=apb`` must fail on each of five faults of the
+record, in ``tests/cases/metal_eco``: set by a write that ``commit_busy``
+alone refuses, set only while ``commit_busy`` is 0, set by a read (no
+``pwrite`` term), the clear ignored, and the register's reset pin left on its
+tie. ``make metal-test-faults`` applies each to a copy and runs ``test=apb``.
+The release 1.2 lock test, which runs first, sets the bit with its first
+refused write and never clears it, so the release 1.3 part clears the bit
+before each case.
 
 The protocol models run with ``make model`` outside CI. The message model
 holds announcements, descriptors, write data, returns, pending write-backs,
@@ -1242,7 +1475,7 @@ change, because each draw numbers its mutants afresh.
    * - mutant
      - judgement
      - reason
-   * - ``dmc_cmd_gen.v`` line 106: ``distance != 6'd0`` stuck at 0 in the ``older`` call of ``cmd_drop``, so a stale descriptor is never dropped
+   * - ``dmc_cmd_gen.v`` line 107: ``distance != 6'd0`` stuck at 0 in the ``older`` call of ``cmd_drop``, so a stale descriptor is never dropped
      - equivalent
      - ``cmd_drop`` needs a descriptor at the command FIFO head whose ``seq`` is older than the slot being decided while ``link_ok`` is 1. The planner writes each descriptor through the announcement synchronizer and a fixed pipeline with no stall, 50 to 72 ns after m = 0 of slot s in the bench runs, against the deadline of slot s + 2 at 270 ns, and the FIFO always has room for it (assertion ``cmd_room``). The decision of its own slot therefore takes it. The link goes down only with a core reset or a memory reset, and both reset the two FIFO halves before the link is up again, so a descriptor of a slot decided with the link down is gone. ``cmd_drop`` is never 1. A late descriptor, which the drop guards against, would also set ``fault_skip`` and fail the assertion ``slot_not_skipped``.
    * - ``dmc_cmd_gen.v`` line 365: ``link_ok`` stuck at 1 in ``pipe_expect <= ann_expect && link_ok``
@@ -1268,7 +1501,7 @@ change, because each draw numbers its mutants afresh.
      - With the gate always open the slice copies the master table in every ``clk_mem`` cycle instead of once at ``commit_take``, so the copy samples a ``pclk`` register without its handshake. A TABLE write cannot show this, because TABLE writes are refused from a commit's request to its acknowledge, so the master table holds still while the commit is pending. An APB reset can. It returns the master table to its reset value and drops the request, which the command generator sees two ``clk_mem`` edges later through its synchronizer. The mutant's slice then holds the reset table's bits while the design's holds the committed ones, and the two differ only if the frame-start load of the pending commit falls before the dropped request is seen, that is when ``presetn`` falls in the ``clk_mem`` cycle before the frame-start load. The frame start then loads the committed table in the design and a mixture with the reset table in the mutant. It was seen in the CI mutant run of the merged gated RTL (90% and 80% caught, above the bars). The testbench is locked for release 1.1, so no run was added there. Release 1.2 extends ``test=reset_apb`` with a sweep that steps ``presetn`` over 20 ``clk_mem`` cycles, from the start of the last slot before the load of a pending commit to four cycles after it, and checks the table that runs after each step. Its two tables have 32 slots and differ from the reset table and from each other in every slot, so that every slice holds different bits, and in every slice one of them has a refresh where the reset table has none or none where it has one. On the design the commit is dropped up to step 13 and applied from step 14 on. The mutant fails at step 14, where ``presetn`` falls two ``clk_mem`` cycles before the load, because the open gate copies the reset master table into the pending table while the synchronized request is still up, so the reset table's slots of that slice run in the committed frame. The sweep first used 8-slot tables, whose slots 8 to 31 are idle like the reset table's, and the sign-off command's draw, which opens the gate of slice 10 alone (slots 26 to 29), survived it in run r11; with the 32-slot tables it fails on slice 10 alone, on slice 0 alone and on every slice, and the draw of run r12 kills it.
    * - release 1.1, ``dmc_rdata_path.v`` line 63: ``~head_present`` stuck at 0 in ``tags_empty``, so that a read entry that finds no tag is never dropped as such
      - not shown equivalent; open. The late return that release 1.2 adds to ``test=strobe`` does not catch it
-     - The two differ only when a read entry leaves the read crossing while no tag is outstanding and the link is up: a return whose tag has already expired (six slots late) or a burst that no read planned. The design drops it at once. The mutant holds it, and the entries behind it, until the next tag is loaded, and drops it then as older; if that tag is 32 or more sequence numbers later, the held entry reads as newer, and the good read of that tag is answered as failed. The device model cannot make such a return, because the SoC holds the strobes low outside ``dram_rd_en``, which closes at most 215 ns into the slot (``rd_close`` at most 43), while a tag expires only six slots (960 ns) after its read. The case therefore needs a fault in the SoC's strobe gate. None of the runs makes one, and the testbench is locked for release 1.1, so this stayed a listed weakness. The mutant was first drawn in the whole sign-off run of release 1.1 (record r09). Release 1.2 extends ``test=strobe`` with a late return, which forces strobes and data past the SoC's gate after every tag has expired, as a SoC fault on an otherwise idle channel, then makes a read 40 slots later and checks that it is answered correctly. It passes on the mutant too. The read alignment passes lane entries on only at a read-done, which only an executed read gives, and that read's tag was pushed at its announcement two slots earlier and expires only six slots later. The stray burst is therefore counted into the next read's lanes, which fails its framing check and is answered with ``rsp_error`` under its own tag, and no entry reaches the read data path without a tag. A build of the release 1.1 RTL that reports any entry leaving the read crossing with no tag outstanding while the link is up reported none in any of the runs of the testbench of release 1.2, the late return included. That is evidence, not a proof, that the mutant is equivalent at the ports. A test that forces an entry into the read crossing itself would reach the case, and none is written, so the survivor stays listed.
+     - The two differ only when a read entry leaves the read crossing while no tag is outstanding and the link is up: a return whose tag has already expired (six slots late) or a burst that no read planned. The design drops it at once. The mutant holds it, and the entries behind it, until the next tag is loaded, and drops it then as older; if that tag is 32 or more sequence numbers later, the held entry reads as newer, and the good read of that tag is answered as failed. The device model cannot make such a return, because the SoC holds the strobes low outside ``dram_rd_en``, which closes at most 215 ns into the slot (``rd_close`` at most 43), while a tag expires only six slots (960 ns) after its read. The case therefore needs a fault in the SoC's strobe gate. None of the runs makes one, and the testbench is locked for release 1.1, so this stayed a listed weakness. The mutant was first drawn in the whole sign-off run of release 1.1 (record r09). Release 1.2 extends ``test=strobe`` with a late return, which forces strobes and data past the SoC's gate after every tag has expired, as a SoC fault on an otherwise idle channel, then makes a read 40 slots later and checks that it is answered correctly. It passes on the mutant too. The read alignment passes lane entries on only at a read-done, which only an executed read gives, and that read's tag was pushed at its announcement two slots earlier and expires only six slots later. The stray burst is therefore counted into the next read's lanes, which fails its framing check and is answered with ``rsp_error`` under its own tag, and no entry reaches the read data path without a tag. A build of the release 1.1 RTL that reports any entry leaving the read crossing with no tag outstanding while the link is up reported none in any of the runs of the testbench of release 1.2, the late return included. That is evidence, not a proof, that the mutant is equivalent at the ports. A test that forces an entry into the read crossing itself would reach the case, and none is written, so the survivor stays listed. Release 1.3 makes a third, different attempt. A bounded proof from reset cannot reach the case, because the initialization alone takes 20,000 ``clk_mem`` cycles and the case needs an expired tag and a read 32 sequence numbers later, and a proof with free inputs fails on sequences that the design never makes. The attempt is therefore an unbounded proof (k-induction or PDR), on the read alignment and the read data path, of the invariant that no entry leaves the read crossing with no tag outstanding while the link is up. The read-done and tag protocol enter it as 17 stated assumptions in ``tb/dmc_protocol_checker.sv`` of ``proof/tb_protocol.patch``, which the proof binds into the read data path as assumptions and the bench as assertions. The sign-off command's bench may not reach inside the design, so the checker runs in a copy of its own: ``make proof-bench`` runs all twelve bench runs of the release 1.3 copy with it, and all twelve pass. The checker fails on the bad input ``tests/cases/proof/refresh_read_done.patch`` (a read-done at the end of every refresh slot). ``make proof-tags-empty`` runs the proof (``proof/``, SymbiYosys with ABC's PDR, 1,200 s). It is undecided: PDR timed out with the invariant open at frame 36, seven of 17 lemmas proved without bound, and k-induction to depth 48 passed its base case and failed its step on the lemma ``queue_distinct`` from a state that no run reached. No counterexample to the invariant was found, and the proof was never seen to fail on its own bad input (``tests/cases/proof/early_expiry.patch`` gave no counterexample in 600 s). The mutant is therefore not judged equivalent, and the survivor stays listed.
 
 Release 1.2's interface defines the frame phase after initialization and the
 command pins during a memory reset (interface, Resets), and ``test=reset_mem``
