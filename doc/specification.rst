@@ -1337,14 +1337,26 @@ order, outline, base layers and clock tree (``keep = ["ports", "pins",
 "pin_order", "outline", "base_layers", "clock_tree"]``). Its ``layers`` holds
 TopMetal1 and TopVia1, the supply layers above the signal layers. Metal5
 carries both signals and the grid, so its signal wires may change, and no step
-of the ECO routes the grid on it. ``except`` names only the nine used spares,
-with the reason that the ECO rewires them in metal and that
-``spare_32_flop0`` is a new sink of the ungated ``pclk`` leaf of
-``commit_busy``. The goals are those of release 1.2, ``power_mw`` at most
+of the ECO routes the grid on it. ``except`` names only ``spare_32_flop0``, the
+new sink of the ungated ``pclk`` leaf of ``commit_busy``, with its reason. The
+eight other used spares keep their cells and places, so ``frozen`` counts no
+change of theirs, and it refuses an ``except`` name that matches no change. The goals are those of release 1.2, ``power_mw`` at most
 25.0 and ``placed_cells`` at most 38,500, and the timing targets are
 unchanged. The frozen figures ``cells_added``, ``cells_removed``,
 ``cells_resized`` and ``cells_moved`` must all be 0, and the record gives
 ``nets_rerouted`` and the layers whose shapes changed.
+
+Run r13 at commit 1c53cae signed release 1.3 off with this configuration
+(``SIGNOFF PASS hornblende_dmc_metal: 29 passed``, ``frozen``, ``equiv`` and
+``rtl`` passing). The four frozen figures are 0 and ``nets_rerouted`` is 28:
+the 9 new nets and 19 start nets, the 16 touched ones and three neighbours.
+Wiring changed on Metal1 to Metal5 only, and the supply nets not at all
+(``make metal-wiring``). Placed cells stay at 37,948 and power is 22.288 mW.
+Setup slack is +0.348, +0.384 and +0.385 ns and hold slack +0.244, +0.154
+and +0.099 ns at the slow, typical and fast corners, +0.080 ns in shift mode,
+all as in release 1.2, and ``pclk`` keeps 1.179 ns of insertion and 0.249 ns
+of skew. The scan shift check runs chain 10 with 198 registers on ``pclk``.
+Record r13 gives the rest.
 
 .. list-table:: Make targets of release 1.3
    :header-rows: 1
@@ -1367,6 +1379,10 @@ unchanged. The frozen figures ``cells_added``, ``cells_removed``,
      - the project's own checks and the hand-off views with their read-back, on the release 1.3 layout
    * - ``make metal-test-faults``
      - each fault in ``tests/cases/metal_eco`` applied to a copy, where ``test=apb`` must fail
+   * - ``make metal-wiring``, ``make metal-wiring-selftest``
+     - the wiring that the ECO changed, by net and layer, and the comparison on a DEF cut off before its nets, where it must fail
+   * - ``make proof-bench``, ``make proof-tags-empty``, ``make proof-faults``
+     - the read-done and tag protocol asserted in the twelve runs of a copy of its own, the unbounded read return proof, and their bad inputs
    * - ``make signoff``
      - builds releases 1.1, 1.2 and 1.3 in turn at 8 threads, checks each start against its digest, and judges release 1.3 with its configuration, own checks, views and test faults
    * - ``make signoff-1.2``
@@ -1422,11 +1438,13 @@ runs, because the sign-off command allows no more.
    * - ``test=scrub``
      - the scrub walk and its write-backs
 
-The release 1.3 part of ``test=apb`` must fail on each of five faults of the
+The release 1.3 part of ``test=apb`` must fail on each of six faults of the
 record, in ``tests/cases/metal_eco``: set by a write that ``commit_busy``
 alone refuses, set only while ``commit_busy`` is 0, set by a read (no
-``pwrite`` term), the clear ignored, and the register's reset pin left on its
-tie. ``make metal-test-faults`` applies each to a copy and runs ``test=apb``.
+``pwrite`` term), set by ``apb_pslverr`` with ``LOCK`` (a write to a
+read-only or unmapped word under the lock), the clear ignored, and the
+register's reset pin left on its tie. ``make metal-test-faults`` applies each
+to a copy and runs ``test=apb``; in run r13 it caught all six.
 The release 1.2 lock test, which runs first, sets the bit with its first
 refused write and never clears it, so the release 1.3 part clears the bit
 before each case.

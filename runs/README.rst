@@ -201,6 +201,26 @@ router's extraction. The records below the table give the cause and fix.
      - not run
      - not counted
      - mutants 27/30 and 18/20, the single-slice survivor 97 of r11 killed by the 32-slot sweep
+   * - r13 trial t1 (in record r13)
+     - before a224f75, not committed
+     - metal ECO layout, GDS; whole sign-off of release 1.3; own checks, views
+     - +0.348
+     - 0
+     - +0.080 (shift, fast)
+     - 0
+     - 0
+     - 37,948 (9 spares rewired, none added)
+     - not counted; frozen fails on except names that match no change, record not yet written
+   * - r13_release_1_3_signoff
+     - 1c53cae
+     - releases 1.1 and 1.2 rebuilt, metal-only ECO, GDS, sign-off of release 1.3
+     - +0.348
+     - 0
+     - +0.080 (shift, fast)
+     - 0
+     - 0
+     - 37,948 (9 spares rewired, none added)
+     - 851,511 cells + 559,083 SRAMs
 
 Records
 -------
@@ -216,3 +236,4 @@ Records
    r09_release_1_1_signoff
    r10_strobe_balance_trial
    r11_release_1_2_signoff
+   r13_release_1_3_signoff

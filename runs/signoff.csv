@@ -40,3 +40,25 @@ hornblende_dmc_eco,setup_slack_ns,0.347526
 hornblende_dmc_eco,synth_cells,26947
 hornblende_dmc_eco,timed_endpoints,39230
 hornblende_dmc_eco,wire_length_um,4.14408e+06
+hornblende_dmc_metal,bench_cycles,39454
+hornblende_dmc_metal,bench_reset_apb_sweep_applied,6
+hornblende_dmc_metal,bench_reset_apb_sweep_kept,14
+hornblende_dmc_metal,bench_reset_pins_edges_checked,42
+hornblende_dmc_metal,bench_slot_use_pct,100
+hornblende_dmc_metal,bench_workload_end_ns,273519
+hornblende_dmc_metal,bench_workload_start_ns,209519
+hornblende_dmc_metal,cell_area_um2,851511
+hornblende_dmc_metal,core_area_um2,2.28271e+06
+hornblende_dmc_metal,die_area_um2,2.35066e+06
+hornblende_dmc_metal,die_aspect,1.5966
+hornblende_dmc_metal,excepted_endpoints,4591
+hornblende_dmc_metal,exceptions,30
+hornblende_dmc_metal,hold_slack_ns,0.08037
+hornblende_dmc_metal,max_delays_ns,77.142
+hornblende_dmc_metal,multicycles,1
+hornblende_dmc_metal,period_ns,7.142
+hornblende_dmc_metal,power_mw,22.288
+hornblende_dmc_metal,setup_slack_ns,0.347526
+hornblende_dmc_metal,synth_cells,26897
+hornblende_dmc_metal,timed_endpoints,39235
+hornblende_dmc_metal,wire_length_um,4.14583e+06

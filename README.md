@@ -13,103 +13,127 @@ being merged or scrubbed.
 
 ![layout](doc/layout.png)
 
-The signed-off layout of release 1.2 (run r11, commit ad338ed), drawn from
-its DEF by `make eco-picture` (`flow/picture.py`). It is the layout of release
-1.1 with the configuration lock patched in (green, in the APB registers' region
-at the top left) and 40 spare cell clusters (violet). The six SRAMs stand in
-two columns of three rows on either side of the central spine, pin edges dark.
-The nine lane fences and the command fence sit along the bottom edge, under
-their pins, and the command generator's logic fills the command logic region
-above them; the APB registers keep a region at the left of the top band.
-Cells are coloured by the unit they belong to, and the clock trees are drawn
-over them: clk_core enters at the top and spreads from the spine, with a copy
-of a tree cell on each side of an SRAM row where its loads lie on both;
-clk_mem enters under the command fence and stays in the bottom band; each
-lane's read strobe tree stays by its own pins.
+The signed-off layout of release 1.3 (run r13, commit 1c53cae), drawn from
+its DEF by `make metal-picture` (`flow/picture.py`). It is the layout of
+release 1.2 with the refused-write record made in metal on nine spare cells
+(orange, in clusters 32 and 24 beside the APB registers' region at the top
+left). Release 1.2's configuration lock is green, in the APB registers'
+region, and the 311 spares left and their ties are violet. The six SRAMs
+stand in two columns of three rows on either side of the central spine, pin
+edges dark. The nine lane fences and the command fence sit along the bottom
+edge, under their pins, and the command generator's logic fills the command
+logic region above them. Cells are coloured by the unit they belong to, and
+the clock trees are drawn over them: clk_core enters at the top and spreads
+from the spine, with a copy of a tree cell on each side of an SRAM row where
+its loads lie on both; clk_mem enters under the command fence and stays in
+the bottom band; each lane's read strobe tree stays by its own pins.
 
 ## Status
 
-Release 1.2 is signed off. `make signoff SIGNOFF_FLAGS=--record THREADS=8`
-on a clean checkout of commit ad338ed, with `build/` a new empty folder,
-rebuilt release 1.1's layout from synthesis, checked its final DEF against
-the digest of run r09's (equal), made the functional ECO of release 1.2 on
-it, and judged both (run r11):
+Release 1.3 is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 1c53cae, with `build/` a new empty folder, rebuilt release
+1.1's layout from synthesis and release 1.2's ECO layout on it, checked each
+final DEF against its run's digest (r09's and r11's, equal), made the
+metal-only ECO of release 1.3 on release 1.2's routed database, and judged it
+(run r13, 8 threads, pinned by the target):
 
-| configuration | sign-off command | own checks | views' read-back |
+| configuration | sign-off command | own checks | views' read-back | test faults |
+|---|---|---|---|---|
+| release 1.3, `signoff/hornblende_dmc_metal.toml` | `SIGNOFF PASS hornblende_dmc_metal: 29 passed` | 8 passed, 0 failed | PASS | 6 of 6 caught |
+
+`frozen` (ports, pins, pin order, outline, base layers and clock tree kept,
+TopMetal1 and TopVia1 held), `equiv` and `rtl` passed. `signoff run --release` of the configuration on the same build ended in
+`SIGNOFF PASS hornblende_dmc_metal: 30 passed` (`record` 24 of 24).
+`signoff run --only lock` passed in the project folder, and `make
+abstract-compare` found the abstract of release 1.3 equal to release 1.0's
+(999 pins, 1,052 shapes, outline, supply pins). The verdicts of releases 1.1
+and 1.2 stand from runs r09 and r11, and `make signoff-1.2` still runs them.
+`runs/signoff.csv` holds the figures of all three configurations; record r13
+in `runs/` has the ECO's steps, the spares used and left, the trial before
+the run and the before-and-after tables. A clean clone passed the test
+command (`.ci/run`, 7 of 7 steps, the new step running release 1.3's bench)
+at 1c53cae in 1,120 s.
+
+| target | limit | release 1.2 (r11) | release 1.3 (r13) |
 |---|---|---|---|
-| release 1.1, `signoff/hornblende_dmc.toml` | `SIGNOFF PASS hornblende_dmc: 28 passed` | 8 passed, 0 failed | PASS |
-| release 1.2, `signoff/hornblende_dmc_eco.toml` | `SIGNOFF PASS hornblende_dmc_eco: 29 passed` | 8 passed, 0 failed | PASS |
-
-In the ECO's run `frozen`, `equiv` and `rtl` passed. `signoff run --release`
-of the ECO configuration on the same build ended in `SIGNOFF PASS
-hornblende_dmc_eco: 30 passed` (record 24 of 24); that of release 1.1 was not
-repeated (record r09). `signoff run --only lock` passed for both configurations in the project
-folder, and `make abstract-compare` found the abstract of release 1.2 equal to
-release 1.0's. `runs/signoff.csv` holds the figures of both; record r11 in
-`runs/` has the ECO's steps, the trials before the run and the before-and-after
-tables. A clean clone passed the test command (`.ci/run`, 7 of 7 steps) at
-ad338ed (1,328 s) and again at 01ad686 (1,144 s).
-
-After r11, commit 01ad686 changed only the test patch: the APB reset sweep in
-`test=reset_apb` now uses two 32-slot tables, because the sign-off command's
-mutant on one pending-table slice survived the 8-slot tables in r11. `signoff
-run signoff/hornblende_dmc_eco.toml --only design,bench,coverage,mutants`
-on that test patch (run r12) passed all four: the bench 17 of 17, coverage
-98.3% and 97.4%, mutants 27 of 30 and 18 of 20, with that survivor killed.
-The layout, the RTL and every other check are those of r11, and the whole
-run was not repeated at 01ad686.
-Commit 859bf86 then changed how the ECO stage decides on an antenna repair (from
-its check's report, which is empty when no net violates); `make eco-layout`
-at 8 threads after it gave r11's ECO DEF byte for byte.
-
-| target | limit | release 1.1 (r09) | release 1.2 (r11) |
-|---|---|---|---|
-| power on the workload, typical (`power_mw`) | 25.0 mW | 22.28 mW | **22.28 mW** (22.285) |
-| placed cells (`placed_cells`) | 38,000 (1.1); 38,500 with spares (1.2) | 37,477 | **37,948**; 37,508 without the 440 spare and tie cells |
-| frozen: cells added, removed, resized, moved; nets rerouted | no start cell moved or removed | - | 471 added, 0 removed, 0 resized, 0 moved; 438 nets rerouted |
+| power on the workload, typical (`power_mw`) | 25.0 mW | 22.285 mW | **22.288 mW** |
+| placed cells (`placed_cells`) | 38,500 with spares | 37,948 | **37,948**: no cell added |
+| frozen: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0 in 1.3 | 471, 0, 0, 0; 438 (against 1.1) | **0, 0, 0, 0; 28** (9 new nets, 19 changed), Metal1 to Metal5 changed, grid and TopMetal1, TopVia1, TopMetal2 unchanged |
 | setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.348 / +0.384 / +0.385 ns |
 | setup, shift, slow | 0 ns | +2.442 ns | +2.442 ns |
 | hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.244 / +0.154 / +0.099 ns |
 | hold, shift, fast (output hold) | 0 ns | +0.080 ns | +0.080 ns |
 | clk_core insertion, skew | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.322, 0.517 ns |
 | clk_mem insertion, skew | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.665, 0.383 ns |
-| pclk insertion, skew | none | 1.172, 0.242 ns | 1.179, 0.249 ns |
+| pclk insertion, skew | none | 1.179, 0.249 ns | 1.179, 0.249 ns |
 | dqs_rd insertion, skew within a lane | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | 0.866, 0.184 ns |
 | write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.785 to +0.801 ns |
 | `dram_rd_en` falling-edge hold re-timed without duty latency, fast | 0 ns | +0.168 ns | +0.168 ns |
 | corrected data at the port after the read crossing | 4 core cycles | 4 cycles (384 beats) | 4 cycles (384 beats) |
 | static IR drop, VDD / VSS | 3% | 0.100% / 0.086% | 0.100% / 0.086% |
 | current density against the LEF's DC limits | 100% | 38.4% | 38.4% |
-| outline | 1937.28 x 1213.38 um, fixed at freeze | equal | equal |
-| LEF abstract against release 1.0 (`make abstract-compare`) | equal | equal | equal: 999 pins, 1,052 shapes, outline, supply pins |
-| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.4%; 27/30, 16/20 | 98.3%, 97.4%; 27/30, 17/20 (r11), 18/20 with the 32-slot sweep (r12) |
-| release 1.2 tests against the mutants they answer | each caught | - | 4 of 5 (`make eco-test-faults`) |
+| outline, LEF abstract against release 1.0 | equal | equal | equal: 999 pins, 1,052 shapes, outline, supply pins |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.4%; 27/30, 18/20 (r12) | 98.3%, 97.5%; 27/30, 19/20 |
+| scan chain 10 (the scan shift check) | one clock | 197 registers, `pclk` | 198 registers, `pclk` |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | views' read-back, port timing of the model | 25 ps | 16 ps | 16 ps |
 
 Open, each written down in its place:
 
-- The late return that release 1.2 adds to `test=strobe` does not catch the
-  `tags_empty` mutant it was written for, so `make eco-test-faults` catches 4
-  of its 5 faults. A stray burst forced past the SoC's strobe gate is counted
-  into the next read and never reaches the read data path without a tag, so
-  the mutant looks equivalent at the ports, but that is not proved
-  (`signoff/pending`; specification, Mutants judged equivalent).
-- Of the ECO configuration's mutant draw, `tags_empty` (above) is the one
-  survivor that is not judged equivalent (r12); survivor 97 of r11, one
-  pending-table slice's gate enable, is killed by the 32-slot sweep.
+- `tags_empty` (`dmc_rdata_path.v` line 63) is still the one mutant survivor
+  that is not judged equivalent. Release 1.3's third attempt, an unbounded
+  proof of the read return invariant (`make proof-tags-empty`, PDR and
+  k-induction), is undecided, and the proof was not seen to fail on its bad
+  input. Its 17 protocol assumptions pass as assertions in all twelve runs of
+  `make proof-bench`, which is a copy of its own because the sign-off bench
+  may not reach inside the design (`signoff/pending`; specification, Mutants
+  judged equivalent).
+- Release 1.2's late return in `test=strobe` still passes on its
+  `tags_empty` fault (`make eco-test-faults`, 4 of 5; `signoff/pending`).
 - The read strobe trees keep the thinnest margin: lane 5 skew 0.184 ns
-  against 0.2 ns at the slow corner, held by the frozen clock tree of release
-  1.1 (record r10 tried a balance that was not adopted).
+  against 0.2 ns at the slow corner, held by the clock tree that releases 1.2
+  and 1.3 keep (record r10 tried a balance that was not adopted).
 - The synthesized netlist still holds uneven gate slices, down to one
   register (design review, case 3).
-- Each spare flop has its clock and reset on a tie-low cell. A metal fix that
-  uses one must move both pins to real nets, and the fix must then pass the
-  whole sign-off again (specification, Spare cells).
+- The 39 spare flops left have their clock and reset on a tie-low cell. A
+  metal fix that uses one must move both pins to real nets, as release 1.3
+  did for `spare_32_flop0` (specification, Spare cells).
 
-The reset check's request phase (design review, case 9) closed the last open
-item of release 1.1's own checks; it also found that nine control outputs had
-gone unchecked since the check was written, all of which pass now.
+## Release 1.3
+
+Release 1.3 is release 1.2 with the sticky bit `STATUS.lock_refused` (bit
+12), made as a metal-only ECO on release 1.2's routed database at commit
+1c53cae (run r13). A write that `LOCK` refuses sets it, a `FAULT_CLEAR` write
+of 1 and `presetn` clear it, so that a safety monitor that polls `STATUS` sees
+what `apb_pslverr` tells only the master (interface, Configuration lock). The
+sources and patches of releases 1.1 and 1.2 stay as they are: the change is
+`metal_eco/rtl.patch`, its tests are `metal_eco/tb.patch`, and make applies
+both in order to a copy of release 1.2's patched sources in
+`build/metal/src`, with its own sign-off configuration,
+`signoff/hornblende_dmc_metal.toml`.
+
+The stage (`flow/metal_eco.tcl`, a few seconds) adds, removes, resizes and
+moves no cell, fill included. It rewires nine spares of the two clusters
+nearest the APB registers: a spare flop as the record register (on the
+ungated `pclk` leaf of `commit_busy`, last on scan chain 10), four gates for
+its next state and four for bit 12 of the `STATUS` answer, then routes the 25
+touched nets incrementally. Record r13 and the specification (Metal-only ECO)
+list each used spare, and 311 are left.
+
+| | release 1.2 | release 1.3 |
+|---|---|---|
+| commit, run | ad338ed, r11 | 1c53cae, r13 |
+| configuration | `signoff/hornblende_dmc_eco.toml` | `signoff/hornblende_dmc_metal.toml` |
+| `STATUS` bit 12 | reads 0 | `lock_refused` |
+| placed cells | 37,948 | 37,948, 9 spares used, 311 left |
+| change against its start | 471 cells added, 438 nets rerouted | no cell changed, 28 nets rerouted, Metal1 to Metal5 |
+| power on the workload | 22.285 mW | 22.288 mW |
+| worst setup, hold | +0.348, +0.080 ns | +0.348, +0.080 ns |
+| testbench | 12 runs | the same 12 runs, `test=apb` with 50 `lock_refused` cases |
+| verdicts | 29 passed, release 30 passed | 29 passed, release 30 passed |
+
+The views of release 1.3 are the same files as those of release 1.0 (below),
+under `build/metal/views/`, written by `make metal-views`.
 
 ## Release 1.2
 
@@ -143,6 +167,14 @@ gives the steps and the trials before the signing run.
 | worst setup, hold | +0.348, +0.080 ns | +0.348, +0.080 ns |
 | testbench | 12 runs | the same 12 runs with the lock, the APB reset sweep, the late return, the command pins in a memory reset and the frame phase after initialization |
 | verdicts | 28 passed, release 29 passed | 29 passed, release 30 passed |
+
+Release 1.2 was signed off by run r11 on a clean checkout of ad338ed: `SIGNOFF
+PASS hornblende_dmc_eco: 29 passed` (release 1.1 in the same run: 28 passed),
+own checks 8 of 8 and the views' read-back for both, and `signoff run
+--release` of the ECO configuration 30 passed. Commit 01ad686 then changed only
+the test patch (the 32-slot APB reset sweep), checked by `signoff run --only
+design,bench,coverage,mutants` (run r12: mutants 27 of 30 and 18 of 20).
+`make signoff-1.2` repeats that sign-off at 8 threads.
 
 The views of release 1.2 are the same files as those of release 1.0 (below),
 under `build/eco/views/`, written by `make eco-views`.
@@ -219,11 +251,16 @@ Each flow stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench and mutants, the testbench of release 1.2's patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check with its planted faults |
+| `make ci` | the test command: sign-off of the lock, design, testbench and mutants, the testbench of release 1.3's patched copy (which holds release 1.2's tests), the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check with its planted faults |
 | `make bench`, `make unit` | the twelve testbench runs on the RTL, and the unit tests |
 | `make model` | the Murphi models (outside CI) |
 | `make place`, `make route`, `make gds` | the flow up to each stage |
-| `make signoff` | both releases: release 1.1's GDS, the ECO of release 1.2 on it, and for each the sign-off command, the project's own checks, the views and their read-back (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | release 1.3: release 1.1's GDS, the ECO of release 1.2 on it, the metal-only ECO of release 1.3 on that, each start checked against its digest, then for release 1.3 the sign-off command, the project's own checks, the views and their read-back and the test faults, at 8 threads (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff-1.2` | releases 1.1 and 1.2 as run r11 judged them |
+| `make metal-src`, `make metal-bench`, `make metal-synth` | the patched copy of release 1.3, its testbench runs, and its synthesis |
+| `make metal-start-check`, `make metal-gds`, `make metal-picture`, `make metal-wiring` | the start layout against run r11, the metal ECO stage with its GDS, its picture, and its wiring changes by layer (`make metal-start-check-selftest`, `make metal-wiring-selftest` for their bad inputs) |
+| `make metal-own-checks`, `make metal-views`, `make metal-test-faults` | the project's own checks and the views on the release 1.3 layout, and each release 1.3 test on the faults it answers, in `tests/cases/metal_eco` |
+| `make proof-bench`, `make proof-tags-empty`, `make proof-faults` | the read-done and tag protocol asserted in the twelve runs of a copy of its own, the unbounded read return proof (undecided), and their bad inputs in `tests/cases/proof` |
 | `make eco-src`, `make eco-bench`, `make eco-synth` | the patched copy of release 1.2, its testbench runs, and its synthesis |
 | `make eco-start-check`, `make eco-gds`, `make eco-picture` | the start layout against run r09, the ECO stage with its GDS, and its picture (`make eco-start-check-selftest` for its bad input) |
 | `make eco-own-checks`, `make eco-views` | the project's own checks and the views on the ECO layout |
