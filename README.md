@@ -52,7 +52,7 @@ and 1.2 stand from runs r09 and r11, and `make signoff-1.2` still runs them.
 in `runs/` has the ECO's steps, the spares used and left, the trial before
 the run and the before-and-after tables. A clean clone passed the test
 command (`.ci/run`, 7 of 7 steps, the new step running release 1.3's bench)
-at 1c53cae in 1,120 s.
+at 1c53cae in 1,120 s, and again at 01f2a21, the records' commit, in 1,355 s.
 
 | target | limit | release 1.2 (r11) | release 1.3 (r13) |
 |---|---|---|---|
