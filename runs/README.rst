@@ -211,6 +211,16 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 37,948 (9 spares rewired, none added)
      - not counted; frozen fails on except names that match no change, record not yet written
+   * - r13 proof runs (in record r13)
+     - proof/ before c2c30fe, not committed as run
+     - the read return proof, PDR and k-induction, each at most 20 minutes; the protocol checker in the twelve bench runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - undecided: PDR time-outs, induction step fails on an unreached state; early_expiry no counterexample in 600 s; checker 12 of 12 pass, fails on refresh_read_done
    * - r13_release_1_3_signoff
      - 1c53cae
      - releases 1.1 and 1.2 rebuilt, metal-only ECO, GDS, sign-off of release 1.3

@@ -322,6 +322,9 @@ and four solver processes:
 
 The proof is undecided, and ``tests/cases/proof/early_expiry.patch`` gave no
 counterexample in 600 s, so the proof was never seen to fail on a bad input.
+``make proof-faults`` was not run as a whole, and ``make proof-tags-empty``
+was run through make only with a 60 s limit, where it reported the time-out
+as a failure.
 The same 17 rules run as assertions in all twelve runs of ``make
 proof-bench`` (12 of 12 pass), in a copy of their own because the sign-off
 command's ``design`` check refuses a bench that binds a checker inside the
