@@ -2,8 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Primary clocks
-set core_period 7.142
+# Primary clocks. The core period and its setup uncertainty are those of the 140 MHz grade
+# (releases 1.0 to 1.3) unless the environment names another grade's: the 160 MHz grade of
+# release 2.0 sets CORE_PERIOD to 6.25 and CORE_SETUP_UNCERTAINTY to 0.1875.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.142}]
+set core_setup_uncertainty [expr {[info exists ::env(CORE_SETUP_UNCERTAINTY)] ? $::env(CORE_SETUP_UNCERTAINTY) : 0.214}]
 set mem_period 10.0
 set apb_period 20.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -29,7 +32,7 @@ for {set lane 0} {$lane < 9} {incr lane} {
 
 # Uncertainty
 set_clock_uncertainty -hold 0.05 [all_clocks]
-set_clock_uncertainty -setup 0.214 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_mem]
 set_clock_uncertainty -setup 0.60 [get_clocks {ck ck_n dqs_wr* dqs_rd* pclk}]
 

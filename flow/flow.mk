@@ -9,10 +9,19 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
 RTL_HEADERS = $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.vh))
 SYNTH_PARAMETERS = $(if $(QUEUE_DEPTH),QUEUE_DEPTH=$(QUEUE_DEPTH))
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+# A speed grade's settings file and clock, empty for the 140 MHz grade; their content and values
+# join every stage's digest
+GRADE_SETTINGS ?=
+CORE_PERIOD ?=
+CORE_SETUP_UNCERTAINTY ?=
+GRADE_TAG = $(if $(CORE_PERIOD),core period $(CORE_PERIOD) uncertainty $(CORE_SETUP_UNCERTAINTY))
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 export FLOW_DIR SYNTH_DIR DESIGN_TOP THREADS
+ifneq ($(CORE_PERIOD),)
+export GRADE_SETTINGS CORE_PERIOD CORE_SETUP_UNCERTAINTY
+endif
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Write the digest of a stage's inputs; the file is touched only when the digest changes
@@ -35,7 +44,7 @@ endef
 
 # Synthesis
 $(FLOW_DIR)/1_synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(CONSTRAINTS) FORCE
-	$(call stage_sum,1_synth,$^,$(TOOL_VERSIONS) $(SYNTH_PARAMETERS))
+	$(call stage_sum,1_synth,$^,$(TOOL_VERSIONS) $(SYNTH_PARAMETERS) $(GRADE_TAG))
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/1_synth.sum
 	$(call run_step,1_synth,env SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=constraints/hornblende_dmc_func.sdc $(run_synthesis))
@@ -43,7 +52,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/1_synth.sum
 # A layout stage: name, inputs, script
 define layout_stage
 $(FLOW_DIR)/$(1).sum: $(2) $(3) $(FLOW_COMMON) FORCE
-	$$(call stage_sum,$(1),$$^,$(TOOL_VERSIONS))
+	$$(call stage_sum,$(1),$$^,$(TOOL_VERSIONS) $(GRADE_TAG))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	$$(call run_step,$(1),$$(run_layout) $(3))
@@ -82,3 +91,16 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/12_eco.odb $(wildcard $(FLOW_DIR)/final.def)
 
 .PHONY: picture
 picture: $(FLOW_DIR)/layout.png
+
+# Violating setup endpoints of a saved stage by class, with the worst path of each class:
+# make endpoints REPORT_STAGE=6_detail_place [REPORT_LIMIT=0.1]
+REPORT_STAGE ?= 6_detail_place
+REPORT_LIMIT ?= 0.0
+.PHONY: endpoints
+endpoints:
+	@test -s $(FLOW_DIR)/$(REPORT_STAGE).odb || { echo "FAIL endpoints: no $(FLOW_DIR)/$(REPORT_STAGE).odb"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/reports
+	@env REPORT_STAGE=$(REPORT_STAGE) REPORT_LIMIT=$(REPORT_LIMIT) REPORT_PATHS=1 $(run_layout) flow/report_endpoints.tcl \
+	  > $(FLOW_DIR)/reports/endpoints_$(REPORT_STAGE).log 2>&1 || { tail -5 $(FLOW_DIR)/reports/endpoints_$(REPORT_STAGE).log; exit 1; }
+	@sed -n '/^endpoints of/,$$p' $(FLOW_DIR)/reports/endpoints_$(REPORT_STAGE).log > $(FLOW_DIR)/reports/endpoints_$(REPORT_STAGE).txt
+	@sed -n '/^endpoints of/,/^== full/p' $(FLOW_DIR)/reports/endpoints_$(REPORT_STAGE).txt | grep -v '^== full'

@@ -5,6 +5,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set flow_dir $::env(FLOW_DIR)
 set top $::env(DESIGN_TOP)
 source flow/settings.tcl
+# A speed grade's own settings, read after the release 1.1 settings that they change
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }
 
 # LEF views as sign-off reads the layout, whose via rules carry the names that the DEF cites
 set tech_lef $platform/lef/sg13g2_tech.lef

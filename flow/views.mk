@@ -123,7 +123,7 @@ $(ABSTRACT_RELEASE_DIR)/$(DESIGN_TOP).lef:
 	@echo "== release 1.0 abstract from commit $(ABSTRACT_RELEASE), built in $(ABSTRACT_RELEASE_DIR)"
 	@rm -rf $(ABSTRACT_RELEASE_DIR)/src && mkdir -p $(ABSTRACT_RELEASE_DIR)/src
 	@set -o pipefail; git archive $(ABSTRACT_RELEASE) | tar -x -C $(ABSTRACT_RELEASE_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_DIR -u SYNTH_DIR -u VIEWS_DIR \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_DIR -u SYNTH_DIR -u VIEWS_DIR -u GRADE_SETTINGS -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY \
 	  $(MAKE) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) -C $(ABSTRACT_RELEASE_DIR)/src gds views BUILD=$(ABSTRACT_RELEASE_DIR)/build THREADS=$(THREADS)
 	cp $(ABSTRACT_RELEASE_DIR)/build/views/lef/$(DESIGN_TOP).lef $@
 

@@ -83,7 +83,8 @@ own-selftest-scan: | $(OWN_DIR)/cases
 # first with the ports idle and then with a write and a read on each client port and APB transfers.
 # The functional bench's device model answers the reads.
 OWN_DESIGN ?= design.json
-OWN_RTL_SIM = $(OWN_PYTHON) $(OWN_SCRIPTS)/simulate_rtl.py --design $(OWN_DESIGN) $(OWN_SIMULATION)
+# A speed grade's core period, where one is set, reaches the RTL benches as +period_ns
+OWN_RTL_SIM = $(OWN_PYTHON) $(OWN_SCRIPTS)/simulate_rtl.py --design $(OWN_DESIGN) $(OWN_SIMULATION) $(if $(CORE_PERIOD),--plusarg period_ns=$(CORE_PERIOD))
 OWN_RESET_DEVICES = $(foreach file,dmc_bench_pkg dmc_reference_model ddr_device_model,--support tb/$(file).sv)
 OWN_RESET_SIM = $(OWN_RTL_SIM) $(OWN_RESET_DEVICES) $(OWN_SCRIPTS)/reset_x_tb.sv --name reset --top reset_x_tb
 

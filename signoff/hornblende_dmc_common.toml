@@ -1,12 +1,5 @@
-# Hornblende-DMC: modes, scan, port budgets, crossings and structure, shared by releases 1.1 and 1.2
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hornblende_dmc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hornblende_dmc_shift.sdc"]
+# Hornblende-DMC: scan, port budgets, crossings and structure, shared by every release and both
+# speed grades. The modes are each grade's own (hornblende_dmc_modes.toml for 140 MHz).
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

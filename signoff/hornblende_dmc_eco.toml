@@ -1,5 +1,5 @@
 # Release 1.2: the configuration lock as a functional ECO on the routed layout of release 1.1
-include = ["signoff/hornblende_dmc.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_common.toml"]
+include = ["signoff/hornblende_dmc.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_common.toml", "signoff/hornblende_dmc_modes.toml"]
 design = "build/eco/design.json"
 patience = 3
 

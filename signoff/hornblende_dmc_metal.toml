@@ -1,5 +1,5 @@
 # Release 1.3: the refused-write record as a metal-only ECO on the spare cells of release 1.2
-include = ["signoff/hornblende_dmc.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_common.toml"]
+include = ["signoff/hornblende_dmc.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_common.toml", "signoff/hornblende_dmc_modes.toml"]
 design = "build/metal/design.json"
 patience = 3
 

@@ -4,7 +4,9 @@
 
 module read_latency_tb;
 
-    localparam real CORE_PERIOD = 7.142;
+    // The core period of the 140 MHz grade, or the one that +period_ns gives (6.25 for 160 MHz)
+    real CORE_PERIOD = 7.142;
+    initial void'($value$plusargs("period_ns=%f", CORE_PERIOD));
     localparam real MEM_PERIOD = 10.0;
     localparam real APB_PERIOD = 20.0;
     localparam int LIMIT_CYCLES = 4;
@@ -292,8 +294,8 @@ module read_latency_tb;
             $display("FAIL latency: worst %0d core cycles (limit %0d), %0d of %0d beats over, %0d of %0d beats seen",
                      worst, LIMIT_CYCLES, over, measured, measured, 32 * READS_PER_CLIENT);
         end else begin
-            $display("PASS latency: worst %0d core cycles from the read crossing's exit to the port (limit %0d), %0d beats of %0d reads",
-                     worst, LIMIT_CYCLES, measured, 4 * READS_PER_CLIENT);
+            $display("PASS latency: worst %0d core cycles from the read crossing's exit to the port (limit %0d), %0d beats of %0d reads, core period %.3f ns",
+                     worst, LIMIT_CYCLES, measured, 4 * READS_PER_CLIENT, CORE_PERIOD);
         end
         $finish;
     end

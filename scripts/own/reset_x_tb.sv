@@ -4,7 +4,9 @@
 
 module reset_x_tb;
 
-    localparam real CORE_PERIOD = 7.142;
+    // The core period of the 140 MHz grade, or the one that +period_ns gives (6.25 for 160 MHz)
+    real CORE_PERIOD = 7.142;
+    initial void'($value$plusargs("period_ns=%f", CORE_PERIOD));
     localparam real MEM_PERIOD = 10.0;
     localparam real APB_PERIOD = 20.0;
     localparam int RESET_CYCLES = 8;
