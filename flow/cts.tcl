@@ -15,8 +15,13 @@ set_propagated_clock [all_clocks]
 source flow/command_clock.tcl
 build_command_clock
 
-# No clock net across an SRAM row: the way round it is longer than the builder assumed
+# No clock net across an SRAM row: the way round it is longer than the builder assumed. A speed
+# grade that sets clock_root_spine first moves the roots of those clocks into the spine.
 source flow/clock_sides.tcl
+if {[info exists clock_root_spine]} {
+    source flow/clock_root.tcl
+    move_clock_roots_to_spine $clock_root_spine
+}
 split_clock_sides
 
 # Bring the heads of the tree whose registers stray from the median into a window, before the

@@ -220,6 +220,13 @@ unit_region command_logic u_cmd_gen centre [expr {($slot_left(command) + $slot_r
 # commit table's wires to the command generator
 unit_region apb_registers u_apb_regs left $core_left $top_band_bottom [expr {$core_bottom + $core_height}] $apb_region_density
 
+# A speed grade that sets sram_capture_depth keeps each SRAM's read capture registers and their
+# clock gates in a region along the SRAM's pin edge
+if {[info exists sram_capture_depth]} {
+    source flow/sram_capture.tcl
+    make_sram_capture_regions
+}
+
 # Place pins along an edge in the order given, centred on a span
 proc place_pin_row {names edge from to} {
     global pin_pitch pin_layer_vertical pin_layer_horizontal die_width die_height

@@ -7,6 +7,14 @@ read_constraints {constraints/hornblende_dmc_func.sdc}
 set_propagated_clock [all_clocks]
 set_parasitics
 
+# A speed grade that sets spare_cells_before_route places the spare clusters of release 1.2 on the
+# free sites of the clocked placement, so that they are routed with the rest and serve later
+# metal-only fixes of the grade
+if {[info exists spare_cells_before_route]} {
+    source flow/spares.tcl
+    insert_spare_cells $flow_dir/spares.csv
+}
+
 # Route on Metal1 to Metal5, with Metal2 kept freer for pin access
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal2-$max_routing_layer
 set_global_routing_layer_adjustment Metal2 0.65

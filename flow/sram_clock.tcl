@@ -34,6 +34,19 @@ proc sram_unchain {cells clock_pin leaf_net} {
     foreach {buffer net} $cells { odb::dbInst_destroy $buffer; odb::dbNet_destroy $net }
 }
 
+# Earliest clock arrival at the registers that capture an SRAM's read data
+proc sram_capture_arrival {sram} {
+    source flow/sram_capture.tcl
+    lassign [sram_capture_cells $sram] registers
+    if {![llength $registers]} { error "no register captures the read data of [$sram getName]" }
+    set earliest 1e9
+    foreach register $registers {
+        set name [string map {[ \\[ ] \\]} [$register getName]]/CLK
+        set earliest [expr {min($earliest, [get_property [get_pins $name] arrival_max_rise])}]
+    }
+    return $earliest
+}
+
 proc clock_srams_early {latest_register} {
     global sram_master sram_clock_advance sram_clock_skew cts_buffers max_fanout
     set block [ord::get_db_block]
@@ -44,6 +57,14 @@ proc clock_srams_early {latest_register} {
         set pin_name [$sram getName]/A_CLK
         set sram_arrival [get_property [get_pins $pin_name] arrival_max_rise]
         set target [expr {max($sram_arrival - $sram_clock_advance, $latest_register - $sram_clock_skew)}]
+        # A speed grade that sets sram_capture_lead clocks the SRAM that much before the earliest of
+        # its read capture registers, but never more than sram_clock_skew_limit before the latest
+        # register
+        if {[info exists ::sram_capture_lead]} {
+            set capture [sram_capture_arrival $sram]
+            set target [expr {max(min($target, $capture - $::sram_capture_lead), $latest_register - $::sram_clock_skew_limit)}]
+            puts [format "sram clock: %s read capture registers from %.3f ns, target %.3f ns" [$sram getName] $capture $target]
+        }
         set leaf_net [$clock_pin getNet]
 
         # Levels of the tree above the SRAM, with room for one more load
@@ -87,5 +108,23 @@ proc clock_srams_early {latest_register} {
         estimate_parasitics -placement
         puts [format "sram clock: %s from %s through %d %s, %.3f ns against a target of %.3f ns and %.3f ns at its leaf" \
             $name [$level getName] $count $master [get_property [get_pins $pin_name] arrival_max_rise] $target $sram_arrival]
+    }
+
+    # A speed grade that sets sram_capture_lead then brings the clock gates of each SRAM's read
+    # capture registers into a window of sram_capture_window about the SRAM's clock plus the lead,
+    # where the skew limit left the SRAM less lead than that
+    if {[info exists ::sram_capture_lead]} {
+        foreach sram $srams {
+            set sram_at [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
+            set capture [sram_capture_arrival $sram]
+            if {$capture - $sram_at >= $::sram_capture_lead - $::sram_capture_window} {
+                puts [format "sram capture: %s leads its capture registers by %.3f ns" [$sram getName] [expr {$capture - $sram_at}]]
+                continue
+            }
+            lassign [sram_capture_cells $sram] registers gates
+            balance_clock clk_core $::sram_capture_window [expr {$sram_at + $::sram_capture_lead}] $gates
+            puts [format "sram capture: %s leads its capture registers by %.3f ns, %.3f ns before" [$sram getName] \
+                [expr {[sram_capture_arrival $sram] - $sram_at}] [expr {$capture - $sram_at}]]
+        }
     }
 }
