@@ -46,9 +46,11 @@ cell-report:
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CELL_DIR)/report.txt; then \
 	  grep -h '^FAIL' $(CELL_DIR)/report.log || { tail -5 $(CELL_DIR)/report.log; echo "FAIL cell report: the script did not run"; }; fi; exit $$status
 
-# Continuous integration: each step runs on, and the summary counts them
-SIGNOFF_CONFIG := signoff/hornblende_dmc.toml
-CI_STEPS := ci-signoff ci-metal-bench ci-place ci-equivalence ci-early check-floorplan check-floorplan-faults
+# Continuous integration: each step runs on, and the summary counts them. The sign-off command's
+# source checks and the layout steps run on release 2.0, the 160 MHz grade, whose bench is the
+# release 1.3 copy's at 6.25 ns; release 1.3's bench also runs at 7.142 ns.
+SIGNOFF_CONFIG := signoff/hornblende_dmc_160.toml
+CI_STEPS := ci-signoff ci-metal-bench ci-place ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-faults
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
@@ -57,7 +59,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "step $$step: FAILED"; fi; done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-signoff:
+ci-signoff: g160-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
 
 # The testbench of release 1.2 on its patched copy of the RTL and bench
@@ -68,9 +70,17 @@ ci-eco-bench: eco-src
 ci-metal-bench: metal-src
 	signoff run signoff/hornblende_dmc_metal.toml --only design,bench -j 4 --out $(BUILD)/signoff/ci_metal
 
-ci-place: $(PLACED_DB)
+# The grade's flow through placement, its equivalence with the RTL, the sign-off command's early
+# checks and the floorplan checks on its placed database
+ci-place: g160-place
 
-ci-equivalence: equivalence
+ci-equivalence: g160-equivalence
 
-ci-early: $(PLACED_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def --out $(BUILD)/signoff/early
+ci-early: g160-place
+	signoff run $(SIGNOFF_CONFIG) --early $(G160_FLOW)/6_detail_place.def --out $(BUILD)/signoff/early
+
+ci-check-floorplan: g160-src
+	@$(G160_MAKE) check-floorplan
+
+ci-check-floorplan-faults: g160-src
+	@$(G160_MAKE) check-floorplan-faults
