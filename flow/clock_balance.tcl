@@ -61,6 +61,7 @@ proc window_error {arrivals centre half} {
 proc balance_clock {clock {window ""} {centre_at ""} {only ""}} {
     global clock_balance_window clock_balance_enable_slack cts_buffer max_fanout sides_nets balance_spacing
     if {$window eq ""} { set window $clock_balance_window }
+    if {$centre_at ne "" && ![llength $only]} { error "clock balance: a centre was given with no heads to move" }
     set balance_spacing [expr {[get_property [get_clocks $clock] period] / 2.0}]
     sides_setup
     estimate_parasitics -placement
@@ -97,6 +98,9 @@ proc balance_clock {clock {window ""} {centre_at ""} {only ""}} {
         set input_pin [head_input $head]
         set input [$head findITerm $input_pin]
         set original [$input getNet]
+        # A head on a dont_touch net, such as a lane's launch clock, stays where it is: the
+        # database refuses every connection to such a net
+        if {[$original isDoNotTouch]} continue
         set root [lindex [tree_root [[net_driver $original] getInst]] 1]
         set in_arrival [balance_arrival $input]
         set shift [expr {$centre - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -108,6 +112,7 @@ proc balance_clock {clock {window ""} {centre_at ""} {only ""}} {
         foreach entry $sides_nets {
             lassign $entry net net_root net_side arrival dx dy
             if {$net eq $original || $net_root ne $root || ($net_side ne $side && $net_side ne "free")} continue
+            if {[$net isDoNotTouch]} continue
             if {[llength [net_loads $net]] >= $max_fanout} continue
             if {abs($arrival - ($in_arrival + $shift)) > 0.25} continue
             if {[below $net $head]} continue

@@ -29,6 +29,16 @@ split_clock_sides
 source flow/clock_balance.tcl
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_core }
 
+# A speed grade that sets clock_balance_mem_heads brings the clk_mem clock gates of the cells that
+# match it into a window of clock_balance_mem_window about clk_mem's median
+if {[info exists clock_balance_mem_heads]} {
+    set mem_heads [lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match $clock_balance_mem_heads [$inst getName]] || ![is_clock_gate $inst]} continue
+        set inst
+    }]
+    for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem $clock_balance_mem_window "" $mem_heads }
+}
+
 # The trees behind the read lanes' clock muxes are built as part of clk_mem's tree, which reaches
 # the lane registers through the muxes in shift, so the builder balances them against clk_mem and
 # not against each lane's strobe. With a window set, each strobe's registers are brought into a

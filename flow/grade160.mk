@@ -88,3 +88,8 @@ g160-abstract-compare: g160-src
 .PHONY: g160-endpoints
 g160-endpoints:
 	@$(G160_MAKE) endpoints REPORT_STAGE=$(REPORT_STAGE) REPORT_LIMIT=$(REPORT_LIMIT)
+
+# Tables of the integration notes from the grade's views and own checks
+.PHONY: g160-doc-tables
+g160-doc-tables:
+	@$(G160_MAKE) doc-tables VIEWS_DIR=$(G160_DIR)/views OWN_DIR=$(G160_DIR)/own

@@ -10,10 +10,13 @@ set sram_capture_depth_two 40.0
 # the earliest of its read capture registers, and at most sram_clock_skew_limit before the latest
 # register, inside the 0.6 ns clk_core skew limit
 set sram_capture_lead 0.45
-set sram_clock_skew_limit 0.55
+# The routed slow corner put the latest register 0.11 ns after the placement's estimate (trial t2,
+# 2.447 against 2.335 ns), and the SRAMs' clocks came earlier than estimated, so the floor keeps
+# 0.15 ns of the 0.6 ns limit in hand
+set sram_clock_skew_limit 0.45
 # Where the skew limit leaves an SRAM less lead than that, the clock gates of its capture
 # registers move into a window of this half width (ns) about the SRAM's clock plus the lead
-set sram_capture_window 0.1
+set sram_capture_window 0.05
 
 # Clocks whose root buffer moves into the spine before the split of nets across SRAM rows
 # (flow/clock_root.tcl)
@@ -21,3 +24,14 @@ set clock_root_spine {clk_core}
 
 # Spare clusters of release 1.2 (flow/spares.tcl), placed before global routing
 set spare_cells_before_route 1
+
+# clk_mem clock gates of the command generator, which came 0.2 to 0.3 ns after release 1.1's
+# latest clk_mem register in trial t2 (up to 1.973 ns, a skew of 0.663 ns against the 0.5 ns
+# limit), brought into a window about clk_mem's median (flow/cts.tcl)
+set clock_balance_mem_heads {u_cmd_gen.*}
+set clock_balance_mem_window 0.15
+
+# Each read strobe's registers brought into a window about their median: in trial t2 lane 5's
+# skew was 0.221 ns and lane 8's 0.256 ns with an insertion of 1.035 ns, against 0.2 and 1.0 ns;
+# 0.04 ns took release 1.1's worst lane from 0.184 to 0.099 ns in trial r10 t1
+set lane_strobe_balance_window 0.04

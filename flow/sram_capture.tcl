@@ -26,8 +26,11 @@ proc sram_capture_cells {sram} {
                 dict set registers $inst 1
                 incr loads
             } elseif {[string match sg13g2_buf_* [$master getName]]} {
-                # Buffers from synthesis, which global placement takes out
+                # Buffers from synthesis, which global placement takes out, and from repair
                 lappend pending [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* [$master getName]]} {
+                # Inverter pairs that repair puts on a long net
+                lappend pending [[$inst findITerm Y] getNet]
             } else {
                 error "capture: [$net getName] reaches logic ([$inst getName], [$master getName]) before a register"
             }

@@ -121,8 +121,18 @@ proc clock_srams_early {latest_register} {
                 puts [format "sram capture: %s leads its capture registers by %.3f ns" [$sram getName] [expr {$capture - $sram_at}]]
                 continue
             }
-            lassign [sram_capture_cells $sram] registers gates
-            balance_clock clk_core $::sram_capture_window [expr {$sram_at + $::sram_capture_lead}] $gates
+            # The heads of the capture registers' clock pins: the clock gates above them, through the
+            # tree's buffers
+            lassign [sram_capture_cells $sram] registers
+            set heads {}
+            foreach register $registers {
+                set head [balance_head [$register findITerm CLK]]
+                if {$head ne "" && $head ni $heads} { lappend heads $head }
+            }
+            if {![llength $heads]} { error "sram capture: no clock head above the capture registers of [$sram getName]" }
+            # The window may not reach past the latest register, or the skew would open
+            set centre [expr {min($sram_at + $::sram_capture_lead, $latest_register - $::sram_capture_window)}]
+            balance_clock clk_core $::sram_capture_window $centre $heads
             puts [format "sram capture: %s leads its capture registers by %.3f ns, %.3f ns before" [$sram getName] \
                 [expr {[sram_capture_arrival $sram] - $sram_at}] [expr {$capture - $sram_at}]]
         }
