@@ -23,8 +23,8 @@ help:
 
 .PHONY: help
 
-# Sign-off of release 2.0, the 160 MHz grade. Release 1.1's layout is rebuilt and its final DEF
-# checked against run r09's digest, so that releases 1.2 and 1.3 stay buildable on it, while the
+# Sign-off of release 2.0, the 160 MHz grade. Release 1.1's layout is rebuilt, with release 1.0's
+# abstract for the comparison, and its final DEF checked against run r09's digest, so that releases 1.2 and 1.3 stay buildable on it, while the
 # grade's layout is built in its own folder. The grade is then judged with the sign-off command,
 # the project's own checks, and the hand-off views with their read-back and the abstract against
 # release 1.0's. The layouts repeat exactly only at a fixed thread count, so the target pins 8
@@ -35,7 +35,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff: override THREADS = 8
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) gds > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & base=$$!; \
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) gds $(G160_ABSTRACT_REFERENCE) > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) g160-gds g160-picture > $(SIGNOFF_LOGS)/g160_layout.log 2>&1; layout=$$?; \
 	wait $$base; base_layout=$$?; cat $(SIGNOFF_LOGS)/release_1_1.log $(SIGNOFF_LOGS)/g160_layout.log; \
 	test $$layout -eq 0 || { echo "release 2.0: layout failed"; exit 1; }; \

@@ -79,7 +79,11 @@ G160_ABSTRACT := ABSTRACT_RELEASE_DIR=$(abspath $(BUILD))/release_1_0
 .PHONY: g160-own-checks g160-views g160-abstract-compare
 g160-own-checks: g160-src
 	@$(G160_MAKE) own-checks $(G160_OWN)
+# Release 1.0's abstract is built by this make, outside the grade's variables, which its own flow
+# must not see
+G160_ABSTRACT_REFERENCE := $(abspath $(BUILD))/release_1_0/$(DESIGN_TOP).lef
 g160-views: g160-src
+	@$(MAKE) --no-print-directory $(G160_ABSTRACT_REFERENCE)
 	@$(G160_MAKE) views views-check abstract-compare VIEWS_DIR=$(G160_DIR)/views $(G160_ABSTRACT)
 g160-abstract-compare: g160-src
 	@$(G160_MAKE) abstract-compare VIEWS_DIR=$(G160_DIR)/views $(G160_ABSTRACT)

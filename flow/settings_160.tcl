@@ -8,15 +8,14 @@ set sram_capture_depth_two 40.0
 
 # Clock lead of each SRAM (flow/sram_clock.tcl): the SRAM's clock pin aims this far (ns) before
 # the earliest of its read capture registers, and at most sram_clock_skew_limit before the latest
-# register, inside the 0.6 ns clk_core skew limit
+# register, inside the 0.6 ns clk_core skew limit. Trial t2 had these values and met setup at
+# sign-off (+0.099 ns, the worst SRAM read +0.151 ns with 0.10 ns of lead).
 set sram_capture_lead 0.45
-# The routed slow corner put the latest register 0.11 ns after the placement's estimate (trial t2,
-# 2.447 against 2.335 ns), and the SRAMs' clocks came earlier than estimated, so the floor keeps
-# 0.15 ns of the 0.6 ns limit in hand
-set sram_clock_skew_limit 0.45
-# Where the skew limit leaves an SRAM less lead than that, the clock gates of its capture
-# registers move into a window of this half width (ns) about the SRAM's clock plus the lead
-set sram_capture_window 0.05
+set sram_clock_skew_limit 0.55
+# Moving the capture registers' clock gates after the SRAM's clock (sram_capture_window) is left
+# unset: in trials t3 and t4 the moved gates overshot the latest register (2.394 and 2.516 ns on
+# the estimates), the skew grew to 0.68 and 0.80 ns, and t4 missed setup at sign-off by 0.118 ns
+# on the merge SRAM's reads, whose lead had fallen to 0.25 ns.
 
 # Clocks whose root buffer moves into the spine before the split of nets across SRAM rows
 # (flow/clock_root.tcl)

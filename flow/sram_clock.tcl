@@ -110,10 +110,10 @@ proc clock_srams_early {latest_register} {
             $name [$level getName] $count $master [get_property [get_pins $pin_name] arrival_max_rise] $target $sram_arrival]
     }
 
-    # A speed grade that sets sram_capture_lead then brings the clock gates of each SRAM's read
-    # capture registers into a window of sram_capture_window about the SRAM's clock plus the lead,
+    # A speed grade that sets sram_capture_window too then brings the clock gates of each SRAM's
+    # read capture registers into a window of that half width about the SRAM's clock plus the lead,
     # where the skew limit left the SRAM less lead than that
-    if {[info exists ::sram_capture_lead]} {
+    if {[info exists ::sram_capture_lead] && [info exists ::sram_capture_window]} {
         foreach sram $srams {
             set sram_at [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
             set capture [sram_capture_arrival $sram]
