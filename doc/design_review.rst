@@ -358,3 +358,48 @@ decode terms and release 1.2's lock nets (specification, Metal-only ECO).
 The review did not read the sink count of the ``pclk`` leaf after release
 1.2's lock register, net lengths, capacitance, antenna ratios or hold slack
 of the new nets, which need the built database.
+
+Speed grade review (release 2.0)
+--------------------------------
+
+The plan for a 160 MHz grade of release 1.3's function, a new implementation
+with the same abstract and limits of its own, was reviewed against the
+requirements, the released project, the SRAM and standard-cell Liberty files
+and the sign-off command's notes, by a reviewer who had no part in it. The
+review found no serious fault and had the four findings below. Their numbers
+continue those of the release 1.3 review. The plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - outcome
+   * - 27
+     - The SRAM read budget used about 0.1 ns of setup, but the capture register is a scan flop after scan insertion, with about 0.31 ns of D setup at the slow corner, and the plan left out the derate on the clock branches, which part about 1 ns above the sinks (about 0.1 ns). Old-burst SRAM to ``u_rmw.old_read_data`` at 6.25 ns, with one register load and 0.6 ns of clock slew, keeps +0.05 ns before any wire. The plan also had the clock lag backwards, gave the SRAM's input setup as about 1 ns where the Liberty's is negative, and counted one load on each ``A_DOUT`` bit where the merge SRAM's read data has two.
+     - medium
+     - Budget with 0.31 ns of setup and 0.1 ns of clock-branch derate. Each SRAM's clock pin arrives at least 0.3 ns before its capture registers, inside the 0.6 ns skew limit; ``A_CLK`` slew at most 0.2 ns and ``A_DOUT`` load at most 10 fF, two loads allowed on the merge SRAM; no logic between ``A_DOUT`` and its registers.
+     - the endpoint report by class at placement and after the tree (``make g160-endpoints``), the sign-off command's timing on the grade's configuration, and the record's table of each SRAM's lead and worst read path
+     - The baseline (record r14, trial t1) failed only on SRAM reads after the tree: 267 endpoints, worst -0.565 ns, with the SRAM clocked 0.443 ns after its capture register and that register about 400 um from the pin. In run r14 every read meets setup (worst +0.151 ns, client 1), ``A_CLK`` slew is 0.040 to 0.062 ns, and the capture step found no logic between ``A_DOUT`` and its registers. Not met: the lead reaches 0.3 ns only at the old-burst SRAM (0.046 to 0.234 ns at the others), and the largest ``A_DOUT`` load is 37.6 to 52.2 fF; both stand in the pending list (``g160-sram-lead``, ``g160-dout-load``).
+   * - 28
+     - The grade's power goal of 25.5 mW scaled all of release 1.3's 22.288 mW by 160/140 and relaxed release 1.3's 25.0 mW target, but the SRAM accesses, ``clk_mem`` and ``pclk`` do not scale with ``clk_core``. Scaling record r09's ``clk_core`` tree and registers (15.0 mW) and combinational power (2.8 mW) by 8/7 gives about 24.8 mW.
+     - medium
+     - ``power_mw`` at most 25.0, as in release 1.3, with the expected figure derived from the power by clock.
+     - the ``power_mw`` goal of ``signoff/hornblende_dmc_160.toml``
+     - ``power_mw`` 24.512 mW in run r14, within 25.0 mW and near the 24.8 mW foreseen (clock 9.21 mW, sequential 10.91 mW, combinational 3.03 mW, SRAMs 1.35 mW); the goal passed.
+   * - 29
+     - The grade's settings were to go into release 1.1's stage scripts, while release 1.1's final DEF was checked against run r09's digest only in the start checks of the release 1.3 sign-off. A grade variable that changed one creation order in the floorplan or tree script would land with CI passing and release 2.0 signed off, and releases 1.2 and 1.3 could no longer be rebuilt.
+     - medium
+     - The grade's settings in a settings file of its own (``flow/settings_160.tcl``); a shared stage script reads a new variable only where its default leaves release 1.1's commands as they are; ``make signoff`` also rebuilds release 1.1 and checks its final DEF against run r09's digest.
+     - the release 1.1 start check inside ``make signoff`` (``eco-start-check``), with its bad input (``eco-start-check-selftest``)
+     - Run r14's ``make signoff`` rebuilt release 1.1, whose final DEF equals run r09's (``18ceffcb...``), after the grade's changes to the floorplan, tree, balance, SRAM clock and global route scripts; the start check's bad input, a DEF with one cell moved, was caught.
+   * - 30
+     - The plan asked each read strobe lane to come back to 0.16 ns of skew, but the same scripts build the same trees, which gave 0.184 ns in release 1.3, and record r10's strobe balance was not adopted. A new layout also reopens the write offsets and the read window.
+     - low
+     - No new aim: the lanes must meet the specification's bounds, and the record gives each lane's skew, offsets and the read window against release 1.3's and explains any that moves toward its bound.
+     - the lane, clock and read window checks of ``make g160-own-checks`` on the grade's layout
+     - Every lane meets its bounds but lane 8's insertion: strobe skew 0.016 to 0.099 ns (release 1.3: up to 0.184 ns), since the grade balances each strobe's registers in a 0.04 ns window; read window hold +0.188 ns (1.3: +0.168 ns); write offsets -0.794 to +0.866 ns (1.3: -0.785 to +0.801 ns), which moved 0.065 ns toward the 1.0 ns bound on lanes 5 to 7, a cause not isolated here. Lane 8's strobe insertion is 1.028 ns against 1.0 ns (``g160-dqs-rd8-insertion``).

@@ -49,7 +49,7 @@ Clocks and modes
      - use
    * - ``clk_core``
      - port, SoC clock tree
-     - 7.142 ns (140 MHz)
+     - 7.142 ns (140 MHz); 6.25 ns (160 MHz) in release 2.0
      - clients, planner, scrubber, RMW, ECC, SRAMs, read alignment
    * - ``clk_mem``
      - port, own oscillator through a pad
@@ -1384,12 +1384,177 @@ Record r13 gives the rest.
    * - ``make proof-bench``, ``make proof-tags-empty``, ``make proof-faults``
      - the read-done and tag protocol asserted in the twelve runs of a copy of its own, the unbounded read return proof, and their bad inputs
    * - ``make signoff``
-     - builds releases 1.1, 1.2 and 1.3 in turn at 8 threads, checks each start against its digest, and judges release 1.3 with its configuration, own checks, views and test faults
+     - release 2.0: rebuilds release 1.1 and checks its final DEF against run r09's digest, builds the 160 MHz grade in ``build/g160``, and judges it with its configuration, own checks, views and the abstract comparison
+   * - ``make g160-bench``, ``make g160-endpoints``, ``make g160-own-checks``, ``make g160-views``
+     - the grade's twelve bench runs at 6.25 ns, its violating endpoints by class at a stage, and its own checks and views
+   * - ``make signoff-1.3``
+     - builds releases 1.1, 1.2 and 1.3 in turn at 8 threads, checks each start against its digest, and judges release 1.3 with its configuration, own checks, views and test faults (``make signoff`` did so until release 2.0)
    * - ``make signoff-1.2``
      - the sign-off of releases 1.1 and 1.2 as run r11 made it
 
 Releases 1.1 and 1.2 keep their own configurations and targets, and their
 verdicts stand from runs r09 and r11.
+
+160 MHz grade (release 2.0)
+---------------------------
+
+Release 2.0 is release 1.3's function at a 160 MHz core clock, a second speed
+grade for SoCs whose core tree runs faster. Release 1.3 stays the 140 MHz
+grade, and both stay buildable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - setup uncertainty
+     - release, configuration
+   * - 140 MHz
+     - 7.142 ns
+     - 0.214 ns
+     - 1.3, ``signoff/hornblende_dmc_metal.toml``
+   * - 160 MHz
+     - 6.25 ns
+     - 0.1875 ns (3%)
+     - 2.0, ``signoff/hornblende_dmc_160.toml``
+
+Every other clock, mode and budget keeps its value in ns: ``clk_mem`` at
+100 MHz, ``pclk`` at 50 MHz, the forwarded and strobe clocks, scan shift at
+25 MHz, hold uncertainty 50 ps, the client ports' 3.2 ns in and out from the
+mean clock arrival (2.86 ns left after the uncertainty), APB 8 ns, every DRAM
+budget, the insertion and skew targets, IR drop and current density, and the
+4-cycle read latency in core cycles. The crossings keep their bound of one
+core period, now 6.25 ns. The outline, every pin's layer and place, the pin
+order and the supply straps are release 1.0's.
+
+Build
+~~~~~
+
+The grade is a new implementation, not an ECO. Make copies release 1.3's
+patched sources into the grade's folder (``build/g160/src``) and applies any
+patch in ``grade160/`` on top; that folder holds no patch, since no 6.25 ns report
+called for an RTL change. The whole flow then runs again in ``build/g160``:
+synthesis at 6.25 ns, floorplan, placement, clock trees, routing, fill and
+the ECO stage. The constraints are one set of files: the functional mode's
+core period and setup uncertainty are variables, 7.142 and 0.214 ns unless the
+environment names the grade's (``CORE_PERIOD``, ``CORE_SETUP_UNCERTAINTY``),
+and the grade's sign-off configuration sets them for its functional mode. The
+grade's settings file, ``flow/settings_160.tcl``, is read after release 1.1's
+and sets the variables of the grade's steps; each shared stage script runs
+such a step only where its variable is set, so release 1.1's commands are as
+they were, and ``make signoff`` rebuilds release 1.1 and checks its final DEF
+against run r09's digest (design review, case 29). The grade's design
+description gives ``clk_core`` 6.25 ns, so the sign-off command runs each of
+the twelve runs of the release 1.3 copy's bench at ``+period_ns=6.25``.
+
+SRAM read budget at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM is the limit of the grade. Its read data leaves ``A_DOUT`` 5.15 to
+5.46 ns after ``A_CLK`` at the slow corner (the Liberty's table over clock
+slew and load), 5.41 to 5.73 ns with the 5% late derate. The capture register
+is a scan flop after scan insertion (``sg13g2_sdfrbpq``), with about 0.31 ns
+of D setup at that corner, and the SRAM's clock branch and its capture
+registers' gated branch part about 1 ns above the sinks, where the early and
+late derates cost about 0.1 ns. With 0.1875 ns of uncertainty, a clock slew
+of at most 0.2 ns at ``A_CLK`` and at most 10 fF on each ``A_DOUT`` bit
+(about 5.49 ns derated), a read leaves 6.25 - 0.1875 - 0.31 - 5.49 - 0.1 =
+0.16 ns for the wire when both clocks arrive together. The grade therefore
+plans each read capture (design review, case 27):
+
+- Each SRAM's capture registers and their clock gates stand in a region along
+  the SRAM's pin edge, as wide as its ``A_DOUT`` pins and 25 um deep (40 um
+  for the merge SRAM, whose read data has two loads a bit, the partial word
+  and the strobes), one halo from the macro (``flow/sram_capture.tcl``). No
+  logic stands between ``A_DOUT`` and its registers: the step stops if a read
+  data net reaches anything but buffers, inverter pairs and a register's D
+  pin.
+- Each SRAM's clock pin is a planned sink that arrives before its capture
+  registers. Release 1.1's tree already clocks each SRAM from an upper level
+  of its tree, aiming 0.4 ns before the latest register. The grade aims
+  0.45 ns before the SRAM's earliest capture register, but never more than
+  0.55 ns before the latest register on the placement's estimates, inside the
+  0.6 ns skew limit (``flow/sram_clock.tcl``). The capture registers stand
+  early among the core's registers, so the skew floor binds: record r14 gives
+  each SRAM's lead, and the leads under 0.3 ns stand in the pending list. A
+  step that moves the capture registers' clock gates after the SRAM's clock
+  was tried in trials t3 and t4 and is left off (record r14).
+- The lead also adds to the hold margin of the SRAM's inputs, whose setup is
+  negative in the Liberty.
+
+About 160 to 165 MHz is the ceiling of this memory. With no lead the read
+alone needs about 6.1 ns (5.49 ns derated, 0.31 ns of setup, 0.1 ns of derate
+on the clock branches, 3% of uncertainty and a short wire), and the lead that
+the 0.6 ns skew limit leaves beside the core's own register spread is a few
+tenths of a nanosecond at most, which the grade already spends. A faster grade
+needs a faster macro.
+
+Figures of run r14
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock at its ``A_CLK`` pin against the earliest of its capture
+registers, at the slow corner on the sign-off command's extraction of run
+r14's layout, with the clock slew at ``A_CLK``, the largest load of one
+``A_DOUT`` bit, and the worst read's setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - ``A_CLK``
+     - earliest capture register
+     - lead
+     - ``A_CLK`` slew
+     - largest ``A_DOUT`` load
+     - worst read, setup
+   * - client 0
+     - 1.792 ns
+     - 2.027 ns
+     - 0.234 ns
+     - 0.058 ns
+     - 37.6 fF
+     - +0.281 ns
+   * - client 1
+     - 1.892 ns
+     - 1.937 ns
+     - 0.046 ns
+     - 0.057 ns
+     - 52.2 fF
+     - +0.151 ns
+   * - client 2
+     - 1.791 ns
+     - 2.013 ns
+     - 0.223 ns
+     - 0.057 ns
+     - 40.6 fF
+     - +0.195 ns
+   * - client 3
+     - 1.792 ns
+     - 1.935 ns
+     - 0.144 ns
+     - 0.040 ns
+     - 48.1 fF
+     - +0.227 ns
+   * - merge
+     - 1.780 ns
+     - 1.950 ns
+     - 0.170 ns
+     - 0.062 ns
+     - 46.3 fF
+     - +0.156 ns
+   * - old burst
+     - 1.708 ns
+     - 2.076 ns
+     - 0.367 ns
+     - 0.058 ns
+     - 52.1 fF
+     - +0.304 ns
+
+Every read meets setup, and the clock slew at each ``A_CLK`` is under
+0.2 ns. The lead reaches 0.3 ns at the old-burst SRAM alone, and every
+``A_DOUT`` bit has a larger load than 10 fF somewhere (the SRAM's own limit is
+64 fF): both stand in the pending list (``g160-sram-lead``,
+``g160-dout-load``).
 
 Verification plan
 -----------------

@@ -232,6 +232,57 @@ router's extraction. The records below the table give the cause and fix.
      - 37,948 (9 spares rewired, none added)
      - 851,511 cells + 559,083 SRAMs
 
+   * - r14 trial t1 (in record r14)
+     - d6973b4
+     - 160 MHz grade baseline, through the tree (estimates)
+     - -0.565
+     - -72.0
+     - +0.096
+     - not routed
+     - not routed
+     - not counted
+     - all 267 violating endpoints after the tree are SRAM reads; clock root in an SRAM column, every clock 0.6 ns late
+   * - r14 trial t2 (in record r14)
+     - 79cdf69
+     - tree at 8 threads, route and ECO at 4 threads in a scratch folder; sign-off slack and clocks
+     - +0.099
+     - 0
+     - +0.067
+     - 0
+     - 0 (router; sign-off DRC not run)
+     - not counted
+     - slack and clocks PASS; own clocks fail: clk_core skew 0.733, clk_mem skew 0.663, lanes 5 and 8
+   * - r14 trial t3 (in record r14)
+     - 79cdf69 and the gate lookup fix, not committed
+     - routed, ECO, GDS; sign-off without the clock-tree judgement
+     - +0.204 (flow's extraction)
+     - 0
+     - +0.013 (flow's extraction)
+     - 0
+     - 0
+     - 37,995
+     - capture gates overshoot the latest register, spread 0.678 ns on the nominal extraction
+   * - r14 trial t4 (in record r14)
+     - a7b5f6d
+     - whole make signoff from a clean checkout, stopped after the slack check
+     - -0.118
+     - -2.0
+     - -0.021 (fast, client 2 SRAM input)
+     - 0
+     - not run
+     - not counted
+     - merge SRAM reads miss with 0.25 ns of lead; the views step failed on release 1.0's abstract build
+   * - r14_release_2_0_signoff
+     - 2a8e46d
+     - release 1.1 rebuilt, 160 MHz grade to GDS, sign-off of release 2.0
+     - +0.151
+     - 0
+     - +0.070 (shift, fast)
+     - 0
+     - 0
+     - 38,687 (320 spares and 120 ties in 40 clusters)
+     - 855,548 cells + 559,083 SRAMs
+
 Records
 -------
 
@@ -247,3 +298,4 @@ Records
    r10_strobe_balance_trial
    r11_release_1_2_signoff
    r13_release_1_3_signoff
+   r14_release_2_0_signoff

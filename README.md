@@ -3,7 +3,7 @@
 Hornblende-DMC is the single-channel, fixed-latency ECC controller for mobile
 DDR devices of a railway signaling safety SoC, built as one flat block
 (`hornblende_dmc`) in IHP SG13G2. Four clients and an APB port run on a
-140 MHz core clock. A fixed frame of closed-page slots moves one 64-byte
+140 MHz core clock (release 1.3), or 160 MHz in the faster grade (release 2.0). A fixed frame of closed-page slots moves one 64-byte
 burst per eight-ck slot over nine byte lanes (64 data, 8 check) at 100 Mb/s
 per pin, so every client has a worst-case latency that follows from the slot
 table alone. Every returned codeword is corrected by a (72,64) SEC-DED code,
@@ -13,24 +13,132 @@ being merged or scrubbed.
 
 ![layout](doc/layout.png)
 
-The signed-off layout of release 1.3 (run r13, commit 1c53cae), drawn from
-its DEF by `make metal-picture` (`flow/picture.py`). It is the layout of
-release 1.2 with the refused-write record made in metal on nine spare cells
-(orange, in clusters 32 and 24 beside the APB registers' region at the top
-left). Release 1.2's configuration lock is green, in the APB registers'
-region, and the 311 spares left and their ties are violet. The six SRAMs
+The layout of release 2.0, the 160 MHz grade (run r14, commit 2a8e46d),
+drawn from its DEF by `make g160-picture` (`flow/picture.py`). The six SRAMs
 stand in two columns of three rows on either side of the central spine, pin
-edges dark. The nine lane fences and the command fence sit along the bottom
-edge, under their pins, and the command generator's logic fills the command
-logic region above them. Cells are coloured by the unit they belong to, and
-the clock trees are drawn over them: clk_core enters at the top and spreads
-from the spine, with a copy of a tree cell on each side of an SRAM row where
-its loads lie on both; clk_mem enters under the command fence and stays in
-the bottom band; each lane's read strobe tree stays by its own pins.
+edges dark, and each has its read capture region along its pin edge (the
+thin boxes). The nine lane fences and the command fence sit along the bottom
+edge, under their pins, with the command generator's logic above them, and
+the APB registers' region is at the top left. The 40 spare clusters are
+violet. Cells are coloured by the unit they belong to, and the clock trees are
+drawn over them: clk_core enters at the top, its root in the spine; clk_mem
+enters under the command fence and stays in the bottom band; each lane's read
+strobe tree stays by its own pins. Release 1.3's signed-off layout is
+`doc/layout_1_3.png`.
 
 ## Status
 
-Release 1.3 is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
+Release 2.0, the 160 MHz grade, is **not signed off**: its sign-off run r14
+misses one goal of its configuration, and three clock targets of the own
+checks, each listed in `signoff/pending` with its figure. Release 1.3 stays
+the signed-off 140 MHz grade (run r13, below), and `make signoff-1.3` still
+builds and judges it.
+
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 2a8e46d,
+with `build/` a new empty folder, rebuilt release 1.1's layout, whose final
+DEF equals run r09's (the start check's bad input was caught), built the
+grade's layout in `build/g160` and judged it (run r14, 8 threads, pinned by
+the target):
+
+| configuration | sign-off command | own checks | views' read-back, abstract |
+|---|---|---|---|
+| release 2.0, `signoff/hornblende_dmc_160.toml` | `SIGNOFF FAIL hornblende_dmc_160: 27 passed; failed: goals` (`placed_cells` 38,687, at most 38,500) | 7 passed, 1 failed (clocks: `clk_core` skew 0.631 ns, `clk_mem` skew 0.632 ns, `dqs_rd8` insertion 1.028 ns) | PASS; abstract equal to release 1.0's (999 pins, 1,052 shapes, outline, supply pins) |
+
+Every timing check of the sign-off command passed at 6.25 ns: setup +0.151 ns
+and hold +0.070 ns over both modes and every corner, `clocks`, `electrical`,
+`sdc`, `constrained` and `exceptions`, and so did `equiv`, `rtl`, `gatesim`,
+`bench` (the twelve runs at 6.25 ns), `coverage`, `mutants`, `power`
+(24.512 mW, within 25.0 mW), `ir`, `drc`, `lvs`, `antenna` and `routing`.
+`signoff run --only lock` passed in the project folder. The release run of the configuration on the same build (`signoff run --release`) is recorded in record r14.
+A clean clone passed the test command (`.ci/run`, 7 of 7 steps, now on release 2.0's configuration and layout steps, with release 1.3's bench) at 2a8e46d in 2,209 s, with the signing run going on beside it. The trials before the run, their causes, and each SRAM's lead are in
+record r14 in `runs/`.
+
+Open, each written down in its place:
+
+- Release 2.0 misses its `placed_cells` goal (38,687 against 38,500: 38,247
+  placed cells and the 440 cells of the spare clusters), the `clk_core` skew
+  (0.631 ns against 0.6 ns: the SRAMs' early clocks against the latest
+  register), the `clk_mem` skew (0.632 ns against 0.5 ns: the command
+  generator's gates) and lane 8's strobe insertion (1.028 ns against 1.0 ns).
+  Three well-founded trials after the baseline, each from its paths (record
+  r14), did not close them; they stand in `signoff/pending` with their
+  figures, and release 2.0 goes on from run r14's routed database.
+- The SRAM read plan's 0.3 ns clock lead is met at the old-burst SRAM alone
+  (0.046 to 0.234 ns at the others), and the largest `A_DOUT` load is 37.6 to
+  52.2 fF against the plan's 10 fF; every read still meets setup
+  (`signoff/pending`; specification, 160 MHz grade).
+- `tags_empty` (`dmc_rdata_path.v` line 63) is still the one mutant survivor
+  that is not judged equivalent. Release 1.3's third attempt, an unbounded
+  proof of the read return invariant (`make proof-tags-empty`, PDR and
+  k-induction), is undecided, and the proof was not seen to fail on its bad
+  input. Its 17 protocol assumptions pass as assertions in all twelve runs of
+  `make proof-bench`, which is a copy of its own because the sign-off bench
+  may not reach inside the design (`signoff/pending`; specification, Mutants
+  judged equivalent).
+- Release 1.2's late return in `test=strobe` still passes on its
+  `tags_empty` fault (`make eco-test-faults`, 4 of 5; `signoff/pending`).
+- The read strobe trees keep the thinnest margin: lane 5 skew 0.184 ns
+  against 0.2 ns at the slow corner, held by the clock tree that releases 1.2
+  and 1.3 keep (record r10 tried a balance that was not adopted).
+- The synthesized netlist still holds uneven gate slices, down to one
+  register (design review, case 3).
+- The 39 spare flops left have their clock and reset on a tie-low cell. A
+  metal fix that uses one must move both pins to real nets, as release 1.3
+  did for `spare_32_flop0` (specification, Spare cells).
+
+## Release 2.0
+
+Release 2.0 is the 160 MHz speed grade: release 1.3's function (`LOCK`,
+`STATUS.lock_refused` and everything before) with `clk_core` at 6.25 ns and
+0.1875 ns of setup uncertainty, for SoCs whose core tree runs faster. It is a
+new implementation, not an ECO: make copies release 1.3's patched sources to
+`build/g160/src` (no grade patch in `grade160/` was needed) and runs the whole
+flow there, from synthesis at 6.25 ns to fill, with the grade's settings
+file `flow/settings_160.tcl` read after release 1.1's. Its configuration is
+`signoff/hornblende_dmc_160.toml`, which includes the grade's locked limits.
+Every other clock and budget, the pins, the outline and the supply straps are
+release 1.3's, and its abstract equals release 1.0's.
+
+The baseline through the tree at 6.25 ns failed on SRAM reads alone (267
+endpoints, -0.565 ns). Record r14 traces the cause (an SRAM clocked after its
+capture register, capture registers far from the pins, a clock root in an
+SRAM column that made every clock 0.6 ns late) and the fixes: capture regions
+along each SRAM's pin edge, the root in the spine, SRAM clocks aimed ahead of
+their capture registers within the skew limit, and balances of the command
+generator's `clk_mem` gates and of each read strobe's registers. The
+specification (160 MHz grade) gives the SRAM read budget and each SRAM's lead.
+
+| | release 1.3 at 140 MHz | release 2.0 at 160 MHz |
+|---|---|---|
+| commit, run | 1c53cae, r13 | 2a8e46d, r14 |
+| verdict | SIGNOFF PASS, 29 passed; release 30 passed | SIGNOFF FAIL, 27 passed, `goals` failed; release run in record r14 |
+| `clk_core` period, setup uncertainty | 7.142 ns, 0.214 ns | 6.25 ns, 0.1875 ns |
+| setup, func, slow / typ / fast | +0.348 / +0.384 / +0.385 ns | +0.151 / +0.328 / +0.351 ns |
+| hold, worst (shift output hold, fast) | +0.080 ns | +0.070 ns |
+| worst path | old-burst SRAM read | client 1 SRAM read (+0.151 ns) |
+| power on the workload, typical (limit 25.0 mW) | 22.288 mW | 24.512 mW (clock 9.21, sequential 10.91, combinational 3.03, SRAMs 1.35) |
+| placed cells (limit 38,500 with spares) | 37,948 | **38,687**, over the goal (pending) |
+| spares | 320, 9 used | 320 in 40 clusters, none used |
+| `clk_core` insertion, skew (2.7, 0.6 ns) | 2.322, 0.517 ns | 2.339, **0.631 ns** (pending) |
+| `clk_mem` insertion, skew (2.7, 0.5 ns) | 1.665, 0.383 ns | 1.921, **0.632 ns** (pending) |
+| `pclk` insertion, skew | 1.179, 0.249 ns | 1.029, 0.162 ns |
+| `dqs_rd` insertion, skew within a lane (1.0, 0.2 ns) | 0.866, 0.184 ns | **1.028** (lane 8, pending), 0.099 ns |
+| write DQ/DM offset against DQS (±1.0 ns) | -0.785 to +0.801 ns | -0.794 to +0.866 ns |
+| `dram_rd_en` re-timed hold, fast | +0.168 ns | +0.188 ns |
+| read latency after the read crossing | 4 core cycles | 4 core cycles at 6.25 ns (384 beats) |
+| static IR drop, VDD / VSS (3%) | 0.100% / 0.086% | 0.138% / 0.101% |
+| current density against the LEF's limits | 38.4% | 37.8% |
+| coverage, lines and branches; mutants all and control | 98.3%, 97.5%; 27/30, 19/20 | 98.3%, 97.5%; 27/30, 19/20 |
+| DRC, LVS, antennas, routing | clean | clean |
+| views' read-back; abstract against release 1.0 | 16 ps; equal | within 25 ps (worst 16.5 ps); equal |
+
+Release 2.0's views are the same files as release 1.0's, under
+`build/g160/views/`, written by `make g160-views`.
+
+## Release 1.3
+
+
+Release 1.3 is signed off. `make signoff SIGNOFF_FLAGS=--record` (now `make signoff-1.3`) on a clean
 checkout of commit 1c53cae, with `build/` a new empty folder, rebuilt release
 1.1's layout from synthesis and release 1.2's ECO layout on it, checked each
 final DEF against its run's digest (r09's and r11's, equal), made the
@@ -78,28 +186,6 @@ at 1c53cae in 1,120 s, and again at 01f2a21, the records' commit, in 1,355 s.
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | views' read-back, port timing of the model | 25 ps | 16 ps | 16 ps |
 
-Open, each written down in its place:
-
-- `tags_empty` (`dmc_rdata_path.v` line 63) is still the one mutant survivor
-  that is not judged equivalent. Release 1.3's third attempt, an unbounded
-  proof of the read return invariant (`make proof-tags-empty`, PDR and
-  k-induction), is undecided, and the proof was not seen to fail on its bad
-  input. Its 17 protocol assumptions pass as assertions in all twelve runs of
-  `make proof-bench`, which is a copy of its own because the sign-off bench
-  may not reach inside the design (`signoff/pending`; specification, Mutants
-  judged equivalent).
-- Release 1.2's late return in `test=strobe` still passes on its
-  `tags_empty` fault (`make eco-test-faults`, 4 of 5; `signoff/pending`).
-- The read strobe trees keep the thinnest margin: lane 5 skew 0.184 ns
-  against 0.2 ns at the slow corner, held by the clock tree that releases 1.2
-  and 1.3 keep (record r10 tried a balance that was not adopted).
-- The synthesized netlist still holds uneven gate slices, down to one
-  register (design review, case 3).
-- The 39 spare flops left have their clock and reset on a tie-low cell. A
-  metal fix that uses one must move both pins to real nets, as release 1.3
-  did for `spare_32_flop0` (specification, Spare cells).
-
-## Release 1.3
 
 Release 1.3 is release 1.2 with the sticky bit `STATUS.lock_refused` (bit
 12), made as a metal-only ECO on release 1.2's routed database at commit
@@ -251,11 +337,16 @@ Each flow stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench and mutants, the testbench of release 1.3's patched copy (which holds release 1.2's tests), the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check with its planted faults |
+| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants on release 2.0's configuration (its bench at 6.25 ns), the testbench of release 1.3's patched copy at 7.142 ns (which holds release 1.2's tests), and on release 2.0 the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check with its planted faults |
 | `make bench`, `make unit` | the twelve testbench runs on the RTL, and the unit tests |
 | `make model` | the Murphi models (outside CI) |
 | `make place`, `make route`, `make gds` | the flow up to each stage |
-| `make signoff` | release 1.3: release 1.1's GDS, the ECO of release 1.2 on it, the metal-only ECO of release 1.3 on that, each start checked against its digest, then for release 1.3 the sign-off command, the project's own checks, the views and their read-back and the test faults, at 8 threads (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | release 2.0: release 1.1's GDS rebuilt and checked against run r09's digest (with its bad input), the 160 MHz grade's layout in `build/g160`, then the sign-off command on `signoff/hornblende_dmc_160.toml`, the project's own checks, the views with their read-back and the abstract against release 1.0's, at 8 threads (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff-1.3` | release 1.3 as run r13 judged it: release 1.1's GDS, the ECO of release 1.2 on it, the metal-only ECO of release 1.3 on that, each start checked against its digest, then the sign-off command, own checks, views and test faults |
+| `make g160-src`, `make g160-bench`, `make g160-synth` | the grade's copy of release 1.3's RTL (with any patch in `grade160/`), its twelve testbench runs at 6.25 ns, and its synthesis at 6.25 ns |
+| `make g160-place`, `make g160-cts`, `make g160-gds`, `make g160-picture` | the grade's flow up to each stage, in `build/g160`, with `flow/settings_160.tcl` |
+| `make g160-endpoints REPORT_STAGE=7_cts` | violating setup endpoints of a stage of the grade by class, with the worst path of each (`make endpoints` for release 1.1's) |
+| `make g160-equivalence`, `make g160-own-checks`, `make g160-views`, `make g160-doc-tables` | equivalence of the grade's placed netlist, the own checks and the views (with the abstract comparison) on its layout, and the integration notes' tables from them |
 | `make signoff-1.2` | releases 1.1 and 1.2 as run r11 judged them |
 | `make metal-src`, `make metal-bench`, `make metal-synth` | the patched copy of release 1.3, its testbench runs, and its synthesis |
 | `make metal-start-check`, `make metal-gds`, `make metal-picture`, `make metal-wiring` | the start layout against run r11, the metal ECO stage with its GDS, its picture, and its wiring changes by layer (`make metal-start-check-selftest`, `make metal-wiring-selftest` for their bad inputs) |
