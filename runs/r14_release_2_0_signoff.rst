@@ -186,6 +186,15 @@ calling make.
   ties); utilization 62.0%; 4.18 m of wire; coverage 98.3% of lines and
   97.5% of branches; mutants 27 of 30 and 19 of 20 (survivors 9, the
   ``tags_empty`` term, 28 and 30, and 105, as in release 1.3).
+- ``signoff run signoff/hornblende_dmc_160.toml -j 8 --release`` on the same
+  build, after the run::
+
+    FAIL  goals        5 of 6 items passed
+            fail placed_cells: 38687 (at most 38500)
+    PASS  record       24 of 24 items passed
+    SIGNOFF FAIL hornblende_dmc_160 (not signed off): 28 passed; failed: goals;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
 - Views and read-back: PASS, every port within 25 ps at every corner (worst
   16.5 ps, ``client2_rsp_data[5]`` at the slow corner). Abstract against
   release 1.0: equal, 999 pins and 1,052 shapes, outline and supply pins.

@@ -49,7 +49,7 @@ and hold +0.070 ns over both modes and every corner, `clocks`, `electrical`,
 `sdc`, `constrained` and `exceptions`, and so did `equiv`, `rtl`, `gatesim`,
 `bench` (the twelve runs at 6.25 ns), `coverage`, `mutants`, `power`
 (24.512 mW, within 25.0 mW), `ir`, `drc`, `lvs`, `antenna` and `routing`.
-`signoff run --only lock` passed in the project folder. The release run of the configuration on the same build (`signoff run --release`) is recorded in record r14.
+`signoff run --only lock` passed in the project folder. `signoff run --release` of the configuration on the same build ended in `SIGNOFF FAIL hornblende_dmc_160: 28 passed; failed: goals` (the same `placed_cells` miss; `record` 24 of 24).
 A clean clone passed the test command (`.ci/run`, 7 of 7 steps, now on release 2.0's configuration and layout steps, with release 1.3's bench) at 2a8e46d in 2,209 s, with the signing run going on beside it. The trials before the run, their causes, and each SRAM's lead are in
 record r14 in `runs/`.
 
@@ -111,7 +111,7 @@ specification (160 MHz grade) gives the SRAM read budget and each SRAM's lead.
 | | release 1.3 at 140 MHz | release 2.0 at 160 MHz |
 |---|---|---|
 | commit, run | 1c53cae, r13 | 2a8e46d, r14 |
-| verdict | SIGNOFF PASS, 29 passed; release 30 passed | SIGNOFF FAIL, 27 passed, `goals` failed; release run in record r14 |
+| verdict | SIGNOFF PASS, 29 passed; release 30 passed | SIGNOFF FAIL, 27 passed, `goals` failed; release run 28 passed, `goals` failed |
 | `clk_core` period, setup uncertainty | 7.142 ns, 0.214 ns | 6.25 ns, 0.1875 ns |
 | setup, func, slow / typ / fast | +0.348 / +0.384 / +0.385 ns | +0.151 / +0.328 / +0.351 ns |
 | hold, worst (shift output hold, fast) | +0.080 ns | +0.070 ns |
