@@ -1478,7 +1478,7 @@ plans each read capture (design review, case 27):
   early among the core's registers, so the skew floor binds: record r14 gives
   each SRAM's lead, and the leads under 0.3 ns stand in the pending list. A
   step that moves the capture registers' clock gates after the SRAM's clock
-  was tried in trials t3 and t4 and is left off (record r14).
+  was tried in trials t3 and t4 and then taken out of the flow (record r14).
 - The lead also adds to the hold margin of the SRAM's inputs, whose setup is
   negative in the Liberty.
 

@@ -55,13 +55,11 @@ proc window_error {arrivals centre half} {
     return [expr {max(0.0, ($centre - $half) - $low) + max(0.0, $high - ($centre + $half)) + 0.1 * abs($mean - $centre)}]
 }
 
-# A caller may give the window's centre (centre_at) instead of the median, and the heads to move
-# (only) instead of every head: the 160 MHz grade moves the clock gates of each SRAM's read
-# capture registers to a window after the SRAM's early clock (flow/sram_clock.tcl).
-proc balance_clock {clock {window ""} {centre_at ""} {only ""}} {
+# A caller may name the heads to move (only) instead of every head: the 160 MHz grade moves the
+# command generator's clk_mem gates alone (flow/cts.tcl).
+proc balance_clock {clock {window ""} {only ""}} {
     global clock_balance_window clock_balance_enable_slack cts_buffer max_fanout sides_nets balance_spacing
     if {$window eq ""} { set window $clock_balance_window }
-    if {$centre_at ne "" && ![llength $only]} { error "clock balance: a centre was given with no heads to move" }
     set balance_spacing [expr {[get_property [get_clocks $clock] period] / 2.0}]
     sides_setup
     estimate_parasitics -placement
@@ -82,7 +80,6 @@ proc balance_clock {clock {window ""} {centre_at ""} {only ""}} {
     }
     set all [lsort -real $all]
     set centre [lindex $all [expr {[llength $all] / 2}]]
-    if {$centre_at ne ""} { set centre $centre_at }
     set half $window
     puts [format "clock balance: %s, %d registers under %d heads, %.3f to %.3f ns, median %.3f ns" \
         $clock [llength $all] [dict size $heads] [lindex $all 0] [lindex $all end] $centre]

@@ -36,7 +36,8 @@ if {[info exists clock_balance_mem_heads]} {
         if {![string match $clock_balance_mem_heads [$inst getName]] || ![is_clock_gate $inst]} continue
         set inst
     }]
-    for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem $clock_balance_mem_window "" $mem_heads }
+    if {![llength $mem_heads]} { error "clock balance: no clock gate matches $clock_balance_mem_heads" }
+    for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem $clock_balance_mem_window $mem_heads }
 }
 
 # The trees behind the read lanes' clock muxes are built as part of clk_mem's tree, which reaches

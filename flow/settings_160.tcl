@@ -12,8 +12,8 @@ set sram_capture_depth_two 40.0
 # sign-off (+0.099 ns, the worst SRAM read +0.151 ns with 0.10 ns of lead).
 set sram_capture_lead 0.45
 set sram_clock_skew_limit 0.55
-# Moving the capture registers' clock gates after the SRAM's clock (sram_capture_window) is left
-# unset: in trials t3 and t4 the moved gates overshot the latest register (2.394 and 2.516 ns on
+# Moving the capture registers' clock gates after the SRAM's clock was tried and taken out of the
+# flow (commits 79cdf69 to a7b5f6d hold it): in trials t3 and t4 the moved gates overshot the latest register (2.394 and 2.516 ns on
 # the estimates), the skew grew to 0.68 and 0.80 ns, and t4 missed setup at sign-off by 0.118 ns
 # on the merge SRAM's reads, whose lead had fallen to 0.25 ns.
 

@@ -109,32 +109,4 @@ proc clock_srams_early {latest_register} {
         puts [format "sram clock: %s from %s through %d %s, %.3f ns against a target of %.3f ns and %.3f ns at its leaf" \
             $name [$level getName] $count $master [get_property [get_pins $pin_name] arrival_max_rise] $target $sram_arrival]
     }
-
-    # A speed grade that sets sram_capture_window too then brings the clock gates of each SRAM's
-    # read capture registers into a window of that half width about the SRAM's clock plus the lead,
-    # where the skew limit left the SRAM less lead than that
-    if {[info exists ::sram_capture_lead] && [info exists ::sram_capture_window]} {
-        foreach sram $srams {
-            set sram_at [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
-            set capture [sram_capture_arrival $sram]
-            if {$capture - $sram_at >= $::sram_capture_lead - $::sram_capture_window} {
-                puts [format "sram capture: %s leads its capture registers by %.3f ns" [$sram getName] [expr {$capture - $sram_at}]]
-                continue
-            }
-            # The heads of the capture registers' clock pins: the clock gates above them, through the
-            # tree's buffers
-            lassign [sram_capture_cells $sram] registers
-            set heads {}
-            foreach register $registers {
-                set head [balance_head [$register findITerm CLK]]
-                if {$head ne "" && $head ni $heads} { lappend heads $head }
-            }
-            if {![llength $heads]} { error "sram capture: no clock head above the capture registers of [$sram getName]" }
-            # The window may not reach past the latest register, or the skew would open
-            set centre [expr {min($sram_at + $::sram_capture_lead, $latest_register - $::sram_capture_window)}]
-            balance_clock clk_core $::sram_capture_window $centre $heads
-            puts [format "sram capture: %s leads its capture registers by %.3f ns, %.3f ns before" [$sram getName] \
-                [expr {[sram_capture_arrival $sram] - $sram_at}] [expr {$capture - $sram_at}]]
-        }
-    }
 }

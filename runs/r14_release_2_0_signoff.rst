@@ -263,6 +263,16 @@ Worst paths before and after
      - met after repair
      - met
 
+Review after r14
+----------------
+
+A read of the change after the run took the capture-gate move out of
+``flow/sram_clock.tcl``, with the centre argument of ``balance_clock`` that
+only it used, since no setting runs it any more and its only outcomes were
+trials t3 and t4. The command generator's ``clk_mem`` balance now stops if no
+gate matches its pattern. Neither change alters a command that run r14 or
+release 1.1's build ran; the flow was not run again after them.
+
 Open after r14
 --------------
 
