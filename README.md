@@ -51,7 +51,9 @@ and hold +0.070 ns over both modes and every corner, `clocks`, `electrical`,
 (24.512 mW, within 25.0 mW), `ir`, `drc`, `lvs`, `antenna` and `routing`.
 `signoff run --only lock` passed in the project folder. `signoff run --release` of the configuration on the same build ended in `SIGNOFF FAIL hornblende_dmc_160: 28 passed; failed: goals` (the same `placed_cells` miss; `record` 24 of 24).
 A clean clone passed the test command (`.ci/run`, 7 of 7 steps, now on release 2.0's configuration and layout steps, with release 1.3's bench) at 2a8e46d in 2,209 s, with the signing run going on beside it. The trials before the run, their causes, and each SRAM's lead are in
-record r14 in `runs/`.
+record r14 in `runs/`. Every release 2.0 figure here comes from run r14 at
+2a8e46d; the commits after it add the records and a review (a68f4de) that
+takes out an unused flow step without changing a command that run r14 ran.
 
 Open, each written down in its place:
 
