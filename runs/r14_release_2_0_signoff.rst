@@ -271,7 +271,11 @@ A read of the change after the run took the capture-gate move out of
 only it used, since no setting runs it any more and its only outcomes were
 trials t3 and t4. The command generator's ``clk_mem`` balance now stops if no
 gate matches its pattern. Neither change alters a command that run r14 or
-release 1.1's build ran; the flow was not run again after them.
+release 1.1's build ran. After them, ``make gds`` on a clean checkout of
+aca238f at 8 threads rebuilt release 1.1 with a final DEF equal to run
+r09's (``make eco-start-check``). The grade's rebuild at that commit was
+started too and stopped at its tree stage, unfinished, so the grade's layout
+at the review commit is not checked against run r14's.
 
 Open after r14
 --------------
