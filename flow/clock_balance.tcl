@@ -55,9 +55,17 @@ proc window_error {arrivals centre half} {
     return [expr {max(0.0, ($centre - $half) - $low) + max(0.0, $high - ($centre + $half)) + 0.1 * abs($mean - $centre)}]
 }
 
+# With an upper bound, only how far the latest register lies above it counts
+proc balance_error {arrivals centre half upper} {
+    if {$upper eq ""} { return [window_error $arrivals $centre $half] }
+    return [expr {max(0.0, [tcl::mathfunc::max {*}$arrivals] - $upper)}]
+}
+
 # A caller may name the heads to move (only) instead of every head: the 160 MHz grade moves the
-# command generator's clk_mem gates alone (flow/cts.tcl).
-proc balance_clock {clock {window ""} {only ""}} {
+# command generator's clk_mem gates alone (flow/cts.tcl). A caller may instead give an upper
+# bound in ns: then only the heads whose latest register lies above it move, each aimed
+# just below it, and earlier heads stay where they are.
+proc balance_clock {clock {window ""} {only ""} {upper ""}} {
     global clock_balance_window clock_balance_enable_slack cts_buffer max_fanout sides_nets balance_spacing
     if {$window eq ""} { set window $clock_balance_window }
     set balance_spacing [expr {[get_property [get_clocks $clock] period] / 2.0}]
@@ -88,9 +96,13 @@ proc balance_clock {clock {window ""} {only ""}} {
     set outside 0
     dict for {head iterms} $heads {
         if {$only ne "" && $head ni $only} continue
+        # The command leaves keep the level that flow/command_clock.tcl gave them
+        if {[string match command_clock_leaf* [$head getName]]} continue
         set arrivals [lmap iterm $iterms { balance_arrival $iterm }]
-        set error [window_error $arrivals $centre $half]
-        if {$error <= 0.1 * abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $centre) + 1e-6} continue
+        set error [balance_error $arrivals $centre $half $upper]
+        if {$upper ne ""} {
+            if {$error <= 1e-6} continue
+        } elseif {$error <= 0.1 * abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $centre) + 1e-6} continue
         incr outside
         set input_pin [head_input $head]
         set input [$head findITerm $input_pin]
@@ -98,9 +110,16 @@ proc balance_clock {clock {window ""} {only ""}} {
         # A head on a dont_touch net, such as a lane's launch clock, stays where it is: the
         # database refuses every connection to such a net
         if {[$original isDoNotTouch]} continue
+        # A dont_touch head, such as a lane's clock inverter that a speed grade keeps, stays too
+        if {[$head isDoNotTouch]} continue
+        # With an upper bound, a clock inverter's registers stay: the tree step times both corners
+        # in one session, which misplaces the arrivals behind an inversion by up to 0.5 ns (trial
+        # t5 moved u_cmd_gen.rd_en_fall_q's inverter 0.36 ns early on such a figure)
+        if {$upper ne "" && [string match sg13g2_inv_* [[$head getMaster] getName]]} continue
         set root [lindex [tree_root [[net_driver $original] getInst]] 1]
         set in_arrival [balance_arrival $input]
         set shift [expr {$centre - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$upper ne ""} { set shift [expr {$upper - 0.02 - [tcl::mathfunc::max {*}$arrivals]}] }
         lassign [iterm_xy $input] x y
         set side [side_of $x $y]
 
@@ -117,6 +136,24 @@ proc balance_clock {clock {window ""} {only ""}} {
         }
         set options [lrange [lsort -real -index 0 $options] 0 5]
         if {$shift > 0} { lappend options [list 0 buffer $original] }
+
+        # With an upper bound, a late head may also hang behind a new buffer on an earlier tree
+        # net with room, about one buffer delay (clock_balance_buffer_delay) before the arrival
+        # that it needs
+        if {$upper ne ""} {
+            set earlier {}
+            foreach entry $sides_nets {
+                lassign $entry net net_root net_side arrival dx dy
+                if {$net eq $original || $net_root ne $root || ($net_side ne $side && $net_side ne "free")} continue
+                if {[$net isDoNotTouch]} continue
+                if {[llength [net_loads $net]] >= $max_fanout} continue
+                set need [expr {$in_arrival + $shift - $::clock_balance_buffer_delay}]
+                if {abs($arrival - $need) > 0.15} continue
+                if {[below $net $head]} continue
+                lappend earlier [list [expr {abs($arrival - $need) + 0.0005 * (abs($dx - $x) + abs($dy - $y)) / 1000.0}] buffer $net]
+            }
+            lappend options {*}[lrange [lsort -real -index 0 $earlier] 0 3]
+        }
 
         # A gate's enable is timed against the gate's own clock: a move may not take its setup
         # slack below clock_balance_enable_slack, or below what it had.
@@ -145,7 +182,7 @@ proc balance_clock {clock {window ""} {only ""}} {
                 $buffer setPlacementStatus PLACED
             }
             estimate_parasitics -placement
-            set trial [window_error [lmap iterm $iterms { balance_arrival $iterm }] $centre $half]
+            set trial [balance_error [lmap iterm $iterms { balance_arrival $iterm }] $centre $half $upper]
             if {[is_clock_gate $head] && [get_property $enable_pin slack_max] < $enable_floor} { set trial 1e9 }
             foreach load $others old $before { set trial [expr {$trial + max(0.0, abs([balance_arrival $load] - $old) - 0.02)}] }
             if {$trial < $best_error - 0.01} { set best $option; set best_error $trial }
@@ -193,8 +230,13 @@ proc balance_clock {clock {window ""} {only ""}} {
         lappend all [balance_pin_arrival $pin]
     }
     set all [lsort -real $all]
-    puts [format "clock balance: %s, %d of %d heads outside %.3f +- %.3f ns, %d moved; registers now %.3f to %.3f ns" \
-        $clock $outside [dict size $heads] $centre $half $moved [lindex $all 0] [lindex $all end]]
+    if {$upper ne ""} {
+        puts [format "clock balance: %s, %d of %d heads above %.3f ns, %d moved; registers now %.3f to %.3f ns" \
+            $clock $outside [dict size $heads] $upper $moved [lindex $all 0] [lindex $all end]]
+    } else {
+        puts [format "clock balance: %s, %d of %d heads outside %.3f +- %.3f ns, %d moved; registers now %.3f to %.3f ns" \
+            $clock $outside [dict size $heads] $centre $half $moved [lindex $all 0] [lindex $all end]]
+    }
 }
 
 # Tree cells whose loads all moved to copies or other nets drive nothing: on the first whole run
@@ -219,4 +261,70 @@ proc remove_unloaded_clock_cells {} {
         }
     }
     puts "clock cells without loads removed: $removed"
+}
+
+# Median clock arrival of a clock's registers, as balance_clock counts it
+proc clock_register_median {clock} {
+    global balance_spacing
+    set balance_spacing [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set all {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
+        lappend all [balance_pin_arrival $pin]
+    }
+    if {![llength $all]} { error "clock balance: $clock has no register" }
+    set all [lsort -real $all]
+    return [lindex $all [expr {[llength $all] / 2}]]
+}
+
+# First tree buffers of late clock gates (160 MHz grade)
+#
+# The tree builder puts the first buffer below a clock gate at the centre of the gate's registers,
+# and the gate, the kit's only size, drives the wire to it: in trial t5 the command generator's
+# u_previous_gate drove 170 um to its first buffer, and its registers came 0.18 ns later than with
+# that buffer beside the gate. For each clock gate whose registers lie above the upper bound, each
+# tree buffer that its output drives from more than 20 um away moves beside it, where that brings
+# the gate's latest register in by more than 0.01 ns on the placement's estimates. Legalization
+# follows in the tree step.
+proc pull_gate_roots {clock upper} {
+    global balance_spacing
+    set balance_spacing [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set heads {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
+        set head [balance_head $iterm]
+        if {$head eq "" || ![is_clock_gate $head]} continue
+        dict lappend heads $head $iterm
+    }
+    set pulled 0
+    dict for {head iterms} $heads {
+        set before [tcl::mathfunc::max {*}[lmap iterm $iterms { balance_arrival $iterm }]]
+        if {$before <= $upper} continue
+        set output [$head findITerm GCLK]
+        lassign [iterm_xy $output] gx gy
+        foreach load [net_loads [$output getNet]] {
+            set buffer [$load getInst]
+            if {![is_tree_buffer $buffer] || [$buffer isDoNotTouch]} continue
+            lassign [$buffer getLocation] bx by
+            if {abs($bx - $gx) + abs($by - $gy) < 20000} continue
+            $buffer setLocation $gx $gy
+            estimate_parasitics -placement
+            set after [tcl::mathfunc::max {*}[lmap iterm $iterms { balance_arrival $iterm }]]
+            if {$after < $before - 0.01} {
+                puts [format "clock balance: %s beside %s, latest register %.3f ns, before %.3f ns" [$buffer getName] [$head getName] $after $before]
+                set before $after
+                incr pulled
+            } else {
+                $buffer setLocation $bx $by
+                estimate_parasitics -placement
+            }
+        }
+    }
+    puts "clock balance: $clock, $pulled first buffers of late clock gates moved beside their gate"
 }

@@ -88,3 +88,135 @@ proc build_command_clock {} {
     puts [format "command clock: %d registers and %d other sinks on %d leaves under %s" [llength $registers] \
         [expr {[llength $sinks] - [llength $registers]}] $count [[$root getInst] getName]]
 }
+
+# Planned arrival of the command leaves (160 MHz grade)
+#
+# The write lanes' launch registers, on dont_touch leaves of clk_mem that also set the write
+# offsets, are clk_mem's earliest registers, and the command leaves its latest: in run r14 they
+# stood at 1.289 and 1.921 ns routed, a skew of 0.632 ns against the 0.5 ns limit, since the
+# leaves hung from the ck divider's own leaf driver at the bottom of the tree (design review,
+# case 34). A speed grade that sets command_clock_lead hangs the command leaves, all from one net
+# as before, from the level of clk_mem's tree, behind up to two buffers, whose arrival at the
+# command registers comes nearest to the write launch registers' plus that lead, on the
+# placement's estimates.
+
+# Earliest rising clock arrival at clk_mem's registers on dont_touch nets, which are the write
+# lanes' strobe launch registers. The tree step times both corners in one session, which puts the
+# data launch registers, on inverted leaves, off by up to 0.5 ns (the strobe launch registers of
+# run r14's tree read 1.351 ns, its data launch registers 1.291 ns in the own clock check)
+proc earliest_launch_arrival {} {
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set half [expr {[get_property [get_clocks clk_mem] period] / 2.0}]
+    set earliest 1e9
+    foreach pin [all_registers -clock clk_mem -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
+        if {![[$iterm getNet] isDoNotTouch]} continue
+        set earliest [expr {min($earliest, fmod([get_property $pin arrival_max_rise], $half))}]
+    }
+    if {$earliest == 1e9} { error "command clock: no clk_mem register on a dont_touch net" }
+    return $earliest
+}
+
+proc command_leaves_latest {sinks} {
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach pin $sinks { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+    return $latest
+}
+
+proc hang_command_leaves {leaves net} {
+    foreach leaf $leaves {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $net
+    }
+}
+
+proc retarget_command_clock {target} {
+    global cts_buffers max_fanout
+    set block [ord::get_db_block]
+    set leaves [lmap inst [$block getInsts] { if {[string match command_clock_leaf* [$inst getName]]} { set inst } else continue }]
+    if {![llength $leaves]} { error "command clock: no command leaf to hang" }
+    set root_net [[[lindex $leaves 0] findITerm A] getNet]
+    foreach leaf $leaves {
+        if {[[$leaf findITerm A] getNet] ne $root_net} { error "command clock: the command leaves hang from more than one net" }
+    }
+    set sinks {}
+    set sx 0; set sy 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        incr sx $x; incr sy $y
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend sinks [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set x [expr {$sx / [llength $leaves]}]
+    set y [expr {$sy / [llength $leaves]}]
+    set group [[lindex $leaves 0] getGroup]
+
+    # Levels of the tree above the leaves, up to the clock port
+    set levels [list $root_net]
+    set net $root_net
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $cts_buffers} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend levels $net
+    }
+
+    set before [command_leaves_latest $sinks]
+    set best [list $root_net 0 "" $before]
+    set best_error [expr {abs($before - $target)}]
+    set db [ord::get_db]
+    foreach level $levels {
+        set others [llength [lmap iterm [net_loads $level] { if {[$iterm getInst] in $leaves} continue; set iterm }]]
+        foreach count {0 1 2} {
+            set masters [expr {$count ? $cts_buffers : "none"}]
+            foreach master $masters {
+                if {$count == 0 && $others + [llength $leaves] > $max_fanout} continue
+                if {$count > 0 && $others + 1 > $max_fanout} continue
+                set cells {}
+                set end $level
+                for {set index 0} {$index < $count} {incr index} {
+                    set buffer [odb::dbInst_create $block [$db findMaster $master] command_clock_trial$index]
+                    set out [odb::dbNet_create $block command_clock_trial${index}_net]
+                    $out setSigType CLOCK
+                    [$buffer findITerm A] connect $end
+                    [$buffer findITerm X] connect $out
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    lappend cells $buffer $out
+                    set end $out
+                }
+                hang_command_leaves $leaves $end
+                set latest [command_leaves_latest $sinks]
+                hang_command_leaves $leaves $root_net
+                foreach {buffer out} $cells { odb::dbInst_destroy $buffer; odb::dbNet_destroy $out }
+                if {abs($latest - $target) < $best_error - 0.005} {
+                    set best [list $level $count $master $latest]
+                    set best_error [expr {abs($latest - $target)}]
+                }
+            }
+        }
+    }
+    lassign $best level count master latest
+    set end $level
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block [$db findMaster $master] command_clock_lead$index]
+        set out [odb::dbNet_create $block command_clock_lead${index}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $end
+        [$buffer findITerm X] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        if {$group ne "NULL"} { $group addInst $buffer }
+        set end $out
+    }
+    hang_command_leaves $leaves $end
+    set latest [command_leaves_latest $sinks]
+    puts [format "command clock: leaves hung from %s through %d %s, latest command register %.3f ns (%.3f ns before), target %.3f ns" \
+        [$level getName] $count [expr {$count ? $master : "buffers"}] $latest $before $target]
+}

@@ -29,6 +29,15 @@ split_clock_sides
 source flow/clock_balance.tcl
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_core }
 
+# A speed grade that sets clock_balance_core_late then brings the heads whose registers lie more
+# than that above the median down below it, leaving the earlier heads where they are: the latest
+# register bounds the skew against the SRAMs' early clocks, which follow it
+if {[info exists clock_balance_core_late]} {
+    set core_upper [expr {[clock_register_median clk_core] + $clock_balance_core_late}]
+    pull_gate_roots clk_core $core_upper
+    for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_core "" "" $core_upper }
+}
+
 # A speed grade that sets clock_balance_mem_heads brings the clk_mem clock gates of the cells that
 # match it into a window of clock_balance_mem_window about clk_mem's median
 if {[info exists clock_balance_mem_heads]} {
@@ -40,13 +49,31 @@ if {[info exists clock_balance_mem_heads]} {
     for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem $clock_balance_mem_window $mem_heads }
 }
 
+# A speed grade that sets command_clock_lead hangs the command leaves from the clk_mem level that
+# brings the command registers that far after the write lanes' launch registers, and brings every
+# head of clk_mem whose registers lie more than clock_mem_late_bound after those down below it
+if {[info exists command_clock_lead]} {
+    set launch_arrival [earliest_launch_arrival]
+    retarget_command_clock [expr {$launch_arrival + $command_clock_lead}]
+    set mem_upper [expr {$launch_arrival + $clock_mem_late_bound}]
+    pull_gate_roots clk_mem $mem_upper
+    for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem "" "" $mem_upper }
+}
+
 # The trees behind the read lanes' clock muxes are built as part of clk_mem's tree, which reaches
 # the lane registers through the muxes in shift, so the builder balances them against clk_mem and
 # not against each lane's strobe. With a window set, each strobe's registers are brought into a
 # narrower window of their own (trial r10 t1; off in release 1.1).
+# A speed grade that sets lane_tree_buffer and lane_tree_inverter first sizes each strobe tree's
+# buffers and clock inverters up to them (flow/lane_shift_clock.tcl)
+if {[info exists lane_tree_buffer]} {
+    source flow/lane_shift_clock.tcl
+    size_lane_trees $lane_tree_buffer $lane_tree_inverter
+}
 if {$lane_strobe_balance_window ne ""} {
     for {set lane 0} {$lane < 9} {incr lane} {
         for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock dqs_rd$lane $lane_strobe_balance_window }
+        set lane_upper($lane) [expr {[clock_register_median dqs_rd$lane] + $lane_strobe_balance_window}]
     }
 }
 
@@ -67,6 +94,11 @@ remove_unloaded_clock_cells
 source flow/lane_shift_clock.tcl
 delay_lane_shift_clocks
 
+# A speed grade that sets lane_clock_cells_dont_touch keeps each read lane's clock mux and clock
+# inverters at their size from here: in run r14 the timing repair after the tree took every mux
+# from sg13g2_mux2_2 to sg13g2_mux2_1, which put 0.05 to 0.08 ns on each strobe's insertion
+if {[info exists lane_clock_cells_dont_touch]} { keep_lane_clock_cells }
+
 # Read the constraints again, so that the port budgets count from the mean arrival of the tree
 set ::clock_tree_built 1
 read_constraints {constraints/hornblende_dmc_func.sdc}
@@ -79,6 +111,17 @@ repair_hold
 adopt_into_fences
 detailed_placement
 check_placement -verbose
+
+# A speed grade that sets clock_balance_final_pass brings the heads that repair and legalization
+# moved above their clock's bound down again, and legalizes the buffers that this adds
+if {[info exists clock_balance_final_pass]} {
+    if {[info exists core_upper]} { balance_clock clk_core "" "" $core_upper }
+    if {[info exists mem_upper]} { balance_clock clk_mem "" "" $mem_upper }
+    foreach lane [array names lane_upper] { balance_clock dqs_rd$lane "" "" $lane_upper($lane) }
+    adopt_into_fences
+    detailed_placement
+    check_placement -verbose
+}
 
 estimate_parasitics -placement
 check_constraints

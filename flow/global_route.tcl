@@ -24,7 +24,15 @@ global_route -congestion_report_file $flow_dir/logs/congestion.rpt
 
 # Repair on the routed estimates
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+# A speed grade that sets global_route_setup_tolerance repairs setup here only if some path misses
+# by more than it, and leaves smaller misses to the repair on the routed wires (flow/eco.tcl). In
+# run r14, 16 endpoints within 0.035 ns of the margin started a repair that resized and buffered
+# across the whole design (682 buffers), and the routed setup came out worse than without it.
+if {![info exists global_route_setup_tolerance] || [worst_slack -max] < -$global_route_setup_tolerance} {
+    repair_timing -setup -setup_margin $setup_margin
+} else {
+    puts [format "global route: setup WNS %.3f ns within the tolerance of %.3f ns, left to the routed repair" [worst_slack -max] $global_route_setup_tolerance]
+}
 repair_hold
 adopt_into_fences
 detailed_placement

@@ -40,3 +40,66 @@ proc delay_lane_shift_clocks {} {
     }
     estimate_parasitics -placement
 }
+
+# Strobe trees of the read lanes (160 MHz grade)
+#
+# In run r14 lane 8's strobe reached 1.028 ns against the 1.0 ns limit. Its registers behind the
+# clock inversion hung from the tree's first buffer through sg13g2_inv_1 and _2 cells that the tree
+# builder cloned, each driving sg13g2_buf_4 leaves of eight registers, where release 1.3 had one
+# level less. On r14's tree, sg13g2_mux2_2, sg13g2_inv_4 inverters and sg13g2_buf_8 buffers took
+# lane 8's inverted registers from 0.957-1.015 ns to 0.839-0.858 ns on the estimates.
+
+# Buffers and inverters of a lane's strobe tree, below its clock mux
+proc lane_tree_cells {mux} {
+    set cells {}
+    set nets [list [[$mux findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else continue
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc lane_clock_muxes {} {
+    set muxes [lmap inst [[ord::get_db_block] getInsts] { if {[string match {u_rd_lane*.u_clock_mux.u_cell} [$inst getName]]} { set inst } else continue }]
+    if {[llength $muxes] != 9} { error "lane trees: expected 9 lane clock muxes, found [llength $muxes]" }
+    return $muxes
+}
+
+proc size_lane_trees {buffer inverter} {
+    set db [ord::get_db]
+    foreach mux [lane_clock_muxes] {
+        set resized 0
+        foreach inst [lane_tree_cells $mux] {
+            if {[$inst isDoNotTouch]} continue
+            set master [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? $inverter : $buffer}]
+            if {[[$inst getMaster] getName] eq $master} continue
+            $inst swapMaster [$db findMaster $master]
+            incr resized
+        }
+        puts "lane trees: [$mux getName], $resized cells sized to $buffer and $inverter"
+    }
+}
+
+proc keep_lane_clock_cells {} {
+    set kept 0
+    foreach mux [lane_clock_muxes] {
+        $mux setDoNotTouch 1
+        incr kept
+        foreach inst [lane_tree_cells $mux] {
+            if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1; incr kept }
+        }
+    }
+    puts "lane trees: $kept clock muxes and inverters kept at their size"
+}

@@ -11,7 +11,14 @@ set sram_capture_depth_two 40.0
 # register, inside the 0.6 ns clk_core skew limit. Trial t2 had these values and met setup at
 # sign-off (+0.099 ns, the worst SRAM read +0.151 ns with 0.10 ns of lead).
 set sram_capture_lead 0.45
-set sram_clock_skew_limit 0.55
+# The floor is 0.40 ns on the estimates (0.55 ns in run r14, which routed to a clk_core skew of
+# 0.631 ns). Routed skew ran 0.08 to 0.115 ns above the estimates in r14 and t2 (design review,
+# case 31), and in trial t5, at 0.45 ns, the latest register routed 0.24 ns above its estimate
+# (a u_wdata_fifo entry register four buffers below its gate: 2.323 against 2.080 ns) while the
+# SRAMs' clocks routed within 0.01 ns of their aim, for a skew of 0.617 ns. The latest register
+# comes down first (clock_balance_core_late), so that the SRAMs keep about the clock that they had
+# in r14 (targets of 1.785 ns there) against the registers that drive their inputs (case 32).
+set sram_clock_skew_limit 0.40
 # Moving the capture registers' clock gates after the SRAM's clock was tried and taken out of the
 # flow (commits 79cdf69 to a7b5f6d hold it): in trials t3 and t4 the moved gates overshot the latest register (2.394 and 2.516 ns on
 # the estimates), the skew grew to 0.68 and 0.80 ns, and t4 missed setup at sign-off by 0.118 ns
@@ -34,3 +41,43 @@ set clock_balance_mem_window 0.15
 # skew was 0.221 ns and lane 8's 0.256 ns with an insertion of 1.035 ns, against 0.2 and 1.0 ns;
 # 0.04 ns took release 1.1's worst lane from 0.184 to 0.099 ns in trial r10 t1
 set lane_strobe_balance_window 0.04
+
+# Closure of the grade's clock misses of run r14 (architecture, closure plan of the 160 MHz grade)
+
+# clk_core: after the balance about the median, the heads whose registers lie more than this (ns)
+# above the median come down below it; earlier heads stay. In r14 the latest registers (up to
+# 2.316 ns on the estimates) lay 0.13 to 0.27 ns above the median of 2.044 ns, while 99% of the
+# registers lay within 0.137 ns of it.
+set clock_balance_core_late 0.08
+
+# A late head may hang behind a new buffer on a net about this much (ns) earlier than it needs
+set clock_balance_buffer_delay 0.15
+
+# clk_mem: the command leaves hang from the level of the tree that brings the command registers
+# about 0.24 ns after the write lanes' strobe launch registers (1.35 ns on the tree step's
+# estimates; the data launch registers, clk_mem's earliest sinks, read 0.06 ns sooner in the own
+# check), and every other head comes down to 0.27 ns after them. In r14 the command registers
+# stood at 1.80 to 1.82 ns and the command generator's gates at up to 1.75 ns on the estimates,
+# and routed sinks ran up to 0.11 ns above their estimates (1.921 ns against 1.812 ns). In trial
+# t5 (0.30 ns) the latest registers stood at 1.715 ns, under clock gates whose first buffer lay
+# far from the gate (flow/clock_balance.tcl, pull_gate_roots).
+set command_clock_lead 0.24
+set clock_mem_late_bound 0.27
+
+# Read lanes: each strobe tree's buffers and clock inverters sized up before the strobe balance,
+# and the clock muxes and inverters kept from the timing repair, which downsized the muxes in r14
+# (flow/lane_shift_clock.tcl). The lane registers take clk_mem through the same trees in shift
+# mode, about 0.1 ns sooner now, so their shift clock delay grows by as much (0.15 ns in release
+# 1.1), to keep them after the write launch registers there.
+set lane_tree_buffer sg13g2_buf_8
+set lane_tree_inverter sg13g2_inv_4
+set lane_clock_cells_dont_touch 1
+set lane_shift_clock_delay 0.25
+
+# After repair and legalization, one more pass of the late bounds above (connections alone)
+set clock_balance_final_pass 1
+
+# Global route: setup misses within this (ns) go to the routed repair (flow/global_route.tcl).
+# On r14's tree, global routing without its setup repair placed 538 fewer cells, routed at
+# -0.051 ns against -0.183 ns with it, and met +0.109 ns after the routed repair.
+set global_route_setup_tolerance 0.1
