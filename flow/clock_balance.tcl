@@ -328,3 +328,31 @@ proc pull_gate_roots {clock upper} {
     }
     puts "clock balance: $clock, $pulled first buffers of late clock gates moved beside their gate"
 }
+
+# Tree buffers on long nets (160 MHz grade)
+#
+# In trial t6 an sg13g2_buf_2 of a u_wdata_fifo entry gate's tree drove a 200 um net: 0.227 ns on
+# the placement's estimates and 0.453 ns routed, which took its registers to 2.589 ns and the
+# clk_core skew to 0.864 ns, with 118 such buffers on nets over 100 um. Each tree buffer whose
+# net spans more than the given half-perimeter (um) is sized up to the given buffer.
+proc size_long_tree_nets {span master} {
+    set db [ord::get_db]
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_tree_buffer $inst] || [$inst isDoNotTouch] || [[$inst getMaster] getName] eq $master} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [iterm_xy $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        if {$hpwl <= $span} continue
+        $inst swapMaster [$db findMaster $master]
+        incr sized
+    }
+    puts "clock tree: $sized buffers on nets over $span um sized to $master"
+}

@@ -50,6 +50,11 @@ set lane_strobe_balance_window 0.04
 # registers lay within 0.137 ns of it.
 set clock_balance_core_late 0.08
 
+# Tree buffers whose nets span more than this (um) sized up before the balance: a buffer's routed
+# delay on a long net ran up to twice its estimate in trial t6 (flow/clock_balance.tcl)
+set clock_tree_long_net 100.0
+set clock_tree_long_net_buffer sg13g2_buf_8
+
 # A late head may hang behind a new buffer on a net about this much (ns) earlier than it needs
 set clock_balance_buffer_delay 0.15
 
