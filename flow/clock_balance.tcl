@@ -333,13 +333,32 @@ proc pull_gate_roots {clock upper} {
 #
 # In trial t6 an sg13g2_buf_2 of a u_wdata_fifo entry gate's tree drove a 200 um net: 0.227 ns on
 # the placement's estimates and 0.453 ns routed, which took its registers to 2.589 ns and the
-# clk_core skew to 0.864 ns, with 118 such buffers on nets over 100 um. Each tree buffer whose
-# net spans more than the given half-perimeter (um) is sized up to the given buffer.
-proc size_long_tree_nets {span master} {
+# clk_core skew to 0.864 ns, with 118 such buffers on nets over 100 um. Each tree buffer of the
+# given clock ports whose net spans more than the given half-perimeter (um) is sized up to the
+# given buffer. Trial t7 sized clk_mem's too, which brought the write lanes' launch registers
+# 0.1 ns earlier, below the reach of the rest of clk_mem's tree.
+
+# Clock port above a tree cell, through buffers and clock gates, or "" if none
+proc clock_port_above {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set input [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {!([is_tree_buffer $inst] || [is_clock_gate $inst])} { return "" }
+    }
+    return ""
+}
+
+proc size_long_tree_nets {span master ports} {
     set db [ord::get_db]
     set sized 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![is_tree_buffer $inst] || [$inst isDoNotTouch] || [[$inst getMaster] getName] eq $master} continue
+        if {[clock_port_above $inst] ni $ports} continue
         set net [[$inst findITerm X] getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         set xs {}
@@ -354,5 +373,5 @@ proc size_long_tree_nets {span master} {
         $inst swapMaster [$db findMaster $master]
         incr sized
     }
-    puts "clock tree: $sized buffers on nets over $span um sized to $master"
+    puts "clock tree: $sized buffers of [join $ports {, }] on nets over $span um sized to $master"
 }

@@ -28,7 +28,7 @@ split_clock_sides
 # SRAMs take their early clock
 source flow/clock_balance.tcl
 # A speed grade that sets clock_tree_long_net sizes the tree buffers on long nets up first
-if {[info exists clock_tree_long_net]} { size_long_tree_nets $clock_tree_long_net $clock_tree_long_net_buffer }
+if {[info exists clock_tree_long_net]} { size_long_tree_nets $clock_tree_long_net $clock_tree_long_net_buffer $clock_tree_long_net_clocks }
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_core }
 
 # A speed grade that sets clock_balance_core_late then brings the heads whose registers lie more

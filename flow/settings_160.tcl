@@ -50,10 +50,13 @@ set lane_strobe_balance_window 0.04
 # registers lay within 0.137 ns of it.
 set clock_balance_core_late 0.08
 
-# Tree buffers whose nets span more than this (um) sized up before the balance: a buffer's routed
-# delay on a long net ran up to twice its estimate in trial t6 (flow/clock_balance.tcl)
+# clk_core's tree buffers whose nets span more than this (um) sized up before the balance: a
+# buffer's routed delay on a long net ran up to twice its estimate in trial t6. clk_mem's are left
+# as they are: sized too in trial t7, they brought the write launch registers 0.1 ns earlier
+# (flow/clock_balance.tcl).
 set clock_tree_long_net 100.0
 set clock_tree_long_net_buffer sg13g2_buf_8
+set clock_tree_long_net_clocks {clk_core}
 
 # A late head may hang behind a new buffer on a net about this much (ns) earlier than it needs
 set clock_balance_buffer_delay 0.15
@@ -72,12 +75,11 @@ set clock_mem_late_bound 0.27
 # Read lanes: each strobe tree's buffers and clock inverters sized up before the strobe balance,
 # and the clock muxes and inverters kept from the timing repair, which downsized the muxes in r14
 # (flow/lane_shift_clock.tcl). The lane registers take clk_mem through the same trees in shift
-# mode, about 0.1 ns sooner now, so their shift clock delay grows by as much (0.15 ns in release
-# 1.1), to keep them after the write launch registers there.
+# mode; their shift clock delay stays release 1.1's 0.15 ns. Trials t6 and t7 had 0.25 ns, which
+# made the lane registers clk_mem's latest sinks in shift mode (1.821 and 1.985 ns routed).
 set lane_tree_buffer sg13g2_buf_8
 set lane_tree_inverter sg13g2_inv_4
 set lane_clock_cells_dont_touch 1
-set lane_shift_clock_delay 0.25
 
 # After repair and legalization, one more pass of the late bounds above (connections alone)
 set clock_balance_final_pass 1
