@@ -403,3 +403,53 @@ continue those of the release 1.3 review. The plan carries each fix.
      - No new aim: the lanes must meet the specification's bounds, and the record gives each lane's skew, offsets and the read window against release 1.3's and explains any that moves toward its bound.
      - the lane, clock and read window checks of ``make g160-own-checks`` on the grade's layout
      - Every lane meets its bounds but lane 8's insertion: strobe skew 0.016 to 0.099 ns (release 1.3: up to 0.184 ns), since the grade balances each strobe's registers in a 0.04 ns window; read window hold +0.188 ns (1.3: +0.168 ns); write offsets -0.794 to +0.866 ns (1.3: -0.785 to +0.801 ns), which moved 0.065 ns toward the 1.0 ns bound on lanes 5 to 7, a cause not isolated here. Lane 8's strobe insertion is 1.028 ns against 1.0 ns (``g160-dqs-rd8-insertion``).
+
+Closure review of the 160 MHz grade (release 2.0)
+-------------------------------------------------
+
+The plan to close the four misses of run r14 (architecture, closure plan of
+the 160 MHz grade) was read by a reviewer who had no part in it, against the
+requirements, record r14, the grade's flow scripts and the pending list. The
+five findings below continue the numbers above. The plan carries each fix;
+record r15 gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - outcome
+   * - 31
+     - The ``clk_core`` skew aim of 0.50 ns on the estimates assumed 0.08 ns from estimate to routed, but trial t2 rose 0.115 ns, so 0.50 ns could route to about 0.615 ns. The routed check of the plan, ``signoff run --only clocks,slack``, passed in t2 and r14 while skew failed, since only the own clock check measures skew.
+     - high
+     - Aim at 0.45 ns at most on the estimates; judge the routed layout with the own clock and lane checks before the whole ``make signoff``.
+     - the own clock check after the tree and on the routed parasitics, each SRAM's ``A_CLK`` and the latest register, estimate against routed
+     - Trial t5 aimed at 0.45 ns and routed to 0.617 ns: the SRAMs routed within 0.01 ns of their aim, but a ``u_wdata_fifo`` entry register four buffers below its gate routed 0.24 ns above its estimate (t6: 0.864 ns, from an sg13g2_buf_2 on a 200 um net, 0.227 ns estimated and 0.453 ns routed). Trials t7 and t8 size ``clk_core``'s tree buffers on nets over 100 um and set the SRAM floor at 0.40 ns. On t8's tree, which is the signing run's layout (equal final DEF): 0.463 ns on the estimates (latest register 2.166 ns, old-burst SRAM 1.703 ns), and routed, judged with the own clock and lane checks and ``signoff run --only clocks,slack`` before the whole sign-off ended, 0.506 ns (latest register 2.292 ns, old-burst SRAM 1.786 ns).
+   * - 32
+     - The plan let each SRAM's ``A_CLK`` follow its capture registers later. The SRAMs' early clocks hold their inputs' hold margin (about 0.9 ns of hold time at the slow corner); t4's floor, only 0.1 ns later, missed hold at client 2's SRAM input by 0.021 ns at sign-off.
+     - high
+     - No ``A_CLK`` later than r14 had it against its input registers unless its input hold stays clean without new hold cells; no ``A_CLK`` more than 0.45 ns before the latest register; the lead from the capture side and from bringing the latest register in.
+     - hold at every SRAM input at slow and fast after the tree, the count of hold cells against r14, and sign-off hold
+     - The SRAM targets fell from r14's 1.785 ns to 1.770 ns, while the latest register came in from 2.335 to 2.170 ns at the SRAM step, so against the core's latest registers the SRAMs stand later than in r14. After the tree every SRAM input met hold at slow and fast (worst +0.003 ns, client 3's ``A_DIN[40]``), but with 586 hold cells against r14's 542 (+44); the final layout holds 846 hold cells against r14's 892, and sign-off hold is +0.086 ns in run r15. The rule's "no new hold cells" is therefore met for the whole layout but not at the tree stage.
+   * - 33
+     - The cell count does not close as written: each spare cluster's 19 tied inputs need its three ties, so sharing ties saves nothing, and the plan's own fixes add cells, so 240 to 300 cells must come from classes never counted.
+     - medium
+     - Count r13's and r14's layouts by class and add each fix's cost before the layout; cut classes at their cause; the spare rule stays; if the count cannot close without weakening spares or timing, it stays listed with the class count.
+     - the class count of both final databases and the placed count after the tree
+     - Counted before the layout (record r15): r14's 739 cells over release 1.3 came from the repair buffers of the tree stage (+273 over release 1.1), of global route (+601, none in release 1.1) and hold cells (+100). The global route repair was read from the log and rerun on r14's tree in five variants: only leaving misses under 0.1 ns to the routed repair removed its 600 buffers, with better routed setup. Run r15 places 38,042 cells by the sign-off command (spares as in release 1.2: 320 cells and 120 ties), 458 under the goal, and the goal passes; the tree stage's repair buffers fell from +1,228 to +1,048.
+   * - 34
+     - The ``clk_mem`` fix aimed a gate balance at the latest register, but the late sinks are the command registers on the ck divider's leaves, which no gate balance moves, and the earliest are the write lanes' ``dont_touch`` launch leaves (1.28 ns).
+     - high
+     - Give the divider's leaf level a planned arrival, hung from the ``clk_mem`` level that lands it within about 0.35 ns of the write launch leaves on the estimates, every command register kept on it.
+     - the own clock check's ``clk_mem`` latest and earliest pins after the tree and routed; command port setup and hold at slow and fast; the lane offset table
+     - The command leaves hang from ``clknet_leaf_12_clk_mem`` behind one sg13g2_buf_4 (1.618 ns on the estimates, against 1.788 ns where they hung before), and the first buffers of eight late ``u_cmd_gen`` gates moved beside their gates (for example ``u_previous_gate``, 1.725 to 1.565 ns). ``clk_mem`` on t8's tree: 1.296 to 1.625 ns on the estimates (0.329 ns), and routed 1.306 to 1.770 ns, skew 0.465 ns in both modes (r14: 0.632 ns). Two faults were found on the way and fixed: a two-corner figure moved ``rd_en_fall_q``'s clock inverter 0.36 ns early (t5), and sizing ``clk_mem``'s long nets made the write launch registers 0.1 ns earlier (t7). Sign-off setup and hold on the command ports pass (+0.089 ns setup, +0.086 ns hold over all paths in run r15).
+   * - 35
+     - The plan would drop the 0.04 ns strobe balance if it cost insertion, but it adds only about 0.01 ns at lane 8, and without it lanes 5 and 8 had 0.221 and 0.256 ns of skew in t2.
+     - medium
+     - Keep the balance; bring lane 8's own tree to at most 0.95 ns routed with the balance in.
+     - the own clock check: each ``dqs_rd`` insertion and skew at slow and fast, after the tree and routed; read window hold
+     - The balance stays. Lane 8's inverted registers hung behind cloned sg13g2_inv_1 and _2 cells and sg13g2_buf_4 leaves, and the repair had downsized every lane's clock mux to sg13g2_mux2_1. With the strobe trees sized up (sg13g2_buf_8, sg13g2_inv_4) before the balance and the muxes and inverters kept from the repair: lane 8 0.874 to 0.905 ns on the estimates and 0.865 to 0.903 ns routed (r14 1.028 ns); the latest lane is lane 1 at 0.944 ns routed, skew at most 0.094 ns; read window hold +0.191 ns.

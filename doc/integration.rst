@@ -1,7 +1,7 @@
-.. |run| replace:: r14
-.. |commit| replace:: 2a8e46d
-.. |ir_drop| replace:: 0.138% of the supply on VDD (1.66 mV) and 0.101% on VSS (1.21 mV)
-.. |reset_optimism| replace:: up to the block's clock insertion (2.339 ns for clk_core)
+.. |run| replace:: r15
+.. |commit| replace:: fbbc419
+.. |ir_drop| replace:: 0.063% of the supply on VDD (0.76 mV) and 0.045% on VSS (0.54 mV)
+.. |reset_optimism| replace:: up to the block's clock insertion (2.292 ns for clk_core)
 
 Hornblende-DMC integration notes
 ================================
@@ -109,20 +109,20 @@ the slow corner:
      - skew (ns)
      - limit (ns)
    * - ``clk_core``
-     - 2.339
-     - 0.631, over its limit (pending)
+     - 2.292
+     - 0.506
      - 2.7 and 0.6
    * - ``clk_mem``
-     - 1.921
-     - 0.632, over its limit (pending)
+     - 1.770
+     - 0.465
      - 2.7 and 0.5
    * - ``pclk``
-     - 1.029
-     - 0.162
+     - 1.036
+     - 0.181
      -
    * - ``dram_dqs_rd``, worst lane
-     - 1.028 (lane 8, over its limit, pending)
-     - 0.099
+     - 0.944 (lane 1)
+     - 0.094 (lane 6)
      - 1.0 and 0.2
 
 The SRAM clock pins of ``clk_core`` are clocked early on purpose, to meet
@@ -131,9 +131,9 @@ registers sit behind clock gates, which are tree cells of their clock, so
 insertion is counted to the register pins through the gates: ``clk_core``
 insertion grew from 1.955 ns in release 1.0 to 2.322 ns, and ``pclk`` from
 0.575 ns to 1.172 ns (1.179 ns from release 1.2, whose lock register is a
-new sink); in release 2.0 ``clk_core`` insertion is 2.339 ns and ``pclk``'s 1.029 ns. The port budgets still count from the mean clock
+new sink); in release 2.0 ``clk_core`` insertion is 2.292 ns and ``pclk``'s 1.036 ns. The port budgets still count from the mean clock
 arrival at each clock's port registers (in sign-off run r09 of release 1.1,
-whose trees releases 1.2 and 1.3 keep, at the slow corner: ``clk_core`` 2.012 ns, ``clk_mem`` 1.368 ns, ``pclk`` 0.948 ns; in run r14 of release 2.0 the sign-off command's ``clock_latency_ns`` figure for ``clk_core`` is 1.999 ns), so a
+whose trees releases 1.2 and 1.3 keep, at the slow corner: ``clk_core`` 2.012 ns, ``clk_mem`` 1.368 ns, ``pclk`` 0.948 ns; in run r15 of release 2.0 the sign-off command's ``clock_latency_ns`` figure for ``clk_core`` is 1.922 ns), so a
 top that balances its tree against the block's must allow for the longer
 insertion.
 

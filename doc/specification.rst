@@ -1473,9 +1473,15 @@ plans each read capture (design review, case 27):
   registers. Release 1.1's tree already clocks each SRAM from an upper level
   of its tree, aiming 0.4 ns before the latest register. The grade aims
   0.45 ns before the SRAM's earliest capture register, but never more than
-  0.55 ns before the latest register on the placement's estimates, inside the
-  0.6 ns skew limit (``flow/sram_clock.tcl``). The capture registers stand
-  early among the core's registers, so the skew floor binds: record r14 gives
+  0.40 ns before the latest register on the placement's estimates
+  (``flow/sram_clock.tcl``): the SRAMs' clocks route within about 0.01 ns of
+  their aim, while the latest register routes up to 0.24 ns above its
+  estimate (record r15), and the skew limit is 0.6 ns. Before that the
+  latest registers come down: the heads more than 0.08 ns above the median
+  move to earlier nets, the first buffer below a late clock gate moves beside
+  the gate, and ``clk_core``'s tree buffers on nets over 100 um are sized to
+  sg13g2_buf_8 (``flow/clock_balance.tcl``). The capture registers stand
+  early among the core's registers, so the skew floor binds: the record gives
   each SRAM's lead, and the leads under 0.3 ns stand in the pending list. A
   step that moves the capture registers' clock gates after the SRAM's clock
   was tried in trials t3 and t4 and then taken out of the flow (record r14).
@@ -1489,13 +1495,13 @@ the 0.6 ns skew limit leaves beside the core's own register spread is a few
 tenths of a nanosecond at most, which the grade already spends. A faster grade
 needs a faster macro.
 
-Figures of run r14
+Figures of run r15
 ~~~~~~~~~~~~~~~~~~
 
 Each SRAM's clock at its ``A_CLK`` pin against the earliest of its capture
 registers, at the slow corner on the sign-off command's extraction of run
-r14's layout, with the clock slew at ``A_CLK``, the largest load of one
-``A_DOUT`` bit, and the worst read's setup slack:
+r15's layout, with the clock slew at ``A_CLK`` and the largest load of one
+``A_DOUT`` bit (a script of the record, on the sign-off parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -1506,55 +1512,52 @@ r14's layout, with the clock slew at ``A_CLK``, the largest load of one
      - lead
      - ``A_CLK`` slew
      - largest ``A_DOUT`` load
-     - worst read, setup
    * - client 0
-     - 1.792 ns
-     - 2.027 ns
-     - 0.234 ns
-     - 0.058 ns
-     - 37.6 fF
-     - +0.281 ns
+     - 1.816 ns
+     - 1.917 ns
+     - 0.101 ns
+     - 0.056 ns
+     - 35.8 fF
    * - client 1
-     - 1.892 ns
-     - 1.937 ns
-     - 0.046 ns
-     - 0.057 ns
-     - 52.2 fF
-     - +0.151 ns
+     - 1.824 ns
+     - 2.044 ns
+     - 0.220 ns
+     - 0.041 ns
+     - 52.5 fF
    * - client 2
-     - 1.791 ns
-     - 2.013 ns
-     - 0.223 ns
-     - 0.057 ns
-     - 40.6 fF
-     - +0.195 ns
+     - 1.803 ns
+     - 1.968 ns
+     - 0.166 ns
+     - 0.056 ns
+     - 46.1 fF
    * - client 3
-     - 1.792 ns
-     - 1.935 ns
-     - 0.144 ns
-     - 0.040 ns
-     - 48.1 fF
-     - +0.227 ns
+     - 1.894 ns
+     - 1.936 ns
+     - 0.042 ns
+     - 0.070 ns
+     - 41.3 fF
    * - merge
-     - 1.780 ns
-     - 1.950 ns
-     - 0.170 ns
-     - 0.062 ns
-     - 46.3 fF
-     - +0.156 ns
+     - 1.806 ns
+     - 1.890 ns
+     - 0.084 ns
+     - 0.063 ns
+     - 42.2 fF
    * - old burst
-     - 1.708 ns
-     - 2.076 ns
-     - 0.367 ns
-     - 0.058 ns
-     - 52.1 fF
-     - +0.304 ns
+     - 1.786 ns
+     - 1.910 ns
+     - 0.124 ns
+     - 0.042 ns
+     - 51.6 fF
 
-Every read meets setup, and the clock slew at each ``A_CLK`` is under
-0.2 ns. The lead reaches 0.3 ns at the old-burst SRAM alone, and every
-``A_DOUT`` bit has a larger load than 10 fF somewhere (the SRAM's own limit is
-64 fF): both stand in the pending list (``g160-sram-lead``,
-``g160-dout-load``).
+Every read meets setup: the design's worst path at sign-off, +0.089 ns at the
+slow corner, is a merge SRAM read, so every SRAM's reads have at least that.
+The clock slew at each ``A_CLK`` is under 0.2 ns. The SRAMs are clocked
+0.40 ns before the latest register on the estimates, and the latest register
+came in from r14's, so the leads (0.042 to 0.220 ns) are smaller than in
+r14 (0.046 to 0.367 ns) and none reaches 0.3 ns; every ``A_DOUT`` bit has a
+larger load than 10 fF somewhere (the SRAM's own limit is 64 fF). Both stand
+in the pending list (``g160-sram-lead``, ``g160-dout-load``). Run r14's
+figures are in record r14.
 
 Verification plan
 -----------------

@@ -283,6 +283,27 @@ router's extraction. The records below the table give the cause and fix.
      - 38,687 (320 spares and 120 ties in 40 clusters)
      - 855,548 cells + 559,083 SRAMs
 
+   * - r15 trials t5 to t8 (in record r15)
+     - 787a0fa, 61cd2ee, fbbc419
+     - tree, route and ECO at 8 threads on r14's placed database; sign-off slack and clocks, own clock and lane checks on each routed layout
+     - +0.176 (t5), +0.069 (t7), +0.089 (t8)
+     - 0
+     - +0.054 (t5), +0.022 (t7), +0.086 (t8)
+     - 0
+     - 0 (router)
+     - 37,779 (t5), 37,738 (t6) by a scratch count; t8 is r15's layout, 38,042
+     - own clocks: t5 clk_core 0.617, clk_mem 0.579; t6 clk_core 0.864; t7 clk_mem 0.582 (0.820 in shift); t8 pass (0.506, 0.465, lanes 0.944)
+   * - r15_release_2_0_closure
+     - fbbc419
+     - release 1.1 rebuilt, 160 MHz grade to GDS, sign-off of release 2.0
+     - +0.089
+     - 0
+     - +0.086 (shift, fast)
+     - 0
+     - 0
+     - 38,042 (320 spares and 120 ties in 40 clusters)
+     - 853,220 cells + 559,083 SRAMs
+
 Records
 -------
 
@@ -299,3 +320,4 @@ Records
    r11_release_1_2_signoff
    r13_release_1_3_signoff
    r14_release_2_0_signoff
+   r15_release_2_0_closure

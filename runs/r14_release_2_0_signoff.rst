@@ -280,10 +280,14 @@ at the review commit is not checked against run r14's.
 Open after r14
 --------------
 
-Release 2.0 is not signed off. The baseline and three trials after it, each
-with its cause read from the paths and the clock figures (t2, t3, t4), and
-the run that followed did not close these, which stand in
-``signoff/pending`` with their figures:
+Release 2.0 is not signed off. The misses below stand in
+``signoff/pending`` with their figures. The trials did not aim at all of them
+alike: t2, t3 and t4 aimed at the SRAM reads' setup, which they closed;
+``clk_core`` skew had the SRAM floor of t2 and t4 and the capture-gate move
+of t3 and t4; ``clk_mem`` skew and the strobes had one change each, t4's
+balances; the cell count had none. None of the four has had three attempts,
+each with its cause read, so none falls under the three-attempt rule. Record
+r15 takes them up.
 
 - ``placed_cells`` 38,687 against 38,500. Without the spare clusters the
   layout places 38,247 cells; release 1.2's rule puts 440 cells in 40

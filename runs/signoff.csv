@@ -25,21 +25,21 @@ hornblende_dmc_160,bench_reset_pins_edges_checked,43
 hornblende_dmc_160,bench_slot_use_pct,100
 hornblende_dmc_160,bench_workload_end_ns,273519
 hornblende_dmc_160,bench_workload_start_ns,209519
-hornblende_dmc_160,cell_area_um2,855548
+hornblende_dmc_160,cell_area_um2,853220
 hornblende_dmc_160,core_area_um2,2.28271e+06
 hornblende_dmc_160,die_area_um2,2.35066e+06
 hornblende_dmc_160,die_aspect,1.5966
 hornblende_dmc_160,excepted_endpoints,4591
 hornblende_dmc_160,exceptions,30
-hornblende_dmc_160,hold_slack_ns,0.070279
+hornblende_dmc_160,hold_slack_ns,0.086221
 hornblende_dmc_160,max_delays_ns,76.25
 hornblende_dmc_160,multicycles,1
 hornblende_dmc_160,period_ns,6.25
-hornblende_dmc_160,power_mw,24.5117
-hornblende_dmc_160,setup_slack_ns,0.151009
+hornblende_dmc_160,power_mw,24.5312
+hornblende_dmc_160,setup_slack_ns,0.089199
 hornblende_dmc_160,synth_cells,26905
 hornblende_dmc_160,timed_endpoints,39215
-hornblende_dmc_160,wire_length_um,4.18234e+06
+hornblende_dmc_160,wire_length_um,4.04783e+06
 hornblende_dmc_eco,bench_cycles,39454
 hornblende_dmc_eco,bench_reset_apb_sweep_applied,6
 hornblende_dmc_eco,bench_reset_apb_sweep_kept,14
