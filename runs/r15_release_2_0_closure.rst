@@ -374,6 +374,13 @@ trials t6 and t7 showed their misses):
 - Views and read-back: PASS, worst 16.6 ps (``scan_out[9]``, slow). Abstract
   against release 1.0: equal, 999 pins and 1,052 shapes, outline and supply
   pins.
+- ``signoff run signoff/hornblende_dmc_160.toml -j 8 --release`` on the same
+  build, after the run::
+
+    PASS  record       24 of 24 items passed
+    SIGNOFF PASS hornblende_dmc_160: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
 - Own checks, 8 of 8: scan shift (16 chains), reset, read latency (4 core
   cycles at 6.25 ns, 384 beats), clocks, lanes, read window (+0.191 ns),
   current density (17.0% of the LEF's limit) and utilization.
