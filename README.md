@@ -13,7 +13,7 @@ being merged or scrubbed.
 
 ![layout](doc/layout.png)
 
-The layout of release 2.0, the 160 MHz grade (run r14, commit 2a8e46d),
+The layout of release 2.0, the 160 MHz grade (run r15, commit fbbc419),
 drawn from its DEF by `make g160-picture` (`flow/picture.py`). The six SRAMs
 stand in two columns of three rows on either side of the central spine, pin
 edges dark, and each has its read capture region along its pin edge (the
@@ -28,47 +28,50 @@ strobe tree stays by its own pins. Release 1.3's signed-off layout is
 
 ## Status
 
-Release 2.0, the 160 MHz grade, is **not signed off**: its sign-off run r14
-misses one goal of its configuration, and three clock targets of the own
-checks, each listed in `signoff/pending` with its figure. Release 1.3 stays
+Release 2.0, the 160 MHz grade, is **signed off** (run r15). Release 1.3 stays
 the signed-off 140 MHz grade (run r13, below), and `make signoff-1.3` still
 builds and judges it.
 
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 2a8e46d,
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit fbbc419,
 with `build/` a new empty folder, rebuilt release 1.1's layout, whose final
 DEF equals run r09's (the start check's bad input was caught), built the
-grade's layout in `build/g160` and judged it (run r14, 8 threads, pinned by
+grade's layout in `build/g160` and judged it (run r15, 8 threads, pinned by
 the target):
 
 | configuration | sign-off command | own checks | views' read-back, abstract |
 |---|---|---|---|
-| release 2.0, `signoff/hornblende_dmc_160.toml` | `SIGNOFF FAIL hornblende_dmc_160: 27 passed; failed: goals` (`placed_cells` 38,687, at most 38,500) | 7 passed, 1 failed (clocks: `clk_core` skew 0.631 ns, `clk_mem` skew 0.632 ns, `dqs_rd8` insertion 1.028 ns) | PASS; abstract equal to release 1.0's (999 pins, 1,052 shapes, outline, supply pins) |
+| release 2.0, `signoff/hornblende_dmc_160.toml` | `SIGNOFF PASS hornblende_dmc_160: 28 passed` | 8 passed, 0 failed | PASS (worst 16.6 ps); abstract equal to release 1.0's (999 pins, 1,052 shapes, outline, supply pins) |
 
-Every timing check of the sign-off command passed at 6.25 ns: setup +0.151 ns
-and hold +0.070 ns over both modes and every corner, `clocks`, `electrical`,
-`sdc`, `constrained` and `exceptions`, and so did `equiv`, `rtl`, `gatesim`,
-`bench` (the twelve runs at 6.25 ns), `coverage`, `mutants`, `power`
-(24.512 mW, within 25.0 mW), `ir`, `drc`, `lvs`, `antenna` and `routing`.
-`signoff run --only lock` passed in the project folder. `signoff run --release` of the configuration on the same build ended in `SIGNOFF FAIL hornblende_dmc_160: 28 passed; failed: goals` (the same `placed_cells` miss; `record` 24 of 24).
-A clean clone passed the test command (`.ci/run`, 7 of 7 steps, now on release 2.0's configuration and layout steps, with release 1.3's bench) at 2a8e46d in 2,209 s, with the signing run going on beside it. The trials before the run, their causes, and each SRAM's lead are in
-record r14 in `runs/`. Every release 2.0 figure here comes from run r14 at
-2a8e46d; the commits after it add the records and a review (a68f4de) that
-takes out an unused flow step without changing a command that run r14 ran.
+Every check of the sign-off command passed at 6.25 ns: `goals` (placed cells
+38,042, at most 38,500; power 24.531 mW, at most 25.0 mW), setup +0.089 ns
+and hold +0.086 ns over both modes and every corner, `clocks`, `electrical`,
+`sdc`, `constrained`, `exceptions`, `equiv`, `rtl`, `gatesim`, `bench` (the
+twelve runs at 6.25 ns), `coverage`, `mutants`, `ir`, `drc`, `lvs`, `antenna`
+and `routing`. The own clock check passed every target of the requirements:
+`clk_core` skew 0.506 ns, `clk_mem` skew 0.465 ns, read strobe insertion at
+most 0.944 ns. `signoff run --only lock` passed in the project folder.
+`signoff run --release` of the configuration on the same build ended in `SIGNOFF PASS hornblende_dmc_160: 29 passed` (`record` 24 of 24). A clean clone passed the test command (`.ci/run`, 7 of 7 steps) at fbbc419 in 1,760 s, with the release run going on beside it for most of that time. Record r15 in `runs/` traces run r14's four
+misses to their causes, gives the trials t5 to t8 and which miss each aimed
+at, and the before-and-after tables. Every release 2.0 figure here comes from
+run r15 at fbbc419; the commits after it hold the records alone.
 
 Open, each written down in its place:
 
-- Release 2.0 misses its `placed_cells` goal (38,687 against 38,500: 38,247
-  placed cells and the 440 cells of the spare clusters), the `clk_core` skew
-  (0.631 ns against 0.6 ns: the SRAMs' early clocks against the latest
-  register), the `clk_mem` skew (0.632 ns against 0.5 ns: the command
-  generator's gates) and lane 8's strobe insertion (1.028 ns against 1.0 ns).
-  Three well-founded trials after the baseline, each from its paths (record
-  r14), did not close them; they stand in `signoff/pending` with their
-  figures, and release 2.0 goes on from run r14's routed database.
-- The SRAM read plan's 0.3 ns clock lead is met at the old-burst SRAM alone
-  (0.046 to 0.234 ns at the others), and the largest `A_DOUT` load is 37.6 to
-  52.2 fF against the plan's 10 fF; every read still meets setup
-  (`signoff/pending`; specification, 160 MHz grade).
+- The 160 MHz grade's SRAM read plan keeps two aims that the requirements'
+  skew and setup leave unmet: no SRAM reaches 0.3 ns of clock lead (0.042 to
+  0.220 ns), and the largest `A_DOUT` load is 35.8 to 52.5 fF against 10 fF.
+  Every read meets setup (worst +0.089 ns, a merge SRAM read). Per-bit capture
+  placement was not tried (`signoff/pending`; specification, 160 MHz grade).
+- In the grade's layout the hold cells after the tree rose from r14's 542 to
+  586, and global route's hold repair took setup to -1.106 ns on its
+  estimates before the routed repair mended it; neither cause was read
+  (record r15, Open after r15). The write offsets of lanes 5 and 7
+  (+0.849 ns) stand 0.048 ns nearer the 1.0 ns bound than release 1.3's,
+  not traced further.
+- The grade's tree steps time both corners in one session, which misplaces
+  arrivals behind a clock inversion; the late-only balance leaves clock
+  inverters alone, but the median and strobe balances still read them
+  (record r15).
 - `tags_empty` (`dmc_rdata_path.v` line 63) is still the one mutant survivor
   that is not judged equivalent. Release 1.3's third attempt, an unbounded
   proof of the read return invariant (`make proof-tags-empty`, PDR and
@@ -79,9 +82,10 @@ Open, each written down in its place:
   judged equivalent).
 - Release 1.2's late return in `test=strobe` still passes on its
   `tags_empty` fault (`make eco-test-faults`, 4 of 5; `signoff/pending`).
-- The read strobe trees keep the thinnest margin: lane 5 skew 0.184 ns
-  against 0.2 ns at the slow corner, held by the clock tree that releases 1.2
-  and 1.3 keep (record r10 tried a balance that was not adopted).
+- The read strobe trees of releases 1.1 to 1.3 keep the thinnest margin:
+  lane 5 skew 0.184 ns against 0.2 ns at the slow corner, held by the clock
+  tree that releases 1.2 and 1.3 keep (record r10 tried a balance that was
+  not adopted; release 2.0 balances each strobe, at most 0.094 ns).
 - The synthesized netlist still holds uneven gate slices, down to one
   register (design review, case 3).
 - The 39 spare flops left have their clock and reset on a tie-low cell. A
@@ -107,32 +111,52 @@ capture register, capture registers far from the pins, a clock root in an
 SRAM column that made every clock 0.6 ns late) and the fixes: capture regions
 along each SRAM's pin edge, the root in the spine, SRAM clocks aimed ahead of
 their capture registers within the skew limit, and balances of the command
-generator's `clk_mem` gates and of each read strobe's registers. The
-specification (160 MHz grade) gives the SRAM read budget and each SRAM's lead.
+generator's `clk_mem` gates and of each read strobe's registers. Run r14 met
+timing but missed four targets; record r15 closes them in a new layout of the
+same RTL, each at its cause:
+
+- `clk_core` skew (r14 0.631 ns): the heads more than 0.08 ns above the
+  median come down, the first buffer below a late clock gate moves beside the
+  gate, `clk_core`'s tree buffers on nets over 100 um are sized up (one had
+  routed at twice its estimate), and the SRAMs are clocked 0.40 ns before
+  the latest register on the estimates (0.55 ns in r14).
+- `clk_mem` skew (r14 0.632 ns): the command leaves hang from the level of
+  the tree that lands them about 0.24 ns after the write strobe launch
+  registers, instead of the ck divider's own leaf, and the command
+  generator's late gates get their first buffer beside them.
+- `dqs_rd8` insertion (r14 1.028 ns): the strobe trees' buffers and clock
+  inverters are sized up before the strobe balance, and the lane clock muxes
+  and inverters are kept from the repair that had downsized the muxes.
+- `placed_cells` (r14 38,687): global route leaves setup misses under 0.1 ns
+  to the routed repair; in r14 its repair of 16 endpoints within 0.035 ns
+  had added some 600 buffers across the design.
+
+The specification (160 MHz grade) gives the SRAM read budget and each SRAM's
+lead.
 
 | | release 1.3 at 140 MHz | release 2.0 at 160 MHz |
 |---|---|---|
-| commit, run | 1c53cae, r13 | 2a8e46d, r14 |
-| verdict | SIGNOFF PASS, 29 passed; release 30 passed | SIGNOFF FAIL, 27 passed, `goals` failed; release run 28 passed, `goals` failed |
+| commit, run | 1c53cae, r13 | fbbc419, r15 |
+| verdict | SIGNOFF PASS, 29 passed; release 30 passed | SIGNOFF PASS, 28 passed; release run 29 passed |
 | `clk_core` period, setup uncertainty | 7.142 ns, 0.214 ns | 6.25 ns, 0.1875 ns |
-| setup, func, slow / typ / fast | +0.348 / +0.384 / +0.385 ns | +0.151 / +0.328 / +0.351 ns |
-| hold, worst (shift output hold, fast) | +0.080 ns | +0.070 ns |
-| worst path | old-burst SRAM read | client 1 SRAM read (+0.151 ns) |
-| power on the workload, typical (limit 25.0 mW) | 22.288 mW | 24.512 mW (clock 9.21, sequential 10.91, combinational 3.03, SRAMs 1.35) |
-| placed cells (limit 38,500 with spares) | 37,948 | **38,687**, over the goal (pending) |
+| setup, func, slow / typ / fast | +0.348 / +0.384 / +0.385 ns | +0.089 / +0.289 / +0.334 ns |
+| hold, worst (shift output hold, fast) | +0.080 ns | +0.086 ns |
+| worst path | old-burst SRAM read | merge SRAM read (+0.089 ns) |
+| power on the workload, typical (limit 25.0 mW) | 22.288 mW | 24.531 mW (clock 9.47, sequential 10.92, combinational 2.79, SRAMs 1.35) |
+| placed cells (limit 38,500 with spares) | 37,948 | 38,042 |
 | spares | 320, 9 used | 320 in 40 clusters, none used |
-| `clk_core` insertion, skew (2.7, 0.6 ns) | 2.322, 0.517 ns | 2.339, **0.631 ns** (pending) |
-| `clk_mem` insertion, skew (2.7, 0.5 ns) | 1.665, 0.383 ns | 1.921, **0.632 ns** (pending) |
-| `pclk` insertion, skew | 1.179, 0.249 ns | 1.029, 0.162 ns |
-| `dqs_rd` insertion, skew within a lane (1.0, 0.2 ns) | 0.866, 0.184 ns | **1.028** (lane 8, pending), 0.099 ns |
-| write DQ/DM offset against DQS (±1.0 ns) | -0.785 to +0.801 ns | -0.794 to +0.866 ns |
-| `dram_rd_en` re-timed hold, fast | +0.168 ns | +0.188 ns |
+| `clk_core` insertion, skew (2.7, 0.6 ns) | 2.322, 0.517 ns | 2.292, 0.506 ns |
+| `clk_mem` insertion, skew (2.7, 0.5 ns) | 1.665, 0.383 ns | 1.770, 0.465 ns |
+| `pclk` insertion, skew | 1.179, 0.249 ns | 1.036, 0.181 ns |
+| `dqs_rd` insertion, skew within a lane (1.0, 0.2 ns) | 0.866, 0.184 ns | 0.944 (lane 1; lane 8 0.903), 0.094 ns |
+| write DQ/DM offset against DQS (±1.0 ns) | -0.785 to +0.801 ns | -0.787 to +0.849 ns |
+| `dram_rd_en` re-timed hold, fast | +0.168 ns | +0.191 ns |
 | read latency after the read crossing | 4 core cycles | 4 core cycles at 6.25 ns (384 beats) |
-| static IR drop, VDD / VSS (3%) | 0.100% / 0.086% | 0.138% / 0.101% |
-| current density against the LEF's limits | 38.4% | 37.8% |
+| static IR drop, VDD / VSS (3%) | 0.100% / 0.086% | 0.063% / 0.045% |
+| current density against the LEF's limits | 38.4% | 17.0% |
 | coverage, lines and branches; mutants all and control | 98.3%, 97.5%; 27/30, 19/20 | 98.3%, 97.5%; 27/30, 19/20 |
 | DRC, LVS, antennas, routing | clean | clean |
-| views' read-back; abstract against release 1.0 | 16 ps; equal | within 25 ps (worst 16.5 ps); equal |
+| views' read-back; abstract against release 1.0 | 16 ps; equal | within 25 ps (worst 16.6 ps); equal |
 
 Release 2.0's views are the same files as release 1.0's, under
 `build/g160/views/`, written by `make g160-views`.
