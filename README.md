@@ -50,7 +50,7 @@ twelve runs at 6.25 ns), `coverage`, `mutants`, `ir`, `drc`, `lvs`, `antenna`
 and `routing`. The own clock check passed every target of the requirements:
 `clk_core` skew 0.506 ns, `clk_mem` skew 0.465 ns, read strobe insertion at
 most 0.944 ns. `signoff run --only lock` passed in the project folder.
-`signoff run --release` of the configuration on the same build ended in `SIGNOFF PASS hornblende_dmc_160: 29 passed` (`record` 24 of 24). A clean clone passed the test command (`.ci/run`, 7 of 7 steps) at fbbc419 in 1,760 s, with the release run going on beside it for most of that time. Record r15 in `runs/` traces run r14's four
+`signoff run --release` of the configuration on the same build ended in `SIGNOFF PASS hornblende_dmc_160: 29 passed` (`record` 24 of 24). A clean clone passed the test command (`.ci/run`, 7 of 7 steps) at fbbc419 in 1,760 s, with the release run going on beside it for most of that time, and again at a8dfc86, run alone, in 1,666 s, about 3 minutes over the 25 minutes aimed at (most of it the sign-off command's bench, coverage and mutants on the grade's configuration). Record r15 in `runs/` traces run r14's four
 misses to their causes, gives the trials t5 to t8 and which miss each aimed
 at, and the before-and-after tables. Every release 2.0 figure here comes from
 run r15 at fbbc419; the commits after it hold the records alone.
