@@ -134,6 +134,25 @@ proc hang_command_leaves {leaves net} {
     }
 }
 
+# A chain of count buffers of a master from a net, named name0, name1 and so on, placed at x y;
+# returns its last net and its cells and nets
+proc command_lead_chain {net master count name x y} {
+    set block [ord::get_db_block]
+    set cells {}
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name$index]
+        set out [odb::dbNet_create $block ${name}${index}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend cells $buffer $out
+        set net $out
+    }
+    return [list $net $cells]
+}
+
 proc retarget_command_clock {target} {
     global cts_buffers max_fanout
     set block [ord::get_db_block]
@@ -170,7 +189,6 @@ proc retarget_command_clock {target} {
     set before [command_leaves_latest $sinks]
     set best [list $root_net 0 "" $before]
     set best_error [expr {abs($before - $target)}]
-    set db [ord::get_db]
     foreach level $levels {
         set others [llength [lmap iterm [net_loads $level] { if {[$iterm getInst] in $leaves} continue; set iterm }]]
         foreach count {0 1 2} {
@@ -178,19 +196,7 @@ proc retarget_command_clock {target} {
             foreach master $masters {
                 if {$count == 0 && $others + [llength $leaves] > $max_fanout} continue
                 if {$count > 0 && $others + 1 > $max_fanout} continue
-                set cells {}
-                set end $level
-                for {set index 0} {$index < $count} {incr index} {
-                    set buffer [odb::dbInst_create $block [$db findMaster $master] command_clock_trial$index]
-                    set out [odb::dbNet_create $block command_clock_trial${index}_net]
-                    $out setSigType CLOCK
-                    [$buffer findITerm A] connect $end
-                    [$buffer findITerm X] connect $out
-                    $buffer setLocation $x $y
-                    $buffer setPlacementStatus PLACED
-                    lappend cells $buffer $out
-                    set end $out
-                }
+                lassign [command_lead_chain $level $master $count command_clock_trial $x $y] end cells
                 hang_command_leaves $leaves $end
                 set latest [command_leaves_latest $sinks]
                 hang_command_leaves $leaves $root_net
@@ -203,18 +209,8 @@ proc retarget_command_clock {target} {
         }
     }
     lassign $best level count master latest
-    set end $level
-    for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block [$db findMaster $master] command_clock_lead$index]
-        set out [odb::dbNet_create $block command_clock_lead${index}_net]
-        $out setSigType CLOCK
-        [$buffer findITerm A] connect $end
-        [$buffer findITerm X] connect $out
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        if {$group ne "NULL"} { $group addInst $buffer }
-        set end $out
-    }
+    lassign [command_lead_chain $level $master $count command_clock_lead $x $y] end cells
+    if {$group ne "NULL"} { foreach {buffer out} $cells { $group addInst $buffer } }
     hang_command_leaves $leaves $end
     set latest [command_leaves_latest $sinks]
     puts [format "command clock: leaves hung from %s through %d %s, latest command register %.3f ns (%.3f ns before), target %.3f ns" \
