@@ -521,3 +521,18 @@ Open after r15
   clock inverters alone, and the command lead counts from the strobe launch
   registers, but the median balance and the strobe balance still read such
   arrivals.
+- Repeated code left: in ``flow/clock_balance.tcl`` the candidate-net filter
+  of the late-only balance's buffer option repeats the filter of its net
+  option with another target. Sharing them would change a procedure that run
+  r15 ran, and there was no time left to run the tree stage again.
+
+Review after r15
+----------------
+
+The command lead's buffer chain, written twice in ``flow/command_clock.tcl``
+(for each trial and for the chosen level), became one procedure. On r14's
+tree database the scripts of fbbc419 and of the review commit, each run once
+with a target of 1.598 ns, hung the command leaves from
+``clknet_leaf_12_clk_mem`` through the same sg13g2_buf_8 at the same place in
+the command fence (1.588 ns). The flow was not run again after it.
+

@@ -53,7 +53,7 @@ most 0.944 ns. `signoff run --only lock` passed in the project folder.
 `signoff run --release` of the configuration on the same build ended in `SIGNOFF PASS hornblende_dmc_160: 29 passed` (`record` 24 of 24). A clean clone passed the test command (`.ci/run`, 7 of 7 steps) at fbbc419 in 1,760 s, with the release run going on beside it for most of that time, and again at a8dfc86, run alone, in 1,666 s, about 3 minutes over the 25 minutes aimed at (most of it the sign-off command's bench, coverage and mutants on the grade's configuration). Record r15 in `runs/` traces run r14's four
 misses to their causes, gives the trials t5 to t8 and which miss each aimed
 at, and the before-and-after tables. Every release 2.0 figure here comes from
-run r15 at fbbc419; the commits after it hold the records alone.
+run r15 at fbbc419; the commits after it hold the records and one review commit, which makes the command lead's buffer chain one procedure (checked to give the same chain on r14's tree; the flow was not rerun after it).
 
 Open, each written down in its place:
 
