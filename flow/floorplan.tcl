@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
+source flow/floorplan_procs.tcl
 
 # Sum the synthesized cell and SRAM areas
 set cell_area 0.0
@@ -42,19 +43,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Find the SRAMs by the wrapper that holds each
+# SRAM size
 set sram_height 118.78
 set sram_width 784.48
-proc find_sram {name} {
-    set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] "$name.*"]
-    set found [lmap inst_name $found {
-        set inst [[ord::get_db_block] findInst $inst_name]
-        if {[[$inst getMaster] getName] ne $::sram_master} continue
-        set inst
-    }]
-    if {[llength $found] != 1} { error "expected one SRAM under $name, found [llength $found]" }
-    return [lindex $found 0]
-}
 
 # Stack the bands from the bottom edge
 set core_left $margin_x
@@ -104,41 +95,6 @@ foreach slot $slots {
     set x [expr {$x + $width}]
 }
 
-# Find the cells that drive the command ports, through buffers and the read window gate.
-# Lane enables stay in their lane's fence.
-proc port_drivers {port_pattern} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![string match $port_pattern [$bterm getName]]} continue
-        set pending [list [$bterm getNet]]
-        while {[llength $pending]} {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {$inst in $found} continue
-                lappend found $inst
-                if {[[$inst getMaster] isSequential]} continue
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc make_fence {name left bottom right top members} {
-    set block [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members { $group addInst $inst }
-    puts [format "fence %s: %d cells in (%.1f %.1f) (%.1f %.1f)" $name [llength $members] $left $bottom $right $top]
-}
-
 foreach lane {0 1 2 3 4 5 6 7 8} {
     set members {}
     foreach inst [$block getInsts] {
@@ -157,63 +113,9 @@ foreach pattern {dram_ck dram_ck_n dram_cke dram_cs_n dram_ras_n dram_cas_n dram
 make_fence command [expr {$slot_left(command) + $lane_region_margin / 2}] $core_bottom \
     [expr {$slot_right(command) - $lane_region_margin / 2}] $region_top $command_cells
 
-# Command generator logic in the bottom band, over the command pins. Synthesis keeps the names of
-# registers only, so the unit is its registers and the logic that drives nothing but them. The
-# region admits other cells too; it keeps the unit together and by its pins, where the commit
-# table's wires from the APB registers would otherwise pull it into the top band.
-proc unit_cells {prefix} {
-    set block [ord::get_db_block]
-    set members {}
-    foreach inst [$block getInsts] {
-        if {[string match "$prefix.*" [$inst getName]] && [$inst getGroup] eq "NULL"} { dict set members $inst 1 }
-    }
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach inst [$block getInsts] {
-            if {[dict exists $members $inst] || [$inst getGroup] ne "NULL"} continue
-            set master [$inst getMaster]
-            if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} continue
-            set loads 0
-            set inside 1
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                if {[llength [[$iterm getNet] getBTerms]]} { set inside 0 }
-                foreach load [[$iterm getNet] getITerms] {
-                    if {![$load isInputSignal]} continue
-                    incr loads
-                    if {![dict exists $members [$load getInst]]} { set inside 0 }
-                }
-            }
-            if {$loads && $inside} { dict set members $inst 1; set changed 1 }
-        }
-    }
-    return [dict keys $members]
-}
-
-# A region that keeps a unit's cells at a density, width from the cells' area, placed at x from
-# the left (anchor left), around x (anchor centre), between bottom and top
-proc unit_region {name prefix anchor x bottom top density} {
-    global core_left core_width
-    set block [ord::get_db_block]
-    set cells [unit_cells $prefix]
-    set area 0.0
-    foreach inst $cells {
-        set master [$inst getMaster]
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-    set width [expr {$area / ($density * ($top - $bottom))}]
-    set left [expr {$anchor eq "left" ? $x : $x - $width / 2.0}]
-    set left [expr {max($core_left, $left)}]
-    set right [expr {min($core_left + $core_width, $left + $width)}]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $cells { $group addInst $inst }
-    puts [format "region %s: %d cells, %.0f um2 in (%.1f %.1f) (%.1f %.1f)" $name [llength $cells] $area $left $bottom $right $top]
-}
-
+# Command generator logic in the bottom band, over the command pins. The region admits other
+# cells too; it keeps the unit together and by its pins, where the commit table's wires from the
+# APB registers would otherwise pull it into the top band.
 unit_region command_logic u_cmd_gen centre [expr {($slot_left(command) + $slot_right(command)) / 2.0}] \
     $region_top [expr {$region_top + $bottom_band_height}] $command_logic_density
 # The APB registers stay at the left of the top band, by their pins, rather than follow the
@@ -225,32 +127,6 @@ unit_region apb_registers u_apb_regs left $core_left $top_band_bottom [expr {$co
 if {[info exists sram_capture_depth]} {
     source flow/sram_capture.tcl
     make_sram_capture_regions
-}
-
-# Place pins along an edge in the order given, centred on a span
-proc place_pin_row {names edge from to} {
-    global pin_pitch pin_layer_vertical pin_layer_horizontal die_width die_height
-    set count [llength $names]
-    if {!$count} return
-    set span [expr {($count - 1) * $pin_pitch}]
-    if {$span > $to - $from} { error "[llength $names] pins do not fit between $from and $to on the $edge edge" }
-    set position [expr {round(($from + $to - $span) / 2.0 / 0.48) * 0.48}]
-    foreach name $names {
-        switch $edge {
-            bottom { set layer $pin_layer_vertical; set location [list $position 0.5]; set size {0.3 1.0} }
-            top { set layer $pin_layer_vertical; set location [list $position [expr {$die_height - 0.5}]]; set size {0.3 1.0} }
-            left { set layer $pin_layer_horizontal; set location [list 0.5 $position]; set size {1.0 0.3} }
-            right { set layer $pin_layer_horizontal; set location [list [expr {$die_width - 0.5}] $position]; set size {1.0 0.3} }
-        }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-        set position [expr {$position + $pin_pitch}]
-    }
-}
-
-proc bus {name high} {
-    set names {}
-    for {set bit $high} {$bit >= 0} {incr bit -1} { lappend names "$name\[$bit\]" }
-    return $names
 }
 
 # Bottom edge: each lane's pins together, command and memory clock in the middle

@@ -15,12 +15,19 @@ GRADE_SETTINGS ?=
 CORE_PERIOD ?=
 CORE_SETUP_UNCERTAINTY ?=
 GRADE_TAG = $(if $(CORE_PERIOD),core period $(CORE_PERIOD) uncertainty $(CORE_SETUP_UNCERTAINTY))
+# The SRAM macro of a release that replaces the 256x64, empty for releases 1.0 to 2.0; it joins the
+# synthesis digest and reaches synthesis and the GDS merge by the environment
+SRAM_MASTER ?=
+SRAM_TAG = $(if $(SRAM_MASTER),sram $(SRAM_MASTER))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 export FLOW_DIR SYNTH_DIR DESIGN_TOP THREADS
 ifneq ($(CORE_PERIOD),)
 export GRADE_SETTINGS CORE_PERIOD CORE_SETUP_UNCERTAINTY
+endif
+ifneq ($(SRAM_MASTER),)
+export SRAM_MASTER
 endif
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -44,7 +51,7 @@ endef
 
 # Synthesis
 $(FLOW_DIR)/1_synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(CONSTRAINTS) FORCE
-	$(call stage_sum,1_synth,$^,$(TOOL_VERSIONS) $(SYNTH_PARAMETERS) $(GRADE_TAG))
+	$(call stage_sum,1_synth,$^,$(TOOL_VERSIONS) $(SYNTH_PARAMETERS) $(GRADE_TAG)$(if $(SRAM_TAG), $(SRAM_TAG)))
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/1_synth.sum
 	$(call run_step,1_synth,env SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=constraints/hornblende_dmc_func.sdc $(run_synthesis))
@@ -58,7 +65,9 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	$$(call run_step,$(1),$$(run_layout) $(3))
 endef
 
-$(eval $(call layout_stage,2_floorplan,$(SYNTH_DIR)/$(DESIGN_TOP).v $(CONSTRAINTS),flow/floorplan.tcl))
+# The floorplan script: release 1.1's, unless a release names its own
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+$(eval $(call layout_stage,2_floorplan,$(SYNTH_DIR)/$(DESIGN_TOP).v $(CONSTRAINTS) flow/floorplan_procs.tcl,$(FLOORPLAN_SCRIPT)))
 $(eval $(call layout_stage,3_pdn,$(FLOW_DIR)/2_floorplan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,4_scan,$(FLOW_DIR)/3_pdn.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,5_global_place,$(FLOW_DIR)/4_scan.odb flow/scan_stitch.tcl flow/lanes.tcl flow/ties.tcl flow/fanout_trees.tcl $(CONSTRAINTS),flow/global_place.tcl))

@@ -21,8 +21,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topme
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid: Metal5 straps across the SRAM's upright Metal4 supply pins
+# Their offset is half the pitch unless a release sets it
+if {![info exists sram_metal5_offset]} { set sram_metal5_offset [expr {$sram_metal5_pitch / 2}] }
 define_pdn_grid -name sram -macro -cells $sram_master -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $sram_metal5_width -pitch $sram_metal5_pitch -offset [expr {$sram_metal5_pitch / 2}]
+add_pdn_stripe -grid sram -layer Metal5 -width $sram_metal5_width -pitch $sram_metal5_pitch -offset $sram_metal5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
