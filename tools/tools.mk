@@ -22,7 +22,7 @@ run_equivalence = $(EQUIVALENCE_TOOL) --config
 # Equivalence of the placed netlist against the RTL. The checker refuses paths through links and
 # inputs in its own folder, so it runs in the real folder with its inputs one folder below.
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-EQUIVALENCE_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+EQUIVALENCE_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_sram/lib/$(or $(SRAM_MASTER),RM_IHPSG13_1P_256x64_c2_bm_bist)_slow_1p08V_125C.lib
 EQUIVALENCE_CLOCKS := clk_core clk_mem pclk dram_dqs_rd[0] dram_dqs_rd[1] dram_dqs_rd[2] dram_dqs_rd[3] dram_dqs_rd[4] dram_dqs_rd[5] dram_dqs_rd[6] dram_dqs_rd[7] dram_dqs_rd[8]
 EQUIVALENCE_STAGE ?= 6_detail_place
 
