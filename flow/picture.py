@@ -10,7 +10,10 @@ import pya
 start = time.time()
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 cell_lef = os.path.join(platform, "lef", "sg13g2_stdcell.lef")
-sram_lef = os.path.join(platform, "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")
+
+# SRAM macro: the 256x64 unless a release names another
+sram_master = os.environ.get("SRAM_MASTER") or "RM_IHPSG13_1P_256x64_c2_bm_bist"
+sram_lef = os.path.join(platform, "lef", sram_master + ".lef")
 
 # Units by top-level instance name, without the trailing digits
 units = [

@@ -36,7 +36,7 @@ views_liberty = env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_LIBRARY=$(vie
 	$(run_layout) flow/write_timing_model.tcl
 
 # The routed layout is not a prerequisite, so that the views never start the flow
-.PHONY: views views-check views-selftest abstract-compare abstract-compare-selftest
+.PHONY: views views-check views-selftest abstract-compare abstract-compare-selftest abstract-order-selftest
 views:
 	@test -s $(FLOW_DIR)/12_eco.odb -a -s $(FLOW_DIR)/final.gds || { echo "FAIL views: no routed layout in $(FLOW_DIR), run make gds first"; exit 1; }
 	@rm -rf $(addprefix $(VIEWS_DIR)/,gds verilog lef lib spef sdc work logs check cases runtimes.txt sizes.txt source.sha256)
@@ -127,11 +127,14 @@ $(ABSTRACT_RELEASE_DIR)/$(DESIGN_TOP).lef:
 	  $(MAKE) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) -C $(ABSTRACT_RELEASE_DIR)/src gds views BUILD=$(ABSTRACT_RELEASE_DIR)/build THREADS=$(THREADS)
 	cp $(ABSTRACT_RELEASE_DIR)/build/views/lef/$(DESIGN_TOP).lef $@
 
-# The current abstract is required, not made, so that the comparison never starts the flow
+# The current abstract is required, not made, so that the comparison never starts the flow. A
+# release in an outline of its own sets ABSTRACT_COMPARE_FLAGS=--pin-order, which compares pin
+# names, directions, layers, edges and order but not the outline or the pins' positions.
+ABSTRACT_COMPARE_FLAGS ?=
 abstract-compare: $(ABSTRACT_REFERENCE)
 	@echo "== abstract of $(VIEWS_DIR) against release 1.0"
 	@test -s $(VIEWS_ABSTRACT) || { echo "FAIL abstract: no abstract at $(VIEWS_ABSTRACT), run make views first"; exit 1; }
-	@python3 scripts/compare_abstracts.py $(VIEWS_ABSTRACT) $(ABSTRACT_REFERENCE)
+	@python3 scripts/compare_abstracts.py $(VIEWS_ABSTRACT) $(ABSTRACT_REFERENCE)$(if $(ABSTRACT_COMPARE_FLAGS), $(ABSTRACT_COMPARE_FLAGS))
 
 # The comparison must pass the abstract against itself, and fail on a copy with one signal pin
 # moved by a track, on one with a larger outline and on one with a statement that it does not read
@@ -154,3 +157,22 @@ abstract-compare-selftest:
 	scripts/own/expect_failure.sh unknown-statement $(ABSTRACT_CASES)/unknown_statement.log 'FAIL abstract: cannot read the current abstract: .*TAPERRULE' \
 	  python3 scripts/compare_abstracts.py $(ABSTRACT_CASES)/unknown_statement.lef $(VIEWS_ABSTRACT) && caught=$$((caught + 1)); \
 	echo "abstract comparison self-test: $$caught of 3 faults caught"; test $$caught -eq 3
+
+# The pin order comparison must pass the abstract scaled to another outline, and fail on a copy
+# with two neighbouring lane pins swapped and on one with a client pin on the bottom edge
+abstract-order-selftest:
+	@echo "== pin order comparison on a scaled outline, two swapped pins and a pin on the wrong edge"
+	@test -s $(VIEWS_ABSTRACT) || { echo "FAIL abstract: no abstract at $(VIEWS_ABSTRACT), run make views first"; exit 1; }
+	@test -s $(ABSTRACT_REFERENCE) || { echo "FAIL abstract: no reference abstract at $(ABSTRACT_REFERENCE)"; exit 1; }
+	@rm -rf $(ABSTRACT_CASES)/order && mkdir -p $(ABSTRACT_CASES)/order
+	@python3 tests/cases/own/reorder_abstract.py $(VIEWS_ABSTRACT) $(ABSTRACT_CASES)/order/scaled.lef --scale 0.87
+	@python3 tests/cases/own/reorder_abstract.py $(VIEWS_ABSTRACT) $(ABSTRACT_CASES)/order/swapped.lef --swap-pins 'dram_dq_out[3]' 'dram_dq_out[4]'
+	@python3 tests/cases/own/reorder_abstract.py $(VIEWS_ABSTRACT) $(ABSTRACT_CASES)/order/flipped.lef --flip-pin 'client1_req_addr[5]'
+	@python3 scripts/compare_abstracts.py --pin-order $(ABSTRACT_CASES)/order/scaled.lef $(ABSTRACT_REFERENCE) > $(ABSTRACT_CASES)/order/scaled.log 2>&1 \
+	  || { grep -h '^difference' $(ABSTRACT_CASES)/order/scaled.log | head -5; echo "FAIL abstract: the pin order comparison failed a scaled outline"; exit 1; }
+	@caught=0; \
+	scripts/own/expect_failure.sh swapped-pins $(ABSTRACT_CASES)/order/swapped.log 'difference: order on the bottom edge' \
+	  python3 scripts/compare_abstracts.py --pin-order $(ABSTRACT_CASES)/order/swapped.lef $(ABSTRACT_REFERENCE) && caught=$$((caught + 1)); \
+	scripts/own/expect_failure.sh wrong-edge $(ABSTRACT_CASES)/order/flipped.log 'difference: pin client1_req_addr\[5\]: edge top in the reference, bottom now' \
+	  python3 scripts/compare_abstracts.py --pin-order $(ABSTRACT_CASES)/order/flipped.lef $(ABSTRACT_REFERENCE) && caught=$$((caught + 1)); \
+	echo "pin order comparison self-test: $$caught of 2 faults caught, the scaled outline passed"; test $$caught -eq 2

@@ -2,7 +2,13 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+# A release's own settings, read after release 1.1's as the flow reads them
+if {[info exists ::env(CHECK_RELEASE_SETTINGS)] && $::env(CHECK_RELEASE_SETTINGS) ne ""} { source $::env(CHECK_RELEASE_SETTINGS) }
+
+# SRAM macro: the 256x64 unless a release names another
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} { set sram_master $::env(SRAM_MASTER) }
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram_master.lef
@@ -24,6 +30,21 @@ set target_lane_density 0.60
 set target_top_layer Metal5
 set target_supply_layers {Metal1 Metal4 Metal5 TopMetal1}
 set target_chains 16
+
+# SRAM places by wrapper: orientation, column and row counted from the top
+set target_srams {u_sram_client0 {R0 left 1} u_sram_client1 {R0 right 1} u_sram_client2 {MX left 2} u_sram_client3 {MX right 2} u_sram_merge {R0 left 3} u_sram_old {R0 right 3}}
+set target_rows 3
+
+# Targets of the derivative with six 64x64 SRAMs, from the specification's derivative section: the
+# die area of its locked limits, and one central column stacked from the merge SRAM at the bottom
+# up to client 3, each pin edge facing a band or a channel
+if {$sram_master eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    set target_die_area 1795000.0
+    set target_srams {u_sram_client3 {MX centre 1} u_sram_client2 {R0 centre 2} u_sram_client1 {MX centre 3} u_sram_client0 {R0 centre 4} u_sram_old {MX centre 5} u_sram_merge {R0 centre 6}}
+    set target_rows 6
+} elseif {$sram_master ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    error "no floorplan targets for the SRAM macro $sram_master"
+}
 
 # Flow settings against the targets
 puts "checking the flow settings"
@@ -66,7 +87,7 @@ if {$placed_utilization < $target_utilization - 0.01} { fail [format "placed uti
 
 # Macros: count, orientation, columns and rows, halos
 puts "checking the SRAMs"
-set expected {u_sram_client0 {R0 left 1} u_sram_client1 {R0 right 1} u_sram_client2 {MX left 2} u_sram_client3 {MX right 2} u_sram_merge {R0 left 3} u_sram_old {R0 right 3}}
+set expected $target_srams
 if {[llength $macros] != 6} { fail "[llength $macros] SRAMs, not 6" }
 set row_y {}
 set column_x {}
@@ -80,12 +101,26 @@ foreach inst $macros {
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} { fail "$wrapper lies outside the core" }
     if {[$box xMin] % 5 || [$box yMin] % 5} { fail "$wrapper is off the manufacturing grid" }
     dict lappend row_y $row [$box yMin]
-    dict lappend column_x $column [expr {$column eq "left" ? [$box xMin] : [$box xMax]}]
+    dict lappend column_x $column [expr {$column eq "right" ? [$box xMax] : [$box xMin]}]
 }
 dict for {row ys} $row_y { if {[llength [lsort -unique $ys]] != 1} { fail "SRAM row $row is not level" } }
 dict for {column xs} $column_x { if {[llength [lsort -unique $xs]] != 1} { fail "SRAM column $column is not aligned" } }
-if {[dict exists $row_y 1] && [dict exists $row_y 2] && [dict exists $row_y 3]} {
-    if {!([lindex [dict get $row_y 3] 0] < [lindex [dict get $row_y 2] 0] && [lindex [dict get $row_y 2] 0] < [lindex [dict get $row_y 1] 0])} { fail "SRAM rows are not stacked 3, 2, 1 from the bottom" }
+set rows_upward {}
+for {set row $target_rows} {$row >= 1} {incr row -1} { lappend rows_upward $row }
+if {[llength [lmap row $rows_upward { if {[dict exists $row_y $row]} { set row } else continue }]] == $target_rows} {
+    set stacked 1
+    foreach lower [lrange $rows_upward 0 end-1] upper [lrange $rows_upward 1 end] {
+        if {!([lindex [dict get $row_y $lower] 0] < [lindex [dict get $row_y $upper] 0])} { set stacked 0 }
+    }
+    if {!$stacked} { fail "SRAM rows are not stacked [join $rows_upward {, }] from the bottom" }
+}
+
+# Report the corridors beside a central column
+if {[dict exists $column_x centre] && [llength [lsort -unique [dict get $column_x centre]]] == 1} {
+    set column_left [lindex [dict get $column_x centre] 0]
+    set column_right [expr {$column_left + [[[lindex $macros 0] getMaster] getWidth]}]
+    pass [format "SRAM column from %.2f to %.2f um, corridors %.2f um left and %.2f um right" [um $column_left] [um $column_right] \
+        [um [expr {$column_left - [$core xMin]}]] [um [expr {[$core xMax] - $column_right}]]]
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {

@@ -257,6 +257,80 @@ def compare_pin(name, current, reference, differences):
     return len(reference_shapes)
 
 
+def pin_edge(pin, macro):
+    """Edge of the outline that a pin's shapes reach, and the centre of the pin along it"""
+    width, height = macro["values"]["SIZE"]
+    origin_x, origin_y = macro["values"].get("ORIGIN", (Decimal(0), Decimal(0)))
+    xs, ys = [], []
+    for _, shapes in pin["ports"]:
+        for shape in shapes:
+            values = shape[3]
+            xs.extend(value + origin_x for value in values[0::2])
+            ys.extend(value + origin_y for value in values[1::2])
+    x0, y0, x1, y1 = min(xs), min(ys), max(xs), max(ys)
+    reached = []
+    if x0 <= 0:
+        reached.append((x1 - x0, "left", (y0 + y1) / 2))
+    if x1 >= width:
+        reached.append((x1 - x0, "right", (y0 + y1) / 2))
+    if y0 <= 0:
+        reached.append((y1 - y0, "bottom", (x0 + x1) / 2))
+    if y1 >= height:
+        reached.append((y1 - y0, "top", (x0 + x1) / 2))
+    if not reached:
+        return None, None
+
+    # A corner pin belongs to the edge that it reaches deepest from
+    _, edge, position = max(reached)
+    return edge, position
+
+
+def compare_order(current, reference, names, differences):
+    """Edges and order along each edge of the signal pins that both abstracts hold"""
+    edges = {}
+    for role, macro in (("current", current), ("reference", reference)):
+        edges[role] = {}
+        for name in names:
+            pin = macro["pins"][name]
+            if pin["USE"] in ("POWER", "GROUND"):
+                continue
+            edge, position = pin_edge(pin, macro)
+            if edge is None:
+                differences.append(f"pin {name}: reaches no edge of the {role} outline")
+                continue
+            edges[role][name] = (edge, position)
+    counts = Counter()
+    for name in sorted(set(edges["current"]) & set(edges["reference"])):
+        before, now = edges["reference"][name][0], edges["current"][name][0]
+        if before != now:
+            differences.append(f"pin {name}: edge {before} in the reference, {now} now")
+        else:
+            counts[now] += 1
+
+    # Compare each edge's sequence of the pins that stay on it
+    for edge in ("bottom", "top", "left", "right"):
+        staying = {name for name in edges["current"] if edges["current"][name][0] == edge
+                   and edges["reference"].get(name, (None,))[0] == edge}
+        sequences = {role: [name for name, _ in sorted(((name, edges[role][name][1]) for name in staying),
+                                                        key=lambda item: (item[1], item[0]))] for role in edges}
+        for index, (before, now) in enumerate(zip(sequences["reference"], sequences["current"])):
+            if before != now:
+                differences.append(f"order on the {edge} edge: place {index + 1} holds {before} in the reference, {now} now")
+                break
+    return counts
+
+
+def compare_pin_kind(name, current, reference, differences):
+    """Direction, use, shape class and layers of a pin, wherever its shapes lie"""
+    for field in ("DIRECTION", "USE", "SHAPE"):
+        if current[field] != reference[field]:
+            before, now = (pin[field] or "absent" for pin in (reference, current))
+            differences.append(f"pin {name}: {field} {before} in the reference, {now} now")
+    layers = [sorted({shape[0] for _, shapes in pin["ports"] for shape in shapes}) for pin in (current, reference)]
+    if layers[0] != layers[1]:
+        differences.append(f"pin {name}: layers {' '.join(layers[1])} in the reference, {' '.join(layers[0])} now")
+
+
 def obstruction_summary(macro):
     counts = Counter(shape[0] for shape in macro["obstructions"])
     return ", ".join(f"{layer} {count}" for layer, count in sorted(counts.items())) or "none"
@@ -272,6 +346,9 @@ def main():
     parser.add_argument("current")
     parser.add_argument("reference")
     parser.add_argument("--macro", default="hornblende_dmc")
+    parser.add_argument("--pin-order", action="store_true",
+                        help="compare pin names, directions, uses, layers, edges and the order along each edge, "
+                             "but not the outline's size or the pins' positions")
     arguments = parser.parse_args()
 
     # Read both abstracts, failing on anything that is not understood
@@ -292,6 +369,8 @@ def main():
     if current["units"] != reference["units"]:
         differences.append(f"database units {reference['units']} per micron in the reference, {current['units']} now")
     for keyword in MACRO_KEYWORDS:
+        if arguments.pin_order and keyword == "SIZE":
+            continue
         if current["values"].get(keyword) != reference["values"].get(keyword):
             label = "outline" if keyword in ("ORIGIN", "SIZE") else "macro"
             written_now = " ".join(current[keyword]) if keyword in current else "absent"
@@ -314,8 +393,13 @@ def main():
         differences.append(f"pin {name}: added")
     common = sorted(set(current["pins"]) & set(reference["pins"]))
     shapes_compared = 0
-    for name in common:
-        shapes_compared += compare_pin(name, current["pins"][name], reference["pins"][name], differences)
+    if arguments.pin_order:
+        edge_counts = compare_order(current, reference, common, differences)
+        for name in common:
+            compare_pin_kind(name, current["pins"][name], reference["pins"][name], differences)
+    else:
+        for name in common:
+            shapes_compared += compare_pin(name, current["pins"][name], reference["pins"][name], differences)
 
     # Obstructions and antenna figures follow the cells beneath, so they are reported only
     for role, macro in sides.items():
@@ -323,13 +407,22 @@ def main():
         print(f"obstructions, {role} (not compared): {len(macro['obstructions'])} shapes, by layer {obstruction_summary(macro)}; "
               f"antenna statements {antenna}")
 
-    print(f"pins compared: {len(common)} (reference {len(reference['pins'])}, current {len(current['pins'])}); "
-          f"shapes compared: {shapes_compared}")
+    if arguments.pin_order:
+        print(f"pins compared: {len(common)} (reference {len(reference['pins'])}, current {len(current['pins'])}); "
+              f"signal pins on their edges: {', '.join(f'{edge} {count}' for edge, count in sorted(edge_counts.items()))}; "
+              f"positions and SIZE not compared")
+    else:
+        print(f"pins compared: {len(common)} (reference {len(reference['pins'])}, current {len(current['pins'])}); "
+              f"shapes compared: {shapes_compared}")
     for difference in differences:
         print(f"difference: {difference}")
     if differences:
         print(f"FAIL abstract: {len(differences)} differences between {arguments.current} and {arguments.reference}")
         return 1
+    if arguments.pin_order:
+        print(f"PASS abstract: {len(common)} pins of {arguments.current} have the names, directions, uses, layers, edges "
+              f"and order of {arguments.reference}, SIZE {' '.join(current['SIZE'])} against {' '.join(reference['SIZE'])}")
+        return 0
     print(f"PASS abstract: {len(common)} pins and {shapes_compared} pin shapes, SIZE {' '.join(current['SIZE'])} "
           f"and supply pins of {arguments.current} equal {arguments.reference}")
     return 0

@@ -37,10 +37,14 @@ own-selftest:
 $(OWN_DIR) $(OWN_DIR)/cases:
 	@mkdir -p $@
 
-# Outline against the one fixed at RTL freeze, lane region density, and utilization as a figure
+# Outline against the one fixed at RTL freeze, lane region density, and utilization as a figure. An
+# implementation in an outline of its own gives the settings file that fixes it in OWN_OUTLINE_SETTINGS.
+OWN_OUTLINE_SETTINGS ?=
+own_outline = $(if $(OWN_OUTLINE_SETTINGS),OWN_OUTLINE_SETTINGS=$(OWN_OUTLINE_SETTINGS) )
+
 own-utilization: | $(OWN_DIR)
 	@echo "== utilization of $(OWN_LAYOUT)"
-	@OWN_LAYOUT=$(OWN_LAYOUT) OWN_NETLIST=$(OWN_NETLIST) $(run_layout) $(OWN_SCRIPTS)/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; \
+	@$(own_outline)OWN_LAYOUT=$(OWN_LAYOUT) OWN_NETLIST=$(OWN_NETLIST) $(run_layout) $(OWN_SCRIPTS)/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; \
 	grep -E '^(FAIL|PASS|outline|layout|netlist|region|reading|Error)' $(OWN_DIR)/utilization.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(OWN_DIR)/utilization.log; then echo "FAIL utilization: the check did not run, see $(OWN_DIR)/utilization.log"; fi; exit $$status
 
@@ -48,12 +52,12 @@ own-selftest-utilization: | $(OWN_DIR)/cases
 	@echo "== utilization check on a layout with a wider die"
 	@CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/other_outline.odb $(run_layout) $(OWN_CASES)/other_outline.tcl > $(OWN_DIR)/cases/other_outline_setup.log 2>&1 \
 	  || { tail -5 $(OWN_DIR)/cases/other_outline_setup.log; exit 1; }
-	@OWN_LAYOUT=$(OWN_DIR)/cases/other_outline.odb OWN_NETLIST=$(OWN_NETLIST) $(OWN_EXPECT) other-outline $(OWN_DIR)/cases/other_outline.log \
+	@$(own_outline)OWN_LAYOUT=$(OWN_DIR)/cases/other_outline.odb OWN_NETLIST=$(OWN_NETLIST) $(OWN_EXPECT) other-outline $(OWN_DIR)/cases/other_outline.log \
 	  "FAIL outline: the die" $(run_layout) $(OWN_SCRIPTS)/utilization.tcl
 	@echo "== utilization check on a crowded lane region"
 	@CASE_INPUT=$(OWN_LAYOUT) CASE_OUTPUT=$(OWN_DIR)/cases/crowded_lane.odb $(run_layout) $(OWN_CASES)/crowded_lane.tcl > $(OWN_DIR)/cases/crowded_lane_setup.log 2>&1 \
 	  || { tail -5 $(OWN_DIR)/cases/crowded_lane_setup.log; exit 1; }
-	@OWN_LAYOUT=$(OWN_DIR)/cases/crowded_lane.odb OWN_NETLIST=$(OWN_NETLIST) $(OWN_EXPECT) crowded-lane $(OWN_DIR)/cases/crowded_lane.log \
+	@$(own_outline)OWN_LAYOUT=$(OWN_DIR)/cases/crowded_lane.odb OWN_NETLIST=$(OWN_NETLIST) $(OWN_EXPECT) crowded-lane $(OWN_DIR)/cases/crowded_lane.log \
 	  "region lane3 is" $(run_layout) $(OWN_SCRIPTS)/utilization.tcl
 
 # Scan shift through every chain of the layout's netlist, written afresh unless one is given
@@ -219,7 +223,7 @@ lane-paths: | $(OWN_DIR)
 POWER_INSTANCES ?= $(BUILD)/signoff/hornblende_dmc/power/instances.tsv
 POWER_NETLIST ?= $(OWN_FLOW)/final.v
 POWER_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(or $(SRAM_MASTER),RM_IHPSG13_1P_256x64_c2_bm_bist)_typ_1p20V_25C.lib
 
 .PHONY: power-report
 power-report: | $(OWN_DIR)

@@ -2,6 +2,11 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# SRAM macro: the 256x64 unless a release names another
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} { set sram_master $::env(SRAM_MASTER) }
+
 set layout $::env(OWN_LAYOUT)
 set currents $::env(OWN_CURRENTS)
 set failures 0
@@ -27,7 +32,7 @@ puts "DC limits: [join [lmap {name value} $limits {format {%s %s} $name $value}]
 # Read the layout
 read_lef $tech_lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 if {[file extension $layout] eq ".def"} { read_def $layout } else { read_db $layout }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

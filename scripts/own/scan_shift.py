@@ -228,7 +228,9 @@ def main():
 
     cells = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-    models = [f"{cells}/sg13g2_udp.v", f"{sram}/RM_IHPSG13_1P_256x64_c2_bm_bist.v", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    # Take the SRAM model of the release, the 256x64 unless it names another
+    sram_master = os.environ.get("SRAM_MASTER") or "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    models = [f"{cells}/sg13g2_udp.v", f"{sram}/{sram_master}.v", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     library = f"{cells}/sg13g2_stdcell.v"
     for path in [arguments.netlist, library] + models + ([arguments.chain_report] if arguments.chain_report else []):
         if not os.path.exists(path):

@@ -41,7 +41,9 @@ def main():
         files[files.index(original)] = copy
         print(f"bad input: {copy} in place of {original}")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
-    models = [f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v", f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+    # Take the SRAM model of the release, the 256x64 unless it names another
+    sram = os.environ.get("SRAM_MASTER") or "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    models = [f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v", f"{kit}/sg13g2_sram/verilog/{sram}.v",
               f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     library = f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     missing = [path for path in arguments.support + files + [arguments.bench, library] + models if not os.path.exists(path)]

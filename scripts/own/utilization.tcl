@@ -1,8 +1,11 @@
 # Outline, utilization and lane region density
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set lane_density_limit 60.0
+
+# SRAM macro: the 256x64 unless a release names another
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} { set sram_master $::env(SRAM_MASTER) }
 
 # Outline fixed at RTL freeze, in um, die then core. It was sized from the freeze netlist at 53.06%,
 # and later netlists fill it less, so the size is held and the utilization is only reported.
@@ -60,6 +63,30 @@ set layout $::env(OWN_LAYOUT)
 puts "reading the layout $layout"
 set block [open_layout $layout]
 set dbu [$block getDbUnitsPerMicron]
+
+# Take the outline of an implementation with its own from its settings file, read after release
+# 1.1's as the flow reads it. The core keeps the floorplan's die margin, rounded up to whole sites
+# and rows of the layout.
+proc settings_outline {path block} {
+    if {![file exists $path]} { error "no settings file $path" }
+    source flow/settings.tcl
+    unset die_width die_height
+    source $path
+    if {![info exists die_width] || ![info exists die_height]} { error "$path fixes no outline: die_width and die_height are not set" }
+    set row [lindex [$block getRows] 0]
+    if {$row eq ""} { error "the layout has no rows" }
+    set dbu [$block getDbUnitsPerMicron]
+    set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
+    set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+    set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
+    set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
+    return [list [list $die_width $die_height] [list [expr {$die_width - 2.0 * $margin_x}] [expr {$die_height - 2.0 * $margin_y}]]]
+}
+if {[info exists ::env(OWN_OUTLINE_SETTINGS)] && $::env(OWN_OUTLINE_SETTINGS) ne ""} {
+    lassign [settings_outline $::env(OWN_OUTLINE_SETTINGS) $block] frozen_die frozen_core
+    puts "outline fixed in $::env(OWN_OUTLINE_SETTINGS)"
+}
+
 foreach {name box frozen} [list die [$block getDieArea] $frozen_die core [$block getCoreArea] $frozen_core] {
     set size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
     set outline($name) [format "%.2f x %.2f um" {*}$size]

@@ -1,10 +1,15 @@
 # Crowded lane region
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# SRAM macro: the 256x64 unless a release names another
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} { set sram_master $::env(SRAM_MASTER) }
+
 if {[file extension $::env(CASE_INPUT)] eq ".def"} {
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+    read_lef $kit/sg13g2_sram/lef/$sram_master.lef
     read_def $::env(CASE_INPUT)
 } else {
     read_db $::env(CASE_INPUT)
