@@ -1,8 +1,6 @@
 # Hornblende-DMC: scan, port budgets, crossings and structure, shared by every release and both
-# speed grades. The modes are each grade's own (hornblende_dmc_modes.toml for 140 MHz).
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# speed grades. The modes are each grade's own (hornblende_dmc_modes.toml for 140 MHz), and the
+# SRAM macro each release's own.
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

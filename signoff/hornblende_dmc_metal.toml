@@ -27,3 +27,7 @@ max = 25.0
 [[goal]]
 figure = "placed_cells"
 max = 38500
+
+# SRAM macro
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
