@@ -110,6 +110,8 @@ proc side_candidates {root side target x y original} {
     foreach entry $sides_nets {
         lassign $entry net net_root net_side arrival dx dy
         if {$net_root ne $root || $net_side ne $side} continue
+        # A dont_touch net, such as a lane's launch clock, takes no new load
+        if {[$net isDoNotTouch]} continue
         if {[llength [net_loads $net]] >= $max_fanout} continue
         set error [expr {abs($arrival - $target)}]
         if {$error > $clock_side_tolerance} continue

@@ -80,12 +80,17 @@ proc unit_cells {prefix} {
     return [dict keys $members]
 }
 
-# A region that keeps a unit's cells at a density, width from the cells' area, placed at x from
-# the left (anchor left), around x (anchor centre), between bottom and top
+# A region that keeps the cells of a unit, or of a list of units, at a density, width from the
+# cells' area, placed at x from the left (anchor left), around x (anchor centre), between bottom
+# and top
 proc unit_region {name prefix anchor x bottom top density} {
     global core_left core_width
     set block [ord::get_db_block]
-    set cells [unit_cells $prefix]
+    if {[llength $prefix] == 1} {
+        set cells [unit_cells $prefix]
+    } else {
+        set cells [lsort -unique [concat {*}[lmap unit $prefix { unit_cells $unit }]]]
+    }
     set area 0.0
     foreach inst $cells {
         set master [$inst getMaster]

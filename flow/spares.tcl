@@ -211,6 +211,8 @@ proc insert_spare_cells {map_file {columns ""} {rows ""}} {
         }
     }
     foreach blockage [$block getBlockages] {
+        # A soft blockage only steers global placement; its rows stay free for spares
+        if {[$blockage isSoft]} continue
         set box [$blockage getBBox]
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
