@@ -46,41 +46,39 @@ cell-report:
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CELL_DIR)/report.txt; then \
 	  grep -h '^FAIL' $(CELL_DIR)/report.log || { tail -5 $(CELL_DIR)/report.log; echo "FAIL cell report: the script did not run"; }; fi; exit $$status
 
-# Continuous integration: each step runs on, and the summary counts them. The sign-off command's
-# source checks and the layout steps run on release 2.0, the 160 MHz grade, whose bench is the
-# release 1.3 copy's at 6.25 ns; release 1.3's bench also runs at 7.142 ns.
-SIGNOFF_CONFIG := signoff/hornblende_dmc_160.toml
-CI_STEPS := ci-signoff ci-metal-bench ci-place ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-faults
+# Continuous integration: each step runs on and prints its time, and the summary counts them. The
+# sign-off command's source checks run once, on release 3.0's configuration, and the layout steps on
+# the derivative. Release 1.3's bench is not repeated, since the derivative's bench runs the same
+# function at the same 7.142 ns. The derivative's wrapper faults stay out, because their two bench
+# builds take about 11 minutes; run them with make s64-test-faults.
+S64_SIGNOFF_CONFIG := signoff/hornblende_dmc_s64.toml
+CI_STEPS := ci-signoff ci-depth-check ci-place ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-faults
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: passed"; \
-	  else failed=$$((failed + 1)); echo "step $$step: FAILED"; fi; done; \
+	@passed=0; failed=0; begin=$$(date +%s); for step in $(CI_STEPS); do start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "step $$step: $$result in $$(($$(date +%s) - start)) s"; done; \
+	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-signoff: g160-src
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
+# Lock, design, testbench, coverage and mutants of the derivative's patched copy
+ci-signoff: s64-src
+	signoff run $(S64_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
 
-# The testbench of release 1.2 on its patched copy of the RTL and bench
-ci-eco-bench: eco-src
-	signoff run signoff/hornblende_dmc_eco.toml --only design,bench -j 4 --out $(BUILD)/signoff/ci_eco
+# Queue depths that fit the 64-word client SRAM build, and larger ones stop
+ci-depth-check: s64-depth-check
 
-# The testbench of release 1.3 on its patched copy, which holds the tests of release 1.2 too
-ci-metal-bench: metal-src
-	signoff run signoff/hornblende_dmc_metal.toml --only design,bench -j 4 --out $(BUILD)/signoff/ci_metal
+# The derivative's flow through placement, its equivalence with the RTL, the sign-off command's
+# early checks and the floorplan checks on its placed database
+ci-place: s64-place
 
-# The grade's flow through placement, its equivalence with the RTL, the sign-off command's early
-# checks and the floorplan checks on its placed database
-ci-place: g160-place
+ci-equivalence: s64-equivalence
 
-ci-equivalence: g160-equivalence
+ci-early: s64-place
+	signoff run $(S64_SIGNOFF_CONFIG) --early $(S64_FLOW)/6_detail_place.def --out $(BUILD)/signoff/early
 
-ci-early: g160-place
-	signoff run $(SIGNOFF_CONFIG) --early $(G160_FLOW)/6_detail_place.def --out $(BUILD)/signoff/early
+ci-check-floorplan: s64-check-floorplan
 
-ci-check-floorplan: g160-src
-	@$(G160_MAKE) check-floorplan
-
-ci-check-floorplan-faults: g160-src
-	@$(G160_MAKE) check-floorplan-faults
+ci-check-floorplan-faults: s64-check-floorplan-faults
