@@ -94,8 +94,23 @@ proc balance_clock {clock {window ""} {only ""} {upper ""}} {
 
     set moved 0
     set outside 0
+    # A release that sets clock_balance_freeze_drivers keeps each driver that a head was hung on
+    # in this pass where it is, since moving it would carry the moved head's registers with it
+    set frozen {}
     dict for {head iterms} $heads {
         if {$only ne "" && $head ni $only} continue
+        if {[info exists ::clock_balance_freeze_drivers]} {
+            if {[dict exists $frozen $head]} continue
+            # A head that drives other heads, as earlier passes hung them, stays too. A gate's own
+            # subtree is no other head, but a gate or a free tree buffer on a head's net is.
+            set output [lindex [lmap pin [$head getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0]
+            set drives_heads 0
+            foreach load [net_loads [$output getNet]] {
+                set inst [$load getInst]
+                if {[is_clock_gate $inst] || (![is_clock_gate $head] && [is_tree_buffer $inst])} { set drives_heads 1 }
+            }
+            if {$drives_heads} continue
+        }
         # The command leaves keep the level that flow/command_clock.tcl gave them
         if {[string match command_clock_leaf* [$head getName]]} continue
         set arrivals [lmap iterm $iterms { balance_arrival $iterm }]
@@ -168,6 +183,13 @@ proc balance_clock {clock {window ""} {only ""} {upper ""}} {
             lassign $option score kind net
             set others [lmap load [net_loads $net] { if {$load eq $input} continue; set load }]
             set before [lmap load $others { balance_arrival $load }]
+            # A release that sets clock_balance_freeze_drivers judges each other load by the mean
+            # arrival of the registers below it, since a slower edge on the net reaches them
+            # through each gate
+            if {[info exists ::clock_balance_freeze_drivers]} {
+                set others [lmap load $others { lrange [sinks_below $load] 0 7 }]
+                set before [lmap sinks $others { mean_arrival $sinks }]
+            }
             $input disconnect
             if {$kind eq "net"} {
                 $input connect $net
@@ -184,7 +206,11 @@ proc balance_clock {clock {window ""} {only ""} {upper ""}} {
             estimate_parasitics -placement
             set trial [balance_error [lmap iterm $iterms { balance_arrival $iterm }] $centre $half $upper]
             if {[is_clock_gate $head] && [get_property $enable_pin slack_max] < $enable_floor} { set trial 1e9 }
-            foreach load $others old $before { set trial [expr {$trial + max(0.0, abs([balance_arrival $load] - $old) - 0.02)}] }
+            if {[info exists ::clock_balance_freeze_drivers]} {
+                foreach sinks $others old $before { set trial [expr {$trial + max(0.0, abs([mean_arrival $sinks] - $old) - 0.02)}] }
+            } else {
+                foreach load $others old $before { set trial [expr {$trial + max(0.0, abs([balance_arrival $load] - $old) - 0.02)}] }
+            }
             if {$trial < $best_error - 0.01} { set best $option; set best_error $trial }
             $input disconnect
             if {$kind eq "buffer"} {
@@ -216,6 +242,10 @@ proc balance_clock {clock {window ""} {only ""} {upper ""}} {
             $buffer setPlacementStatus PLACED
             set group [$head getGroup]
             if {$group ne "NULL"} { $group addInst $buffer }
+        }
+        if {[info exists ::clock_balance_freeze_drivers]} {
+            set driver [net_driver $net]
+            if {$driver ne ""} { dict set frozen [$driver getInst] 1 }
         }
         estimate_parasitics -placement
         set arrivals_after [lmap iterm $iterms { balance_arrival $iterm }]

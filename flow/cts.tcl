@@ -111,6 +111,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 adopt_into_fences
+if {[info exists clock_cells_into_regions]} { adopt_clock_cells_into_regions }
 detailed_placement
 check_placement -verbose
 

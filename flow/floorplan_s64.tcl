@@ -171,10 +171,11 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # Keep global placement out of the channels, which carry the SRAMs' signals and the wires between
 # the corridors. On the first placement of this column the write-data FIFO and the RMW spread into
 # channel A, and 982 nets had to cross its edges against 652 tracks at global route. Legalization
-# may still use the rows, for the SRAM pins' ties and capture registers.
+# may still use the rows, for the SRAM pins' ties. The SRAMs' capture regions along each pin edge
+# stay free of the blockage, since global placement finds no room for a region under one.
 foreach {lower upper} {u_sram_old u_sram_client0 u_sram_client1 u_sram_client2} {
-    set bottom [expr {[um [[$sram($lower) getBBox] yMax]] + $sram_halo}]
-    set top [expr {[um [[$sram($upper) getBBox] yMin]] - $sram_halo}]
+    set bottom [expr {[um [[$sram($lower) getBBox] yMax]] + $sram_halo + $sram_capture_depth}]
+    set top [expr {[um [[$sram($upper) getBBox] yMin]] - $sram_halo - $sram_capture_depth}]
     set blockage [odb::dbBlockage_create $block [dbu [expr {$column_x - $sram_halo}]] [dbu $bottom] \
         [dbu [expr {$column_x + $sram_width + $sram_halo}]] [dbu $top]]
     $blockage setSoft
@@ -210,10 +211,11 @@ foreach pattern {dram_ck dram_ck_n dram_cke dram_cs_n dram_ras_n dram_cas_n dram
 make_fence command [expr {$slot_left(command) + $lane_region_margin / 2}] $core_bottom \
     [expr {$slot_right(command) - $lane_region_margin / 2}] $region_top $command_cells
 
-# Command generator logic in the bottom band over the command pins, and the APB registers at the
-# left of the top band by their pins, as in release 1.1
+# Command generator logic in the bottom band over the command pins, below the merge SRAM's capture
+# region, and the APB registers at the left of the top band by their pins, as in release 1.1
+set command_top [expr {$region_top + $bottom_band - $sram_halo - $sram_capture_depth_two}]
 unit_region command_logic u_cmd_gen centre [expr {($slot_left(command) + $slot_right(command)) / 2.0}] \
-    $region_top [expr {$region_top + $bottom_band}] $command_logic_density
+    $region_top $command_top $command_logic_density
 
 # Release from a region the logic that the registers of the units given feed, such as the
 # write-data FIFO's read multiplexer, so that it can stand with the registers that it reads
@@ -247,6 +249,11 @@ proc release_cone {region_name prefixes} {
     puts "region $region_name: $released cells fed by [join $prefixes {, }] released"
 }
 release_cone command_logic $command_logic_release
+
+# Keep each SRAM's read capture registers and their clock gates along its pin edge, as the 160 MHz
+# grade does, below the command generator's region for the merge SRAM
+source flow/sram_capture.tcl
+make_sram_capture_regions
 unit_region apb_registers u_apb_regs left $core_left $top_band_bottom $core_top $apb_region_density
 
 # Bottom edge: each lane's pins together, command and memory clock in the middle

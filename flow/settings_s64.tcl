@@ -51,3 +51,40 @@ set sram_metal5_offset 8.0
 # region's right edge in the lane band and the bottom band. Keeping the FIFO in the region too
 # overfilled the band (legalization moved cells up to 420 um, setup -4.73 ns after placement).
 set command_logic_release {u_wdata_fifo}
+
+# Clock balance (flow/clock_balance.tcl): a driver that a head was hung on stays where it is for
+# the rest of the pass, a head that drives other heads stays, and a move is judged by the mean
+# arrival of the registers below each other load of the net, not by the load's pin alone. On the
+# first tree of this placement, 148 of the first pass's 320 moves hung a head on a net whose
+# driver moved later in the same pass, and the registers spread from 1.428 to 2.203 ns before the
+# pass to 0.026 to 3.508 ns after it. With the drivers held, heads still moved with the heads
+# that earlier passes had hung below them (clkbuf_leaf_274 0.46 ns later, with clkbuf_leaf_237
+# and its heads below it, which reached 3.58 ns), and the gates' clock pins hid a slower edge on
+# the net from their registers.
+set clock_balance_freeze_drivers 1
+
+# More balance passes: after three, the client registers of the top band near the clk_core pin
+# stood 0.5 ns below the median (1.552 ns against 2.120 ns on the global route's estimates, skew
+# 0.836 ns), and a pass takes them about one buffer later
+set clock_balance_passes 6
+
+# SRAM clocks: chains of up to six buffers. The client 2 and 3 SRAMs at the top of the column sit
+# near the clk_core pin, where their leaves arrive at 1.33 ns; three buffers took them to 1.61 ns
+# against a target of 1.888 ns, 0.68 ns before the latest register.
+set sram_clock_chain_lengths {1 2 3 4 5 6}
+
+# Read capture regions along each SRAM's pin edge (flow/sram_capture.tcl), as in the 160 MHz
+# grade: 25 um deep, 40 um for the merge SRAM, whose read data has two loads a bit. Without them
+# the first routed layout missed setup by 2.383 ns on the merge SRAM's reads (A_DOUT[38] to
+# u_rmw.partial_word[38]), whose capture registers stood beside the command generator's region.
+set sram_capture_depth 25.0
+set sram_capture_depth_two 40.0
+
+# Clock cells inside the capture regions: each SRAM's clock chain stands beside its pin edge, and
+# clock cells that stand inside a region join its group before legalization (flow/setup.tcl,
+# flow/sram_clock.tcl). In the first tree with capture regions the merge SRAM's chain, placed at
+# its clock pin, was legalized 183 um away into channel A (A_CLK 2.609 ns against a target of
+# 2.141 ns), and the capture gates' subtree buffers stood 200 to 380 um from their gates
+# (u_rmw.strobes[44] at 2.938 ns).
+set sram_clock_outside_macro 1
+set clock_cells_into_regions 1

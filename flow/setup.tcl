@@ -156,6 +156,41 @@ proc adopt_into_fences {} {
     puts "fences: $adopted added cells joined the fence of their loads"
 }
 
+# Clock cells that stand inside a region join its group, since legalization keeps every other
+# cell out of a region's box. A release sets clock_cells_into_regions to use it: without it, the
+# 64x64 merge SRAM's clock buffers, placed at its clock pin over the capture region, were legalized
+# 183 um away into channel A.
+proc adopt_clock_cells_into_regions {} {
+    global cts_buffers
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] ne "INCLUSIVE"} continue
+        set group [lindex [$region getGroups] 0]
+        if {$group eq "" || $group eq "NULL"} continue
+        foreach box [$region getBoundaries] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group] }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {$master ni $cts_buffers && ![string match *lgcp* $master]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {!$clock} continue
+        set bbox [$inst getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { $group addInst $inst; incr adopted; break }
+        }
+    }
+    puts "regions: $adopted clock cells joined the region that they stand in"
+}
+
 # Hold repair with the smallest buffers barred, so that a path that needs more than a buffer's
 # delay gets one of the kit's delay cells instead of a chain of buffers
 proc repair_hold {} {

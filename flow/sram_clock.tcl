@@ -18,7 +18,16 @@ proc sram_chain {block level clock_pin master count name} {
         $out setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $out
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # A release that sets sram_clock_outside_macro puts the chain beside the pin edge, one
+        # halo and a row out, where the SRAM's capture region takes it in
+        if {[info exists ::sram_clock_outside_macro]} {
+            set macro [[$clock_pin getInst] getBBox]
+            set step [expr {round(($::sram_halo + 2.0) * [$block getDbUnitsPerMicron])}]
+            set y [expr {abs($y - [$macro yMin]) < abs($y - [$macro yMax]) ? [$macro yMin] - $step : [$macro yMax] + $step}]
+        }
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend cells $buffer $out
         set net $out
@@ -83,8 +92,11 @@ proc clock_srams_early {latest_register} {
         set name [regsub -all {[^A-Za-z0-9_]} [$sram getName]_clock _]
         set best ""
         set best_error 1e9
+        # Chains of one to three buffers, or the lengths that a release sets
+        set lengths {1 2 3}
+        if {[info exists ::sram_clock_chain_lengths]} { set lengths $::sram_clock_chain_lengths }
         foreach level $levels {
-            foreach count {1 2 3} {
+            foreach count $lengths {
                 foreach master $cts_buffers {
                     set cells [sram_chain $block $level $clock_pin $master $count ${name}_trial]
                     estimate_parasitics -placement
