@@ -65,6 +65,52 @@ proc balance_error {arrivals centre half upper} {
 # command generator's clk_mem gates alone (flow/cts.tcl). A caller may instead give an upper
 # bound in ns: then only the heads whose latest register lies above it move, each aimed
 # just below it, and earlier heads stay where they are.
+# Move the registers that a head drives directly onto another tree net, for a head that also
+# drives other heads and so stays: they hang on the net, of the head's root and side, that brings
+# them nearest the window without moving the net's other registers. Returns 1 on a move.
+proc move_head_registers {head iterms centre half} {
+    global sides_nets max_fanout
+    set original [[lindex $iterms 0] getNet]
+    set root [lindex [tree_root $head] 1]
+    lassign [iterm_xy [lindex $iterms 0]] x y
+    set side [side_of $x $y]
+    set arrivals [lmap iterm $iterms { balance_arrival $iterm }]
+    set error [window_error $arrivals $centre $half]
+    set wire [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [pin_arrival $head [lindex [lmap pin [$head getITerms] { if {[$pin isOutputSignal]} { [$pin getMTerm] getName } else continue }] 0]]}]
+    set options {}
+    foreach entry $sides_nets {
+        lassign $entry net net_root net_side arrival dx dy
+        if {$net eq $original || $net_root ne $root || ($net_side ne $side && $net_side ne "free")} continue
+        if {[$net isDoNotTouch]} continue
+        if {[llength [net_loads $net]] + [llength $iterms] > $max_fanout} continue
+        if {abs($arrival + $wire - $centre) > 0.25} continue
+        lappend options [list [expr {abs($arrival + $wire - $centre) + 0.0005 * (abs($dx - $x) + abs($dy - $y)) / 1000.0}] $net]
+    }
+    set best ""
+    set best_error $error
+    foreach option [lrange [lsort -real -index 0 $options] 0 5] {
+        set net [lindex $option 1]
+        set others [lmap load [net_loads $net] { lrange [sinks_below $load] 0 7 }]
+        set before [lmap sinks $others { mean_arrival $sinks }]
+        foreach iterm $iterms { $iterm disconnect; $iterm connect $net }
+        estimate_parasitics -placement
+        set trial [window_error [lmap iterm $iterms { balance_arrival $iterm }] $centre $half]
+        foreach sinks $others old $before { set trial [expr {$trial + max(0.0, abs([mean_arrival $sinks] - $old) - 0.02)}] }
+        if {$trial < $best_error - 0.01} { set best $net; set best_error $trial }
+        foreach iterm $iterms { $iterm disconnect; $iterm connect $original }
+    }
+    if {$best eq ""} {
+        estimate_parasitics -placement
+        return 0
+    }
+    foreach iterm $iterms { $iterm disconnect; $iterm connect $best }
+    estimate_parasitics -placement
+    set after [lmap iterm $iterms { balance_arrival $iterm }]
+    puts [format "clock balance: %d registers of %s %.3f to %.3f ns, now %.3f to %.3f ns on net %s" [llength $iterms] [$head getName] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [$best getName]]
+    return 1
+}
+
 proc balance_clock {clock {window ""} {only ""} {upper ""}} {
     global clock_balance_window clock_balance_enable_slack cts_buffer max_fanout sides_nets balance_spacing
     if {$window eq ""} { set window $clock_balance_window }
@@ -109,7 +155,13 @@ proc balance_clock {clock {window ""} {only ""} {upper ""}} {
                 set inst [$load getInst]
                 if {[is_clock_gate $inst] || (![is_clock_gate $head] && [is_tree_buffer $inst])} { set drives_heads 1 }
             }
-            if {$drives_heads} continue
+            if {$drives_heads} {
+                # Its own registers may still move, onto a tree net of about their arrival
+                if {$upper eq "" && [balance_error [lmap iterm $iterms { balance_arrival $iterm }] $centre $half ""] > 0.05} {
+                    if {[move_head_registers $head $iterms $centre $half]} { incr moved }
+                }
+                continue
+            }
         }
         # The command leaves keep the level that flow/command_clock.tcl gave them
         if {[string match command_clock_leaf* [$head getName]]} continue

@@ -90,6 +90,9 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 source flow/sram_clock.tcl
 clock_srams_early $latest_register
+# A release that sets clock_cells_into_regions has the clock cells that stand in a region join it
+# before the repairs, which otherwise moved the SRAM clock chains out of the capture regions
+if {[info exists clock_cells_into_regions]} { adopt_clock_cells_into_regions }
 remove_unloaded_clock_cells
 
 # A later shift clock for the read lanes, behind their clock muxes
@@ -117,6 +120,15 @@ check_placement -verbose
 
 # A speed grade that sets clock_balance_final_pass brings the heads that repair and legalization
 # moved above their clock's bound down again, and legalizes the buffers that this adds
+# A release that sets clock_balance_after_repair balances clk_core about its median again after
+# the repairs and legalization, which moved some heads' cells, and legalizes the moves
+if {[info exists clock_balance_after_repair]} {
+    for {set pass 0} {$pass < $clock_balance_after_repair} {incr pass} { balance_clock clk_core }
+    adopt_into_fences
+    if {[info exists clock_cells_into_regions]} { adopt_clock_cells_into_regions }
+    detailed_placement
+    check_placement -verbose
+}
 if {[info exists clock_balance_final_pass]} {
     if {[info exists core_upper]} { balance_clock clk_core "" "" $core_upper }
     if {[info exists mem_upper]} { balance_clock clk_mem "" "" $mem_upper }

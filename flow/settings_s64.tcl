@@ -85,6 +85,30 @@ set sram_capture_depth_two 40.0
 # flow/sram_clock.tcl). In the first tree with capture regions the merge SRAM's chain, placed at
 # its clock pin, was legalized 183 um away into channel A (A_CLK 2.609 ns against a target of
 # 2.141 ns), and the capture gates' subtree buffers stood 200 to 380 um from their gates
-# (u_rmw.strobes[44] at 2.938 ns).
+# (u_rmw.strobes[44] at 2.938 ns). The cells join right after the SRAM step, since the setup
+# repair legalizes the cells that it touches and moved a chain buffer placed in the merge SRAM's
+# capture region 188 um down into the lane band.
 set sram_clock_outside_macro 1
 set clock_cells_into_regions 1
+
+# clk_core balanced again after the repairs and legalization, two passes (flow/cts.tcl). In trial
+# s64g the capture gates' copies of the merge SRAM read 2.585 to 3.366 ns on the global route's
+# estimates against a median of 2.352 ns; a balance pass on that database brought them to 2.541
+# and 2.418 ns. A head that drives other heads now moves its own registers instead
+# (flow/clock_balance.tcl): the four u_client2.sram_wdata registers on clkbuf_leaf_169, which also
+# clocks four gates, stood at 1.745 ns.
+set clock_balance_after_repair 2
+
+# Read strobe trees: their buffers and clock inverters sized up, and the lane clock muxes and
+# inverters kept from the repairs, as in the 160 MHz grade (flow/lane_shift_clock.tcl). Neither
+# step reads arrivals. On the routed parasitics of trial s64g the strobe trees of lanes 4 and 8
+# took 1.053 and 1.025 ns against 1.0 ns.
+set lane_tree_buffer sg13g2_buf_8
+set lane_tree_inverter sg13g2_inv_4
+set lane_clock_cells_dont_touch 1
+
+# SRAM clocks 0.35 ns before the latest register rather than release 1.1's 0.4 ns: on the global
+# route's estimates of trial s64h the SRAM clocks, at 1.96 to 2.12 ns, were clk_core's earliest
+# sinks but for four registers, and routed skew ran 0.08 to 0.115 ns above the estimates in the
+# 160 MHz grade's trials
+set sram_clock_skew 0.35

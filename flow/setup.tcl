@@ -158,8 +158,8 @@ proc adopt_into_fences {} {
 
 # Clock cells that stand inside a region join its group, since legalization keeps every other
 # cell out of a region's box. A release sets clock_cells_into_regions to use it: without it, the
-# 64x64 merge SRAM's clock buffers, placed at its clock pin over the capture region, were legalized
-# 183 um away into channel A.
+# 64x64 merge SRAM's clock buffers, placed by its clock pin, were legalized 183 um away into
+# channel A.
 proc adopt_clock_cells_into_regions {} {
     global cts_buffers
     set block [ord::get_db_block]
