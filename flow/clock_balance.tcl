@@ -84,6 +84,9 @@ proc move_head_registers {head iterms centre half} {
         if {[$net isDoNotTouch]} continue
         if {[llength [net_loads $net]] + [llength $iterms] > $max_fanout} continue
         if {abs($arrival + $wire - $centre) > 0.25} continue
+        # A net whose driver stands far away would slow the registers' clock edge: moved 200 um
+        # and more, they broke the 150 ps clock slew limit at the typical corner
+        if {abs($dx - $x) + abs($dy - $y) > $::clock_balance_register_reach * 1000} continue
         lappend options [list [expr {abs($arrival + $wire - $centre) + 0.0005 * (abs($dx - $x) + abs($dy - $y)) / 1000.0}] $net]
     }
     set best ""

@@ -35,6 +35,7 @@ buffer_ports -inputs -outputs
 adopt_port_buffers
 repair_design -case_ports
 share_ties
+if {[info exists tie_cells_into_regions]} { adopt_ties_into_regions }
 check_constraints
 report_slack "global placement"
 

@@ -112,3 +112,13 @@ set lane_clock_cells_dont_touch 1
 # sinks but for four registers, and routed skew ran 0.08 to 0.115 ns above the estimates in the
 # 160 MHz grade's trials
 set sram_clock_skew 0.35
+
+# Tie cells of the SRAM pins placed off the pin edge and kept in the capture region there
+# (flow/setup.tcl). In run r16 the merge SRAM's A_BM tie stood 190 um away in channel A, and five
+# of its pins' slews reached 0.42 ns at the fast corner against 0.38 ns.
+set tie_cells_into_regions 1
+
+# Reach (um) of a tree net onto which a head's own registers may move (flow/clock_balance.tcl).
+# In run r16 twelve registers so moved saw up to 205.7 ps of clock slew at the typical corner
+# against 150 ps.
+set clock_balance_register_reach 100.0

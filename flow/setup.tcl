@@ -191,6 +191,43 @@ proc adopt_clock_cells_into_regions {} {
     puts "regions: $adopted clock cells joined the region that they stand in"
 }
 
+# Tie cells of the SRAM pins stand at their pins' centre, on the macro's pin edge. A release that
+# sets tie_cells_into_regions moves each such tie one halo and a row out from the edge and has it
+# join the region that it then stands in, since legalization keeps every other cell out of a
+# region's box: the merge SRAM's A_BM tie, legalized past its capture region and the command
+# region, ended 190 um away in channel A, and its pins' slew reached 0.42 ns at the fast corner.
+proc adopt_ties_into_regions {} {
+    global sram_halo
+    set block [ord::get_db_block]
+    set step [expr {round(($sram_halo + 2.0) * [$block getDbUnitsPerMicron])}]
+    set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+    set boxes {}
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] ne "INCLUSIVE"} continue
+        set group [lindex [$region getGroups] 0]
+        if {$group eq "" || $group eq "NULL"} continue
+        foreach box [$region getBoundaries] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group] }
+    }
+    set moved 0
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![string match *tie* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach macro $macros {
+            if {$x < [$macro xMin] || $x > [$macro xMax] || $y < [$macro yMin] - $step || $y > [$macro yMax] + $step} continue
+            set y [expr {abs($y - [$macro yMin]) < abs($y - [$macro yMax]) ? [$macro yMin] - $step : [$macro yMax] + $step}]
+            $inst setLocation $x $y
+            incr moved
+            break
+        }
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { $group addInst $inst; incr adopted; break }
+        }
+    }
+    puts "regions: $moved ties moved off the SRAM edges, $adopted joined the region that they stand in"
+}
+
 # Hold repair with the smallest buffers barred, so that a path that needs more than a buffer's
 # delay gets one of the kit's delay cells instead of a chain of buffers
 proc repair_hold {} {
