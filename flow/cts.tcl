@@ -124,6 +124,8 @@ check_placement -verbose
 # the repairs and legalization, which moved some heads' cells, and legalizes the moves
 if {[info exists clock_balance_after_repair]} {
     for {set pass 0} {$pass < $clock_balance_after_repair} {incr pass} { balance_clock clk_core }
+    # Take out the tree cells that the moves left without loads, which extraction leaves out
+    remove_unloaded_clock_cells
     adopt_into_fences
     if {[info exists clock_cells_into_regions]} { adopt_clock_cells_into_regions }
     detailed_placement
