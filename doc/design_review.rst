@@ -453,3 +453,49 @@ record r15 gives the runs.
      - Keep the balance; bring lane 8's own tree to at most 0.95 ns routed with the balance in.
      - the own clock check: each ``dqs_rd`` insertion and skew at slow and fast, after the tree and routed; read window hold
      - The balance stays. Lane 8's inverted registers hung behind cloned sg13g2_inv_1 and _2 cells and sg13g2_buf_4 leaves, and the repair had downsized every lane's clock mux to sg13g2_mux2_1. With the strobe trees sized up (sg13g2_buf_8, sg13g2_inv_4) before the balance and the muxes and inverters kept from the repair: lane 8 0.874 to 0.905 ns on the estimates and 0.865 to 0.903 ns routed (r14 1.028 ns); the latest lane is lane 1 at 0.944 ns routed, skew at most 0.094 ns; read window hold +0.191 ns.
+
+Derivative review (release 3.0)
+-------------------------------
+
+The plan for a derivative of release 1.3's function with six 64x64 SRAMs in
+its own 53% outline, with one central SRAM column (architecture, derivative
+plan), was read by a reviewer who had no part in it, against the
+requirements, the kit's views of both SRAMs, release 1.3's RTL and the flow
+scripts. The four findings below continue the numbers above. The
+specification's derivative section and the record of the signing run give the
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - outcome
+   * - 36
+     - The pins keep release 1.0's 2.4 um pitch, and the pin row placement stops when a row is longer than its window. A client's 166 pins span 396.0 um, but clients 1 and 2 get a quarter of the die width less 30 um (about 391 um), and the 83 APB pins span 196.8 um against a top band of about 150 um.
+     - high
+     - The derivative has its own pitch on the routing grid: 1.92 um (four Metal2 tracks) on the top and bottom edges and 1.68 um (four Metal3 tracks, rows starting on a track) on the sides. The floorplan script stops if a row is longer than its window.
+     - the derivative's floorplan stage on the derived outline; the abstract's pin order against release 1.0's
+     - Run r16's floorplan stage placed every row on the derived outline: each client's 166 pins span 316.8 um in windows of 390.4 and 400.4 um, and the 83 APB pins 137.8 um within the top band's 146.9 um. The abstract's pin order was not compared in r16, whose views' read-back stopped first (``s64-views`` in the pending list).
+   * - 37
+     - Channel A was sized for about 140 nets a side, but the merge SRAM loads two capture registers per read bit, so about 200 nets leave its side.
+     - high
+     - The merge SRAM takes the bottom of the column, pins down onto the bottom band; the old-burst SRAM faces client 0 across channel A; each channel's height comes from the netlist's count of signals leaving its busier side.
+     - global route's congestion figures of the channels and corridors before detailed routing; the floorplan script's band and channel figures
+     - The netlist counts 138 signals for each client SRAM and the old-burst SRAM and 202 for the merge SRAM, so both channels are 83.06 um. Channel A first overflowed with logic, not SRAM nets: the write-data FIFO and the RMW spread into it (982 nets across its edges against 652 tracks). Soft blockages over the channels and the FIFO's read logic released from the command region took global route to no overflow, and run r16's global route reported none (record r16).
+   * - 38
+     - The spare script's 8 by 5 grid has its lowest row 50 um above the core edge, inside the lane band, so on the derivative's lane slots all eight points of that row fall in fences.
+     - low
+     - Release 1.2's spare rule stays on the derivative's core; a cluster inside a lane fence counts toward that fence's 60%.
+     - the own utilization check's lane densities; the spare count in the record
+     - Run r16 placed 320 spare cells and 120 ties in 40 clusters on release 1.2's grid, 21 of them inside regions (lane fences and capture regions), every row point within 157 um of a cluster (reach 200 um). The own utilization check, which reads the lane densities, did not run in r16: the run was stopped during the read window check to start the next run.
+   * - 39
+     - A clean clone run alone took 1,666 s at release 2.0, over the 20 minute aim, and the derivative's configuration is the same size as the grade's.
+     - low
+     - CI runs the sign-off command's source checks once, on the derivative's configuration, and drops release 1.3's bench at the same period on the same function.
+     - CI's time on a clean clone
+     - CI runs the source checks on the derivative's configuration and drops release 1.3's bench. A clean clone at 706bede passed 7 of 7 steps in 1,492 s with 4 threads, beside an 8-thread layout run, so not alone: inside 25 minutes, over the 20 minute aim. The sign-off command's bench, coverage and mutants took 1,374 s of it.

@@ -1,6 +1,9 @@
 .. |run| replace:: r15
 .. |commit| replace:: fbbc419
 .. |ir_drop| replace:: 0.063% of the supply on VDD (0.76 mV) and 0.045% on VSS (0.54 mV)
+.. |s64_run| replace:: r16
+.. |s64_commit| replace:: 0de2524
+.. |s64_ir_drop| replace:: 0.131% of the supply on the worse rail
 .. |reset_optimism| replace:: up to the block's clock insertion (2.292 ns for clk_core)
 
 Hornblende-DMC integration notes
@@ -491,3 +494,68 @@ project's lane check (``make own-lanes``) on the layout of sign-off run
 |run|.
 
 .. include:: generated/lane_table.rst
+
+Release 3.0, the derivative with six 64x64 SRAMs
+------------------------------------------------
+
+Release 3.0 is release 1.3's function at 140 MHz with six 64x64 SRAMs, in an
+outline of its own. Its ports, their layers, edges and order, its clocks,
+budgets and register map are release 1.3's, so a top that integrates release
+1.3 needs a new placement of the block, its new views and the supply straps
+below, and nothing else. Every figure of this section comes from sign-off run
+|s64_run| at commit |s64_commit|, which did not pass sign-off (README,
+Release 3.0).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,681.44 x 1,050.84 um and the core 1,661.28 x 1,028.16 um, a
+10.08 um and 11.34 um margin on each side. Every pin keeps its name, layer
+(Metal2 on the top and bottom edges, Metal3 on the sides), edge and order,
+but the positions change: the pitch is 1.92 um on the top and bottom edges
+(four Metal2 tracks) and 1.68 um on the sides (four Metal3 tracks), since
+release 1.0's 2.4 um does not fit the shorter edges. Each client's pins stand
+in a row centred in its quarter of the top edge, the lanes' and the command
+group's under their fences on the bottom edge, the APB pins on the left edge
+and the test pins on the right edge, both within the top 146.9 um of the die.
+The pin table of the derivative is generated from its abstract by
+``make s64-doc-tables`` into ``doc/generated/s64``. It is not in these notes
+yet: the views of run |s64_run| did not pass their read-back.
+
+Supply feed of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's grid is release 1.1's, on the derivative's outline: Metal1 rails,
+vertical TopMetal1 straps of each rail every 75 um, and Metal5 straps over
+the SRAMs. Your TopMetal2 straps keep their 150 um pitch and first heights.
+On the shorter die, seven ``VDD`` straps and six ``VSS`` straps cross the
+block; the ``VSS`` strap at 1,050 um lies above the core's top edge
+(1,039.50 um) and feeds nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - TopMetal2 strap centres, y from the block's lower edge (um)
+     - pitch (um)
+   * - ``VDD``
+     - 75, 225, 375, 525, 675, 825, 975
+     - 150
+   * - ``VSS``
+     - 150, 300, 450, 600, 750, 900
+     - 150
+
+The static IR analysis of release 3.0 places its supply points at the
+crossings of these straps with the block's TopMetal1 straps
+(``signoff/hornblende_dmc_s64_feeds.toml``, 154 ``VDD`` and 132 ``VSS``
+points, written by ``scripts/feed_points.py`` from the routed layout). With
+these feeds the static IR drop inside the block is |s64_ir_drop| in sign-off
+run |s64_run|.
+
+Views of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make s64-views`` writes the same views as above into ``build/s64/views``
+and reads them back, and compares the abstract with release 1.0's for pin
+names, directions, layers, edges and order (``--pin-order``), since the
+outline and the positions differ by design.

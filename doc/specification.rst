@@ -1559,6 +1559,375 @@ larger load than 10 fF somewhere (the SRAM's own limit is 64 fF). Both stand
 in the pending list (``g160-sram-lead``, ``g160-dout-load``). Run r14's
 figures are in record r14.
 
+Derivative with six 64x64 SRAMs (release 3.0)
+----------------------------------------------
+
+Release 3.0 is release 1.3's function at 140 MHz with its six 256x64 SRAMs
+replaced by ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36 um, 50,489 um2
+against 93,181 um2), in an outline of its own. It suits SoCs that keep the
+request queues at the frozen ``QUEUE_DEPTH`` of 4. The kit gives both macros
+the same width, the same signal pins on Metal2 along the lower edge at the
+same x, and the same access, setup and hold tables, so the SRAM read budget of
+releases 1.1 to 1.3 holds as it is. Releases 1.3 and 2.0 stay buildable.
+
+Build
+~~~~~
+
+The derivative is a new implementation, not an ECO. Make copies release 1.3's
+patched sources into the derivative's folder (``build/s64/src``) and applies
+the patch in ``s64/``: the wrapper ``dmc_sram_64x64``, the six SRAM instances
+on it, the design description's SRAM and file list, and an elaboration check
+of the queue depth. The whole flow then runs again in ``build/s64`` at
+7.142 ns with the 64x64's views: synthesis, the derivative's own floorplan
+script ``flow/floorplan_s64.tcl``, and release 1.1's stage scripts for the
+grid, placement, clock trees, routing, fill and the ECO stage. The
+derivative's settings file, ``flow/settings_s64.tcl``, is read after release
+1.1's. Each shared script reads a new variable only where its default leaves
+release 1.1's commands as they are, and ``make signoff`` rebuilds release 1.1
+and checks its final DEF against run r09's digest. The level is
+``hornblende_dmc_s64``, its configuration ``signoff/hornblende_dmc_s64.toml``.
+The module keeps the name ``hornblende_dmc`` and every port.
+
+The elaboration check is a constant function that stops synthesis and
+simulation with ``$fatal`` where ``QUEUE_DEPTH`` x 8 words exceed the 64 words
+of a client SRAM, so depths 4 to 8 build and 9 to 16 do not. A check in a
+generate block with ``$error`` stopped synthesis but only warned in the
+bench's simulator, whose flags let warnings pass. ``make s64-depth-check``
+builds depth 8 and expects depths 9 and 16 to stop in both.
+
+Address use
+~~~~~~~~~~~
+
+Release 3.0 replaces the six 256x64 SRAMs with ``RM_IHPSG13_1P_64x64_c2_bm_bist``.
+Each SRAM wrapper (``dmc_sram_64x64``) keeps the 8-bit ``addr`` port of release 1.3 and
+passes bits 5 to 0 to the macro. Bits 7 and 6 are dropped, so every address source of
+the six SRAMs must write 0 into them. This section shows that each source does so in
+release 1.3's RTL for ``QUEUE_DEPTH`` 4 to 8, and it gives the words that each SRAM uses.
+
+Every SRAM address is a register that loads at each clock edge that sets the SRAM's
+enable register, so the macro always samples the address that the source wrote with that
+enable. The client address registers load in every cycle. The merge and old-burst
+address registers are clock gated, and their gates are open in every cycle that sets the
+enable. Before their first load they hold no defined value, but the enable is then 0.
+
+Client SRAMs
+^^^^^^^^^^^^
+
+A client SRAM holds the write beats of the client's queue entries as ``{entry, beat}``.
+The queue entry is ``ENTRY_W`` bits wide, 2 at a depth of 4 and 3 at depths 5 to 8, and
+the beat is 3 bits. ``dmc_client`` loads the address in every cycle as
+``sram_addr <= {1'b0, copy_taken ? copy_addr : local_addr}``, with
+``local_addr = fetch_req ? fetch_addr : intake_word``. Bit 7 is the constant 0 of that
+expression. Bit 6 is bit 6 of a 7-bit word address, which each of the three sources
+fills with ``4 - ENTRY_W`` leading zeros above the entry.
+
+* The intake writes each accepted beat from the skid buffer at ``intake_word``. The skid
+  buffer stores ``fill_word = {{(4 - ENTRY_W){1'b0}}, fill_entry, fill_beat}``.
+* The fetch reads a burst for the write-data path. ``dmc_wdata_path`` drives
+  ``fetch_addr`` with ``word_addr = {source_entry, request_beat[2:0]}``. The 4-bit entry
+  comes from the planner's ``fetch_entry``, which holds the selected client's
+  ``head_entry = {{(4 - ENTRY_W){1'b0}}, plan_ptr}``.
+* The copy reads the partial words of a read-modify-write. ``dmc_rmw`` drives
+  ``copy_addr`` with ``copy_address = {copy_entry_q, copy_word[2:0]}``. The entry comes
+  from the planner's ``copy_entry`` through ``copy_pending_entry``, and the planner takes
+  it from the same ``head_entry``.
+
+At depths 4 to 8 ``ENTRY_W`` is at most 3, so bit 3 of the entry, which lands in bit 6
+of the address, is always 0. At depths 9 to 16 ``ENTRY_W`` is 4, and entries 8 to 15
+write 1 into bit 6 (words 64 to 127). The elaboration check in ``hornblende_dmc``
+therefore stops synthesis and simulation when ``QUEUE_DEPTH`` x 8 exceeds 64.
+
+.. list-table:: Client SRAM words
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - ``ENTRY_W``
+     - entries
+     - words used
+     - largest address
+   * - 4
+     - 2
+     - 0 to 3
+     - 32
+     - 31
+   * - 8
+     - 3
+     - 0 to 7
+     - 64
+     - 63
+
+Merge SRAM
+^^^^^^^^^^
+
+The merge SRAM holds a region of 16 words for each client. Words 0 to 7 of a region hold
+the partial words of the burst as ``{client, 0, index, word}``, where ``index`` is the
+codeword pair (0 to 3) and ``word`` the word within the pair. Word 8 holds the strobe word
+at ``{client, 1000}``. Words 9 to 15 of each region are unused. The largest address is
+56, the strobe word of client 3. ``dmc_rmw`` loads ``merge_addr`` from four sources, each
+with the constant ``2'b00`` in bits 7 and 6. The client and the pair index are 2-bit
+signals, and the copied word count ``written_word`` runs from 0 to 8. None of them
+depends on ``QUEUE_DEPTH``.
+
+Old-burst SRAM
+^^^^^^^^^^^^^^
+
+The old-burst SRAM holds one burst for each client and one for the scrubber as
+``{region, beat}``. The region is 0 to 3 for the clients and 4 for the scrubber, so the
+SRAM uses words 0 to 39. ``dmc_rmw`` loads ``old_addr`` from the merge write and from the
+write-back fetch, both with the constant ``2'b00`` in bits 7 and 6. The fetch address
+``old_fetch_addr = {source_region, request_beat[2:0]}`` comes from ``dmc_wdata_path``,
+whose region is the planner's ``fetch_region``, either 4 for the scrubber or
+``{1'b0, client}``. None of them depends on ``QUEUE_DEPTH``.
+
+Address sources
+^^^^^^^^^^^^^^^
+
+The table lists every source of an SRAM address, the expression that forms it, the
+largest address it can write at a depth of 8, and what it writes into bits 7 and 6.
+Files are under ``rtl/``.
+
+.. list-table:: SRAM address sources
+   :header-rows: 1
+   :widths: 12 16 42 10 20
+
+   * - SRAM
+     - source
+     - address expression (file, signal)
+     - widest at depth 8
+     - bits 7 and 6
+   * - client 0 to 3
+     - intake
+     - ``{1'b0, intake_word}``, ``fill_word = {{(4 - ENTRY_W){1'b0}}, fill_entry, fill_beat}`` (``dmc_client.v``, ``sram_addr``)
+     - 63
+     - bit 7 constant 0, bit 6 a leading zero of ``fill_word``
+   * - client 0 to 3
+     - fetch
+     - ``{1'b0, fetch_addr}``, ``word_addr = {source_entry, request_beat[2:0]}`` (``dmc_wdata_path.v``, ``client_fetch_addr``)
+     - 63
+     - bit 7 constant 0, bit 6 is ``head_entry[3]``, 0 at depth 8 or less
+   * - client 0 to 3
+     - copy
+     - ``{1'b0, copy_addr}``, ``copy_address = {copy_entry_q, copy_word[2:0]}`` (``dmc_rmw.v``, ``client_copy_addr``)
+     - 63
+     - bit 7 constant 0, bit 6 is ``head_entry[3]``, 0 at depth 8 or less
+   * - merge
+     - merge read
+     - ``{2'b00, merge_read_client, 1'b0, merge_read_index, 1'b0}`` (``dmc_rmw.v``, ``merge_addr``)
+     - 54
+     - constant 0
+   * - merge
+     - second read
+     - ``{2'b00, second_client, 1'b0, second_index, 1'b1}`` (``dmc_rmw.v``, ``merge_addr``)
+     - 55
+     - constant 0
+   * - merge
+     - strobe prefetch
+     - ``{2'b00, merge_prefetch_client, 4'b1000}`` (``dmc_rmw.v``, ``merge_addr``)
+     - 56
+     - constant 0
+   * - merge
+     - copy target
+     - ``copy_target = {2'b00, copy_client_q, written_word}``, ``written_word`` 0 to 8 (``dmc_rmw.v``, ``merge_addr``)
+     - 56
+     - constant 0
+   * - old-burst
+     - merge write
+     - ``{2'b00, region, beat}``, ``region`` 0 to 4, ``beat = {pair_index, write_second}`` (``dmc_rmw.v``, ``old_addr``)
+     - 39
+     - constant 0
+   * - old-burst
+     - write-back fetch
+     - ``{2'b00, old_fetch_addr}``, ``old_fetch_addr = {source_region, request_beat[2:0]}`` (``dmc_wdata_path.v``, ``old_fetch_addr``)
+     - 39
+     - constant 0
+
+Checks
+^^^^^^
+
+Each wrapper asserts that bits 7 and 6 of ``addr`` are 0 in every cycle in which the
+SRAM is enabled (``dropped_address_bits_zero``). The assertion is active in every run of
+the testbench, and a wrapper that passes the wrong address slice fails the testbench.
+The release 1.3 assertions ``fetch_within_queue`` and ``copy_within_queue`` in
+``dmc_client`` already hold the fetch and copy entries below ``QUEUE_DEPTH``.
+
+The testbench faults of the derivative are in ``tests/cases/s64``. A wrapper
+that passes bits 6 to 1 fails ``test=ecc`` on its data, and a client address
+with bit 7 set, which the wrapper drops, fails it on the assertion alone.
+``make s64-test-faults`` passes only if every fault fails the bench.
+
+Outline
+~~~~~~~
+
+The floorplan script derives the outline from the synthesized netlist by
+release 1.0's rule, prints it, and stops if the netlist strays more than a
+point from 53% on the outline fixed in the settings. The netlist holds
+604,369 um2 of cells and 302,935 um2 of SRAMs, so 53% needs 1.712 mm2 of
+core. With the 1.6:1 ratio on the die and a 10 um margin, (1.6 h - 20)(h - 20)
+= 1.712 mm2 gives a die about 1,050.5 um high. Rounded up to sites and rows,
+the core is 1,661.28 x 1,028.16 um and the die 1,681.44 x 1,050.84 um (aspect
+1.6001, 1,766,927 um2 against the limit of 1,795,000 um2), filled at 53.12%.
+The settings fix this outline, and the own utilization check holds the
+layout's die and core to it. The die is 75% of release 1.0's.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.0's two columns of SRAMs do not fit: two 784.48 um SRAMs with their
+halos would leave a spine of about 64 um, where release 1.0 needed about
+250 um. The derivative stacks the six SRAMs unrotated in one central column,
+at x = 448.32 um, with a corridor of 430.4 um on each side between the core
+edge and the halo. Rotated SRAMs would put their Metal2 pins on an edge along
+the Metal2 tracks. Bottom to top, each pin edge faces a band or a channel, and
+the non-pin edges of two SRAMs stand back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, bottom to top
+     - height (um)
+     - rule
+   * - lane band
+     - 100
+     - release 1.1's lane and command fences, each lane 166.56 um wide, the command group 162.24 um
+   * - bottom band
+     - 173.88
+     - share of the height beside the lane band and the column, by the area of its units
+   * - merge SRAM, pins down
+     - 64.36
+     - its 202 signals leave onto the bottom band, where the RMW sits
+   * - gap
+     - 18.80
+     - 16 um rounded to rows with the SRAM, filled by the two halos
+   * - old-burst SRAM, pins up
+     - 64.36
+     - 138 signals into channel A
+   * - channel A
+     - 83.06
+     - busier side's signals at 2.9 per um plus 32 um of halos and capture rows, rounded to rows
+   * - client 0 SRAM, pins down
+     - 64.36
+     - 138 signals into channel A
+   * - gap
+     - 18.80
+     -
+   * - client 1 SRAM, pins up
+     - 64.36
+     - 138 signals into channel B
+   * - channel B
+     - 83.06
+     - as channel A
+   * - client 2 SRAM, pins down
+     - 64.36
+     - 138 signals into channel B
+   * - gap
+     - 18.80
+     -
+   * - client 3 SRAM, pins up
+     - 64.36
+     - 138 signals onto the top band
+   * - top band
+     - 145.60
+     - the rest of the core
+
+The floorplan script counts the signals that leave each SRAM's pin edge in the
+netlist: one for each driven input and one for each load of an output, since
+each capture register is wired apart, and none for the constant pins, whose
+ties stand at the pins. Each client SRAM and the old-burst SRAM have 138 (64 in,
+64 out, 6 address bits, 3 enables and the clock), the merge SRAM 202, since each of its read
+bits loads two capture registers (design review, case 37). The column is
+608.68 um tall. The bottom and top bands share the remaining 319.48 um in
+proportion to the synthesized register area of their units: the write-data
+and command FIFOs, read alignment, command generator, read data path, RMW and
+write data path for the bottom band (206,571 um2), the four clients and the
+APB registers for the top band (173,515 um2). The script stops if the bottom
+band falls below 150 um, the top band below 140 um or a corridor below 400 um.
+
+Two measures, each from a global route, keep the channels and the bottom band
+routable. Soft placement blockages over both channels keep global placement
+out of them: on the first placement the write-data FIFO and the RMW spread
+into channel A, and 982 nets had to cross its edges against 652 tracks. The
+command generator's region over the command pins, as in release 1.1, releases
+the logic that the write-data FIFO's registers feed: its read multiplexer
+drives only the command generator's beat registers, so the region took it in,
+and the FIFO's 1,216 entry bits ran to it across the region's edge, which
+overflowed global route by 3,528 tracks in the lane band and the bottom band.
+Keeping the whole FIFO in the region overfilled the bottom band instead
+(legalization moved cells up to 420 um). With both measures a global route of
+the placed layout overflowed on 40 gcell edges by 53 tracks in all.
+
+Pins
+~~~~
+
+Every pin keeps its name, layer, edge and order. The derivative's pitch is on
+the routing grid: 1.92 um (four Metal2 tracks) on the top and bottom edges and
+1.68 um (four Metal3 tracks, the row starting on a track) on the sides.
+Release 1.0's 2.4 um does not fit the shorter edges (design review, case 36):
+a client's 166 pins would span 396.0 um against 390.4 um for clients 1 and 2.
+At 1.92 um they span 316.8 um. The 83 APB pins span 137.8 um at 1.68 um within
+the top band's 146.9 um on the left edge. The floorplan script stops if a row
+is longer than its window, and the abstract is compared with release 1.0's
+for pin names, layers, edges and order.
+
+Supply
+~~~~~~
+
+The grid is release 1.1's: Metal1 rails, TopMetal1 straps every 75 um, and
+Metal5 straps over each SRAM on its Metal4 supply pins. The 64x64's
+``VDDARRAY!`` pins span only the 18.9 um of the macro farthest from its signal
+pins, and release 1.1's strap offset of 10 um missed them by 0.1 um on a
+mirrored SRAM, so the derivative's SRAM straps start at 8 um. The SoC's
+TopMetal2 straps keep their 150 um pitch and first heights (``VDD`` from
+75 um, ``VSS`` from 150 um), and the supply points of the static IR analysis
+are their crossings with the block's TopMetal1 straps
+(``signoff/hornblende_dmc_s64_feeds.toml``).
+
+Clock trees
+~~~~~~~~~~~
+
+The tree plan is release 1.1's at 140 MHz: gated leaves, the planned trees of
+``scan_en`` and the resets, the SRAM clocks with their planned lead inside
+the 0.6 ns skew, the command leaves and the nine strobe trees. The
+derivative changes the following, each from a report of a trial (record r16)
+and each read only from its settings:
+
+* The read capture registers of each SRAM and their clock gates stand in a
+  region along its pin edge, 25 um deep and 40 um for the merge SRAM, as in
+  the 160 MHz grade. Without them the merge SRAM's reads missed setup by
+  2.383 ns on a routed layout.
+* Legalization keeps every cell out of a region's box but its members. The
+  SRAM clock chains (up to six buffers) stand beside the pin edge, the clock
+  cells that stand in a region join it right after the SRAM step, and the
+  SRAM pins' ties move off the pin edge into the capture region. The setup
+  repair had legalized the merge SRAM's chain 183 um away and its ``A_BM``
+  tie 190 um away.
+* The ``clk_core`` balance holds a driver that a head was hung on for the rest
+  of its pass, keeps a head that drives other heads (and moves that head's
+  own registers onto a tree net within 100 um instead), and judges a move by
+  the mean arrival of the registers below each other load of the net. Without
+  these the balance diverged (0.026 to 3.508 ns after one pass). It runs
+  again, two passes, after the repairs, and the tree cells left without loads
+  are taken out.
+* The SRAMs are clocked 0.35 ns before the latest register rather than 0.40.
+* The read strobe trees are sized up and the lane clock cells kept from the
+  repairs, as in the 160 MHz grade; neither step reads arrivals.
+
+The 160 MHz grade's other tree steps (the late-only ``clk_core`` balance, the
+command leaves' planned level, the strobe balance) read arrivals in the tree
+step's two-corner session, whose misread behind a clock inversion is not
+fixed, and are not used.
+
+Figures of run r16
+~~~~~~~~~~~~~~~~~~
+
+Run r16 (commit 0de2524) is the last whole run of the derivative. Setup met at
+every corner (+0.292 ns slow), hold at +0.058 ns, power 22.123 mW, placed cells
+37,993 and static IR drop 0.131%. The clock targets were missed at the slow
+corner on the sign-off command's extraction: ``clk_core`` 3.270 ns and
+1.399 ns of skew, behind copies of the merge SRAM's capture gates that the
+clock side split placed away from their registers; ``clk_mem`` skew
+0.553 ns; lane 8's strobe 1.116 ns. The README and ``signoff/pending`` give
+every open item.
+
 Verification plan
 -----------------
 

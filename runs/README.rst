@@ -303,6 +303,16 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 38,042 (320 spares and 120 ties in 40 clusters)
      - 853,220 cells + 559,083 SRAMs
+   * - r16_release_3_0_signoff
+     - 0de2524
+     - release 1.1 rebuilt, release 3.0 (six 64x64 SRAMs) to GDS, sign-off: FAIL (clocks, electrical, drc)
+     - +0.292
+     - 0
+     - +0.058 (shift, fast)
+     - 0
+     - 8 (M1.e)
+     - 37,993 (320 spares and 120 ties in 40 clusters)
+     - 854,918 cells + 302,935 SRAMs
 
 Records
 -------
@@ -321,3 +331,4 @@ Records
    r13_release_1_3_signoff
    r14_release_2_0_signoff
    r15_release_2_0_closure
+   r16_release_3_0_signoff

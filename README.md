@@ -3,7 +3,8 @@
 Hornblende-DMC is the single-channel, fixed-latency ECC controller for mobile
 DDR devices of a railway signaling safety SoC, built as one flat block
 (`hornblende_dmc`) in IHP SG13G2. Four clients and an APB port run on a
-140 MHz core clock (release 1.3), or 160 MHz in the faster grade (release 2.0). A fixed frame of closed-page slots moves one 64-byte
+140 MHz core clock (release 1.3), or 160 MHz in the faster grade (release 2.0).
+Release 3.0 is a smaller derivative at 140 MHz with six 64x64 SRAMs. A fixed frame of closed-page slots moves one 64-byte
 burst per eight-ck slot over nine byte lanes (64 data, 8 check) at 100 Mb/s
 per pin, so every client has a worst-case latency that follows from the slot
 table alone. Every returned codeword is corrected by a (72,64) SEC-DED code,
@@ -28,9 +29,116 @@ strobe tree stays by its own pins. Release 1.3's signed-off layout is
 
 ## Status
 
-Release 2.0, the 160 MHz grade, is **signed off** (run r15). Release 1.3 stays
-the signed-off 140 MHz grade (run r13, below), and `make signoff-1.3` still
-builds and judges it.
+Release 3.0, the derivative with six 64x64 SRAMs, is **not signed off**. Its
+RTL patch, bench runs, outline, floorplan and layout flow are in place, and
+its last whole run (r16, commit 0de2524) passed 25 checks of the sign-off
+command but failed `clocks` (clock slew at the typical corner), `electrical`
+(slew at five tie-fed SRAM pins) and `drc` (8 Metal1 spacing results), and
+the own clock check missed the clock targets. Commits acef943 and 9fb144b fix
+the first two causes and the views' stop; run r18 from 9fb144b had not ended
+when this README was written, so none of its figures are used here. Release
+2.0 stays **signed off** (run r15, below), and release 1.3 stays the
+signed-off 140 MHz grade (run r13); `make signoff-2.0` and `make signoff-1.3`
+still build and judge them.
+
+## Release 3.0
+
+Release 3.0 is release 1.3's function at 140 MHz with the six 256x64 SRAMs
+replaced by `RM_IHPSG13_1P_64x64_c2_bm_bist`, in an outline of its own at 53%
+utilization and 1.6:1: a die of 1,681.44 x 1,050.84 um, 75% of release 1.0's.
+The block never addresses more than 64 words of an SRAM at `QUEUE_DEPTH` 4 to
+8 (the specification's derivative section shows each address source), so the
+function does not change. Make copies release 1.3's patched sources to
+`build/s64/src`, applies `s64/rtl.patch` (the 64-word wrapper, which asserts
+that the dropped address bits are 0, and an elaboration check of the queue
+depth) and runs the whole flow there with `flow/settings_s64.tcl` read after
+release 1.1's and the derivative's floorplan script. The level is
+`hornblende_dmc_s64` (`signoff/hornblende_dmc_s64.toml`, with its locked
+limits); the module keeps its name and every port. `make signoff` builds and
+judges it, beside release 1.1's rebuild against run r09's digest.
+
+The SRAMs stand in one central column with a 430 um corridor on each side,
+the merge SRAM at the bottom with its pins down onto the bottom band, and the
+old-burst and client SRAMs facing each other across two 83 um channels, whose
+height follows from the 138 signals that leave each SRAM (202 for the merge
+SRAM). Pins keep their names, layers, edges and order at a pitch of 1.92 um
+(top and bottom) and 1.68 um (sides). Record r16 gives the trials, each with
+the cause that it answered: the channels kept free of placement, the
+write-data FIFO's read logic released from the command region (global route
+from 3,528 tracks of overflow to none), read capture regions along each pin
+edge, and a string of clock tree fixes.
+
+What passed and what did not, from run r16 (`make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of 0de2524, empty `build/`, 8 threads):
+
+- Release 1.1's rebuild equals run r09's final DEF, and the start check's bad
+  input was caught.
+- The sign-off command: 25 passed, among them `goals` (placed cells 37,993 of
+  at most 38,500 with the 320 spares; power 22.123 mW of at most 25.0; die
+  1,766,924 um2 of at most 1,795,000; aspect 1.6001), `slack` (setup +0.292 ns
+  slow, hold +0.058 ns worst), `bench` (all twelve runs with the 64x64 model),
+  `coverage`, `mutants`, `equiv`, `gatesim`, `lvs`, `ir` (0.131%), `power`,
+  `routing` and `antenna`. Failed: `clocks` (205.7 ps of clock slew at the
+  typical corner on 12 registers that the balance had moved, limit 150 ps),
+  `electrical` (five merge SRAM `A_BM` pins at 0.42 ns at the fast corner,
+  their tie legalized 190 um away, limit 0.38 ns) and `drc` (8 M1.e results
+  at the top edges of the mirrored SRAMs, not traced).
+- Own checks: scan shift, reset, latency (4 core cycles) and the lane offsets
+  (-0.761 to +0.789 ns) passed; the clock check failed (`clk_core` insertion
+  3.270 ns and skew 1.399 ns at the slow corner, `clk_mem` skew 0.553 ns,
+  lane 8's strobe insertion 1.116 ns). The views' read-back stopped on seven
+  clock buffers left without loads, so the abstract was not compared.
+- `signoff run --release` was not run.
+
+The RTL checks ran apart from the sign-off command too: `make s64-bench`
+passed all twelve runs with the 64x64 model at 7.142 ns, `make s64-test-faults`
+caught both release 3.0 faults (a wrong address slice on its data, a set
+dropped address bit on the wrapper's assertion alone) and failed on a
+harmless patch, and `make s64-depth-check` built depth 8 and stopped at 9 and
+16 in synthesis and in the bench's simulator. CI runs on release 3.0 (design
+review, case 39): a clean clone at 706bede passed `.ci/run`, 7 of 7 steps, in
+1,492 s with 4 threads, beside an 8-thread layout run rather than alone; that
+is inside the 25 minutes and over the 20 minutes aimed at, since the
+sign-off command's bench, coverage and mutants alone took 1,374 s of it.
+
+| | release 1.3 at 140 MHz | release 3.0 at 140 MHz (run r16, not signed off) |
+|---|---|---|
+| commit, run | 1c53cae, r13 | 0de2524, r16 |
+| verdict | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 25 passed; clocks, electrical, drc failed |
+| SRAMs | six 256x64, 559,083 um2 | six 64x64, 302,935 um2 |
+| die, core | 1,937.28 x 1,213.38 um, 1,917.12 x 1,190.70 um | 1,681.44 x 1,050.84 um, 1,661.28 x 1,028.16 um |
+| cell area, synthesized | 606,243 um2 (release 1.1) | 604,369 um2 |
+| setup, func, slow / typ / fast | +0.348 / +0.384 / +0.385 ns | +0.292 / +0.333 / +0.350 ns |
+| hold, worst | +0.080 ns | +0.058 ns (shift, fast) |
+| power on the workload, typical (limit 25.0 mW) | 22.288 mW | 22.123 mW (clock 8.61, sequential 9.78, combinational 2.63, SRAMs 1.11) |
+| placed cells (limit 38,500 with spares) | 37,948 | 37,993 |
+| `clk_core` insertion, skew (2.7, 0.6 ns) | 2.322, 0.517 ns | 3.270, 1.399 ns |
+| `clk_mem` insertion, skew (2.7, 0.5 ns) | 1.665, 0.383 ns | 1.814, 0.553 ns |
+| `dqs_rd` insertion, skew within a lane (1.0, 0.2 ns) | 0.866, 0.184 ns | 1.116 (lane 8), 0.174 ns |
+| write DQ/DM offset against DQS (±1.0 ns) | -0.785 to +0.801 ns | -0.761 to +0.789 ns |
+| read latency after the read crossing | 4 core cycles | 4 core cycles |
+| static IR drop (3%) | 0.100% / 0.086% | 0.131% (worst rail) |
+| DRC, LVS, antennas, routing | clean | 8 M1.e results; LVS, antennas and routing clean |
+
+![layout 3.0](doc/layout_3_0.png)
+
+The layout of run r16 (`make s64-picture`): the SRAM column with its capture
+regions (thin boxes) along each pin edge, the command generator's region
+below the merge SRAM's, the lane fences along the bottom edge and the 40
+spare clusters in violet. `clk_core`'s trunks run round the column on both
+sides.
+
+Open for release 3.0, each in `signoff/pending` with its figure: the clock
+targets (`s64-clk-core`, `s64-clk-mem`, `s64-dqs-rd`), the DRC results, the
+two sign-off misses fixed after r16 but not yet judged (`s64-electrical`,
+`s64-clock-slew`), the views' read-back and the abstract comparison
+(`s64-views`), and the release run. Design review cases 36 to 39 give each
+case's outcome.
+
+## Release 2.0
+
+Release 2.0, the 160 MHz grade, is **signed off** (run r15). `make signoff-2.0`
+rebuilds and judges it; before release 3.0 this was `make signoff`.
 
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit fbbc419,
 with `build/` a new empty folder, rebuilt release 1.1's layout, whose final
@@ -55,7 +163,7 @@ misses to their causes, gives the trials t5 to t8 and which miss each aimed
 at, and the before-and-after tables. Every release 2.0 figure here comes from
 run r15 at fbbc419; the commits after it hold the records and one review commit, which makes the command lead's buffer chain one procedure (checked to give the same chain on r14's tree; the flow was not rerun after it).
 
-Open, each written down in its place:
+Open for release 2.0 and earlier, each written down in its place:
 
 - The 160 MHz grade's SRAM read plan keeps two aims that the requirements'
   skew and setup leave unmet: no SRAM reaches 0.3 ns of clock lead (0.042 to
@@ -91,8 +199,6 @@ Open, each written down in its place:
 - The 39 spare flops left have their clock and reset on a tie-low cell. A
   metal fix that uses one must move both pins to real nets, as release 1.3
   did for `spare_32_flop0` (specification, Spare cells).
-
-## Release 2.0
 
 Release 2.0 is the 160 MHz speed grade: release 1.3's function (`LOCK`,
 `STATUS.lock_refused` and everything before) with `clk_core` at 6.25 ns and
@@ -363,11 +469,16 @@ Each flow stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, testbench, coverage and mutants on release 2.0's configuration (its bench at 6.25 ns), the testbench of release 1.3's patched copy at 7.142 ns (which holds release 1.2's tests), and on release 2.0 the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check with its planted faults |
+| `make ci` | the test command, on release 3.0: sign-off of the lock, design, testbench (the twelve runs with the 64x64 model at 7.142 ns), coverage and mutants on `signoff/hornblende_dmc_s64.toml`, the queue depth check, and the derivative's flow through placement, equivalence of the placed netlist, the early sign-off, and the floorplan check with its planted column faults; each step prints its time. Release 1.3's bench, the same function at the same period, is no longer repeated |
 | `make bench`, `make unit` | the twelve testbench runs on the RTL, and the unit tests |
 | `make model` | the Murphi models (outside CI) |
 | `make place`, `make route`, `make gds` | the flow up to each stage |
-| `make signoff` | release 2.0: release 1.1's GDS rebuilt and checked against run r09's digest (with its bad input), the 160 MHz grade's layout in `build/g160`, then the sign-off command on `signoff/hornblende_dmc_160.toml`, the project's own checks, the views with their read-back and the abstract against release 1.0's, at 8 threads (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | release 3.0: release 1.1's GDS rebuilt and checked against run r09's digest (with its bad input), the derivative's layout in `build/s64`, then the sign-off command on `signoff/hornblende_dmc_s64.toml`, the project's own checks, the views with their read-back and the abstract against release 1.0's by pin order, at 8 threads (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff-2.0` | release 2.0 as run r15 judged it, the same steps with the 160 MHz grade's layout in `build/g160` |
+| `make s64-src`, `make s64-bench`, `make s64-synth` | the derivative's copy of release 1.3's RTL with `s64/rtl.patch`, its twelve testbench runs with the 64x64 model, and its synthesis |
+| `make s64-place`, `make s64-cts`, `make s64-global-route`, `make s64-gds`, `make s64-picture` | the derivative's flow up to each stage, in `build/s64`, with `flow/settings_s64.tcl` and `flow/floorplan_s64.tcl` |
+| `make s64-equivalence`, `make s64-own-checks`, `make s64-views`, `make s64-doc-tables` | equivalence of its placed netlist, the own checks and the views (with the abstract's pin order against release 1.0's) on its layout, and the integration notes' tables from them |
+| `make s64-test-faults`, `make s64-depth-check` | each release 3.0 fault in `tests/cases/s64` must fail the bench (about 11 minutes, outside CI); synthesis and the bench's simulator must build depth 8 and stop at 9 and 16 |
 | `make signoff-1.3` | release 1.3 as run r13 judged it: release 1.1's GDS, the ECO of release 1.2 on it, the metal-only ECO of release 1.3 on that, each start checked against its digest, then the sign-off command, own checks, views and test faults |
 | `make g160-src`, `make g160-bench`, `make g160-synth` | the grade's copy of release 1.3's RTL (with any patch in `grade160/`), its twelve testbench runs at 6.25 ns, and its synthesis at 6.25 ns |
 | `make g160-place`, `make g160-cts`, `make g160-gds`, `make g160-picture` | the grade's flow up to each stage, in `build/g160`, with `flow/settings_160.tcl` |
