@@ -99,7 +99,9 @@ harmless patch, and `make s64-depth-check` built depth 8 and stopped at 9 and
 review, case 39): a clean clone at 706bede passed `.ci/run`, 7 of 7 steps, in
 1,492 s with 4 threads, beside an 8-thread layout run rather than alone; that
 is inside the 25 minutes and over the 20 minutes aimed at, since the
-sign-off command's bench, coverage and mutants alone took 1,374 s of it.
+sign-off command's bench, coverage and mutants alone took 1,374 s of it. A
+clean clone at 429e6e3, with an empty home folder, passed again, 7 of 7 in
+1,621 s, beside the 16 threads of signing run r18.
 
 | | release 1.3 at 140 MHz | release 3.0 at 140 MHz (run r16, not signed off) |
 |---|---|---|
