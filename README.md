@@ -30,13 +30,18 @@ strobe tree stays by its own pins. Release 1.3's signed-off layout is
 ## Status
 
 Release 3.0, the derivative with six 64x64 SRAMs, is **not signed off**. Its
-RTL patch, bench runs, outline, floorplan and layout flow are in place, and
-its last whole run (r16, commit 0de2524) passed 25 checks of the sign-off
-command but failed `clocks` (clock slew at the typical corner), `electrical`
-(slew at five tie-fed SRAM pins) and `drc` (8 Metal1 spacing results), and
-the own clock check missed the clock targets. Commits acef943 and 9fb144b fix
-the first two causes and the views' stop; run r18 from 9fb144b had not ended
-when this README was written, so none of its figures are used here. Release
+RTL patch, bench runs, outline, floorplan and layout flow are in place. Run
+r18 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 9fb144b, empty
+`build/`, 8 threads) rebuilt release 1.1 equal to run r09's digest and ended
+`SIGNOFF FAIL hornblende_dmc_s64 (not signed off): 27 passed; failed: drc`
+(11 Metal1 spacing results at the mirrored SRAMs' edges). Its views' read-back
+passed and its abstract has release 1.0's 999 pin names, directions, layers,
+edges and order. The own clock check was still running at the stop: at the
+slow corner `clk_core` read 2.708 ns of insertion and 0.783 ns of skew, and
+lane 4's strobe skew 0.220 ns, each over its target. Setup +0.301 ns, hold
++0.057 ns, power 21.848 mW (clock 7.85, SRAMs 1.11), placed cells 37,592, IR
+drop 0.052%. The table below is from the earlier run r16. Release
+Release
 2.0 stays **signed off** (run r15, below), and release 1.3 stays the
 signed-off 140 MHz grade (run r13); `make signoff-2.0` and `make signoff-1.3`
 still build and judge them.
