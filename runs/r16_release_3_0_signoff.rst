@@ -183,3 +183,18 @@ Which attempt aimed at which miss
      - one fix each after r16, not yet judged by a whole run
    * - DRC M1.e
      - none
+
+Run r18
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 9fb144b: release
+1.1's rebuild equals run r09's digest; ``SIGNOFF FAIL hornblende_dmc_s64 (not
+signed off): 27 passed; failed: drc`` (11 M1.e results, for example at
+(501.20, 663.42) and (462.52, 894.00) um). ``electrical`` and ``clocks`` passed,
+setup +0.301 ns, hold +0.057 ns, power 21.848 mW, placed cells 37,592, IR drop
+0.052%. The views' read-back passed, and the abstract holds release 1.0's 999
+pin names, directions, uses, layers, edges and order. Scan shift, reset and
+latency passed. The own clock check was still running when the session
+stopped: at the slow corner ``clk_core`` read 2.708 ns of insertion and
+0.783 ns of skew, every strobe tree at most 0.979 ns but lane 4's skew
+0.220 ns. Its other figures were not recorded.
