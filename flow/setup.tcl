@@ -156,6 +156,26 @@ proc adopt_into_fences {} {
     puts "fences: $adopted added cells joined the fence of their loads"
 }
 
+# Boxes of the inclusive regions, each with its group, and the group that a cell at x y joins
+proc inclusive_region_boxes {} {
+    set boxes {}
+    foreach region [[ord::get_db_block] getRegions] {
+        if {[$region getRegionType] ne "INCLUSIVE"} continue
+        set group [lindex [$region getGroups] 0]
+        if {$group eq "" || $group eq "NULL"} continue
+        foreach box [$region getBoundaries] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group] }
+    }
+    return $boxes
+}
+
+proc join_region_at {inst x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1 group
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { $group addInst $inst; return 1 }
+    }
+    return 0
+}
+
 # Clock cells that stand inside a region join its group, since legalization keeps every other
 # cell out of a region's box. A release sets clock_cells_into_regions to use it: without it, the
 # 64x64 merge SRAM's clock buffers, placed by its clock pin, were legalized 183 um away into
@@ -163,13 +183,7 @@ proc adopt_into_fences {} {
 proc adopt_clock_cells_into_regions {} {
     global cts_buffers
     set block [ord::get_db_block]
-    set boxes {}
-    foreach region [$block getRegions] {
-        if {[$region getRegionType] ne "INCLUSIVE"} continue
-        set group [lindex [$region getGroups] 0]
-        if {$group eq "" || $group eq "NULL"} continue
-        foreach box [$region getBoundaries] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group] }
-    }
+    set boxes [inclusive_region_boxes]
     set adopted 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL"} continue
@@ -183,10 +197,7 @@ proc adopt_clock_cells_into_regions {} {
         set bbox [$inst getBBox]
         set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
         set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1 group
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { $group addInst $inst; incr adopted; break }
-        }
+        incr adopted [join_region_at $inst $x $y $boxes]
     }
     puts "regions: $adopted clock cells joined the region that they stand in"
 }
@@ -201,13 +212,7 @@ proc adopt_ties_into_regions {} {
     set block [ord::get_db_block]
     set step [expr {round(($sram_halo + 2.0) * [$block getDbUnitsPerMicron])}]
     set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
-    set boxes {}
-    foreach region [$block getRegions] {
-        if {[$region getRegionType] ne "INCLUSIVE"} continue
-        set group [lindex [$region getGroups] 0]
-        if {$group eq "" || $group eq "NULL"} continue
-        foreach box [$region getBoundaries] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group] }
-    }
+    set boxes [inclusive_region_boxes]
     set moved 0
     set adopted 0
     foreach inst [$block getInsts] {
@@ -220,10 +225,7 @@ proc adopt_ties_into_regions {} {
             incr moved
             break
         }
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1 group
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { $group addInst $inst; incr adopted; break }
-        }
+        incr adopted [join_region_at $inst $x $y $boxes]
     }
     puts "regions: $moved ties moved off the SRAM edges, $adopted joined the region that they stand in"
 }
