@@ -313,6 +313,26 @@ router's extraction. The records below the table give the cause and fix.
      - 8 (M1.e)
      - 37,993 (320 spares and 120 ties in 40 clusters)
      - 854,918 cells + 302,935 SRAMs
+   * - r17 (in record r16)
+     - acef943
+     - release 3.0 signing run, stopped during the tree step for the next fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r18 (in record r16)
+     - 9fb144b
+     - release 1.1 rebuilt, release 3.0 to GDS, sign-off: FAIL (drc); own clock check still running at the stop
+     - +0.301
+     - 0
+     - +0.057 (shift, fast)
+     - 0
+     - 11 (M1.e)
+     - 37,592 (320 spares and 120 ties in 40 clusters)
+     - not recorded
 
 Records
 -------
