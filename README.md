@@ -40,7 +40,10 @@ edges and order. The own clock check was still running at the stop: at the
 slow corner `clk_core` read 2.708 ns of insertion and 0.783 ns of skew, and
 lane 4's strobe skew 0.220 ns, each over its target. Setup +0.301 ns, hold
 +0.057 ns, power 21.848 mW (clock 7.85, SRAMs 1.11), placed cells 37,592, IR
-drop 0.052%. The table below is from the earlier run r16. Release
+drop 0.052%. The table below is from the earlier run r16. After r18,
+commit 8db573b only merges two copies of the region code in `flow/setup.tcl`;
+its placed DEF is byte-equal to r18's, and the flow was not rerun past
+placement. Release
 2.0 stays **signed off** (run r15, below), and release 1.3 stays the
 signed-off 140 MHz grade (run r13); `make signoff-2.0` and `make signoff-1.3`
 still build and judge them.
