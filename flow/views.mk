@@ -53,7 +53,9 @@ views:
 	@echo "views of $(FLOW_DIR) written to $(VIEWS_DIR)"
 
 # Read-back: the abstract against the routed layout, then the port timing of a top that holds the
-# block as its model against the flat timing of the routed layout, at each corner
+# block as its model against the flat timing of the routed layout, at each corner. The sessions run
+# without the grade's clock variables, as an integrator's tool would, and the slow top session
+# holds the delivered core period and uncertainty to the design's.
 VIEWS_CHECK_OUT ?= $(VIEWS_DIR)/check
 
 # Largest difference in ps between the model's port timing and flat timing. Interpolation in the
@@ -65,7 +67,7 @@ VIEWS_LIBERTY_slow ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_slow).lib
 VIEWS_LIBERTY_typical ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_typical).lib
 VIEWS_LIBERTY_fast ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_fast).lib
 
-views_session = echo "views check: $(1) at $(2)"; env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$(1) VIEWS_CORNER=$(2) VIEWS_RC=$(views_rc_$(2)) \
+views_session = echo "views check: $(1) at $(2)"; env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY VIEWS_DESIGN_JSON=$(DESIGN_JSON) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$(1) VIEWS_CORNER=$(2) VIEWS_RC=$(views_rc_$(2)) \
 	VIEWS_ABSTRACT=$(VIEWS_ABSTRACT) VIEWS_LIBERTY=$(VIEWS_LIBERTY_$(2)) VIEWS_FIGURES=$(VIEWS_CHECK_OUT)/$(1)_$(2).txt \
 	$(run_layout) scripts/check_views.tcl > $(VIEWS_CHECK_OUT)/$(1)_$(2).log 2>&1 \
 	|| { grep -h '^FAIL' $(VIEWS_CHECK_OUT)/$(1)_$(2).log || tail -5 $(VIEWS_CHECK_OUT)/$(1)_$(2).log; echo "FAIL views: the $(1) session at $(2) failed"; false; }
@@ -89,8 +91,8 @@ views-check:
 	if [ $$status -ne 0 ]; then echo "FAIL views: read-back of $(VIEWS_DIR)"; else echo "PASS views: read-back of $(VIEWS_DIR)"; fi; exit $$status
 
 # The check must fail on a slow Liberty with the clock-to-output arcs of one port 5% slower, on an
-# abstract with one pin moved by a pitch and an obstruction on TopMetal2, and on a max SPEF without
-# one net's parasitics
+# abstract with one pin moved by a pitch and an obstruction on TopMetal2, on a max SPEF without
+# one net's parasitics, and on constraints that take the core clock from the environment
 VIEWS_CASES := $(VIEWS_DIR)/cases
 views-selftest:
 	@echo "== views check on a Liberty with one arc scaled, and on a broken abstract"
@@ -109,7 +111,11 @@ views-selftest:
 	python3 tests/cases/drop_spef_net.py $(VIEWS_DIR)/spef/$(DESIGN_TOP).max.spef $(VIEWS_CASES)/no_parasitics/spef/$(DESIGN_TOP).max.spef 'scan_out[10]' && \
 	scripts/own/expect_failure.sh dropped-net $(VIEWS_CASES)/no_parasitics.log 'FAIL views: the max SPEF leaves 1 drivers without parasitics' \
 	  $(MAKE) --no-print-directory views-check VIEWS_CORNERS=slow VIEWS_DIR=$(VIEWS_CASES)/no_parasitics && caught=$$((caught + 1)); \
-	echo "views self-test: $$caught of 4 faults caught"; test $$caught -eq 4
+	rm -rf $(VIEWS_CASES)/environment_clock && mkdir -p $(VIEWS_CASES)/environment_clock && cp -r $(addprefix $(VIEWS_DIR)/,gds verilog lef lib spef sdc source.sha256) $(VIEWS_CASES)/environment_clock/ && \
+	python3 tests/cases/unresolve_sdc.py constraints/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/sdc/$(DESIGN_TOP)_func.sdc $(VIEWS_CASES)/environment_clock/sdc/$(DESIGN_TOP)_func.sdc && \
+	scripts/own/expect_failure.sh environment-clock $(VIEWS_CASES)/environment_clock.log 'FAIL views: the delivered constraints read the environment' \
+	  $(MAKE) --no-print-directory views-check VIEWS_CORNERS=slow VIEWS_DIR=$(VIEWS_CASES)/environment_clock && caught=$$((caught + 1)); \
+	echo "views self-test: $$caught of 5 faults caught"; test $$caught -eq 5
 
 # Abstract against release 1.0, whose outline, pins and supply pins the block keeps. The release
 # abstract is built once from its own commit in its own build folder.

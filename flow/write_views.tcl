@@ -122,10 +122,26 @@ proc inline_sdc {path} {
     return $text
 }
 
+# Write the values of settings that the flow reads from the environment (the speed grade's core
+# period and setup uncertainty), so that the delivered constraints hold them without it
+proc resolve_environment {lines} {
+    set resolved {}
+    foreach line $lines {
+        if {[regexp {^set (\w+) \[(expr \{.*::env\(.*\})\]$} $line -> name expression]} {
+            set line "set $name [uplevel #0 $expression]"
+        }
+        if {[string match "*::env(*" $line] && ![string match "#*" [string trim $line]]} {
+            error "the delivered constraints would read the environment: $line"
+        }
+        lappend resolved $line
+    }
+    return $resolved
+}
+
 set start [clock milliseconds]
 foreach mode {func shift} {
-    set lines [inline_sdc constraints/${top}_$mode.sdc]
-    set lines [linsert $lines 1 "# Copied from constraints/${top}_$mode.sdc by flow/write_views.tcl, with its sourced files written in place"]
+    set lines [resolve_environment [inline_sdc constraints/${top}_$mode.sdc]]
+    set lines [linsert $lines 1 "# Copied from constraints/${top}_$mode.sdc by flow/write_views.tcl, with its sourced files written in place and the grade's clock values resolved"]
     set target [open $views_dir/sdc/${top}_$mode.sdc w]
     puts $target [join $lines "\n"]
     close $target

@@ -261,6 +261,44 @@ proc read_block_constraints {} {
     }
 }
 
+# Check that the delivered constraints hold the design's core period and a setup uncertainty of 3%
+# of it without help from the environment, which this session does not pass on
+proc check_core_clock {} {
+    global views_dir top
+    package require json
+    set source [open $::env(VIEWS_DESIGN_JSON)]
+    set design [json::json2dict [read $source]]
+    close $source
+    set expected {}
+    foreach clock [dict get $design clocks] {
+        if {[dict get $clock port] eq "clk_core"} { set expected [dict get $clock period_ns] }
+    }
+    if {$expected eq ""} { fail "$::env(VIEWS_DESIGN_JSON) names no clk_core period"; return }
+    foreach name {CORE_PERIOD CORE_SETUP_UNCERTAINTY} {
+        if {[info exists ::env($name)]} { fail "the read-back runs with $name in its environment" }
+    }
+    set source [open $views_dir/sdc/${top}_func.sdc]
+    set text [read $source]
+    close $source
+    if {[regexp -line {^[^#]*::env\(} $text line]} { fail "the delivered constraints read the environment: $line" }
+    set period [get_property [get_clocks clk_core] period]
+    if {abs($period - $expected) > 0.0005} { fail "the delivered constraints give clk_core a period of $period ns, the design $expected ns" }
+    if {![regexp -line {^set_clock_uncertainty -setup (\S+) \[get_clocks clk_core\]$} $text -> uncertainty]} {
+        fail "the delivered constraints set no setup uncertainty on clk_core that this check can read"
+        return
+    }
+    if {[regexp {^\$(\w+)$} $uncertainty -> variable]} {
+        if {![regexp -line "^set $variable (\\S+)\$" $text -> uncertainty]} {
+            fail "the delivered constraints set \$$variable by an expression this check cannot read"
+            return
+        }
+    }
+    if {![string is double -strict $uncertainty] || abs($uncertainty - 0.03 * $expected) > 0.001} {
+        fail "the delivered constraints give clk_core a setup uncertainty of $uncertainty ns, 3% of $expected ns is [format %.4f [expr {0.03 * $expected}]]"
+    }
+    puts "delivered clock: clk_core period $period ns, setup uncertainty $uncertainty ns"
+}
+
 # Check that the physical netlist holds every instance of the layout, each supply pin on its rail
 proc check_physical_netlist {} {
     global views_dir
@@ -349,6 +387,7 @@ switch $check {
         set area [get_property [get_lib_cells */$top] area]
         if {abs($area - $outline_area) > 1.0} { fail "the Liberty's area of $top is $area um2, its outline $outline_area um2" }
         read_block_constraints
+        if {$corner eq "slow"} { check_core_clock }
         report_slack "top, $corner"
     }
     default { error "unknown check $check" }
