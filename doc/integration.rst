@@ -55,8 +55,11 @@ Clocks
 
 Two speed grades share the block's outline, pins, pin order, supply straps,
 modes and every budget but the core clock's (specification, 160 MHz grade).
-Take release 1.3 where your core tree runs at 140 MHz or slower, and release
-2.0 where it runs at up to 160 MHz. Release 2.0 asks of the SoC only the
+Take release 1.3 where your core tree runs at 133 to 140 MHz (7.5 to
+7.142 ns), and release 2.0 where it runs at up to 160 MHz. Neither release
+may run its core slower than 7.5 ns, because a read-modify-write's write-back
+can then miss its slot, which is skipped, and the byte-masked write is lost
+(specification, Write-back slot). Release 2.0 asks of the SoC only the
 faster ``clk_core`` and its 0.1875 ns of setup uncertainty: ``clk_mem``,
 ``pclk``, the strobes, the DRAM I/O group, the client and APB budgets in ns,
 the scan shift clocks and the supply feed stay as they are, and its LEF
@@ -71,7 +74,7 @@ abstract equals release 1.0's, so it drops into the same slot.
      - scan shift mode
    * - ``clk_core``
      - SoC clock tree, the tester in shift
-     - 7.142 ns (140 MHz) for release 1.3, 6.25 ns (160 MHz) for release 2.0, duty 50%
+     - 7.142 ns (140 MHz) for release 1.3, 6.25 ns (160 MHz) for release 2.0, at most 7.5 ns (133 MHz) for either, duty 50%
      - 40 ns (25 MHz), duty 50%
    * - ``clk_mem``
      - own oscillator through a pad, the tester in shift

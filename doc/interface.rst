@@ -23,7 +23,7 @@ Buses are little-endian (``[msb:0]``).
      - description
    * - ``clk_core``
      - in
-     - core clock, 140 MHz (7.142 ns), from the SoC tree
+     - core clock, 140 MHz (7.142 ns), period at most 7.5 ns (133 MHz), from the SoC tree
    * - ``core_rst_n``
      - in
      - core reset, active low, asynchronous assertion
@@ -151,20 +151,39 @@ Buses are little-endian (``[msb:0]``).
 Client ports
 ------------
 
-A client sends a request on the request channel. A read is complete when it
-is accepted. A write request is followed by exactly eight beats on the write
-data channel, beat 0 first. ``clientC_wr_ready`` is 1 only while an accepted
-write still expects beats, starting in the cycle after the request is
-accepted, and ``clientC_req_ready`` stays 0 until the eighth beat is accepted.
-Beat b carries bytes 8b to 8b+7 of the burst.
+A client sends a request on the request channel. A request may change or be
+withdrawn while ``clientC_req_ready`` is 0, and only the request of the
+handshake cycle is taken. A read is complete when it is accepted. A write
+request is followed by exactly eight beats on the write data channel, beat 0
+first, and a beat is taken only in a cycle with ``clientC_wr_valid`` and
+``clientC_wr_ready`` both 1. Beat b carries bytes 8b to 8b+7 of the burst.
+
+``clientC_wr_ready`` is 0 in the cycle that accepts a write request and 1 from
+the next cycle until the eighth beat is accepted, except while the client's
+two-beat write buffer waits for its SRAM port, which a fetch or a copy of an
+earlier write of the same client holds. Such a pause lasts at most 10
+``clk_core`` cycles, because a fetch holds the port for 8 cycles and a copy
+reads one word before and one after it. ``clientC_req_ready`` stays 0 until
+the eighth beat is accepted.
 
 ``clientC_req_ready`` is 0 while the client is disabled (``CLIENT_ENABLE``),
 while the request queue holds ``QUEUE_DEPTH`` requests, while a write's beats
 are outstanding, and while the controller is not ready: either clock domain in
 reset, the link between them not yet up, or the device initialization not
-finished (``STATUS.mem_ready`` = 0). ``QUEUE_DEPTH`` is a parameter of the top
-level, 4 to 16 accepted, and is set to 4: synthesis gave 31,260 cells at 4
-and 38,711 at 8, so the smallest depth comes nearest the planned size.
+finished (``STATUS.mem_ready`` = 0). It is 1 in every other cycle.
+``QUEUE_DEPTH`` is a parameter of the top level, 4 to 16 accepted, and is set
+to 4: synthesis gave 31,260 cells at 4 and 38,711 at 8, so the smallest depth
+comes nearest the planned size.
+
+A request leaves the queue and frees its entry, oldest first, as follows:
+
+* a read when its slot is planned, two slots ahead
+* a full or beat-masked write when its data has been read for its slot
+* a byte-masked write when it has been copied for its read-modify-write
+
+A ``CLIENT_ENABLE`` write reaches ``clientC_req_ready`` at the third or fourth
+``clk_core`` edge after the ``pclk`` edge that ends its access phase. A request
+in the cycles before is still taken or refused as the old bit says.
 
 The write kind follows from the 64 strobes of the burst:
 
@@ -224,7 +243,7 @@ bit error is corrected and the beat is delivered with ``rsp_error`` = 0.
 
 * holds an uncorrectable codeword (its data is the received data bits, not corrected)
 * belongs to a read whose strobe framing failed on any lane, in which case all eight beats carry it
-* belongs to a read whose slot was not executed (a skipped slot), or a read that was accepted before a memory reset
+* belongs to a read whose slot was not executed (a skipped slot), or comes from a read cut by a memory reset (see Resets)
 
 A read-modify-write whose old beat was uncorrectable, or whose old read had a
 framing fault, writes its fully strobed beats from the new data and leaves
@@ -239,7 +258,8 @@ Addresses are byte offsets on ``apb_paddr``. Reserved bits read 0 and are
 ignored on write. A write to a read-only register, an unmapped address, or a
 transfer refused as noted below completes with ``apb_pslverr`` = 1 and
 changes nothing, except that a write refused by ``LOCK`` sets
-``STATUS.lock_refused``. An unmapped read returns 0.
+``STATUS.lock_refused``. An unmapped read, and a read of ``COMMIT`` or
+``FAULT_CLEAR``, returns 0 without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +340,10 @@ of ``STATUS`` reads 0.
      - the commit waits for a client that the new table gives no slot to finish its work
    * - 2
      - ``commit_refused``
-     - the last commit was refused and the old table stays active
+     - the last commit was refused and the old table stays active. A ``COMMIT`` write that is taken clears this bit and ``commit_done`` until its result is known, so read both once ``commit_busy`` is 0
    * - 3
      - ``commit_done``
-     - the last commit was applied
+     - the last commit was applied. It can rise 80 to 120 ns before ``commit_busy`` falls
    * - 4
      - ``mem_ready``
      - device initialization finished and the memory side is out of reset
@@ -332,7 +352,7 @@ of ``STATUS`` reads 0.
      - the core side and the memory side are both up
    * - 8
      - ``fault_skip``
-     - sticky: a client or scrub slot was not executed as planned
+     - sticky: a client or scrub slot was not executed as planned. The slot that a core reset makes idle is not a skip
    * - 9
      - ``fault_framing``
      - sticky: a read had a strobe framing fault
@@ -348,6 +368,12 @@ of ``STATUS`` reads 0.
 
 Reads of ``TABLEr`` and ``CONFIG`` return the master copy, not the active
 table.
+
+The sticky bits 8 to 11 of ``STATUS`` are held on the core and memory sides.
+Each reads 1 in a ``STATUS`` read that starts 3 ``pclk`` cycles (60 ns) or
+more after it is set, and 0 in a ``STATUS`` read that starts 6 ``pclk``
+cycles (120 ns) or more after a ``FAULT_CLEAR`` transfer has completed,
+unless its event has come again.
 
 Slot table and commits
 ----------------------
@@ -367,9 +393,14 @@ client enabled in ``CLIENT_ENABLE`` owns at least one slot, and ``rd_open`` is
 less than ``rd_close``, which is at most 43. A valid commit
 that gives no slot to a client that still has queued requests or a pending
 read-modify-write is deferred (``commit_deferred``) until that work is done.
-To remove a client, clear its ``CLIENT_ENABLE`` bit first, then commit the
-new table. An accepted commit takes effect at a frame start. Every slot is
-executed as it was announced, so no slot is planned from one table and
+It then applies at the first frame start that comes at least two slots and
+40 ns after the client's last request has left its queue and its last
+write-back has been planned, so at most one frame, two slots and 40 ns later
+(5.48 us with 32 slots). To remove a client, clear its ``CLIENT_ENABLE`` bit
+first, then commit the new table. A commit still pending at a memory reset
+(``commit_busy`` 1) stays pending and applies at the first frame after the
+initialization. An accepted commit takes effect at a frame start. Every slot
+is executed as it was announced, so no slot is planned from one table and
 executed from the other. The read window settings ``rd_open`` and
 ``rd_close`` take effect with the same commit.
 
@@ -389,9 +420,10 @@ leave the addressed register unchanged, exactly as while
 that set it, so a ``COMMIT`` written right after ``LOCK`` is refused.
 
 ``CLIENT_ENABLE`` and ``FAULT_CLEAR`` stay writable under the lock. Clearing a
-client's ``CLIENT_ENABLE`` bit leaves its slots idle and moves no other
-client's bound, so you can still isolate a failing client. A commit already
-in progress when you set the lock completes and sets ``commit_done``.
+client's ``CLIENT_ENABLE`` bit stops its new requests. Its queued work still
+runs in its slots, which stay idle once the queue is empty, and no other
+client's bound moves, so you can still isolate a failing client. A commit
+already in progress when you set the lock completes and sets ``commit_done``.
 
 Writing 0 to ``LOCK`` completes without ``apb_pslverr`` and changes nothing, so
 only a reset clears the lock. ``presetn`` clears it, and a core reset leaves
@@ -414,8 +446,8 @@ refused transfer has completed returns 1.
 The bit stays 1 until you write 1 to ``FAULT_CLEAR`` or ``presetn`` is
 asserted. A ``STATUS`` read that starts after the ``FAULT_CLEAR`` transfer has
 completed returns 0, unless a later write was refused by the lock. The other
-sticky bits clear later, when the core and memory sides have taken the clear,
-as in earlier releases. A core reset and a memory reset leave
+sticky bits clear later, when the core and memory sides have taken the clear
+(see Registers). A core reset and a memory reset leave
 ``lock_refused``. A memory reset clears ``LOCK`` but not the record, which
 stays until software has read and cleared it.
 
@@ -434,13 +466,13 @@ clocks running.
      - effect of that reset alone
    * - ``core_rst_n``
      - 8 ``clk_core`` cycles
-     - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response. ``LOCK`` and ``STATUS.lock_refused`` are kept.
+     - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response. It clears ``STATUS.error_uncorrectable``, ``error_corrected`` and ``fault_framing``. ``LOCK`` and ``STATUS.lock_refused`` are kept.
    * - ``mem_rst_n``
      - 8 ``clk_mem`` cycles
-     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side is answered in full: the beats not yet delivered when the reset is asserted carry ``rsp_error``. Queued writes are dropped. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends. ``STATUS.lock_refused`` is kept.
+     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side is answered in full within 200 ``clk_core`` cycles (1.43 us) of the assertion. The beats of a read that had passed the read crossing when the reset is asserted are still delivered with their data and ``rsp_error`` 0, up to two beats within 3 ``clk_core`` cycles of the assertion, and every later beat carries ``rsp_error``. Queued writes are dropped. A write whose beats are outstanding is dropped too, since ``wr_ready`` falls and its remaining beats are not taken. It clears ``STATUS.fault_skip`` and ``fault_framing``. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends. ``STATUS.lock_refused`` is kept.
    * - ``presetn``
      - 8 ``pclk`` cycles
-     - restores the registers to their reset values, and clears ``LOCK`` and ``STATUS.lock_refused``. The active table and read window settings are kept and traffic continues. A commit in progress is abandoned unless it was already applied.
+     - restores the registers to their reset values, and clears ``LOCK`` and ``STATUS.lock_refused``. ``fault_skip``, ``fault_framing``, ``error_uncorrectable`` and ``error_corrected`` are kept. The active table and read window settings are kept and traffic continues. A transfer in the first two ``pclk`` cycles after the release completes with ``apb_pslverr`` = 1 and changes nothing. A commit in progress is abandoned unless it was already applied. A commit counts as applied once the announcements use the new table, two slots before its frame start, and ``presetn`` then leaves the new table active.
 
 No port accepts a transfer while the logic behind it, on either clock, is in
 reset, before the link between the domains is up, or before device
@@ -462,12 +494,16 @@ the setup or hold time of a ``clk_mem`` edge can take one edge more. The block
 then drives NOPs with ``dram_cke`` = 1 until the initialization commands.
 
 The initialization ends with the second mode-register command (``dram_ba`` =
-2). The first frame after it starts with slot 0 of the active table, and slot
-i of that frame drives its first command (ACT, or REF for a refresh slot)
+2). Counted from the ``clk_mem`` edge that drives that command,
+``STATUS.mem_ready`` reads 1 in a ``STATUS`` read that starts 220 ns or more
+later. The link is up and every ``req_ready`` can rise within 210 ns, and
+``STATUS.link_up`` reads 1 in a read that starts 260 ns or more later.
+
+The first frame after that command starts with slot 0 of the active table,
+and slot i of that frame drives its first command (ACT, or REF for a refresh slot)
 48 + 16 i ``clk_mem`` cycles after the ``clk_mem`` edge that drives that
 mode-register command. Slot 0 of the first frame runs only if it is a refresh
 slot, because a client or scrub slot runs only after the link has been up for
-a whole slot. A commit that is pending when the initialization ends, such as
-one written during the initialization, applies at that first frame start. The
-first frame then runs the committed table from its slot 0, with its read
-window.
+a whole slot. A commit written during the initialization also applies at that
+first frame start, and the first frame then runs the committed table from its
+slot 0, with its read window.

@@ -22,9 +22,9 @@ as the source of every number that verification needs.
 Overview
 --------
 
-A client request enters the client's queue (``QUEUE_DEPTH`` entries, 8 by
-default, 4 to 16 accepted) and its eight write beats go to that client's
-SRAM. The planner fills each slot that the memory side announces two slots
+A client request enters the client's queue (``QUEUE_DEPTH`` entries, 4 to
+16 accepted, set to 4 at the top level) and its eight write beats go to that
+client's SRAM. The planner fills each slot that the memory side announces two slots
 ahead. For a write it has the words fetched, encoded into (72,64) SEC-DED
 codewords and pushed into the write-data FIFO before the slot starts. The
 command generator issues ACT and a read or write with auto-precharge in every
@@ -49,7 +49,7 @@ Clocks and modes
      - use
    * - ``clk_core``
      - port, SoC clock tree
-     - 7.142 ns (140 MHz); 6.25 ns (160 MHz) in release 2.0
+     - 7.142 ns (140 MHz); 6.25 ns (160 MHz) in release 2.0; at most 7.5 ns (Write-back slot)
      - clients, planner, scrubber, RMW, ECC, SRAMs, read alignment
    * - ``clk_mem``
      - port, own oscillator through a pad
@@ -631,6 +631,55 @@ from correction, because the merge SRAM reads are registered for timing. The
 ``rmw`` run uses a client that owns k, k + 2 and k + 3, so a write-back
 planned too early would show as a skipped slot.
 
+The margin is smallest when every client has byte-masked writes queued. With
+the reset table the four old reads then run in slots k to k + 3 and the
+write-backs in k + 5 to k + 8, and the write-back of k + 7 meets three delays:
+
+* The RMW unit copies one client's partial write at a time, one word at most
+  every third core cycle, so each copy takes at least 27 core cycles and the
+  four together outlast the four slots. An old read waits in the read return path
+  until its copy is done, and the scrub read of k + 4 waits behind it.
+* The write-data FIFO holds two bursts, so the fetch for k + 7 can start only
+  after k + 5 has sent its entries (m = 10 of k + 5, 170 ns before the
+  deadline) and the core side has seen the read pointer 2 to 3 cycles later.
+  The fetch, encode and push then take 14 core cycles.
+* The merge writes of the delayed old reads take the old-burst SRAM ahead of
+  that fetch, two cycles for each pair.
+
+Only the FIFO's step is fixed in ns, so the margin falls far faster than the
+core period grows. The first part of the ``rmw`` run makes this pattern. Its
+least margin of a write-back's last push against the deadline (50 ns before
+the slot starts), over its default seed and seeds 2 to 6, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core period
+     - least margin
+     - result
+   * - 6.25 ns
+     - 60.3 ns
+     - pass
+   * - 7.142 ns
+     - 31.7 ns
+     - pass
+   * - 7.4 ns
+     - 10.2 ns
+     - pass
+   * - 7.5 ns
+     - 2.6 ns
+     - pass
+   * - 7.6 ns
+     - -4.7 ns
+     - pass, because the deadline allows one ``clk_mem`` cycle for a metastable synchronizer stage
+   * - 7.7 ns
+     - 
+     - the slot of k + 7 is skipped and the byte-masked write is lost
+
+The write-back therefore keeps a margin with a core period of up to 7.5 ns
+(133 MHz), which is the slowest core clock of either grade (integration
+notes, Clocks).
+
 Uncorrectable old data
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -646,9 +695,14 @@ read.
 Scrubbing
 ---------
 
-The scrubber reads one burst in each scrub slot and reserves its address
-from the planning of that read. The corrected burst goes to the scrubber's
-region of the old-burst SRAM with its corrected and uncorrectable beat masks.
+The scrubber keeps one read in flight and reserves its address from the
+planning of that read. It reads the next burst in the first scrub slot
+announced after the last read's result is known, at least four slots after
+that read, and the scrub slots before it are idle. With 7 of 8 slots for
+scrub, for example, it reads two bursts a frame. The walk starts at burst 0
+after a core reset and steps by one burst, wrapping at 2^22. A memory reset
+does not restart it. The corrected burst goes to the scrubber's region of the
+old-burst SRAM with its corrected and uncorrectable beat masks.
 
 * With nothing corrected, the walk moves on to the next burst in the same slot.
 * With corrected beats, the write-back is planned in the first scrub slot announced after the result is known, with DM on every beat that was not corrected. That is slot s + 4 at the earliest, because the announcement of s + 3 (at 160 ns) comes before the last pair leaves correction.
@@ -656,11 +710,13 @@ region of the old-burst SRAM with its corrected and uncorrectable beat masks.
 * A scrub read skips a burst with a pending RMW write-back, because that write-back re-encodes the burst.
 * Uncorrectable beats, and every beat of a read with a framing fault, are never written back.
 
-A walk of all 2^22 bursts takes 2^22 x F x 160 ns divided by the number of
-scrub slots in the frame: 21.5 s with one scrub slot in 32 slots, and 5.4 s
-with one in 8. Note that the walk has no progress bound while a client writes
-the same burst between every read of it and its result, because each such
-write makes the result stale.
+A walk of all 2^22 bursts takes 2^22 x 160 ns times the mean spacing of scrub
+reads in slots. That spacing is F divided by the number of scrub slots only
+when the scrub slots are at least four apart, and it is never less than four.
+With nothing to write back the walk takes 21.5 s with one scrub slot in 32
+slots, 5.4 s with one in 8, and 2.7 s at best. Note that the walk has no
+progress bound while a client writes the same burst between every read of it
+and its result, because each such write makes the result stale.
 
 Table commits
 -------------
@@ -791,11 +847,16 @@ the FIFO storage while it is in reset.
 
 A memory reset returns the devices to the initialization sequence, so the
 contents are lost. The core halves of the crossings are reset with it. Every
-read that the core side accepted is answered with eight ``rsp_error`` beats,
-and queued writes are dropped. The active table and the read window settings
-are reset to their reset values, so software must commit the calibrated
-settings again after a memory reset. ``LOCK`` clears with ``mem_ready``, so that
-this commit is taken. ``STATUS.lock_refused`` is kept, as it is by a core
+read that the core side accepted is answered in full, with ``rsp_error`` on
+every beat that had not passed the read crossing (interface, Resets), and
+queued writes are dropped. The read return path fills each of its tags (at
+most eight queued and one at its head) with error pairs, one pair every
+second cycle, and the planner drains the queued reads into it. With at most
+25 reads outstanding at ``QUEUE_DEPTH`` = 4, the last beat is answered within
+25 x 8 = 200 core cycles (1.43 us) of the assertion. The active table and the
+read window settings are reset to their reset values, so software must commit
+the calibrated settings again after a memory reset. ``LOCK`` clears with
+``mem_ready``, so that this commit is taken. ``STATUS.lock_refused`` is kept, as it is by a core
 reset.
 
 An APB reset restores the registers and clears ``LOCK`` and
