@@ -168,6 +168,22 @@ foreach {name orient space} [list u_sram_merge R0 $gap u_sram_old MX $channel_a 
 # Remove the rows under each SRAM and its halo
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Keep Metal1 routing off a strip along each SRAM's top and bottom edges. The macro's abstract
+# blocks Metal1 as one rectangle, whose wide-line spacing the router does not apply, while its
+# layout has wide Metal1 up to the edge: in run r18 a Metal1 wire 0.2 um above a mirrored SRAM
+# broke M1.e (0.22 um beside a line wider than 0.3 um). The signal pins are on Metal2 and above.
+if {[info exists sram_edge_metal1_keepout]} {
+    set metal1 [[ord::get_db_tech] findLayer Metal1]
+    foreach name [array names sram] {
+        set box [$sram($name) getBBox]
+        foreach {y0 y1} [list [expr {[$box yMin] - [dbu $sram_edge_metal1_keepout]}] [$box yMin] \
+                [$box yMax] [expr {[$box yMax] + [dbu $sram_edge_metal1_keepout]}]] {
+            odb::dbObstruction_create $block $metal1 [$box xMin] $y0 [$box xMax] $y1
+        }
+    }
+    puts [format "Metal1 kept %.2f um off the top and bottom edges of %d SRAMs" $sram_edge_metal1_keepout [array size sram]]
+}
+
 # Keep global placement out of the channels, which carry the SRAMs' signals and the wires between
 # the corridors. On the first placement of this column the write-data FIFO and the RMW spread into
 # channel A, and 982 nets had to cross its edges against 652 tracks at global route. Legalization

@@ -44,6 +44,9 @@ set spare_cells_before_route 1
 # VDD strap lands on them in both orientations.
 set sram_metal5_offset 8.0
 
+# Metal1 routing kept this far (um) off each SRAM's top and bottom edges (flow/floorplan_s64.tcl)
+set sram_edge_metal1_keepout 0.5
+
 # Logic fed by these units' registers leaves the command generator's region. With the region
 # alone, the write-data FIFO's read multiplexer, which drives only the command generator's beat
 # registers, stood in the region and the FIFO's 1,216 entry bits beside it: global route on the
