@@ -55,11 +55,11 @@ Clocks
 
 Two speed grades share the block's outline, pins, pin order, supply straps,
 modes and every budget but the core clock's (specification, 160 MHz grade).
-Take release 1.3 where your core tree runs at 133 to 140 MHz (7.5 to
-7.142 ns), and release 2.0 where it runs at up to 160 MHz. Neither release
+Take release 1.4 where your core tree runs at 133 to 140 MHz (7.5 to
+7.142 ns), and release 2.1 where it runs at up to 160 MHz. Neither release
 may run its core slower than 7.5 ns, because a read-modify-write's write-back
 can then miss its slot, which is skipped, and the byte-masked write is lost
-(specification, Write-back slot). Release 2.0 asks of the SoC only the
+(specification, Write-back slot). The 160 MHz grade asks of the SoC only the
 faster ``clk_core`` and its 0.1875 ns of setup uncertainty: ``clk_mem``,
 ``pclk``, the strobes, the DRAM I/O group, the client and APB budgets in ns,
 the scan shift clocks and the supply feed stay as they are, and its LEF
@@ -74,7 +74,7 @@ abstract equals release 1.0's, so it drops into the same slot.
      - scan shift mode
    * - ``clk_core``
      - SoC clock tree, the tester in shift
-     - 7.142 ns (140 MHz) for release 1.3, 6.25 ns (160 MHz) for release 2.0, at most 7.5 ns (133 MHz) for either, duty 50%
+     - 7.142 ns (140 MHz) for release 1.4, 6.25 ns (160 MHz) for release 2.1, at most 7.5 ns (133 MHz) for either, duty 50%
      - 40 ns (25 MHz), duty 50%
    * - ``clk_mem``
      - own oscillator through a pad, the tester in shift
@@ -181,6 +181,13 @@ counted from the block's mean clock arrival, which leaves your strobe gate the
 other half of each step. ck never samples ``dram_rd_en``, so time your gate
 against ``clk_mem``.
 
+Each read lane keeps its own copy of the window and marks every strobe pulse
+that the window framed whole. A pulse that the window cuts at its opening or
+at its close, which your gate passes as a shortened pulse, fails the framing
+check of client, read-modify-write and scrub reads alike. The first rising
+strobe edge must therefore come at least 5 ns after ``dram_rd_en`` rises,
+and the last falling edge before it falls.
+
 The phase of the returned strobes is not known to the block, so the window
 must be calibrated on every board.
 
@@ -209,9 +216,9 @@ Use only reads and full or beat-masked writes while you sweep. A byte-masked
 write whose old read fails the framing check leaves its partially strobed
 beats unwritten. Scrub reads under a failing setting write nothing back.
 
-Expect 3 or 4 passing open settings and 1 or 2 passing close settings. When
-two close settings pass, either is valid, but its margin against later drift
-of the strobe phase can be small. A drift beyond it shows as ``rsp_error`` and
+Expect 2 or 3 passing open settings, from 13 to 18, and 1 or 2 passing close
+settings, from 31 to 35. When two close settings pass, either is valid, but
+its margin against later drift of the strobe phase can be small. A drift beyond it shows as ``rsp_error`` and
 ``fault_framing``, never as wrong data with good ECC. Repeat the calibration
 when ``fault_framing`` is set in service.
 

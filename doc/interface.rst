@@ -12,7 +12,7 @@ Ports
 -----
 
 Every output is driven from a register, or from registers through one gate
-(``req_ready`` and ``wr_ready`` fall with the link status in the same cycle).
+(``req_ready`` and ``wr_ready``, which a core or memory reset closes at once).
 Buses are little-endian (``[msb:0]``).
 
 .. list-table:: Clocks, resets and test
@@ -167,15 +167,18 @@ reads one word before and one after it. ``clientC_req_ready`` stays 0 until
 the eighth beat is accepted.
 
 ``clientC_req_ready`` is 0 while the client is disabled (``CLIENT_ENABLE``),
+while the active table or a commit waiting to apply gives the client no slot,
 while the request queue holds ``QUEUE_DEPTH`` requests, while a write's beats
-are outstanding, and while the controller is not ready: either clock domain in
-reset, the link between them not yet up, or the device initialization not
+are outstanding, and while the controller is not ready: either clock domain
+in reset, the link between them not yet up, or the device initialization not
 finished (``STATUS.mem_ready`` = 0). It is 1 in every other cycle.
 ``QUEUE_DEPTH`` is a parameter of the top level, 4 to 16 accepted, and is set
 to 4: synthesis gave 31,260 cells at 4 and 38,711 at 8, so the smallest depth
 comes nearest the planned size.
 
-A request leaves the queue and frees its entry, oldest first, as follows:
+An accepted request is held in the client's intake for one cycle and then
+enters the queue. It leaves the queue and frees its entry, oldest first, as
+follows:
 
 * a read when its slot is planned, two slots ahead
 * a full or beat-masked write when its data has been read for its slot
@@ -184,6 +187,16 @@ A request leaves the queue and frees its entry, oldest first, as follows:
 A ``CLIENT_ENABLE`` write reaches ``clientC_req_ready`` at the third or fourth
 ``clk_core`` edge after the ``pclk`` edge that ends its access phase. A request
 in the cycles before is still taken or refused as the old bit says.
+
+A client that the active table gives no slot keeps ``clientC_req_ready`` at 0
+whatever its ``CLIENT_ENABLE`` bit holds, for example after ``presetn`` has set
+the bit again, so every request that it does accept keeps its latency bound.
+Its queued work still runs, and ``clientC_wr_ready`` still takes the beats of
+a write already accepted. A commit whose table gives the client no slot stops
+it from the memory side's copy of that commit, so that its queue can drain
+for the commit. The client accepts requests again within 40 ns after a
+table that gives it a slot becomes active, which happens with the
+announcement of the new frame's slot 0, two slots before the frame start.
 
 The write kind follows from the 64 strobes of the burst:
 
@@ -242,7 +255,7 @@ bit error is corrected and the beat is delivered with ``rsp_error`` = 0.
 ``rsp_error`` is 1 on a beat that:
 
 * holds an uncorrectable codeword (its data is the received data bits, not corrected)
-* belongs to a read whose strobe framing failed on any lane, in which case all eight beats carry it
+* belongs to a read whose strobe framing failed on any lane (a lane short or long, or a strobe pulse cut by an edge of the read window), in which case all eight beats carry it
 * belongs to a read whose slot was not executed (a skipped slot), or comes from a read cut by a memory reset (see Resets)
 
 A read-modify-write whose old beat was uncorrectable, or whose old read had a
@@ -469,7 +482,7 @@ clocks running.
      - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response. It clears ``STATUS.error_uncorrectable``, ``error_corrected`` and ``fault_framing``. ``LOCK`` and ``STATUS.lock_refused`` are kept.
    * - ``mem_rst_n``
      - 8 ``clk_mem`` cycles
-     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. Every read accepted by the core side is answered in full within 200 ``clk_core`` cycles (1.43 us) of the assertion. The beats of a read that had passed the read crossing when the reset is asserted are still delivered with their data and ``rsp_error`` 0, up to two beats within 3 ``clk_core`` cycles of the assertion, and every later beat carries ``rsp_error``. Queued writes are dropped. A write whose beats are outstanding is dropped too, since ``wr_ready`` falls and its remaining beats are not taken. It clears ``STATUS.fault_skip`` and ``fault_framing``. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends. ``STATUS.lock_refused`` is kept.
+     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. The client ports close at once, and the rest of the core side takes the reset through a synchronizer at the third or fourth ``clk_core`` edge after the assertion. Beats that leave the read crossing before then are delivered with their data and ``rsp_error`` 0, at most 7 beats in all, within 7 ``clk_core`` cycles of the assertion. Every later beat of a read carries ``rsp_error``, and every read accepted by the core side is answered in full within 207 ``clk_core`` cycles (1.48 us) of the assertion. The client queues are emptied and queued writes are dropped. A write whose beats are outstanding is dropped too and gets no response, since ``wr_ready`` falls and its remaining beats are not taken. Every ``req_ready`` rises again once the link is up after the initialization. It clears ``STATUS.fault_skip`` and ``fault_framing``. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends. ``STATUS.lock_refused`` is kept.
    * - ``presetn``
      - 8 ``pclk`` cycles
      - restores the registers to their reset values, and clears ``LOCK`` and ``STATUS.lock_refused``. ``fault_skip``, ``fault_framing``, ``error_uncorrectable`` and ``error_corrected`` are kept. The active table and read window settings are kept and traffic continues. A transfer in the first two ``pclk`` cycles after the release completes with ``apb_pslverr`` = 1 and changes nothing. A commit in progress is abandoned unless it was already applied. A commit counts as applied once the announcements use the new table, two slots before its frame start, and ``presetn`` then leaves the new table active.

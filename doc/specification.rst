@@ -257,7 +257,7 @@ Units and data flow
      - command FIFO (4 x 30 bits) and write-data FIFO (8 x 152 bits)
    * - ``dmc_rd_lane`` (9)
      - ``dqs_rd`` of the lane
-     - captures DQ on both strobe edges into a 4-entry lane FIFO
+     - captures DQ on both strobe edges into a 4-entry lane FIFO, and marks each entry whose strobe edges the read window framed
    * - ``dmc_rd_align``
      - core
      - synchronizes the lane pointers, checks the framing of each read, drives the read crossing's exit register
@@ -272,7 +272,7 @@ Units and data flow
      - registers, master table, commit and fault-clear handshakes
    * - ``dmc_link``
      - core and mem
-     - peer-up handshake between the core and memory sides
+     - peer-up handshake between the core and memory sides, the memory reset's synchronizer into the core clock, and the enables and slot owners passed to the clients
 
 A write burst is read from the client SRAM as eight words, encoded two
 codewords at a time and pushed as four 152-bit entries, each with its slot
@@ -392,13 +392,17 @@ Read framing
 Reads are framed, not counted. For every executed read the command generator
 opens ``dram_rd_en`` at ``rd_open`` and closes it at ``rd_close``, counted in
 half ``clk_mem`` cycles (5 ns) from m = 0 of the read slot. It toggles
-``rdone_toggle`` when the window closes. ``dmc_rd_align`` synchronizes the
-nine lane write pointers and the toggle, waits two more cycles, and checks
-that every lane holds exactly four new entries. A lane that is short or long
-sets ``rd_fault`` on all four entries of that read, sets ``fault_framing``
-and makes every beat of the response carry ``rsp_error``. After a fault each
-lane's read pointer is set to its synchronized write pointer, so the next read
-starts clean. The two extra cycles cover an entry written by a glitch at the
+``rdone_toggle`` when the window closes. Each lane marks every entry that it
+writes with whether the window framed both strobe edges of that entry (Read
+window). ``dmc_rd_align`` synchronizes the nine lane write pointers and the
+toggle, waits two more cycles, and checks that every lane holds exactly four
+new entries and that all 36 of them are marked. A lane that is short or long,
+or an unmarked entry, sets ``rd_fault`` on all four entries of that read, sets
+``fault_framing`` and makes every beat of the response carry ``rsp_error``.
+The same check applies to client, RMW and scrub reads, so an RMW counts every
+old beat of such a read as uncorrectable and a scrub read writes nothing
+back. After a fault each lane's read pointer is set to its synchronized write
+pointer, so the next read starts clean. The two extra cycles cover an entry written by a glitch at the
 window close, which is then counted against the read that caused it.
 
 Read window
@@ -410,8 +414,27 @@ comes at 80 + p ns after m = 0, the preamble starts about 20 ns earlier, the
 last falling edge comes at 150 + p ns and the postamble ends about 10 ns
 later. The window must open in the preamble and close in the postamble:
 
-* ``rd_open`` x 5 ns must lie in (60 + p, 80 + p), so 3 or 4 settings pass, from 13 to 19 over the phase range.
+* ``rd_open`` x 5 ns must lie in (60 + p, 75 + p), so 2 or 3 settings pass, from 13 to 18 over the phase range.
 * ``rd_close`` x 5 ns must lie in (150 + p, 160 + p), so 1 or 2 settings pass, from 31 to 35 over the phase range.
+
+The open bound is 5 ns short of the first rising edge because of the framing
+marks. Each lane holds its own copies of the two window registers on
+``clk_mem`` (``window_rise_q`` on the rising and ``window_fall_q`` on the
+falling edge), loaded from the same next state as the registers that drive
+``dram_rd_en``, so they change at the same ``clk_mem`` edges. Their OR is the
+lane's window, and their AND is an inner window that opens 5 ns after the
+window and closes 5 ns before it. A rising strobe edge must find the inner
+window open and the falling edge of the same pulse must find the window still
+open, or the entry is not marked. A strobe pulse that the window cuts at its
+opening gets its rising edge from the SoC's gate as the window opens, while
+the inner window is still closed. A pulse cut at the close gets its falling
+edge from the gate as the window closes. Both of these edges come back through
+the gate and the strobe tree after the copies have changed, and the
+constraints bound the path from the copies to the marks to 0.7 ns to keep it
+so. A window edge in a low phase of the strobe changes the entry count
+instead. One extra pulse together with one missing pulse on the same lane of
+one read, both away from the window edges, keeps four marked entries and is
+not caught.
 
 The reset values (``rd_open`` = 16, ``rd_close`` = 33) pass for p between 5
 and 15 ns. A 5 ns step always leaves one passing close setting. When two pass,
@@ -541,9 +564,10 @@ these, at most G_c later. The bound for one head access, in slots, is
    H_c = 2 + 2 G_c + B_c + sum over b other than c of (G_b + B_b)
 
 and a request accepted with q requests ahead of it in its queue starts at
-most 2 + (q + 1)(H_c - 2) slots after its acceptance (for a write, after its
-eighth beat). A read returns its last beat at most 304 ns after its slot
-starts. A direct write has its data on the devices 120 ns after its slot starts, and
+most 2 + (q + 1)(H_c - 2) slots and one core cycle after its acceptance (for
+a write, after its eighth beat). The core cycle is the client's intake, which
+holds an accepted request for one cycle before it enters the queue. A read
+returns its last beat at most 304 ns after its slot starts. A direct write has its data on the devices 120 ns after its slot starts, and
 a byte-masked write B_c slots after its read slot.
 
 For the table 0 1 I 0 R S 2 3 (F = 8) used by the ``collide`` run:
@@ -707,12 +731,14 @@ old-burst SRAM with its corrected and uncorrectable beat masks.
 * With nothing corrected, the walk moves on to the next burst in the same slot.
 * With corrected beats, the write-back is planned in the first scrub slot announced after the result is known, with DM on every beat that was not corrected. That is slot s + 4 at the earliest, because the announcement of s + 3 (at 160 ns) comes before the last pair leaves correction.
 * A client write or write-back to the reserved burst planned before the scrub write-back makes the result stale, and the burst is read again.
-* A scrub read skips a burst with a pending RMW write-back, because that write-back re-encodes the burst.
+* A scrub slot whose burst has a pending RMW write-back is idle, because that write-back re-encodes the burst. The walk steps past a new burst, and a stale result is given up instead of read again. The next scrub slot then reads the walk's next burst.
 * Uncorrectable beats, and every beat of a read with a framing fault, are never written back.
 
 A walk of all 2^22 bursts takes 2^22 x 160 ns times the mean spacing of scrub
 reads in slots. That spacing is F divided by the number of scrub slots only
 when the scrub slots are at least four apart, and it is never less than four.
+Each scrub slot that a pending RMW write-back makes idle delays the walk by
+one scrub slot.
 With nothing to write back the walk takes 21.5 s with one scrub slot in 32
 slots, 5.4 s with one in 8, and 2.7 s at best. Note that the walk has no
 progress bound while a client writes the same burst between every read of it
@@ -734,6 +760,16 @@ client. A commit that leaves a client with queued work or a pending write-back
 without a slot is deferred, with ``commit_deferred``, until that work is done.
 You should clear the client's ``CLIENT_ENABLE`` bit first, so that its queue
 drains.
+
+The check of ``CLIENT_ENABLE`` at the commit does not hold later, because a
+``CLIENT_ENABLE`` write or ``presetn`` can set the bit of a client that the
+active table gives no slot. The command generator therefore keeps the owners
+of the active table in ``active_owned`` (reset 0xF, the reset table's owners)
+and sends ``client_slotted`` to the core side through a synchronizer in
+``dmc_link``. It is ``active_owned``, ANDed with the new table's owners while
+a copied commit waits to apply, and each client takes a request only while its
+bit is 1. A client that gains a slot takes requests again one ``clk_mem``
+cycle and 3 or 4 core cycles after the table switch, within 40 ns.
 
 An accepted commit takes effect at a frame start. The announcements switch to
 the new table with the announcement of the new frame's slot 0, at m = 0 of
@@ -831,6 +867,23 @@ and the read alignment until both sides are up. No port accepts a transfer
 while the logic behind it, on either clock, is in reset or before the
 device initialization ends.
 
+The memory reset reaches the core side through the two-stage synchronizer
+``u_link.u_sync_mem_rst``, which samples the memory domain's own reset (the
+output of ``u_reset_mem``, which falls with ``mem_rst_n`` at once) and is
+reset by the core reset alone. The register after it, ``u_link.mem_run_q``,
+drives ``core_xrst_n``, which resets the link state, the read alignment and
+the core halves of the crossings. The link flag ``link_up_core`` is loaded
+from the synchronized level and falls on the same ``clk_core`` edge, the
+third after the assertion, or the fourth when the first stage takes the
+assertion one edge late. Every core register that reads the link flag
+therefore sees it change just after a ``clk_core`` edge. Only the client
+ports close at once. ``u_reset_core_cross`` takes ``core_rst_n`` and
+``mem_rst_n``, drops every ``req_ready`` and ``wr_ready``, and reaches one
+request register and one beat register in each client (``request_taken`` and
+``beat_taken``). Every queue register is loaded from those two a cycle later,
+which is the intake's core cycle, so a close at any phase leaves the queue
+consistent.
+
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -846,14 +899,19 @@ started write finishes with its own data, because the core side never writes
 the FIFO storage while it is in reset.
 
 A memory reset returns the devices to the initialization sequence, so the
-contents are lost. The core halves of the crossings are reset with it. Every
-read that the core side accepted is answered in full, with ``rsp_error`` on
-every beat that had not passed the read crossing (interface, Resets), and
-queued writes are dropped. The read return path fills each of its tags (at
-most eight queued and one at its head) with error pairs, one pair every
-second cycle, and the planner drains the queued reads into it. With at most
-25 reads outstanding at ``QUEUE_DEPTH`` = 4, the last beat is answered within
-25 x 8 = 200 core cycles (1.43 us) of the assertion. The active table and the
+contents are lost. The core side takes it at the third or fourth core edge
+after the assertion (Resets), and the core halves of the crossings are reset
+at that edge. Pairs leave the read crossing's exit register at most every
+second cycle and reach the client port 2 and 3 cycles later, so the beats
+that left before that edge are at most 7, all at the port within 7 core
+cycles of the assertion, and they carry their data. Every later beat carries
+``rsp_error``. Every read that the core side accepted is answered in full. The
+read return path fills each of its tags (at most eight queued and one at its
+head) with error pairs, one pair every second cycle, and the planner drains
+the queued reads into it. With at most 25 reads outstanding at
+``QUEUE_DEPTH`` = 4, the last beat is answered within 4 + 25 x 8 + 3 = 207
+core cycles (1.48 us) of the assertion. The client queues are emptied,
+queued writes are dropped, and a write cut in its beats gets no response. The active table and the
 read window settings are reset to their reset values, so software must commit
 the calibrated settings again after a memory reset. ``LOCK`` clears with
 ``mem_ready``, so that this commit is taken. ``STATUS.lock_refused`` is kept, as it is by a core
@@ -888,8 +946,8 @@ therefore set the time until the ports accept again, not the minimum length.
      - 2 ``clk_mem`` periods, 20 ns
      - 8 ``clk_core`` cycles, 57.1 ns
    * - ``mem_rst_n``
-     - no synchronizer (the core halves are cleared asynchronously through ``core_xrst_n``, and ``pclk`` sees only status levels)
-     - the cells' minimum reset pulse, below 1 ns
+     - the synchronizer ``u_link.u_sync_mem_rst`` in ``clk_core``, from ``u_reset_mem``, and the reset synchronizer that closes the client ports (``pclk`` sees only status levels)
+     - 2 ``clk_core`` periods, 14.3 ns (12.5 ns at 160 MHz), so that the client ports open again only after the link flag has fallen
      - 8 ``clk_mem`` cycles, 80 ns
    * - ``presetn``
      - no synchronizer directly. The commit and fault-clear requests fall with the registers and stay low for at least 4 ``pclk`` cycles after the release, longer than the 30 ns that the ``clk_mem`` and ``clk_core`` synchronizers need to see them
