@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 
 help:
-	@echo "targets: ci bench unit model synth floorplan place route gds signoff views views-check abstract-compare doc-tables picture cell-report eco-src eco-bench eco-synth eco-start-check eco-layout eco-gds eco-own-checks eco-views signoff-1.2 signoff-1.3 metal-src metal-bench metal-synth metal-start-check metal-layout metal-gds metal-own-checks metal-views metal-test-faults proof-bench proof-tags-empty proof-faults g160-src g160-bench g160-synth g160-place g160-cts g160-global-route g160-layout g160-gds g160-picture g160-equivalence g160-own-checks g160-views g160-abstract-compare signoff-2.0 s64-src s64-bench s64-synth s64-floorplan s64-place s64-cts s64-global-route s64-layout s64-gds s64-picture s64-equivalence s64-own-checks s64-views s64-abstract-compare s64-test-faults s64-depth-check"
+	@echo "targets: ci bench unit model synth floorplan place route gds signoff views views-check abstract-compare doc-tables picture cell-report eco-src eco-bench eco-synth eco-start-check eco-layout eco-gds eco-own-checks eco-views signoff-1.2 signoff-1.3 signoff-1.4 signoff-3.0 fixes-src fixes-bench fixes-synth fixes-place fixes-layout fixes-gds fixes-picture fixes-equivalence fixes-own-checks fixes-views fixes-test-faults fixes-before metal-src metal-bench metal-synth metal-start-check metal-layout metal-gds metal-own-checks metal-views metal-test-faults proof-bench proof-tags-empty proof-faults g160-src g160-bench g160-synth g160-place g160-cts g160-global-route g160-layout g160-gds g160-picture g160-equivalence g160-own-checks g160-views g160-abstract-compare signoff-2.1 s64-src s64-bench s64-synth s64-floorplan s64-place s64-cts s64-global-route s64-layout s64-gds s64-picture s64-equivalence s64-own-checks s64-views s64-abstract-compare s64-test-faults s64-depth-check"
 
 -include tools/tools.mk
 -include tools/unit.mk
@@ -18,6 +18,7 @@ help:
 -include scripts/doc.mk
 -include flow/functional_eco.mk
 -include flow/metal_eco.mk
+-include flow/fixes.mk
 -include flow/grade160.mk
 -include flow/s64.mk
 -include flow/s64_checks.mk
@@ -26,57 +27,63 @@ help:
 
 .PHONY: help
 
-# Sign-off of release 3.0, the derivative with six 64x64 SRAMs, the newest release. Release 1.1's
-# layout is rebuilt, with release 1.0's abstract for the comparison, and its final DEF checked
-# against run r09's digest, so that releases 1.2 and 1.3 stay buildable on it, while the
-# derivative's layout is built in its own folder. The derivative is then judged with the sign-off
-# command, the project's own checks, and the hand-off views with their read-back and the abstract
-# against release 1.0's. Its supply feed points follow its own outline. The layouts repeat exactly
-# only at a fixed thread count, so the target pins 8 threads. SIGNOFF_FLAGS takes --record or
-# --release.
+# Sign-off of release 1.4, the design at 140 MHz with release 1.3's port defects mended: a new
+# implementation from synthesis in its own folder, with release 1.0's abstract built beside it for
+# the comparison. It is judged with the sign-off command, the project's own checks, the hand-off
+# views with their read-back and the abstract against release 1.0's, and the tests of the mends on
+# designs that keep each defect and on release 1.3's RTL. The layouts repeat exactly only at a
+# fixed thread count, so the target pins 8 threads. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-.PHONY: signoff signoff-2.0 signoff-1.3 signoff-1.2
-signoff: override THREADS = 8
-signoff:
+.PHONY: signoff signoff-1.4 signoff-3.0 signoff-2.1 signoff-1.3 signoff-1.2
+signoff: signoff-1.4
+signoff-1.4: override THREADS = 8
+signoff-1.4:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) gds $(G160_ABSTRACT_REFERENCE) > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) s64-gds s64-picture > $(SIGNOFF_LOGS)/s64_layout.log 2>&1; layout=$$?; \
-	wait $$base; base_layout=$$?; cat $(SIGNOFF_LOGS)/release_1_1.log $(SIGNOFF_LOGS)/s64_layout.log; \
-	test $$layout -eq 0 || { echo "release 3.0: layout failed"; exit 1; }; \
-	test $$base_layout -eq 0 || { echo "release 1.1: layout failed"; exit 1; }
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-start-check eco-start-check-selftest
-	python3 scripts/feed_points.py $(S64_FLOW)/final.def signoff/hornblende_dmc_s64_feeds.toml
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) s64-views > $(SIGNOFF_LOGS)/s64_views.log 2>&1 & views=$$!; \
-	signoff run signoff/hornblende_dmc_s64.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
-	wait $$views; views=$$?; cat $(SIGNOFF_LOGS)/s64_views.log; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) s64-own-checks; own=$$?; \
-	echo "release 3.0: sign-off command exit $$status, own checks exit $$own, views and abstract exit $$views"; \
-	test $$status -eq 0 -a $$own -eq 0 -a $$views -eq 0
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(G160_ABSTRACT_REFERENCE) > $(SIGNOFF_LOGS)/release_1_0.log 2>&1 & reference=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) fixes-gds fixes-picture > $(SIGNOFF_LOGS)/fixes_layout.log 2>&1; layout=$$?; \
+	wait $$reference; reference=$$?; cat $(SIGNOFF_LOGS)/fixes_layout.log; \
+	test $$layout -eq 0 || { echo "release 1.4: layout failed"; exit 1; }; \
+	test $$reference -eq 0 || { tail -20 $(SIGNOFF_LOGS)/release_1_0.log; echo "release 1.0: abstract failed"; exit 1; }
+	python3 scripts/feed_points.py $(FIX_FLOW)/final.def signoff/hornblende_dmc_feeds.toml
+	@{ $(MAKE) --no-print-directory THREADS=$(THREADS) fixes-views > $(SIGNOFF_LOGS)/fixes_views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fixes_views.status; \
+	  $(MAKE) --no-print-directory THREADS=$(THREADS) fixes-test-faults fixes-before > $(SIGNOFF_LOGS)/fixes_faults.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fixes_faults.status; } & checks=$$!; \
+	signoff run signoff/hornblende_dmc_fixes.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	wait $$checks; cat $(SIGNOFF_LOGS)/fixes_views.log $(SIGNOFF_LOGS)/fixes_faults.log; \
+	views=$$(cat $(SIGNOFF_LOGS)/fixes_views.status); faults=$$(cat $(SIGNOFF_LOGS)/fixes_faults.status); \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) fixes-own-checks; own=$$?; \
+	echo "release 1.4: sign-off command exit $$status, own checks exit $$own, views and abstract exit $$views, test faults exit $$faults"; \
+	test $$status -eq 0 -a $$own -eq 0 -a $$views -eq 0 -a $$faults -eq 0
 
-# Sign-off of release 2.0, the 160 MHz grade, as run r15 made it. Release 1.1's layout is rebuilt,
-# with release 1.0's abstract for the comparison, and its final DEF checked against run r09's
-# digest, so that releases 1.2 and 1.3 stay buildable on it, while the grade's layout is built in
-# its own folder. The grade is then judged with the sign-off command,
-# the project's own checks, and the hand-off views with their read-back and the abstract against
-# release 1.0's. The layouts repeat exactly only at a fixed thread count, so the target pins 8
-# threads. SIGNOFF_FLAGS takes --record or --release.
-signoff-2.0: override THREADS = 8
-signoff-2.0:
+# Sign-off of release 3.0, the derivative with six 64x64 SRAMs, and of release 2.1, the 160 MHz
+# grade, each on release 1.4's RTL: the layout in its own folder, with release 1.0's abstract built
+# beside it for the comparison, then the sign-off command, the project's own checks, and the
+# hand-off views with their read-back and the abstract against release 1.0's. The derivative's
+# supply feed points follow its own outline. The layouts repeat exactly only at a fixed thread
+# count, so the targets pin 8 threads. SIGNOFF_FLAGS takes --record or --release.
+define derived_signoff
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) gds $(G160_ABSTRACT_REFERENCE) > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) g160-gds g160-picture > $(SIGNOFF_LOGS)/g160_layout.log 2>&1; layout=$$?; \
-	wait $$base; base_layout=$$?; cat $(SIGNOFF_LOGS)/release_1_1.log $(SIGNOFF_LOGS)/g160_layout.log; \
-	test $$layout -eq 0 || { echo "release 2.0: layout failed"; exit 1; }; \
-	test $$base_layout -eq 0 || { echo "release 1.1: layout failed"; exit 1; }
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-start-check eco-start-check-selftest
-	python3 scripts/feed_points.py $(G160_FLOW)/final.def signoff/hornblende_dmc_feeds.toml
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) g160-views > $(SIGNOFF_LOGS)/g160_views.log 2>&1 & views=$$!; \
-	signoff run signoff/hornblende_dmc_160.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
-	wait $$views; views=$$?; cat $(SIGNOFF_LOGS)/g160_views.log; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) g160-own-checks; own=$$?; \
-	echo "release 2.0: sign-off command exit $$status, own checks exit $$own, views and abstract exit $$views"; \
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(G160_ABSTRACT_REFERENCE) > $(SIGNOFF_LOGS)/release_1_0.log 2>&1 & reference=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) $(1)-gds $(1)-picture > $(SIGNOFF_LOGS)/$(1)_layout.log 2>&1; layout=$$?; \
+	wait $$reference; reference=$$?; cat $(SIGNOFF_LOGS)/$(1)_layout.log; \
+	test $$layout -eq 0 || { echo "release $(2): layout failed"; exit 1; }; \
+	test $$reference -eq 0 || { tail -20 $(SIGNOFF_LOGS)/release_1_0.log; echo "release 1.0: abstract failed"; exit 1; }
+	python3 scripts/feed_points.py $(3)/final.def $(4)
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(1)-views > $(SIGNOFF_LOGS)/$(1)_views.log 2>&1 & views=$$!; \
+	signoff run $(5) -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	wait $$views; views=$$?; cat $(SIGNOFF_LOGS)/$(1)_views.log; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) $(1)-own-checks; own=$$?; \
+	echo "release $(2): sign-off command exit $$status, own checks exit $$own, views and abstract exit $$views"; \
 	test $$status -eq 0 -a $$own -eq 0 -a $$views -eq 0
+endef
+
+signoff-3.0: override THREADS = 8
+signoff-3.0:
+	$(call derived_signoff,s64,3.0,$(S64_FLOW),signoff/hornblende_dmc_s64_feeds.toml,signoff/hornblende_dmc_s64.toml)
+
+signoff-2.1: override THREADS = 8
+signoff-2.1:
+	$(call derived_signoff,g160,2.1,$(G160_FLOW),signoff/hornblende_dmc_feeds.toml,signoff/hornblende_dmc_160.toml)
 
 # Sign-off of release 1.3, as run r13 made it. Release 1.1's layout and release 1.2's ECO layout are rebuilt and each
 # checked against its run's digest, then the metal-only ECO of release 1.3 is made on release 1.2's

@@ -1,10 +1,10 @@
-# Release 2.0: the 160 MHz speed grade, a new implementation of release 1.3's function
+# Release 2.1: the 160 MHz speed grade, a new implementation of release 1.4's function
 #
-# The RTL is release 1.3's, made as for release 1.3 (release 1.1's sources with the patches of
-# releases 1.2 and 1.3 on a copy), copied into the grade's own build folder, with the grade's RTL
-# patches in grade160/ applied in order on top. The whole flow then runs again in that folder with
-# the core clock at 6.25 ns: the same stage scripts and constraints, with the grade's settings
-# file flow/settings_160.tcl read after release 1.1's.
+# The RTL is release 1.4's, made as for release 1.4 (release 1.1's sources with the patches of
+# releases 1.2 and 1.3 and release 1.4's mends on a copy), copied into the grade's own build
+# folder, with the grade's RTL patches in grade160/ applied in order on top. The whole flow then
+# runs again in that folder with the core clock at 6.25 ns: the same stage scripts and
+# constraints, with the grade's settings file flow/settings_160.tcl read after release 1.1's.
 G160_DIR ?= $(BUILD)/g160
 G160_SRC := $(G160_DIR)/src
 G160_PATCHES := $(sort $(wildcard grade160/*.patch))
@@ -20,18 +20,18 @@ G160_MAKE = $(MAKE) --no-print-directory G160_SUB=1 BUILD=$(G160_DIR) FLOW_DIR=$
 	GRADE_SETTINGS=$(G160_SETTINGS) CORE_PERIOD=$(G160_PERIOD) CORE_SETUP_UNCERTAINTY=$(G160_UNCERTAINTY)
 
 # The copy is made by the calling make alone: in the flow's own make, which runs in the grade's
-# folder, its prerequisites would name release 1.3's folders under that one
+# folder, its prerequisites would name release 1.4's folders under that one
 ifndef G160_SUB
-$(G160_DIR)/src.sum: $(METAL_DIR)/design.json $(G160_PATCHES) scripts/grade_design.py FORCE
+$(G160_DIR)/src.sum: $(FIX_DIR)/design.json $(G160_PATCHES) scripts/grade_design.py FORCE
 	@mkdir -p $(G160_DIR)
-	@{ cat $(METAL_DIR)/src.sum; sha256sum $(filter-out FORCE $(METAL_DIR)/design.json,$^); echo 'period $(G160_PERIOD)'; } > $@.new
+	@{ cat $(FIX_DIR)/src.sum; sha256sum $(filter-out FORCE $(FIX_DIR)/design.json,$^); echo 'period $(G160_PERIOD)'; } > $@.new
 	@if cmp -s $@.new $@ && test -s $(G160_DIR)/design.json; then rm $@.new; else mv $@.new $@; echo "grade 160: sources or patches changed"; fi
 
-# Copy release 1.3's patched sources, apply the grade's patches, and describe the copy at 6.25 ns
+# Copy release 1.4's patched sources, apply the grade's patches, and describe the copy at 6.25 ns
 $(G160_DIR)/design.json: $(G160_DIR)/src.sum
 	@echo "== grade 160: patched copy in $(G160_SRC)"
 	@rm -rf $(G160_SRC) && mkdir -p $(G160_SRC)
-	@cp -r $(METAL_SRC)/. $(G160_SRC)/
+	@cp -r $(FIX_SRC)/. $(G160_SRC)/
 	@for patch in $(G160_PATCHES); do echo "grade 160: applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -s -d $(G160_SRC) < $$patch || { echo "FAIL grade 160: $$patch does not apply"; exit 1; }; done
 	@python3 scripts/eco_design.py $(G160_SRC)/design.json $(G160_SRC) $@.copy

@@ -1,7 +1,7 @@
-# Release 3.0: the derivative with six 64x64 SRAMs, a new implementation of release 1.3's function
+# Release 3.0: the derivative with six 64x64 SRAMs, a new implementation of release 1.4's function
 #
-# The RTL is release 1.3's (release 1.1's sources with the patches of releases 1.2 and 1.3 on a
-# copy), copied into the derivative's own build folder, with the derivative's RTL patches in s64/
+# The RTL is release 1.4's (release 1.1's sources with the patches of releases 1.2 and 1.3 and
+# release 1.4's mends on a copy), copied into the derivative's own build folder, with the derivative's RTL patches in s64/
 # applied in order on top. The whole flow then runs again in that folder at 140 MHz: the same stage
 # scripts and constraints, with the derivative's settings file flow/settings_s64.tcl read after
 # release 1.1's, and the 64x64 SRAM's views in place of the 256x64's.
@@ -23,18 +23,18 @@ S64_MAKE = $(MAKE) --no-print-directory S64_SUB=1 BUILD=$(S64_DIR) FLOW_DIR=$(S6
 	GRADE_SETTINGS=$(S64_SETTINGS) CORE_PERIOD=$(S64_PERIOD) CORE_SETUP_UNCERTAINTY=$(S64_UNCERTAINTY)
 
 # The copy is made by the calling make alone: in the flow's own make, which runs in the
-# derivative's folder, its prerequisites would name release 1.3's folders under that one
+# derivative's folder, its prerequisites would name release 1.4's folders under that one
 ifndef S64_SUB
-$(S64_DIR)/src.sum: $(METAL_DIR)/design.json $(S64_PATCHES) scripts/eco_design.py FORCE
+$(S64_DIR)/src.sum: $(FIX_DIR)/design.json $(S64_PATCHES) scripts/eco_design.py FORCE
 	@mkdir -p $(S64_DIR)
-	@{ cat $(METAL_DIR)/src.sum; sha256sum $(filter-out FORCE $(METAL_DIR)/design.json,$^); } > $@.new
+	@{ cat $(FIX_DIR)/src.sum; sha256sum $(filter-out FORCE $(FIX_DIR)/design.json,$^); } > $@.new
 	@if cmp -s $@.new $@ && test -s $(S64_DIR)/design.json; then rm $@.new; else mv $@.new $@; echo "release 3.0: sources or patches changed"; fi
 
-# Copy release 1.3's patched sources and apply the derivative's patches
+# Copy release 1.4's patched sources and apply the derivative's patches
 $(S64_DIR)/design.json: $(S64_DIR)/src.sum
 	@echo "== release 3.0: patched copy in $(S64_SRC)"
 	@rm -rf $(S64_SRC) && mkdir -p $(S64_SRC)
-	@cp -r $(METAL_SRC)/. $(S64_SRC)/
+	@cp -r $(FIX_SRC)/. $(S64_SRC)/
 	@for patch in $(S64_PATCHES); do echo "release 3.0: applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -s -d $(S64_SRC) < $$patch || { echo "FAIL release 3.0: $$patch does not apply"; exit 1; }; done
 	@python3 scripts/eco_design.py $(S64_SRC)/design.json $(S64_SRC) $@

@@ -1,4 +1,5 @@
-# Settings of the 160 MHz speed grade (release 2.0), read after release 1.1's flow/settings.tcl.
+# Settings of the 160 MHz speed grade (release 2.0), read after release 1.1's flow/settings.tcl, and
+# by release 1.4 at 140 MHz.
 # Each entry changes one of release 1.1's values or adds a setting that only this grade reads.
 
 # Read capture regions along each SRAM's pin edge (flow/sram_capture.tcl): depth in um, and the

@@ -47,12 +47,12 @@ cell-report:
 	  grep -h '^FAIL' $(CELL_DIR)/report.log || { tail -5 $(CELL_DIR)/report.log; echo "FAIL cell report: the script did not run"; }; fi; exit $$status
 
 # Continuous integration: each step runs on and prints its time, and the summary counts them. The
-# sign-off command's source checks run once, on release 3.0's configuration, and the layout steps on
-# the derivative. Release 1.3's bench is not repeated, since the derivative's bench runs the same
-# function at the same 7.142 ns. The derivative's wrapper faults stay out, because their two bench
-# builds take about 11 minutes; run them with make s64-test-faults.
-S64_SIGNOFF_CONFIG := signoff/hornblende_dmc_s64.toml
-CI_STEPS := ci-signoff ci-depth-check ci-place ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-faults
+# sign-off command's source checks and the layout steps run on release 1.4, the design at 140 MHz.
+# The tests of its mends on faulty designs stay out, since each needs a bench build of its own; run
+# them with make fixes-test-faults and make fixes-before. Release 3.0's queue depth check and its
+# faults run with make s64-depth-check and make s64-test-faults.
+FIX_SIGNOFF_CONFIG := signoff/hornblende_dmc_fixes.toml
+CI_STEPS := ci-signoff ci-place ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-faults
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
@@ -63,22 +63,19 @@ ci:
 	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Lock, design, testbench, coverage and mutants of the derivative's patched copy
-ci-signoff: s64-src
-	signoff run $(S64_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
+# Lock, design, testbench, coverage and mutants of release 1.4's patched copy
+ci-signoff: fixes-src
+	signoff run $(FIX_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci
 
-# Queue depths that fit the 64-word client SRAM build, and larger ones stop
-ci-depth-check: s64-depth-check
+# Release 1.4's flow through placement, its equivalence with the RTL, the sign-off command's early
+# checks and the floorplan checks on its placed database
+ci-place: fixes-place
 
-# The derivative's flow through placement, its equivalence with the RTL, the sign-off command's
-# early checks and the floorplan checks on its placed database
-ci-place: s64-place
+ci-equivalence: fixes-equivalence
 
-ci-equivalence: s64-equivalence
+ci-early: fixes-place
+	signoff run $(FIX_SIGNOFF_CONFIG) --early $(FIX_FLOW)/6_detail_place.def --out $(BUILD)/signoff/early
 
-ci-early: s64-place
-	signoff run $(S64_SIGNOFF_CONFIG) --early $(S64_FLOW)/6_detail_place.def --out $(BUILD)/signoff/early
+ci-check-floorplan: fixes-check-floorplan
 
-ci-check-floorplan: s64-check-floorplan
-
-ci-check-floorplan-faults: s64-check-floorplan-faults
+ci-check-floorplan-faults: fixes-check-floorplan-faults
