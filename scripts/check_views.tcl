@@ -245,7 +245,7 @@ proc read_block_constraints {} {
     close $source
     set kept {}
     foreach line [split $text "\n"] {
-        if {[regexp {^\s*[^#\s].*\[get_(pins|cells|nets) } $line]} {
+        if {[regexp {^\s*[^#\s].*\[get_(pins|cells|nets) (?!-quiet )} $line]} {
             puts "left out on both sides: [string trim $line]"
             set line "# $line"
         }
