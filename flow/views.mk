@@ -57,6 +57,7 @@ views:
 # without the grade's clock variables, as an integrator's tool would, and the slow top session
 # holds the delivered core period and uncertainty to the design's.
 VIEWS_CHECK_OUT ?= $(VIEWS_DIR)/check
+VIEWS_CORE_PERIOD = $(shell python3 -c 'import json, sys; print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"])' $(DESIGN_JSON))
 
 # Largest difference in ps between the model's port timing and flat timing. Interpolation in the
 # model's slew and load tables leaves 12 ps at most on this block, and a model that is off by 25 ps
@@ -67,7 +68,7 @@ VIEWS_LIBERTY_slow ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_slow).lib
 VIEWS_LIBERTY_typical ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_typical).lib
 VIEWS_LIBERTY_fast ?= $(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(views_library_fast).lib
 
-views_session = echo "views check: $(1) at $(2)"; env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY VIEWS_DESIGN_JSON=$(DESIGN_JSON) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$(1) VIEWS_CORNER=$(2) VIEWS_RC=$(views_rc_$(2)) \
+views_session = echo "views check: $(1) at $(2)"; env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY VIEWS_CORE_PERIOD=$(VIEWS_CORE_PERIOD) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$(1) VIEWS_CORNER=$(2) VIEWS_RC=$(views_rc_$(2)) \
 	VIEWS_ABSTRACT=$(VIEWS_ABSTRACT) VIEWS_LIBERTY=$(VIEWS_LIBERTY_$(2)) VIEWS_FIGURES=$(VIEWS_CHECK_OUT)/$(1)_$(2).txt \
 	$(run_layout) scripts/check_views.tcl > $(VIEWS_CHECK_OUT)/$(1)_$(2).log 2>&1 \
 	|| { grep -h '^FAIL' $(VIEWS_CHECK_OUT)/$(1)_$(2).log || tail -5 $(VIEWS_CHECK_OUT)/$(1)_$(2).log; echo "FAIL views: the $(1) session at $(2) failed"; false; }

@@ -265,15 +265,8 @@ proc read_block_constraints {} {
 # of it without help from the environment, which this session does not pass on
 proc check_core_clock {} {
     global views_dir top
-    package require json
-    set source [open $::env(VIEWS_DESIGN_JSON)]
-    set design [json::json2dict [read $source]]
-    close $source
-    set expected {}
-    foreach clock [dict get $design clocks] {
-        if {[dict get $clock port] eq "clk_core"} { set expected [dict get $clock period_ns] }
-    }
-    if {$expected eq ""} { fail "$::env(VIEWS_DESIGN_JSON) names no clk_core period"; return }
+    set expected [expr {[info exists ::env(VIEWS_CORE_PERIOD)] ? $::env(VIEWS_CORE_PERIOD) : ""}]
+    if {![string is double -strict $expected]} { fail "the design description gives no clk_core period (\"$expected\")"; return }
     foreach name {CORE_PERIOD CORE_SETUP_UNCERTAINTY} {
         if {[info exists ::env($name)]} { fail "the read-back runs with $name in its environment" }
     }
@@ -394,7 +387,7 @@ switch $check {
 }
 
 # Check that the SPEF annotates every driver. An output left open, as on a spare cell, has no net
-# to annotate and is passed over.
+# to annotate and is passed over, and so is one whose net has no load, which the extraction leaves out.
 if {$check in {flat netlist}} {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set missing {}
@@ -404,12 +397,14 @@ if {$check in {flat netlist}} {
         if {$name eq "" || [string match Found* $name]} continue
         set pin [get_pins -quiet $name]
         if {[llength $pin] && [get_nets -quiet -of_objects $pin] in {{} NULL}} { incr open_outputs; continue }
+        if {[llength $pin] && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+            && ![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} { incr open_outputs; continue }
         lappend missing $name
     }
     if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation] || [llength $missing]} {
         fail "the $::env(VIEWS_RC) SPEF leaves [llength $missing] drivers without parasitics, first [lrange $missing 0 4]: [lindex [split [string trim $annotation] "\n"] 0]"
     }
-    if {$open_outputs} { puts "annotation: $open_outputs open outputs without a net passed over" }
+    if {$open_outputs} { puts "annotation: $open_outputs open outputs without a net or a load passed over" }
 }
 
 # Write the port figures for the comparison
