@@ -2149,21 +2149,21 @@ change, because each draw numbers its mutants afresh.
    * - mutant
      - judgement
      - reason
-   * - ``dmc_cmd_gen.v`` line 107: ``distance != 6'd0`` stuck at 0 in the ``older`` call of ``cmd_drop``, so a stale descriptor is never dropped
+   * - ``dmc_cmd_gen.v`` line 107 (line 110 in release 1.4): ``distance != 6'd0`` stuck at 0 in the ``older`` call of ``cmd_drop``, so a stale descriptor is never dropped
      - equivalent
      - ``cmd_drop`` needs a descriptor at the command FIFO head whose ``seq`` is older than the slot being decided while ``link_ok`` is 1. The planner writes each descriptor through the announcement synchronizer and a fixed pipeline with no stall, 50 to 72 ns after m = 0 of slot s in the bench runs, against the deadline of slot s + 2 at 270 ns, and the FIFO always has room for it (assertion ``cmd_room``). The decision of its own slot therefore takes it. The link goes down only with a core reset or a memory reset, and both reset the two FIFO halves before the link is up again, so a descriptor of a slot decided with the link down is gone. ``cmd_drop`` is never 1. A late descriptor, which the drop guards against, would also set ``fault_skip`` and fail the assertion ``slot_not_skipped``.
-   * - ``dmc_cmd_gen.v`` line 365: ``link_ok`` stuck at 1 in ``pipe_expect <= ann_expect && link_ok``
+   * - ``dmc_cmd_gen.v`` line 365 (line 409 in release 1.4): ``link_ok`` stuck at 1 in ``pipe_expect <= ann_expect && link_ok``
      - equivalent
      - The two differ only when ``link_ok`` is 0 in m = 15 while ``ann_expect`` is 1, which needs ``link_ok`` = 1 in m = 14. ``flush_pending`` is then 0 in m = 15, and ``mem_up`` is still 1, because only the deferred reset (which needs ``flush_pending``) or a memory reset (which also resets the command generator) clears it. So ``link_ok`` falls in m = 15 only with ``core_down``, and ``flush_pending``, set at that edge, holds it at 0 from m = 0 until the deferred reset has ended, at m = 10 of a slot at the earliest. That clears ``pipe_expect`` in both before the decision at m = 14, where ``slot_expected`` also needs ``link_ok``.
    * - ``dmc_cmd_gen.v`` line 260: ``cmd_count != 3'd0`` stuck at 1 as the load condition of ``head_q`` and ``head_matches``
      - equivalent
      - The mutant also loads both while the FIFO is empty. In the next cycle ``head_current`` is 0, because it is loaded from the same ``cmd_count != 0``, so ``head_held`` and ``descriptor_ready`` are 0. Every use of ``head_q`` needs one of them: ``cmd_drop``, the decision, the ACT address, ``exec_addr`` (used only for a READ or WRITE, which needs ``descriptor_ready``) and ``skip_candidate`` (copied to ``SKIP_ADDR`` only for a write skip, which needs it too).
-   * - ``dmc_client.v`` line 177: ``unplanned_count[3]`` stuck at 0 in client 2
+   * - ``dmc_client.v`` line 177 (line 218 in release 1.4): ``unplanned_count[3]`` stuck at 0 in client 2
      - equivalent at ``QUEUE_DEPTH`` = 4
-     - ``req_ready_q`` is loaded from ``room_next``, so it is 1 only in a cycle in which the queue holds fewer than ``QUEUE_DEPTH`` entries, and an accepted request never takes ``unplanned_count`` + ``planned_count`` above ``QUEUE_DEPTH``. A pop moves an entry from unplanned to planned, and ``free_entry`` needs ``planned_count`` above 0. ``unplanned_count`` is therefore at most 4, and bit 3 is always 0. With ``QUEUE_DEPTH`` of 8 or more the count reaches 8, and the queue-full case of ``test=commit``, set to that depth, catches the mutant.
-   * - ``dmc_client.v`` line 177: ``fill_mixed`` without its reset in client 0
+     - ``req_ready_q`` is loaded from ``room_next``, so it is 1 only in a cycle in which the queue holds fewer than ``QUEUE_DEPTH`` entries (in release 1.4 counting a request taken at the port and not yet in the queue), and an accepted request never takes ``unplanned_count`` + ``planned_count`` above ``QUEUE_DEPTH``. A pop moves an entry from unplanned to planned, and ``free_entry`` needs ``planned_count`` above 0. ``unplanned_count`` is therefore at most 4, and bit 3 is always 0. With ``QUEUE_DEPTH`` of 8 or more the count reaches 8, and the queue-full case of ``test=commit``, set to that depth, catches the mutant.
+   * - ``dmc_client.v`` line 177 (line 218 in release 1.4): ``fill_mixed`` without its reset in client 0
      - equivalent
-     - ``fill_mixed`` is read only in ``final_mixed``, and only when ``beat_first`` is 0. The first registered beat of every burst has ``beat_index`` = 0, because ``fill_beat`` is reset to 0 and set to 0 by every write request, and ``wr_ready`` needs an accepted write request. That beat writes ``fill_mixed``, so its reset value is never read.
+     - ``fill_mixed`` is read only in ``final_mixed``, and only when ``beat_first`` is 0. The first registered beat of every burst has ``beat_index`` = 0, because ``fill_beat`` is reset to 0 and set to 0 by every write request (in release 1.4 the index at the port, ``port_beat``, is 0 while the write request taken in the cycle before is allocated), and ``wr_ready`` needs an accepted write request. That beat writes ``fill_mixed``, so its reset value is never read.
    * - ``dmc_cmd_gen.v`` line 318: ``ann_valid`` without its reset, and ``ann_valid`` stuck at 1
      - open in the interface of release 1.1, checked by ``test=reset_mem`` from release 1.2
      - After a memory reset (or from power-up) ``ann_valid`` is 1 instead of 0 until the first announcement, and from then on it is 1 in the design too. ``frame_wrap`` is then 0 at the first announcement, so it announces slot 1 of the reset table instead of slot 0. The frame runs one slot earlier against the end of initialization (the first REF of the frame comes one slot sooner after EMRS), and a commit already pending then applies after that short first frame instead of at once. The interface fixes neither the frame phase against the initialization nor the frame start at which a commit pending at the end of initialization applies. The short frame cannot be told from a full frame whose slot 0 (client 0) was announced idle because the link was not yet up, and the reference model accepts every frame phase at the first slot after initialization. Refresh spacing, one burst per slot and the latency bounds hold for both, and a commit still takes effect at a frame start.
