@@ -82,15 +82,20 @@ proc is_tree_buffer {inst} {
     return [expr {[[$inst getMaster] getName] in $cts_buffers}]
 }
 
-# Clock gate above a tree buffer, or "" in the free part of a tree; the port or gate at the root
-proc tree_root {inst} {
+# Clock gate above a tree buffer, or "" in the free part of a tree; the port or gate at the root,
+# marked inverted when an odd number of clock inverters lies on the way (counting inst unless
+# count_self is 0), so that no move hangs a register under the other phase of its clock
+proc tree_root {inst {count_self 1}} {
+    set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
-        if {[is_clock_gate $inst]} { return [list gate $inst] }
+        if {($count_self || $depth > 0) && [string match sg13g2_inv_* [[$inst getMaster] getName]]} { set inverted [expr {!$inverted}] }
+        set polarity [expr {$inverted ? " inverted" : ""}]
+        if {[is_clock_gate $inst]} { return [list gate "$inst$polarity"] }
         set input [$inst findITerm A]
         if {$input eq "NULL"} { return [list none ""] }
         set net [$input getNet]
         if {$net eq "NULL"} { return [list none ""] }
-        foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+        foreach bterm [$net getBTerms] { return [list port "[$bterm getName]$polarity"] }
         set driver [net_driver $net]
         if {$driver eq ""} { return [list none ""] }
         set inst [$driver getInst]
@@ -219,7 +224,7 @@ proc split_net {net serial_name} {
             set root [lindex [tree_root [[net_driver [[$inst findITerm CLK] getNet]] getInst]] 1]
         } else {
             set input_pin A
-            lassign [tree_root $inst] kind root
+            lassign [tree_root $inst 0] kind root
             if {$kind ne "port"} { set root "" }
         }
         set original_input [[$inst findITerm $input_pin] getNet]
@@ -327,4 +332,49 @@ proc split_clock_sides {} {
         }
     }
     puts "clock sides: $serial copies in $rounds rounds"
+}
+
+# Clock port and phase at each register's clock pin, through buffers, inverters, clock gates and
+# the lanes' clock muxes (their functional input)
+proc register_clock_phases {} {
+    set phases [dict create]
+    set block [ord::get_db_block]
+    foreach pin [all_registers -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
+        if {$iterm eq "NULL"} continue
+        if {1} {
+            set inverted 0
+            set net [$iterm getNet]
+            set phase "none"
+            for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+                set bterms [$net getBTerms]
+                if {[llength $bterms]} { set phase "[[lindex $bterms 0] getName] $inverted"; break }
+                set driver [net_driver $net]
+                if {$driver eq ""} break
+                set cell [$driver getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}]; set pin A } elseif {[is_clock_gate $cell]} { set pin CLK } elseif {[string match sg13g2_mux2_* $master]} { set pin A0 } else { set pin A }
+                set input [$cell findITerm $pin]
+                if {$input eq "NULL"} { set phase "cell $master"; break }
+                set net [$input getNet]
+            }
+            dict set phases "[$inst getName]/[[$iterm getMTerm] getName]" $phase
+        }
+    }
+    return $phases
+}
+
+# Stop when a register's clock pin reaches another port or the other phase than it did before
+proc check_clock_phases {before} {
+    set after [register_clock_phases]
+    set changed {}
+    dict for {pin phase} $before {
+        if {[dict exists $after $pin] && [dict get $after $pin] ne $phase} { lappend changed "$pin: [dict get $after $pin], was $phase" }
+    }
+    if {[llength $changed]} {
+        puts [join [lrange $changed 0 19] "\n"]
+        error "clock phases: [llength $changed] register clock pins changed their clock or phase"
+    }
+    puts "clock phases: [dict size $before] register clock pins keep their clock and phase"
 }

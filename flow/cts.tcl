@@ -11,6 +11,10 @@ clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers -max_skew $cts
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
 
+# Each register's clock and phase as the builder left them, held to the end of the stage
+source flow/clock_sides.tcl
+set built_phases [register_clock_phases]
+
 # One level of equal leaves for the ck divider and the command registers
 source flow/command_clock.tcl
 build_command_clock
@@ -141,6 +145,7 @@ if {[info exists clock_balance_final_pass]} {
 }
 
 estimate_parasitics -placement
+check_clock_phases $built_phases
 check_constraints
 report_slack "clock tree"
 report_clock_skew
