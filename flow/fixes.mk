@@ -165,3 +165,8 @@ fixes-reset-reach-before: metal-src
 	@scripts/own/expect_failure.sh release-1.3 $(FIX_REACH_DIR)/before.log 'FAIL reset reach: [0-9]* registers of clk_core .* are not in' \
 	  $(call fix_reset_reach,$(METAL_SRC)/design.json,$(FIX_REACH_DIR)/before) \
 	  && grep -h '^mem_rst_n reaches' $(FIX_REACH_DIR)/before/reach.txt
+
+# Tables of the integration notes from release 1.4's views and own checks
+.PHONY: fixes-doc-tables
+fixes-doc-tables:
+	@$(FIX_MAKE) doc-tables VIEWS_DIR=$(FIX_DIR)/views OWN_DIR=$(FIX_DIR)/own

@@ -333,6 +333,56 @@ router's extraction. The records below the table give the cause and fix.
      - 11 (M1.e)
      - 37,592 (320 spares and 120 ties in 40 clusters)
      - not recorded
+   * - t140 (in record r19)
+     - 385c40b
+     - release 1.3's RTL through the 160 MHz grade's flow at 7.142 ns to GDS, timing group of the sign-off command: passed
+     - +0.262
+     - 0
+     - +0.044 (fast)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - f1 (in record r19)
+     - 1d0a79b
+     - release 1.4 to GDS, window copies bounded to 0.7 ns
+     - -0.421 (router's extraction)
+     - -15.9
+     - +0.058
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - f2 (in record r19)
+     - 1d0a79b with the 1.2 ns bound of 8925f79
+     - release 1.4 to GDS, whole sign-off as a trial: FAIL (equiv, rtl, gatesim, exceptions, power, ir, goals)
+     - +0.008
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 38,625
+     - 869,460 cells + 559,083 SRAMs
+   * - g21 (in record r19)
+     - 1d0a79b
+     - release 2.1 (release 1.4's RTL at 6.25 ns) to GDS and views
+     - -0.614 (18 SRAM reads)
+     - -8.2 (global route)
+     - +0.080
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - r19_release_1_4_signoff
+     - 8925f79
+     - release 1.4 to GDS, make signoff: FAIL (slack, goals); own clock check failed
+     - -0.003
+     - -0.003
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 38,610 (320 spares and 120 ties in 40 clusters)
+     - 870,522 cells + 559,083 SRAMs
 
 Records
 -------
@@ -352,3 +402,4 @@ Records
    r14_release_2_0_signoff
    r15_release_2_0_closure
    r16_release_3_0_signoff
+   r19_release_1_4_signoff

@@ -3,66 +3,142 @@
 Hornblende-DMC is the single-channel, fixed-latency ECC controller for mobile
 DDR devices of a railway signaling safety SoC, built as one flat block
 (`hornblende_dmc`) in IHP SG13G2. Four clients and an APB port run on a
-140 MHz core clock (release 1.3), or 160 MHz in the faster grade (release 2.0).
-Release 3.0 is a smaller derivative at 140 MHz with six 64x64 SRAMs. A fixed frame of closed-page slots moves one 64-byte
+140 MHz core clock. A fixed frame of closed-page slots moves one 64-byte
 burst per eight-ck slot over nine byte lanes (64 data, 8 check) at 100 Mb/s
 per pin, so every client has a worst-case latency that follows from the slot
 table alone. Every returned codeword is corrected by a (72,64) SEC-DED code,
 byte-masked writes become read-modify-writes in a fixed two-slot pattern, and a
 scrubber walks the array. Six 256x64 SRAMs buffer write data and the bursts
-being merged or scrubbed.
+being merged or scrubbed. Release 1.4 is the current design at 140 MHz;
+release 2.0 is the 160 MHz grade and release 3.0 a smaller derivative with
+six 64x64 SRAMs (below).
 
 ![layout](doc/layout.png)
 
-The layout of release 2.0, the 160 MHz grade (run r15, commit fbbc419),
-drawn from its DEF by `make g160-picture` (`flow/picture.py`). The six SRAMs
-stand in two columns of three rows on either side of the central spine, pin
-edges dark, and each has its read capture region along its pin edge (the
-thin boxes). The nine lane fences and the command fence sit along the bottom
-edge, under their pins, with the command generator's logic above them, and
-the APB registers' region is at the top left. The 40 spare clusters are
-violet. Cells are coloured by the unit they belong to, and the clock trees are
-drawn over them: clk_core enters at the top, its root in the spine; clk_mem
-enters under the command fence and stays in the bottom band; each lane's read
-strobe tree stays by its own pins. Release 1.3's signed-off layout is
-`doc/layout_1_3.png`.
+The layout of release 1.4 (run r19, the sources of commit 8925f79), drawn from its DEF
+by `make fixes-picture` (`flow/picture.py`). The six SRAMs stand in two
+columns of three rows on either side of the central spine, pin edges dark,
+and each has its read capture region along its pin edge (the thin boxes).
+The nine lane fences and the command fence sit along the bottom edge, under
+their pins, with the command generator's logic above them, and the APB
+registers' region is at the top left. The 40 spare clusters are violet. Cells
+are coloured by the unit they belong to, and the clock trees are drawn over
+them: clk_core enters at the top, its root in the spine; clk_mem enters under
+the command fence and stays in the bottom band; each lane's read strobe tree
+stays by its own pins. Earlier layouts: `doc/layout_2_0.png` (release 2.0, run r15), `doc/layout_1_3.png` (release 1.3),
+`doc/layout_3_0.png` (release 3.0, run r16).
 
 ## Status
 
-Release 3.0, the derivative with six 64x64 SRAMs, is **not signed off**. Its
-RTL patch, bench runs, outline, floorplan and layout flow are in place. Run
-r18 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 9fb144b, empty
-`build/`, 8 threads) rebuilt release 1.1 equal to run r09's digest and ended
-`SIGNOFF FAIL hornblende_dmc_s64 (not signed off): 27 passed; failed: drc`
-(11 Metal1 spacing results at the mirrored SRAMs' edges). Its views' read-back
-passed and its abstract has release 1.0's 999 pin names, directions, layers,
-edges and order. The own clock check was still running at the stop: at the
-slow corner `clk_core` read 2.708 ns of insertion and 0.783 ns of skew, and
-lane 4's strobe skew 0.220 ns, each over its target. Setup +0.301 ns, hold
-+0.057 ns, power 21.848 mW (clock 7.85, SRAMs 1.11), placed cells 37,592, IR
-drop 0.052%. The table below is from the earlier run r16. After r18,
-commit 8db573b only merges two copies of the region code in `flow/setup.tcl`;
-its placed DEF is byte-equal to r18's, and the flow was not rerun past
-placement. Release
-2.0 stays **signed off** (run r15, below), and release 1.3 stays the
-signed-off 140 MHz grade (run r13); `make signoff-2.0` and `make signoff-1.3`
-still build and judge them.
+Release 1.4, the design at 140 MHz with release 1.3's port defects mended,
+is **not signed off**. `make signoff SIGNOFF_FLAGS=--record` on this
+machine's `build/` (run r19, 8 threads, the sources of commit 8925f79, the
+layout built from synthesis) ended `SIGNOFF FAIL hornblende_dmc_fixes (not
+signed off): 27 passed; failed: slack, goals`. Setup missed by 0.0026 ns at
+one endpoint, on the 1.2 ns bound from a lane's read window copies to its
+entry marks, and the layout has 38,610 placed cells against the goal of
+38,500. The project's own clock check also missed four targets of the
+requirements at the slow corner: `clk_core` skew 0.845 ns, `clk_mem` skew
+0.568 ns, and the read strobe insertion of lanes 6 and 0 (1.138 and 1.002 ns).
+Every other check passed: `equiv`, `rtl`, `gatesim`, `bench`, `coverage`,
+`mutants`, `crossings`, `drc`, `lvs`, `antenna`, `routing`, `ir`, `power`
+(23.122 mW), hold (+0.083 ns), the views' read-back and the abstract against
+release 1.0's, and the own scan, reset, latency, lane offset, read window,
+current density and utilization checks. Each miss stands in
+`signoff/pending` with its figure; record r19 gives the trials and causes.
+The tests of the mends were seen to fail on each defect put back (7 of 7) and
+on release 1.3's RTL (5 of 5 changed runs). A clean clone passed the test
+command (`.ci/run`, 6 of 6 steps) at a5d8156 in 1,709 s.
+
+Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
+`make signoff` at that commit rebuilds and judges it), with release 1.3's
+port defects and a delivered SDC that reads its core period from the
+environment. The grade on release 1.4's RTL (release 2.1, `make signoff-2.1`)
+is not signed off: its first layout, trial g21, missed setup by 0.614 ns on 18
+old-burst SRAM reads at 6.25 ns. Its views, written by the mended views step,
+hold 6.25 and 0.1875 ns and passed their read-back without the grade's
+variables.
+
+Release 3.0, the derivative with six 64x64 SRAMs, is not signed off (below).
+Releases 1.3 (run r13, commit 1c53cae), 1.2 and 1.1 stay signed off at their
+commits, with release 1.3's port defects.
+
+## Release 1.4
+
+Release 1.4 is release 1.3's function with seven defects at its ports and in
+its hand-off mended, each at its cause (record r19):
+
+| defect of release 1.3 | mend | test |
+|---|---|---|
+| a strobe pulse cut by the read window passed the framing check, so a read could return a wrong beat with good ECC and a scrub could write it back | each lane holds copies of the two read window registers and marks every entry whose strobe edges the window framed; an unmarked entry fails the read | `strobe`: close and open cuts for a client, RMW and scrub read, and one late lane at a time |
+| a client enabled while the active table gave it no slot accepted requests that never ran | the memory side passes the clients that the active table gives a slot, and a client outside it keeps `req_ready` at 0 | `commit`: after `presetn` and after a `CLIENT_ENABLE` write |
+| a memory reset while a write waited for its fetch locked the client out | the dropped entry itself is released | `reset_mem` |
+| a memory reset that cut a write's beats could answer it with eight error beats | a write never shows the read kind to the drain | `reset_mem` |
+| the memory reset reached about ninety core registers between clock edges through the link flag | the memory domain's reset enters `clk_core` through a synchronizer, and the ports' close reaches one request and one beat register a client | `make fixes-reset-reach`: 27 registers reached, all listed, against 328 (321 not allowed) in release 1.3 |
+| scrub reads were compared with pending write-backs at the wrong address | the address read is compared, and such a slot is idle | `collide` and `scrub` |
+| the 160 MHz grade's delivered SDC read its core period from the environment | the views write the values; the read-back runs without the variables | views self-test, fifth case |
+
+The reference model also holds the read return at a memory reset to its
+rule: at most 7 beats with data within 7 core cycles of the assertion, every
+later beat with `rsp_error` (interface, Resets).
+
+Make copies release 1.3's patched sources (release 1.1's with the patches of
+releases 1.2 and 1.3) to `build/fixes/src`, applies `fixes/rtl.patch` and
+`fixes/tb.patch`, and runs the whole flow there from synthesis at 7.142 ns,
+with release 1.2's spare clusters placed before global routing and the 160
+MHz grade's closure steps (`flow/settings_160.tcl` after release 1.1's
+settings). Its configuration is `signoff/hornblende_dmc_fixes.toml` at the
+140 MHz limits, with the crossings of the new registers in
+`signoff/hornblende_dmc_fixes_crossings.toml`. The outline, pins, pin order
+and supply straps are release 1.0's, and its abstract equals release 1.0's.
+Each test fails on the design with its defect put back (`tests/cases/fixes`,
+`make fixes-test-faults`), and the changed runs fail on release 1.3's RTL
+(`make fixes-before`).
+
+| target | limit | release 1.3 (r13) | release 1.4 (r19) |
+|---|---|---|---|
+| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | **-0.003** / +0.310 / +0.343 ns |
+| setup, shift, slow | 0 ns | +2.442 ns | +2.468 ns |
+| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.273 / +0.160 / +0.083 ns |
+| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.379, **0.845** ns |
+| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.857, **0.568** ns (shift 0.629 ns) |
+| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | **1.138** (lane 6; lane 0 1.002), 0.063 ns |
+| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.791 to +0.847 ns |
+| corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) |
+| static IR drop | 3% | 0.100% / 0.086% | 0.085% (worst rail) |
+| current density against the LEF's DC limits | 100% | 38.4% | 16.3% |
+| power on the workload, typical | 25.0 mW | 22.288 mW | 23.122 mW (clock 10.00, sequential 9.52, combinational 2.22, SRAMs 1.38) |
+| placed cells, with the spares | 38,500 | 37,948 | **38,610** (synthesized 27,461) |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.7%; 90%, 90% |
+| read window copies against the strobe edge a window close makes (own measurement, SoC gate taken as 0) | above 0 | no copies | +0.088 ns slow, +0.034 ns fast |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| views' read-back, abstract against release 1.0 | 25 ps, equal | 16 ps, equal | within 25 ps, equal (999 pins, 1,052 shapes) |
+
+Bold figures miss. The release 1.4 figures are those of run r19 (sign-off
+command and own checks on its extraction).
+
+The ECO stages of releases 1.2 and 1.3 (`flow/functional_eco.tcl`,
+`flow/metal_eco.tcl`, with `eco/` and `metal_eco/` and their start digests)
+are not used by release 1.4's layout. They stay in the tree, outside `make
+signoff` and CI: they ran in runs r11 (commit ad338ed) and r13 (commit
+1c53cae), and `make signoff-1.2` and `make signoff-1.3` still run them.
 
 ## Release 3.0
 
-Release 3.0 is release 1.3's function at 140 MHz with the six 256x64 SRAMs
+Release 3.0 is the 140 MHz function with the six 256x64 SRAMs
 replaced by `RM_IHPSG13_1P_64x64_c2_bm_bist`, in an outline of its own at 53%
 utilization and 1.6:1: a die of 1,681.44 x 1,050.84 um, 75% of release 1.0's.
 The block never addresses more than 64 words of an SRAM at `QUEUE_DEPTH` 4 to
 8 (the specification's derivative section shows each address source), so the
-function does not change. Make copies release 1.3's patched sources to
-`build/s64/src`, applies `s64/rtl.patch` (the 64-word wrapper, which asserts
+function does not change. Make copies release 1.4's patched sources to
+`build/s64/src` (release 1.3's until commit 1d0a79b, so runs r16 and r18 judged
+release 1.3's function), applies `s64/rtl.patch` (the 64-word wrapper, which asserts
 that the dropped address bits are 0, and an elaboration check of the queue
 depth) and runs the whole flow there with `flow/settings_s64.tcl` read after
 release 1.1's and the derivative's floorplan script. The level is
 `hornblende_dmc_s64` (`signoff/hornblende_dmc_s64.toml`, with its locked
-limits); the module keeps its name and every port. `make signoff` builds and
-judges it, beside release 1.1's rebuild against run r09's digest.
+limits); the module keeps its name and every port. `make signoff-3.0` builds
+and judges it.
 
 The SRAMs stand in one central column with a 430 um corridor on each side,
 the merge SRAM at the bottom with its pins down onto the bottom band, and the
@@ -138,16 +214,25 @@ spare clusters in violet. `clk_core`'s trunks run round the column on both
 sides.
 
 Open for release 3.0, each in `signoff/pending` with its figure: the clock
-targets (`s64-clk-core`, `s64-clk-mem`, `s64-dqs-rd`), the DRC results, the
-two sign-off misses fixed after r16 but not yet judged (`s64-electrical`,
-`s64-clock-slew`), the views' read-back and the abstract comparison
-(`s64-views`), and the release run. Design review cases 36 to 39 give each
+targets (`s64-clk-core`, `s64-clk-mem`, `s64-dqs-rd`), the DRC results and the
+release run. The eleven M1.e results of run r18 are traced (record r19): the
+router laid long Metal1 wires 0.2 um above the top edge of each mirrored
+SRAM, whose layout has wide Metal1 up to that edge while its abstract blocks
+Metal1 as one rectangle. Commit fc358a1 keeps Metal1 routing 0.5 um off every
+SRAM's top and bottom edge; on trial s64t4 a script of the deck's M1.e rule
+around the SRAM edges then found none, against 7 before, but the whole deck
+has not judged a layout with the fix. Design review cases 36 to 39 give each
 case's outcome.
 
 ## Release 2.0
 
-Release 2.0, the 160 MHz grade, is **signed off** (run r15). `make signoff-2.0`
-rebuilds and judges it; before release 3.0 this was `make signoff`.
+Release 2.0, the 160 MHz grade, is **signed off** at commit fbbc419 (run
+r15); `make signoff` at that commit rebuilds and judges it. It carries release
+1.3's port defects, which release 1.4 mends, and its delivered SDC reads the
+core period and setup uncertainty from the environment. The grade on release
+1.4's RTL is release 2.1 (`make signoff-2.1`, the same steps in `build/g160`);
+its first layout, trial g21, missed setup by 0.614 ns on 18 old-burst SRAM
+reads at 6.25 ns and was not closed (record r19, `signoff/pending`).
 
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit fbbc419,
 with `build/` a new empty folder, rebuilt release 1.1's layout, whose final
@@ -478,18 +563,23 @@ Each flow stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on release 3.0: sign-off of the lock, design, testbench (the twelve runs with the 64x64 model at 7.142 ns), coverage and mutants on `signoff/hornblende_dmc_s64.toml`, the queue depth check, and the derivative's flow through placement, equivalence of the placed netlist, the early sign-off, and the floorplan check with its planted column faults; each step prints its time. Release 1.3's bench, the same function at the same period, is no longer repeated |
+| `make ci` | the test command, on release 1.4: sign-off of the lock, design, testbench (the twelve runs with the release's tests at 7.142 ns), coverage and mutants on `signoff/hornblende_dmc_fixes.toml`, and the release's flow through placement, equivalence of the placed netlist, the early sign-off, and the floorplan check with its planted faults; each step prints its time |
 | `make bench`, `make unit` | the twelve testbench runs on the RTL, and the unit tests |
 | `make model` | the Murphi models (outside CI) |
 | `make place`, `make route`, `make gds` | the flow up to each stage |
-| `make signoff` | release 3.0: release 1.1's GDS rebuilt and checked against run r09's digest (with its bad input), the derivative's layout in `build/s64`, then the sign-off command on `signoff/hornblende_dmc_s64.toml`, the project's own checks, the views with their read-back and the abstract against release 1.0's by pin order, at 8 threads (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make signoff-2.0` | release 2.0 as run r15 judged it, the same steps with the 160 MHz grade's layout in `build/g160` |
-| `make s64-src`, `make s64-bench`, `make s64-synth` | the derivative's copy of release 1.3's RTL with `s64/rtl.patch`, its twelve testbench runs with the 64x64 model, and its synthesis |
+| `make signoff` | release 1.4 (`make signoff-1.4`): its layout in `build/fixes` with release 1.0's abstract built beside it, the sign-off command on `signoff/hornblende_dmc_fixes.toml`, the project's own checks, the views with their read-back and the abstract against release 1.0's, and the release's tests on faulty designs and on release 1.3's RTL, at 8 threads (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make fixes-src`, `make fixes-bench`, `make fixes-synth` | release 1.3's patched sources with `fixes/rtl.patch` and `fixes/tb.patch` in `build/fixes/src`, its twelve testbench runs, and its synthesis |
+| `make fixes-place`, `make fixes-cts`, `make fixes-global-route`, `make fixes-gds`, `make fixes-picture` | release 1.4's flow up to each stage, in `build/fixes`, with `flow/settings_160.tcl` after release 1.1's settings |
+| `make fixes-equivalence`, `make fixes-own-checks`, `make fixes-views`, `make fixes-views-selftest` | equivalence of its placed netlist, the own checks and the views (with the abstract comparison) on its layout, and the views check on its bad inputs |
+| `make fixes-test-faults`, `make fixes-before` | each test of release 1.4 on the design with its defect put back (`tests/cases/fixes`), and the changed runs on release 1.3's RTL, each of which must fail |
+| `make fixes-reset-reach`, `make fixes-reset-reach-before` | the clk_core registers that the memory reset reaches without resetting them, against `scripts/reset_reach_allowed.txt`, on release 1.4 (must pass) and release 1.3 (must fail) |
+| `make signoff-3.0`, `make signoff-2.1` | release 3.0 and release 2.1, each on release 1.4's RTL, the same steps with the derivative's layout in `build/s64` or the 160 MHz grade's in `build/g160` |
+| `make s64-src`, `make s64-bench`, `make s64-synth` | the derivative's copy of release 1.4's RTL with `s64/rtl.patch`, its twelve testbench runs with the 64x64 model, and its synthesis |
 | `make s64-place`, `make s64-cts`, `make s64-global-route`, `make s64-gds`, `make s64-picture` | the derivative's flow up to each stage, in `build/s64`, with `flow/settings_s64.tcl` and `flow/floorplan_s64.tcl` |
 | `make s64-equivalence`, `make s64-own-checks`, `make s64-views`, `make s64-doc-tables` | equivalence of its placed netlist, the own checks and the views (with the abstract's pin order against release 1.0's) on its layout, and the integration notes' tables from them |
 | `make s64-test-faults`, `make s64-depth-check` | each release 3.0 fault in `tests/cases/s64` must fail the bench (about 11 minutes, outside CI); synthesis and the bench's simulator must build depth 8 and stop at 9 and 16 |
 | `make signoff-1.3` | release 1.3 as run r13 judged it: release 1.1's GDS, the ECO of release 1.2 on it, the metal-only ECO of release 1.3 on that, each start checked against its digest, then the sign-off command, own checks, views and test faults |
-| `make g160-src`, `make g160-bench`, `make g160-synth` | the grade's copy of release 1.3's RTL (with any patch in `grade160/`), its twelve testbench runs at 6.25 ns, and its synthesis at 6.25 ns |
+| `make g160-src`, `make g160-bench`, `make g160-synth` | the grade's copy of release 1.4's RTL (with any patch in `grade160/`), its twelve testbench runs at 6.25 ns, and its synthesis at 6.25 ns |
 | `make g160-place`, `make g160-cts`, `make g160-gds`, `make g160-picture` | the grade's flow up to each stage, in `build/g160`, with `flow/settings_160.tcl` |
 | `make g160-endpoints REPORT_STAGE=7_cts` | violating setup endpoints of a stage of the grade by class, with the worst path of each (`make endpoints` for release 1.1's) |
 | `make g160-equivalence`, `make g160-own-checks`, `make g160-views`, `make g160-doc-tables` | equivalence of the grade's placed netlist, the own checks and the views (with the abstract comparison) on its layout, and the integration notes' tables from them |
