@@ -123,6 +123,26 @@ are not used by release 1.4's layout. They stay in the tree, outside `make
 signoff` and CI: they ran in runs r11 (commit ad338ed) and r13 (commit
 1c53cae), and `make signoff-1.2` and `make signoff-1.3` still run them.
 
+Open for release 1.4, besides the misses in `signoff/pending` (record r19
+gives each with its cause):
+
+- The lanes' window copies change ahead of the strobe edge that a window
+  close makes by 0.088 ns at the slow corner and 0.034 ns at the fast corner
+  on run r19's extraction, with the SoC's gate and I/O delays taken as 0. A
+  scratch script measured it once; no project check holds it.
+- A client re-enabled within about 40 ns of the memory side's copy of a
+  commit that removes its slot can still take a request that then has no
+  slot.
+- One extra and one missing strobe pulse on the same lane of one read, both
+  away from the window edges, pass the framing check.
+- The read return check judges one placement of the memory reset in one read;
+  a cut 1 or 2 cycles late would pass it. The reset reach check reads the
+  RTL, not the netlist, and the reasons in its allowed list are reasoned.
+- The guards of the late-lane and gap cases themselves were not seen to fail
+  on a bad input.
+- The mends were not put through the design review; `doc/design_review.rst`
+  has no case for them.
+
 ## Release 3.0
 
 Release 3.0 is the 140 MHz function with the six 256x64 SRAMs
