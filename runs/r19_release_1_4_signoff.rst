@@ -143,6 +143,13 @@ met the timing group with the same steps on release 1.3's RTL, but its own
 clock check was not run, so how far the grade's steps alone hold these
 targets at 7.142 ns is not known.
 
+The target's last line::
+
+    release 1.4: sign-off command exit 1, own checks exit 2, views and abstract exit 0, test faults exit 0
+
+The test faults step caught 7 of 7 faults and saw strobe, commit, reset_mem,
+collide and scrub fail on release 1.3's RTL.
+
 The window copies' race, measured on f3 with the sign-off command's
 extraction (a scratch script, not a project check): the strobe edge that a
 window close makes through the SoC's gate reaches each lane's marks after the
