@@ -1503,7 +1503,9 @@ Record r13 gives the rest.
    * - ``make proof-bench``, ``make proof-tags-empty``, ``make proof-faults``
      - the read-done and tag protocol asserted in the twelve runs of a copy of its own, the unbounded read return proof, and their bad inputs
    * - ``make signoff``
-     - release 2.0: rebuilds release 1.1 and checks its final DEF against run r09's digest, builds the 160 MHz grade in ``build/g160``, and judges it with its configuration, own checks, views and the abstract comparison
+     - release 1.4: builds it in ``build/fixes`` and judges it with its configuration, own checks, views, the abstract comparison and the tests on faulty designs
+   * - ``make signoff-2.1``
+     - the 160 MHz grade on release 1.4's RTL: builds it in ``build/g160`` and judges it with its configuration, own checks, views and the abstract comparison (release 2.0 at commit fbbc419 is built and judged by ``make signoff`` there)
    * - ``make g160-bench``, ``make g160-endpoints``, ``make g160-own-checks``, ``make g160-views``
      - the grade's twelve bench runs at 6.25 ns, its violating endpoints by class at a stage, and its own checks and views
    * - ``make signoff-1.3``
