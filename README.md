@@ -47,8 +47,10 @@ release 1.0's, and the own scan, reset, latency, lane offset, read window,
 current density and utilization checks. Each miss stands in
 `signoff/pending` with its figure; record r19 gives the trials and causes.
 The tests of the mends were seen to fail on each defect put back (7 of 7) and
-on release 1.3's RTL (5 of 5 changed runs). A clean clone passed the test
-command (`.ci/run`, 6 of 6 steps) at a5d8156 in 1,709 s.
+on release 1.3's RTL (5 of 5 changed runs). A clean clone with an empty home
+folder passed the test command (`.ci/run`, 6 of 6 steps) at edf2599 in
+1,914 s, over the 20 minutes aimed at (the sign-off command's bench, coverage
+and mutants took 1,804 s of it), and at a5d8156 in 1,709 s.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
