@@ -93,39 +93,16 @@ fixes-abstract-compare: fixes-src
 fixes-endpoints:
 	@$(FIX_MAKE) endpoints REPORT_STAGE=$(REPORT_STAGE) REPORT_LIMIT=$(REPORT_LIMIT)
 
-# Each test of the mends must fail on a design with its defect. Every patch in tests/cases/fixes
-# names its run (test=NAME) in its first lines, and may name a text (message=TEXT) that the failing
-# run must print. It is applied to a copy of the release's patched sources, and the bench is built in
-# that copy's folder. A fault whose copy does not build counts as missed. The tests must also fail
-# on release 1.3's RTL, which has every defect: the copy with the tests alone must fail each run
-# that FIX_BEFORE_RUNS names.
+# Each test of the mends must fail on a design with its defect, in tests/cases/fixes
+# (bench_faults, scripts/checks.mk). The tests must also fail on release 1.3's RTL, which has every
+# defect: the copy with the tests alone must fail each run that FIX_BEFORE_RUNS names.
 FIX_FAULTS ?= $(sort $(wildcard tests/cases/fixes/*.patch))
 FIX_FAULT_DIR = $(abspath $(FIX_DIR))/faults
 FIX_BEFORE_RUNS ?= strobe commit reset_mem collide scrub
 
 .PHONY: fixes-test-faults fixes-before
 fixes-test-faults: fixes-src
-	@caught=0; missed=0; for fault in $(FIX_FAULTS); do \
-	  name=$$(basename $$fault .patch); \
-	  test=$$(grep -m1 -o 'test=[a-z_]*' $$fault | sed 's/test=//'); \
-	  message=$$(grep -m1 -o 'message=[A-Za-z0-9_]*' $$fault | sed 's/message=//'); \
-	  copy=$(FIX_FAULT_DIR)/$$name; rm -rf $$copy && mkdir -p $$copy/src && cp -r $(FIX_SRC)/. $$copy/src/; \
-	  if [ -z "$$test" ] || ! patch -p1 --no-backup-if-mismatch -s -d $$copy/src < $$fault; then \
-	    echo "missed $$name: no run named, or the patch does not apply"; missed=$$((missed + 1)); continue; fi; \
-	  echo "release 1.4 fault $$name: building the bench in $$copy"; \
-	  if ! $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-build BUILD=$$copy > $$copy/build.log 2>&1; then \
-	    echo "missed $$name: the bench does not build, see $$copy/build.log"; missed=$$((missed + 1)); continue; fi; \
-	  echo "release 1.4 fault $$name: running test=$$test"; \
-	  timeout 900 $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-run TEST=$$test BUILD=$$copy > $$copy/run.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$copy/run.log | tail -1); \
-	  [ -n "$$verdict" ] || verdict=$$(grep -m1 '%Error' $$copy/run.log); \
-	  [ -n "$$verdict" ] || verdict="no verdict"; \
-	  case "$$verdict" in "BENCH FAIL"*|*%Error*) failed=1;; *) failed=0;; esac; \
-	  if [ $$failed -eq 1 ] && { [ -z "$$message" ] || grep -q "$$message" $$copy/run.log; }; then \
-	    caught=$$((caught + 1)); echo "caught $$name by test=$$test: $$(grep -m1 -E 'BENCH ERROR|%Error' $$copy/run.log | cut -c1-160)"; \
-	  else \
-	    missed=$$((missed + 1)); echo "missed $$name: test=$$test ended in '$$verdict'$${message:+ (expected $$message)}, see $$copy/run.log"; fi; \
-	done; echo "release 1.4 faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+	$(call bench_faults,1.4,$(FIX_FAULTS),$(FIX_SRC),$(FIX_FAULT_DIR),)
 
 fixes-before: metal-src
 	@copy=$(FIX_FAULT_DIR)/before; rm -rf $$copy && mkdir -p $$copy/src && cp -r $(METAL_SRC)/. $$copy/src/; \

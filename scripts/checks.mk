@@ -26,6 +26,34 @@ check-floorplan-faults: $(PLACED_DB)
 	  else missed=$$((missed + 1)); echo "missed: $$message"; fi; done; \
 	echo "planted faults: $$caught caught, $$missed missed"; test $$missed -eq 0
 
+# Faults of a release: each patch names its run (test=NAME) in its first lines, and may name a text
+# (message=TEXT) that the failing run must print. It is applied to a copy of the release's patched
+# sources, and the bench is built in that copy's folder; a fault whose copy does not build counts as
+# missed. Arguments: release, patches, patched sources, folder of the copies, bench variables.
+define bench_faults
+	@caught=0; missed=0; for fault in $(2); do \
+	  name=$$(basename $$fault .patch); \
+	  test=$$(grep -m1 -o 'test=[a-z_]*' $$fault | sed 's/test=//'); \
+	  message=$$(grep -m1 -o 'message=[A-Za-z0-9_]*' $$fault | sed 's/message=//'); \
+	  copy=$(4)/$$name; rm -rf $$copy && mkdir -p $$copy/src && cp -r $(3)/. $$copy/src/; \
+	  if [ -z "$$test" ] || ! patch -p1 --no-backup-if-mismatch -s -d $$copy/src < $$fault; then \
+	    echo "missed $$name: no run named, or the patch does not apply"; missed=$$((missed + 1)); continue; fi; \
+	  echo "release $(1) fault $$name: building the bench in $$copy"; \
+	  if ! $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-build BUILD=$$copy $(5) > $$copy/build.log 2>&1; then \
+	    echo "missed $$name: the bench does not build, see $$copy/build.log"; missed=$$((missed + 1)); continue; fi; \
+	  echo "release $(1) fault $$name: running test=$$test"; \
+	  timeout 900 $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-run TEST=$$test BUILD=$$copy $(5) > $$copy/run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$copy/run.log | tail -1); \
+	  [ -n "$$verdict" ] || verdict=$$(grep -m1 '%Error' $$copy/run.log); \
+	  [ -n "$$verdict" ] || verdict="no verdict"; \
+	  case "$$verdict" in "BENCH FAIL"*|*%Error*) failed=1;; *) failed=0;; esac; \
+	  if [ $$failed -eq 1 ] && { [ -z "$$message" ] || grep -q "$$message" $$copy/run.log; }; then \
+	    caught=$$((caught + 1)); echo "caught $$name by test=$$test: $$(grep -m1 -E 'BENCH ERROR|%Error' $$copy/run.log | cut -c1-160)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "missed $$name: test=$$test ended in '$$verdict'$${message:+ (expected $$message)}, see $$copy/run.log"; fi; \
+	done; echo "release $(1) faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+endef
+
 # Placed cells by origin in the final layout, and what each stage of the flow added. Each stage
 # database is listed in its own session, since a session holds one database; a missing one fails.
 CELL_DIR := $(BUILD)/cells

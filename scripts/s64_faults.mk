@@ -1,37 +1,13 @@
 # Release 3.0 faults and queue depth check
 
-# Each release 3.0 fault must fail the bench with the 64x64 SRAM model. Every patch in tests/cases/s64
-# names its run (test=NAME) in its first lines, and may name a text (message=TEXT) that the failing
-# run must print. It is applied to a copy of the derivative's patched sources, and the bench is built
-# in that copy's folder. A fault whose copy does not build counts as missed.
+# Each release 3.0 fault in tests/cases/s64 must fail the bench with the 64x64 SRAM model
+# (bench_faults, scripts/checks.mk).
 S64_FAULTS ?= $(sort $(wildcard tests/cases/s64/*.patch))
 S64_FAULT_DIR = $(abspath $(S64_DIR))/faults
 
 .PHONY: s64-test-faults s64-depth-check
 s64-test-faults: s64-src
-	@caught=0; missed=0; for fault in $(S64_FAULTS); do \
-	  name=$$(basename $$fault .patch); \
-	  test=$$(grep -m1 -o 'test=[a-z_]*' $$fault | sed 's/test=//'); \
-	  message=$$(grep -m1 -o 'message=[A-Za-z0-9_]*' $$fault | sed 's/message=//'); \
-	  copy=$(S64_FAULT_DIR)/$$name; rm -rf $$copy && mkdir -p $$copy/src && cp -r $(S64_SRC)/. $$copy/src/; \
-	  if [ -z "$$test" ] || ! patch -p1 --no-backup-if-mismatch -s -d $$copy/src < $$fault; then \
-	    echo "missed $$name: no run named, or the patch does not apply"; missed=$$((missed + 1)); continue; fi; \
-	  echo "release 3.0 fault $$name: building the bench in $$copy"; \
-	  if ! $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-build BUILD=$$copy \
-	      BENCH_SRAM_MODEL="$(S64_SRAM_MODEL)" > $$copy/build.log 2>&1; then \
-	    echo "missed $$name: the bench does not build, see $$copy/build.log"; missed=$$((missed + 1)); continue; fi; \
-	  echo "release 3.0 fault $$name: running test=$$test"; \
-	  timeout 900 $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-run TEST=$$test BUILD=$$copy \
-	    BENCH_SRAM_MODEL="$(S64_SRAM_MODEL)" > $$copy/run.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$copy/run.log | tail -1); \
-	  [ -n "$$verdict" ] || verdict=$$(grep -m1 '%Error' $$copy/run.log); \
-	  [ -n "$$verdict" ] || verdict="no verdict"; \
-	  case "$$verdict" in "BENCH FAIL"*|*%Error*) failed=1;; *) failed=0;; esac; \
-	  if [ $$failed -eq 1 ] && { [ -z "$$message" ] || grep -q "$$message" $$copy/run.log; }; then \
-	    caught=$$((caught + 1)); echo "caught $$name by test=$$test: $$(grep -m1 -E 'BENCH ERROR|%Error' $$copy/run.log | cut -c1-160)"; \
-	  else \
-	    missed=$$((missed + 1)); echo "missed $$name: test=$$test ended in '$$verdict'$${message:+ (expected $$message)}, see $$copy/run.log"; fi; \
-	done; echo "release 3.0 faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
+	$(call bench_faults,3.0,$(S64_FAULTS),$(S64_SRC),$(S64_FAULT_DIR),BENCH_SRAM_MODEL="$(S64_SRAM_MODEL)")
 
 # Queue depths. Synthesis and the bench's simulator must build the derivative at a depth whose queue
 # fits the 64-word client SRAM, and stop with the elaboration check's message at a depth whose queue
