@@ -75,7 +75,7 @@ fixes-equivalence: fixes-src
 # compared with release 1.0's, built once in the main folder.
 FIX_SIGNOFF_OUT := $(BUILD)/signoff/hornblende_dmc_fixes
 FIX_OWN = OWN_DESIGN=$(FIX_DIR)/design.json OWN_CHAIN_REPORT=$(FIX_FLOW)/logs/5_global_place.log \
-	OWN_SIGNOFF_PARASITICS=$(FIX_SIGNOFF_OUT)/parasitics OWN_IR_DIR=$(FIX_SIGNOFF_OUT)/ir
+	OWN_SIGNOFF_PARASITICS=$(FIX_SIGNOFF_OUT)/parasitics OWN_IR_DIR=$(FIX_SIGNOFF_OUT)/ir OWN_RACE_CHECK=own-window-race
 FIX_ABSTRACT := ABSTRACT_RELEASE_DIR=$(abspath $(BUILD))/release_1_0
 
 .PHONY: fixes-own-checks fixes-views fixes-views-selftest fixes-abstract-compare fixes-endpoints

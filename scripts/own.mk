@@ -18,9 +18,11 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-read-window own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-read-window own-selftest-current
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-read-window own-window-race own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-read-window own-selftest-window-race own-selftest-current
 
-OWN_CHECKS := own-scan own-reset own-latency own-clocks own-lanes own-read-window own-current own-utilization
+# A release whose read lanes copy the read window (release 1.4 on) sets OWN_RACE_CHECK=own-window-race
+OWN_RACE_CHECK ?=
+OWN_CHECKS := own-scan own-reset own-latency own-clocks own-lanes own-read-window $(OWN_RACE_CHECK) own-current own-utilization
 OWN_SELFTESTS := $(patsubst own-%,own-selftest-%,$(OWN_CHECKS))
 
 # Run every check, or every bad input, to the end and count the results
@@ -166,6 +168,23 @@ own-selftest-read-window: | $(OWN_DIR)/cases
 	@echo "== read window check with dram_rd_en held 3 ns past the clk_mem fall"
 	@OWN_EXTRA_SDC=$(OWN_CASES)/read_window_hold.sdc $(OWN_EXPECT) read-window-hold $(OWN_DIR)/cases/read_window_hold.log \
 	  "FAIL read window: hold slack" $(call OWN_WINDOW,$(OWN_DIR)/cases/read_window_hold)
+
+# Race of each read lane's window copies against the strobe edge that a window close makes, at
+# both corners
+OWN_RACE = $(OWN_TIMING) $(OWN_SCRIPTS)/window_race.tcl --name 'window race' --layout $(OWN_LAYOUT) --out $(1) --modes func --corners "slow fast"
+
+own-window-race: | $(OWN_DIR)
+	@echo "== window copies' race of $(OWN_LAYOUT)"
+	@$(call OWN_RACE,$(OWN_DIR)/window_race)
+
+own-selftest-window-race: | $(OWN_DIR)/cases
+	@echo "== window race on parasitics with 0.3 pF on lane 5's rising-edge window copy"
+	$(own_case_parasitics)
+	@mkdir -p $(OWN_DIR)/cases/loaded_copy
+	@$(OWN_PYTHON) $(OWN_CASES)/loaded_net.py $(OWN_DIR)/cases/layout.spef $(OWN_DIR)/cases/loaded_copy/fast_1p32V_m40C.spef --net 'u_rd_lane5.window_rise_q' --picofarads 0.3
+	@$(OWN_EXPECT) loaded-copy $(OWN_DIR)/cases/loaded_copy.log "FAIL window race: fast lane 5 rise-edge copy sets up" \
+	  $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_DIR)/cases/loaded_copy \
+	  $(OWN_SCRIPTS)/window_race.tcl --name 'window race' --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/loaded_copy --modes func --corners fast
 
 # Current density in the grid, from the currents of the sign-off run's static IR analysis
 OWN_IR_DIR ?= $(BUILD)/signoff/hornblende_dmc/ir
