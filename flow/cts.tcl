@@ -113,6 +113,13 @@ set ::clock_tree_built 1
 read_constraints {constraints/hornblende_dmc_func.sdc}
 set_propagated_clock [all_clocks]
 
+# A release that names control nets in fanout_tree_dont_touch keeps their planned trees from the
+# repairs from here on. The tree steps above still connect cloned clock gates to them.
+if {[info exists fanout_tree_dont_touch]} {
+    source flow/fanout_trees.tcl
+    keep_fanout_trees $fanout_tree_dont_touch
+}
+
 # Repair setup, then hold at both corners, and legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -95,3 +95,23 @@ proc build_fanout_trees {} {
     foreach net $nets { incr total [build_fanout_tree $net] }
     puts "fanout trees: [llength $nets] nets, $total buffers"
 }
+
+# Keep a planned tree's buffers and nets from the repairs, which rebuild hand-placed buffers
+proc keep_fanout_trees {net_names} {
+    set block [ord::get_db_block]
+    foreach net_name $net_names {
+        set name [regsub -all {[^A-Za-z0-9_]} $net_name _]
+        set root [$block findNet $net_name]
+        if {$root eq "NULL"} { error "fanout trees: no net $net_name" }
+        $root setDoNotTouch 1
+        set kept 0
+        foreach inst [$block getInsts] {
+            if {![string match ${name}_tree_* [$inst getName]]} continue
+            $inst setDoNotTouch 1
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+            incr kept
+        }
+        if {!$kept} { error "fanout trees: $net_name has no planned tree" }
+        puts "fanout tree $net_name: $kept buffers and their nets kept from repair"
+    }
+}

@@ -89,3 +89,9 @@ set clock_balance_final_pass 1
 # On r14's tree, global routing without its setup repair placed 538 fewer cells, routed at
 # -0.051 ns against -0.183 ns with it, and met +0.109 ns after the routed repair.
 set global_route_setup_tolerance 0.1
+
+# Control nets whose planned trees the repairs leave alone. scan_en is held constant in both modes,
+# yet the tree step's setup repair of run r19 took 353 of its 1,341 planned buffers out and hung
+# 874 inverters and buffers of its own below the rest (release 1.4 placed 38,610 cells against a
+# goal of 38,500).
+set fanout_tree_dont_touch {scan_en}
