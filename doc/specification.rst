@@ -429,9 +429,11 @@ open, or the entry is not marked. A strobe pulse that the window cuts at its
 opening gets its rising edge from the SoC's gate as the window opens, while
 the inner window is still closed. A pulse cut at the close gets its falling
 edge from the gate as the window closes. Both of these edges come back through
-the gate and the strobe tree after the copies have changed, and the
-constraints bound the path from the copies to the marks to 0.7 ns to keep it
-so. A window edge in a low phase of the strobe changes the entry count
+the gate and the strobe tree after the copies have changed. The constraints
+bound the path from the copies to the marks to 1.2 ns, the project's window
+race check (``make own-window-race``) measures at both corners how far ahead
+of such an edge each copy has set up at its marks, and the SoC's gate is taken
+as no delay there. A window edge in a low phase of the strobe changes the entry count
 instead. One extra pulse together with one missing pulse on the same lane of
 one read, both away from the window edges, keeps four marked entries and is
 not caught.
