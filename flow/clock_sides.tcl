@@ -328,10 +328,51 @@ proc split_clock_sides {} {
             set driver [net_driver $net]
             if {$driver ne "" && ([is_tree_buffer [$driver getInst]] || [is_clock_gate [$driver getInst]])} {
                 puts "clock sides: [$net getName] has [llength [net_loads $net]] loads, over $max_fanout"
+                share_loads $net serial
             }
         }
     }
     puts "clock sides: $serial copies in $rounds rounds"
+}
+
+# Give a tree buffer that the copies left over the fanout limit a twin on its own input net, which
+# takes the half of its loads on one side of their spread. A copy that found no candidate hangs on
+# its original's input, which can fill that net: in release 1.4's layout f6 a buffer was left
+# driving 10 loads, which the sign-off command's fanout limit of 8 fails.
+proc share_loads {net serial_name} {
+    global max_fanout
+    upvar $serial_name serial
+    set block [ord::get_db_block]
+    set inst [[net_driver $net] getInst]
+    if {![is_tree_buffer $inst]} { error "clock sides: [$net getName] is over the fanout limit behind a clock gate" }
+    set input [[$inst findITerm A] getNet]
+    if {[llength [net_loads $input]] >= $max_fanout} { error "clock sides: no room for a twin of [$inst getName] on [$input getName]" }
+    set loads [lmap iterm [net_loads $net] { concat [iterm_xy $iterm] $iterm }]
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    incr serial
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_twin$serial
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    set sx 0; set sy 0
+    foreach load $moved {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $twin_net
+        incr sx $x; incr sy $y
+    }
+    $twin setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { $group addInst $twin }
+    [$twin findITerm A] connect $input
+    [$twin findITerm X] connect $twin_net
+    estimate_parasitics -placement
+    puts "clock sides: $name takes [llength $moved] of the [llength $loads] loads of [$net getName] from [$input getName]"
 }
 
 # Clock port and phase at each register's clock pin, through buffers, inverters, clock gates and
