@@ -20,6 +20,33 @@ report_slack "routed"
 
 # Repair on the routed design and route only what changed. Edits in eco/, if any, run first.
 remove_fillers
+# A release that names eco_repair_hook repairs with that script instead of the steps below: in
+# rounds that route, extract and time each change and undo a round that loses. In release 1.4's
+# layout f6 the steps below timed 35 new nets without wires and left a reset path 0.55 ns late.
+if {[info exists eco_repair_hook]} {
+    if {[llength [glob -nocomplain eco/*.tcl]]} { error "eco: the edits in eco/ need the steps below, not $eco_repair_hook" }
+    source $eco_repair_hook
+
+    # Those rounds judge capacitance without the flow's margin, and in layout f6 they left three
+    # pins at 304 fF by sign-off's slow extraction, over the 300 fF limit. Repair capacitance and
+    # slew once more with the margin on the extracted wires, and route what changed.
+    time_routed_wires eco
+    global_route -start_incremental
+    repair_design -cap_margin $cap_margin
+    adopt_into_fences
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/logs/eco_final_route_drc.rpt -verbose 0
+    filler_placement $fill_cells
+    global_connect
+    time_routed_wires eco_final
+    report_slack "after the ECO"
+    save_stage 12_eco
+    write_def $flow_dir/final.def
+    write_verilog $flow_dir/final.v
+    exit
+}
+
 global_route -start_incremental
 foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
     puts "eco: applying $edit"

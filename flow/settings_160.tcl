@@ -87,11 +87,25 @@ set clock_balance_final_pass 1
 
 # Global route: setup misses within this (ns) go to the routed repair (flow/global_route.tcl).
 # On r14's tree, global routing without its setup repair placed 538 fewer cells, routed at
-# -0.051 ns against -0.183 ns with it, and met +0.109 ns after the routed repair.
-set global_route_setup_tolerance 0.1
+# -0.051 ns against -0.183 ns with it, and met +0.109 ns after the routed repair. Release 1.4's
+# layout f6 missed by 0.141 ns at global route, whose repair then added 96 cells, and by 0.107 ns
+# once routed, which the routed repair's first round took to +0.067 ns.
+set global_route_setup_tolerance 0.2
 
 # Control nets whose planned trees the repairs leave alone. scan_en is held constant in both modes,
 # yet the tree step's setup repair of run r19 took 353 of its 1,341 planned buffers out and hung
 # 874 inverters and buffers of its own below the rest (release 1.4 placed 38,610 cells against a
 # goal of 38,500).
 set fanout_tree_dont_touch {scan_en}
+
+# Routed repair in rounds that route, extract and undo a round that loses (flow/eco.tcl), with the
+# setup and hold slack (ns) that it aims for on the flow's extraction. On layout f6 the sign-off
+# command read setup and hold within 0.005 ns of the flow's extraction (+0.072 and +0.070 ns).
+set eco_repair_hook tools/routed_repair.tcl
+set eco_routed_setup_margin 0.05
+set eco_routed_hold_margin 0.05
+
+# Hold margin (ns) of the tree and global route repairs, that of the routed repair: release 1.1's
+# 0.1 ns gained hold cells that the routed repair no longer needs (layout f6 placed 1,327 hold
+# cells, 724 of them at global route, where 0.05 ns placed 45 fewer)
+set hold_margin 0.05
