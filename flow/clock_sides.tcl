@@ -335,44 +335,76 @@ proc split_clock_sides {} {
     puts "clock sides: $serial copies in $rounds rounds"
 }
 
-# Give a tree buffer that the copies left over the fanout limit a twin on its own input net, which
-# takes the half of its loads on one side of their spread. A copy that found no candidate hangs on
-# its original's input, which can fill that net: in release 1.4's layout f6 a buffer was left
-# driving 10 loads, which the sign-off command's fanout limit of 8 fails.
+# Bring a tree buffer that the copies left over the fanout limit back within it. A copy that found
+# no candidate hangs on its original's input, which can fill that net: in release 1.4's layout f6
+# a buffer was left driving 10 loads, which the sign-off command's fanout limit of 8 fails. Where
+# the buffer's input net has room, a twin on it takes the half of the loads on one side of their
+# spread. Else the loads farthest from the buffer move to the nearest nets of the same clock and
+# phase whose drivers' outputs arrive within clock_side_tolerance of the buffer's.
 proc share_loads {net serial_name} {
-    global max_fanout
+    global max_fanout clock_side_tolerance sides_nets
     upvar $serial_name serial
     set block [ord::get_db_block]
     set inst [[net_driver $net] getInst]
     if {![is_tree_buffer $inst]} { error "clock sides: [$net getName] is over the fanout limit behind a clock gate" }
     set input [[$inst findITerm A] getNet]
-    if {[llength [net_loads $input]] >= $max_fanout} { error "clock sides: no room for a twin of [$inst getName] on [$input getName]" }
     set loads [lmap iterm [net_loads $net] { concat [iterm_xy $iterm] $iterm }]
-    set xs [lmap load $loads { lindex $load 0 }]
-    set ys [lmap load $loads { lindex $load 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set loads [lsort -integer -index $axis $loads]
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-    incr serial
-    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_twin$serial
-    set twin [odb::dbInst_create $block [$inst getMaster] $name]
-    set twin_net [odb::dbNet_create $block ${name}_net]
-    $twin_net setSigType CLOCK
-    set sx 0; set sy 0
-    foreach load $moved {
-        lassign $load x y iterm
-        $iterm disconnect
-        $iterm connect $twin_net
-        incr sx $x; incr sy $y
+    if {[llength [net_loads $input]] < $max_fanout} {
+        set xs [lmap load $loads { lindex $load 0 }]
+        set ys [lmap load $loads { lindex $load 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+        incr serial
+        set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_twin$serial
+        set twin [odb::dbInst_create $block [$inst getMaster] $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType CLOCK
+        set sx 0; set sy 0
+        foreach load $moved {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $twin_net
+            incr sx $x; incr sy $y
+        }
+        $twin setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+        $twin setPlacementStatus PLACED
+        set group [$inst getGroup]
+        if {$group ne "NULL"} { $group addInst $twin }
+        [$twin findITerm A] connect $input
+        [$twin findITerm X] connect $twin_net
+        estimate_parasitics -placement
+        puts "clock sides: $name takes [llength $moved] of the [llength $loads] loads of [$net getName] from [$input getName]"
+        return
     }
-    $twin setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
-    $twin setPlacementStatus PLACED
-    set group [$inst getGroup]
-    if {$group ne "NULL"} { $group addInst $twin }
-    [$twin findITerm A] connect $input
-    [$twin findITerm X] connect $twin_net
+
+    lassign [tree_root $inst] kind root
+    set target [pin_arrival $inst X]
+    lassign [iterm_xy [net_driver $net]] driver_x driver_y
+    set loads [lsort -integer -decreasing -index 3 [lmap load $loads {
+        lassign $load x y iterm
+        list $x $y $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }]]
+    foreach load [lrange $loads 0 [expr {[llength $loads] - $max_fanout - 1}]] {
+        lassign $load x y iterm
+        set best ""
+        set best_cost 1e9
+        foreach entry $sides_nets {
+            lassign $entry candidate candidate_root candidate_side arrival candidate_x candidate_y
+            if {$candidate eq $net || $candidate_root ne $root || [$candidate isDoNotTouch]} continue
+            if {[llength [net_loads $candidate]] >= $max_fanout} continue
+            set error [expr {abs($arrival - $target)}]
+            if {$error > $clock_side_tolerance} continue
+            if {[below $candidate [$iterm getInst]]} continue
+            set cost [expr {$error + 0.0005 * (abs($candidate_x - $x) + abs($candidate_y - $y)) / 1000.0}]
+            if {$cost < $best_cost} { set best $candidate; set best_cost $cost }
+        }
+        if {$best eq ""} { error "clock sides: no net with room near [[$iterm getInst] getName] for a load of [$net getName]" }
+        $iterm disconnect
+        $iterm connect $best
+        puts "clock sides: [[$iterm getInst] getName] moves from [$net getName] to [$best getName]"
+    }
     estimate_parasitics -placement
-    puts "clock sides: $name takes [llength $moved] of the [llength $loads] loads of [$net getName] from [$input getName]"
 }
 
 # Clock port and phase at each register's clock pin, through buffers, inverters, clock gates and
