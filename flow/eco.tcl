@@ -37,6 +37,10 @@ if {[info exists eco_repair_hook]} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $flow_dir/logs/eco_final_route_drc.rpt -verbose 0
+
+    # That round's buffers can speed a path that hold needed: in the run after f6 a capacitance
+    # buffer took an SRAM data pin 0.12 ns below its hold time. Repair in rounds once more.
+    source $eco_repair_hook
     filler_placement $fill_cells
     global_connect
     time_routed_wires eco_final
