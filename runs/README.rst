@@ -383,6 +383,36 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 38,610 (320 spares and 120 ties in 40 clusters)
      - 870,522 cells + 559,083 SRAMs
+   * - f6 (in record r20)
+     - b9335d3
+     - release 1.4 with the window OR kept, to GDS; ECO stage's own steps
+     - -0.550 (a reset path after the ECO); +0.054 on the window copies
+     - -0.55
+     - +0.087
+     - 0
+     - not run
+     - 38,909 (count of the final DEF)
+     - not recorded
+   * - f6e2 (in record r20)
+     - da3bc4e on f6's routed database
+     - routed repair and capacitance round; slack, electrical and placement checks of the sign-off command: slack passed, fanout failed on one tree net
+     - +0.072
+     - 0
+     - +0.070
+     - 0
+     - not run
+     - 38,506 (count of the final DEF)
+     - not recorded
+   * - r20_release_1_4_closure
+     - 1c9f41e
+     - release 1.4 to GDS, make signoff: PASS; own clock check failed
+     - +0.016
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 38,009 (320 spares and 120 ties in 40 clusters)
+     - 867,396 cells + 559,083 SRAMs
 
 Records
 -------
@@ -403,3 +433,4 @@ Records
    r15_release_2_0_closure
    r16_release_3_0_signoff
    r19_release_1_4_signoff
+   r20_release_1_4_closure
