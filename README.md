@@ -15,7 +15,7 @@ six 64x64 SRAMs (below).
 
 ![layout](doc/layout.png)
 
-The layout of release 1.4 (run r19, the sources of commit 8925f79), drawn from its DEF
+The layout of release 1.4 (run r20, the sources of commit 1c9f41e), drawn from its DEF
 by `make fixes-picture` (`flow/picture.py`). The six SRAMs stand in two
 columns of three rows on either side of the central spine, pin edges dark,
 and each has its read capture region along its pin edge (the thin boxes).
@@ -31,26 +31,23 @@ stays by its own pins. Earlier layouts: `doc/layout_2_0.png` (release 2.0, run r
 ## Status
 
 Release 1.4, the design at 140 MHz with release 1.3's port defects mended,
-is **not signed off**. `make signoff SIGNOFF_FLAGS=--record` on this
-machine's `build/` (run r19, 8 threads, the sources of commit 8925f79, the
-layout built from synthesis) ended `SIGNOFF FAIL hornblende_dmc_fixes (not
-signed off): 27 passed; failed: slack, goals`. Setup missed by 0.0026 ns at
-one endpoint, on the 1.2 ns bound from a lane's read window copies to its
-entry marks, and the layout has 38,610 placed cells against the goal of
-38,500. The project's own clock check also missed four targets of the
-requirements at the slow corner: `clk_core` skew 0.845 ns, `clk_mem` skew
-0.568 ns, and the read strobe insertion of lanes 6 and 0 (1.138 and 1.002 ns).
-Every other check passed: `equiv`, `rtl`, `gatesim`, `bench`, `coverage`,
-`mutants`, `crossings`, `drc`, `lvs`, `antenna`, `routing`, `ir`, `power`
-(23.122 mW), hold (+0.083 ns), the views' read-back and the abstract against
-release 1.0's, and the own scan, reset, latency, lane offset, read window,
-current density and utilization checks. Each miss stands in
-`signoff/pending` with its figure; record r19 gives the trials and causes.
-The tests of the mends were seen to fail on each defect put back (7 of 7) and
-on release 1.3's RTL (5 of 5 changed runs). A clean clone with an empty home
-folder passed the test command (`.ci/run`, 6 of 6 steps) at edf2599 in
-1,914 s, over the 20 minutes aimed at (the sign-off command's bench, coverage
-and mutants took 1,804 s of it), and at a5d8156 in 1,709 s.
+is signed off by the sign-off command. `make signoff SIGNOFF_FLAGS=--record`
+on this machine's `build/` (run r20, 8 threads, the sources of commit
+1c9f41e) ended `SIGNOFF PASS hornblende_dmc_fixes: 29 passed`: setup +0.016
+ns at the slow corner (a lane's read window copy to its entry mark, under the
+1.2 ns bound), hold +0.052 ns, 38,009 placed cells against the goal of
+38,500, power 21.825 mW, and `equiv`, `rtl`, `gatesim`, `bench`, `coverage`,
+`mutants`, `crossings`, `drc`, `lvs`, `antenna`, `routing`, `ir` and every
+other check passed. The views' read-back passed and the abstract equals
+release 1.0's; the tests of the mends caught 7 of 7 defects put back and
+failed on release 1.3's RTL (5 of 5 changed runs). The project's own clock
+check still misses three targets of the requirements at the slow corner:
+`clk_core` skew 0.656 ns, `clk_mem` skew 0.762 ns and lane 6's read strobe
+insertion 1.025 ns; each stands in `signoff/pending` with its figure, and
+record r20 gives the causes, fixes and trials. The other own checks passed,
+the window copies' race among them (+0.006 ns at the fast corner). A clean
+clone with an empty home folder passed the test command (`.ci/run`, 6 of 6
+steps) at 1c9f41e in 1,776 s, over the 20 minutes aimed at.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
@@ -59,7 +56,8 @@ environment. The grade on release 1.4's RTL (release 2.1, `make signoff-2.1`)
 is not signed off: its first layout, trial g21, missed setup by 0.614 ns on 18
 old-burst SRAM reads at 6.25 ns. Its views, written by the mended views step,
 hold 6.25 and 0.1875 ns and passed their read-back without the grade's
-variables.
+variables. The grade's settings have changed since g21 with release 1.4's
+closure (record r20), and the grade was not run again.
 
 Release 3.0, the derivative with six 64x64 SRAMs, is not signed off (below).
 Releases 1.3 (run r13, commit 1c53cae), 1.2 and 1.1 stay signed off at their
@@ -89,7 +87,10 @@ releases 1.2 and 1.3) to `build/fixes/src`, applies `fixes/rtl.patch` and
 `fixes/tb.patch`, and runs the whole flow there from synthesis at 7.142 ns,
 with release 1.2's spare clusters placed before global routing and the 160
 MHz grade's closure steps (`flow/settings_160.tcl` after release 1.1's
-settings). Its configuration is `signoff/hornblende_dmc_fixes.toml` at the
+settings). Those settings keep `scan_en`'s planned tree from the repairs, and
+the ECO stage repairs the routed database in rounds that route, extract and
+undo a round that loses (`tools/routed_repair.tcl`), then repairs capacitance
+with the flow's margin and runs the rounds once more. Its configuration is `signoff/hornblende_dmc_fixes.toml` at the
 140 MHz limits, with the crossings of the new registers in
 `signoff/hornblende_dmc_fixes_crossings.toml`. The outline, pins, pin order
 and supply straps are release 1.0's, and its abstract equals release 1.0's.
@@ -97,27 +98,28 @@ Each test fails on the design with its defect put back (`tests/cases/fixes`,
 `make fixes-test-faults`), and the changed runs fail on release 1.3's RTL
 (`make fixes-before`).
 
-| target | limit | release 1.3 (r13) | release 1.4 (r19) |
+| target | limit | release 1.3 (r13) | release 1.4 (r20) |
 |---|---|---|---|
-| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | **-0.003** / +0.310 / +0.343 ns |
-| setup, shift, slow | 0 ns | +2.442 ns | +2.468 ns |
-| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.273 / +0.160 / +0.083 ns |
-| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.379, **0.845** ns |
-| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.857, **0.568** ns (shift 0.629 ns) |
-| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | **1.138** (lane 6; lane 0 1.002), 0.063 ns |
-| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.791 to +0.847 ns |
+| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.016 / +0.315 / +0.346 ns |
+| setup, shift, slow | 0 ns | +2.442 ns | +2.610 ns |
+| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.131 / +0.089 / +0.052 ns |
+| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.256, **0.656** ns |
+| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.963, **0.762** ns (func and shift) |
+| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | **1.025** (lane 6; others at most 0.956), 0.092 ns |
+| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.794 to +0.836 ns |
 | corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) |
-| static IR drop | 3% | 0.100% / 0.086% | 0.085% (worst rail) |
-| current density against the LEF's DC limits | 100% | 38.4% | 16.3% |
-| power on the workload, typical | 25.0 mW | 22.288 mW | 23.122 mW (clock 10.00, sequential 9.52, combinational 2.22, SRAMs 1.38) |
-| placed cells, with the spares | 38,500 | 37,948 | **38,610** (synthesized 27,461) |
+| static IR drop | 3% | 0.100% / 0.086% | 0.046% (worst rail) |
+| current density against the LEF's DC limits | 100% | 38.4% | 22.5% |
+| power on the workload, typical | 25.0 mW | 22.288 mW | 21.825 mW (clock 8.94, sequential 9.53, combinational 1.97, SRAMs 1.38) |
+| placed cells, with the spares | 38,500 | 37,948 | 38,009 (synthesized 27,409) |
 | coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.7%; 90%, 90% |
-| read window copies against the strobe edge a window close makes (own measurement, SoC gate taken as 0) | above 0 | no copies | +0.088 ns slow, +0.034 ns fast |
+| read window copies against the strobe edge a window close makes (`make own-window-race`, SoC gate taken as 0) | above 0 | no copies | +0.015 ns slow, +0.006 ns fast |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | views' read-back, abstract against release 1.0 | 25 ps, equal | 16 ps, equal | within 25 ps, equal (999 pins, 1,052 shapes) |
 
-Bold figures miss. The release 1.4 figures are those of run r19 (sign-off
-command and own checks on its extraction).
+Bold figures miss. The release 1.4 figures are those of run r20 (sign-off
+command and own checks on its extraction). Run r19 (commit 8925f79) missed
+setup by 0.0026 ns and had 38,610 placed cells; record r20 gives the causes.
 
 The ECO stages of releases 1.2 and 1.3 (`flow/functional_eco.tcl`,
 `flow/metal_eco.tcl`, with `eco/` and `metal_eco/` and their start digests)
@@ -125,13 +127,16 @@ are not used by release 1.4's layout. They stay in the tree, outside `make
 signoff` and CI: they ran in runs r11 (commit ad338ed) and r13 (commit
 1c53cae), and `make signoff-1.2` and `make signoff-1.3` still run them.
 
-Open for release 1.4, besides the misses in `signoff/pending` (record r19
+Open for release 1.4, besides the misses in `signoff/pending` (record r20
 gives each with its cause):
 
 - The lanes' window copies change ahead of the strobe edge that a window
-  close makes by 0.088 ns at the slow corner and 0.034 ns at the fast corner
-  on run r19's extraction, with the SoC's gate and I/O delays taken as 0. A
-  scratch script measured it once; no project check holds it.
+  close makes by only 0.006 ns at the fast corner (0.015 ns slow) on run
+  r20's extraction, with the SoC's gate, pads and board taken as no delay.
+  `make own-window-race` holds it above zero on every layout; run r19's
+  layout had 0.034 ns.
+- The worst setup path (+0.016 ns) is a window copy's path to its mark, so a
+  new layout can miss the 1.2 ns bound again.
 - A client re-enabled within about 40 ns of the memory side's copy of a
   commit that removes its slot can still take a request that then has no
   slot.
@@ -200,8 +205,8 @@ passed all twelve runs with the 64x64 model at 7.142 ns, `make s64-test-faults`
 caught both release 3.0 faults (a wrong address slice on its data, a set
 dropped address bit on the wrapper's assertion alone) and failed on a
 harmless patch, and `make s64-depth-check` built depth 8 and stopped at 9 and
-16 in synthesis and in the bench's simulator. CI runs on release 3.0 (design
-review, case 39): a clean clone at 706bede passed `.ci/run`, 7 of 7 steps, in
+16 in synthesis and in the bench's simulator. CI ran on release 3.0 (design
+review, case 39) until commit 1d0a79b moved it to release 1.4: a clean clone at 706bede passed `.ci/run`, 7 of 7 steps, in
 1,492 s with 4 threads, beside an 8-thread layout run rather than alone; that
 is inside the 25 minutes and over the 20 minutes aimed at, since the
 sign-off command's bench, coverage and mutants alone took 1,374 s of it. A
@@ -616,7 +621,7 @@ Each flow stage is redone when the content of its inputs changes.
 | `make eco-test-faults` | each release 1.2 test on the fault it answers, in `tests/cases/eco` |
 | `make views`, `make views-check` | the hand-off views of the routed layout, and their read-back |
 | `make abstract-compare` | the abstract in the views against release 1.0's, which it builds once from its commit (`make abstract-compare-selftest` for its planted faults) |
-| `make own-checks` | the project's own checks: scan shift, reset, read latency, clocks, lanes, read window, current density, utilization (`make own-selftest` for their bad inputs) |
+| `make own-checks` | the project's own checks: scan shift, reset, read latency, clocks, lanes, read window, the read window copies' race (releases 1.4 and 2.1, through their own targets), current density, utilization (`make own-selftest` for their bad inputs) |
 | `make cell-report`, `make lane-paths` | placed cells by origin, and the write launch paths by part |
 | `make power-report` | the sign-off power report summed by unit, cell class and clock (a report, not a check) |
 | `make doc-tables`, `make picture` | the generated tables of the integration notes, and the layout picture |
