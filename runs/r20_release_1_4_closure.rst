@@ -96,6 +96,12 @@ Each ran at 8 threads unless it says otherwise.
    * - f6g
      - f6's global route with a hold margin of 0.05 ns
      - 679 hold cells at global route against 724
+   * - f8
+     - f7's settings with SRAM clock chains of up to five buffers, after run r20
+     - the client 0 and 2 SRAMs reached their aim (1.956 and 1.958 ns against 1.916 ns), and on
+       the flow's extraction ``clk_core``'s skew was 0.466 ns with 37,971 cells; but lane 4's
+       falling-edge window copy missed its marks' bound by 0.068 ns after the routed repair, and
+       ``clk_mem`` (0.735 ns) and lane 6's strobe (1.013 ns) still missed. Not adopted
    * - f7
      - every fix above, from synthesis
      - 38,015 cells by a count of the final DEF; the capacitance round took an SRAM data pin 0.12 ns
@@ -147,6 +153,11 @@ and utilization, and failed the clock targets::
     FAIL func slow clk_mem: skew 0.762 ns over 0.5 ns
     FAIL func slow dqs_rd6: insertion 1.025 ns over 1.0 ns
 
+``signoff run signoff/hornblende_dmc_fixes.toml -j 8 --release`` on the same build, with its own
+output folder, then held the run's figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS hornblende_dmc_fixes: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The test faults step caught 7 of 7 faults and saw strobe, commit, reset_mem, collide and scrub
 fail on release 1.3's RTL. The views' read-back passed (every port within 25 ps at the three
 corners) and the abstract equals release 1.0's.
@@ -187,7 +198,9 @@ The worst setup path is a window copy's path to its mark (lane 4, +0.016 ns at t
 Open after r20
 --------------
 
-- The three clock targets above (``signoff/pending``). ``clk_mem``'s skew moved from 0.568 to
+- The three clock targets above (``signoff/pending``). Trial f8 met ``clk_core``'s skew with
+  longer SRAM clock chains, but lost the window copies' bound in lane 4: the copies' paths move
+  by some 0.07 ns between layouts, so a fix of the clocks needs margin on them first. ``clk_mem``'s skew moved from 0.568 to
   0.762 ns between two layouts of the same tree steps, with both ends in the command generator,
   and was not traced.
 - The window copies' race holds by 0.006 ns at the fast corner (lanes 3 and 4, falling-edge

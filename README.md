@@ -38,8 +38,10 @@ ns at the slow corner (a lane's read window copy to its entry mark, under the
 1.2 ns bound), hold +0.052 ns, 38,009 placed cells against the goal of
 38,500, power 21.825 mW, and `equiv`, `rtl`, `gatesim`, `bench`, `coverage`,
 `mutants`, `crossings`, `drc`, `lvs`, `antenna`, `routing`, `ir` and every
-other check passed. The views' read-back passed and the abstract equals
-release 1.0's; the tests of the mends caught 7 of 7 defects put back and
+other check passed. `signoff run signoff/hornblende_dmc_fixes.toml
+--release` on the same build then ended `SIGNOFF PASS hornblende_dmc_fixes:
+30 passed` (`record` 24 of 24). The views' read-back passed and the abstract
+equals release 1.0's; the tests of the mends caught 7 of 7 defects put back and
 failed on release 1.3's RTL (5 of 5 changed runs). The project's own clock
 check still misses three targets of the requirements at the slow corner:
 `clk_core` skew 0.656 ns, `clk_mem` skew 0.762 ns and lane 6's read strobe
