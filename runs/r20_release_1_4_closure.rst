@@ -201,8 +201,10 @@ Open after r20
 - The three clock targets above (``signoff/pending``). Trial f8 met ``clk_core``'s skew with
   longer SRAM clock chains, but lost the window copies' bound in lane 4: the copies' paths move
   by some 0.07 ns between layouts, so a fix of the clocks needs margin on them first. ``clk_mem``'s skew moved from 0.568 to
-  0.762 ns between two layouts of the same tree steps, with both ends in the command generator,
-  and was not traced.
+  0.762 ns between two layouts of the same tree steps, with both ends in the command generator:
+  one clock gate (``u_previous_gate``) hangs on the tree's second level, its registers at 1.201
+  ns, and another (``g_active_table[11]``) on a leaf four levels down, whose own delay (0.36 ns)
+  and sg13g2_buf_2 leaf (0.30 ns) take its registers to 1.963 ns. Not mended.
 - The window copies' race holds by 0.006 ns at the fast corner (lanes 3 and 4, falling-edge
   copies), with the SoC's gate, pads and board taken as no delay; a gate of the SoC adds to it.
 - Moving loads off an over-full tree net can hang a level of the tree one level lower, up to
