@@ -26,76 +26,59 @@ remove_fillers
 if {[info exists eco_repair_hook]} {
     if {[llength [glob -nocomplain eco/*.tcl]]} { error "eco: the edits in eco/ need the steps below, not $eco_repair_hook" }
     source $eco_repair_hook
-
-    # Those rounds judge capacitance without the flow's margin, and in layout f6 they left three
-    # pins at 304 fF by sign-off's slow extraction, over the 300 fF limit. Repair capacitance and
-    # slew once more with the margin on the extracted wires, and route what changed.
     time_routed_wires eco
+} else {
     global_route -start_incremental
+    foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
+        puts "eco: applying $edit"
+        source $edit
+    }
+    # Repair capacitance and slew on the extracted wires, then time on global-route estimates,
+    # since the nets that the repairs add have no extracted wires. The margin covers the
+    # extraction's nominal capacitance against the 12% more of sign-off's slow corner. The setup
+    # margin here is wider than at the earlier stages: a clock gate's enable path with long wires
+    # met by 0.21 ns on the flow's extraction and missed by 0.07 ns at sign-off's slow corner
+    # (trial r08 t15).
     repair_design -cap_margin $cap_margin
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold
+    adopt_into_fences
+    detailed_placement
+
+    # Repair again the nets that legalization stretched, with the same capacitance margin (a
+    # buffer repaired without it drove 312 fF at sign-off's slow corner, over the 300 fF limit),
+    # since hold buffers beside the SRAM pins can find room only far away, and hold once more,
+    # since those repairs change the paths into the SRAMs (trial x6 missed hold at an SRAM data pin
+    # by 3 ps at sign-off)
+    estimate_parasitics -global_routing
+    repair_design -cap_margin $cap_margin
+    repair_hold
     adopt_into_fences
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $flow_dir/logs/eco_final_route_drc.rpt -verbose 0
-
-    # That round's buffers can speed a path that hold needed: in the run after f6 a capacitance
-    # buffer took an SRAM data pin 0.12 ns below its hold time. Repair in rounds once more.
-    source $eco_repair_hook
+    detailed_route -output_drc $flow_dir/logs/eco_route_drc.rpt -verbose 0
     filler_placement $fill_cells
     global_connect
-    time_routed_wires eco_final
-    report_slack "after the ECO"
-    save_stage 12_eco
-    write_def $flow_dir/final.def
-    write_verilog $flow_dir/final.v
-    exit
+    time_routed_wires eco
+    remove_fillers
 }
 
-global_route -start_incremental
-foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
-    puts "eco: applying $edit"
-    source $edit
-}
-# Repair capacitance and slew on the extracted wires, then time on global-route estimates, since
-# the nets that the repairs add have no extracted wires. The margin covers the extraction's nominal
-# capacitance against the 12% more of sign-off's slow corner. The setup margin here is wider than
-# at the earlier stages: a clock gate's enable path with long wires met by 0.21 ns on the flow's
-# extraction and missed by 0.07 ns at sign-off's slow corner (trial r08 t15).
-repair_design -cap_margin $cap_margin
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold
-adopt_into_fences
-detailed_placement
-
-# Repair again the nets that legalization stretched, with the same capacitance margin (a buffer
-# repaired without it drove 312 fF at sign-off's slow corner, over the 300 fF limit), since hold
-# buffers beside the SRAM pins
-# can find room only far away, and hold once more, since those repairs change the paths into the
-# SRAMs (trial x6 missed hold at an SRAM data pin by 3 ps at sign-off)
-estimate_parasitics -global_routing
-repair_design -cap_margin $cap_margin
-repair_hold
-adopt_into_fences
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $flow_dir/logs/eco_route_drc.rpt -verbose 0
-filler_placement $fill_cells
-global_connect
-
-time_routed_wires eco
-
-# Hold repair may size a repair buffer into a delay cell after the capacitance repair on extracted
-# wires, and the route estimates do not see the long wire that it then drives (a delay cell drove
-# 312 fF at sign-off's slow corner). Repair capacitance and slew once more on the extracted wires of
-# the final route, and route what changed.
-remove_fillers
+# Repair capacitance and slew once more on the extracted wires, with the flow's margin, and route
+# what changed. Hold repair may size a repair buffer into a delay cell after the capacitance repair
+# on extracted wires, and the route estimates do not see the long wire that it then drives (a
+# delay cell drove 312 fF at sign-off's slow corner). The hook's rounds judge capacitance without
+# the margin, and in layout f6 they left three pins at 304 fF by sign-off's slow extraction.
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
 adopt_into_fences
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/logs/eco_final_route_drc.rpt -verbose 0
+
+# That round's buffers can speed a path that hold needed: in the run after f6 a capacitance
+# buffer took an SRAM data pin 0.12 ns below its hold time. The hook repairs in rounds once more.
+if {[info exists eco_repair_hook]} { source $eco_repair_hook }
 filler_placement $fill_cells
 global_connect
 time_routed_wires eco_final
