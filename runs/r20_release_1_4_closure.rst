@@ -212,3 +212,12 @@ Open after r20
   the move itself.
 - The routed repair's capacitance is judged without the flow's margin, so the extra round stays
   in the ECO stage; the second round of the routed repair after it ended in its first round.
+
+Review after r20
+----------------
+
+The ECO stage's hook branch repeated the last capacitance round, the fill, the timing and the
+save of release 1.1's steps; both paths now share one copy (commit 8d024bf). Rebuilt from run
+r20's filled database at 8 threads, the stage wrote the same final DEF (sha256 652bba8c). The
+self-test of the window race check repeats the shape of the lane check's loaded-net case in
+``scripts/own.mk``; it was left as it is.

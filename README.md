@@ -49,7 +49,9 @@ insertion 1.025 ns; each stands in `signoff/pending` with its figure, and
 record r20 gives the causes, fixes and trials. The other own checks passed,
 the window copies' race among them (+0.006 ns at the fast corner). A clean
 clone with an empty home folder passed the test command (`.ci/run`, 6 of 6
-steps) at 1c9f41e in 1,776 s, over the 20 minutes aimed at.
+steps) at 1c9f41e in 1,776 s, over the 20 minutes aimed at. Later commits change
+documents and the ECO stage's layout of code (record r20, review), which CI
+does not run; that stage rebuilt r20's final DEF unchanged.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
