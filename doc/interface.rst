@@ -482,7 +482,7 @@ clocks running.
      - flushes the client queues, pending read-modify-writes and scrub state, and responses in flight. A write slot already started on the devices finishes with its own data. Refresh continues and the DRAM contents are kept. Accepted requests not yet executed are dropped without a response. It clears ``STATUS.error_uncorrectable``, ``error_corrected`` and ``fault_framing``. ``LOCK`` and ``STATUS.lock_refused`` are kept.
    * - ``mem_rst_n``
      - 8 ``clk_mem`` cycles
-     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. The client ports close at once, and the rest of the core side takes the reset through a synchronizer at the third or fourth ``clk_core`` edge after the assertion. Beats that leave the read crossing before then are delivered with their data and ``rsp_error`` 0, at most 7 beats in all, within 7 ``clk_core`` cycles of the assertion. Every later beat of a read carries ``rsp_error``, and every read accepted by the core side is answered in full within 207 ``clk_core`` cycles (1.48 us) of the assertion. The client queues are emptied and queued writes are dropped. A write whose beats are outstanding is dropped too and gets no response, since ``wr_ready`` falls and its remaining beats are not taken. Every ``req_ready`` rises again once the link is up after the initialization. It clears ``STATUS.fault_skip`` and ``fault_framing``. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends. ``STATUS.lock_refused`` is kept.
+     - returns the devices to the initialization sequence, so the contents are lost. The active table and read window return to their reset values, so software must commit and calibrate again. The client ports close at once, and the rest of the core side takes the reset through a synchronizer at the third or fourth ``clk_core`` edge after the assertion. Beats that leave the read crossing before then are delivered with their data and ``rsp_error`` 0, at most 7 beats in all, within 7 ``clk_core`` cycles of the assertion. Every later beat of a read carries ``rsp_error``, and every read accepted by the core side is answered in full within 4 + 8 (4 ``QUEUE_DEPTH`` + 9) + 3 ``clk_core`` cycles of the assertion (207 cycles, 1.48 us, at ``QUEUE_DEPTH`` 4). The client queues are emptied and queued writes are dropped. A write whose beats are outstanding is dropped too and gets no response, since ``wr_ready`` falls and its remaining beats are not taken. Every ``req_ready`` rises again once the link is up after the initialization. It clears ``STATUS.fault_skip`` and ``fault_framing``. ``LOCK`` clears when ``STATUS.mem_ready`` falls and stays 0 until the initialization ends. ``STATUS.lock_refused`` is kept.
    * - ``presetn``
      - 8 ``pclk`` cycles
      - restores the registers to their reset values, and clears ``LOCK`` and ``STATUS.lock_refused``. ``fault_skip``, ``fault_framing``, ``error_uncorrectable`` and ``error_corrected`` are kept. The active table and read window settings are kept and traffic continues. A transfer in the first two ``pclk`` cycles after the release completes with ``apb_pslverr`` = 1 and changes nothing. A commit in progress is abandoned unless it was already applied. A commit counts as applied once the announcements use the new table, two slots before its frame start, and ``presetn`` then leaves the new table active.
