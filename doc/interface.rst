@@ -194,7 +194,10 @@ the bit again, so every request that it does accept keeps its latency bound.
 Its queued work still runs, and ``clientC_wr_ready`` still takes the beats of
 a write already accepted. A commit whose table gives the client no slot stops
 it from the memory side's copy of that commit, so that its queue can drain
-for the commit. The client accepts requests again within 40 ns after a
+for the commit. The commit applies only after the core side has confirmed that
+the client has stopped and that its last request has been planned, so the
+order in which a ``CLIENT_ENABLE`` write and the commit reach the client does
+not matter. The client accepts requests again within 40 ns after a
 table that gives it a slot becomes active, which happens with the
 announcement of the new frame's slot 0, two slots before the frame start.
 
@@ -407,9 +410,9 @@ less than ``rd_close``, which is at most 43. A valid commit
 that gives no slot to a client that still has queued requests or a pending
 read-modify-write is deferred (``commit_deferred``) until that work is done.
 It then applies at the first frame start that comes at least two slots and
-40 ns after the client's last request has left its queue and its last
-write-back has been planned, so at most one frame, two slots and 40 ns later
-(5.48 us with 32 slots). To remove a client, clear its ``CLIENT_ENABLE`` bit
+45 ns after the client's last request has left its queue and its last
+write-back has been planned, so at most one frame, two slots and 45 ns later
+(5.49 us with 32 slots). To remove a client, clear its ``CLIENT_ENABLE`` bit
 first, then commit the new table. A commit still pending at a memory reset
 (``commit_busy`` 1) stays pending and applies at the first frame after the
 initialization. An accepted commit takes effect at a frame start. Every slot

@@ -260,7 +260,10 @@ selects ``clk_mem`` when ``test_mode`` = 1.
 ``u_cmd_gen`` toggles ``rdone_toggle`` with ``rdone_seq[5:0]`` held when the
 window of every executed read closes. ``u_rd_align`` synchronizes the nine
 write pointers and ``rdone_toggle``, waits two more cycles, and then checks
-that every lane holds exactly four new entries. It then delivers the four
+that every lane holds exactly four new entries, every one of them marked
+(specification, Read window). On the falling edge after the check it samples
+the raw write pointers once more and fails the read if a lane has moved past
+its fourth new entry (specification, Read framing). It then delivers the four
 entries, one every second cycle, from its output register (the read
 crossing's exit): ``rd_valid``, ``rd_data[143:0]`` (``{cw1, cw0}``, beat 2e
 and 2e + 1 of entry e), ``rd_index[1:0]``, ``rd_seq[5:0]``, and ``rd_fault``,
@@ -384,8 +387,10 @@ Scrub slot
 Any client write or write-back planned to the reserved scrub burst before
 the scrub write-back is planned makes the scrub result stale. Fetches run in
 slot order. ``client_busy[3:0]`` (a client's ``busy``, pending
-read-modify-write or wait) goes to ``u_cmd_gen`` through synchronizers for
-the deferred-commit check. While the link is down, the planner drains the
+read-modify-write or wait) goes to ``u_link``, which returns ``client_held``
+(the synchronized ``client_slotted`` bit or a held request) to ``u_cmd_gen``
+through synchronizers for the deferred-commit check (specification, Table
+commits). While the link is down, the planner drains the
 queues: each read head gets a tag with ``fail`` = 1 and each write head is
 released.
 
@@ -419,8 +424,8 @@ refuses it there. Accepted commits use a four-phase request and acknowledge
 with the payload (96 bits of table, ``frame_length``, ``rd_open``,
 ``rd_close`` and ``commit_owned[3:0]``, the clients that own a slot) held
 while the request is up. ``u_cmd_gen`` copies the payload, applies it only if
-the synchronized request is still up four cycles after the copy, defers it
-while a client outside ``commit_owned`` is busy, and drops a pending commit
+the synchronized request is still up eight cycles after the copy, defers it
+while a client outside ``commit_owned`` is held, and drops a pending commit
 when the request falls before it is applied. It acknowledges once the first
 slot of the new table is decided, so ``commit_done`` means that the new read
 window is in use. ``FAULT_CLEAR`` uses the same handshake towards the core

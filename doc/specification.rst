@@ -405,6 +405,21 @@ back. After a fault each lane's read pointer is set to its synchronized write
 pointer, so the next read starts clean. The two extra cycles cover an entry written by a glitch at the
 window close, which is then counted against the read that caused it.
 
+The synchronized pointers lag the lanes by two or three core cycles, and with
+a late ``rd_close`` (up to 43) the next read's first entry can replace a
+read's first entry before the check takes it. On the falling core edge after
+it takes the entries, ``dmc_rd_align`` therefore samples the nine raw lane
+write pointers once more (``confirm_gray``) and fails the read when any lane
+has moved past its fourth new entry. A pointer is Gray coded, so a sample
+taken while it changes reads its old or its new value. The old value means
+that the fifth entry was written after the entries were taken, and the new one
+fails the read. The verdict reaches ``rd_fault`` half a cycle later, before
+the first entry can be accepted, and the constraints bound the pointers' paths
+to the sample to 2.0 ns. So no read returns another read's entry without
+``rsp_error``, whatever ``rd_close`` is. A read whose next read writes its
+first entry in that half cycle fails too, and after such a fault the next read
+can fail as short.
+
 Read window
 ~~~~~~~~~~~
 
@@ -434,9 +449,28 @@ bound the path from the copies to the marks to 1.2 ns, the project's window
 race check (``make own-window-race``) measures at both corners how far ahead
 of such an edge each copy has set up at its marks, and the SoC's gate is taken
 as no delay there. A window edge in a low phase of the strobe changes the entry count
-instead. One extra pulse together with one missing pulse on the same lane of
-one read, both away from the window edges, keeps four marked entries and is
-not caught.
+instead.
+
+Outside the preamble and postamble the strobe floats. A window that the phase
+has drifted past can lose a whole pulse at one edge and let a floating pulse
+in at the other, which keeps the count. Each lane therefore also marks an
+entry by fixed burst windows of the read slot, whatever the settings. Its
+rising strobe edge must come 75 to 160 ns after m = 0 (``burst_early_q`` on
+the falling ``clk_mem`` edge from 75 ns, ``burst_q`` on the rising edge from
+80 ns) and its falling edge 80 to 170 ns after m = 0 (``burst_tail_q``). The
+copies come from the command generator's slot counter and take the same 1.2
+ns bound as the window copies. Over the whole phase range every pulse that the
+devices drive lies inside these windows. A floating pulse before the preamble
+has fallen by 60 + p, at most 80 ns, and one after the postamble rises after
+160 + p, so neither is marked. Two cases remain near the ends of the phase
+range, because a copy changes up to its path delay after its ``clk_mem`` edge
+while a strobe edge reaches the marks after the strobe tree. At a phase within
+about 0.7 ns of 20 ns the last rising edge can find ``burst_q`` closed, and
+the read fails the framing check with every setting. At a phase within about
+1 ns of 0 a floating pulse that rises within about 1 ns after the postamble
+can still be marked, if the window also lost a pulse at its opening. A glitch
+on the driven strobe together with a lost pulse on the same lane of one read,
+both away from the window edges, keeps four marked entries and is not caught.
 
 The reset values (``rd_open`` = 16, ``rd_close`` = 33) pass for p between 5
 and 15 ns. A 5 ns step always leaves one passing close setting. When two pass,
@@ -753,7 +787,7 @@ The active table, ``frame_length`` and the read window settings live in
 ``dmc_cmd_gen`` in ``clk_mem`` registers. ``presetn`` does not reset them, and
 they change only through a commit. The APB side holds the master copy and
 sends it with a four-phase request. The command generator copies the payload
-and applies it only if the synchronized request is still up four cycles after
+and applies it only if the synchronized request is still up eight cycles after
 the copy, so a payload torn by an APB reset is dropped.
 
 A commit is refused, and the old table stays, unless the frame has 8 to 32
@@ -773,14 +807,29 @@ a copied commit waits to apply, and each client takes a request only while its
 bit is 1. A client that gains a slot takes requests again one ``clk_mem``
 cycle and 3 or 4 core cycles after the table switch, within 40 ns.
 
+The stop and the commit do not rest on the latency of these crossings.
+``dmc_link`` returns one bit a client, ``client_held``, which is 1 while the
+synchronized ``client_slotted`` bit is 1 or the client holds an accepted
+request: in its intake, its queue, or the planner until the request is planned
+into an announced slot, fetched or copied for its read-modify-write. A client
+counts as holding a request while its ``req_ready`` is open, so the bit cannot
+fall between a request's acceptance and its entry into the queue. The bit falls
+only after the core side has seen the slot go and the client's last request
+has been planned, and it passes to ``clk_mem`` through a synchronizer. A commit
+that removes a client's slot applies only once that bit reads 0. A
+synchronizer that resolves late only delays the commit, so every request that
+a client accepts runs under a table that gives it a slot. The eight cycles of
+the copy's check cover the round trip for a client with no work, which
+therefore never shows the commit as deferred.
+
 An accepted commit takes effect at a frame start. The announcements switch to
 the new table with the announcement of the new frame's slot 0, at m = 0 of
 the second-last slot of the old frame, and execution switches at the frame
 start. Every slot is thus announced and executed from the same table. The
 new read window applies from the first read of the new frame, and a read in
 the last old slot closes with the old setting. Unless it is deferred, a commit
-takes effect at most one frame plus two slots after the request reaches the
-memory side, 34 slots or 5.44 us with 32 slots.
+takes effect at most one frame, two slots and 80 ns after the request reaches
+the memory side, 5.52 us with 32 slots.
 
 Configuration lock (release 1.2)
 --------------------------------

@@ -1,6 +1,6 @@
 # Release 2.1: the 160 MHz speed grade, a new implementation of release 1.4's function with the
 # core clock at 6.25 ns, judged against the grade's limits
-include = ["signoff/hornblende_dmc_160.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_common.toml", "signoff/hornblende_dmc_fixes_crossings.toml"]
+include = ["signoff/hornblende_dmc_160.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_fixes_crossings.toml", "signoff/hornblende_dmc_common.toml"]
 design = "build/g160/design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Release 1.4: release 1.3's function with its port defects mended, a new implementation at 140 MHz
-include = ["signoff/hornblende_dmc.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_common.toml", "signoff/hornblende_dmc_fixes_crossings.toml", "signoff/hornblende_dmc_modes.toml"]
+include = ["signoff/hornblende_dmc.limits.toml", "signoff/hornblende_dmc_feeds.toml", "signoff/hornblende_dmc_fixes_crossings.toml", "signoff/hornblende_dmc_common.toml", "signoff/hornblende_dmc_modes.toml"]
 design = "build/fixes/design.json"
 patience = 3
 

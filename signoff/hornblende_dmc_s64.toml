@@ -1,6 +1,6 @@
 # Release 3.0: the derivative with six 64x64 SRAMs, a new implementation of release 1.4's function
 # at 140 MHz in its own outline, judged against the derivative's limits
-include = ["signoff/hornblende_dmc_s64.limits.toml", "signoff/hornblende_dmc_s64_feeds.toml", "signoff/hornblende_dmc_common.toml", "signoff/hornblende_dmc_fixes_crossings.toml", "signoff/hornblende_dmc_modes.toml"]
+include = ["signoff/hornblende_dmc_s64.limits.toml", "signoff/hornblende_dmc_s64_feeds.toml", "signoff/hornblende_dmc_fixes_crossings.toml", "signoff/hornblende_dmc_common.toml", "signoff/hornblende_dmc_modes.toml"]
 design = "build/s64/design.json"
 patience = 3
 
