@@ -114,7 +114,7 @@ proc move_head_registers {head iterms centre half} {
     return 1
 }
 
-proc balance_clock {clock {window ""} {only ""} {upper ""}} {
+proc balance_clock {clock {window ""} {only ""} {upper ""} {fixed_centre ""}} {
     global clock_balance_window clock_balance_enable_slack cts_buffer max_fanout sides_nets balance_spacing
     if {$window eq ""} { set window $clock_balance_window }
     set balance_spacing [expr {[get_property [get_clocks $clock] period] / 2.0}]
@@ -137,6 +137,7 @@ proc balance_clock {clock {window ""} {only ""} {upper ""}} {
     }
     set all [lsort -real $all]
     set centre [lindex $all [expr {[llength $all] / 2}]]
+    if {$fixed_centre ne ""} { set centre $fixed_centre }
     set half $window
     puts [format "clock balance: %s, %d registers under %d heads, %.3f to %.3f ns, median %.3f ns" \
         $clock [llength $all] [dict size $heads] [lindex $all 0] [lindex $all end] $centre]
@@ -436,6 +437,32 @@ proc clock_port_above {inst} {
         if {!([is_tree_buffer $inst] || [is_clock_gate $inst])} { return "" }
     }
     return ""
+}
+
+# Size the tree buffers below the clock gates whose names match a pattern. A gate has one size,
+# and the sg13g2_buf_2 leaves that the tree builder hangs below it routed up to 0.29 ns later than
+# their estimate in run r20 (u_cmd_gen's table and head gates on clk_mem).
+proc size_gate_leaves {pattern master} {
+    set db [ord::get_db]
+    set sized 0
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![is_clock_gate $gate] || ![string match $pattern [$gate getName]]} continue
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach load [net_loads $net] {
+                set inst [$load getInst]
+                if {![is_tree_buffer $inst]} continue
+                lappend nets [[$inst findITerm X] getNet]
+                if {[$inst isDoNotTouch] || [[$inst getMaster] getName] eq $master} continue
+                $inst swapMaster [$db findMaster $master]
+                incr sized
+            }
+        }
+    }
+    puts "clock tree: $sized buffers below the clock gates $pattern sized to $master"
 }
 
 proc size_long_tree_nets {span master ports} {

@@ -52,7 +52,14 @@ if {[info exists clock_balance_mem_heads]} {
         set inst
     }]
     if {![llength $mem_heads]} { error "clock balance: no clock gate matches $clock_balance_mem_heads" }
-    for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem $clock_balance_mem_window $mem_heads }
+    # A release that sets clock_gate_leaf_buffer first sizes the tree buffers below those gates
+    if {[info exists clock_gate_leaf_buffer]} { size_gate_leaves $clock_balance_mem_heads $clock_gate_leaf_buffer }
+    # A release that sets clock_balance_mem_centre_fixed holds the window's centre at the median
+    # before the first pass: the gates hold many of clk_mem's registers, so each pass that moved
+    # them down took the median down with it (1.531 to 1.293 ns over three passes in run r20,
+    # whose earliest gate then hung on the tree's second level)
+    set mem_centre [expr {[info exists clock_balance_mem_centre_fixed] ? [clock_register_median clk_mem] : ""}]
+    for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem $clock_balance_mem_window $mem_heads "" $mem_centre }
 }
 
 # A speed grade that sets command_clock_lead hangs the command leaves from the clk_mem level that
@@ -74,7 +81,7 @@ if {[info exists command_clock_lead]} {
 # buffers and clock inverters up to them (flow/lane_shift_clock.tcl)
 if {[info exists lane_tree_buffer]} {
     source flow/lane_shift_clock.tcl
-    size_lane_trees $lane_tree_buffer $lane_tree_inverter
+    size_lane_trees $lane_tree_buffer $lane_tree_inverter [expr {[info exists lane_tree_mux] ? $lane_tree_mux : ""}]
 }
 if {$lane_strobe_balance_window ne ""} {
     for {set lane 0} {$lane < 9} {incr lane} {
@@ -143,6 +150,11 @@ if {[info exists clock_balance_after_repair]} {
     check_placement -verbose
 }
 if {[info exists clock_balance_final_pass]} {
+    # Size the tree buffers on long nets again first: after the repairs and legalization of trial
+    # f9, seven clk_core tree buffers drove nets over 100 um at sg13g2_buf_2 and _4 (clkbuf_3_1_0,
+    # a sg13g2_buf_4 on 959 um, took 0.42 ns), the latest register had gone from 2.293 to 2.446 ns
+    # on the estimates, and this pass then moved 154 heads and left it at 2.669 ns
+    if {[info exists clock_tree_long_net]} { size_long_tree_nets $clock_tree_long_net $clock_tree_long_net_buffer $clock_tree_long_net_clocks }
     if {[info exists core_upper]} { balance_clock clk_core "" "" $core_upper }
     if {[info exists mem_upper]} { balance_clock clk_mem "" "" $mem_upper }
     foreach lane [array names lane_upper] { balance_clock dqs_rd$lane "" "" $lane_upper($lane) }

@@ -77,10 +77,16 @@ proc lane_clock_muxes {} {
     return $muxes
 }
 
-proc size_lane_trees {buffer inverter} {
+proc size_lane_trees {buffer inverter {mux_master ""}} {
     set db [ord::get_db]
     foreach mux [lane_clock_muxes] {
         set resized 0
+        # The clock mux back at its synthesized size: in run r20 lanes 6 to 8 reached the tree step
+        # with sg13g2_mux2_1, and lane 6's strobe missed its insertion target by 0.025 ns
+        if {$mux_master ne "" && [[$mux getMaster] getName] ne $mux_master} {
+            $mux swapMaster [$db findMaster $mux_master]
+            incr resized
+        }
         foreach inst [lane_tree_cells $mux] {
             if {[$inst isDoNotTouch]} continue
             set master [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? $inverter : $buffer}]
@@ -88,7 +94,7 @@ proc size_lane_trees {buffer inverter} {
             $inst swapMaster [$db findMaster $master]
             incr resized
         }
-        puts "lane trees: [$mux getName], $resized cells sized to $buffer and $inverter"
+        puts "lane trees: [$mux getName], $resized cells sized to $buffer, $inverter and [[$mux getMaster] getName]"
     }
 }
 

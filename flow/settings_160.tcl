@@ -34,9 +34,11 @@ set spare_cells_before_route 1
 
 # clk_mem clock gates of the command generator, which came 0.2 to 0.3 ns after release 1.1's
 # latest clk_mem register in trial t2 (up to 1.973 ns, a skew of 0.663 ns against the 0.5 ns
-# limit), brought into a window about clk_mem's median (flow/cts.tcl)
+# limit), brought into a window about clk_mem's median (flow/cts.tcl). Release 2.0 had 0.15 ns;
+# release 1.4's trial f9 left clk_mem's skew at 0.489 ns on the flow's extraction with it, and the
+# sign-off extraction read 0.05 ns more than the flow's on run r20.
 set clock_balance_mem_heads {u_cmd_gen.*}
-set clock_balance_mem_window 0.15
+set clock_balance_mem_window 0.10
 
 # Each read strobe's registers brought into a window about their median: in trial t2 lane 5's
 # skew was 0.221 ns and lane 8's 0.256 ns with an insertion of 1.035 ns, against 0.2 and 1.0 ns;
@@ -109,3 +111,21 @@ set eco_routed_hold_margin 0.05
 # 0.1 ns gained hold cells that the routed repair no longer needs (layout f6 placed 1,327 hold
 # cells, 724 of them at global route, where 0.05 ns placed 45 fewer)
 set hold_margin 0.05
+
+# Clock targets of release 1.4 missed in run r20 (record r20)
+
+# clk_core: the client 0 and 2 SRAMs' clock chains stopped 0.21 ns short of their aim at three
+# buffers; trial f8 reached it with up to five (flow/sram_clock.tcl)
+set sram_clock_chain_lengths {1 2 3 4 5}
+
+# clk_mem: the command generator's gates balanced about a median held from the first pass, and
+# the buffers below them sized up (flow/cts.tcl, flow/clock_balance.tcl)
+set clock_balance_mem_centre_fixed 1
+set clock_gate_leaf_buffer sg13g2_buf_4
+
+# Read strobes: the clock muxes taken back to their synthesized size before the strobe balance
+set lane_tree_mux sg13g2_mux2_2
+
+# The window copies' paths laid out against 1.12 ns, 0.08 ns below the constraints' bound, which
+# f8 missed by 0.068 ns in lane 4 while r20 met it by 0.016 ns (flow/setup.tcl)
+set window_copy_flow_bound 1.12

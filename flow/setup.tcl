@@ -57,6 +57,15 @@ proc read_constraints {files} {
     if {[llength $::constraint_misses]} {
         error "constraints match nothing: [join $::constraint_misses {; }]"
     }
+    # A release that sets window_copy_flow_bound lays out the read window copies' paths to their
+    # marks against that bound, below the constraints' 1.2 ns: those paths moved by about 0.07 ns
+    # between layouts of release 1.4 (record r20). The views and the sign-off keep 1.2 ns.
+    if {[info exists ::window_copy_flow_bound] && "constraints/hornblende_dmc_func.sdc" in $files} {
+        set copies [get_cells -quiet {u_rd_lane*.window_rise_q* u_rd_lane*.window_fall_q* u_rd_lane*.burst*_q*}]
+        set_max_delay $::window_copy_flow_bound -ignore_clock_latency -from $copies \
+            -to [get_pins {u_rd_lane*.rise_framed_q*/D u_rd_lane*.entry_framed_q*/D}]
+        puts "constraints: read window copies bounded to $::window_copy_flow_bound ns for the layout"
+    }
 }
 
 # Set the layer parasitics of the kit's place-and-route setup
