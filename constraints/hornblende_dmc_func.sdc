@@ -143,7 +143,7 @@ for {set lane 0} {$lane < 9} {incr lane} {
 # The copies of the burst windows take the same bound, which keeps them in the fence as well.
 set window_copies [get_cells -quiet {u_rd_lane*.window_rise_q* u_rd_lane*.window_fall_q* u_rd_lane*.burst_q* u_rd_lane*.burst_early_q* u_rd_lane*.burst_tail_q*}]
 if {[llength $window_copies]} {
-    set_max_delay 1.2 -ignore_clock_latency -from $window_copies -to [get_pins {u_rd_lane*.rise_framed_q*/D u_rd_lane*.entry_framed_q*/D}]
+    set_max_delay 1.2 -ignore_clock_latency -from $window_copies -to [get_pins -quiet {u_rd_lane*.rise_framed_q*/D u_rd_lane*.entry_framed_q*/D u_rd_lane*.entry_tail_q*/D}]
 }
 
 # The read alignment samples the lanes' raw write pointers on the falling core edge after it takes

@@ -63,7 +63,7 @@ proc read_constraints {files} {
     if {[info exists ::window_copy_flow_bound] && "constraints/hornblende_dmc_func.sdc" in $files} {
         set copies [get_cells -quiet {u_rd_lane*.window_rise_q* u_rd_lane*.window_fall_q* u_rd_lane*.burst*_q*}]
         set_max_delay $::window_copy_flow_bound -ignore_clock_latency -from $copies \
-            -to [get_pins {u_rd_lane*.rise_framed_q*/D u_rd_lane*.entry_framed_q*/D}]
+            -to [get_pins -quiet {u_rd_lane*.rise_framed_q*/D u_rd_lane*.entry_framed_q*/D u_rd_lane*.entry_tail_q*/D}]
         puts "constraints: read window copies bounded to $::window_copy_flow_bound ns for the layout"
     }
 }

@@ -6,7 +6,7 @@
 [[crossing]]
 scheme = "other"
 from = ["u_rd_lane*.window_rise_q", "u_rd_lane*.window_fall_q", "u_rd_lane*.burst_q", "u_rd_lane*.burst_early_q", "u_rd_lane*.burst_tail_q"]
-to = ["u_rd_lane*.rise_framed_q", "u_rd_lane*.entry_framed_q*"]
+to = ["u_rd_lane*.rise_framed_q", "u_rd_lane*.entry_framed_q*", "u_rd_lane*.entry_tail_q*"]
 reason = "each lane's copies of the read window registers and of the read slot's burst windows, on clk_mem, are sampled at the lane's strobe edges to mark an entry whose strobe edge came while the window was opening or closing, or outside the part of the slot where the devices drive the strobe. A sample taken while a copy changes may take either value, and either verdict is correct, since the edge then lies at the window's edge. The mark is held until the synchronized Gray write pointer shows its entry to the read alignment (the qualified entry u_rd_lane*.entry*), and the rising-edge mark for half a strobe period before the falling edge takes it"
 
 [[crossing]]
