@@ -95,9 +95,14 @@ if {$lane_strobe_balance_window ne ""} {
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set latest_register 0.0
+# A register on the falling edge reads its arrival half a period later (release 1.4's confirm
+# sample in u_rd_align gave 5.316 ns in trial f10, and every SRAM took the longest clock chain)
+set core_half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
 foreach pin [all_registers -clock clk_core -clock_pins] {
     if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
-    set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $core_half_period} { set arrival [expr {$arrival - $core_half_period}] }
+    set latest_register [expr {max($latest_register, $arrival)}]
 }
 source flow/sram_clock.tcl
 clock_srams_early $latest_register
