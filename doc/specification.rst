@@ -493,8 +493,8 @@ Read latency inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Corrected data reaches the client port at most 4 core cycles after it leaves
-the read crossing. Counting core edges from the edge n that loads an entry
-into the exit register:
+the read crossing. Counting core edges from the edge n at which an entry is
+valid in the exit register (``rd_valid``):
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +518,11 @@ entry at the response register. The testbench measures this latency at every
 response beat.
 
 From the slot start, the last pair of a read leaves correction after the
-window close (155 to 180 ns), up to 10 ns for the toggle, up to three core
-cycles of synchronizer, two cycles of wait, one cycle to load the first entry,
-six cycles for the other three and two cycles of correction:
+window close (155 to 215 ns, ``rd_close`` 31 to 43), up to 10 ns for the
+toggle, up to three core cycles of synchronizer, two cycles of wait, one cycle
+to load the first entry, one cycle in which it waits for the confirm of the
+check (Read framing), six cycles for the other three and two cycles of
+correction:
 
 .. list-table::
    :header-rows: 1
@@ -530,25 +532,28 @@ six cycles for the other three and two cycles of correction:
      - latest (ns)
    * - window close, ``rd_close`` x 5
      - 155
-     - 180
+     - 215
    * - ``rdone_toggle`` in ``clk_mem``
      - 155
-     - 190
+     - 225
    * - synchronized in ``clk_core`` (2 to 3 cycles)
      - 169
-     - 211
+     - 246
    * - check after two more cycles, first entry loaded
      - 191
-     - 233
+     - 268
+   * - first entry valid after the confirm (1 cycle)
+     - 198
+     - 275
    * - last entry in the exit register (6 cycles)
-     - 234
-     - 276
+     - 241
+     - 318
    * - last pair leaves correction (2 cycles)
-     - 248
-     - 290
+     - 255
+     - 332
    * - last beat at the client port (2 cycles)
-     - 262
-     - 304
+     - 269
+     - 346
 
 The plan estimated 200 to 240 ns for the last pair, with entries popped as
 they arrived. The framed delivery of the microarchitecture adds about 50 ns.
@@ -603,7 +608,8 @@ and a request accepted with q requests ahead of it in its queue starts at
 most 2 + (q + 1)(H_c - 2) slots and one core cycle after its acceptance (for
 a write, after its eighth beat). The core cycle is the client's intake, which
 holds an accepted request for one cycle before it enters the queue. A read
-returns its last beat at most 304 ns after its slot starts. A direct write has its data on the devices 120 ns after its slot starts, and
+returns its last beat at most 346 ns after its slot starts (311 ns with
+``rd_close`` up to 36). A direct write has its data on the devices 120 ns after its slot starts, and
 a byte-masked write B_c slots after its read slot.
 
 For the table 0 1 I 0 R S 2 3 (F = 8) used by the ``collide`` run:
@@ -674,18 +680,23 @@ must be pushed by cycle 16 j - 5 to count at the decision for slot k + j:
 
    * - event
      - time after slot k starts
-   * - last old pair leaves correction
-     - 248 to 290 ns (plan: 200 to 240 ns)
+   * - last old pair leaves correction (``rd_close`` up to 36)
+     - 255 to 297 ns (plan: 200 to 240 ns)
    * - last merge written, then fetch, encode and push (about 100 ns)
-     - 348 to 390 ns, cycle 35 to 39
+     - 355 to 397 ns, cycle 36 to 40
    * - push deadline for slot k + 2 (decision at cycle 30, ACT at 31)
      - 270 ns, cycle 27
    * - push deadline for slot k + 3 (decision at cycle 46, ACT at 47)
      - 430 ns, cycle 43
 
-Slot k + 2 misses by 78 to 120 ns (by 20 to 60 ns with the plan's figures),
+Slot k + 2 misses by 85 to 127 ns (by 20 to 60 ns with the plan's figures),
 so the write-back takes the client's first own slot at or after k + 3. There
-the margin is 40 ns, 4 ``clk_mem`` cycles (100 ns with the plan's figures).
+the margin is 33 ns, 3 ``clk_mem`` cycles (100 ns with the plan's figures).
+Each 5 ns of ``rd_close`` beyond 36 takes 5 ns of it, and the one core cycle
+by which the first entry waits for the confirm of the check (Read framing)
+takes 7 ns at 140 MHz: at ``rd_close`` 42 the push comes at 427 ns, and at 43
+it comes 2 ns after the deadline of slot k + 3, so that a write-back planned
+for slot k + 3 is skipped (``fault_skip``).
 The 100 ns include one core cycle by which the merge follows the pair's exit
 from correction, because the merge SRAM reads are registered for timing. The
 ``rmw`` run uses a client that owns k, k + 2 and k + 3, so a write-back
