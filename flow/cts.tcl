@@ -59,6 +59,18 @@ if {[info exists clock_balance_mem_heads]} {
     # them down took the median down with it (1.531 to 1.293 ns over three passes in run r20,
     # whose earliest gate then hung on the tree's second level)
     set mem_centre [expr {[info exists clock_balance_mem_centre_fixed] ? [clock_register_median clk_mem] : ""}]
+    # A release that sets lane_launch_balance_window first brings each write lane's launch clock
+    # buffer into that window about the same centre. Each buffer is dont_touch and drives its
+    # lane's strobe launch registers, and the inverters of its data launch registers, so the lane
+    # moves whole and keeps its offsets. In trial f11 the lanes' launch registers spread from
+    # 1.14 ns (lanes 0 and 1) to 1.65 ns (lanes 5 to 7), a clk_mem skew of 0.505 ns by themselves.
+    if {[info exists lane_launch_balance_window]} {
+        set launch_heads [lmap lane {0 1 2 3 4 5 6 7 8} { [ord::get_db_block] findInst lane${lane}_launch_clock }]
+        if {"NULL" in $launch_heads} { error "clock balance: a write lane's launch clock buffer is missing" }
+        foreach head $launch_heads { $head setDoNotTouch 0 }
+        for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem $lane_launch_balance_window $launch_heads "" $mem_centre }
+        foreach head $launch_heads { $head setDoNotTouch 1 }
+    }
     for {set pass 0} {$pass < $clock_balance_passes} {incr pass} { balance_clock clk_mem $clock_balance_mem_window $mem_heads "" $mem_centre }
 }
 

@@ -69,8 +69,15 @@ if {[info exists eco_repair_hook]} {
 # on extracted wires, and the route estimates do not see the long wire that it then drives (a
 # delay cell drove 312 fF at sign-off's slow corner). The hook's rounds judge capacitance without
 # the margin, and in layout f6 they left three pins at 304 fF by sign-off's slow extraction.
+# A release that sets eco_slew_margin keeps that much of each slew limit in hand too: trial f11
+# left a 600 um two-pin net of the write data's encoder at 2.616 ns by sign-off's slow extraction,
+# against 2.507 ns.
 global_route -start_incremental
-repair_design -cap_margin $cap_margin
+if {[info exists eco_slew_margin]} {
+    repair_design -cap_margin $cap_margin -slew_margin $eco_slew_margin
+} else {
+    repair_design -cap_margin $cap_margin
+}
 adopt_into_fences
 detailed_placement
 global_route -end_incremental

@@ -106,6 +106,8 @@ set fanout_tree_dont_touch {scan_en}
 set eco_repair_hook tools/routed_repair.tcl
 set eco_routed_setup_margin 0.05
 set eco_routed_hold_margin 0.05
+# Slew limit (percent) kept in hand by the ECO stage's last capacitance round (flow/eco.tcl)
+set eco_slew_margin 10
 
 # Hold margin (ns) of the tree and global route repairs, that of the routed repair: release 1.1's
 # 0.1 ns gained hold cells that the routed repair no longer needs (layout f6 placed 1,327 hold
@@ -122,6 +124,8 @@ set sram_clock_chain_lengths {1 2 3 4 5}
 # the buffers below them sized up (flow/cts.tcl, flow/clock_balance.tcl)
 set clock_balance_mem_centre_fixed 1
 set clock_gate_leaf_buffer sg13g2_buf_4
+# and the write lanes' launch clock buffers brought about that median first
+set lane_launch_balance_window 0.08
 
 # Read strobes: the clock muxes taken back to their synthesized size before the strobe balance
 set lane_tree_mux sg13g2_mux2_2
