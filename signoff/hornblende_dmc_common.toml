@@ -47,7 +47,7 @@ reason = "four-phase request and acknowledge levels of the commit and fault-clea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.mem_up", "u_link.link_up_core", "u_cmd_gen.init_done", "u_cmd_gen.fault_skip", "u_cmd_gen.commit_deferred", "u_rd_align.fault_framing", "u_rdata_path.error_corrected", "u_rdata_path.error_uncorrectable", "u_apb_regs.client_enable", "u_planner.client_busy*"]
+from = ["u_link.mem_up", "u_link.link_up_core", "u_cmd_gen.init_done", "u_cmd_gen.fault_skip", "u_cmd_gen.commit_deferred", "u_rd_align.fault_framing", "u_rdata_path.error_corrected", "u_rdata_path.error_uncorrectable", "u_apb_regs.client_enable"]
 reason = "single-bit status and enable levels that change rarely and are read as levels"
 
 [[crossing]]

@@ -30,3 +30,10 @@ max = 38500
 # SRAM macro
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The planner's busy levels cross to the memory side directly in releases 1.1 to 1.3; release 1.4
+# returns them through u_link.client_held (hornblende_dmc_fixes_crossings.toml)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_planner.client_busy*"]
+reason = "one busy level a client, read as a level by the commit's deferral check"
