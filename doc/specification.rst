@@ -413,9 +413,10 @@ write pointers once more (``confirm_gray``) and fails the read when any lane
 has moved past its fourth new entry. A pointer is Gray coded, so a sample
 taken while it changes reads its old or its new value. The old value means
 that the fifth entry was written after the entries were taken, and the new one
-fails the read. The verdict reaches ``rd_fault`` half a cycle later, before
-the first entry can be accepted, and the constraints bound the pointers' paths
-to the sample to 2.0 ns. So no read returns another read's entry without
+fails the read. The verdict is registered in ``rd_fault`` at the next rising
+edge, and the first entry waits in the exit register until then, one cycle
+longer than the others. The constraints bound the pointers' paths to the sample
+to 2.0 ns. So no read returns another read's entry without
 ``rsp_error``, whatever ``rd_close`` is. A read whose next read writes its
 first entry in that half cycle fails too, and after such a fault the next read
 can fail as short.
