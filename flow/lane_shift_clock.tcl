@@ -10,10 +10,6 @@
 
 proc delay_lane_shift_clocks {} {
     global lane_shift_clock_delay lane_shift_clock_cells
-    if {$lane_shift_clock_delay <= 0.0} {
-        puts "lane shift clock: no delay on the clock muxes' clk_mem inputs"
-        return
-    }
     set block [ord::get_db_block]
     set muxes [lmap inst [$block getInsts] { if {[string match {u_rd_lane*.u_clock_mux.u_cell} [$inst getName]]} { set inst } else continue }]
     if {[llength $muxes] != 9} { error "lane shift clock: expected 9 lane clock muxes, found [llength $muxes]" }

@@ -78,8 +78,8 @@ set clock_mem_late_bound 0.27
 # Read lanes: each strobe tree's buffers and clock inverters sized up before the strobe balance,
 # and the clock muxes and inverters kept from the timing repair, which downsized the muxes in r14
 # (flow/lane_shift_clock.tcl). The lane registers take clk_mem through the same trees in shift
-# mode. Trials t6 and t7 had a shift clock delay of 0.25 ns, which made the lane registers
-# clk_mem's latest sinks in shift mode (1.821 and 1.985 ns routed); release 1.4 has none (below).
+# mode; their shift clock delay stays release 1.1's 0.15 ns. Trials t6 and t7 had 0.25 ns, which
+# made the lane registers clk_mem's latest sinks in shift mode (1.821 and 1.985 ns routed).
 set lane_tree_buffer sg13g2_buf_8
 set lane_tree_inverter sg13g2_inv_4
 set lane_clock_cells_dont_touch 1
@@ -129,12 +129,6 @@ set lane_launch_balance_window 0.08
 
 # Read strobes: the clock muxes taken back to their synthesized size before the strobe balance
 set lane_tree_mux sg13g2_mux2_2
-
-# No shift clock delay for the read lanes: with the strobe trees sized and the muxes at
-# sg13g2_mux2_2, the delay of 0.13 to 0.20 ns made the lane registers clk_mem's latest sinks in
-# shift mode in trial f12 (lane 8 at 1.948 ns, a skew of 0.620 ns against 0.476 ns in functional
-# mode). Without it they stand about 0.18 ns earlier, inside the functional spread.
-set lane_shift_clock_delay 0.0
 
 # The window copies' paths laid out against 1.12 ns, 0.08 ns below the constraints' bound, which
 # f8 missed by 0.068 ns in lane 4 while r20 met it by 0.016 ns (flow/setup.tcl)
