@@ -47,7 +47,7 @@ signoff-1.4:
 	test $$reference -eq 0 || { tail -20 $(SIGNOFF_LOGS)/release_1_0.log; echo "release 1.0: abstract failed"; exit 1; }
 	python3 scripts/feed_points.py $(FIX_FLOW)/final.def signoff/hornblende_dmc_feeds.toml
 	@{ $(MAKE) --no-print-directory THREADS=$(THREADS) fixes-views > $(SIGNOFF_LOGS)/fixes_views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fixes_views.status; \
-	  $(MAKE) --no-print-directory THREADS=$(THREADS) fixes-test-faults fixes-before > $(SIGNOFF_LOGS)/fixes_faults.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fixes_faults.status; } & checks=$$!; \
+	  $(MAKE) --no-print-directory -j 4 THREADS=$(THREADS) fixes-faults-parallel > $(SIGNOFF_LOGS)/fixes_faults.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/fixes_faults.status; } & checks=$$!; \
 	signoff run signoff/hornblende_dmc_fixes.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$checks; cat $(SIGNOFF_LOGS)/fixes_views.log $(SIGNOFF_LOGS)/fixes_faults.log; \
 	views=$$(cat $(SIGNOFF_LOGS)/fixes_views.status); faults=$$(cat $(SIGNOFF_LOGS)/fixes_faults.status); \

@@ -111,9 +111,44 @@ fixes-before: metal-src
 	$(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-build BUILD=$$copy > $$copy/build.log 2>&1 || { echo "FAIL release 1.4: the bench does not build, see $$copy/build.log"; exit 1; }; \
 	passed=0; for test in $(FIX_BEFORE_RUNS); do \
 	  timeout 900 $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-run TEST=$$test BUILD=$$copy > $$copy/run.$$test.log 2>&1; \
-	  if grep -q '^BENCH FAIL' $$copy/run.$$test.log; then echo "release 1.3 fails test=$$test: $$(grep -m1 'BENCH ERROR' $$copy/run.$$test.log | cut -c1-160)"; \
+	  if grep -qE '^BENCH FAIL|%Error' $$copy/run.$$test.log; then echo "release 1.3 fails test=$$test: $$(grep -m1 -E 'BENCH ERROR|%Error' $$copy/run.$$test.log | cut -c1-160)"; \
 	  else echo "release 1.3 does not fail test=$$test, see $$copy/run.$$test.log"; passed=$$((passed + 1)); fi; \
 	done; test $$passed -eq 0
+
+# Tests that reach inside the design: a synchronizer's first stage resolving one edge late, and
+# the write-data FIFO's pushes at a memory reset. The sign-off bench may not reach inside the
+# design, so they run in a copy of their own with fixes/tb_inside.patch on top of the release's
+# bench, and their faults in tests/cases/fixes_inside are caught there.
+FIX_INSIDE_DIR := $(abspath $(FIX_DIR))/inside
+FIX_INSIDE_RUNS ?= commit reset_core reset_mem reset_apb reset_min
+FIX_INSIDE_FAULTS ?= $(sort $(wildcard tests/cases/fixes_inside/*.patch))
+
+.PHONY: fixes-inside-src fixes-inside-bench fixes-inside-faults
+fixes-inside-src: fixes-src
+	@rm -rf $(FIX_INSIDE_DIR)/src && mkdir -p $(FIX_INSIDE_DIR)/src && cp -r $(FIX_SRC)/. $(FIX_INSIDE_DIR)/src/
+	@patch -p1 --no-backup-if-mismatch -s -d $(FIX_INSIDE_DIR)/src < fixes/tb_inside.patch \
+	  || { echo "FAIL release 1.4: fixes/tb_inside.patch does not apply"; exit 1; }
+
+fixes-inside-bench: fixes-inside-src
+	@echo "== release 1.4: runs that reach inside the design, in a copy of their own"
+	@$(MAKE) --no-print-directory -C $(FIX_INSIDE_DIR)/src -f tb/bench.mk bench BUILD=$(FIX_INSIDE_DIR) BENCH_RUNS="$(FIX_INSIDE_RUNS)"
+
+fixes-inside-faults: fixes-inside-src
+	$(call bench_faults,1.4,$(FIX_INSIDE_FAULTS),$(FIX_INSIDE_DIR)/src,$(FIX_INSIDE_DIR)/faults,)
+
+# The test faults, the runs on release 1.3's RTL and the inside runs, four builds side by side:
+# each bench build takes about 11 minutes, so in a row they outlast the sign-off command's run
+FIX_FAULT_GROUP_0 = $(wordlist 1,4,$(FIX_FAULTS))
+FIX_FAULT_GROUP_1 = $(wordlist 5,8,$(FIX_FAULTS))
+FIX_FAULT_GROUP_2 = $(wordlist 9,99,$(FIX_FAULTS))
+.PHONY: fixes-faults-parallel fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2
+fixes-faults-parallel: fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2 fixes-before fixes-inside-all
+fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2: fixes-faults-group-%: fixes-src
+	@$(MAKE) --no-print-directory fixes-test-faults FIX_FAULTS="$(FIX_FAULT_GROUP_$*)"
+
+.PHONY: fixes-inside-all
+fixes-inside-all: fixes-src
+	@$(MAKE) --no-print-directory fixes-inside-bench && $(MAKE) --no-print-directory fixes-inside-faults
 
 # Floorplan and scan targets on the release's placed database and settings, and the same check on
 # a copy with planted faults
