@@ -111,7 +111,7 @@ fixes-before: metal-src
 	$(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-build BUILD=$$copy > $$copy/build.log 2>&1 || { echo "FAIL release 1.4: the bench does not build, see $$copy/build.log"; exit 1; }; \
 	passed=0; for test in $(FIX_BEFORE_RUNS); do \
 	  timeout 900 $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-run TEST=$$test BUILD=$$copy > $$copy/run.$$test.log 2>&1; \
-	  if grep -qE '^BENCH FAIL|%Error' $$copy/run.$$test.log; then echo "release 1.3 fails test=$$test: $$(grep -m1 -E 'BENCH ERROR|%Error' $$copy/run.$$test.log | cut -c1-160)"; \
+	  if grep -qE '^(BENCH FAIL|%Error)' $$copy/run.$$test.log; then echo "release 1.3 fails test=$$test: $$(grep -m1 -E '^(BENCH ERROR|%Error)' $$copy/run.$$test.log | cut -c1-160)"; \
 	  else echo "release 1.3 does not fail test=$$test, see $$copy/run.$$test.log"; passed=$$((passed + 1)); fi; \
 	done; test $$passed -eq 0
 
@@ -143,12 +143,16 @@ FIX_FAULT_GROUP_1 = $(wordlist 5,8,$(FIX_FAULTS))
 FIX_FAULT_GROUP_2 = $(wordlist 9,99,$(FIX_FAULTS))
 .PHONY: fixes-faults-parallel fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2
 fixes-faults-parallel: fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2 fixes-before fixes-inside-all
+# The groups call the fault runs directly, so that the patched copy is checked once, by this make,
+# and never rewritten while another group copies it
 fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2: fixes-faults-group-%: fixes-src
-	@$(MAKE) --no-print-directory fixes-test-faults FIX_FAULTS="$(FIX_FAULT_GROUP_$*)"
+	$(call bench_faults,1.4,$(FIX_FAULT_GROUP_$*),$(FIX_SRC),$(FIX_FAULT_DIR),)
 
 .PHONY: fixes-inside-all
-fixes-inside-all: fixes-src
-	@$(MAKE) --no-print-directory fixes-inside-bench && $(MAKE) --no-print-directory fixes-inside-faults
+fixes-inside-all: fixes-inside-src
+	@echo "== release 1.4: runs that reach inside the design, in a copy of their own"
+	@$(MAKE) --no-print-directory -C $(FIX_INSIDE_DIR)/src -f tb/bench.mk bench BUILD=$(FIX_INSIDE_DIR) BENCH_RUNS="$(FIX_INSIDE_RUNS)"
+	$(call bench_faults,1.4,$(FIX_INSIDE_FAULTS),$(FIX_INSIDE_DIR)/src,$(FIX_INSIDE_DIR)/faults,)
 
 # Floorplan and scan targets on the release's placed database and settings, and the same check on
 # a copy with planted faults

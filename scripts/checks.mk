@@ -44,11 +44,11 @@ define bench_faults
 	  echo "release $(1) fault $$name: running test=$$test"; \
 	  timeout 900 $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench-run TEST=$$test BUILD=$$copy $(5) > $$copy/run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$copy/run.log | tail -1); \
-	  [ -n "$$verdict" ] || verdict=$$(grep -m1 '%Error' $$copy/run.log); \
+	  [ -n "$$verdict" ] || verdict=$$(grep -m1 '^%Error' $$copy/run.log); \
 	  [ -n "$$verdict" ] || verdict="no verdict"; \
 	  case "$$verdict" in "BENCH FAIL"*|*%Error*) failed=1;; *) failed=0;; esac; \
 	  if [ $$failed -eq 1 ] && { [ -z "$$message" ] || grep -q "$$message" $$copy/run.log; }; then \
-	    caught=$$((caught + 1)); echo "caught $$name by test=$$test: $$(grep -m1 -E 'BENCH ERROR|%Error' $$copy/run.log | cut -c1-160)"; \
+	    caught=$$((caught + 1)); echo "caught $$name by test=$$test: $$(grep -m1 -E '^(BENCH ERROR|%Error)' $$copy/run.log | cut -c1-160)"; \
 	  else \
 	    missed=$$((missed + 1)); echo "missed $$name: test=$$test ended in '$$verdict'$${message:+ (expected $$message)}, see $$copy/run.log"; fi; \
 	done; echo "release $(1) faults: $$caught caught, $$missed missed"; test $$missed -eq 0 -a $$caught -gt 0
