@@ -413,6 +413,26 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 38,009 (320 spares and 120 ties in 40 clusters)
      - 867,396 cells + 559,083 SRAMs
+   * - f9 to f13 (in record r21)
+     - 47aa553..a7c9c51
+     - layouts of release 1.4's clock fixes and mended RTL
+     - see record
+     - see record
+     - see record
+     - 0
+     - not checked
+     - 38,217 (f11), 38,159 (f12)
+     - see record
+   * - r21_release_1_4_mends
+     - c293c35
+     - release 1.4 to GDS, make signoff: PASS; own checks failed (shift clk_mem skew, window race)
+     - +0.048
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 38,159 (320 spares and 120 ties in 40 clusters)
+     - 870,878 cells + 559,083 SRAMs
 
 Records
 -------
@@ -434,3 +454,4 @@ Records
    r16_release_3_0_signoff
    r19_release_1_4_signoff
    r20_release_1_4_closure
+   r21_release_1_4_mends
