@@ -111,8 +111,17 @@ The own checks passed scan shift (16 chains), reset, latency (4 core cycles, 384
 The test faults step caught all ten faults of the sign-off bench and the inside bench's fault,
 and the inside runs passed. Its runs on release 1.3's RTL counted every run as failing, because
 the check took the echoed build command, which names ``%Error``, for an error (fixed in commit
-c293c35 for those runs and every fault run); they were run again after the signing run with the
-fix (below).
+c293c35 for those runs and every fault run). ``make fixes-before`` with the fix, after the signing
+run, saw all five changed runs fail on release 1.3's RTL with their own errors::
+
+    release 1.3 fails test=strobe: BENCH ERROR at 232202.549 ns: scrub write-back of burst 0x000011 in slot 185 after a read with a strobe framing fault
+    release 1.3 fails test=commit: BENCH ERROR at 253608.902 ns: client3 req_ready is 1 after an APB reset set CLIENT_ENABLE to 0xF
+    release 1.3 fails test=reset_mem: BENCH ERROR at 433588.785 ns: client2 req_ready stayed 0 for 3 us after the memory reset with the link up
+    release 1.3 fails test=collide: BENCH ERROR at 269699.902 ns: scrub read of burst 0x00002d in slot 419 while client0's read-modify-write of it
+    release 1.3 fails test=scrub: BENCH ERROR at 260687.517 ns: scrub read of burst 0x000039 in slot 363 while client1's read-modify-write of it
+
+``make fixes-reset-reach``: 28 registers of ``clk_core`` reached by the memory reset, all listed
+(the confirm sample added to the 27 of r20).
 
 .. list-table::
    :header-rows: 1
