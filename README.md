@@ -15,7 +15,7 @@ six 64x64 SRAMs (below).
 
 ![layout](doc/layout.png)
 
-The layout of release 1.4 (run r20, the sources of commit 1c9f41e), drawn from its DEF
+The layout of release 1.4 (run r21, layout f12, the sources of commit c293c35), drawn from its DEF
 by `make fixes-picture` (`flow/picture.py`). The six SRAMs stand in two
 columns of three rows on either side of the central spine, pin edges dark,
 and each has its read capture region along its pin edge (the thin boxes).
@@ -30,28 +30,28 @@ stays by its own pins. Earlier layouts: `doc/layout_2_0.png` (release 2.0, run r
 
 ## Status
 
-Release 1.4, the design at 140 MHz with release 1.3's port defects mended,
-is signed off by the sign-off command. `make signoff SIGNOFF_FLAGS=--record`
-on this machine's `build/` (run r20, 8 threads, the sources of commit
-1c9f41e) ended `SIGNOFF PASS hornblende_dmc_fixes: 29 passed`: setup +0.016
-ns at the slow corner (a lane's read window copy to its entry mark, under the
-1.2 ns bound), hold +0.052 ns, 38,009 placed cells against the goal of
-38,500, power 21.825 mW, and `equiv`, `rtl`, `gatesim`, `bench`, `coverage`,
-`mutants`, `crossings`, `drc`, `lvs`, `antenna`, `routing`, `ir` and every
-other check passed. `signoff run signoff/hornblende_dmc_fixes.toml
---release` on the same build then ended `SIGNOFF PASS hornblende_dmc_fixes:
-30 passed` (`record` 24 of 24). The views' read-back passed and the abstract
-equals release 1.0's; the tests of the mends caught 7 of 7 defects put back and
-failed on release 1.3's RTL (5 of 5 changed runs). The project's own clock
-check still misses three targets of the requirements at the slow corner:
-`clk_core` skew 0.656 ns, `clk_mem` skew 0.762 ns and lane 6's read strobe
-insertion 1.025 ns; each stands in `signoff/pending` with its figure, and
-record r20 gives the causes, fixes and trials. The other own checks passed,
-the window copies' race among them (+0.006 ns at the fast corner). A clean
-clone with an empty home folder passed the test command (`.ci/run`, 6 of 6
-steps) at 1c9f41e in 1,776 s, over the 20 minutes aimed at. Later commits change
-documents and the ECO stage's layout of code (record r20, review), which CI
-does not run; that stage rebuilt r20's final DEF unchanged.
+Release 1.4, the design at 140 MHz with the port defects of releases 1.3
+and 1.4 mended, passes the sign-off command but misses two of the project's
+own checks, so it is not signed off. `make signoff SIGNOFF_FLAGS=--record` on
+this machine's `build/` (run r21, 8 threads, the sources of commit c293c35,
+layout f12) ended `SIGNOFF PASS hornblende_dmc_fixes: 29 passed`: setup
++0.048 ns at the slow corner, hold +0.047 ns, 38,159 placed cells against the
+goal of 38,500, power 22.366 mW, and `equiv`, `rtl`, `gatesim`, `bench`,
+`coverage`, `mutants`, `crossings`, `drc`, `lvs`, `antenna`, `routing`, `ir`
+and every other check passed. `signoff run signoff/hornblende_dmc_fixes.toml --release` on the same build was started after it and had not finished when this was written (record r21). The views' read-back passed and the
+abstract equals release 1.0's. The test faults caught all eleven defects put
+back (ten in the sign-off bench, one in the inside bench) and the inside runs
+passed, and the changed runs failed on release 1.3's RTL (5 of 5). The own clock
+check met every target in functional mode at the slow corner (`clk_core` skew
+0.526 ns, `clk_mem` 0.476 ns, read strobe insertion at most 0.925 ns), but
+`clk_mem`'s skew is 0.620 ns in scan shift, and six read window copies set up
+up to 0.029 ns after the strobe edge that a window change makes (`make
+own-window-race`). Both stand in `signoff/pending` with their figures and
+causes (record r21). A clean clone of c293c35 with an empty home folder ran
+the test command (`.ci/run`) beside the release run: its lock, design, bench
+and coverage checks passed in 2,214 s, and it was stopped there to free the
+machine, so its mutants, placement, equivalence, early and floorplan steps
+did not run in it (the signing run passed `mutants` and `equiv`).
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
@@ -61,7 +61,12 @@ is not signed off: its first layout, trial g21, missed setup by 0.614 ns on 18
 old-burst SRAM reads at 6.25 ns. Its views, written by the mended views step,
 hold 6.25 and 0.1875 ns and passed their read-back without the grade's
 variables. The grade's settings have changed since g21 with release 1.4's
-closure (record r20), and the grade was not run again.
+closure (records r20 and r21), and the grade was not run again. `make
+signoff-2.1` and `make signoff-3.0` build from release 1.4's current
+sources, but their last layouts (g21, r16, r18) were built from earlier
+release 1.4 or 1.3 RTL and carry the defects mended in run r21 (the drifted
+window, the late close, the client stop race and the reset assertion); they
+were not rebuilt.
 
 Release 3.0, the derivative with six 64x64 SRAMs, is not signed off (below).
 Releases 1.3 (run r13, commit 1c53cae), 1.2 and 1.1 stay signed off at their
@@ -69,8 +74,8 @@ commits, with release 1.3's port defects.
 
 ## Release 1.4
 
-Release 1.4 is release 1.3's function with seven defects at its ports and in
-its hand-off mended, each at its cause (record r19):
+Release 1.4 is release 1.3's function with eleven defects at its ports and in
+its hand-off mended, each at its cause (records r19 and r21):
 
 | defect of release 1.3 | mend | test |
 |---|---|---|
@@ -81,10 +86,20 @@ its hand-off mended, each at its cause (record r19):
 | the memory reset reached about ninety core registers between clock edges through the link flag | the memory domain's reset enters `clk_core` through a synchronizer, and the ports' close reaches one request and one beat register a client | `make fixes-reset-reach`: 27 registers reached, all listed, against 328 (321 not allowed) in release 1.3 |
 | scrub reads were compared with pending write-backs at the wrong address | the address read is compared, and such a slot is idle | `collide` and `scrub` |
 | the 160 MHz grade's delivered SDC read its core period from the environment | the views write the values; the read-back runs without the variables | views self-test, fifth case |
+| a window that the strobe phase had drifted past lost a pulse at one edge and let a floating pulse in at the other, with four marked entries | each lane also marks an entry by fixed burst windows of the read slot (rising edge 75 to 160 ns, falling edge 80 to 170 ns after m = 0) | `strobe`: the two drift cases for a client and a scrub read |
+| with a late `rd_close` the next read's first entry could replace a read's entry before the check took it | the raw lane pointers are sampled on the falling edge after the check, and a lane past its fourth entry fails the read | `scrub`: scrub and client reads in consecutive slots at `rd_close` 43 |
+| a client could take a request that had no slot when a `CLIENT_ENABLE` write followed a commit closely | the core side acknowledges the stop and the drained queue (`client_held`), and the commit waits for it | `commit`, and 12 trials with a synchronizer's first stage one edge late in `make fixes-inside-bench` |
+| `push_only_when_space` fired between a memory reset and the reset of the FIFO's core half | that assertion and the planner's `cmd_room` are qualified by `port_open` | the reset runs in `make fixes-inside-bench` |
 
 The reference model also holds the read return at a memory reset to its
 rule: at most 7 beats with data within 7 core cycles of the assertion, every
 later beat with `rsp_error` (interface, Resets).
+
+The tests that reach inside the design (a synchronizer forced late, the
+FIFO's pushes found at a memory reset) are in `fixes/tb_inside.patch` and run
+in a copy of their own (`make fixes-inside-bench`, faults in
+`tests/cases/fixes_inside`), since the sign-off bench may not reach inside the
+design.
 
 Make copies release 1.3's patched sources (release 1.1's with the patches of
 releases 1.2 and 1.3) to `build/fixes/src`, applies `fixes/rtl.patch` and
@@ -102,28 +117,28 @@ Each test fails on the design with its defect put back (`tests/cases/fixes`,
 `make fixes-test-faults`), and the changed runs fail on release 1.3's RTL
 (`make fixes-before`).
 
-| target | limit | release 1.3 (r13) | release 1.4 (r20) |
-|---|---|---|---|
-| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.016 / +0.315 / +0.346 ns |
-| setup, shift, slow | 0 ns | +2.442 ns | +2.610 ns |
-| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.131 / +0.089 / +0.052 ns |
-| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.256, **0.656** ns |
-| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.963, **0.762** ns (func and shift) |
-| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | **1.025** (lane 6; others at most 0.956), 0.092 ns |
-| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.794 to +0.836 ns |
-| corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) |
-| static IR drop | 3% | 0.100% / 0.086% | 0.046% (worst rail) |
-| current density against the LEF's DC limits | 100% | 38.4% | 22.5% |
-| power on the workload, typical | 25.0 mW | 22.288 mW | 21.825 mW (clock 8.94, sequential 9.53, combinational 1.97, SRAMs 1.38) |
-| placed cells, with the spares | 38,500 | 37,948 | 38,009 (synthesized 27,409) |
-| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.7%; 90%, 90% |
-| read window copies against the strobe edge a window close makes (`make own-window-race`, SoC gate taken as 0) | above 0 | no copies | +0.015 ns slow, +0.006 ns fast |
-| DRC, LVS, antennas, routing | clean | clean | clean |
-| views' read-back, abstract against release 1.0 | 25 ps, equal | 16 ps, equal | within 25 ps, equal (999 pins, 1,052 shapes) |
+| target | limit | release 1.3 (r13) | release 1.4 (r20) | release 1.4 (r21) |
+|---|---|---|---|---|
+| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.016 / +0.315 / +0.346 ns | +0.048 / +0.269 / +0.320 ns |
+| setup, shift, slow | 0 ns | +2.442 ns | +2.610 ns | +2.343 ns |
+| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.131 / +0.089 / +0.052 ns | +0.173 / +0.114 / +0.047 ns |
+| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.256, **0.656** ns | 2.082, 0.526 ns |
+| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.963, **0.762** ns (func and shift) | 1.805, 0.476 ns func; 1.948, **0.620** ns shift |
+| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | **1.025** (lane 6), 0.092 ns | 0.925 (lane 0), 0.083 ns |
+| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.794 to +0.836 ns | -0.776 to +0.833 ns |
+| corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) | 4 cycles (384 beats) |
+| static IR drop | 3% | 0.100% / 0.086% | 0.046% (worst rail) | 0.060% (worst rail) |
+| current density against the LEF's DC limits | 100% | 38.4% | 22.5% | 21.2% |
+| power on the workload, typical | 25.0 mW | 22.288 mW | 21.825 mW | 22.366 mW (clock 9.00, sequential 9.82, combinational 2.24, SRAMs 1.31) |
+| placed cells, with the spares | 38,500 | 37,948 | 38,009 (synthesized 27,409) | 38,159 (synthesized 27,648) |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.7%; 90%, 90% | 98.5%, 97.8%; 86.7%, 90% |
+| read window copies against the strobe edge a window change makes (`make own-window-race`, SoC gate taken as 0) | above 0 | no copies | +0.015 ns slow, +0.006 ns fast | **-0.029** ns slow, **-0.006** ns fast |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean |
+| views' read-back, abstract against release 1.0 | 25 ps, equal | 16 ps, equal | within 25 ps, equal | passed, equal (999 pins, 1,052 shapes) |
 
-Bold figures miss. The release 1.4 figures are those of run r20 (sign-off
-command and own checks on its extraction). Run r19 (commit 8925f79) missed
-setup by 0.0026 ns and had 38,610 placed cells; record r20 gives the causes.
+Bold figures miss. The r21 figures are those of run r21 (sign-off command and
+own checks on its extraction, commit c293c35); r20's are those of commit
+1c9f41e, whose RTL had the defects mended in r21.
 
 The ECO stages of releases 1.2 and 1.3 (`flow/functional_eco.tcl`,
 `flow/metal_eco.tcl`, with `eco/` and `metal_eco/` and their start digests)
@@ -131,21 +146,27 @@ are not used by release 1.4's layout. They stay in the tree, outside `make
 signoff` and CI: they ran in runs r11 (commit ad338ed) and r13 (commit
 1c53cae), and `make signoff-1.2` and `make signoff-1.3` still run them.
 
-Open for release 1.4, besides the misses in `signoff/pending` (record r20
+Open for release 1.4, besides the misses in `signoff/pending` (record r21
 gives each with its cause):
 
-- The lanes' window copies change ahead of the strobe edge that a window
-  close makes by only 0.006 ns at the fast corner (0.015 ns slow) on run
-  r20's extraction, with the SoC's gate, pads and board taken as no delay.
-  `make own-window-race` holds it above zero on every layout; run r19's
-  layout had 0.034 ns.
-- The worst setup path (+0.016 ns) is a window copy's path to its mark, so a
-  new layout can miss the 1.2 ns bound again.
-- A client re-enabled within about 40 ns of the memory side's copy of a
-  commit that removes its slot can still take a request that then has no
-  slot.
-- One extra and one missing strobe pulse on the same lane of one read, both
-  away from the window edges, pass the framing check.
+- The window copies' race misses by up to 0.029 ns on run r21's layout (it
+  held +0.006 ns on r20's), with the SoC's gate, pads and board taken as no
+  delay. A strobe edge made by the window's own change can then be marked
+  from a copy's old value.
+- The burst windows leave about 1 ns at each end of the strobe phase range: a
+  floating pulse that rises within about 1 ns after the postamble can be
+  marked at a phase near 0 ns, and reads at a phase within about 0.7 ns of
+  20 ns can fail the framing check (specification, Read window).
+- At `rd_close` 43 and 140 MHz a read-modify-write's push comes 2 ns after
+  the deadline of slot k + 3, since the first entry of a read waits one cycle
+  for the confirm of the check (specification, Write-back slot).
+- The acknowledgement's slot term in `client_held` has no test that fails
+  without it (`tests/cases/fixes_open/busy_without_stop.patch`): with each
+  synchronizer at most one edge late, the commit's eight-cycle check lets the
+  busy level alone arrive in time. The confirm sample is one register stage
+  on an unsynchronized pointer, used in the next cycle.
+- A glitch on the driven strobe together with a lost pulse on the same lane
+  of one read, both away from the window edges, passes the framing check.
 - The read return check judges one placement of the memory reset in one read;
   a cut 1 or 2 cycles late would pass it. The reset reach check reads the
   RTL, not the netlist, and the reasons in its allowed list are reasoned.
