@@ -101,6 +101,11 @@ sources of commit c293c35, rebuilt the GDS, the picture and the views of f12 and
     SIGNOFF PASS hornblende_dmc_fixes: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     release 1.4: sign-off command exit 0, own checks exit 2, views and abstract exit 0, test faults exit 0
 
+``signoff run signoff/hornblende_dmc_fixes.toml -j 8 --release`` on the same build, with its own
+output folder, then ended::
+
+    SIGNOFF PASS hornblende_dmc_fixes: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The own checks passed scan shift (16 chains), reset, latency (4 core cycles, 384 beats), lanes
 (-0.776 to +0.833 ns, strobe insertion at most 0.925 ns, skew at most 0.083 ns), read window hold
 (+0.207 ns), current density (21.2%) and utilization, and failed two::

@@ -38,7 +38,7 @@ layout f12) ended `SIGNOFF PASS hornblende_dmc_fixes: 29 passed`: setup
 +0.048 ns at the slow corner, hold +0.047 ns, 38,159 placed cells against the
 goal of 38,500, power 22.366 mW, and `equiv`, `rtl`, `gatesim`, `bench`,
 `coverage`, `mutants`, `crossings`, `drc`, `lvs`, `antenna`, `routing`, `ir`
-and every other check passed. `signoff run signoff/hornblende_dmc_fixes.toml --release` on the same build was started after it and had not finished when this was written (record r21). The views' read-back passed and the
+and every other check passed. `signoff run signoff/hornblende_dmc_fixes.toml --release` on the same build then ended `SIGNOFF PASS hornblende_dmc_fixes: 30 passed` (`record` 24 of 24). The views' read-back passed and the
 abstract equals release 1.0's. The test faults caught all eleven defects put
 back (ten in the sign-off bench, one in the inside bench) and the inside runs
 passed, and the changed runs failed on release 1.3's RTL (5 of 5). The own clock
