@@ -149,10 +149,7 @@ fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2: fixes-faults-gro
 	$(call bench_faults,1.4,$(FIX_FAULT_GROUP_$*),$(FIX_SRC),$(FIX_FAULT_DIR),)
 
 .PHONY: fixes-inside-all
-fixes-inside-all: fixes-inside-src
-	@echo "== release 1.4: runs that reach inside the design, in a copy of their own"
-	@$(MAKE) --no-print-directory -C $(FIX_INSIDE_DIR)/src -f tb/bench.mk bench BUILD=$(FIX_INSIDE_DIR) BENCH_RUNS="$(FIX_INSIDE_RUNS)"
-	$(call bench_faults,1.4,$(FIX_INSIDE_FAULTS),$(FIX_INSIDE_DIR)/src,$(FIX_INSIDE_DIR)/faults,)
+fixes-inside-all: fixes-inside-bench fixes-inside-faults
 
 # Floorplan and scan targets on the release's placed database and settings, and the same check on
 # a copy with planted faults
