@@ -88,7 +88,10 @@ Layouts
      - shift ``clk_mem`` 0.530 ns and ``clk_core`` 0.595 ns on the flow's extraction; not adopted,
        f12 restored from its saved folder
 
-f9 ran in a scratch folder and f10 to f13 in ``build/fixes``. f12's folder was saved before f13
+On f12 the write lanes' launch balance found every launch buffer inside its window on the tree
+step's estimates and moved none, so f11's spread of the lanes arose after the tree step and the
+step is untested on a layout that needs it; f12's write lanes met ``clk_mem``'s functional skew
+without it. f9 ran in a scratch folder and f10 to f13 in ``build/fixes``. f12's folder was saved before f13
 and put back after it, with the settings of f13 reverted, so that the flow found every stage of
 f12 up to date; the sign-off run judged f12.
 
