@@ -20,6 +20,14 @@ report_slack "routed"
 
 # Repair on the routed design and route only what changed. Edits in eco/, if any, run first.
 remove_fillers
+
+# A release that lays out the read window copies first has its clock edits made and routed on the
+# routed wires (flow/clock_eco.tcl), and the repairs below time them extracted
+if {[info exists window_copy_flow_bound]} {
+    source flow/clock_eco.tcl
+    if {[clock_eco]} { time_routed_wires clock_eco }
+    report_slack "after the clock ECO"
+}
 # A release that names eco_repair_hook repairs with that script instead of the steps below: in
 # rounds that route, extract and time each change and undo a round that loses. In release 1.4's
 # layout f6 the steps below timed 35 new nets without wires and left a reset path 0.55 ns late.
