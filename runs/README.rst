@@ -434,6 +434,27 @@ router's extraction. The records below the table give the cause and fix.
      - 38,159 (320 spares and 120 ties in 40 clusters)
      - 870,878 cells + 559,083 SRAMs
 
+   * - f14a to f14e (in record r22)
+     - d888d55 (f14e)
+     - clock ECO trials on f12's routed database (ECO stage alone)
+     - see record
+     - see record
+     - see record
+     - 0
+     - not checked
+     - 38,158 (f14e)
+     - see record
+   * - r22_release_1_4_clock_eco
+     - d888d55
+     - release 1.4 to GDS, make signoff: PASS; own checks 9 of 9
+     - +0.048
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 38,158 (320 spares and 120 ties in 40 clusters)
+     - 870,939 cells + 559,083 SRAMs
+
 Records
 -------
 
@@ -455,3 +476,4 @@ Records
    r19_release_1_4_signoff
    r20_release_1_4_closure
    r21_release_1_4_mends
+   r22_release_1_4_clock_eco

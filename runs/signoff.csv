@@ -69,7 +69,7 @@ hornblende_dmc_fixes,bench_reset_pins_edges_checked,43
 hornblende_dmc_fixes,bench_slot_use_pct,100
 hornblende_dmc_fixes,bench_workload_end_ns,273519
 hornblende_dmc_fixes,bench_workload_start_ns,209519
-hornblende_dmc_fixes,cell_area_um2,870878
+hornblende_dmc_fixes,cell_area_um2,870939
 hornblende_dmc_fixes,core_area_um2,2.28271e+06
 hornblende_dmc_fixes,die_area_um2,2.35066e+06
 hornblende_dmc_fixes,die_aspect,1.5966
@@ -79,11 +79,11 @@ hornblende_dmc_fixes,hold_slack_ns,0.046873
 hornblende_dmc_fixes,max_delays_ns,80.342
 hornblende_dmc_fixes,multicycles,1
 hornblende_dmc_fixes,period_ns,7.142
-hornblende_dmc_fixes,power_mw,22.3657
-hornblende_dmc_fixes,setup_slack_ns,0.047822
+hornblende_dmc_fixes,power_mw,22.3986
+hornblende_dmc_fixes,setup_slack_ns,0.047798
 hornblende_dmc_fixes,synth_cells,27648
 hornblende_dmc_fixes,timed_endpoints,40360
-hornblende_dmc_fixes,wire_length_um,4.13366e+06
+hornblende_dmc_fixes,wire_length_um,4.13371e+06
 hornblende_dmc_metal,bench_cycles,39454
 hornblende_dmc_metal,bench_reset_apb_sweep_applied,6
 hornblende_dmc_metal,bench_reset_apb_sweep_kept,14

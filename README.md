@@ -15,7 +15,7 @@ six 64x64 SRAMs (below).
 
 ![layout](doc/layout.png)
 
-The layout of release 1.4 (run r21, layout f12, the sources of commit c293c35), drawn from its DEF
+The layout of release 1.4 (run r22, layout f14e, the sources of commit d888d55), drawn from its DEF
 by `make fixes-picture` (`flow/picture.py`). The six SRAMs stand in two
 columns of three rows on either side of the central spine, pin edges dark,
 and each has its read capture region along its pin edge (the thin boxes).
@@ -31,27 +31,23 @@ stays by its own pins. Earlier layouts: `doc/layout_2_0.png` (release 2.0, run r
 ## Status
 
 Release 1.4, the design at 140 MHz with the port defects of releases 1.3
-and 1.4 mended, passes the sign-off command but misses two of the project's
-own checks, so it is not signed off. `make signoff SIGNOFF_FLAGS=--record` on
-this machine's `build/` (run r21, 8 threads, the sources of commit c293c35,
-layout f12) ended `SIGNOFF PASS hornblende_dmc_fixes: 29 passed`: setup
-+0.048 ns at the slow corner, hold +0.047 ns, 38,159 placed cells against the
-goal of 38,500, power 22.366 mW, and `equiv`, `rtl`, `gatesim`, `bench`,
-`coverage`, `mutants`, `crossings`, `drc`, `lvs`, `antenna`, `routing`, `ir`
-and every other check passed. `signoff run signoff/hornblende_dmc_fixes.toml --release` on the same build then ended `SIGNOFF PASS hornblende_dmc_fixes: 30 passed` (`record` 24 of 24). The views' read-back passed and the
-abstract equals release 1.0's. The test faults caught all eleven defects put
-back (ten in the sign-off bench, one in the inside bench) and the inside runs
-passed, and the changed runs failed on release 1.3's RTL (5 of 5). The own clock
-check met every target in functional mode at the slow corner (`clk_core` skew
-0.526 ns, `clk_mem` 0.476 ns, read strobe insertion at most 0.925 ns), but
-`clk_mem`'s skew is 0.620 ns in scan shift, and six read window copies set up
-up to 0.029 ns after the strobe edge that a window change makes (`make
-own-window-race`). Both stand in `signoff/pending` with their figures and
-causes (record r21). A clean clone of c293c35 with an empty home folder ran
-the test command (`.ci/run`) beside the release run: its lock, design, bench
-and coverage checks passed in 2,214 s, and it was stopped there to free the
-machine, so its mutants, placement, equivalence, early and floorplan steps
-did not run in it (the signing run passed `mutants` and `equiv`).
+and 1.4 mended, is signed off: the sign-off command and every one of the
+project's own checks pass on its layout. `make signoff SIGNOFF_FLAGS=--record`
+on this machine's `build/` (run r22, 8 threads, the sources of commit
+d888d55, layout f14e) ended `SIGNOFF PASS hornblende_dmc_fixes: 29 passed`:
+setup +0.048 ns at the slow corner, hold +0.047 ns, 38,158 placed cells
+against the goal of 38,500, power 22.399 mW, and `equiv`, `rtl`, `gatesim`,
+`bench`, `coverage`, `mutants`, `crossings`, `drc`, `lvs`, `antenna`,
+`routing`, `ir` and every other check passed. The own checks passed 9 of 9
+(`clk_core` skew 0.524 ns, `clk_mem` skew 0.438 ns in functional and scan
+shift mode, read strobe insertion at most 0.925 ns, window copies' race
++0.020 ns at the fast corner), the views' read-back passed, the abstract
+equals release 1.0's, and the test faults caught all eleven defects put
+back. Run r21's layout f12 had missed `clk_mem`'s skew
+in scan shift (0.620 ns) and the window race (-0.029 ns); a clock ECO on its
+routed database mends both (`flow/clock_eco.tcl`, record r22). A clean clone
+of d888d55 with an empty home folder ran the test command (`.ci/run`) to the
+end: `ci: 6 passed, 0 failed` in 2,637 s.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
@@ -107,9 +103,13 @@ releases 1.2 and 1.3) to `build/fixes/src`, applies `fixes/rtl.patch` and
 with release 1.2's spare clusters placed before global routing and the 160
 MHz grade's closure steps (`flow/settings_160.tcl` after release 1.1's
 settings). Those settings keep `scan_en`'s planned tree from the repairs, and
-the ECO stage repairs the routed database in rounds that route, extract and
-undo a round that loses (`tools/routed_repair.tcl`), then repairs capacitance
-with the flow's margin and runs the rounds once more. Its configuration is `signoff/hornblende_dmc_fixes.toml` at the
+the ECO stage first makes and routes the clock edits of `flow/clock_eco.tcl`
+on the routed database (each read window copy clocked before its window
+register, each read lane's shift clock delay kept, removed or replaced by a
+buffer of its own, whichever keeps the lane inside `clk_mem`'s range; record
+r22), then repairs it in rounds that route, extract and undo a round that
+loses (`tools/routed_repair.tcl`), then repairs capacitance with the flow's
+margin and runs the rounds once more. Its configuration is `signoff/hornblende_dmc_fixes.toml` at the
 140 MHz limits, with the crossings of the new registers in
 `signoff/hornblende_dmc_fixes_crossings.toml`. The outline, pins, pin order
 and supply straps are release 1.0's, and its abstract equals release 1.0's.
@@ -117,28 +117,29 @@ Each test fails on the design with its defect put back (`tests/cases/fixes`,
 `make fixes-test-faults`), and the changed runs fail on release 1.3's RTL
 (`make fixes-before`).
 
-| target | limit | release 1.3 (r13) | release 1.4 (r20) | release 1.4 (r21) |
+| target | limit | release 1.3 (r13) | release 1.4 (r21) | release 1.4 (r22) |
 |---|---|---|---|---|
-| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.016 / +0.315 / +0.346 ns | +0.048 / +0.269 / +0.320 ns |
-| setup, shift, slow | 0 ns | +2.442 ns | +2.610 ns | +2.343 ns |
-| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.131 / +0.089 / +0.052 ns | +0.173 / +0.114 / +0.047 ns |
-| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.256, **0.656** ns | 2.082, 0.526 ns |
-| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.963, **0.762** ns (func and shift) | 1.805, 0.476 ns func; 1.948, **0.620** ns shift |
-| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | **1.025** (lane 6), 0.092 ns | 0.925 (lane 0), 0.083 ns |
-| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.794 to +0.836 ns | -0.776 to +0.833 ns |
+| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.048 / +0.269 / +0.320 ns | +0.048 / +0.270 / +0.320 ns |
+| setup, shift, slow | 0 ns | +2.442 ns | +2.343 ns | +2.297 ns |
+| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.173 / +0.114 / +0.047 ns | +0.173 / +0.114 / +0.047 ns |
+| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.082, 0.526 ns | 2.080, 0.524 ns |
+| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.805, 0.476 ns func; 1.948, **0.620** ns shift | 1.791, 0.438 ns func and shift |
+| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | 0.925 (lane 0), 0.083 ns | 0.925 (lane 0), 0.084 ns |
+| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.776 to +0.833 ns | -0.811 to +0.838 ns |
 | corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) | 4 cycles (384 beats) |
-| static IR drop | 3% | 0.100% / 0.086% | 0.046% (worst rail) | 0.060% (worst rail) |
-| current density against the LEF's DC limits | 100% | 38.4% | 22.5% | 21.2% |
-| power on the workload, typical | 25.0 mW | 22.288 mW | 21.825 mW | 22.366 mW (clock 9.00, sequential 9.82, combinational 2.24, SRAMs 1.31) |
-| placed cells, with the spares | 38,500 | 37,948 | 38,009 (synthesized 27,409) | 38,159 (synthesized 27,648) |
-| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.7%; 90%, 90% | 98.5%, 97.8%; 86.7%, 90% |
-| read window copies against the strobe edge a window change makes (`make own-window-race`, SoC gate taken as 0) | above 0 | no copies | +0.015 ns slow, +0.006 ns fast | **-0.029** ns slow, **-0.006** ns fast |
+| static IR drop | 3% | 0.100% / 0.086% | 0.060% (worst rail) | 0.060% (worst rail) |
+| current density against the LEF's DC limits | 100% | 38.4% | 21.2% | 21.2% |
+| power on the workload, typical | 25.0 mW | 22.288 mW | 22.366 mW | 22.399 mW (clock 9.03, sequential 9.82, combinational 2.24, SRAMs 1.31) |
+| placed cells, with the spares | 38,500 | 37,948 | 38,159 (synthesized 27,648) | 38,158 (synthesized 27,648) |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.8%; 86.7%, 90% | 98.5%, 97.8%; 86.7%, 90% |
+| read window copies against the strobe edge a window change makes (`make own-window-race`, SoC gate taken as 0), slow / fast | above 0 | no copies | **-0.029** / **-0.006** ns | +0.086 / +0.020 ns |
+| `dram_rd_en` hold at the port (fast) | above 0 | +0.168 ns | +0.207 ns | +0.127 ns |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
-| views' read-back, abstract against release 1.0 | 25 ps, equal | 16 ps, equal | within 25 ps, equal | passed, equal (999 pins, 1,052 shapes) |
+| views' read-back, abstract against release 1.0 | 25 ps, equal | 16 ps, equal | passed, equal (999 pins, 1,052 shapes) | passed, equal (999 pins, 1,052 shapes) |
 
-Bold figures miss. The r21 figures are those of run r21 (sign-off command and
-own checks on its extraction, commit c293c35); r20's are those of commit
-1c9f41e, whose RTL had the defects mended in r21.
+Bold figures miss. The r22 figures are those of run r22 (sign-off command and
+own checks on its extraction, commit d888d55); r21's are those of commit
+c293c35, the same RTL and layout up to fill, before the clock ECO.
 
 The ECO stages of releases 1.2 and 1.3 (`flow/functional_eco.tcl`,
 `flow/metal_eco.tcl`, with `eco/` and `metal_eco/` and their start digests)
@@ -146,13 +147,19 @@ are not used by release 1.4's layout. They stay in the tree, outside `make
 signoff` and CI: they ran in runs r11 (commit ad338ed) and r13 (commit
 1c53cae), and `make signoff-1.2` and `make signoff-1.3` still run them.
 
-Open for release 1.4, besides the misses in `signoff/pending` (record r21
-gives each with its cause):
+Open for release 1.4 (records r21 and r22). None of these misses a target.
+`signoff/pending` keeps the rows on the read data path's `tags_empty`
+survivor (`eco-test-faults`, `tags-empty-proof`), whose RTL release 1.4
+shares; run r22's mutant draw also left it alive, and the sign-off command's
+`mutants` check passed at 86.7%.
 
-- The window copies' race misses by up to 0.029 ns on run r21's layout (it
-  held +0.006 ns on r20's), with the SoC's gate, pads and board taken as no
-  delay. A strobe edge made by the window's own change can then be marked
-  from a copy's old value.
+- The window copies' race holds +0.020 ns at the fast corner (lane 7's
+  falling-edge copy), with the SoC's gate, pads and board taken as no delay.
+- The clock ECO predicts each lane's shift clock from the functional
+  session; only the own check in shift mode judges the result, and its
+  prediction for lane 8's own buffer was wrong once on the way (trial f14d).
+- The write lanes' launch-buffer balance of the tree step moved no buffer on
+  this layout, so it is untested on a layout that needs it (record r21).
 - The burst windows leave about 1 ns at each end of the strobe phase range: a
   floating pulse that rises within about 1 ns after the postamble can be
   marked at a phase near 0 ns, and reads at a phase within about 0.7 ns of
