@@ -2229,6 +2229,9 @@ change, because each draw numbers its mutants afresh.
    * - ``dmc_client.v`` line 177 (line 218 in release 1.4): ``fill_mixed`` without its reset in client 0
      - equivalent
      - ``fill_mixed`` is read only in ``final_mixed``, and only when ``beat_first`` is 0. The first registered beat of every burst has ``beat_index`` = 0, because ``fill_beat`` is reset to 0 and set to 0 by every write request (in release 1.4 the index at the port, ``port_beat``, is 0 while the write request taken in the cycle before is allocated), and ``wr_ready`` needs an accepted write request. That beat writes ``fill_mixed``, so its reset value is never read.
+   * - ``hornblende_dmc.v`` line 172 (release 1.4): client 0's ``queue_busy`` left out of the held level, ``client_busy | queue_busy``
+     - equivalent with synchronizers at most one edge late, reasoned, not proved
+     - The planner's registered ``client_busy`` holds ``queue_busy`` one core cycle later, so the held level differs only in a cycle in which ``queue_busy`` rises while the client's slot bit has already fallen. ``queue_busy`` can rise then only through ``req_ready_q``, loaded in the cycle before from a slot bit that was still 1, and the request that it may take keeps ``queue_busy`` at 1 from the next cycle. The held level therefore drops for one core cycle at most, within the first few ``clk_mem`` cycles after the copy of the commit that removed the slot. The commit applies only from ``COMMIT_PENDING``, which comes eight ``clk_mem`` cycles after the copy, and by then the held level is 1 again until the client has drained. ``test=commit`` passes on it in the sign-off bench and in the inside bench, whose trials force a synchronizer's first stage one edge late (``tests/cases/fixes_open/queue_busy_direct_term.patch``).
    * - ``dmc_cmd_gen.v`` line 318: ``ann_valid`` without its reset, and ``ann_valid`` stuck at 1
      - open in the interface of release 1.1, checked by ``test=reset_mem`` from release 1.2
      - After a memory reset (or from power-up) ``ann_valid`` is 1 instead of 0 until the first announcement, and from then on it is 1 in the design too. ``frame_wrap`` is then 0 at the first announcement, so it announces slot 1 of the reset table instead of slot 0. The frame runs one slot earlier against the end of initialization (the first REF of the frame comes one slot sooner after EMRS), and a commit already pending then applies after that short first frame instead of at once. The interface fixes neither the frame phase against the initialization nor the frame start at which a commit pending at the end of initialization applies. The short frame cannot be told from a full frame whose slot 0 (client 0) was announced idle because the link was not yet up, and the reference model accepts every frame phase at the first slot after initialization. Refresh spacing, one burst per slot and the latency bounds hold for both, and a commit still takes effect at a frame start.

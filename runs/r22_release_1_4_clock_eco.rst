@@ -161,9 +161,25 @@ caught all eleven defects put back and the inside runs passed.
 The read window's hold at the port lost 0.08 ns: ``clkbuf_leaf_13_clk_mem``, sized up for the
 copies' leaves, also clocks ``u_cmd_gen.rd_en_rise_q``, so ``dram_rd_en`` leaves earlier.
 
+The mutant draw left six survivors in the ``all`` and ``control`` draws. Four are judged in the
+specification (Mutants judged equivalent, or listed as the ``tags_empty`` survivor): the stale
+descriptor's drop, ``link_ok`` in ``pipe_expect``, ``fill_mixed`` without its reset and
+``tags_empty``. Two came with release 1.4's mends and were not answered in run r21:
+
+- survivor 14, client 0's direct ``queue_busy`` term left out of the held level at the link. As a
+  fault (``tests/cases/fixes_open/queue_busy_direct_term.patch``) it passes ``test=commit`` of the
+  sign-off bench and of the inside bench (a synchronizer's first stage forced one edge late). The
+  specification judges it equivalent by reasoning, like the slot term's fault of record r21.
+- survivor 4, lane 8's tail mark of entry 2 stuck at 1. Every run's floating pulse is a lane's
+  first entry, at entry 0, so no run reaches the tail mark of entries 1 to 3 alone.
+
+``make fixes-inside-all``, changed in 18de9c4 and checked then with ``make -n`` only, ran after
+the signing run: the inside bench's five runs passed and its fault was caught (exit 0).
+
 Open after r22
 --------------
 
+- Survivor 4 (lane 8's tail mark of entry 2 stuck at 1) has no test that catches it.
 - The ECO's shift clock figures are estimates from the functional session; the own check in
   shift mode judges the result, and no check of the ECO's own prediction exists.
 - The window race is judged with the SoC's gate, pads and board as no delay; its fast corner margin

@@ -170,8 +170,15 @@ shares; run r22's mutant draw also left it alive, and the sign-off command's
 - The acknowledgement's slot term in `client_held` has no test that fails
   without it (`tests/cases/fixes_open/busy_without_stop.patch`): with each
   synchronizer at most one edge late, the commit's eight-cycle check lets the
-  busy level alone arrive in time. The confirm sample is one register stage
+  busy level alone arrive in time. For the same reason the sign-off
+  command's draw left client 0's direct `queue_busy` term alive (survivor 14
+  of run r22, `tests/cases/fixes_open/queue_busy_direct_term.patch`), judged
+  equivalent by reasoning, not proof (specification, Mutants judged
+  equivalent). The confirm sample is one register stage
   on an unsynchronized pointer, used in the next cycle.
+- The sign-off command's draw left lane 8's tail mark of entry 2 stuck at 1
+  alive (survivor 4 of run r22): every run's floating pulse lands at a
+  lane's entry 0, so no run reaches the tail mark of entries 1 to 3 alone.
 - A glitch on the driven strobe together with a lost pulse on the same lane
   of one read, both away from the window edges, passes the framing check.
 - The read return check judges one placement of the memory reset in one read;
