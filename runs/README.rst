@@ -454,6 +454,16 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 38,158 (320 spares and 120 ties in 40 clusters)
      - 870,939 cells + 559,083 SRAMs
+   * - r23 (in record r22)
+     - e22fd2c
+     - release 1.4's layout f14e with the strobe run's tail-mark case, make signoff: PASS; own checks 9 of 9; mutants 90%
+     - +0.048
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 38,158 (320 spares and 120 ties in 40 clusters)
+     - 870,939 cells + 559,083 SRAMs
 
 Records
 -------

@@ -1,5 +1,5 @@
-r22: release 1.4's two clock misses mended by a clock ECO on the routed layout
-==============================================================================
+r22 and r23: release 1.4's two clock misses mended by a clock ECO on the routed layout
+======================================================================================
 
 Run r21's layout f12 passed the sign-off command but missed two of the project's own checks:
 ``clk_mem``'s skew in scan shift, 0.620 ns against 0.5 ns, and the read window copies' race,
@@ -170,16 +170,45 @@ descriptor's drop, ``link_ok`` in ``pipe_expect``, ``fill_mixed`` without its re
   fault (``tests/cases/fixes_open/queue_busy_direct_term.patch``) it passes ``test=commit`` of the
   sign-off bench and of the inside bench (a synchronizer's first stage forced one edge late). The
   specification judges it equivalent by reasoning, like the slot term's fault of record r21.
-- survivor 4, lane 8's tail mark of entry 2 stuck at 1. Every run's floating pulse is a lane's
-  first entry, at entry 0, so no run reaches the tail mark of entries 1 to 3 alone.
+- survivor 4, lane 8's tail mark of entry 2 stuck at 1. Every run's floating pulse was a lane's
+  first entry, at entry 0, so no run reached the tail mark of entries 1 to 3 alone. Commit
+  e22fd2c adds a case to ``test=strobe``: one lane at a time gets a floating pulse 76 to 77 ns
+  after the slot start (after the early burst window opens at 75 ns, before the tail window at 80
+  ns) and loses one driven pulse, and reads in which that lane writes three entries move its
+  pointer, through the re-base after a failed read, so that the floating pulse lands in every
+  entry of every lane. Each such read must end with ``rsp_error`` on every beat, and a clean read
+  must pass after each lane's series. The mutant, as ``tests/cases/fixes/tail_mark_entry2.patch``,
+  fails the run::
+
+      BENCH ERROR at 356976.677 ns: client1 read of burst 0x080400 (request 94): the read had a strobe framing fault (a floating strobe pulse inside the window), but the error flags are 00011101, expected 11111111
+
+  The design passes the run with seeds 1 to 3, and the logs of those seeds show the pulse in all
+  36 lane and entry pairs; no check in the bench asserts that. The strobe run grew from 68,242 to
+  78,099 bench cycles.
 
 ``make fixes-inside-all``, changed in 18de9c4 and checked then with ``make -n`` only, ran after
 the signing run: the inside bench's five runs passed and its fault was caught (exit 0).
 
+Run r23
+-------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit e22fd2c, with the strobe case above, on the same
+layout f14e (every stage up to date)::
+
+    SIGNOFF PASS hornblende_dmc_fixes: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own checks: 9 passed, 0 failed
+    release 1.4: sign-off command exit 0, own checks exit 0, views and abstract exit 0, test faults exit 0
+    caught tail_mark_entry2 by test=strobe: BENCH ERROR at 356976.677 ns: client1 read of burst 0x080400 (request 94): ...
+
+The mutant draw caught 27 of 30 (90%) and 18 of 20 in control logic; survivor 4 is caught, and
+the survivors left are the five judged in the specification. Every other figure equals r22's,
+coverage included (98.5% of lines, 97.8% of branches). The test faults caught all twelve.
+
 Open after r22
 --------------
 
-- Survivor 4 (lane 8's tail mark of entry 2 stuck at 1) has no test that catches it.
+- No check in the bench asserts that the strobe run's floating pulse reached every entry of every
+  lane. Each such read puts a floating pulse and a lost driven pulse on one lane.
 - The ECO's shift clock figures are estimates from the functional session; the own check in
   shift mode judges the result, and no check of the ECO's own prediction exists.
 - The window race is judged with the SoC's gate, pads and board as no delay; its fast corner margin

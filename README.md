@@ -33,21 +33,26 @@ stays by its own pins. Earlier layouts: `doc/layout_2_0.png` (release 2.0, run r
 Release 1.4, the design at 140 MHz with the port defects of releases 1.3
 and 1.4 mended, is signed off: the sign-off command and every one of the
 project's own checks pass on its layout. `make signoff SIGNOFF_FLAGS=--record`
-on this machine's `build/` (run r22, 8 threads, the sources of commit
-d888d55, layout f14e) ended `SIGNOFF PASS hornblende_dmc_fixes: 29 passed`:
+on this machine's `build/` (run r23, 8 threads, the sources of commit
+e22fd2c, layout f14e) ended `SIGNOFF PASS hornblende_dmc_fixes: 29 passed`:
 setup +0.048 ns at the slow corner, hold +0.047 ns, 38,158 placed cells
-against the goal of 38,500, power 22.399 mW, and `equiv`, `rtl`, `gatesim`,
-`bench`, `coverage`, `mutants`, `crossings`, `drc`, `lvs`, `antenna`,
-`routing`, `ir` and every other check passed. The own checks passed 9 of 9
-(`clk_core` skew 0.524 ns, `clk_mem` skew 0.438 ns in functional and scan
-shift mode, read strobe insertion at most 0.925 ns, window copies' race
-+0.020 ns at the fast corner), the views' read-back passed, the abstract
-equals release 1.0's, and the test faults caught all eleven defects put
-back. Run r21's layout f12 had missed `clk_mem`'s skew
-in scan shift (0.620 ns) and the window race (-0.029 ns); a clock ECO on its
-routed database mends both (`flow/clock_eco.tcl`, record r22). A clean clone
-of d888d55 with an empty home folder ran the test command (`.ci/run`) to the
-end: `ci: 6 passed, 0 failed` in 2,637 s.
+against the goal of 38,500, power 22.399 mW, mutants 90% and 90%, and
+`equiv`, `rtl`, `gatesim`, `bench`, `coverage`, `crossings`, `drc`, `lvs`,
+`antenna`, `routing`, `ir` and every other check passed. The own checks
+passed 9 of 9 (`clk_core` skew 0.524 ns, `clk_mem` skew 0.438 ns in
+functional and scan shift mode, read strobe insertion at most 0.925 ns,
+window copies' race +0.020 ns at the fast corner), the views' read-back
+passed, the abstract equals release 1.0's, and the test faults caught all
+twelve defects put back. `signoff run signoff/hornblende_dmc_fixes.toml --release` on run
+r22's build ended `SIGNOFF PASS hornblende_dmc_fixes: 30 passed` (`record`
+24 of 24). Run r21's layout f12 had
+missed `clk_mem`'s skew in scan shift (0.620 ns) and the window race (-0.029
+ns); a clock ECO on its routed database mends both (`flow/clock_eco.tcl`,
+record r22). Run r22 judged the same layout with the bench of commit d888d55
+and passed as well (mutants 86.7%); r23 adds the strobe case that kills the
+tail-mark survivor of r22's draw. A clean clone of d888d55 with an empty
+home folder ran the test command (`.ci/run`) to the end: `ci: 6 passed, 0
+failed` in 2,637 s.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
@@ -82,7 +87,7 @@ its hand-off mended, each at its cause (records r19 and r21):
 | the memory reset reached about ninety core registers between clock edges through the link flag | the memory domain's reset enters `clk_core` through a synchronizer, and the ports' close reaches one request and one beat register a client | `make fixes-reset-reach`: 27 registers reached, all listed, against 328 (321 not allowed) in release 1.3 |
 | scrub reads were compared with pending write-backs at the wrong address | the address read is compared, and such a slot is idle | `collide` and `scrub` |
 | the 160 MHz grade's delivered SDC read its core period from the environment | the views write the values; the read-back runs without the variables | views self-test, fifth case |
-| a window that the strobe phase had drifted past lost a pulse at one edge and let a floating pulse in at the other, with four marked entries | each lane also marks an entry by fixed burst windows of the read slot (rising edge 75 to 160 ns, falling edge 80 to 170 ns after m = 0) | `strobe`: the two drift cases for a client and a scrub read |
+| a window that the strobe phase had drifted past lost a pulse at one edge and let a floating pulse in at the other, with four marked entries | each lane also marks an entry by fixed burst windows of the read slot (rising edge 75 to 160 ns, falling edge 80 to 170 ns after m = 0) | `strobe`: the two drift cases for a client and a scrub read, and one lane's floating pulse before the tail window at every entry of every lane |
 | with a late `rd_close` the next read's first entry could replace a read's entry before the check took it | the raw lane pointers are sampled on the falling edge after the check, and a lane past its fourth entry fails the read | `scrub`: scrub and client reads in consecutive slots at `rd_close` 43 |
 | a client could take a request that had no slot when a `CLIENT_ENABLE` write followed a commit closely | the core side acknowledges the stop and the drained queue (`client_held`), and the commit waits for it | `commit`, and 12 trials with a synchronizer's first stage one edge late in `make fixes-inside-bench` |
 | `push_only_when_space` fired between a memory reset and the reset of the FIFO's core half | that assertion and the planner's `cmd_room` are qualified by `port_open` | the reset runs in `make fixes-inside-bench` |
@@ -117,7 +122,7 @@ Each test fails on the design with its defect put back (`tests/cases/fixes`,
 `make fixes-test-faults`), and the changed runs fail on release 1.3's RTL
 (`make fixes-before`).
 
-| target | limit | release 1.3 (r13) | release 1.4 (r21) | release 1.4 (r22) |
+| target | limit | release 1.3 (r13) | release 1.4 (r21) | release 1.4 (r23) |
 |---|---|---|---|---|
 | setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.048 / +0.269 / +0.320 ns | +0.048 / +0.270 / +0.320 ns |
 | setup, shift, slow | 0 ns | +2.442 ns | +2.343 ns | +2.297 ns |
@@ -131,15 +136,16 @@ Each test fails on the design with its defect put back (`tests/cases/fixes`,
 | current density against the LEF's DC limits | 100% | 38.4% | 21.2% | 21.2% |
 | power on the workload, typical | 25.0 mW | 22.288 mW | 22.366 mW | 22.399 mW (clock 9.03, sequential 9.82, combinational 2.24, SRAMs 1.31) |
 | placed cells, with the spares | 38,500 | 37,948 | 38,159 (synthesized 27,648) | 38,158 (synthesized 27,648) |
-| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.8%; 86.7%, 90% | 98.5%, 97.8%; 86.7%, 90% |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.8%; 86.7%, 90% | 98.5%, 97.8%; 90%, 90% |
 | read window copies against the strobe edge a window change makes (`make own-window-race`, SoC gate taken as 0), slow / fast | above 0 | no copies | **-0.029** / **-0.006** ns | +0.086 / +0.020 ns |
 | `dram_rd_en` hold at the port (fast) | above 0 | +0.168 ns | +0.207 ns | +0.127 ns |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | views' read-back, abstract against release 1.0 | 25 ps, equal | 16 ps, equal | passed, equal (999 pins, 1,052 shapes) | passed, equal (999 pins, 1,052 shapes) |
 
-Bold figures miss. The r22 figures are those of run r22 (sign-off command and
-own checks on its extraction, commit d888d55); r21's are those of commit
-c293c35, the same RTL and layout up to fill, before the clock ECO.
+Bold figures miss. The r23 figures are those of run r23 (sign-off command and
+own checks on its extraction, commit e22fd2c, layout f14e); run r22 on the
+same layout gave the same figures but mutants 86.7%. r21's are those of
+commit c293c35, the same RTL and layout up to fill, before the clock ECO.
 
 The ECO stages of releases 1.2 and 1.3 (`flow/functional_eco.tcl`,
 `flow/metal_eco.tcl`, with `eco/` and `metal_eco/` and their start digests)
@@ -176,9 +182,11 @@ shares; run r22's mutant draw also left it alive, and the sign-off command's
   equivalent by reasoning, not proof (specification, Mutants judged
   equivalent). The confirm sample is one register stage
   on an unsynchronized pointer, used in the next cycle.
-- The sign-off command's draw left lane 8's tail mark of entry 2 stuck at 1
-  alive (survivor 4 of run r22): every run's floating pulse lands at a
-  lane's entry 0, so no run reaches the tail mark of entries 1 to 3 alone.
+- The strobe run's floating pulse reaches every entry of every lane through
+  the pointer re-base after a failed read; no check in the bench asserts
+  that it did, which was read from the logs of seeds 1 to 3. Each such read
+  puts a floating pulse and a lost driven pulse on the same lane, since a
+  window edge cannot take one lane's pulse alone.
 - A glitch on the driven strobe together with a lost pulse on the same lane
   of one read, both away from the window edges, passes the framing check.
 - The read return check judges one placement of the memory reset in one read;
