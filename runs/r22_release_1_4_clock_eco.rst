@@ -204,6 +204,12 @@ The mutant draw caught 27 of 30 (90%) and 18 of 20 in control logic; survivor 4 
 the survivors left are the five judged in the specification. Every other figure equals r22's,
 coverage included (98.5% of lines, 97.8% of branches). The test faults caught all twelve.
 
+``signoff run signoff/hornblende_dmc_fixes.toml -j 8 --release`` on r23's build, with its own
+output folder, then ended ``SIGNOFF PASS hornblende_dmc_fixes: 30 passed`` (``record`` 24 of 24);
+the same command on r22's build had passed as well. A clean clone of f62d240 with an empty home
+folder ran ``.ci/run`` to the end beside it (``ci: 6 passed, 0 failed``, 2,626 s), as one of
+d888d55 had after r22 (2,637 s).
+
 Open after r22
 --------------
 

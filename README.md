@@ -43,16 +43,16 @@ passed 9 of 9 (`clk_core` skew 0.524 ns, `clk_mem` skew 0.438 ns in
 functional and scan shift mode, read strobe insertion at most 0.925 ns,
 window copies' race +0.020 ns at the fast corner), the views' read-back
 passed, the abstract equals release 1.0's, and the test faults caught all
-twelve defects put back. `signoff run signoff/hornblende_dmc_fixes.toml --release` on run
-r22's build ended `SIGNOFF PASS hornblende_dmc_fixes: 30 passed` (`record`
-24 of 24). Run r21's layout f12 had
+twelve defects put back. `signoff run signoff/hornblende_dmc_fixes.toml
+--release` on run r23's build then ended `SIGNOFF PASS hornblende_dmc_fixes:
+30 passed` (`record` 24 of 24). Run r21's layout f12 had
 missed `clk_mem`'s skew in scan shift (0.620 ns) and the window race (-0.029
 ns); a clock ECO on its routed database mends both (`flow/clock_eco.tcl`,
 record r22). Run r22 judged the same layout with the bench of commit d888d55
 and passed as well (mutants 86.7%); r23 adds the strobe case that kills the
-tail-mark survivor of r22's draw. A clean clone of d888d55 with an empty
-home folder ran the test command (`.ci/run`) to the end: `ci: 6 passed, 0
-failed` in 2,637 s.
+tail-mark survivor of r22's draw. A clean clone of f62d240 (the sources of
+e22fd2c) with an empty home folder ran the test command (`.ci/run`) to the
+end beside that release run: `ci: 6 passed, 0 failed` in 2,626 s.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
