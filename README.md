@@ -156,8 +156,8 @@ signoff` and CI: they ran in runs r11 (commit ad338ed) and r13 (commit
 Open for release 1.4 (records r21 and r22). None of these misses a target.
 `signoff/pending` keeps the rows on the read data path's `tags_empty`
 survivor (`eco-test-faults`, `tags-empty-proof`), whose RTL release 1.4
-shares; run r22's mutant draw also left it alive, and the sign-off command's
-`mutants` check passed at 86.7%.
+shares; the mutant draws of runs r22 and r23 also left it alive, and the
+sign-off command's `mutants` check passed at 90% in run r23.
 
 - The window copies' race holds +0.020 ns at the fast corner (lane 7's
   falling-edge copy), with the SoC's gate, pads and board taken as no delay.
