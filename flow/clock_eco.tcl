@@ -22,8 +22,8 @@
 #    (flow/lane_shift_clock.tcl) was chosen before routing against a fixed figure. Here each lane
 #    keeps its delay, loses it, or loses it and takes clk_mem from a buffer of its own beside the
 #    buffer that drove the delay, whichever leaves its registers' shift-mode clock nearer the range
-#    of clk_mem's functional registers (outside it by less). On layout f12 lane 8's delay made its registers the latest
-#    sinks of clk_mem in shift mode, 0.620 ns after the earliest (record r21).
+#    of clk_mem's functional registers (outside it by less). On layout f12 lane 8's delay made its
+#    registers the latest sinks of clk_mem in shift mode, 0.620 ns after the earliest (record r21).
 #
 # Shift-mode arrivals are not timed in this functional session: a lane register's shift clock is
 # taken as the mux's clk_mem input plus the register's delay from the mux's strobe input.
@@ -36,6 +36,12 @@ set copy_clock_lead 0.08
 set lane_shift_eco_tolerance 0.02
 set clock_eco_sizes(buf) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_eco_sizes(inv) {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
+# Output pin that drives a net, or nothing
+proc eco_driver {net} {
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { return $candidate } }
+    return ""
+}
 
 proc eco_pin {iterm} {
     set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -56,8 +62,7 @@ proc eco_clock_path {iterm} {
     set cells {}
     set net [$iterm getNet]
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set driver ""
-        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        set driver [eco_driver $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
@@ -136,8 +141,7 @@ proc eco_size_window_copies {} {
 proc eco_rehang {iterm} {
     global clock_eco_changed
     set net [$iterm getNet]
-    set driver ""
-    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    set driver [eco_driver $net]
     if {$driver eq ""} { return "" }
     set buffer [$driver getInst]
     if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} { return "" }
@@ -156,9 +160,9 @@ proc eco_rehang {iterm} {
     # The buffer that drives the new net takes the added pin and wire one size up, so that its
     # other sinks keep their clock: on trial f14c, without this, the command generator's registers
     # behind that net came 0.04 ns later
-    foreach candidate [[$input getNet] getITerms] {
-        if {![$candidate isOutputSignal]} continue
-        set upper [$candidate getInst]
+    set upper_driver [eco_driver [$input getNet]]
+    if {$upper_driver ne ""} {
+        set upper [$upper_driver getInst]
         set next [eco_next_size $upper]
         if {$next ne "" && ![dict exists $clock_eco_changed [$upper getName]]} {
             $upper swapMaster [[ord::get_db] findMaster $next]
@@ -189,8 +193,7 @@ proc eco_mem_range {} {
         set root ""
         while {$net ne "NULL"} {
             if {[llength [$net getBTerms]]} { set root [[lindex [$net getBTerms] 0] getName]; break }
-            set driver ""
-            foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+            set driver [eco_driver $net]
             if {$driver eq ""} break
             set cell [$driver getInst]
             switch -glob [[$cell getMaster] getName] {
@@ -214,7 +217,7 @@ proc eco_mem_range {} {
 }
 
 proc eco_lane_shift_delays {} {
-    global clock_eco_changed clock_eco_removed lane_shift_eco_tolerance
+    global clock_eco_changed lane_shift_eco_tolerance
     set block [ord::get_db_block]
     lassign [eco_mem_range] low high
     set port_arrival [get_property [get_ports clk_mem] arrival_max_rise]
@@ -228,8 +231,7 @@ proc eco_lane_shift_delays {} {
         set chain {}
         set net [$shift_in getNet]
         while 1 {
-            set driver ""
-            foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+            set driver [eco_driver $net]
             if {$driver eq "" || ![string match ${lane}_shift_clock* [[$driver getInst] getName]]} break
             lappend chain [$driver getInst]
             set net [[[$driver getInst] findITerm A] getNet]
@@ -254,8 +256,8 @@ proc eco_lane_shift_delays {} {
         # fed the delay, from that buffer's input net and beside it, so that the mux's input no
         # longer waits for the rest of that net's wire
         set own_out ""
-        set feed_driver ""
-        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set feed_driver [$candidate getInst] } }
+        set feed_driver [eco_driver $net]
+        if {$feed_driver ne ""} { set feed_driver [$feed_driver getInst] }
         if {$feed_driver ne "" && [string match sg13g2_buf_* [[$feed_driver getMaster] getName]]} {
             # The new buffer is taken to be as fast as the delay it replaces
             set own_delay [expr {[get_property [eco_pin [[lindex $chain end] findITerm A]] arrival_max_rise] \
@@ -268,36 +270,35 @@ proc eco_lane_shift_delays {} {
             $lane $kept_low $kept_high $chain_delay [llength $chain] [expr {$kept_low - $chain_delay}] [expr {$kept_high - $chain_delay}] \
             [expr {$own_out eq "" ? "" : [format ", %.3f to %.3f ns on a buffer of its own" [expr {$kept_low - $own_delay}] [expr {$kept_high - $own_delay}]]}] $verdict]
         if {$verdict eq "kept"} continue
-        set kept [$mux isDoNotTouch]
+
+        # Take the delay out; the net that fed it loses a pin and is routed again. The flow keeps
+        # the mux from the repairs, so its guard is lifted while its clk_mem input moves.
+        set guarded [$mux isDoNotTouch]
         $mux setDoNotTouch 0
         $shift_in disconnect
-        $shift_in connect $net
-        $mux setDoNotTouch $kept
-        dict set clock_eco_changed [$mux getName] 1
         foreach cell $chain {
             set out [[$cell findITerm X] getNet]
-            lappend clock_eco_removed [$cell getName]
             odb::dbInst_destroy $cell
             odb::dbNet_destroy $out
         }
-        # The net that fed the chain now reaches the mux: its wires are routed again
         set ::clock_eco_feed_nets([$net getName]) 1
+        set source $net
         if {$verdict eq "removed, on a buffer of its own"} {
             set buffer [odb::dbInst_create $block [$feed_driver getMaster] ${lane}_shift_feed]
-            set out [odb::dbNet_create $block ${lane}_shift_feed_net]
-            $out setSigType CLOCK
+            set source [odb::dbNet_create $block ${lane}_shift_feed_net]
+            $source setSigType CLOCK
             [$buffer findITerm A] connect [[$feed_driver findITerm A] getNet]
-            [$buffer findITerm X] connect $out
+            [$buffer findITerm X] connect $source
             lassign [$feed_driver getLocation] x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            $mux setDoNotTouch 0
-            $shift_in disconnect
-            $shift_in connect $out
-            $mux setDoNotTouch $kept
             dict set clock_eco_changed [$buffer getName] 1
             set ::clock_eco_feed_nets([[[$feed_driver findITerm A] getNet] getName]) 1
         }
+
+        $shift_in connect $source
+        $mux setDoNotTouch $guarded
+        dict set clock_eco_changed [$mux getName] 1
     }
 }
 
@@ -335,9 +336,8 @@ proc eco_place_and_route_clock_edits {} {
 }
 
 proc clock_eco {} {
-    global clock_eco_changed clock_eco_removed
+    global clock_eco_changed
     set clock_eco_changed [dict create]
-    set clock_eco_removed {}
     array unset ::clock_eco_feed_nets
     global_route -start_incremental
     eco_size_window_copies
