@@ -52,7 +52,9 @@ record r22). Run r22 judged the same layout with the bench of commit d888d55
 and passed as well (mutants 86.7%); r23 adds the strobe case that kills the
 tail-mark survivor of r22's draw. A clean clone of f62d240 (the sources of
 e22fd2c) with an empty home folder ran the test command (`.ci/run`) to the
-end beside that release run: `ci: 6 passed, 0 failed` in 2,626 s.
+end beside that release run: `ci: 6 passed, 0 failed` in 2,626 s. Commit
+ac1abe7 simplifies the clock ECO script; its ECO stage rebuilds the signed
+layout byte for byte.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
