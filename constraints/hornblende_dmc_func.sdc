@@ -141,17 +141,7 @@ for {set lane 0} {$lane < 9} {incr lane} {
 # 0.42 ns with the setup time. This bound keeps the path inside the lane's fence at the slow corner;
 # the margin at each corner is measured on the signing layout (record r19).
 # The copies of the burst windows take the same bound, which keeps them in the fence as well.
-set window_copies [get_cells -quiet {u_rd_lane*.window_rise_q* u_rd_lane*.window_fall_q* u_rd_lane*.burst_q* u_rd_lane*.burst_early_q* u_rd_lane*.burst_tail_q*}]
+set window_copies [get_cells -quiet {u_rd_lane*.window_rise_q* u_rd_lane*.window_fall_q* u_rd_lane*.burst_rise_q* u_rd_lane*.burst_tail_q*}]
 if {[llength $window_copies]} {
     set_max_delay 1.2 -ignore_clock_latency -from $window_copies -to [get_pins -quiet {u_rd_lane*.rise_framed_q*/D u_rd_lane*.entry_framed_q*/D u_rd_lane*.entry_tail_q*/D}]
-}
-
-# The read alignment samples the lanes' raw write pointers on the falling core edge after it takes
-# the entries, to confirm that no lane wrote a fifth entry before they were taken. An entry that
-# reached the alignment's registers by the rising edge must have its pointer change at the sample
-# half a period later, so the pointers' paths are bounded to 2.0 ns, below half of the 6.25 ns
-# period less the core tree's skew and the shortest entry path (release 1.4 on).
-set confirm_samples [get_pins -quiet {u_rd_align.confirm_gray*/D}]
-if {[llength $confirm_samples]} {
-    set_max_delay 2.0 -ignore_clock_latency -from [get_cells {u_rd_lane*.wr_gray*}] -to $confirm_samples
 }

@@ -406,7 +406,7 @@ The commit is
 checked, and refused (``commit_refused``) unless ``frame_length`` is 8 to 32,
 the first ``frame_length`` slots hold at least one refresh slot, every
 client enabled in ``CLIENT_ENABLE`` owns at least one slot, and ``rd_open`` is
-less than ``rd_close``, which is at most 43. A valid commit
+at most 17 and less than ``rd_close``, which is at most 35. A valid commit
 that gives no slot to a client that still has queued requests or a pending
 read-modify-write is deferred (``commit_deferred``) until that work is done.
 It then applies at the first frame start that comes at least two slots and

@@ -405,21 +405,13 @@ back. After a fault each lane's read pointer is set to its synchronized write
 pointer, so the next read starts clean. The two extra cycles cover an entry written by a glitch at the
 window close, which is then counted against the read that caused it.
 
-The synchronized pointers lag the lanes by two or three core cycles, and with
-a late ``rd_close`` (up to 43) the next read's first entry can replace a
-read's first entry before the check takes it. On the falling core edge after
-it takes the entries, ``dmc_rd_align`` therefore samples the nine raw lane
-write pointers once more (``confirm_gray``) and fails the read when any lane
-has moved past its fourth new entry. A pointer is Gray coded, so a sample
-taken while it changes reads its old or its new value. The old value means
-that the fifth entry was written after the entries were taken, and the new one
-fails the read. The verdict is registered in ``rd_fault`` at the next rising
-edge, and the first entry waits in the exit register until then, one cycle
-longer than the others. The constraints bound the pointers' paths to the sample
-to 2.0 ns. So no read returns another read's entry without
-``rsp_error``, whatever ``rd_close`` is. A read whose next read writes its
-first entry in that half cycle fails too, and after such a fault the next read
-can fail as short.
+The synchronized pointers lag the lanes by two or three core cycles. A commit
+accepts ``rd_close`` only up to 35 (175 ns), so the window has closed by 175
+ns, the toggle by 185 ns, and the check has gathered every entry of the read
+at most five core cycles later, 223 ns after the slot starts at the slowest
+core clock (7.5 ns). The next read writes its first entry at its first
+falling strobe edge, 250 + p ns after the slot starts, so no entry of a read
+is rewritten before the check takes it, with at least 27 ns to spare.
 
 Read window
 ~~~~~~~~~~~
@@ -430,8 +422,8 @@ comes at 80 + p ns after m = 0, the preamble starts about 20 ns earlier, the
 last falling edge comes at 150 + p ns and the postamble ends about 10 ns
 later. The window must open in the preamble and close in the postamble:
 
-* ``rd_open`` x 5 ns must lie in (60 + p, 75 + p), so 2 or 3 settings pass, from 13 to 18 over the phase range.
-* ``rd_close`` x 5 ns must lie in (150 + p, 160 + p), so 1 or 2 settings pass, from 31 to 35 over the phase range.
+* ``rd_open`` x 5 ns must lie in (60 + p, 75 + p). A commit accepts ``rd_open`` up to 17 (below), so 1 to 3 settings pass, from 13 to 17 over the phase range.
+* ``rd_close`` x 5 ns must lie in (150 + p, 160 + p), so 1 or 2 settings pass, from 31 to 35 over the phase range. A commit accepts ``rd_close`` up to 35 (Read framing).
 
 The open bound is 5 ns short of the first rising edge because of the framing
 marks. Each lane holds its own copies of the two window registers on
@@ -456,21 +448,31 @@ Outside the preamble and postamble the strobe floats. A window that the phase
 has drifted past can lose a whole pulse at one edge and let a floating pulse
 in at the other, which keeps the count. Each lane therefore also marks an
 entry by fixed burst windows of the read slot, whatever the settings. Its
-rising strobe edge must come 75 to 160 ns after m = 0 (``burst_early_q`` on
-the falling ``clk_mem`` edge from 75 ns, ``burst_q`` on the rising edge from
-80 ns) and its falling edge 80 to 170 ns after m = 0 (``burst_tail_q``). The
-copies come from the command generator's slot counter and take the same 1.2
-ns bound as the window copies. Over the whole phase range every pulse that the
-devices drive lies inside these windows. A floating pulse before the preamble
-has fallen by 60 + p, at most 80 ns, and one after the postamble rises after
-160 + p, so neither is marked. Two cases remain near the ends of the phase
-range, because a copy changes up to its path delay after its ``clk_mem`` edge
-while a strobe edge reaches the marks after the strobe tree. At a phase within
-about 0.7 ns of 20 ns the last rising edge can find ``burst_q`` closed, and
-the read fails the framing check with every setting. At a phase within about
-1 ns of 0 a floating pulse that rises within about 1 ns after the postamble
-can still be marked, if the window also lost a pulse at its opening. A glitch
-on the driven strobe together with a lost pulse on the same lane of one read,
+rising strobe edge must come 75 to 165 ns after m = 0 (``burst_rise_q``) and
+its falling edge 85 to 175 ns after m = 0 (``burst_tail_q``). Both copies are
+loaded on the falling ``clk_mem`` edge from the command generator's slot
+counter and take the same 1.2 ns bound as the window copies. Over the whole
+phase range the driven rising edges come 80 to 160 ns and the driven falling
+edges 90 to 170 ns after m = 0, so each driven edge lies 5 ns inside its
+burst window at either end of the range.
+
+* A floating pulse before the preamble has fallen by 60 + p, at most 80 ns,
+  5 ns before the falling-edge window opens, so it is never marked.
+* A floating pulse after the postamble rises after 160 + p and can rise
+  inside the rising-edge window at a phase below 5 ns. It keeps the count only
+  in a window that lost the first pulse whole, one that opens after that pulse
+  has fallen at 90 + p. A commit accepts ``rd_open`` only up to 17 (85 ns),
+  5 ns before that fall at p = 0. Such a window at most cuts the first pulse,
+  and the inner window fails the cut pulse.
+
+The project's burst window check (``make own-burst-windows``) measures on the
+layout, at both corners, how far each lane's burst copies change from the
+strobe edges at both ends of the phase range and from the fall of a floating
+pulse before the preamble. The SoC's gate, pads and board are taken as no
+delay where a copy must open before the strobe edge, and as 2.5 ns, the half
+step that the integration notes leave the gate, where it must close after the
+edge. A glitch on
+the driven strobe together with a lost pulse on the same lane of one read,
 both away from the window edges, keeps four marked entries and is not caught.
 
 The reset values (``rd_open`` = 16, ``rd_close`` = 33) pass for p between 5
@@ -519,11 +521,10 @@ entry at the response register. The testbench measures this latency at every
 response beat.
 
 From the slot start, the last pair of a read leaves correction after the
-window close (155 to 215 ns, ``rd_close`` 31 to 43), up to 10 ns for the
+window close (155 to 175 ns, ``rd_close`` 31 to 35), up to 10 ns for the
 toggle, up to three core cycles of synchronizer, two cycles of wait, one cycle
-to load the first entry, one cycle in which it waits for the confirm of the
-check (Read framing), six cycles for the other three and two cycles of
-correction:
+to load the first entry, six cycles for the other three and two cycles of
+correction. At 140 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -533,33 +534,34 @@ correction:
      - latest (ns)
    * - window close, ``rd_close`` x 5
      - 155
-     - 215
+     - 175
    * - ``rdone_toggle`` in ``clk_mem``
      - 155
-     - 225
+     - 185
    * - synchronized in ``clk_core`` (2 to 3 cycles)
      - 169
-     - 246
+     - 206
    * - check after two more cycles, first entry loaded
      - 191
-     - 268
-   * - first entry valid after the confirm (1 cycle)
-     - 198
-     - 275
+     - 228
    * - last entry in the exit register (6 cycles)
-     - 241
-     - 318
+     - 234
+     - 271
    * - last pair leaves correction (2 cycles)
-     - 255
-     - 332
+     - 248
+     - 285
    * - last beat at the client port (2 cycles)
-     - 269
-     - 346
+     - 262
+     - 300
 
 The plan estimated 200 to 240 ns for the last pair, with entries popped as
 they arrived. The framed delivery of the microarchitecture adds about 50 ns.
-These figures rest on the stated cycle counts and are replaced by the
-testbench's measured figures when the RTL exists.
+The testbench checks every client read's last beat at the port against
+``rd_close`` x 5 + 10 ns + 16 core periods after its slot starts, with the
+``rd_close`` that the slot ran with, and prints the largest return and the
+least margin of each run (``read_return_max_ns``, ``read_return_margin_min_ns``).
+Reads cut by a memory reset are bounded from the reset instead (Resets). RMW
+and scrub reads are not checked against it.
 
 Hazards and ordering
 --------------------
@@ -573,7 +575,8 @@ rules, which the interface document states as seen from the ports:
 * A client has at most one RMW pending, so its next byte-masked write waits for the write-back.
 
 A client's pending write-back is planned in that client's first own slot at
-least three slots after its read, ahead of its queue head.
+least four slots after its read whose planning finds the copy of its partial
+write done (Write-back slot), ahead of its queue head.
 
 A client never waits for the scrubber. A client write to a burst whose scrub
 result is pending makes that result stale instead, and the scrubber reads the
@@ -589,7 +592,7 @@ Worst-case latency
 For a table of F slots and each client c, define from the table:
 
 * G_c, the longest distance in slots between consecutive own slots of c (F for a client with one slot)
-* B_c, the longest distance from an own slot k to the first own slot at or after k + 3 (the RMW span)
+* B_c, the longest distance from an own slot k to the first own slot at or after k + 4 (the RMW span)
 
 A head access that finds no hazard is executed in the first own slot
 announced after it is ready. That slot can be taken by the client's own
@@ -609,9 +612,12 @@ and a request accepted with q requests ahead of it in its queue starts at
 most 2 + (q + 1)(H_c - 2) slots and one core cycle after its acceptance (for
 a write, after its eighth beat). The core cycle is the client's intake, which
 holds an accepted request for one cycle before it enters the queue. A read
-returns its last beat at most 346 ns after its slot starts (311 ns with
-``rd_close`` up to 36). A direct write has its data on the devices 120 ns after its slot starts, and
-a byte-masked write B_c slots after its read slot.
+returns its last beat at most 300 ns after its slot starts at 140 MHz (Read
+latency inside the block). A direct write has its data on the devices 120 ns
+after its slot starts, and a byte-masked write B_c slots after its read slot.
+B_c takes the write-back in its first own slot at or after k + 4, which its
+planning gives it once the copy of its partial write is done (Write-back
+slot).
 
 For the table 0 1 I 0 R S 2 3 (F = 8) used by the ``collide`` run:
 
@@ -628,43 +634,47 @@ For the table 0 1 I 0 R S 2 3 (F = 8) used by the ``collide`` run:
    * - 0
      - 0, 3
      - 5
-     - 5
+     - 8
      - 12, 1.92
-     - 65, 10.4
-     - 81.0
+     - 68, 10.88
+     - 84.8
    * - 1
      - 1
      - 8
      - 8
      - 18, 2.88
-     - 68, 10.88
-     - 84.8
+     - 71, 11.36
+     - 88.6
    * - 2
      - 6
      - 8
      - 8
      - 18, 2.88
-     - 68, 10.88
-     - 84.8
+     - 71, 11.36
+     - 88.6
    * - 3
      - 7
      - 8
      - 8
      - 18, 2.88
-     - 68, 10.88
-     - 84.8
+     - 71, 11.36
+     - 88.6
 
 The no-hazard column is the figure for traffic that never shares a burst
-between clients. The
-planner model checks the bounded wait, and the ``collide`` run checks client
-1's latency against H_1.
+between clients. The ``collide`` run checks client 1's latency against H_1.
+The planner model checks the bounded wait with the write-back at k + 3 and
+no copy in its rule; it was not run again for k + 4 and the copy's
+condition.
 
 Read-modify-write
 -----------------
 
 In the client's slot k the old burst is read, and the partial words and the
 strobes are copied to the client's region of the merge SRAM, which frees the
-queue entry. As each old pair leaves correction, the two partial words are
+queue entry. The copy is requested when the planner plans the old read, two
+slots ahead. The RMW unit copies one partial write at a time, in the order in
+which their old reads were planned, and an old read waits in the read return
+path until its copy is done. As each old pair leaves correction, the two partial words are
 read in step, merged byte by byte (new byte where its strobe is set) and
 written to the client's region of the old-burst SRAM. When the merge is done,
 the write-back is fetched from the old-burst SRAM like a client write (nine
@@ -674,83 +684,72 @@ Write-back slot
 ~~~~~~~~~~~~~~~
 
 Counting ``clk_mem`` cycles from the start of slot k, the write-back entries
-must be pushed by cycle 16 j - 5 to count at the decision for slot k + j:
+must be pushed by cycle 16 j - 5 to count at the decision for slot k + j. For
+an old read that waits for no copy, at 140 MHz:
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - time after slot k starts
-   * - last old pair leaves correction (``rd_close`` up to 36)
-     - 255 to 297 ns (plan: 200 to 240 ns)
+   * - last old pair leaves correction (``rd_close`` up to 35)
+     - 248 to 285 ns
    * - last merge written, then fetch, encode and push (about 100 ns)
-     - 355 to 397 ns, cycle 36 to 40
-   * - push deadline for slot k + 2 (decision at cycle 30, ACT at 31)
-     - 270 ns, cycle 27
+     - 348 to 385 ns, cycle 35 to 39
    * - push deadline for slot k + 3 (decision at cycle 46, ACT at 47)
      - 430 ns, cycle 43
+   * - push deadline for slot k + 4 (decision at cycle 62, ACT at 63)
+     - 590 ns, cycle 59
 
-Slot k + 2 misses by 85 to 127 ns (by 20 to 60 ns with the plan's figures),
-so the write-back takes the client's first own slot at or after k + 3. There
-the margin is 33 ns, 3 ``clk_mem`` cycles (100 ns with the plan's figures).
-Each 5 ns of ``rd_close`` beyond 36 takes 5 ns of it, and the one core cycle
-by which the first entry waits for the confirm of the check (Read framing)
-takes 7 ns at 140 MHz: at ``rd_close`` 42 the push comes at 427 ns, and at 43
-it comes 2 ns after the deadline of slot k + 3, so that a write-back planned
-for slot k + 3 is skipped (``fault_skip``).
 The 100 ns include one core cycle by which the merge follows the pair's exit
-from correction, because the merge SRAM reads are registered for timing. The
-``rmw`` run uses a client that owns k, k + 2 and k + 3, so a write-back
+from correction, because the merge SRAM reads are registered for timing.
+
+The write-back takes the client's first own slot at or after k + 4. The
+planner plans it there only when that slot's planning finds the copy of its
+partial write done; otherwise the slot goes to the client's queue head and the
+write-back to the client's next own slot, under the same condition. Slot k + 3
+would leave 45 ns for an old read that waits for no copy, and the wait is not
+bounded by the table alone: every client can have one partial write to copy,
+a copy takes at least 27 core cycles (one word at most every third cycle) and
+more when merges hold the merge SRAM, so three or more old reads in
+consecutive slots ahead of an old read could hold it past that margin, and a
+write-back planned for k + 3 would then be skipped and the byte-masked write
+lost.
+
+With the copy done at the planning of slot s (at m = 0 of slot s - 2, plus
+up to three core cycles of synchronizer and the planner's steps, about 270 ns
+before s starts at 7.5 ns), the old read no longer waits:
+
+* The copies run in planning order, so every older old read's copy was done
+  at least one copy (27 core cycles) earlier. None of those reads waits any
+  more, and each leaves the exit register in 8 core cycles, so the old read
+  is at the head of the read return path by the planning of s. Its entries
+  arrived 285 ns after slot k at the latest, before the planning of any slot
+  at or after k + 4.
+* From there its last pair leaves correction within 8 core cycles, and the
+  merge, fetch, encode and push take about 15 more. The write-data FIFO makes
+  room for the fetch once slot s - 2 has sent its entries (m = 10 of s - 2)
+  and the core side has seen its read pointer, 2 to 3 cycles later. The push
+  then comes about 180 ns after the planning at 7.5 ns, against 220 ns to the
+  deadline 50 ns before s starts. The merge writes of a younger read, two
+  cycles for each pair, can take the old-burst SRAM ahead of the fetch and
+  use most of that margin.
+
+This second part is an estimate from the stated cycle counts for a copy that
+finishes just at the planning, which none of the runs was seen to make; the
+runs measure the margin of the write-backs they make (below).
+
+The condition delays a write-back past k + 4 only where a copy is still
+running 620 ns after its old read was planned. The testbench asserts that
+every write-back takes its first own slot at or after k + 4 and that
+``fault_skip`` stays 0 in all its runs. The ``rmw`` run makes the longest
+copy backlog: every client keeps byte-masked writes queued, so that old reads
+run in consecutive slots, four under the reset table and under the table 3 2
+1 0 R S 0 I (client 0's old read in slot 3 behind three others, its
+write-back in slot 3 of the next frame), three under 2 1 0 R S 0 3 I at a core
+period of 7.5 ns, and across a commit from 3 2 S 1 0 I 3 2 1 0 R I to 0 1 2 3
+R 0 1 2 3 S. It also uses a client that owns k, k + 2 and k + 3, so a write-back
 planned too early would show as a skipped slot.
-
-The margin is smallest when every client has byte-masked writes queued. With
-the reset table the four old reads then run in slots k to k + 3 and the
-write-backs in k + 5 to k + 8, and the write-back of k + 7 meets three delays:
-
-* The RMW unit copies one client's partial write at a time, one word at most
-  every third core cycle, so each copy takes at least 27 core cycles and the
-  four together outlast the four slots. An old read waits in the read return path
-  until its copy is done, and the scrub read of k + 4 waits behind it.
-* The write-data FIFO holds two bursts, so the fetch for k + 7 can start only
-  after k + 5 has sent its entries (m = 10 of k + 5, 170 ns before the
-  deadline) and the core side has seen the read pointer 2 to 3 cycles later.
-  The fetch, encode and push then take 14 core cycles.
-* The merge writes of the delayed old reads take the old-burst SRAM ahead of
-  that fetch, two cycles for each pair.
-
-Only the FIFO's step is fixed in ns, so the margin falls far faster than the
-core period grows. The first part of the ``rmw`` run makes this pattern. Its
-least margin of a write-back's last push against the deadline (50 ns before
-the slot starts), over its default seed and seeds 2 to 6, is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - core period
-     - least margin
-     - result
-   * - 6.25 ns
-     - 60.3 ns
-     - pass
-   * - 7.142 ns
-     - 31.7 ns
-     - pass
-   * - 7.4 ns
-     - 10.2 ns
-     - pass
-   * - 7.5 ns
-     - 2.6 ns
-     - pass
-   * - 7.6 ns
-     - -4.7 ns
-     - pass, because the deadline allows one ``clk_mem`` cycle for a metastable synchronizer stage
-   * - 7.7 ns
-     - 
-     - the slot of k + 7 is skipped and the byte-masked write is lost
-
-The write-back therefore keeps a margin with a core period of up to 7.5 ns
-(133 MHz), which is the slowest core clock of either grade (integration
-notes, Clocks).
 
 Uncorrectable old data
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -956,8 +955,8 @@ descriptors, finishes the slot on the devices with the data it already holds,
 makes the next slot idle, and at m = 6 of that slot resets the memory halves
 of every crossing and the lane FIFOs for 4 cycles. No write or read data
 moves at that point, because every passing ``rd_close`` (35 at most) closes
-the window by m = 2 of the idle slot. Any setting up to 43 would still close
-it before m = 6. Refresh continues, so the DRAM contents are kept. A
+the window by m = 2 of the idle slot, and a commit accepts no later one.
+Refresh continues, so the DRAM contents are kept. A
 started write finishes with its own data, because the core side never writes
 the FIFO storage while it is in reset.
 
@@ -2141,11 +2140,11 @@ runs, because the sign-off command allows no more.
    * - ``test=collide``
      - same-burst collisions between clients, RMW waits and their order with the table 0 1 I 0 R S 2 3, client 1's latency against H_1, scrub staleness
    * - ``test=rmw``
-     - the write-back deadline with a client owning k, k + 2 and k + 3, fully strobed beats over uncorrectable old data
+     - the write-back deadline with a client owning k, k + 2 and k + 3, fully strobed beats over uncorrectable old data. From release 1.4 also old reads in consecutive slots behind other clients' copies (Write-back slot), with every write-back in its first own slot at or after k + 4
    * - ``test=strobe``
      - a dropped strobe edge on lane 8 and on lane 3, a glitch at the window close, an extra first entry, a strobe phase sweep of 0 to 20 ns. From release 1.2 then a stray burst forced past the SoC's strobe gate after every tag has expired, on an otherwise idle channel, and a read 40 slots later
    * - ``test=commit``
-     - commits in mid-traffic between tables that differ in slots 0 and 1 and from 32 to 8 slots, refused and deferred commits, RMW then disable
+     - commits in mid-traffic between tables that differ in slots 0 and 1 and from 32 to 8 slots, refused and deferred commits, RMW then disable. From release 1.4 also commits with ``rd_open`` 18 to 20 and ``rd_close`` 36 and 43 refused with the window unchanged at the pin, and one with 17 and 35 applied
    * - ``test=reset_core``
      - a core reset alone in mid-traffic, and an access in the first cycle after it ends
    * - ``test=reset_mem``

@@ -1,19 +1,12 @@
 # Hornblende-DMC: crossings of the registers that release 1.4's mends add, in every implementation
 # of its RTL (releases 1.4, 2.1 and 3.0)
-# Included ahead of the common crossings: the first entry that matches takes a crossing, and the
-# read alignment's sample of the raw lane pointers must not fall under their synchronizer entry.
+# Included ahead of the common crossings: the first entry that matches takes a crossing.
 
 [[crossing]]
 scheme = "other"
-from = ["u_rd_lane*.window_rise_q", "u_rd_lane*.window_fall_q", "u_rd_lane*.burst_q", "u_rd_lane*.burst_early_q", "u_rd_lane*.burst_tail_q"]
+from = ["u_rd_lane*.window_rise_q", "u_rd_lane*.window_fall_q", "u_rd_lane*.burst_rise_q", "u_rd_lane*.burst_tail_q"]
 to = ["u_rd_lane*.rise_framed_q", "u_rd_lane*.entry_framed_q*", "u_rd_lane*.entry_tail_q*"]
 reason = "each lane's copies of the read window registers and of the read slot's burst windows, on clk_mem, are sampled at the lane's strobe edges to mark an entry whose strobe edge came while the window was opening or closing, or outside the part of the slot where the devices drive the strobe. A sample taken while a copy changes may take either value, and either verdict is correct, since the edge then lies at the window's edge. The mark is held until the synchronized Gray write pointer shows its entry to the read alignment (the qualified entry u_rd_lane*.entry*), and the rising-edge mark for half a strobe period before the falling edge takes it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_rd_lane*.wr_gray"]
-to = ["u_rd_align.confirm_gray*"]
-reason = "the read alignment samples each lane's raw Gray write pointer on the falling clk_core edge after it takes the entries, and fails the read if a lane shows a fifth new entry. A sample taken while a pointer changes reads its old or its new value: the old one means the fifth write came after the entries were taken, and the new one fails the read, so either is safe. The constraints bound the pointer paths to 2.0 ns against the half period in which the sample is used, so a write whose entry reached the alignment's registers shows in the sample"
 
 [[crossing]]
 scheme = "synchroniser"
