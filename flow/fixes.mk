@@ -75,7 +75,7 @@ fixes-equivalence: fixes-src
 # compared with release 1.0's, built once in the main folder.
 FIX_SIGNOFF_OUT := $(BUILD)/signoff/hornblende_dmc_fixes
 FIX_OWN = OWN_DESIGN=$(FIX_DIR)/design.json OWN_CHAIN_REPORT=$(FIX_FLOW)/logs/5_global_place.log \
-	OWN_SIGNOFF_PARASITICS=$(FIX_SIGNOFF_OUT)/parasitics OWN_IR_DIR=$(FIX_SIGNOFF_OUT)/ir OWN_RACE_CHECK=own-window-race
+	OWN_SIGNOFF_PARASITICS=$(FIX_SIGNOFF_OUT)/parasitics OWN_IR_DIR=$(FIX_SIGNOFF_OUT)/ir OWN_RACE_CHECK='own-window-race own-burst-windows'
 FIX_ABSTRACT := ABSTRACT_RELEASE_DIR=$(abspath $(BUILD))/release_1_0
 
 .PHONY: fixes-own-checks fixes-views fixes-views-selftest fixes-abstract-compare fixes-endpoints
@@ -140,12 +140,13 @@ fixes-inside-faults: fixes-inside-src
 # each bench build takes about 11 minutes, so in a row they outlast the sign-off command's run
 FIX_FAULT_GROUP_0 = $(wordlist 1,4,$(FIX_FAULTS))
 FIX_FAULT_GROUP_1 = $(wordlist 5,8,$(FIX_FAULTS))
-FIX_FAULT_GROUP_2 = $(wordlist 9,99,$(FIX_FAULTS))
-.PHONY: fixes-faults-parallel fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2
-fixes-faults-parallel: fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2 fixes-before fixes-inside-all
+FIX_FAULT_GROUP_2 = $(wordlist 9,11,$(FIX_FAULTS))
+FIX_FAULT_GROUP_3 = $(wordlist 12,99,$(FIX_FAULTS))
+.PHONY: fixes-faults-parallel fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2 fixes-faults-group-3
+fixes-faults-parallel: fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2 fixes-faults-group-3 fixes-before fixes-inside-all
 # The groups call the fault runs directly, so that the patched copy is checked once, by this make,
 # and never rewritten while another group copies it
-fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2: fixes-faults-group-%: fixes-src
+fixes-faults-group-0 fixes-faults-group-1 fixes-faults-group-2 fixes-faults-group-3: fixes-faults-group-%: fixes-src
 	$(call bench_faults,1.4,$(FIX_FAULT_GROUP_$*),$(FIX_SRC),$(FIX_FAULT_DIR),)
 
 .PHONY: fixes-inside-all

@@ -73,7 +73,7 @@ g160-equivalence: g160-src
 # the grade's period. The abstract is compared with release 1.0's, built once in the main folder.
 G160_SIGNOFF_OUT := $(BUILD)/signoff/hornblende_dmc_160
 G160_OWN = OWN_DESIGN=$(G160_DIR)/design.json OWN_CHAIN_REPORT=$(G160_FLOW)/logs/5_global_place.log \
-	OWN_SIGNOFF_PARASITICS=$(G160_SIGNOFF_OUT)/parasitics OWN_IR_DIR=$(G160_SIGNOFF_OUT)/ir OWN_RACE_CHECK=own-window-race
+	OWN_SIGNOFF_PARASITICS=$(G160_SIGNOFF_OUT)/parasitics OWN_IR_DIR=$(G160_SIGNOFF_OUT)/ir OWN_RACE_CHECK='own-window-race own-burst-windows'
 G160_ABSTRACT := ABSTRACT_RELEASE_DIR=$(abspath $(BUILD))/release_1_0
 
 .PHONY: g160-own-checks g160-views g160-abstract-compare

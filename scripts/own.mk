@@ -18,9 +18,10 @@ OWN_EXPECT := $(OWN_SCRIPTS)/expect_failure.sh
 include tools/own.mk
 OWN_SIMULATION := --simulate '$(own_simulate)' --library '$(own_library)'
 
-.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-read-window own-window-race own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-read-window own-selftest-window-race own-selftest-current
+.PHONY: own-checks own-selftest own-utilization own-scan own-reset own-latency own-clocks own-lanes own-read-window own-window-race own-burst-windows own-current own-selftest-utilization own-selftest-scan own-selftest-reset own-selftest-latency own-selftest-clocks own-selftest-lanes own-selftest-read-window own-selftest-window-race own-selftest-burst-windows own-selftest-current
 
-# A release whose read lanes copy the read window (release 1.4 on) sets OWN_RACE_CHECK=own-window-race
+# A release whose read lanes copy the read window (release 1.4 on) sets OWN_RACE_CHECK to own-window-race,
+# and to own-window-race own-burst-windows where the lanes also copy the burst windows
 OWN_RACE_CHECK ?=
 OWN_CHECKS := own-scan own-reset own-latency own-clocks own-lanes own-read-window $(OWN_RACE_CHECK) own-current own-utilization
 OWN_SELFTESTS := $(patsubst own-%,own-selftest-%,$(OWN_CHECKS))
@@ -185,6 +186,35 @@ own-selftest-window-race: | $(OWN_DIR)/cases
 	@$(OWN_EXPECT) loaded-copy $(OWN_DIR)/cases/loaded_copy.log "FAIL window race: fast lane 5 rise-edge copy sets up" \
 	  $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(OWN_DIR)/cases/loaded_copy \
 	  $(OWN_SCRIPTS)/window_race.tcl --name 'window race' --layout $(OWN_LAYOUT) --out $(OWN_DIR)/cases/loaded_copy --modes func --corners fast
+
+# Burst windows of each read lane against the strobe edges at both ends of the phase range and the
+# fall of a floating pulse, at both corners. OWN_BURST_TABLE names another table of the lanes' copies.
+OWN_BURST_TABLE ?=
+OWN_BURST = env OWN_BURST_TABLE=$(OWN_BURST_TABLE) $(OWN_PYTHON) $(OWN_SCRIPTS)/timing_runs.py --run '$(run_layout)' --signoff-parasitics $(2) \
+  $(OWN_SCRIPTS)/burst_windows.tcl --name 'burst windows' --layout $(OWN_LAYOUT) --out $(1) --modes func --corners "$(3)"
+
+own-burst-windows: | $(OWN_DIR)
+	@echo "== read lanes' burst windows of $(OWN_LAYOUT)"
+	@rm -f $(OWN_DIR)/burst_windows/figures.txt
+	@$(call OWN_BURST,$(OWN_DIR)/burst_windows,$(OWN_SIGNOFF_PARASITICS),slow fast); status=$$?; \
+	count=$$(cat $(OWN_DIR)/burst_windows/figures.txt 2>/dev/null | grep -c margin_low); \
+	if [ $$count -ne 10 ]; then echo "FAIL burst windows: $$count of 10 figures (5 items, 2 corners) in $(OWN_DIR)/burst_windows/figures.txt"; status=1; fi; exit $$status
+
+# The loaded copy must be the rising window's opening copy of the table in use
+OWN_BURST_LOADED ?= burst_rise_q
+
+own-selftest-burst-windows: | $(OWN_DIR)/cases
+	@echo "== burst windows on parasitics with 3 pF on lane 5's $(OWN_BURST_LOADED)"
+	$(own_case_parasitics)
+	@mkdir -p $(OWN_DIR)/cases/loaded_burst
+	@$(OWN_PYTHON) $(OWN_CASES)/loaded_net.py $(OWN_DIR)/cases/layout.spef $(OWN_DIR)/cases/loaded_burst/slow_1p08V_125C.spef --net 'u_rd_lane5.$(OWN_BURST_LOADED)' --picofarads 3.0
+	@$(OWN_EXPECT) loaded-burst-copy $(OWN_DIR)/cases/loaded_burst.log "FAIL burst windows: slow lane 5 rise_open margin" \
+	  $(call OWN_BURST,$(OWN_DIR)/cases/loaded_burst,$(OWN_DIR)/cases/loaded_burst,slow)
+	@echo "== burst windows on parasitics with 20 pF on a strobe net of lane 5"
+	@mkdir -p $(OWN_DIR)/cases/late_strobe
+	@$(OWN_PYTHON) $(OWN_CASES)/loaded_net.py $(OWN_DIR)/cases/layout.spef $(OWN_DIR)/cases/late_strobe/slow_1p08V_125C.spef --lane-strobe 5 --picofarads 20.0
+	@$(OWN_EXPECT) late-burst-strobe $(OWN_DIR)/cases/late_strobe.log "FAIL burst windows: slow lane 5 [a-z]*_close margin" \
+	  $(call OWN_BURST,$(OWN_DIR)/cases/late_strobe,$(OWN_DIR)/cases/late_strobe,slow)
 
 # Current density in the grid, from the currents of the sign-off run's static IR analysis
 OWN_IR_DIR ?= $(BUILD)/signoff/hornblende_dmc/ir
