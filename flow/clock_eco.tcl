@@ -1,6 +1,6 @@
 # Clock ECO on the routed database, for releases that lay out the read window copies
 #
-# Sourced by flow/eco.tcl on the routed and extracted design, before the timing repair. Two edits,
+# Sourced by flow/eco.tcl on the routed and extracted design, before the timing repair. Three edits,
 # each judged on the routed wires' timing:
 #
 # 1. Window copies before their window register. A lane's copy of a read window register changes
@@ -16,7 +16,9 @@
 #
 #    Where no size serves, the copy's leaf buffer takes its input one buffer higher in the tree
 #    (on f12 the rising-edge copies of lanes 3 and 8 hung on sg13g2_buf_2 leaves that no size made
-#    earlier), and the buffer that drives that net is sized up one step for the added load.
+#    earlier), and the buffer that drives that net is sized up one step for the added load. A copy
+#    whose leaf hangs on the register's own net takes that net itself (on layout n1 the
+#    falling-edge copies of lanes 4 and 8, 0.02 ns after the falling-edge window register).
 #
 # 2. Read lanes' shift clock delay. The delay on each lane clock mux's clk_mem input
 #    (flow/lane_shift_clock.tcl) was chosen before routing against a fixed figure. Here each lane
@@ -25,12 +27,24 @@
 #    of clk_mem's functional registers (outside it by less). On layout f12 lane 8's delay made its
 #    registers the latest sinks of clk_mem in shift mode, 0.620 ns after the earliest (record r21).
 #
+# 3. clk_core's latest registers. Where clk_core's registers span more than its goals, the
+#    buffers on the latest registers' clock paths, through their clock gates, are sized up one step
+#    at a time, the swap that takes most off the excess first. On layout n1 the tree reached 2.731
+#    ns and 0.654 ns at sign-off's slow corner, against 2.7 and 0.6 ns, with the RMW unit's
+#    gated registers the latest.
+#
 # Shift-mode arrivals are not timed in this functional session: a lane register's shift clock is
 # taken as the mux's clk_mem input plus the register's delay from the mux's strobe input.
 
 source flow/lane_shift_clock.tcl
 
-set copy_clock_lead 0.08
+# Lead of a copy's clock over its window register's, on this session's slow extraction: 0.08 ns
+# left lanes 1 and 4 0.004 and 0.006 ns late at sign-off's fast corner on layout n2
+set copy_clock_lead 0.15
+# clk_core's goals on this session's extraction: its limits of 2.7 and 0.6 ns less what the
+# sign-off's slow extraction adds on this tree (on layout n2, 2.500 ns here and 2.652 ns there)
+set core_insertion_goal 2.55
+set core_skew_goal 0.54
 # A lane loses its delay only where that takes its registers nearer the range by more than this,
 # about what the flow's extraction and the sign-off's differ by on a clock path (ns)
 set lane_shift_eco_tolerance 0.02
@@ -122,6 +136,14 @@ proc eco_size_window_copies {} {
             # Where no size serves, the copy's leaf buffer takes its input one buffer higher in the
             # tree, from the net ahead of the buffer that drove it
             set late [expr {[eco_clock_arrival $copy $period] - $bound}]
+            # A copy whose leaf buffer hangs on the register's own net takes that net itself
+            if {$late > 0 && [llength $own] == 1} {
+                set gain [eco_rehang [$copy findITerm CLK]]
+                if {$gain ne ""} {
+                    puts [format "clock eco: %s takes %s's input, about %.3f ns earlier" [$copy getName] [[lindex $own 0] getName] $gain]
+                }
+                continue
+            }
             if {$late > 0 && [llength $own] >= 2} {
                 set leaf [lindex $own 0]
                 set branch [lindex $own 1]
@@ -335,6 +357,100 @@ proc eco_place_and_route_clock_edits {} {
     puts "clock eco: [llength $names] cells sized or rewired, [dict size $nets] nets routed again"
 }
 
+# clk_core's registers, gates and macros left out, with their clock arrivals
+proc eco_core_sinks {} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} continue
+        lappend sinks $pin
+    }
+    return $sinks
+}
+
+proc eco_core_range {sinks} {
+    set low 1e9
+    set high -1e9
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $low} { set low $arrival }
+        if {$arrival > $high} { set high $arrival }
+    }
+    return [list $low $high]
+}
+
+# Amount by which clk_core's tree misses its insertion and skew goals
+proc eco_core_excess {sinks} {
+    global core_insertion_goal core_skew_goal
+    lassign [eco_core_range $sinks] low high
+    return [expr {max(0.0, $high - $core_insertion_goal) + max(0.0, $high - $low - $core_skew_goal)}]
+}
+
+# Buffers on a pin's clock path up to the port, through clock gates, which have no other size
+proc eco_core_path {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [eco_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        if {![string match sg13g2_buf_* $master]} break
+        lappend cells $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $cells
+}
+
+# The buffers on the latest registers' clock paths are sized up one step at a time, the swap that
+# takes most off the tree's excess first, until clk_core meets its insertion and skew goals
+proc eco_core_latest {} {
+    global core_insertion_goal core_skew_goal clock_eco_changed
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set sinks [eco_core_sinks]
+    lassign [eco_core_range $sinks] low high
+    set excess [eco_core_excess $sinks]
+    puts [format "clock eco: clk_core registers clocked %.3f to %.3f ns (goals %.2f and %.2f ns)" $low $high $core_insertion_goal $core_skew_goal]
+    if {$excess <= 0} return
+    set bound [expr {min($core_insertion_goal, $low + $core_skew_goal)}]
+    set candidates [dict create]
+    foreach pin $sinks {
+        if {[get_property $pin arrival_max_rise] <= $bound} continue
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        foreach cell [eco_core_path [$inst findITerm [get_property [get_property $pin liberty_port] name]]] {
+            dict set candidates [$cell getName] $cell
+        }
+    }
+    puts "clock eco: [dict size $candidates] clk_core buffers on the paths of registers later than [format %.3f $bound] ns"
+    while {$excess > 0} {
+        set best ""
+        set best_excess $excess
+        foreach cell [dict values $candidates] {
+            set next [eco_next_size $cell]
+            if {$next eq ""} continue
+            set old [$cell getMaster]
+            $cell swapMaster [$db findMaster $next]
+            set trial [eco_core_excess $sinks]
+            $cell swapMaster $old
+            if {$trial < $best_excess - 0.001} { set best $cell; set best_excess $trial }
+        }
+        if {$best eq ""} break
+        set next [eco_next_size $best]
+        $best swapMaster [$db findMaster $next]
+        dict set clock_eco_changed [$best getName] 1
+        set excess $best_excess
+        puts [format "clock eco: %s sized to %s, clk_core %.3f ns over its goals" [$best getName] $next $excess]
+    }
+    lassign [eco_core_range $sinks] low high
+    puts [format "clock eco: clk_core registers now clocked %.3f to %.3f ns" $low $high]
+}
+
 proc clock_eco {} {
     global clock_eco_changed
     set clock_eco_changed [dict create]
@@ -342,6 +458,7 @@ proc clock_eco {} {
     global_route -start_incremental
     eco_size_window_copies
     eco_lane_shift_delays
+    eco_core_latest
     if {![dict size $clock_eco_changed]} {
         global_route -end_incremental
         puts "clock eco: nothing to change"
