@@ -2228,6 +2228,9 @@ change, because each draw numbers its mutants afresh.
    * - ``dmc_client.v`` line 177 (line 218 in release 1.4): ``fill_mixed`` without its reset in client 0
      - equivalent
      - ``fill_mixed`` is read only in ``final_mixed``, and only when ``beat_first`` is 0. The first registered beat of every burst has ``beat_index`` = 0, because ``fill_beat`` is reset to 0 and set to 0 by every write request (in release 1.4 the index at the port, ``port_beat``, is 0 while the write request taken in the cycle before is allocated), and ``wr_ready`` needs an accepted write request. That beat writes ``fill_mixed``, so its reset value is never read.
+   * - ``dmc_wdata_path.v`` line 68 (release 1.4): ``region_done[head_region]`` stuck at 1 in ``head_merged``, so that a write-back's fetch may start before its merge is done
+     - open: reached by no run, not judged equivalent
+     - The fetch of a write-back is requested when its slot is planned, and the mutant differs only where the old read's merge ends after that planning. A write-back is planned at the earliest for k + 4, about 370 ns after slot k starts, and only once the copy of its partial write is done (Write-back slot). An old read that waits for no copy leaves its last pair by 285 ns at 140 MHz (about 300 ns at 7.5 ns), so the merge ends after the planning only where the old read waited for a copy that ended in the last 60 to 90 ns before the planning. None of the runs made such a copy, although ``test=rmw`` queues old reads of all four clients in consecutive slots at 7.5 ns. Three further cases at 7.5 ns (record r24: the tables 3 2 1 0 R S 0 I, 3 2 1 0 3 2 1 0 R, and 3 2 1 0 I I R 0 3 2 1 S at a strobe phase of 19.5 ns with no write in the two slots before the write-back) passed on the mutant as well; they are not in the testbench.
    * - ``hornblende_dmc.v`` line 172 (release 1.4): client 0's ``queue_busy`` left out of the held level, ``client_busy | queue_busy``
      - equivalent with synchronizers at most one edge late, reasoned, not proved
      - The planner's registered ``client_busy`` holds ``queue_busy`` one core cycle later, so the held level differs only in a cycle in which ``queue_busy`` rises while the client's slot bit has already fallen. ``queue_busy`` can rise then only through ``req_ready_q``, loaded in the cycle before from a slot bit that was still 1, and the request that it may take keeps ``queue_busy`` at 1 from the next cycle. The held level therefore drops for one core cycle at most, within the first few ``clk_mem`` cycles after the copy of the commit that removed the slot. The commit applies only from ``COMMIT_PENDING``, which comes eight ``clk_mem`` cycles after the copy, and by then the held level is 1 again until the client has drained. ``test=commit`` passes on it in the sign-off bench and in the inside bench, whose trials force a synchronizer's first stage one edge late (``tests/cases/fixes_open/queue_busy_direct_term.patch``).

@@ -464,6 +464,26 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 38,158 (320 spares and 120 ties in 40 clusters)
      - 870,939 cells + 559,083 SRAMs
+   * - n1 to n4 (in record r24)
+     - b3ab36e to 169d8b6
+     - release 1.4 from the mended RTL to GDS, then the ECO stage alone three times
+     - +0.012 (n3, n4)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 38,073
+     - 869,381 cells + 559,083 SRAMs
+   * - r24_release_1_4_writeback_windows
+     - 169d8b6
+     - release 1.4 (layout n4), make signoff: FAIL on mutants alone (83.3%); own checks 10 of 10
+     - +0.012
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 38,073 (320 spares and 120 ties in 40 clusters)
+     - 869,381 cells + 559,083 SRAMs
 
 Records
 -------
@@ -487,3 +507,4 @@ Records
    r20_release_1_4_closure
    r21_release_1_4_mends
    r22_release_1_4_clock_eco
+   r24_release_1_4_writeback_windows
