@@ -736,8 +736,9 @@ before s starts at 7.5 ns), the old read no longer waits:
   use most of that margin.
 
 This second part is an estimate from the stated cycle counts for a copy that
-finishes just at the planning, which none of the runs was seen to make; the
-runs measure the margin of the write-backs they make (below).
+finishes just at the planning, which none of the runs was seen to make. The
+runs check that every write-back they make takes its slot (below); they do not
+see the push itself.
 
 The condition delays a write-back past k + 4 only where a copy is still
 running 620 ns after its old read was planned. The testbench asserts that
