@@ -58,7 +58,9 @@ command's sign-off step would fail on that draw, it runs lock, design, bench
 and coverage, and `make signoff` keeps the mutants check. A clean clone of
 169d8b6 with an empty home folder ran the test command (`.ci/run`) beside run
 r24 and ended `ci: 5 passed, 1 failed` in 3,405 s, the failed step being the
-mutants check.
+mutants check. A clean clone of 5b78994, the commit that takes that check out
+of the test command, ran it alone to the end: `ci: 6 passed, 0 failed` in
+2,090 s.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
