@@ -71,8 +71,9 @@ proc eco_clock_arrival {inst period} {
     return $arrival
 }
 
-# Buffers and inverters that drive a pin's net, back up the tree to the clock port
-proc eco_clock_path {iterm} {
+# Buffers and inverters that drive a pin's net, back up the tree to the clock port. With gates set,
+# the walk also passes through clock gates, which have no other size, and stops at an inverter.
+proc eco_clock_path {iterm {gates 0}} {
     set cells {}
     set net [$iterm getNet]
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
@@ -80,7 +81,11 @@ proc eco_clock_path {iterm} {
         if {$driver eq ""} break
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        if {$gates && [string match *lgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        if {![string match sg13g2_buf_* $master] && ($gates || ![string match sg13g2_inv_* $master])} break
         lappend cells $inst
         set net [[$inst findITerm A] getNet]
     }
@@ -387,26 +392,6 @@ proc eco_core_excess {sinks} {
     return [expr {max(0.0, $high - $core_insertion_goal) + max(0.0, $high - $low - $core_skew_goal)}]
 }
 
-# Buffers on a pin's clock path up to the port, through clock gates, which have no other size
-proc eco_core_path {iterm} {
-    set cells {}
-    set net [$iterm getNet]
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set driver [eco_driver $net]
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *lgcp* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-            continue
-        }
-        if {![string match sg13g2_buf_* $master]} break
-        lappend cells $inst
-        set net [[$inst findITerm A] getNet]
-    }
-    return $cells
-}
-
 # The buffers on the latest registers' clock paths are sized up one step at a time, the swap that
 # takes most off the tree's excess first, until clk_core meets its insertion and skew goals
 proc eco_core_latest {} {
@@ -423,7 +408,7 @@ proc eco_core_latest {} {
     foreach pin $sinks {
         if {[get_property $pin arrival_max_rise] <= $bound} continue
         set inst [$block findInst [get_full_name [get_property $pin instance]]]
-        foreach cell [eco_core_path [$inst findITerm [get_property [get_property $pin liberty_port] name]]] {
+        foreach cell [eco_clock_path [$inst findITerm [get_property [get_property $pin liberty_port] name]] 1] {
             dict set candidates [$cell getName] $cell
         }
     }
