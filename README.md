@@ -60,7 +60,9 @@ and coverage, and `make signoff` keeps the mutants check. A clean clone of
 r24 and ended `ci: 5 passed, 1 failed` in 3,405 s, the failed step being the
 mutants check. A clean clone of 5b78994, the commit that takes that check out
 of the test command, ran it alone to the end: `ci: 6 passed, 0 failed` in
-2,090 s.
+2,090 s, and a clean clone of e954fb9 did the same in 2,021 s. Commit 2867aac
+joins two copies of the clock ECO's path walk; its ECO stage rebuilds run
+r24's final DEF and netlist byte for byte.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
