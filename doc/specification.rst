@@ -2151,7 +2151,7 @@ runs, because the sign-off command allows no more.
    * - ``test=reset_mem``
      - a memory reset alone in the same way. From release 1.2 also ``dram_cke`` and ``dram_cs_n`` at every ``clk_mem`` edge from the assertion to the first command after the release, and the first slot after initialization and its distance from the last initialization command, with and without a commit pending at the end of initialization
    * - ``test=reset_apb``
-     - an APB reset alone in the same way, with a calibrated window that the reset values would fail. From release 1.2 then an APB reset stepped over every ``clk_mem`` cycle of the last slot before the load of a pending commit, with the table that runs after each step
+     - an APB reset alone in the same way, with a calibrated window that the reset values would fail. From release 1.2 then an APB reset stepped over every ``clk_mem`` cycle of the last slot before the load of a pending commit, with the table that runs after each step. In release 1.4, before that sweep, ``fault_framing``, ``error_uncorrectable`` and ``error_corrected`` are set by a strobe fault and by single and double bit errors, and must still read 1 in ``STATUS`` 10 ``pclk`` cycles and 2 us after an APB reset of 8 ``pclk`` cycles, and 0 after a ``FAULT_CLEAR`` write that follows
    * - ``test=reset_min``
      - each reset at its minimum length, alone and together, from a random start state and at each cycle of a transfer between clocks
    * - ``test=apb``
@@ -2244,6 +2244,9 @@ change, because each draw numbers its mutants afresh.
    * - release 1.1, ``dmc_cmd_gen.v`` line 722: ``~rst_n`` stuck at 1 in the gate enable ``commit_take | ~rst_n`` of a pending-table slice, so that the gate is always open
      - not equivalent; open in release 1.1, caught by ``test=reset_apb`` from release 1.2
      - With the gate always open the slice copies the master table in every ``clk_mem`` cycle instead of once at ``commit_take``, so the copy samples a ``pclk`` register without its handshake. A TABLE write cannot show this, because TABLE writes are refused from a commit's request to its acknowledge, so the master table holds still while the commit is pending. An APB reset can. It returns the master table to its reset value and drops the request, which the command generator sees two ``clk_mem`` edges later through its synchronizer. The mutant's slice then holds the reset table's bits while the design's holds the committed ones, and the two differ only if the frame-start load of the pending commit falls before the dropped request is seen, that is when ``presetn`` falls in the ``clk_mem`` cycle before the frame-start load. The frame start then loads the committed table in the design and a mixture with the reset table in the mutant. It was seen in the CI mutant run of the merged gated RTL (90% and 80% caught, above the bars). The testbench is locked for release 1.1, so no run was added there. Release 1.2 extends ``test=reset_apb`` with a sweep that steps ``presetn`` over 20 ``clk_mem`` cycles, from the start of the last slot before the load of a pending commit to four cycles after it, and checks the table that runs after each step. Its two tables have 32 slots and differ from the reset table and from each other in every slot, so that every slice holds different bits, and in every slice one of them has a refresh where the reset table has none or none where it has one. On the design the commit is dropped up to step 13 and applied from step 14 on. The mutant fails at step 14, where ``presetn`` falls two ``clk_mem`` cycles before the load, because the open gate copies the reset master table into the pending table while the synchronized request is still up, so the reset table's slots of that slice run in the committed frame. The sweep first used 8-slot tables, whose slots 8 to 31 are idle like the reset table's, and the sign-off command's draw, which opens the gate of slice 10 alone (slots 26 to 29), survived it in run r11; with the 32-slot tables it fails on slice 10 alone, on slice 0 alone and on every slice, and the draw of run r12 kills it.
+   * - ``dmc_apb_regs.v`` line 378 (line 413 in release 1.4): ``clear_req`` set to 1 instead of 0 by the APB reset
+     - not equivalent; caught by ``test=reset_apb`` in release 1.4
+     - The fault-clear request then rises with ``presetn`` and stays up until both sides acknowledge it after the release, so an APB reset alone clears the sticky bits that the core side holds, which the interface keeps through it (interface, Resets). Only a run in which such a bit is set when ``presetn`` falls, and no core reset clears it at the same time, can show it. ``test=reset_apb`` sets ``fault_framing``, ``error_uncorrectable`` and ``error_corrected`` before its APB reset and reads them after it (``tests/cases/fixes/clear_request_set_at_reset.patch``). The mutant also clears ``fault_skip`` on the memory side, which no run may set (assertion ``slot_not_skipped``), so no run shows that part
    * - release 1.1, ``dmc_rdata_path.v`` line 63: ``~head_present`` stuck at 0 in ``tags_empty``, so that a read entry that finds no tag is never dropped as such
      - not shown equivalent; open. The late return that release 1.2 adds to ``test=strobe`` does not catch it
      - The two differ only when a read entry leaves the read crossing while no tag is outstanding and the link is up: a return whose tag has already expired (six slots late) or a burst that no read planned. The design drops it at once. The mutant holds it, and the entries behind it, until the next tag is loaded, and drops it then as older; if that tag is 32 or more sequence numbers later, the held entry reads as newer, and the good read of that tag is answered as failed. The device model cannot make such a return, because the SoC holds the strobes low outside ``dram_rd_en``, which closes at most 215 ns into the slot (``rd_close`` at most 43), while a tag expires only six slots (960 ns) after its read. The case therefore needs a fault in the SoC's strobe gate. None of the runs makes one, and the testbench is locked for release 1.1, so this stayed a listed weakness. The mutant was first drawn in the whole sign-off run of release 1.1 (record r09). Release 1.2 extends ``test=strobe`` with a late return, which forces strobes and data past the SoC's gate after every tag has expired, as a SoC fault on an otherwise idle channel, then makes a read 40 slots later and checks that it is answered correctly. It passes on the mutant too. The read alignment passes lane entries on only at a read-done, which only an executed read gives, and that read's tag was pushed at its announcement two slots earlier and expires only six slots later. The stray burst is therefore counted into the next read's lanes, which fails its framing check and is answered with ``rsp_error`` under its own tag, and no entry reaches the read data path without a tag. A build of the release 1.1 RTL that reports any entry leaving the read crossing with no tag outstanding while the link is up reported none in any of the runs of the testbench of release 1.2, the late return included. That is evidence, not a proof, that the mutant is equivalent at the ports. A test that forces an entry into the read crossing itself would reach the case, and none is written, so the survivor stays listed. Release 1.3 makes a third, different attempt. A bounded proof from reset cannot reach the case, because the initialization alone takes 20,000 ``clk_mem`` cycles and the case needs an expired tag and a read 32 sequence numbers later, and a proof with free inputs fails on sequences that the design never makes. The attempt is therefore an unbounded proof (k-induction or PDR), on the read alignment and the read data path, of the invariant that no entry leaves the read crossing with no tag outstanding while the link is up. The read-done and tag protocol enter it as 17 stated assumptions in ``tb/dmc_protocol_checker.sv`` of ``proof/tb_protocol.patch``, which the proof binds into the read data path as assumptions and the bench as assertions. The sign-off command's bench may not reach inside the design, so the checker runs in a copy of its own: ``make proof-bench`` runs all twelve bench runs of the release 1.3 copy with it, and all twelve pass. The checker fails on the bad input ``tests/cases/proof/refresh_read_done.patch`` (a read-done at the end of every refresh slot). ``make proof-tags-empty`` runs the proof (``proof/``, SymbiYosys with ABC's PDR, 1,200 s). It is undecided: PDR timed out with the invariant open at frame 36, seven of 17 lemmas proved without bound, and k-induction to depth 48 passed its base case and failed its step on the lemma ``queue_distinct`` from a state that no run reached. No counterexample to the invariant was found, and the proof was never seen to fail on its own bad input (``tests/cases/proof/early_expiry.patch`` gave no counterexample in 600 s). The mutant is therefore not judged equivalent, and the survivor stays listed.
