@@ -64,6 +64,17 @@ of the test command, ran it alone to the end: `ci: 6 passed, 0 failed` in
 joins two copies of the clock ECO's path walk; its ECO stage rebuilds run
 r24's final DEF and netlist byte for byte.
 
+Commit 743089c changes the tests alone: `test=reset_apb` now also checks
+that an APB reset keeps the three sticky `STATUS` bits that the core side
+holds (Release 1.4). `make signoff SIGNOFF_FLAGS=--record` at that commit, on
+an empty `build/` (run r25, 8 threads), rebuilt layout n4
+with the same picture and wrote the same figures to `runs/signoff.csv` as run
+r24, and ended with the same verdict, `SIGNOFF FAIL hornblende_dmc_fixes: 28
+passed; failed: mutants` (25 of 30 and 19 of 20 caught). Its own checks
+passed 10 of 10, the views and abstract passed, and the test faults caught 15
+of 15 and the inside fault 1 of 1. A clean clone of 743089c ran the test
+command beside run r25: `ci: 6 passed, 0 failed` in 2,314 s.
+
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
 port defects and a delivered SDC that reads its core period from the
@@ -107,6 +118,14 @@ in its hand-off mended, each at its cause (records r19, r21 and r24):
 The reference model also holds the read return at a memory reset to its
 rule: at most 7 beats with data within 7 core cycles of the assertion, every
 later beat with `rsp_error` (interface, Resets).
+
+`test=reset_apb` sets `fault_framing`, `error_uncorrectable` and
+`error_corrected` (a strobe fault and single and double bit errors) before an
+APB reset alone, and reads them in `STATUS` 10 `pclk` cycles and 2 us after
+it, since the interface keeps them through `presetn` (interface, Resets). It
+fails on a fault-clear request that the APB reset sets instead of clears
+(`tests/cases/fixes/clear_request_set_at_reset.patch`), which every earlier
+run passed.
 
 The tests that reach inside the design (a synchronizer forced late, the
 FIFO's pushes found at a memory reset) are in `fixes/tb_inside.patch` and run
@@ -177,6 +196,9 @@ shares; the mutant draws of runs r22 to r24 also left it alive.
 
 - The window copies' race holds +0.012 ns at the fast corner, with the SoC's
   gate, pads and board taken as no delay.
+- No run checks `fault_skip` across an APB reset: it is held on the memory
+  side and no run may set it (assertion `slot_not_skipped`), so the part of
+  the fault-clear fault above that clears it there is not shown by any run.
 - The write-back's condition on its copy and the copies' planning order have
   no test that fails without them: no run was seen to leave a copy running at
   the planning of k + 4. That the condition is enough when a copy finishes
