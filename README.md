@@ -125,7 +125,10 @@ APB reset alone, and reads them in `STATUS` 10 `pclk` cycles and 2 us after
 it, since the interface keeps them through `presetn` (interface, Resets). It
 fails on a fault-clear request that the APB reset sets instead of clears
 (`tests/cases/fixes/clear_request_set_at_reset.patch`), which every earlier
-run passed.
+run passed. The same one-line change made in `rtl/dmc_apb_regs.v` (line 378)
+of a clean clone of 752b993 fails the test command's sign-off step
+(`make ci-signoff`: `bench` and `coverage` fail on `test=reset_apb`, STATUS
+0x00000030 after the APB reset).
 
 The tests that reach inside the design (a synchronizer forced late, the
 FIFO's pushes found at a memory reset) are in `fixes/tb_inside.patch` and run
