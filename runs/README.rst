@@ -484,6 +484,26 @@ router's extraction. The records below the table give the cause and fix.
      - 0
      - 38,073 (320 spares and 120 ties in 40 clusters)
      - 869,381 cells + 559,083 SRAMs
+   * - r25_release_1_4_apb_reset_sticky
+     - 743089c
+     - release 1.4 (layout n4 rebuilt, same figures as r24) with test=reset_apb's sticky-bit case, make signoff: FAIL on mutants alone (83.3%); own checks 10 of 10; test faults 15 of 15
+     - +0.012
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 38,073 (320 spares and 120 ties in 40 clusters)
+     - 869,381 cells + 559,083 SRAMs
+   * - fault clone (in record r25)
+     - 752b993 with one RTL line changed
+     - make ci-signoff with the fault-clear request set by the APB reset: FAIL (bench, coverage on test=reset_apb), as intended
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records
 -------
@@ -508,3 +528,4 @@ Records
    r21_release_1_4_mends
    r22_release_1_4_clock_eco
    r24_release_1_4_writeback_windows
+   r25_release_1_4_apb_reset_sticky
