@@ -73,7 +73,7 @@ r24, and ended with the same verdict, `SIGNOFF FAIL hornblende_dmc_fixes: 28
 passed; failed: mutants` (25 of 30 and 19 of 20 caught). Its own checks
 passed 10 of 10, the views and abstract passed, and the test faults caught 15
 of 15 and the inside fault 1 of 1. A clean clone of 743089c ran the test
-command beside run r25: `ci: 6 passed, 0 failed` in 2,314 s.
+command beside run r25: `ci: 6 passed, 0 failed` in 2,314 s (record r25).
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
