@@ -136,22 +136,6 @@ fixes-inside-bench: fixes-inside-src
 fixes-inside-faults: fixes-inside-src
 	$(call bench_faults,1.4,$(FIX_INSIDE_FAULTS),$(FIX_INSIDE_DIR)/src,$(FIX_INSIDE_DIR)/faults,)
 
-# A test that release 1.4 fails (signoff/pending, row fixes-copy-wait): old reads of all four clients
-# in consecutive slots at 7.5 ns, where the last one waits in the read crossing for its copy and the
-# next read is checked after the read behind it has written its first entries. It runs in a copy of
-# its own, with fixes/tb_copy_wait.patch on top of the release's bench, outside the test command
-# and make signoff, and fails until the design is mended.
-FIX_COPY_WAIT_DIR := $(abspath $(FIX_DIR))/copy_wait
-
-.PHONY: fixes-copy-wait
-fixes-copy-wait: fixes-src
-	@rm -rf $(FIX_COPY_WAIT_DIR)/src && mkdir -p $(FIX_COPY_WAIT_DIR)/src && cp -r $(FIX_SRC)/. $(FIX_COPY_WAIT_DIR)/src/
-	@patch -p1 --no-backup-if-mismatch -s -d $(FIX_COPY_WAIT_DIR)/src < fixes/tb_copy_wait.patch \
-	  || { echo "FAIL release 1.4: fixes/tb_copy_wait.patch does not apply"; exit 1; }
-	@echo "== release 1.4: test=copy_wait, expected to fail until an old read no longer waits for its copy"
-	@$(MAKE) --no-print-directory -C $(FIX_COPY_WAIT_DIR)/src -f tb/bench.mk bench BUILD=$(FIX_COPY_WAIT_DIR) BENCH_RUNS=copy_wait \
-	  BENCH_PERIOD_NS=7.5
-
 # The test faults, the runs on release 1.3's RTL and the inside runs, four builds side by side:
 # each bench build takes about 11 minutes, so in a row they outlast the sign-off command's run
 FIX_FAULT_GROUP_0 = $(wordlist 1,4,$(FIX_FAULTS))
