@@ -161,9 +161,9 @@ first, and a beat is taken only in a cycle with ``clientC_wr_valid`` and
 ``clientC_wr_ready`` is 0 in the cycle that accepts a write request and 1 from
 the next cycle until the eighth beat is accepted, except while the client's
 two-beat write buffer waits for its SRAM port, which a fetch or a copy of an
-earlier write of the same client holds. Such a pause lasts at most 10
-``clk_core`` cycles, because a fetch holds the port for 8 cycles and a copy
-reads one word before and one after it. ``clientC_req_ready`` stays 0 until
+earlier write of the same client holds. Such a pause lasts at most 16
+``clk_core`` cycles, because a copy reads up to eight words in a row and a
+fetch's eight reads can come right before, after or among them. ``clientC_req_ready`` stays 0 until
 the eighth beat is accepted.
 
 ``clientC_req_ready`` is 0 while the client is disabled (``CLIENT_ENABLE``),

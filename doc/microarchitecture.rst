@@ -328,12 +328,13 @@ SRAM use
 Read data (``A_DOUT``) goes straight into registers in the wrapper's owner,
 in the cycle after the read, and a client's register has nothing else at its
 input. An SRAM port shared by several requesters has a request, grant and
-address interface, with fixed-timing requests first. The client's copy grant
-is 1 whenever no fetch uses the port and counts only with a copy request, so
-that ``u_rmw`` sees it without waiting on its own request. With each copy
-read of beat b the client returns that beat's strobe byte on
-``copy_strobes``, held from the cycle after the read, and ``u_rmw`` builds
-the strobe word of merge region c from the eight bytes.
+address interface, with fixed-timing requests first. From release 1.4 a
+copy read comes before a fetch at a client SRAM, so the copy grant is always
+1, and ``u_rmw`` reads a copy's eight words in consecutive cycles into a
+queue of four words in front of the merge SRAM (specification, Copy timing).
+With each copy read of beat b the client returns that beat's strobe byte on
+``copy_strobes`` in the cycle after the read, and ``u_rmw`` takes it then and
+builds the strobe word of merge region c from the eight bytes.
 
 Client queue
 ------------

@@ -405,13 +405,25 @@ back. After a fault each lane's read pointer is set to its synchronized write
 pointer, so the next read starts clean. The two extra cycles cover an entry written by a glitch at the
 window close, which is then counted against the read that caused it.
 
-The synchronized pointers lag the lanes by two or three core cycles. A commit
-accepts ``rd_close`` only up to 35 (175 ns), so the window has closed by 175
-ns, the toggle by 185 ns, and the check has gathered every entry of the read
-at most five core cycles later, 223 ns after the slot starts at the slowest
-core clock (7.5 ns). The next read writes its first entry at its first
-falling strobe edge, 250 + p ns after the slot starts, so no entry of a read
-is rewritten before the check takes it, with at least 27 ns to spare.
+The synchronized pointers lag the lanes by two or three core cycles. The
+command generator toggles ``rdone_toggle`` on the first rising ``clk_mem``
+edge at or after the window close, ceil(``rd_close`` / 2) x 10 ns after m = 0.
+``dmc_rd_align`` sees the toggle two or three core cycles later, counts it in
+the next cycle, leaves idle in the cycle after, and checks and gathers the
+read two cycles later, once the read ahead has left the exit register. A
+read whose predecessor has left is therefore gathered at most
+ceil(``rd_close`` / 2) x 10 ns + 7 core periods after its slot starts. A
+commit accepts ``rd_close`` only up to 35, which gives 232.5 ns at the
+slowest core clock (7.5 ns). The next read writes its first entry at its
+first falling strobe edge, 250 + p ns after the slot starts, and a passing
+``rd_close`` puts p above ``rd_close`` x 5 - 160 ns (Read window). The check
+thus takes every entry at least 85 ns - 7 core periods before the next read
+rewrites one: 32.5 ns at 7.5 ns and 35 ns at 140 MHz.
+
+No read waits in the crossing for the read ahead of it. A client or scrub
+read leaves the exit register within eight core cycles of its check and an
+old read within nine, since its copy is done long before it is checked
+(Copy timing), so every read has left before the next read-done arrives.
 
 Read window
 ~~~~~~~~~~~
@@ -520,11 +532,13 @@ every second cycle, so the two beats of one entry never collide with the next
 entry at the response register. The testbench measures this latency at every
 response beat.
 
-From the slot start, the last pair of a read leaves correction after the
-window close (155 to 175 ns, ``rd_close`` 31 to 35), up to 10 ns for the
-toggle, up to three core cycles of synchronizer, two cycles of wait, one cycle
-to load the first entry, six cycles for the other three and two cycles of
-correction. At 140 MHz:
+From the slot start, the last beat of a read reaches the client port after
+the toggle at ceil(``rd_close`` / 2) x 10 ns (160 to 180 ns, ``rd_close`` 31
+to 35), two or three core cycles of synchronizer, four cycles to count the
+read-done, wait and load the first entry, six cycles for the other three
+entries, two cycles of correction and two cycles to the port, 17 core
+periods in all. No read waits for a read ahead of it (Read framing), so this
+holds for every client read, whatever the other clients send. At 140 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -535,33 +549,44 @@ correction. At 140 MHz:
    * - window close, ``rd_close`` x 5
      - 155
      - 175
-   * - ``rdone_toggle`` in ``clk_mem``
-     - 155
-     - 185
-   * - synchronized in ``clk_core`` (2 to 3 cycles)
-     - 169
-     - 206
-   * - check after two more cycles, first entry loaded
-     - 191
-     - 228
+   * - ``rdone_toggle`` in ``clk_mem``, ceil(``rd_close`` / 2) x 10
+     - 160
+     - 180
+   * - synchronized in ``clk_core`` (2 to 3 cycles, the first after at most 1)
+     - 167
+     - 201
+   * - check four cycles later, first entry loaded
+     - 196
+     - 230
    * - last entry in the exit register (6 cycles)
-     - 234
-     - 271
+     - 239
+     - 273
    * - last pair leaves correction (2 cycles)
-     - 248
-     - 285
+     - 253
+     - 287
    * - last beat at the client port (2 cycles)
-     - 262
-     - 300
+     - 267
+     - 301
 
-The plan estimated 200 to 240 ns for the last pair, with entries popped as
-they arrived. The framed delivery of the microarchitecture adds about 50 ns.
+A read's last beat thus comes at most ceil(``rd_close`` / 2) x 10 ns +
+16 core periods after the slot starts when the synchronizer resolves at the
+second edge, and one core period later when it resolves at the third: 301.4
+ns at ``rd_close`` 35 and 140 MHz, 307.5 ns at 7.5 ns. The plan estimated
+200 to 240 ns for the last pair, with entries popped as they arrived. The
+framed delivery of the microarchitecture adds about 50 ns.
+
 The testbench checks every client read's last beat at the port against
 ``rd_close`` x 5 + 10 ns + 16 core periods after its slot starts, with the
-``rd_close`` that the slot ran with, and prints the largest return and the
-least margin of each run (``read_return_max_ns``, ``read_return_margin_min_ns``).
-Reads cut by a memory reset are bounded from the reset instead (Resets). RMW
-and scrub reads are not checked against it.
+``rd_close`` that the slot ran with. Its synchronizers always resolve at the
+second edge, and this bound is 5 ns above the figure for that case at an odd
+``rd_close`` and 10 ns above it at an even one. It therefore shows a read one
+core cycle late at an odd ``rd_close`` (the reset value is 33), but not at an
+even one. It is 2.1 ns below the late-synchronizer figure at an odd
+``rd_close`` and 140 MHz, which a simulation cannot show. The testbench
+prints the largest return and the least margin of each run
+(``read_return_max_ns``, ``read_return_margin_min_ns``). Reads cut by a
+memory reset are bounded from the reset instead (Resets). RMW and scrub reads
+are not checked against it.
 
 Hazards and ordering
 --------------------
@@ -612,8 +637,10 @@ and a request accepted with q requests ahead of it in its queue starts at
 most 2 + (q + 1)(H_c - 2) slots and one core cycle after its acceptance (for
 a write, after its eighth beat). The core cycle is the client's intake, which
 holds an accepted request for one cycle before it enters the queue. A read
-returns its last beat at most 300 ns after its slot starts at 140 MHz (Read
-latency inside the block). A direct write has its data on the devices 120 ns
+returns its last beat at most ceil(``rd_close`` / 2) x 10 ns + 17 core
+periods after its slot starts, 301.4 ns at ``rd_close`` 35 and 140 MHz (Read
+latency inside the block), whatever the other clients send, byte-masked
+writes included. A direct write has its data on the devices 120 ns
 after its slot starts, and a byte-masked write B_c slots after its read slot.
 B_c takes the write-back in its first own slot at or after k + 4, which its
 planning gives it once the copy of its partial write is done (Write-back
@@ -674,18 +701,61 @@ strobes are copied to the client's region of the merge SRAM, which frees the
 queue entry. The copy is requested when the planner plans the old read, two
 slots ahead. The RMW unit copies one partial write at a time, in the order in
 which their old reads were planned, and an old read waits in the read return
-path until its copy is done. As each old pair leaves correction, the two partial words are
+path until its copy is done. Copies are fast enough that this wait never
+comes (Copy timing). As each old pair leaves correction, the two partial words are
 read in step, merged byte by byte (new byte where its strobe is set) and
 written to the client's region of the old-burst SRAM. When the merge is done,
 the write-back is fetched from the old-burst SRAM like a client write (nine
 SRAM words with the strobe word), re-encoded and pushed.
 
+Copy timing
+~~~~~~~~~~~
+
+A copy starts at most two core cycles after its request, or after the copy
+ahead of it ends. It reads words 0 to 7 of the client's entry in
+consecutive cycles and adds the strobe word as word 8, built from the strobe
+bytes that the client returns in the cycle after each read. A copy read
+comes first at the client SRAM, so no fetch delays it, and a queue of four
+words in front of the merge SRAM lets the copy go on reading while old pairs
+hold that port. A copy thus ends 13 cycles after its start, plus one cycle
+for each cycle in which old pairs hold the merge SRAM port, nine for each
+old read (its strobe prefetch and two reads for each pair).
+
+The copy of the old read in slot k is requested at most eight core cycles
+after m = 0 of slot k - 2, and the old read is checked at least 480 ns + 5
+core periods after that m = 0 (Read framing, ``rd_close`` 31 to 35). Let the
+copy engine's busy period that ends with this copy start with the request of
+the old read in slot k - m. A client's next old read needs its write-back
+slot first, at least four slots after its old read, so any n consecutive
+slots hold at most (n + 4) / 2 old reads and never more than four in a row.
+The period holds at most that many copies from slots k - m to k, and the
+pairs of at most that many old reads from slots k - m - 3 to k - 1, of which
+the latest one before slot k - m and none at m = 0 from slot k - 1 can fall
+inside it. At 7.5 ns its work is at most 31, 53, 75 and 88 core cycles for
+m = 0 to 3 and 11 m + 60 beyond, against 160 m + 442.5 ns (21.3 m + 59 cycles) from its start
+to the check. Every copy therefore ends at least 200 ns before its old read
+is checked, and more at 140 MHz, so no old read waits for its copy. The RTL
+asserts this (``copy_done_before_old_read``).
+
+A copy's eight reads can come right before or among a fetch's eight reads
+of the same client, so a fetch waits at most eight cycles for a copy, and a
+write's ``wr_ready`` pause can last 16 cycles (interface, Client ports). A
+fetch that starts as soon as it is planned has its entries 155 ns early
+(Announcements and the decision point), which covers those eight cycles. A
+fetch that waits for room in the write-data FIFO, behind writes in the two
+slots before its own, is only about 50 ns early, but no copy of its client
+can meet it: a copy starts at least 52.5 ns after m = 0 of the slot two
+before its old read and ends before that slot starts, so a copy that meets
+this fetch belongs to an old read in one of those two slots, which are
+writes.
+
 Write-back slot
 ~~~~~~~~~~~~~~~
 
 Counting ``clk_mem`` cycles from the start of slot k, the write-back entries
-must be pushed by cycle 16 j - 5 to count at the decision for slot k + j. For
-an old read that waits for no copy, at 140 MHz:
+must be pushed by cycle 16 j - 5 to count at the decision for slot k + j. An
+old read never waits for its copy (Copy timing) and passes each pair one
+core cycle later than a client read, after its strobe prefetch. At 140 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -693,9 +763,9 @@ an old read that waits for no copy, at 140 MHz:
    * - event
      - time after slot k starts
    * - last old pair leaves correction (``rd_close`` up to 35)
-     - 248 to 285 ns
+     - 260 to 294 ns
    * - last merge written, then fetch, encode and push (about 100 ns)
-     - 348 to 385 ns, cycle 35 to 39
+     - 360 to 394 ns, cycle 36 to 40
    * - push deadline for slot k + 3 (decision at cycle 46, ACT at 47)
      - 430 ns, cycle 43
    * - push deadline for slot k + 4 (decision at cycle 62, ACT at 63)
@@ -706,51 +776,32 @@ from correction, because the merge SRAM reads are registered for timing.
 
 The write-back takes the client's first own slot at or after k + 4. The
 planner plans it there only when that slot's planning finds the copy of its
-partial write done; otherwise the slot goes to the client's queue head and the
-write-back to the client's next own slot, under the same condition. Slot k + 3
-would leave 45 ns for an old read that waits for no copy, and the wait is not
-bounded by the table alone: every client can have one partial write to copy,
-a copy takes at least 27 core cycles (one word at most every third cycle) and
-more when merges hold the merge SRAM, so three or more old reads in
-consecutive slots ahead of an old read could hold it past that margin, and a
-write-back planned for k + 3 would then be skipped and the byte-masked write
-lost.
+partial write done, and otherwise gives the slot to the client's queue head
+and the write-back to the client's next own slot, under the same condition.
+The copy ends before its old read is checked (Copy timing), long before the
+planning of slot k + 4, so the condition never moves a write-back. It stays
+as a guard, because a write-back planned before its merge could be skipped
+and its byte-masked write lost. The merge ends by cycle 40 of slot k, but the
+write-back's fetch can still wait for room in the write-data FIFO and for the
+old-burst SRAM writes of a younger old read. With writes in slots k + 2 and
+k + 3, an old read in slot k + 1 and both synchronizers resolving late, a
+count of the cycles puts the last push 10 ns before the deadline of slot
+k + 4 at 7.5 ns and about 20 ns before it at 140 MHz. No run sets up that
+case with late synchronizers, which the sign-off bench cannot force.
 
-With the copy done at the planning of slot s (at m = 0 of slot s - 2, plus
-up to three core cycles of synchronizer and the planner's steps, about 270 ns
-before s starts at 7.5 ns), the old read no longer waits:
-
-* The copies run in planning order, so every older old read's copy was done
-  at least one copy (27 core cycles) earlier. None of those reads waits any
-  more, and each leaves the exit register in 8 core cycles, so the old read
-  is at the head of the read return path by the planning of s. Its entries
-  arrived 285 ns after slot k at the latest, before the planning of any slot
-  at or after k + 4.
-* From there its last pair leaves correction within 8 core cycles, and the
-  merge, fetch, encode and push take about 15 more. The write-data FIFO makes
-  room for the fetch once slot s - 2 has sent its entries (m = 10 of s - 2)
-  and the core side has seen its read pointer, 2 to 3 cycles later. The push
-  then comes about 180 ns after the planning at 7.5 ns, against 220 ns to the
-  deadline 50 ns before s starts. The merge writes of a younger read, two
-  cycles for each pair, can take the old-burst SRAM ahead of the fetch and
-  use most of that margin.
-
-This second part is an estimate from the stated cycle counts for a copy that
-finishes just at the planning, which none of the runs was seen to make. The
-runs check that every write-back they make takes its slot (below); they do not
-see the push itself.
-
-The condition delays a write-back past k + 4 only where a copy is still
-running 620 ns after its old read was planned. The testbench asserts that
-every write-back takes its first own slot at or after k + 4 and that
-``fault_skip`` stays 0 in all its runs. The ``rmw`` run makes the longest
-copy backlog: every client keeps byte-masked writes queued, so that old reads
-run in consecutive slots, four under the reset table and under the table 3 2
-1 0 R S 0 I (client 0's old read in slot 3 behind three others, its
-write-back in slot 3 of the next frame), three under 2 1 0 R S 0 3 I at a core
-period of 7.5 ns, and across a commit from 3 2 S 1 0 I 3 2 1 0 R I to 0 1 2 3
-R 0 1 2 3 S. It also uses a client that owns k, k + 2 and k + 3, so a write-back
-planned too early would show as a skipped slot.
+The testbench asserts that every write-back takes its first own slot at or
+after k + 4 and that ``fault_skip`` stays 0 in all its runs. The ``rmw`` run
+makes the longest copy backlog: every client keeps byte-masked writes
+queued, so that old reads run in consecutive slots, four under the reset
+table and under the table 3 2 1 0 R S 0 I (client 0's old read in slot 3
+behind three others, its write-back in slot 3 of the next frame), three
+under 2 1 0 R S 0 3 I at a core period of 7.5 ns, and across a commit from
+3 2 S 1 0 I 3 2 1 0 R I to 0 1 2 3 R 0 1 2 3 S. Under 3 2 1 0 2 1 0 3 R S at
+7.5 ns and strobe phases of 2.5 and 0.5 ns it adds reads of other bursts on
+clients 1 and 2 and full writes on client 0, whose fetch comes during
+client 0's copy, and checks every read in the slot after an old read. It
+also uses a client that owns k, k + 2 and k + 3, so a write-back planned too
+early would show as a skipped slot.
 
 Uncorrectable old data
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2141,7 +2192,7 @@ runs, because the sign-off command allows no more.
    * - ``test=collide``
      - same-burst collisions between clients, RMW waits and their order with the table 0 1 I 0 R S 2 3, client 1's latency against H_1, scrub staleness
    * - ``test=rmw``
-     - the write-back deadline with a client owning k, k + 2 and k + 3, fully strobed beats over uncorrectable old data. From release 1.4 also old reads in consecutive slots behind other clients' copies (Write-back slot), with every write-back in its first own slot at or after k + 4
+     - the write-back deadline with a client owning k, k + 2 and k + 3, fully strobed beats over uncorrectable old data. From release 1.4 also old reads in consecutive slots behind other clients' copies (Write-back slot), with every write-back in its first own slot at or after k + 4, and reads of other bursts and a client's full writes among them at 7.5 ns, where an old read that waited for its copy would make the next read late and faulty (Copy timing)
    * - ``test=strobe``
      - a dropped strobe edge on lane 8 and on lane 3, a glitch at the window close, an extra first entry, a strobe phase sweep of 0 to 20 ns. From release 1.2 then a stray burst forced past the SoC's strobe gate after every tag has expired, on an otherwise idle channel, and a read 40 slots later
    * - ``test=commit``
@@ -2230,8 +2281,8 @@ change, because each draw numbers its mutants afresh.
      - equivalent
      - ``fill_mixed`` is read only in ``final_mixed``, and only when ``beat_first`` is 0. The first registered beat of every burst has ``beat_index`` = 0, because ``fill_beat`` is reset to 0 and set to 0 by every write request (in release 1.4 the index at the port, ``port_beat``, is 0 while the write request taken in the cycle before is allocated), and ``wr_ready`` needs an accepted write request. That beat writes ``fill_mixed``, so its reset value is never read.
    * - ``dmc_wdata_path.v`` line 68 (release 1.4): ``region_done[head_region]`` stuck at 1 in ``head_merged``, so that a write-back's fetch may start before its merge is done
-     - open: reached by no run, not judged equivalent
-     - The fetch of a write-back is requested when its slot is planned, and the mutant differs only where the old read's merge ends after that planning. A write-back is planned at the earliest for k + 4, about 370 ns after slot k starts, and only once the copy of its partial write is done (Write-back slot). An old read that waits for no copy leaves its last pair by 285 ns at 140 MHz (about 300 ns at 7.5 ns), so the merge ends after the planning only where the old read waited for a copy that ended in the last 60 to 90 ns before the planning. None of the runs made such a copy, although ``test=rmw`` queues old reads of all four clients in consecutive slots at 7.5 ns. Three further cases at 7.5 ns (record r24: the tables 3 2 1 0 R S 0 I, 3 2 1 0 3 2 1 0 R, and 3 2 1 0 I I R 0 3 2 1 S at a strobe phase of 19.5 ns with no write in the two slots before the write-back) passed on the mutant as well; they are not in the testbench.
+     - equivalent with copies that end before their old reads are checked, reasoned, not proved
+     - The fetch of a write-back is requested when its slot is planned, and the mutant differs only where the old read's merge ends after that planning. A write-back is planned at the earliest for k + 4, at least 320 ns + 5 core periods after slot k starts (357.5 ns at 7.5 ns). An old read never waits for its copy (Copy timing), so its last pair leaves correction at most ceil(``rd_close`` / 2) x 10 ns + 16 core periods after slot k starts, and its region is marked done three cycles later: 322.5 ns at 7.5 ns and 316 ns at 140 MHz, before that planning. Run r24's draw on the RTL before the copy timing left the mutant alive, and no run reached the difference.
    * - ``hornblende_dmc.v`` line 172 (release 1.4): client 0's ``queue_busy`` left out of the held level, ``client_busy | queue_busy``
      - equivalent with synchronizers at most one edge late, reasoned, not proved
      - The planner's registered ``client_busy`` holds ``queue_busy`` one core cycle later, so the held level differs only in a cycle in which ``queue_busy`` rises while the client's slot bit has already fallen. ``queue_busy`` can rise then only through ``req_ready_q``, loaded in the cycle before from a slot bit that was still 1, and the request that it may take keeps ``queue_busy`` at 1 from the next cycle. The held level therefore drops for one core cycle at most, within the first few ``clk_mem`` cycles after the copy of the commit that removed the slot. The commit applies only from ``COMMIT_PENDING``, which comes eight ``clk_mem`` cycles after the copy, and by then the held level is 1 again until the client has drained. ``test=commit`` passes on it in the sign-off bench and in the inside bench, whose trials force a synchronizer's first stage one edge late (``tests/cases/fixes_open/queue_busy_direct_term.patch``).
