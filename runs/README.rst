@@ -504,6 +504,16 @@ router's extraction. The records below the table give the cause and fix.
      - not run
      - not run
      - not run
+   * - r26_release_1_4_copy_wait
+     - 1525421
+     - release 1.4's copy engine mended, bench and fault only: make fixes-bench 12 of 12, slot use 100%; old copy put back fails test=rmw (30 errors); no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records
 -------
@@ -529,3 +539,4 @@ Records
    r22_release_1_4_clock_eco
    r24_release_1_4_writeback_windows
    r25_release_1_4_apb_reset_sticky
+   r26_release_1_4_copy_wait

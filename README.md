@@ -75,6 +75,18 @@ passed 10 of 10, the views and abstract passed, and the test faults caught 15
 of 15 and the inside fault 1 of 1. A clean clone of 743089c ran the test
 command beside run r25: `ci: 6 passed, 0 failed` in 2,314 s (record r25).
 
+Commit 1525421 mends the RTL of release 1.4 once more (record r26). An old read
+waited in the read crossing for its copy, behind other clients' copies, and
+the read in the slot after it was then checked after the read behind it had
+written its first entries: under 3 2 1 0 2 1 0 3 R S at 7.5 ns a client read
+returned 356.2 ns after its slot start against 290.0 ns and the next one with
+`rsp_error`. A copy now reads its words in consecutive cycles into a queue in
+front of the merge SRAM and comes first at the client SRAM, so it ends at
+least 200 ns before its old read is checked (specification, Copy timing).
+At that commit `make fixes-bench` passed its twelve runs (`slot_use_pct` 100 on the workload, at most 294.0 ns and least margin 5.0 ns on the return bound), and the old copy put back (`tests/cases/fixes/copy_one_word_in_three.patch`) failed `test=rmw` with 30 errors. The mended RTL has not been through layout or `make signoff`;
+the figures above and in the table are of layout n4 (row
+`fixes-signoff-rerun`).
+
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
 port defects and a delivered SDC that reads its core period from the
@@ -97,7 +109,7 @@ commits, with release 1.3's port defects.
 
 ## Release 1.4
 
-Release 1.4 is release 1.3's function with thirteen defects at its ports and
+Release 1.4 is release 1.3's function with fourteen defects at its ports and
 in its hand-off mended, each at its cause (records r19, r21 and r24):
 
 | defect of release 1.3 | mend | test |
@@ -110,8 +122,9 @@ in its hand-off mended, each at its cause (records r19, r21 and r24):
 | scrub reads were compared with pending write-backs at the wrong address | the address read is compared, and such a slot is idle | `collide` and `scrub` |
 | the 160 MHz grade's delivered SDC read its core period from the environment | the views write the values; the read-back runs without the variables | views self-test, fifth case |
 | a window that the strobe phase had drifted past lost a pulse at one edge and let a floating pulse in at the other, with four marked entries; the first burst windows left about 1 ns at each end of the phase range | each lane also marks an entry by fixed burst windows of the read slot, rising edge 75 to 165 ns and falling edge 85 to 175 ns after m = 0, 5 ns from every driven edge, and a commit refuses `rd_open` above 17 | `strobe`: the drift cases for a client and a scrub read, and one lane's floating pulse before the tail window at every entry of every lane; `commit`: `rd_open` 18 to 20 refused; `make own-burst-windows` on the layout |
-| with a late `rd_close` the next read's first entry could replace a read's entry before the check took it; its first mend, a confirm of the check, made every read a core cycle later | a commit refuses `rd_close` above 35, so the check gathers every entry 27 ns before the next read writes one, and the confirm is gone | `commit`: `rd_close` 36 and 43 refused; every run: each client read's last beat within `rd_close` x 5 + 10 ns + 16 core periods |
+| with a late `rd_close` the next read's first entry could replace a read's entry before the check took it; its first mend, a confirm of the check, made every read a core cycle later | a commit refuses `rd_close` above 35, so the check gathers every entry at least 85 ns - 7 core periods (32.5 ns at 7.5 ns) before the next read writes one, and the confirm is gone | `commit`: `rd_close` 36 and 43 refused; every run: each client read's last beat within `rd_close` x 5 + 10 ns + 16 core periods |
 | a byte-masked write whose old read waited behind other clients' copies missed its write-back slot k + 3 and was lost | the write-back takes the first own slot at or after k + 4 whose planning finds its copy done, and the copies run in planning order | `rmw`: old reads in consecutive slots under 3 2 1 0 R S 0 I, under 2 1 0 R S 0 3 I at 7.5 ns, and across a commit |
+| an old read waited in the read crossing for its copy behind other clients' copies, slowed by merges and fetches, so the read in the slot after was checked after the read behind it had written its first entries: it came back late and the next one with `rsp_error` | a copy reads its words in consecutive cycles into a four-word queue in front of the merge SRAM, and a copy read comes first at the client SRAM, so every copy ends at least 200 ns before its old read is checked and no read waits for the one ahead | `rmw`: the copy-wait case under 3 2 1 0 2 1 0 3 R S at 7.5 ns, with reads of other bursts and client 0's full writes (record r26) |
 | a client could take a request that had no slot when a `CLIENT_ENABLE` write followed a commit closely | the core side acknowledges the stop and the drained queue (`client_held`), and the commit waits for it | `commit`, and 12 trials with a synchronizer's first stage one edge late in `make fixes-inside-bench` |
 | `push_only_when_space` fired between a memory reset and the reset of the FIFO's core half | that assertion and the planner's `cmd_room` are qualified by `port_open` | the reset runs in `make fixes-inside-bench` |
 
@@ -167,7 +180,7 @@ Each test fails on the design with its defect put back (`tests/cases/fixes`,
 | `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | 0.925 (lane 0), 0.084 ns | 0.846 (lane 4), 0.052 ns |
 | write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.811 to +0.838 ns | -0.806 to +0.836 ns |
 | corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) | 4 cycles (384 beats) |
-| read's last beat at the port after its slot starts (bench, every client read) | `rd_close` x 5 + 10 ns + 16 core periods | not checked | not checked; its RTL's first entry waited one more core cycle, 290.2 ns against 289.3 ns at `rd_close` 33 (record r24) | at most 294.2 ns, least margin 5.0 ns |
+| read's last beat at the port after its slot starts (bench, every client read) | ceil(`rd_close` / 2) x 10 ns + 17 core periods (301.4 ns at `rd_close` 35); the bench checks `rd_close` x 5 + 10 ns + 16 core periods | not checked | not checked; its RTL's first entry waited one more core cycle, 290.2 ns against 289.3 ns at `rd_close` 33 (record r24) | at most 294.2 ns, least margin 5.0 ns; on its RTL a read behind an old read that waited for its copy took **356.2 ns against 290.0 ns**, mended in the RTL since (record r26) |
 | static IR drop | 3% | 0.100% / 0.086% | 0.060% (worst rail) | 0.060% (worst rail) |
 | current density against the LEF's DC limits | 100% | 38.4% | 21.2% | 16.3% |
 | power on the workload, typical | 25.0 mW | 22.288 mW | 22.399 mW | 23.748 mW (clock 10.21, sequential 9.74, combinational 2.42, SRAMs 1.38) |
@@ -191,12 +204,19 @@ are not used by release 1.4's layout. They stay in the tree, outside `make
 signoff` and CI: they ran in runs r11 (commit ad338ed) and r13 (commit
 1c53cae), and `make signoff-1.2` and `make signoff-1.3` still run them.
 
-Open for release 1.4 (records r21, r22 and r24). The mutants of run r24's draw
-miss their bar (Status, row `fixes-mutants`); none of the other items misses a
-target. `signoff/pending` keeps the rows on the read data path's `tags_empty`
+Open for release 1.4 (records r21, r22, r24 and r26). The mutants of run
+r24's draw miss their bar (Status, row `fixes-mutants`), and the mended RTL of
+record r26 was not taken through layout and sign-off; none of the other items
+misses a target. `signoff/pending` keeps the rows on the read data path's `tags_empty`
 survivor (`eco-test-faults`, `tags-empty-proof`), whose RTL release 1.4
 shares; the mutant draws of runs r22 to r24 also left it alive.
 
+- The copy engine of record r26 has not been through layout or sign-off:
+  layout n4 and the figures above are of the RTL before it (row
+  `fixes-signoff-rerun`). CI synthesizes and places the mended RTL and proves
+  it equal to its netlist.
+- No run measures a write's `wr_ready` pause, which the copy engine lengthens
+  to at most 16 core cycles (interface, Client ports).
 - The window copies' race holds +0.012 ns at the fast corner, with the SoC's
   gate, pads and board taken as no delay.
 - No run checks `fault_skip` across an APB reset: it is held on the memory
