@@ -75,7 +75,10 @@ least margin of 5.0 ns. ``make fixes-test-faults`` with only
 ``test=rmw`` with 30 errors, the first a client read 353.1 ns after its slot start against 290.0
 ns. In the probe's copy of the bench on the mended copy engine, copies took 12 to 16 core cycles
 from start to end, and 120 runs of random traffic saw no wait beyond the one cycle of a head load.
-The other test faults, the mutants, the layout and the sign-off command were not run on it.
+The other test faults, the mutants, the layout and the sign-off command were not run on it. A clean
+clone of 50f1fc2 with an empty home folder ran the test command (synthesis, placement,
+equivalence, the early and floorplan checks and the sign-off command's lock, design, bench and
+coverage on this RTL): ``ci: 6 passed, 0 failed`` in 3,139 s.
 
 A first candidate planned an old read only while no copy was pending. It removed the wait, but a
 review of it by a reviewer with no part in it showed that it idled the slot of every byte-masked

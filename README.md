@@ -85,7 +85,8 @@ front of the merge SRAM and comes first at the client SRAM, so it ends at
 least 200 ns before its old read is checked (specification, Copy timing).
 At that commit `make fixes-bench` passed its twelve runs (`slot_use_pct` 100 on the workload, at most 294.0 ns and least margin 5.0 ns on the return bound), and the old copy put back (`tests/cases/fixes/copy_one_word_in_three.patch`) failed `test=rmw` with 30 errors. The mended RTL has not been through layout or `make signoff`;
 the figures above and in the table are of layout n4 (row
-`fixes-signoff-rerun`).
+`fixes-signoff-rerun`). A clean clone of 50f1fc2 with an empty home folder
+ran the test command: `ci: 6 passed, 0 failed` in 3,139 s.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
