@@ -267,7 +267,8 @@ shares; the mutant draws of runs r22 to r24 also left it alive.
 - The guards of the late-lane and gap cases themselves were not seen to fail
   on a bad input.
 - The mends were not put through the design review; `doc/design_review.rst`
-  has no case for them.
+  has no case for them. Only the copy engine of record r26 was read by a
+  reviewer with no part in it, and its findings are in that record.
 
 ## Release 3.0
 
