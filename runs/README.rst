@@ -514,6 +514,16 @@ router's extraction. The records below the table give the cause and fix.
      - not run
      - not run
      - not run
+   * - r27_release_1_4_copy_engine_layout
+     - efe90c6
+     - release 1.4 with the copy engine, layout n5 from synthesis, make signoff: FAIL on slack (lane 8 window copies), goals (placed cells) and mutants (83.3%); own checks fail clk_mem skew 0.701 ns; test faults 13 of 16
+     - -0.058
+     - -0.212
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 39,129 (320 spares and 120 ties in 40 clusters)
+     - 895,102 cells + 559,083 SRAMs
 
 Records
 -------
@@ -540,3 +550,4 @@ Records
    r24_release_1_4_writeback_windows
    r25_release_1_4_apb_reset_sticky
    r26_release_1_4_copy_wait
+   r27_release_1_4_copy_engine_layout

@@ -62,7 +62,7 @@ hornblende_dmc_eco,setup_slack_ns,0.347526
 hornblende_dmc_eco,synth_cells,26947
 hornblende_dmc_eco,timed_endpoints,39230
 hornblende_dmc_eco,wire_length_um,4.14408e+06
-hornblende_dmc_fixes,bench_cycles,39454
+hornblende_dmc_fixes,bench_cycles,39341
 hornblende_dmc_fixes,bench_read_return_margin_min_ns,5
 hornblende_dmc_fixes,bench_read_return_max_ns,284.2
 hornblende_dmc_fixes,bench_reset_apb_sweep_applied,6
@@ -72,21 +72,21 @@ hornblende_dmc_fixes,bench_slot_use_pct,100
 hornblende_dmc_fixes,bench_workload_end_ns,273519
 hornblende_dmc_fixes,bench_workload_start_ns,209519
 hornblende_dmc_fixes,bench_writeback_distance_max_slots,5
-hornblende_dmc_fixes,cell_area_um2,869381
+hornblende_dmc_fixes,cell_area_um2,895102
 hornblende_dmc_fixes,core_area_um2,2.28271e+06
 hornblende_dmc_fixes,die_area_um2,2.35066e+06
 hornblende_dmc_fixes,die_aspect,1.5966
 hornblende_dmc_fixes,excepted_endpoints,4892
 hornblende_dmc_fixes,exceptions,31
-hornblende_dmc_fixes,hold_slack_ns,0.048735
+hornblende_dmc_fixes,hold_slack_ns,0.025272
 hornblende_dmc_fixes,max_delays_ns,78.342
 hornblende_dmc_fixes,multicycles,1
 hornblende_dmc_fixes,period_ns,7.142
-hornblende_dmc_fixes,power_mw,23.7475
-hornblende_dmc_fixes,setup_slack_ns,0.011813
-hornblende_dmc_fixes,synth_cells,27602
-hornblende_dmc_fixes,timed_endpoints,40282
-hornblende_dmc_fixes,wire_length_um,4.21189e+06
+hornblende_dmc_fixes,power_mw,23.0759
+hornblende_dmc_fixes,setup_slack_ns,-0.058462
+hornblende_dmc_fixes,synth_cells,28070
+hornblende_dmc_fixes,timed_endpoints,41216
+hornblende_dmc_fixes,wire_length_um,4.11012e+06
 hornblende_dmc_metal,bench_cycles,39454
 hornblende_dmc_metal,bench_reset_apb_sweep_applied,6
 hornblende_dmc_metal,bench_reset_apb_sweep_kept,14
