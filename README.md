@@ -15,7 +15,7 @@ six 64x64 SRAMs (below).
 
 ![layout](doc/layout.png)
 
-The layout of release 1.4 (run r24, layout n4, the sources of commit 169d8b6), drawn from its DEF
+The layout of release 1.4 with the copy engine (run r27, layout n5, the sources of commit efe90c6; not signed off), drawn from its DEF
 by `make fixes-picture` (`flow/picture.py`). The six SRAMs stand in two
 columns of three rows on either side of the central spine, pin edges dark,
 and each has its read capture region along its pin edge (the thin boxes).
@@ -30,79 +30,57 @@ stays by its own pins. Earlier layouts: `doc/layout_2_0.png` (release 2.0, run r
 
 ## Status
 
-Release 1.4, the design at 140 MHz with the port defects of releases 1.3
-and 1.4 mended, is not signed off: on its new layout every check of the
-sign-off command passes but `mutants`. `make signoff SIGNOFF_FLAGS=--record`
-on this machine's `build/` (run r24, 8 threads, the sources of commit
-169d8b6, layout n4) ended `SIGNOFF FAIL hornblende_dmc_fixes: 28 passed;
-failed: mutants`. The draw over all modules on the mended RTL caught 25 of 30
-mutants, against 26 needed, and the control draw 19 of 20. Of the five
-survivors, two are judged equivalent and one equivalent by reasoning
-(specification, Mutants judged equivalent), one is the `tags_empty` survivor
-with its own rows, and one, a write-back's fetch started before its merge, was
-reached by no run (`signoff/pending`, row `fixes-mutants`). Every other figure
-meets its target: setup +0.012 ns at the slow corner, hold +0.049 ns, 38,073
-placed cells against the goal of 38,500, power 23.748 mW against 25.0 mW, and
-`equiv`, `rtl`, `gatesim`, `bench`, `coverage`, `crossings`, `drc`, `lvs`,
-`antenna`, `routing`, `ir` and the other checks passed. The own checks passed
-10 of 10 (`clk_core` 2.653 and 0.575 ns, `clk_mem` 1.749 and 0.455 ns in
-functional and scan shift mode, read strobe insertion at most 0.846 ns,
-window copies' race +0.012 ns, burst windows at least 2.472 ns from the
-strobe edges), the views' read-back passed, the abstract equals release
-1.0's, the test faults caught all fourteen defects put back, and the changed
-runs fail on release 1.3's RTL. Run r24 mends three defects of layout f14e
-(runs r22 and r23, signed off with them): a write-back lost behind other
-clients' copies, burst windows with about 1 ns at the ends of the phase
-range, and a core cycle added to every read (record r24). Since the test
-command's sign-off step would fail on that draw, it runs lock, design, bench
-and coverage, and `make signoff` keeps the mutants check. A clean clone of
-169d8b6 with an empty home folder ran the test command (`.ci/run`) beside run
-r24 and ended `ci: 5 passed, 1 failed` in 3,405 s, the failed step being the
-mutants check. A clean clone of 5b78994, the commit that takes that check out
-of the test command, ran it alone to the end: `ci: 6 passed, 0 failed` in
-2,090 s, and a clean clone of e954fb9 did the same in 2,021 s. Commit 2867aac
-joins two copies of the clock ECO's path walk; its ECO stage rebuilds run
-r24's final DEF and netlist byte for byte.
+Release 1.4, the design at 140 MHz with the port defects of releases 1.3 and
+1.4 mended, is **not signed off**. Its RTL (`fixes/rtl.patch`) includes the
+copy engine of record r26: a copy reads its words in consecutive cycles into
+a four-word queue in front of the merge SRAM and comes first at the client
+SRAM, so no old read waits in the read crossing for its copy and every read
+returns within the specification's bound. Its layout is n5.
 
-Commit 743089c changes the tests alone: `test=reset_apb` now also checks
-that an APB reset keeps the three sticky `STATUS` bits that the core side
-holds (Release 1.4). `make signoff SIGNOFF_FLAGS=--record` at that commit, on
-an empty `build/` (run r25, 8 threads), rebuilt layout n4
-with the same picture and wrote the same figures to `runs/signoff.csv` as run
-r24, and ended with the same verdict, `SIGNOFF FAIL hornblende_dmc_fixes: 28
-passed; failed: mutants` (25 of 30 and 19 of 20 caught). Its own checks
-passed 10 of 10, the views and abstract passed, and the test faults caught 15
-of 15 and the inside fault 1 of 1. A clean clone of 743089c ran the test
-command beside run r25: `ci: 6 passed, 0 failed` in 2,314 s (record r25).
+`make signoff SIGNOFF_FLAGS=--record` on an empty `build/` (run r27, 8
+threads, the sources of commit efe90c6, layout n5 built from synthesis)
+ended `SIGNOFF FAIL hornblende_dmc_fixes (not signed off): 26 passed; failed:
+mutants, slack, goals`. Each miss is a row of `signoff/pending`:
 
-Commit 1525421 mends the RTL of release 1.4 once more (record r26). An old read
-waited in the read crossing for its copy, behind other clients' copies, and
-the read in the slot after it was then checked after the read behind it had
-written its first entries: under 3 2 1 0 2 1 0 3 R S at 7.5 ns a client read
-returned 356.2 ns after its slot start against 290.0 ns and the next one with
-`rsp_error`. A copy now reads its words in consecutive cycles into a queue in
-front of the merge SRAM and comes first at the client SRAM, so it ends at
-least 200 ns before its old read is checked (specification, Copy timing).
-At that commit `make fixes-bench` passed its twelve runs (`slot_use_pct` 100 on the workload, at most 294.0 ns and least margin 5.0 ns on the return bound), and the old copy put back (`tests/cases/fixes/copy_one_word_in_three.patch`) failed `test=rmw` with 30 errors. The mended RTL has not been through layout or `make signoff`;
-the figures above and in the table are of layout n4 (row
-`fixes-signoff-rerun`). A clean clone of 50f1fc2 with an empty home folder
-ran the test command: `ci: 6 passed, 0 failed` in 3,139 s.
+- `slack`: setup -0.058 ns at the slow corner on five paths of lane 8 from a
+  read window copy to an entry mark, under the copies' 1.2 ns bound. The
+  lane's window gate stood 166 um from its placed site after the tree stage
+  (row `fixes-slack`).
+- `goals`: 39,129 placed cells against 38,500 (row `fixes-cells`); the copy
+  engine adds 468 cells in synthesis, and the layout 588 more than on n4.
+- `mutants`: 25 of 30 caught against 26 needed, the same five survivors as
+  on the RTL before the copy engine; the control draw 18 of 20 (row
+  `fixes-mutants`).
+- The own checks failed `clk_mem` skew, 0.701 ns against 0.5 ns at the slow
+  corner (row `fixes-clk-mem`); the other nine passed.
+- The test faults: 13 of 16 caught as expected (row `fixes-test-faults`).
+
+Every other check passed on n5: hold +0.025 ns, power 23.076 mW, `equiv`,
+`rtl`, `gatesim`, `bench` (every client read's last beat at most 294.3 ns
+after its slot start, least margin 5.0 ns), `coverage`, `crossings`, `drc`,
+`lvs`, `antenna`, `routing`, `ir`, `clocks`, and the views' read-back and the
+abstract against release 1.0's. The table below gives every figure.
+
+Layout n4 (runs r24 and r25, commit 169d8b6, rebuilt at commit 743089c) is
+the last finished layout that met every target but the mutants. It does not
+carry the copy engine: under 3 2 1 0 2 1 0 3 R S at 7.5 ns its RTL returns a
+read late and the next one with `rsp_error` (record r26), so it is not a
+layout to hand off.
 
 Release 2.0, the 160 MHz grade, stays signed off at commit fbbc419 (run r15;
 `make signoff` at that commit rebuilds and judges it), with release 1.3's
 port defects and a delivered SDC that reads its core period from the
-environment. The grade on release 1.4's RTL (release 2.1, `make signoff-2.1`)
-is not signed off: its first layout, trial g21, missed setup by 0.614 ns on 18
-old-burst SRAM reads at 6.25 ns. Its views, written by the mended views step,
-hold 6.25 and 0.1875 ns and passed their read-back without the grade's
-variables. The grade's settings have changed since g21 with release 1.4's
-closure (records r20 and r21), and the grade was not run again. `make
-signoff-2.1` and `make signoff-3.0` build from release 1.4's current
-sources, but their last layouts (g21, r16, r18) were built from earlier
-release 1.4 or 1.3 RTL and carry the defects mended in runs r21 and r24 (the
-drifted window, the late close, the client stop race, the reset assertion,
-the write-back lost behind other clients' copies, the burst windows' margins
-and the read return's extra cycle); they were not rebuilt.
+environment. The grade on release 1.4's RTL (release 2.1, `make
+signoff-2.1`) is not signed off: its first layout, trial g21, missed setup by
+0.614 ns on 18 old-burst SRAM reads at 6.25 ns, and the grade was not run
+again. `make signoff-2.1` and `make signoff-3.0` build from release 1.4's
+current sources, copy engine included, but their last layouts (g21, r16,
+r18) were built from earlier release 1.4 or 1.3 RTL and carry the defects
+mended in runs r21 and r24 and in record r26 (the drifted window, the late close,
+the client stop race, the reset assertion, the write-back lost behind other
+clients' copies, the burst windows' margins, the read return's extra cycle,
+and the old read that waits in the read crossing for its copy); they were
+not rebuilt.
 
 Release 3.0, the derivative with six 64x64 SRAMs, is not signed off (below).
 Releases 1.3 (run r13, commit 1c53cae), 1.2 and 1.1 stay signed off at their
@@ -111,7 +89,7 @@ commits, with release 1.3's port defects.
 ## Release 1.4
 
 Release 1.4 is release 1.3's function with fourteen defects at its ports and
-in its hand-off mended, each at its cause (records r19, r21 and r24):
+in its hand-off mended, each at its cause (records r19, r21, r24 and r26):
 
 | defect of release 1.3 | mend | test |
 |---|---|---|
@@ -167,37 +145,46 @@ margin and runs the rounds once more. Its configuration is `signoff/hornblende_d
 140 MHz limits, with the crossings of the new registers in
 `signoff/hornblende_dmc_fixes_crossings.toml`. The outline, pins, pin order
 and supply straps are release 1.0's, and its abstract equals release 1.0's.
-Each test fails on the design with its defect put back (`tests/cases/fixes`,
-`make fixes-test-faults`), and the changed runs fail on release 1.3's RTL
-(`make fixes-before`).
+Each test is run on the design with its defect put back (`tests/cases/fixes`,
+`make fixes-test-faults`): in run r27, 13 of the 16 faults failed as they
+expect, `test=reset_mem` passed on `read_return_cut_late.patch`, and two
+others failed by another check than the one they name (row
+`fixes-test-faults`). The changed runs fail on release 1.3's RTL (`make
+fixes-before`).
 
-| target | limit | release 1.3 (r13) | release 1.4, layout f14e (r23) | release 1.4, layout n4 (r24) |
+| target | limit | release 1.3 (r13) | release 1.4, layout n4 (r24), RTL before the copy engine | release 1.4, layout n5 (r27) |
 |---|---|---|---|---|
-| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.048 / +0.270 / +0.320 ns | +0.012 / +0.295 / +0.333 ns |
-| setup, shift, slow | 0 ns | +2.442 ns | +2.297 ns | +2.521 ns |
-| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.173 / +0.114 / +0.047 ns | +0.181 / +0.109 / +0.049 ns |
-| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.080, 0.524 ns | 2.653, 0.575 ns |
-| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.791, 0.438 ns func and shift | 1.749, 0.455 ns func and shift |
-| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | 0.925 (lane 0), 0.084 ns | 0.846 (lane 4), 0.052 ns |
-| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.811 to +0.838 ns | -0.806 to +0.836 ns |
+| setup, func, slow / typ / fast | 0 ns | +0.348 / +0.384 / +0.385 ns | +0.012 / +0.295 / +0.333 ns | **-0.058** / +0.313 / +0.345 ns |
+| setup, shift, slow | 0 ns | +2.442 ns | +2.521 ns | +2.276 ns |
+| hold, func, slow / typ / fast | 0 ns | +0.244 / +0.154 / +0.099 ns | +0.181 / +0.109 / +0.049 ns | +0.135 / +0.085 / +0.025 ns |
+| `clk_core` insertion, skew (slow) | 2.7 ns, 0.6 ns | 2.322, 0.517 ns | 2.653, 0.575 ns | 2.032, 0.537 ns |
+| `clk_mem` insertion, skew (slow) | 2.7 ns, 0.5 ns | 1.665, 0.383 ns | 1.749, 0.455 ns func and shift | 2.136, **0.701** ns func and shift |
+| `dqs_rd` insertion, skew within a lane (slow) | 1.0 ns, 0.2 ns | 0.866, 0.184 ns | 0.846 (lane 4), 0.052 ns | 0.929, 0.113 ns |
+| write DQ/DM offset against DQS, slow and fast | ±1.0 ns | -0.785 to +0.801 ns | -0.806 to +0.836 ns | -0.830 to +0.803 ns |
 | corrected data at the port after the read crossing | 4 core cycles | 4 cycles | 4 cycles (384 beats) | 4 cycles (384 beats) |
-| read's last beat at the port after its slot starts (bench, every client read) | ceil(`rd_close` / 2) x 10 ns + 17 core periods (301.4 ns at `rd_close` 35); the bench checks `rd_close` x 5 + 10 ns + 16 core periods | not checked | not checked; its RTL's first entry waited one more core cycle, 290.2 ns against 289.3 ns at `rd_close` 33 (record r24) | at most 294.2 ns, least margin 5.0 ns; on its RTL a read behind an old read that waited for its copy took **356.2 ns against 290.0 ns**, mended in the RTL since (record r26) |
-| static IR drop | 3% | 0.100% / 0.086% | 0.060% (worst rail) | 0.060% (worst rail) |
-| current density against the LEF's DC limits | 100% | 38.4% | 21.2% | 16.3% |
-| power on the workload, typical | 25.0 mW | 22.288 mW | 22.399 mW | 23.748 mW (clock 10.21, sequential 9.74, combinational 2.42, SRAMs 1.38) |
-| placed cells, with the spares | 38,500 | 37,948 | 38,158 (synthesized 27,648) | 38,073 (synthesized 27,602) |
-| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.8%; 90%, 90% | 98.5%, 97.8%; **83.3%** (25/30), 95% (19/20) |
-| read window copies against the strobe edge a window change makes (`make own-window-race`, SoC gate taken as 0), slow / fast | above 0 | no copies | +0.086 / +0.020 ns | +0.076 / +0.012 ns |
-| burst windows against the strobe edges at both ends of the phase range (`make own-burst-windows`, SoC strobe path 0 to 2.5 ns), slow / fast | above 0 | no copies | **-2.051** ns at the fast corner (f14e's copies) | +2.631 / +2.472 ns |
-| `dram_rd_en` hold at the port (fast) | above 0 | +0.168 ns | +0.127 ns | +0.099 ns |
+| read's last beat at the port after its slot starts (bench, every client read) | ceil(`rd_close` / 2) x 10 ns + 17 core periods (301.4 ns at `rd_close` 35); the bench checks `rd_close` x 5 + 10 ns + 16 core periods | not checked | at most 294.2 ns, least margin 5.0 ns; a read behind an old read that waited for its copy took **356.2 ns against 290.0 ns** on this RTL (record r26) | at most 294.3 ns, least margin 5.0 ns |
+| static IR drop | 3% | 0.100% / 0.086% | 0.060% (worst rail) | 0.069% (worst rail) |
+| current density against the LEF's DC limits | 100% | 38.4% | 16.3% | 24.6% |
+| power on the workload, typical | 25.0 mW | 22.288 mW | 23.748 mW (clock 10.21, sequential 9.74, combinational 2.42, SRAMs 1.38) | 23.076 mW (clock 9.99, sequential 9.79, combinational 1.96, SRAMs 1.34) |
+| placed cells, with the spares | 38,500 | 37,948 | 38,073 (synthesized 27,602) | **39,129** (synthesized 28,070) |
+| coverage, lines and branches; mutants all and control | 90%; 85% and 70% | 98.3%, 97.5%; 27/30, 19/20 | 98.5%, 97.8%; **83.3%** (25/30), 95% (19/20) | 98.5%, 97.8%; **83.3%** (25/30), 90% (18/20) |
+| read window copies against the strobe edge a window change makes (`make own-window-race`, SoC gate taken as 0), slow / fast | above 0 | no copies | +0.076 / +0.012 ns | above 0, least +0.005 ns |
+| burst windows against the strobe edges at both ends of the phase range (`make own-burst-windows`, SoC strobe path 0 to 2.5 ns), slow / fast | above 0 | no copies | +2.631 / +2.472 ns | least +2.141 ns |
+| `dram_rd_en` hold at the port (fast) | above 0 | +0.168 ns | +0.099 ns | +0.344 ns |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | views' read-back, abstract against release 1.0 | 25 ps, equal | 16 ps, equal | passed, equal (999 pins, 1,052 shapes) | passed, equal (999 pins, 1,052 shapes) |
 
-Bold figures miss. The r24 figures are those of run r24 (sign-off command and
-own checks on its extraction, commit 169d8b6, layout n4). The r23 figures are
-those of run r23 (commit e22fd2c, layout f14e), with the RTL that r24 mends;
-its burst window figure is `make own-burst-windows` on f14e with f14e's copies
-(record r24).
+Bold figures miss. The r27 figures are those of run r27 (sign-off command and
+own checks on its extraction, commit efe90c6, layout n5); the r24 figures
+those of run r24 (commit 169d8b6, layout n4), on the RTL before the copy
+engine. The own check of the window copies' race gives its least margin over
+both corners, +0.005 ns, and that of the burst windows its least over the
+windows' ends and both corners, +2.141 ns.
+
+The clock ECO of records r22 and r24 (`flow/clock_eco.tcl`) runs in the ECO
+stage of layout n5 as it did on n4. The window gate step of trial w1
+(`flow/window_gates.tcl`, record r27) is in the tree and not sourced by the
+flow.
 
 The ECO stages of releases 1.2 and 1.3 (`flow/functional_eco.tcl`,
 `flow/metal_eco.tcl`, with `eco/` and `metal_eco/` and their start digests)
@@ -205,20 +192,17 @@ are not used by release 1.4's layout. They stay in the tree, outside `make
 signoff` and CI: they ran in runs r11 (commit ad338ed) and r13 (commit
 1c53cae), and `make signoff-1.2` and `make signoff-1.3` still run them.
 
-Open for release 1.4 (records r21, r22, r24 and r26). The mutants of run
-r24's draw miss their bar (Status, row `fixes-mutants`), and the mended RTL of
-record r26 was not taken through layout and sign-off; none of the other items
-misses a target. `signoff/pending` keeps the rows on the read data path's `tags_empty`
-survivor (`eco-test-faults`, `tags-empty-proof`), whose RTL release 1.4
-shares; the mutant draws of runs r22 to r24 also left it alive.
+Open for release 1.4 (records r21, r22, r24, r26 and r27). Run r27 misses
+setup in lane 8, the placed-cell goal, `clk_mem` skew, the mutants' bar and
+three test faults (Status; rows `fixes-slack`, `fixes-cells`,
+`fixes-clk-mem`, `fixes-mutants`, `fixes-test-faults`). `signoff/pending`
+also keeps the rows on the read data path's `tags_empty` survivor
+(`eco-test-faults`, `tags-empty-proof`), whose RTL release 1.4 shares; the
+mutant draws of runs r22 to r27 left it alive.
 
-- The copy engine of record r26 has not been through layout or sign-off:
-  layout n4 and the figures above are of the RTL before it (row
-  `fixes-signoff-rerun`). CI synthesizes and places the mended RTL and proves
-  it equal to its netlist.
 - No run measures a write's `wr_ready` pause, which the copy engine lengthens
   to at most 16 core cycles (interface, Client ports).
-- The window copies' race holds +0.012 ns at the fast corner, with the SoC's
+- The window copies' race holds +0.005 ns on layout n5, with the SoC's
   gate, pads and board taken as no delay.
 - No run checks `fault_skip` across an APB reset: it is held on the memory
   side and no run may set it (assertion `slot_not_skipped`), so the part of
