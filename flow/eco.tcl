@@ -21,9 +21,14 @@ report_slack "routed"
 # Repair on the routed design and route only what changed. Edits in eco/, if any, run first.
 remove_fillers
 
-# A release that lays out the read window copies first has its clock edits made and routed on the
-# routed wires (flow/clock_eco.tcl), and the repairs below time them extracted
+# A release that lays out the read window copies first has each lane's window gate brought back
+# beside its copies and marks where the gate misses the copies' bound (flow/window_gates.tcl), then
+# its clock edits made and routed on the routed wires (flow/clock_eco.tcl), and the repairs below
+# time them extracted
 if {[info exists window_copy_flow_bound]} {
+    source flow/window_gates.tcl
+    if {[window_gate_eco]} { time_routed_wires window_gates }
+    report_slack "after the window gates"
     source flow/clock_eco.tcl
     if {[clock_eco]} { time_routed_wires clock_eco }
     report_slack "after the clock ECO"

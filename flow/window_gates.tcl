@@ -1,8 +1,6 @@
 # Window gates on the routed database, for releases that lay out the read window copies
 #
-# Not sourced by the flow: trial w1 of record r27 sourced it from flow/eco.tcl, on the routed and
-# extracted design before the clock ECO, and it was not adopted (lane 8 from -0.150 to -0.063 ns,
-# lane 2 from -0.056 to -0.089 ns on the flow's extraction). Each read lane
+# Sourced by flow/eco.tcl on the routed and extracted design, before the clock ECO. Each read lane
 # keeps its window OR as one gate (u_rd_laneN.window), which drives the lane's entry marks and must
 # reach them within the read window copies' bound. The tree stage's repair and legalization can
 # leave that gate far from both its inputs and its loads, behind a chain of repair buffers: on
@@ -15,13 +13,14 @@
 # is taken out, so that the gate drives the marks itself, the gate goes to the centre of the
 # pins that it joins (its inputs' drivers and its loads) and takes its library's strongest size,
 # and it is legalized with every other cell held. The nets on its pins are routed again. A lane
-# whose chain inverts any load, or whose chain cells drive anything besides the chain and the
-# lane's own cells, is left as it is.
+# whose chain inverts any load, or reaches a named cell outside the lane, is left as it is.
 
 set window_gate_sizes {sg13g2_nand2b_2 sg13g2_nor2b_2 sg13g2_or2_2}
-# A lane is changed where its gate misses the flow's bound by more than this (ns). The flow's bound
-# keeps 0.08 ns in hand against the sign-off command's, so a lane left alone keeps 0.03 ns there.
-set window_gate_slack_limit -0.05
+# A lane is changed where its gate misses the flow's bound by more than this (ns). In trial w1 of
+# record r27 a limit of 0.05 ns also moved lane 2's gate (-0.056 ns), and legalization found it a
+# site 35 um from its pins' centre, which lost 0.033 ns; lane 8 alone (trial w2) left the sign-off
+# command's slack check at +0.018 ns.
+set window_gate_slack_limit -0.10
 
 # Repair cells that a chain may hold: names the repairs give, and their masters
 proc window_gate_repeater {inst} {
