@@ -149,24 +149,34 @@ n4's RTL all 15 then present were. The three missed on the RTL with the copy eng
 The first is a test that no longer reaches its defect; the other two still fail on their defect,
 by another check than the one named. None was changed.
 
-Trial after the run
--------------------
+Trials after the run
+--------------------
 
-Trial w1 ran the ECO stage again in a folder of its own on n5's ``11_fill`` database, with a step
-(``flow/window_gates.tcl``) before the clock ECO: for each lane whose window OR misses the flow's
-bound by more than 0.05 ns on the routed wires, take out the repair chain between the gate and its
-marks, move the gate to the centre of the pins that it joins, take the strongest size and legalize
-it with every other cell held. It changed lanes 2, 4, 6 and 8. On the flow's extraction the
-stage's end went from -0.149 to -0.089 ns: lane 8 from -0.150 to -0.063 ns, but lane 2 from -0.056
-to -0.089 ns, since legalization found its gate a site 35 um from the centre and the routed repair
-put an inverter pair back in front of its marks. The sign-off command did not judge it. The step is
-in the tree, not sourced by the flow; a lane should be moved only where a legal site lies nearer
-its pins than the gate does.
+Both ran the ECO stage again at 4 threads in a folder of their own, on n5's ``11_fill`` database,
+with a step (``flow/window_gates.tcl``) before the clock ECO: for each lane whose window OR misses
+the flow's bound by more than a limit on the routed wires, take out the repair chain between the
+gate and its marks, move the gate to the centre of the pins that it joins, take the strongest size
+and legalize it with every other cell held.
+
+- w1, limit 0.05 ns: it changed lanes 2, 4, 6 and 8. On the flow's extraction the stage's end went
+  from -0.149 to -0.089 ns: lane 8 from -0.150 to -0.063 ns, but lane 2 from -0.056 to -0.089 ns,
+  since legalization found its gate a site 35 um from the centre and the routed repair put an
+  inverter pair back in front of its marks.
+- w2, limit 0.1 ns: lane 8 alone, its gate legalized at (888.5, 75.6) um, 15 um from its pins'
+  centre, with both repair inverters gone. The stage ended at -0.070 ns on the flow's 1.12 ns bound.
+  ``signoff run --only slack`` on its final DEF, with a copy of the release's configuration that
+  names it, in an output folder of its own: ``PASS slack 36 of 36 items``, setup +0.018 ns, hold
+  +0.028 ns.
+
+Commit 5257a43 puts w2's step into the flow's ECO stage. No other check of the sign-off command,
+and no own check, has judged a layout with it, and ``make signoff`` at 8 threads may lay it out
+slightly apart from w2 at 4.
 
 Open
 ----
 
-Each miss stands in ``signoff/pending`` with its figure: setup in lane 8, placed cells,
-``clk_mem`` skew, the mutants, and the three test faults. The last finished layout that met every
+Each miss stands in ``signoff/pending`` with its figure: setup in lane 8 (until ``make signoff``
+judges a layout with the window gate step), placed cells, ``clk_mem`` skew, the mutants, and the
+three test faults. The last finished layout that met every
 target but the mutants is n4 (run r24 at commit 169d8b6, rebuilt by run r25 at commit 743089c),
 which does not carry the copy engine.

@@ -15,7 +15,7 @@ six 64x64 SRAMs (below).
 
 ![layout](doc/layout.png)
 
-The layout of release 1.4 with the copy engine (run r27, layout n5, the sources of commit efe90c6; not signed off), drawn from its DEF
+The layout of release 1.4 with the copy engine (run r27, layout n5, the sources of commit efe90c6, before the window gate step; not signed off), drawn from its DEF
 by `make fixes-picture` (`flow/picture.py`). The six SRAMs stand in two
 columns of three rows on either side of the central spine, pin edges dark,
 and each has its read capture region along its pin edge (the thin boxes).
@@ -45,7 +45,10 @@ mutants, slack, goals`. Each miss is a row of `signoff/pending`:
 - `slack`: setup -0.058 ns at the slow corner on five paths of lane 8 from a
   read window copy to an entry mark, under the copies' 1.2 ns bound. The
   lane's window gate stood 166 um from its placed site after the tree stage
-  (row `fixes-slack`).
+  (row `fixes-slack`). Commit 5257a43 adds a step to the ECO stage that moves
+  such a gate back beside its pins; on n5's routed database (trial w2,
+  record r27) `signoff run --only slack` then passed at +0.018 ns setup and
+  +0.028 ns hold, but `make signoff` has not judged a layout with it.
 - `goals`: 39,129 placed cells against 38,500 (row `fixes-cells`); the copy
   engine adds 468 cells in synthesis, and the layout 588 more than on n4.
 - `mutants`: 25 of 30 caught against 26 needed, the same five survivors as
@@ -182,9 +185,11 @@ both corners, +0.005 ns, and that of the burst windows its least over the
 windows' ends and both corners, +2.141 ns.
 
 The clock ECO of records r22 and r24 (`flow/clock_eco.tcl`) runs in the ECO
-stage of layout n5 as it did on n4. The window gate step of trial w1
-(`flow/window_gates.tcl`, record r27) is in the tree and not sourced by the
-flow.
+stage of layout n5 as it did on n4. From commit 5257a43 the ECO stage first
+runs the window gate step (`flow/window_gates.tcl`, trial w2 of record r27),
+so `make signoff` at this commit builds n5 with that step, a layout that the
+whole sign-off has not judged; the figures above are of run r27 at commit
+efe90c6, before it.
 
 The ECO stages of releases 1.2 and 1.3 (`flow/functional_eco.tcl`,
 `flow/metal_eco.tcl`, with `eco/` and `metal_eco/` and their start digests)
