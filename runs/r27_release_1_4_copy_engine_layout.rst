@@ -168,9 +168,15 @@ and legalize it with every other cell held.
   names it, in an output folder of its own: ``PASS slack 36 of 36 items``, setup +0.018 ns, hold
   +0.028 ns.
 
-Commit 5257a43 puts w2's step into the flow's ECO stage. No other check of the sign-off command,
-and no own check, has judged a layout with it, and ``make signoff`` at 8 threads may lay it out
-slightly apart from w2 at 4.
+Commit 5257a43 puts w2's step into the flow's ECO stage. ``make fixes-gds`` at 8 threads at that
+commit reran the ECO stage on n5's database and wrote a final DEF byte for byte equal to w2's
+(SHA-256 beginning 36296394cc535e38). This layout is called n5w. ``signoff run --only
+slack,electrical,clocks,routing,antenna,lvs`` on it, with a copy of the release's configuration
+that names its files and an output folder of its own, passed all six: setup +0.018 / +0.313 /
++0.345 ns and hold +0.135 / +0.085 / +0.028 ns at the slow, typical and fast corners. Its DRC run
+was stopped unfinished to land the session; no other check of the sign-off command, no own check,
+and neither the views nor the test faults ran on n5w, so its ``clk_mem`` skew and cell count are
+not measured (the window gate step removed two inverters and moved no clock cell).
 
 Open
 ----

@@ -47,8 +47,9 @@ mutants, slack, goals`. Each miss is a row of `signoff/pending`:
   lane's window gate stood 166 um from its placed site after the tree stage
   (row `fixes-slack`). Commit 5257a43 adds a step to the ECO stage that moves
   such a gate back beside its pins; on n5's routed database (trial w2,
-  record r27) `signoff run --only slack` then passed at +0.018 ns setup and
-  +0.028 ns hold, but `make signoff` has not judged a layout with it.
+  record r27) the checks `slack`, `electrical`, `clocks`, `routing`, `antenna`
+  and `lvs` of the sign-off command passed (setup +0.018 ns, hold +0.028 ns),
+  but `make signoff` has not judged a layout with it.
 - `goals`: 39,129 placed cells against 38,500 (row `fixes-cells`); the copy
   engine adds 468 cells in synthesis, and the layout 588 more than on n4.
 - `mutants`: 25 of 30 caught against 26 needed, the same five survivors as
