@@ -178,6 +178,12 @@ was stopped unfinished to land the session; no other check of the sign-off comma
 and neither the views nor the test faults ran on n5w, so its ``clk_mem`` skew and cell count are
 not measured (the window gate step removed two inverters and moved no clock cell).
 
+Test command
+------------
+
+A clean clone of c052431 with an empty home folder ran ``.ci/run`` beside trials w2 and n5w's
+checks: ``ci: 6 passed, 0 failed`` in 3,550 s (``ci-signoff`` 3,334 s).
+
 Open
 ----
 

@@ -65,6 +65,11 @@ after its slot start, least margin 5.0 ns), `coverage`, `crossings`, `drc`,
 `lvs`, `antenna`, `routing`, `ir`, `clocks`, and the views' read-back and the
 abstract against release 1.0's. The table below gives every figure.
 
+A clean clone of c052431 with an empty home folder ran the test command
+(`.ci/run`) beside the trials of record r27: `ci: 6 passed, 0 failed` in
+3,550 s. The later commits change the ECO stage, which the test command does
+not run, and the documents.
+
 Layout n4 (runs r24 and r25, commit 169d8b6, rebuilt at commit 743089c) is
 the last finished layout that met every target but the mutants. It does not
 carry the copy engine: under 3 2 1 0 2 1 0 3 R S at 7.5 ns its RTL returns a
