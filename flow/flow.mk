@@ -77,7 +77,7 @@ $(eval $(call layout_stage,8_global_route,$(FLOW_DIR)/7_cts.odb flow/spares.tcl 
 $(eval $(call layout_stage,9_detail_route,$(FLOW_DIR)/8_global_route.odb,flow/detail_route.tcl))
 $(eval $(call layout_stage,10_antenna,$(FLOW_DIR)/9_detail_route.odb,flow/antenna.tcl))
 $(eval $(call layout_stage,11_fill,$(FLOW_DIR)/10_antenna.odb $(CONSTRAINTS),flow/fill.tcl))
-$(eval $(call layout_stage,12_eco,$(FLOW_DIR)/11_fill.odb $(wildcard eco/*.tcl) flow/window_gates.tcl flow/clock_eco.tcl flow/lane_shift_clock.tcl tools/routed_repair.tcl $(CONSTRAINTS),flow/eco.tcl))
+$(eval $(call layout_stage,12_eco,$(FLOW_DIR)/11_fill.odb $(wildcard eco/*.tcl) flow/window_gates.tcl flow/clock_sides.tcl flow/clock_eco.tcl flow/lane_shift_clock.tcl tools/routed_repair.tcl $(CONSTRAINTS),flow/eco.tcl))
 
 # GDS merge of the final layout with the kit's cells and SRAM
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_eco.odb flow/merge_gds.py

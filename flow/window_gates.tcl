@@ -15,6 +15,9 @@
 # and it is legalized with every other cell held. The nets on its pins are routed again. A lane
 # whose chain inverts any load, or reaches a named cell outside the lane, is left as it is.
 
+# A pin's position (iterm_xy)
+source flow/clock_sides.tcl
+
 set window_gate_sizes {sg13g2_nand2b_2 sg13g2_nor2b_2 sg13g2_or2_2}
 # A lane is changed where its gate misses the flow's bound by more than this (ns). In trial w1 of
 # record r27 a limit of 0.05 ns also moved lane 2's gate (-0.056 ns), and legalization found it a
@@ -69,16 +72,6 @@ proc window_gate_chain {net lane {inverted 0} {depth 0}} {
     return [list 1 $cells $loads]
 }
 
-proc window_gate_pin_xy {iterm} {
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
-
 proc window_gate_eco {} {
     global window_gate_sizes window_gate_slack_limit flow_dir
     set block [ord::get_db_block]
@@ -122,14 +115,14 @@ proc window_gate_eco {} {
             if {$other eq "NULL" || [$other isSpecial] || [$iterm isOutputSignal]} continue
             foreach source [$other getITerms] {
                 if {![$source isOutputSignal]} continue
-                lassign [window_gate_pin_xy $source] x y
+                lassign [iterm_xy $source] x y
                 incr sx $x; incr sy $y; incr n
             }
             dict set nets [$other getName] 1
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            lassign [window_gate_pin_xy $iterm] x y
+            lassign [iterm_xy $iterm] x y
             incr sx $x; incr sy $y; incr n
         }
         set box [$gate getBBox]
